@@ -32,20 +32,20 @@ Port            Dir   Description
 PCIe write stream (north edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===================== ===== =========================================================
-Port                  Dir   Description
-===================== ===== =========================================================
-``pcie_wr_valid``     in    A beat is presented.
-``pcie_wr_ready``     out   The block takes the beat at this edge. Driven by a flop.
-``pcie_wr_sop``       in    First beat of a write.
-``pcie_wr_eop``       in    Last beat of a write (a one-beat write has both).
-``pcie_wr_addr[47:0]`` in   Byte address of the first payload byte, dword aligned
+======================= === ==========================================================
+Port                    Dir Description
+======================= === ==========================================================
+``pcie_wr_valid``       in  A beat is presented.
+``pcie_wr_ready``       out The block takes the beat at this edge. Driven by a flop.
+``pcie_wr_sop``         in  First beat of a write.
+``pcie_wr_eop``         in  Last beat of a write (a one-beat write has both).
+``pcie_wr_addr[47:0]``  in  Byte address of the first payload byte, dword aligned
                             (bits 1:0 are zero). Read on the ``sop`` beat only.
 ``pcie_wr_data[511:0]`` in  Payload, packed from byte 0 of the first beat upward.
-``pcie_wr_be[63:0]``  in    Byte enables of the beat, by payload position.
-``pcie_wr_rid[15:0]`` in    Requester ID. Read on the ``sop`` beat only.
-``pcie_wr_ro``        in    Relaxed-ordering attribute. Read on the ``sop`` beat only.
-===================== ===== =========================================================
+``pcie_wr_be[63:0]``    in  Byte enables of the beat, by payload position.
+``pcie_wr_rid[15:0]``   in  Requester ID. Read on the ``sop`` beat only.
+``pcie_wr_ro``          in  Relaxed-ordering attribute. Read on the ``sop`` beat only.
+======================= === ==========================================================
 
 A beat is transferred at a rising edge of ``clk`` where ``pcie_wr_valid`` and
 ``pcie_wr_ready`` are both high. The source must hold a beat stable until it is
@@ -225,32 +225,32 @@ Addresses are byte offsets on ``ahb_haddr``. Unlisted addresses read 0 and
 ignore writes. Reset values apply after ``rst_n``, since every register is in
 the core domain. ``ahb_hresetn`` alone resets no register.
 
-======= ============= ==== ============ ==================================================
-Offset  Name          Type Reset        Fields
-======= ============= ==== ============ ==================================================
-0x000   ``ID``        RO   0x0B0E0100   Block identification.
-0x004   ``CFG``       RW   0x00000030   [3:0] ``AXI_ID``, [7:4] ``AWCACHE``, [10:8] ``AWPROT``.
-0x008   ``STATUS``    RO   0            [7:0] entries in use (0 to 128), [8] ``CFG`` write
-                                        pending, [9] BIST draining or running,
-                                        [10] ingress stopped.
-0x00C   ``BIST_CTRL`` RW   0            [0] write 1 to start a run; reads 1 while a run
-                                        is requested, draining or running.
-0x010   ``BIST_STATUS`` RO 0            [0] done, [1] fail, [29:16] fail map: bits 16 to 19
-                                        ways 0 to 3, 20 to 27 data 0 to 7, 28 byte mask,
-                                        29 line address.
-0x014   ``BIST_CYCLES`` RO 0            Core cycles of the last run, from taking the macros
-                                        to done.
-0x020   ``CNT_WRITES`` RO  0            PCIe writes accepted (``eop`` beats).
-0x024   ``CNT_LINES`` RO   0            Lines looked up, merged or allocated.
-0x028   ``CNT_MERGES`` RO  0            Lines merged into an open entry.
-0x02C   ``CNT_ISSUED`` RO  0            AXI write addresses accepted.
-0x030   ``ERR_COUNT`` RO   0            Responses with SLVERR or DECERR.
-0x034   ``CNT_REPLAYS`` RO 0            Lookups replayed because the line had to wait.
-0x038   ``CNT_CLEAR`` WO   n/a          Writing any value clears the counters at 0x020 to
-                                        0x034 and ``ERR_INFO``.
-0x03C   ``ERR_INFO``  RO   0            [1:0] response code of the first error since the last
-                                        clear, [2] an error has been seen.
-======= ============= ==== ============ ==================================================
+====== =============== ==== ========== =======================================================
+Offset Name            Type Reset      Fields
+====== =============== ==== ========== =======================================================
+0x000  ``ID``          RO   0x0B0E0100 Block identification.
+0x004  ``CFG``         RW   0x00000030 [3:0] ``AXI_ID``, [7:4] ``AWCACHE``, [10:8] ``AWPROT``.
+0x008  ``STATUS``      RO   0          [7:0] entries in use (0 to 128), [8] ``CFG`` write
+                                       pending, [9] BIST draining or running,
+                                       [10] ingress stopped.
+0x00C  ``BIST_CTRL``   RW   0          [0] write 1 to start a run. Reads 1 while a run
+                                       is requested, draining or running.
+0x010  ``BIST_STATUS`` RO   0          [0] done, [1] fail, [29:16] fail map: bits 16 to 19
+                                       ways 0 to 3, 20 to 27 data 0 to 7, 28 byte mask,
+                                       29 line address.
+0x014  ``BIST_CYCLES`` RO   0          Core cycles of the last run, from taking the macros
+                                       to done.
+0x020  ``CNT_WRITES``  RO   0          PCIe writes accepted (``eop`` beats).
+0x024  ``CNT_LINES``   RO   0          Lines looked up, merged or allocated.
+0x028  ``CNT_MERGES``  RO   0          Lines merged into an open entry.
+0x02C  ``CNT_ISSUED``  RO   0          AXI write addresses accepted.
+0x030  ``ERR_COUNT``   RO   0          Responses with SLVERR or DECERR.
+0x034  ``CNT_REPLAYS`` RO   0          Lookups replayed because the line had to wait.
+0x038  ``CNT_CLEAR``   WO   n/a        Writing any value clears the counters at 0x020 to
+                                       0x034 and ``ERR_INFO``.
+0x03C  ``ERR_INFO``    RO   0          [1:0] response code of the first error since the last
+                                       clear, [2] an error has been seen.
+====== =============== ==== ========== =======================================================
 
 Counters are 32 bits and wrap. ``BIST_STATUS`` is cleared when a run starts.
 A ``CFG`` write is acknowledged only when the new setting is in force, so a

@@ -1,0 +1,146 @@
+Punakha-IWB design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Findings R1 to R12 come from that review and
+S1 to S5 from a second reading of the plan. Every fix is part of the
+specification, and each case has a bench run, model or layout run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two writes to one line, two apart. The second merges into the first's
+       entry in the cycle it is granted, and its bytes land on the read edge and
+       are lost.
+     - serious
+     - An entry closes to merges at the first edge at which it could be picked,
+       one edge before its earliest read.
+     - bench run test=ordering (seeds 1 and 2), bench run test=axi_stalls,
+       model iwb_pipeline
+   * - R2
+     - A relaxed then a strict write to one line, back to back. The strict
+       entry is linked behind an entry granted on that edge, never becomes a
+       head, and its epoch never drains.
+     - serious
+     - An entry appended behind a predecessor that is freed, granted, or granted
+       on the same edge is itself its chain's head.
+     - bench run test=ordering, model iwb_pipeline
+   * - R3
+     - AW taken but W stalled while the next line arrives. A single output
+       stage overwrites the waiting data, and the fabric pairs the wrong address
+       and data. A registered ready halves the throughput.
+     - serious
+     - A 4-slot output queue with separate AW and W flags, readies acting on
+       flags, pointers and clock-gate enables only, grants against queue credit.
+     - bench run test=axi_stalls, bench run test=workload
+   * - R4
+     - Two new lines in one set, back to back. The second misses the first's
+       way allocation, takes the same way, and the first line's chain is lost.
+     - serious
+     - Forwarding by set from the lines one and two ahead.
+     - bench run test=ordering, model iwb_pipeline
+   * - R5
+     - A response frees a chain's tail while a write to that line is in lookup.
+       The way-valid bit is cleared after the append, and a later write starts a
+       second chain that can overtake.
+     - serious
+     - An append sets way-valid and wins over a clear on the same edge, and a
+       free clears it only if the entry is still the tail after the write stage.
+     - bench run test=ordering, bench run test=axi_stalls, model iwb_pipeline
+   * - R6
+     - Seventeen strict writes behind a stall reuse epoch 0, so a young strict
+       write issues early or the scheduler deadlocks.
+     - serious
+     - A strict write waits while the epoch it would open still has ungranted
+       entries.
+     - bench run test=ordering, model iwb_messages (reduced epoch width)
+   * - R7
+     - BIST started with lines queued overwrites them, and a core reset with AW
+       taken and W pending leaves the fabric pairing the next data with the old
+       address.
+     - serious
+     - BIST start is a drain request. ``rst_n`` is also the AXI link reset,
+       shared by the fabric port, and the ingress drops beats until the next
+       ``sop`` after release.
+     - bench run test=bist, bench run test=resets
+   * - R8
+     - ``ahb_hresetn`` and ``trst_n`` through release synchronizers miss an
+       access or TMS edges just after reset, and HREADYOUT is not high in reset.
+     - serious
+     - ``ahb_hresetn`` is used directly as a synchronous reset with
+       ``ahb_hreadyout`` high, and ``trst_n`` resets the TAP asynchronously.
+     - bench run test=resets, bench run test=tap
+   * - R9
+     - TDO launched on the falling edge with a 10 ns output budget leaves no
+       time inside the block.
+     - serious
+     - TDO is launched on the rising edge, and the chip retimes it to the
+       falling edge at its pin.
+     - bench run test=tap, func and bist timing on ``tap_tdo``
+   * - R10
+     - TCK at 20 ns in shift while the other chains shift at 10 ns loses every
+       second bit at the lockup latch.
+     - serious
+     - All three clocks come from one 10 ns tester clock in shift, and TAP pins
+       get the 4.5 ns shift budget.
+     - shift-mode timing and scan shift simulation
+   * - R11
+     - The AXI ID changes with writes outstanding, so a strict write on the new
+       ID completes early and its response frees the wrong entry.
+     - minor
+     - Datapath settings change only with no response outstanding (made
+       precise in S5).
+     - bench run test=registers
+   * - R12
+     - The lookup budget left out the unshared clock-path derate and the
+       logic's own derate, about 790 ps of logic rather than 860.
+     - minor
+     - Budget restated, and the way macros' clock pins are placed on the
+       branches of the outcome flops.
+     - placed timing, trial netlist run record
+   * - S1
+     - A BIST start while an accepted write is still in the ingress or lookup
+       pipeline, with the store already empty. BIST takes the macros and the
+       line is written into them during the run.
+     - serious
+     - The drain also waits for an empty ingress, line queue and pipeline
+       stages and for no final residue line.
+     - bench run test=bist
+   * - S2
+     - A strict write merges into the store's newest entry while another set's
+       write is being allocated in the same cycle, so the strict write leaves
+       ahead of that older write.
+     - serious
+     - An allocation in the write stage counts as newer than the tail unless it
+       is the tail itself.
+     - bench run test=ordering, model iwb_pipeline (two sets)
+   * - S3
+     - With ``tck`` stopped, nothing resets the TAP's BIST request, which can
+       start a run at power-up.
+     - serious
+     - ``trst_n`` resets the request flop asynchronously, and the flop stays
+       out of the chains.
+     - bench run test=tap (core started with ``tck`` stopped)
+   * - S4
+     - ``rst_n`` asserted asynchronously into flops with synchronous reset.
+       ``pcie_wr_ready`` can go metastable and a beat is taken into logic in
+       reset.
+     - serious
+     - The reset is synchronized at assertion and release, and ready falls one
+       cycle before the core is reset.
+     - bench run test=resets
+   * - S5
+     - A new AXI ID changes under a waiting address, or never takes effect
+       under continuous traffic.
+     - serious
+     - A pending ``CFG`` write stops new grants and is applied, and
+       acknowledged, once no granted line waits for issue or response.
+     - bench run test=registers

@@ -1,0 +1,626 @@
+Punakha-IWB specification
+=========================
+
+Punakha-IWB is the inbound posted-write buffer of the accelerator's PCIe host
+interface. It takes host writes from the PCIe controller's transaction layer as
+512-bit beats, realigns them into 64-byte lines, merges or chains them per line
+in a 128-entry store, and writes them to the memory fabric as single-beat
+512-bit AXI4 writes with byte strobes. It accepts one line and issues one line
+per cycle at 850 MHz, which is 54.4 GB/s each way. It is one flat ASAP7 block,
+``punakha_iwb``, with 14 two-port register-file macros, and it is timed at the
+SS corner in three modes (``func``, ``shift`` and ``bist``).
+
+What is seen at the ports and registers is given in the interface document.
+This document describes how the block is built and derives its main sizes and
+margins. The limits quoted here are the specification's, and the timing, layout
+and bench limits also stand in ``signoff/punakha_iwb.limits.toml``.
+
+Block diagram
+-------------
+
+A write passes through five units in a straight line, and three more units
+serve configuration and test::
+
+   PCIe stream (north)
+        |
+   iwb_ingress ---- line queue ---- iwb_chain_lookup (4 way macros)
+                                          |
+                                   iwb_entry_store (8 data, mask, address macros)
+                                          |
+                                   iwb_drain_sched
+                                          |
+                                   iwb_axi_master ---- AXI4 (south)
+
+   iwb_ahb_regs (hclk)   iwb_tap (tck)   iwb_mbist (clk)      (west end)
+
+========================= ==============================================================
+Unit                      Work
+========================= ==============================================================
+``iwb_ingress``           Input register, dword rotation by ``addr[5:2]``, residue for
+                          payloads that straddle lines, split into line records.
+``iwb_chain_lookup``      Line queue with replay, set hash, four way macros, way-valid
+                          flops, one-cycle compare, forwarding and the merge decision.
+``iwb_entry_store``       Free list, per-entry state and links in flops, the ten entry
+                          macros, the issue stage.
+``iwb_drain_sched``       Eligibility, epoch counters, one round-robin grant a cycle,
+                          output-queue credit.
+``iwb_axi_master``        Output queue with separate AW and W flags, issue-order response
+                          tracking, entry release, error capture.
+``iwb_ahb_regs``          AHB-Lite slave on ``hclk``, the register file on ``clk``, the
+                          handshake between them.
+``iwb_mbist``             March C- and LFSR passes on all 14 macros, drain control.
+``iwb_tap``               IEEE 1149.1 TAP with IDCODE, BYPASS, BIST_CTRL and BIST_STATUS.
+Wrappers                  ``iwb_rf_64x64`` and ``iwb_rf_128x64`` (macro with the BIST port
+                          mux and compare), ``iwb_clock_gate``, ``iwb_sync``,
+                          ``iwb_reset_sync``.
+========================= ==============================================================
+
+Floorplan
+---------
+
+The outline is 4:1 at 48% utilization, counting cells, taps and macros over the
+core. The ten 128x64 macros are 8.36 by 33.6 um and the four 64x64 macros 8.36
+by 28 um, which gives 3,745 um2 of macros. With about 8,000 um2 of standard
+cells the core area is (8,000 + 3,745) / 0.48 = 24,470 um2, and a 4:1 rectangle
+of that area is about 313 by 78 um. The cell area is a planning estimate. The
+real figure comes from the first synthesis, and the outline joins the limits at
+RTL freeze.
+
+The 14 macros stand in one row across the middle of the core at about 22 um
+pitch, all in orientation R0 with their pins on the west side facing a 13.6 um
+logic channel. From west to east the row holds D0 to D3, the four lookup ways,
+the byte mask and the line address macro, then D4 to D7. The row spans about
+294 um and leaves a band of about 22 um above and below it.
+
+The bands follow the data flow:
+
+* The north band holds the ingress, the rotator and the line queue.
+* The south band holds the output queue and the AXI control.
+* The lookup, store state and scheduler sit in the centre, in the channels
+  beside the ways, mask and address macros.
+* The AHB slave, TAP and BIST controller sit at the west end.
+
+PCIe data and byte-enable pins are ordered along the north edge by byte lane,
+and AXI data and strobe pins along the south edge the same way, so lane k lies
+over or under the data macro that holds it. Bytes 0 to 31 are at D0 to D3 and
+bytes 32 to 63 at D4 to D7. Each data slice of the line queue and of the output
+queue sits in its band next to its macro, so a slice runs straight from its
+north pins through its macro to its south pins. Only the rotator and the control
+buses cross the full length. The address, ID and control pins of both streams
+sit near the centre of their edges, and ``clk`` and ``rst_n`` enter at the north
+centre. AHB, TAP, scan and the other clock and reset pins are on the west edge.
+
+Signals route on M1 to M7. The power mesh uses M8 (horizontal) and M9
+(vertical), and via stacks reach the M1 and M2 rails and the macro supply pins.
+Each rail has bumps on a 50 um grid above the block, with the VSS grid offset
+from the VDD grid by half a pitch in x. The M9 straps of each rail lie under its
+bumps, so the straps alternate between VDD and VSS at 25 um. The static IR analysis models each bump as one source point on the M9 strap
+beneath it, with each rail's bumps on its own 50 um grid.
+
+Clocks and modes
+----------------
+
+The block has three clocks. ``clk`` enters at the north centre and ``hclk`` and
+``tck`` on the west edge. They are asynchronous to each other in ``func`` and
+``bist``.
+
+====== ========= ========= ======== ============================================================
+Mode   ``clk``   ``hclk``  ``tck``  Case analysis
+====== ========= ========= ======== ============================================================
+func   1.176 ns  2.5 ns    20 ns    ``test_mode`` = 0, ``scan_en`` = 0, BIST-active flop = 0
+shift  10 ns     10 ns     10 ns    ``test_mode`` = 1, ``scan_en`` timed as an input
+bist   1.176 ns  2.5 ns    20 ns    ``test_mode`` = 0, ``scan_en`` = 0, BIST-active flop = 1
+====== ========= ========= ======== ============================================================
+
+In ``shift`` the three clocks come from one 10 ns tester clock and are in phase,
+so data moves between domains in a chain at the same rate. The BIST-active flop
+selects the macro inputs in the wrappers, and case analysis on its output
+separates the functional paths into the macros from the BIST paths.
+
+Setup uncertainty is 35 ps on ``clk`` and 75 ps on ``hclk`` and ``tck`` (75 ps
+on every clock in ``shift``), and hold uncertainty is 8 ps on every clock. The
+``clk`` tree is a register tree from the north centre. The way macros' ``rclk`` and ``wclk`` pins hang on the
+same branches as the lookup outcome flops to keep their unshared clock path
+short. Clock gates are ``ICGx1`` cells behind ``iwb_clock_gate``. Their test
+enable is ``scan_en``, so every gated clock runs while the chains shift.
+
+The signals that cross between domains are few and each has one scheme.
+
+============================= ================ ===========================================
+Signal                        From, to         Scheme
+============================= ================ ===========================================
+AHB request                   hclk, clk        Two-stage ``iwb_sync``. Address, write flag
+                                               and data are held stable while it is high.
+Core acknowledge              clk, hclk        Two-stage ``iwb_sync``. Read data is held
+                                               stable until the request falls.
+TAP BIST request              tck, clk         Two-stage ``iwb_sync``.
+BIST acknowledge              clk, tck         Two-stage ``iwb_sync``. Status is stable
+                                               from done until the next run.
+``rst_n``                     pin, clk         ``iwb_reset_sync``, three stages.
+``ahb_hresetn``               pin, hclk        Synchronous to ``hclk``, timed as an input.
+``trst_n``                    pin, tck         Asynchronous reset, timed for recovery and
+                                               removal against ``tck``.
+============================= ================ ===========================================
+
+Pipeline
+--------
+
+Cycle k lies between edge k and edge k+1, and edge 0 is the edge that accepts
+the last beat of a write. A write to a line with no pending chain, meeting no
+contention, goes through these stages.
+
+===== ======== ==========================================================================
+Cycle Stage    Work
+===== ======== ==========================================================================
+0     align    Rotate the beat, join the residue, write the line record into the line
+               queue at edge 1.
+1     index    The queue issues the line, the set index is hashed and drives the way
+               macros' read address (captured at edge 2), and the set is compared with
+               the lines in the lookup and write stages.
+2     lookup   Way words arrive 218 ps after edge 2 and way-valid bits come from flops.
+               Compare, forward, and decide merge, append, new chain or replay. The
+               outcome is registered at edge 3.
+3     write    Data, mask, address and way macros are written (captured at edge 4),
+               and the way-valid bit and entry flops are set at edge 4. The queue slot
+               is released.
+4     pick     The entry can be picked. The scheduler registers a grant at edge 5.
+5     issue    The grant drives the read address of the ten store macros (captured at
+               edge 6).
+6     read     Data, mask and address arrive and are written into an output-queue slot
+               at edge 7.
+7     out      ``axi_awvalid`` and ``axi_wvalid`` are high, and the fabric can take the
+               line at edge 8.
+===== ======== ==========================================================================
+
+The idle latency is therefore 8 cycles, counted from the edge that accepts the
+last beat to the first edge that samples ``axi_wvalid`` high (edge 8). This is the bench's
+``idle_latency_cycles`` figure, and the specification's limit is 10. A write
+that is not 64-byte aligned can leave a final residue line, which enters the
+queue one cycle later and reaches the port in 9 cycles. The last cycle of the
+bound is kept for one more stage if timing needs it.
+
+Every internal stall is registered before it fans out, so no ready signal runs
+combinationally through the 576-bit datapath. ``pcie_wr_ready`` comes straight
+from a flop. The AXI readies are the exception and are described with the
+output queue.
+
+Ingress
+-------
+
+The ingress registers each beat at the boundary. On the ``sop`` beat it takes
+the address, requester ID and relaxed flag, and the dword offset ``addr[5:2]``
+sets the rotation for the whole write. The rotated beat fills the rest of the
+current line, and the bytes that spill over are kept as the residue for the next
+line. Each completed line leaves as a line record with the line address
+``la[41:0]`` (byte address bits 47:6), 512 data bits, 64 byte-valid bits, the
+requester ID and the relaxed flag. A line whose byte-valid bits are all zero is
+dropped.
+
+For example, a 96-byte write to address 0x1030 arrives in two beats. The first
+beat fills bytes 48 to 63 of line 0x1000 and bytes 0 to 47 of line 0x1040. The
+second beat fills bytes 48 to 63 of line 0x1040 and leaves its remaining enabled
+bytes as the residue for line 0x1080. Since that residue is the write's last
+line, the ingress holds ``pcie_wr_ready`` low for one cycle to send it.
+
+The ingress accepts a beat only when it holds a credit for a line queue slot.
+After the core reset is released it drops beats until the next ``sop``. A BIST
+drain request stops acceptance at once, and the residue of a write that is cut
+off mid-way stays in the ingress until the run is over.
+
+Line queue and replay
+---------------------
+
+A line waits in the line queue from edge 1 until its outcome is committed in the
+write stage. The queue is read in the cycle after the write, so an empty queue
+adds no cycle. The index, lookup and write stages carry only the slot number and
+the set, and the write stage takes the data from the slot.
+
+A line that cannot proceed in the lookup stage is replayed. This happens when
+it needs a new entry and the set has no free way, when no free entry is left
+after the write stage's own allocation, or when it is strict and the epoch it
+would open is still busy. The replay decision is registered at the end of the
+lookup cycle. In the next cycle it squashes the lines then in lookup and index
+and rewinds the queue's issue pointer to the stalled line, which re-enters the
+index stage one cycle later. Every replay is counted in ``CNT_REPLAYS``.
+
+We use a queue here rather than a single skid register. Because the stall is
+registered before it fans out, two younger lines are already past the queue
+when it takes effect, and they must be replayed in order with the stalled line.
+Keeping every line in its slot until it commits makes that a pointer rewind.
+
+The queue has 5 slots. A slot is taken when the ingress sets ``pcie_wr_ready``
+for a beat (edge -1 for the beat taken at edge 0), and the write stage's
+registered outcome returns it as a credit in cycle 3, in time to set ready again
+at edge 4. A slot is therefore held for 5 cycles, and 5 slots sustain one line
+per cycle. A register added to the release or ready path adds one slot.
+
+Chain lookup
+------------
+
+The set index is the XOR fold of the line address in 6-bit pieces,
+``la[5:0] ^ la[11:6] ^ la[17:12] ^ la[23:18] ^ la[29:24] ^ la[35:30] ^ la[41:36]``.
+The tag is ``la[41:6]``, 36 bits, so tag and index together give back the full
+address. The fold spreads writes at a 4 KB stride over all sets (byte addresses
+0x0000, 0x1000 and 0x2000 fall in sets 0, 1 and 2). Aliases still exist, and
+byte addresses 0x0000 and 0x1040 both fall in set 0.
+
+Each set has four ways, one in each way macro. A way word names the tail entry
+of the pending chain for one line, and a way-valid flop per set and way (256 in
+all) says whether the word is in use.
+
+============ ======== ===========================================
+Way word     Bits     Content
+============ ======== ===========================================
+tag          [35:0]   ``la[41:6]``
+tail         [42:36]  Entry number of the chain's newest entry
+unused       [63:43]  Zero
+============ ======== ===========================================
+
+In the lookup cycle the four words and way-valid bits are compared with the
+line's tag. A hit names the tail entry E of the line's chain, and a miss takes
+the lowest free way of the set for a new chain.
+
+The lookup forwards by set, because the macro read at edge t misses the two
+allocations just ahead of it. For a line in lookup in cycle t:
+
+* The line one ahead is in the write stage and writes its way word at edge t+1.
+  If it allocates in the same set, its way counts as valid with its own tag and
+  new entry.
+* The line two ahead wrote its way word at edge t, the same edge as our read, so
+  the macro returns a corrupt word for that way. A register holding the last way
+  write replaces that way's word when the set matches. Its way-valid bit is
+  already in the flops.
+
+The set comparisons are made in the index stage against the lines then in
+lookup and write, registered, and qualified by those lines' registered outcomes,
+so a squashed line forwards nothing. The forward muxes sit on the macro output
+ahead of the tag compare.
+
+Entry store
+-----------
+
+An entry holds one line. Its data and masks are in macros and its control state
+in flops. Control state that a one-cycle decision reads is never kept in a
+macro.
+
+================ ===== ===========================================================
+Entry flop       Bits  Meaning
+================ ===== ===========================================================
+valid            1     Allocated and not yet freed.
+closed           1     No longer takes merges.
+granted          1     Granted to the output queue.
+head             1     Oldest ungranted entry of its chain.
+strict           1     Opened by a write without relaxed ordering.
+has_next, next   1, 7  Link to the next entry of the chain.
+epoch            4     Ordering epoch.
+set, way         6, 2  Back-pointer to the way word, for the way-valid clear.
+================ ===== ===========================================================
+
+The ten store macros are addressed by entry number.
+
+================ ===================================================================
+Macro            Word
+================ ===================================================================
+Data k (0 to 7)  Line bytes 8k to 8k+7. The write mask is the byte-valid bits
+                 expanded to eight bits each, on allocation and on merge alike.
+Byte mask        Bit i is 1 when byte i holds data. On allocation the word is written
+                 whole with the line's byte-valid bits. On a merge the write mask is
+                 the line's byte-valid bits and the data all ones.
+Line address     ``[41:0]`` line address, ``[57:42]`` requester ID, ``[58]`` relaxed
+                 flag, ``[63:59]`` zero. Written on allocation only.
+================ ===================================================================
+
+The line address macro holds no epoch. Only the scheduler uses the epoch, and it
+needs it in the same cycle for every entry, so the epoch lives in the entry
+flops. The requester ID and relaxed flag are kept for ``axi_awuser``, which
+carries them as ``{ro, rid}`` so that the fabric keeps the origin and ordering
+attribute of each write.
+
+The free list is a vector of 128 flops. The store registers the lowest free
+entry and the free count one cycle ahead, accounting for the allocation and
+frees of the current edge, so no priority encoder sits in the lookup or write
+paths.
+
+Ordering and merge rules
+------------------------
+
+Open and closed
+~~~~~~~~~~~~~~~
+
+An entry is open from its allocation until the first edge at which it could be
+picked, meaning eligible, with output-queue credit and no configuration hold.
+From that edge it is closed. A lookup in cycle t treats an entry as open only if
+it is valid, not closed and not pickable in cycle t. An entry that the write
+stage is allocating in cycle t counts as open, with the write stage's strict
+flag.
+
+This closes an entry one edge before its earliest read. A merge decided in
+cycle t writes the store macros at edge t+2, and an entry that is pickable in
+cycle t can be granted at edge t+1 and read at edge t+2. The rule keeps that
+merge out. Under AXI back-pressure no entry is pickable, so entries stay open
+and keep merging.
+
+Merge rule
+~~~~~~~~~~
+
+A line merges into its tail entry E when E is open and either the line is
+relaxed, or E is strict and E is the newest entry in the store. E is the newest
+when the write stage is allocating E in that cycle, or when the write stage is
+allocating nothing and E was the last entry allocated. An allocation in the
+write stage for another line counts as newer than E. Without that, a strict
+write could merge into E while another set's write is being allocated, and then
+leave ahead of it.
+
+Otherwise the line takes a new entry. On a hit it is appended behind E in the
+same way, and the way word's tail becomes the new entry. On a miss it starts a
+new chain in the lowest free way of the set.
+
+Chains and heads
+~~~~~~~~~~~~~~~~
+
+When the write stage appends entry F behind E and E is still valid, it sets E's
+link to F. F becomes the head of its chain when E is no longer valid, is already
+granted, or is granted at the same edge. A new chain's entry is always its head.
+When an entry is granted and has a successor, the successor becomes the head.
+Without the same-edge case, an entry appended behind a predecessor granted on
+that edge would never become a head, and its epoch would never drain.
+
+Epochs
+~~~~~~
+
+The lookup stage keeps a 4-bit current epoch. A strict allocation increments it
+at the lookup edge and its entry takes the new value, and every other allocation
+takes the current value. The scheduler keeps a counter of ungranted entries for
+each of the 16 epochs, incremented at allocation and decremented at grant.
+
+An entry is eligible when it is valid, ungranted and the head of its chain and,
+if it is strict with epoch k, when the counter of epoch k-1 is zero. A strict
+entry of epoch k-1 can only have been granted after epoch k-2 had drained, so a
+zero counter at k-1 means every older entry has been granted. Strict writes to
+different lines can therefore issue back to back.
+
+A strict line waits, by replay, while the counter of epoch k+1 is non-zero,
+where k is the current epoch. Epoch k+1 is the oldest name in use, so this wait
+keeps the 4-bit epoch from wrapping onto a live one. When 15 older strict
+writes are still waiting, the next strict write waits until the oldest epoch
+drains.
+
+Frees and way-valid
+~~~~~~~~~~~~~~~~~~~
+
+An entry is freed at the edge after its response is taken. If it has no
+successor and the write stage is not appending behind it in that cycle, it is
+still its chain's tail, and its way-valid bit is cleared through the
+back-pointer. An append or a new chain sets the way-valid bit, and a set wins
+over a clear of the same bit on the same edge. A line that hit a tail freed
+while it was in lookup therefore appends behind it, becomes the head of its
+chain, and keeps the way valid for the next write to the line.
+
+Scheduler and output queue
+--------------------------
+
+The scheduler picks one entry a cycle among those that are eligible, with
+output-queue credit and no configuration hold, by round robin over the entry
+numbers, and registers the grant. The granted entry's number drives the read
+address of the store macros in the issue cycle, and its data, mask and address
+are written into an output-queue slot at the end of the read cycle.
+
+The output queue has 4 slots with separate AW and W valid flags and read
+pointers. ``axi_awready`` and ``axi_wready`` act in the same cycle on those
+flags and pointers and on the enables of about ten clock gates over the queue's
+slices, never on the data flops directly. After the 590 ps input budget and
+the clock gate's setup, this path has about 510 ps. A slot is released when both
+its address and its data have been taken, so either channel can run up to four
+lines ahead of the other.
+
+The scheduler holds a credit counter, 4 at reset, which drops by one at each
+grant and rises by one at each slot release. The depth follows from the credit
+loop. A grant registered at edge g fills its slot at edge g+2, the earliest
+handshake is at edge g+3, and the released credit is counted at that edge, so
+it allows a new grant at edge g+4. Four grants are in flight over that loop, and
+4 slots sustain one line per cycle.
+
+Each grant pushes its entry number into an issue-order list of 128 entries.
+Every response pops the oldest and frees that entry, whatever ``axi_bid`` says,
+because every write uses one AXI ID and the fabric returns responses in issue
+order. SLVERR and DECERR free the entry too and are counted. A response with no
+write outstanding is ignored.
+
+Configuration hold
+------------------
+
+Every register is in the core domain. An AHB transfer reaches it through the
+four-phase handshake, and ``ahb_hreadyout`` stays low until the acknowledge
+returns, about 8 ``hclk`` cycles.
+
+A write to ``CFG`` changes the AXI ID, cache and protection fields, which must
+not change under a waiting address or while responses are outstanding. The
+write is therefore held pending, which stops new grants. Entries stay open and
+lines keep arriving and merging. The setting is applied when no grant is in the
+issue or read stage, the output queue is empty and no response is outstanding.
+Only then is the AHB write acknowledged and granting resumes. Applying the
+setting whenever the block falls idle would not be enough, since under
+continuous traffic it might never fall idle.
+
+Resets
+------
+
+Each reset acts on its own domain only.
+
+``rst_n`` resets the core. ``iwb_reset_sync`` passes it through three plain
+flops, synchronized at both assertion and release, because the core flops take
+reset through their data inputs. An asynchronous assertion could reach some
+flops inside their setup window, and ``pcie_wr_ready`` could go metastable and
+take a beat into logic in reset. The synchronizer's ``ready_allow`` output, from
+its second and third stages, forces ``pcie_wr_ready`` low one cycle before the
+core is reset and keeps it low until after release. It also gates
+``axi_awvalid`` and ``axi_wvalid``, which fall within two cycles of ``rst_n``
+falling. The fabric's AXI port shares ``rst_n``, as the integration notes
+require. In ``test_mode`` the synchronizer is bypassed and ``rst_n`` drives the
+core reset directly. Lines held in the store are lost, configuration and
+counters return to their reset values, and a BIST run stops. A TAP BIST request
+that is still held is served after the release.
+
+``ahb_hresetn`` is used directly as the synchronous reset of the ``hclk`` logic
+and is timed as an AHB input, so an access in the first cycle after release is
+taken. ``ahb_hreadyout`` is high during reset. If the reset cuts off a handshake,
+the ``hclk`` side waits for the acknowledge to fall before it raises a new
+request.
+
+``trst_n`` resets the TAP controller, the instruction register and the TAP's
+BIST request flop asynchronously, so it works with ``tck`` stopped. These are
+plain flops and stay out of the chains. Every other flop has a synchronous reset
+or none, because no ASAP7 scan flop has an asynchronous one. A run in progress
+completes, and its result stays readable from AHB.
+
+Memory BIST
+-----------
+
+A BIST start from AHB or the TAP is a drain request. The ingress stops taking
+beats at once. The BIST takes the macros only when all of these hold:
+
+* no beat is in the ingress input register and no final residue line is waiting
+  (the residue of an unfinished write may stay),
+* the line queue and the index, lookup and write stages are empty,
+* no entry is valid,
+* no response is outstanding.
+
+During the run the BIST-active flop switches every wrapper to the BIST port
+inputs, and all 14 macros are tested at once through both ports at the core
+clock. Each element of March C- reads address a through the read port while the
+write port writes address a-1, so an element of reads and writes takes about
+N+1 cycles for N words. A read never meets a write to the same address on one
+edge. The 64-word ways take part for addresses 0 to 63 and are idle for the
+rest of each element.
+
+The run makes three passes:
+
+1. March C- with a solid background, ``w0``, ``r0 w1`` up, ``r1 w0`` up,
+   ``r0 w1`` down, ``r1 w0`` down, ``r0``.
+2. March C- with a checkerboard background (0x5555... at even addresses and its
+   inverse at odd ones).
+3. A write of 128 words from a 64-bit LFSR, then a read that restarts the LFSR
+   from its seed and compares. The LFSR is maximal length with taps at bits 64,
+   63, 61 and 60, in the form given in "A test data compression method based on
+   LFSR state correlation", section 1.1.
+
+Each March C- pass takes about 6N = 768 cycles and the LFSR pass 2N = 256, so a
+run takes about 2 x 768 + 256 = 1,792 cycles plus a few cycles of pipeline. That
+is about 1,800 cycles against the specification's limit of 20,000. The bench
+reports it as ``bist_cycles``, and ``BIST_CYCLES`` counts it from taking the
+macros to done.
+
+Each wrapper compares its read data with the expected word and registers a fail
+bit, which the BIST collects into the fail map. After the run the store is
+empty and all control state is in flops, so no reset is needed and the block
+resumes taking beats.
+
+Scan
+----
+
+Every functional flop is a scan flop except the TAP controller, the instruction
+register, the TAP's BIST request flop and the reset synchronizer. These stay out
+of the chains so that test control holds while the chains shift. There are 16
+chains with lengths within 2% of each other, stitched by placement so that no
+scan connection is longer than 30 um. Wherever a chain passes from one clock
+domain to another, a ``DLLx1`` lockup latch on the launching clock holds the
+bit for half a cycle. ``scan_en`` is also the test enable of every clock gate,
+and ``test_mode`` is static. The chains are stitched after synthesis, so the RTL
+leaves ``scan_in`` unread and ``scan_out`` low.
+
+Sizes and margins
+-----------------
+
+Lookup cycle
+~~~~~~~~~~~~
+
+The lookup cycle is the critical one. The way words arrive after the macro's
+218 ps access, and the compare, way select, forwarding and merge decision must
+finish within the same cycle.
+
+=========================================== ===========
+Item                                        ps
+=========================================== ===========
+Period                                      1176
+Setup uncertainty                           -35
+Macro access, 218 ps with a 10% derate      -240
+Scan-flop setup                             about -38
+Derate on the unshared clock path           -15 to -45
+Left for logic                              818 to 848
+=========================================== ===========
+
+That leaves about 820 ps at the worst end. The logic carries its own 5% derate,
+so about 790 ps of SS logic delay fits, for a 36-bit compare, a four-way select,
+the forward muxes and the merge decision. The macro timing rests on the kit's
+typical-only Liberty, so these figures are estimates. SLVT cells, at most 32% of
+all cells, are kept for this path and the AXI ready paths.
+
+Ports
+~~~~~
+
+Every port is registered at the boundary, with a buffer on every port that
+switches. The AXI readies drive only the flags, pointers and clock-gate enables
+described above.
+
+=============== ======== ============ ============================================
+Port group      Period   Outside      Left inside, after uncertainty
+=============== ======== ============ ============================================
+PCIe in         1176 ps  470 ps       671 ps
+PCIe out        1176 ps  500 ps       641 ps
+AXI in and out  1176 ps  590 ps       551 ps
+AHB in and out  2.5 ns   1.25 ns      1.175 ns
+TAP             20 ns    10 ns        9.9 ns (func, bist)
+Every pin       10 ns    4.5 ns       5.4 ns (shift)
+=============== ======== ============ ============================================
+
+``tap_tdo`` is launched on the rising edge of ``tck``, which gives the 10 ns
+outside budget a full period.
+
+Queues
+~~~~~~
+
+The line queue has 5 slots and the output queue 4 slots, from the loops derived
+above. Both are sized for one line per cycle with no slack, so a register added
+to either loop needs one more slot.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification's limit is under 3% per rail at 1.25 times the peak workload
+power. Static drop scales with current, so that is 2.4% at the workload's own
+power, which is what the sign-off check measures. The workload is full-rate unmerged lines in and out with every macro active,
+and each macro is assumed to draw 2 mW, 28 mW in all. The planning estimate for
+the whole block is about 2.7 W/mm2, about 66 mW over the core. The block's
+bumps fall on a 50 um grid per rail, which over 313 by 78 um gives six or seven
+columns and one or two rows of each rail. The worst drop is expected in the
+macro row between bump rows. The macro power and the block power are estimates
+until the workload run gives the activity.
+
+Cells and flops
+~~~~~~~~~~~~~~~
+
+================================= ========
+Part                              Flops
+================================= ========
+Ingress and residue               1,300
+Line queue, 5 slots of 635 bits   3,200
+Lookup stages and way-valid       600
+Entry flops and free list         3,250
+Scheduler                         150
+Output queue and issue list       3,500
+Registers, BIST and TAP           700
+Total                             12,700
+================================= ========
+
+Without the line queue's four slots beyond a single skid register the count
+would be about 10,000. With them it is about 12,700. At 0.36 um2 for a scan flop that is about
+4,600 um2, and with the logic, clock gates and buffers about 8,000 um2 of cells
+and about 50,000 instances after layout. The specification allows up to 100,000
+synthesized cells. The chains are about 800 flops long, and hold buffers must
+stay under 8% of the cell area, about 640 um2. The number of lookup ways (2 to
+4) is set after the first synthesis count.
+
+Protocol models
+---------------
+
+The protocol models are in ``model/`` and their results in ``model/README.rst``.
