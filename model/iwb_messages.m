@@ -81,7 +81,7 @@ var
   response_count: entry_count_t;
   accepted: array [line_t] of id_t;
 
--- helpers
+-- functions
 
 function eligible(e: entry_t): boolean;
 begin
