@@ -1,0 +1,261 @@
+// AXI4 write master. Lines read from the store land in a four-slot output
+// queue, and the AW and W channels each walk the queue with their own read
+// pointer and pending flags, so either channel can run ahead and the raw
+// ready inputs touch only the flags and pointers. A slot goes back to the
+// scheduler once both its address and its data have been taken. Entry
+// numbers are kept in issue order, and each write response frees the oldest.
+module iwb_axi_master (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         link_up,
+
+  // line read from the store
+  input  logic         rd_valid,
+  input  logic [6:0]   rd_entry,
+  input  logic [511:0] rd_data,
+  input  logic [63:0]  rd_mask,
+  input  logic [41:0]  rd_la,
+  input  logic [15:0]  rd_rid,
+  input  logic         rd_ro,
+
+  // configuration
+  input  logic [3:0]   cfg_axi_id,
+  input  logic [3:0]   cfg_awcache,
+  input  logic [2:0]   cfg_awprot,
+
+  // AXI write address
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [3:0]   axi_awid,
+  output logic [47:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic [2:0]   axi_awsize,
+  output logic [1:0]   axi_awburst,
+  output logic [3:0]   axi_awcache,
+  output logic [2:0]   axi_awprot,
+  output logic [16:0]  axi_awuser,
+
+  // AXI write data
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  output logic [511:0] axi_wdata,
+  output logic [63:0]  axi_wstrb,
+  output logic         axi_wlast,
+
+  // AXI write response
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+  // responses come back in issue order, so the ID is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]   axi_bid,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]   axi_bresp,
+
+  // to the scheduler and the store
+  output logic         oq_release,
+  output logic         free_valid,
+  output logic [6:0]   free_entry,
+
+  // status and events
+  output logic         outstanding,
+  output logic         ev_issued,
+  output logic         ev_error,
+  output logic [1:0]   error_resp
+);
+
+  localparam int SLOTS = 4;
+  localparam int FIFO_DEPTH = 128;
+
+  // output queue slices
+  logic [511:0] slot_data [SLOTS];
+  logic [63:0]  slot_strb [SLOTS];
+  logic [41:0]  slot_la   [SLOTS];
+  logic [15:0]  slot_rid  [SLOTS];
+  logic         slot_ro   [SLOTS];
+  logic [SLOTS-1:0] slot_load;
+  logic [SLOTS-1:0] slot_clk;
+
+  logic [1:0]       write_pointer_q;
+  logic [1:0]       aw_pointer_q;
+  logic [1:0]       w_pointer_q;
+  logic [SLOTS-1:0] aw_pending_q;
+  logic [SLOTS-1:0] w_pending_q;
+  logic             aw_handshake;
+  logic             w_handshake;
+
+  // response tracking
+  logic [6:0]   entry_fifo_q [FIFO_DEPTH];
+  logic [6:0]   fifo_write_q;
+  logic [6:0]   fifo_read_q;
+  logic [7:0]   fifo_count_q;
+  logic [7:0]   fifo_count_next;
+  logic [7:0]   awaiting_q;
+  logic         response_taken;
+
+  logic         issued_q;
+  logic         error_q;
+  logic [1:0]   error_resp_q;
+  logic         free_valid_q;
+  logic [6:0]   free_entry_q;
+  logic         outstanding_q;
+  logic [SLOTS-1:0] aw_pending_next;
+  logic [SLOTS-1:0] w_pending_next;
+
+  // slot load
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_load[slot] = rd_valid && (write_pointer_q == 2'(slot));
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic [511:0] data_q;
+    logic [63:0]  strb_q;
+    logic [41:0]  la_q;
+    logic [15:0]  rid_q;
+    logic         ro_q;
+
+    iwb_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      data_q <= rd_data;
+      strb_q <= rd_mask;
+      la_q   <= rd_la;
+      rid_q  <= rd_rid;
+      ro_q   <= rd_ro;
+    end
+
+    assign slot_data[slot] = data_q;
+    assign slot_strb[slot] = strb_q;
+    assign slot_la[slot]   = la_q;
+    assign slot_rid[slot]  = rid_q;
+    assign slot_ro[slot]   = ro_q;
+  end
+
+  // Valid outputs drop as soon as the reset synchronizer starts a core
+  // reset, one cycle before the flags themselves are cleared.
+  assign aw_handshake = axi_awvalid && axi_awready;
+  assign w_handshake  = axi_wvalid && axi_wready;
+
+  // address channel
+  assign axi_awvalid = aw_pending_q[aw_pointer_q] && link_up;
+  assign axi_awid    = cfg_axi_id;
+  assign axi_awaddr  = {slot_la[aw_pointer_q], 6'd0};
+  assign axi_awlen   = 8'd0;
+  assign axi_awsize  = 3'b110;
+  assign axi_awburst = 2'b01;
+  assign axi_awcache = cfg_awcache;
+  assign axi_awprot  = cfg_awprot;
+  assign axi_awuser  = {slot_ro[aw_pointer_q], slot_rid[aw_pointer_q]};
+
+  // data channel
+  assign axi_wvalid = w_pending_q[w_pointer_q] && link_up;
+  assign axi_wdata  = slot_data[w_pointer_q];
+  assign axi_wstrb  = slot_strb[w_pointer_q];
+  assign axi_wlast  = 1'b1;
+
+  // A slot is released when the second of its two handshakes happens. Both
+  // can complete only for the same slot in one cycle, so at most one slot
+  // is released a cycle.
+  assign oq_release = (aw_handshake && (!w_pending_q[aw_pointer_q] || (w_handshake && (w_pointer_q == aw_pointer_q)))) || (w_handshake && !aw_pending_q[w_pointer_q]);
+
+  always_comb begin
+    aw_pending_next = aw_pending_q;
+    w_pending_next  = w_pending_q;
+    if (aw_handshake) begin
+      aw_pending_next[aw_pointer_q] = 1'b0;
+    end
+    if (w_handshake) begin
+      w_pending_next[w_pointer_q] = 1'b0;
+    end
+    if (rd_valid) begin
+      aw_pending_next[write_pointer_q] = 1'b1;
+      w_pending_next[write_pointer_q]  = 1'b1;
+    end
+  end
+
+  // queue flags and pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= 2'd0;
+      aw_pointer_q    <= 2'd0;
+      w_pointer_q     <= 2'd0;
+      aw_pending_q    <= '0;
+      w_pending_q     <= '0;
+    end else begin
+      aw_pending_q <= aw_pending_next;
+      w_pending_q  <= w_pending_next;
+      if (rd_valid) begin
+        write_pointer_q <= write_pointer_q + 2'd1;
+      end
+      if (aw_handshake) begin
+        aw_pointer_q <= aw_pointer_q + 2'd1;
+      end
+      if (w_handshake) begin
+        w_pointer_q <= w_pointer_q + 2'd1;
+      end
+    end
+  end
+
+  // A response counts only against an address already taken, so a stray
+  // response cannot free an entry that has not been issued.
+  assign response_taken = axi_bvalid && axi_bready && (awaiting_q != 8'd0);
+
+  // entry numbers in issue order
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      entry_fifo_q[fifo_write_q] <= rd_entry;
+    end
+  end
+
+  assign fifo_count_next = fifo_count_q + 8'(rd_valid) - 8'(response_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_write_q  <= 7'd0;
+      fifo_read_q   <= 7'd0;
+      fifo_count_q  <= 8'd0;
+      awaiting_q    <= 8'd0;
+      free_valid_q  <= 1'b0;
+      issued_q      <= 1'b0;
+      error_q       <= 1'b0;
+      outstanding_q <= 1'b0;
+    end else begin
+      fifo_count_q  <= fifo_count_next;
+      awaiting_q    <= awaiting_q + 8'(aw_handshake) - 8'(response_taken);
+      free_valid_q  <= response_taken;
+      issued_q      <= aw_handshake;
+      error_q       <= response_taken && axi_bresp[1];
+      outstanding_q <= (fifo_count_next != 8'd0) || (|aw_pending_next) || (|w_pending_next);
+      if (rd_valid) begin
+        fifo_write_q <= fifo_write_q + 7'd1;
+      end
+      if (response_taken) begin
+        fifo_read_q <= fifo_read_q + 7'd1;
+      end
+    end
+  end
+
+  // freed entry and error code
+  always_ff @(posedge clk) begin
+    if (response_taken) begin
+      free_entry_q <= entry_fifo_q[fifo_read_q];
+      error_resp_q <= axi_bresp;
+    end
+  end
+
+  assign axi_bready  = link_up;
+  assign free_valid  = free_valid_q;
+  assign free_entry  = free_entry_q;
+  assign outstanding = outstanding_q;
+  assign ev_issued   = issued_q;
+  assign ev_error    = error_q;
+  assign error_resp  = error_resp_q;
+
+endmodule
