@@ -18,29 +18,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "tck", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ahb_hresetn", "active": "low", "sync": true},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "punakha_iwb_tb",
-    "files": ["tb/iwb_ref_model.sv", "tb/iwb_stimulus.sv", "tb/punakha_iwb_tb.sv"],
+    "files": [
+      "tb/iwb_ref_model.sv",
+      "tb/iwb_stimulus.sv",
+      "tb/punakha_iwb_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"],
-    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering +seed=1",
+      "+test=ordering +seed=2",
+      "+test=axi_stalls",
+      "+test=resets",
+      "+test=registers",
+      "+test=tap",
+      "+test=bist",
+      "+test=bist_fault +stuck_inst=u_data5 +stuck_bit=17 +stuck_value=1"
+    ],
+    "seconds": 6,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/iwb_ref_model.sv",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

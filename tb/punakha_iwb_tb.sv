@@ -1,0 +1,1998 @@
+`timescale 1ns/1ps
+// Punakha-IWB top-level testbench, one test per +test= run
+// Clock periods and reset offsets are reals, so delays are only known at run time.
+/* verilator lint_off ZERODLY */
+module punakha_iwb_tb;
+  import iwb_ref_model_pkg::*;
+  import iwb_stimulus_pkg::*;
+
+  localparam real HCLK_PERIOD = 2.5;
+  localparam real TCK_PERIOD = 20.0;
+  localparam real INPUT_DELAY = 0.1;
+
+  // register map
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CFG         = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+  localparam logic [11:0] REG_BIST_CTRL   = 12'h00C;
+  localparam logic [11:0] REG_BIST_STATUS = 12'h010;
+  localparam logic [11:0] REG_BIST_CYCLES = 12'h014;
+  localparam logic [11:0] REG_CNT_WRITES  = 12'h020;
+  localparam logic [11:0] REG_CNT_LINES   = 12'h024;
+  localparam logic [11:0] REG_CNT_MERGES  = 12'h028;
+  localparam logic [11:0] REG_CNT_ISSUED  = 12'h02C;
+  localparam logic [11:0] REG_ERR_COUNT   = 12'h030;
+  localparam logic [11:0] REG_CNT_REPLAYS = 12'h034;
+  localparam logic [11:0] REG_CNT_CLEAR   = 12'h038;
+  localparam logic [11:0] REG_ERR_INFO    = 12'h03C;
+
+  localparam logic [31:0] ID_VALUE     = 32'h0B0E0100;
+  localparam logic [31:0] CFG_RESET    = 32'h00000030;
+  localparam logic [31:0] IDCODE_VALUE = 32'h0B0E0001;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE      = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL   = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS      = 4'b1111;
+
+  localparam int unsigned AHB_TIMEOUT = 6000;
+
+  // clocks and resets
+  real         clk_period;
+  logic        clk;
+  logic        hclk;
+  logic        tck;
+  bit          tck_running;
+  logic        rst_n;
+  logic        hresetn_drive;
+  logic        trst_n;
+
+  // PCIe write stream
+  logic         pcie_valid_drive;
+  logic         pcie_sop_drive;
+  logic         pcie_eop_drive;
+  logic [47:0]  pcie_addr_drive;
+  logic [511:0] pcie_data_drive;
+  logic [63:0]  pcie_be_drive;
+  logic [15:0]  pcie_rid_drive;
+  logic         pcie_ro_drive;
+  wire          pcie_wr_valid;
+  wire          pcie_wr_ready;
+  wire          pcie_wr_sop;
+  wire          pcie_wr_eop;
+  wire [47:0]   pcie_wr_addr;
+  wire [511:0]  pcie_wr_data;
+  wire [63:0]   pcie_wr_be;
+  wire [15:0]   pcie_wr_rid;
+  wire          pcie_wr_ro;
+
+  // AXI write port
+  logic         awready_drive;
+  logic         wready_drive;
+  logic         bvalid_drive;
+  logic [3:0]   bid_drive;
+  logic [1:0]   bresp_drive;
+  wire          awready_delayed;
+  wire          wready_delayed;
+  wire          bvalid_delayed;
+  wire          axi_awvalid;
+  wire          axi_awready;
+  wire [3:0]    axi_awid;
+  wire [47:0]   axi_awaddr;
+  wire [7:0]    axi_awlen;
+  wire [2:0]    axi_awsize;
+  wire [1:0]    axi_awburst;
+  wire [3:0]    axi_awcache;
+  wire [2:0]    axi_awprot;
+  wire [16:0]   axi_awuser;
+  wire          axi_wvalid;
+  wire          axi_wready;
+  wire [511:0]  axi_wdata;
+  wire [63:0]   axi_wstrb;
+  wire          axi_wlast;
+  wire          axi_bvalid;
+  wire          axi_bready;
+  wire [3:0]    axi_bid;
+  wire [1:0]    axi_bresp;
+
+  // AHB-Lite
+  logic         ahb_hsel_drive;
+  logic [11:0]  ahb_haddr_drive;
+  logic [1:0]   ahb_htrans_drive;
+  logic         ahb_hwrite_drive;
+  logic [2:0]   ahb_hsize_drive;
+  logic [31:0]  ahb_hwdata_drive;
+  wire          ahb_hresetn;
+  wire          ahb_hsel;
+  wire [11:0]   ahb_haddr;
+  wire [1:0]    ahb_htrans;
+  wire          ahb_hwrite;
+  wire [2:0]    ahb_hsize;
+  wire [31:0]   ahb_hwdata;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire [31:0]   ahb_hrdata;
+  wire          ahb_hresp;
+
+  // TAP and scan
+  logic         tap_tms;
+  logic         tap_tdi;
+  wire          tap_tdo;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  wire  [15:0]  scan_out;
+
+  // Inputs change a little after the edge that launches them, as from a flop
+  // outside, so no input races the edge inside the design.
+  assign #(INPUT_DELAY) pcie_wr_valid = pcie_valid_drive;
+  assign #(INPUT_DELAY) pcie_wr_sop = pcie_sop_drive;
+  assign #(INPUT_DELAY) pcie_wr_eop = pcie_eop_drive;
+  assign #(INPUT_DELAY) pcie_wr_addr = pcie_addr_drive;
+  assign #(INPUT_DELAY) pcie_wr_data = pcie_data_drive;
+  assign #(INPUT_DELAY) pcie_wr_be = pcie_be_drive;
+  assign #(INPUT_DELAY) pcie_wr_rid = pcie_rid_drive;
+  assign #(INPUT_DELAY) pcie_wr_ro = pcie_ro_drive;
+  assign #(INPUT_DELAY) awready_delayed = awready_drive;
+  assign #(INPUT_DELAY) wready_delayed = wready_drive;
+  assign #(INPUT_DELAY) bvalid_delayed = bvalid_drive;
+  assign #(INPUT_DELAY) axi_bid = bid_drive;
+  assign #(INPUT_DELAY) axi_bresp = bresp_drive;
+  assign #(INPUT_DELAY) ahb_hresetn = hresetn_drive;
+  assign #(INPUT_DELAY) ahb_hsel = ahb_hsel_drive;
+  assign #(INPUT_DELAY) ahb_haddr = ahb_haddr_drive;
+  assign #(INPUT_DELAY) ahb_htrans = ahb_htrans_drive;
+  assign #(INPUT_DELAY) ahb_hwrite = ahb_hwrite_drive;
+  assign #(INPUT_DELAY) ahb_hsize = ahb_hsize_drive;
+  assign #(INPUT_DELAY) ahb_hwdata = ahb_hwdata_drive;
+
+  // the fabric's port shares rst_n
+  assign axi_awready = awready_delayed & rst_n;
+  assign axi_wready = wready_delayed & rst_n;
+  assign axi_bvalid = bvalid_delayed & rst_n;
+
+  // one slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  punakha_iwb dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .pcie_wr_valid (pcie_wr_valid),
+    .pcie_wr_ready (pcie_wr_ready),
+    .pcie_wr_sop   (pcie_wr_sop),
+    .pcie_wr_eop   (pcie_wr_eop),
+    .pcie_wr_addr  (pcie_wr_addr),
+    .pcie_wr_data  (pcie_wr_data),
+    .pcie_wr_be    (pcie_wr_be),
+    .pcie_wr_rid   (pcie_wr_rid),
+    .pcie_wr_ro    (pcie_wr_ro),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awid      (axi_awid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_awcache   (axi_awcache),
+    .axi_awprot    (axi_awprot),
+    .axi_awuser    (axi_awuser),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .tap_tms       (tap_tms),
+    .tap_tdi       (tap_tdi),
+    .tap_tdo       (tap_tdo),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+
+  iwb_ref_model    model;
+  string           test_name;
+  int unsigned     seed;
+  int unsigned     bench_errors;
+  longint unsigned watchdog_cycles;
+  longint unsigned core_cycle;
+  longint unsigned hclk_cycle;
+  bit              finishing;
+
+  // the fabric draws from its own generator, apart from the stimulus
+  iwb_stimulus     stimulus;
+  longint unsigned fabric_state;
+
+  function automatic int unsigned fabric_below(int unsigned limit);
+    fabric_state ^= fabric_state << 13;
+    fabric_state ^= fabric_state >> 7;
+    fabric_state ^= fabric_state << 17;
+    if (limit == 0) return 0;
+    return int'(fabric_state % longint'(limit));
+  endfunction
+
+  function automatic void bench_error(string text);
+    bench_errors++;
+    if (bench_errors <= 30) $display("ERROR cycle %0d bench: %s", core_cycle, text);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // PCIe source
+
+  pcie_beat_t      pcie_current;
+  bit              pcie_presented;
+  int unsigned     pcie_gap_left;
+  bit              pcie_gap_loaded;
+
+  longint unsigned beats_taken;
+  longint unsigned writes_taken;
+  longint unsigned beats_in_reset;
+  longint unsigned last_eop_cycle;
+  bit              measure_latency;
+  longint unsigned latency_start;
+  longint unsigned latency_result;
+  bit              latency_seen;
+  longint unsigned stop_check_from;
+  bit              stop_check;
+  longint unsigned stopped_beats[$];
+  longint unsigned busy_read_start;
+
+  // ---------------------------------------------------------------------------
+  // AXI fabric
+
+  typedef struct {
+    longint unsigned due;
+    logic [1:0]      resp;
+    logic [3:0]      id;
+    bit              stray;
+  } response_t;
+
+  int unsigned     aw_stall_pct;
+  int unsigned     w_stall_pct;
+  bit              aw_hold;
+  bit              w_hold;
+  int unsigned     b_delay_min;
+  int unsigned     b_delay_max;
+  int unsigned     b_error_pct;
+  bit              stray_request;
+
+  logic [3:0]      aw_waiting_ids[$];
+  int unsigned     w_unpaired;
+  response_t       responses[$];
+  longint unsigned aw_handshakes;
+  longint unsigned w_handshakes;
+  longint unsigned b_handshakes;
+  longint unsigned error_responses;
+  logic [1:0]      first_error;
+  bit              error_seen;
+  longint unsigned stray_sent;
+
+  // CFG fields expected on AW: {AWPROT, AWCACHE, AXI_ID}
+  logic [10:0]     cfg_in_force;
+  logic [10:0]     cfg_next;
+  bit              cfg_pending;
+  longint unsigned cfg_switch_cycle;
+
+  // throughput window
+  longint unsigned window_start;
+  longint unsigned window_end;
+  longint unsigned window_lines_in;
+  longint unsigned window_lines_out;
+  realtime         window_start_time;
+  realtime         window_end_time;
+
+  function automatic int unsigned outstanding();
+    return aw_waiting_ids.size() + w_unpaired + responses.size();
+  endfunction
+
+  function automatic void fabric_reset();
+    aw_waiting_ids.delete();
+    w_unpaired = 0;
+    responses.delete();
+    awready_drive = 1'b0;
+    wready_drive = 1'b0;
+    bvalid_drive = 1'b0;
+  endfunction
+
+  function automatic void check_aw_fields();
+    logic [10:0] seen;
+    seen = {axi_awprot, axi_awcache, axi_awid};
+    if (seen == cfg_in_force) return;
+    if (cfg_pending && seen == cfg_next) begin
+      if (outstanding() != 0)
+        bench_error($sformatf("new CFG %h on AW while %0d issued writes wait for address, data or response",
+                              cfg_next, outstanding()));
+      cfg_in_force = cfg_next;
+      cfg_pending = 0;
+      cfg_switch_cycle = core_cycle;
+      return;
+    end
+    bench_error($sformatf("AW carries prot/cache/id %h, expected %h", seen, cfg_in_force));
+  endfunction
+
+  function automatic void fabric_edge();
+    axi_sample_t sample;
+    response_t   response;
+    int unsigned delay;
+
+    sample.awvalid = axi_awvalid;
+    sample.awready = axi_awready;
+    sample.awid = axi_awid;
+    sample.awaddr = axi_awaddr;
+    sample.awlen = axi_awlen;
+    sample.awsize = axi_awsize;
+    sample.awburst = axi_awburst;
+    sample.awcache = axi_awcache;
+    sample.awprot = axi_awprot;
+    sample.awuser = axi_awuser;
+    sample.wvalid = axi_wvalid;
+    sample.wready = axi_wready;
+    sample.wdata = axi_wdata;
+    sample.wstrb = axi_wstrb;
+    sample.wlast = axi_wlast;
+    model.axi_edge(sample);
+
+    // responses
+    if (bvalid_drive && axi_bready) begin
+      response = responses.pop_front();
+      bvalid_drive = 1'b0;
+      if (response.stray) begin
+        stray_sent++;
+      end else begin
+        b_handshakes++;
+        if (response.resp[1]) begin
+          error_responses++;
+          if (!error_seen) first_error = response.resp;
+          error_seen = 1;
+        end
+      end
+    end
+
+    if (axi_awvalid) check_aw_fields();
+    if (axi_awvalid && axi_awready) begin
+      aw_waiting_ids.push_back(axi_awid);
+      aw_handshakes++;
+    end
+    if (axi_wvalid && axi_wready) begin
+      w_unpaired++;
+      w_handshakes++;
+      if (core_cycle > window_start && core_cycle <= window_end) window_lines_out++;
+    end
+    while (aw_waiting_ids.size() != 0 && w_unpaired != 0) begin
+      delay = b_delay_min + fabric_below(b_delay_max - b_delay_min + 1);
+      response.due = core_cycle + longint'(delay);
+      response.id = aw_waiting_ids.pop_front();
+      response.resp = 2'b00;
+      if (b_error_pct != 0 && fabric_below(100) < b_error_pct) response.resp = fabric_below(2) != 0 ? 2'b11 : 2'b10;
+      else if (fabric_below(8) == 0) response.resp = 2'b01;
+      response.stray = 0;
+      w_unpaired--;
+      responses.push_back(response);
+    end
+    if (stray_request && outstanding() == 0 && !axi_awvalid && !axi_wvalid) begin
+      response.due = core_cycle;
+      response.id = 4'(fabric_below(16));
+      response.resp = 2'b10;
+      response.stray = 1;
+      responses.push_back(response);
+      stray_request = 0;
+    end
+    if (!bvalid_drive && responses.size() != 0 && responses[0].due <= core_cycle) begin
+      bvalid_drive = 1'b1;
+      bresp_drive = responses[0].resp;
+      bid_drive = responses[0].id;
+    end
+
+    awready_drive = !aw_hold && fabric_below(100) >= aw_stall_pct;
+    wready_drive = !w_hold && fabric_below(100) >= w_stall_pct;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core clock edge: PCIe source, fabric and reset checks
+
+  int unsigned     reset_edges;
+  int unsigned     release_edges;
+  bit              reset_timing;
+  bit              valid_before_fall;
+  bit              ready_before_fall;
+  int unsigned     ready_low_edge;
+  int unsigned     valid_low_edge;
+  bit              core_running;
+
+  function automatic void pcie_edge();
+    bit taken;
+    taken = pcie_presented && pcie_wr_ready;
+    if (taken) begin
+      if (!rst_n) beats_in_reset++;
+      if (stop_check && core_cycle >= stop_check_from) stopped_beats.push_back(core_cycle);
+      model.pcie_beat(pcie_current.sop, pcie_current.eop, pcie_current.addr, pcie_current.data,
+                      pcie_current.be, pcie_current.rid, pcie_current.ro);
+      beats_taken++;
+      if (pcie_current.eop) begin
+        writes_taken++;
+        last_eop_cycle = core_cycle;
+        if (measure_latency) begin
+          latency_start = core_cycle;
+          latency_seen = 0;
+        end
+      end
+      if (core_cycle > window_start && core_cycle <= window_end) window_lines_in++;
+      pcie_presented = 0;
+    end
+    if (measure_latency && !latency_seen && latency_start != 0 && axi_wvalid) begin
+      latency_result = core_cycle - latency_start;
+      latency_seen = 1;
+    end
+    if (!pcie_presented && stimulus.queue.size() != 0) begin
+      if (!pcie_gap_loaded) begin
+        pcie_gap_left = stimulus.queue[0].gap;
+        pcie_gap_loaded = 1;
+      end
+      if (pcie_gap_left != 0) begin
+        pcie_gap_left--;
+      end else begin
+        pcie_current = stimulus.queue.pop_front();
+        pcie_gap_loaded = 0;
+        pcie_presented = 1;
+        pcie_sop_drive = pcie_current.sop;
+        pcie_eop_drive = pcie_current.eop;
+        pcie_addr_drive = pcie_current.addr;
+        pcie_data_drive = pcie_current.data;
+        pcie_be_drive = pcie_current.be;
+        pcie_rid_drive = pcie_current.rid;
+        pcie_ro_drive = pcie_current.ro;
+      end
+    end
+    pcie_valid_drive = pcie_presented;
+  endfunction
+
+  // rst_n checks. The fall is asynchronous; edge n is the n-th rising edge
+  // after it, and the value seen at edge n was launched at edge n-1.
+  function automatic void reset_edge();
+    if (!rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+      core_running = 0;
+      if (reset_timing) begin
+        if (ready_before_fall && pcie_wr_ready === 1'b0 && ready_low_edge == 0) ready_low_edge = reset_edges;
+        if (valid_before_fall && axi_awvalid === 1'b0 && axi_wvalid === 1'b0 && valid_low_edge == 0)
+          valid_low_edge = reset_edges;
+        if (reset_edges >= 3 && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0))
+          bench_error($sformatf("AXI valids still high at edge %0d after rst_n fell (two cycles allowed)", reset_edges));
+        if (reset_edges >= 8 && pcie_wr_ready !== 1'b0)
+          bench_error($sformatf("pcie_wr_ready high at edge %0d after rst_n fell", reset_edges));
+        if (reset_edges == 8) begin
+          $display("INFO rst_n fell: pcie_wr_ready first seen low at edge %0d, AXI valids at edge %0d",
+                   ready_low_edge, valid_low_edge);
+          if (!ready_before_fall || !valid_before_fall)
+            bench_error("stimulus: ready and an AXI valid were not both high when rst_n fell");
+        end
+      end else if (reset_edges >= 12 && (pcie_wr_ready !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0)) begin
+        bench_error("pcie_wr_ready or an AXI valid high late in the core reset");
+      end
+    end else begin
+      if (reset_edges != 0) begin
+        if (pcie_wr_ready !== 1'b0) bench_error("pcie_wr_ready high at the first edge after rst_n rose");
+        reset_edges = 0;
+      end
+      release_edges++;
+      if (release_edges == 8) core_running = 1;
+      if (core_running && axi_bready !== 1'b1) bench_error("axi_bready low outside core reset");
+    end
+  endfunction
+
+  always @(negedge rst_n) begin
+    if (model != null && $realtime > 0) begin
+      model.core_reset_asserted();
+      ready_before_fall = pcie_wr_ready;
+      valid_before_fall = axi_awvalid | axi_wvalid;
+      ready_low_edge = 0;
+      valid_low_edge = 0;
+      cfg_in_force = CFG_RESET[10:0];
+      cfg_pending = 0;
+    end
+    fabric_reset();
+  end
+
+  always @(posedge rst_n) begin
+    if (model != null) model.core_reset_released();
+  end
+
+  always @(posedge clk) begin
+    core_cycle++;
+    model.cycle = core_cycle;
+    reset_edge();
+    pcie_edge();
+    if (rst_n) fabric_edge();
+    if (window_end != 0 && core_cycle == window_start) window_start_time = $realtime;
+    if (window_end != 0 && core_cycle == window_end) window_end_time = $realtime;
+    if (!finishing && (bench_errors + model.errors > 60)) begin
+      finishing = 1;
+      $display("BENCH FAIL: too many errors (%0d bench, %0d model)", bench_errors, model.errors);
+      $finish;
+    end
+    if (core_cycle > watchdog_cycles && !finishing) begin
+      finishing = 1;
+      $display("ERROR cycle %0d bench: watchdog expired in test %s", core_cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+
+  bit          hresetn_checks;
+  int unsigned hreset_edges;
+
+  always @(posedge hclk) begin
+    hclk_cycle++;
+    if (!ahb_hresetn) begin
+      hreset_edges++;
+      if (hreset_edges >= 2 && ahb_hreadyout !== 1'b1 && hresetn_checks)
+        bench_error("ahb_hreadyout low during ahb_hresetn");
+    end else begin
+      hreset_edges = 0;
+      if (hresetn_checks && ahb_hresp !== 1'b0) bench_error("ahb_hresp not OKAY");
+    end
+  end
+
+  // Call right after a rising edge of hclk; returns right after the edge that
+  // ends the data phase, or at once if ahb_hresetn cuts the transfer off.
+  task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic [1:0] trans, output logic [31:0] rdata, output bit done);
+    int unsigned waited;
+    done = 0;
+    rdata = '0;
+    ahb_hsel_drive = 1'b1;
+    ahb_haddr_drive = addr;
+    ahb_htrans_drive = trans;
+    ahb_hwrite_drive = write;
+    ahb_hsize_drive = 3'b010;
+    waited = 0;
+    @(posedge hclk);
+    while (ahb_hready !== 1'b1) begin
+      waited++;
+      if (waited > AHB_TIMEOUT) begin
+        bench_error($sformatf("AHB address phase to %h never taken", addr));
+        return;
+      end
+      @(posedge hclk);
+    end
+    ahb_hsel_drive = 1'b0;
+    ahb_htrans_drive = 2'b00;
+    ahb_hwrite_drive = 1'b0;
+    ahb_hwdata_drive = write ? wdata : 32'(stimulus.next());
+    waited = 0;
+    @(posedge hclk);
+    while (ahb_hready !== 1'b1) begin
+      if (!ahb_hresetn) return;
+      waited++;
+      if (waited > AHB_TIMEOUT) begin
+        bench_error($sformatf("AHB %s of %h never completed", write ? "write" : "read", addr));
+        return;
+      end
+      @(posedge hclk);
+    end
+    if (!ahb_hresetn) return;
+    rdata = ahb_hrdata;
+    done = 1;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data);
+    bit done;
+    ahb_transfer(0, addr, '0, 2'b10, data, done);
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          done;
+    ahb_transfer(1, addr, data, 2'b10, unused, done);
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] addr, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if (data !== expected) bench_error($sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  // CFG write, tracked so that AW fields are checked against it
+  task automatic cfg_write(input logic [31:0] value);
+    cfg_next = value[10:0];
+    cfg_pending = (value[10:0] != cfg_in_force);
+    ahb_write(REG_CFG, value);
+    if (cfg_pending) begin
+      cfg_in_force = cfg_next;
+      cfg_pending = 0;
+      cfg_switch_cycle = core_cycle;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TAP master
+
+  typedef enum int {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state;
+  bit         tap_checks;
+  realtime    last_tck_rise;
+
+  function automatic tap_state_t tap_next(tap_state_t state, logic tms);
+    case (state)
+      TEST_LOGIC_RESET: return tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        return tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        return tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return tms ? UPDATE_IR : SHIFT_IR;
+      default:          return tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) tap_state <= TEST_LOGIC_RESET;
+    else tap_state <= tap_next(tap_state, tap_tms);
+  end
+
+  always @(posedge tck) last_tck_rise = $realtime;
+
+  // TDO is launched on the rising edge and is 0 outside the shift states
+  always @(negedge tck) begin
+    if (tap_checks && trst_n && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tap_tdo !== 1'b0)
+      bench_error($sformatf("tap_tdo high outside Shift-DR and Shift-IR (state %s)", tap_state.name()));
+  end
+
+  always @(tap_tdo) begin
+    if (tap_checks && trst_n && $realtime != last_tck_rise)
+      bench_error("tap_tdo changed away from a rising edge of tck");
+  end
+
+  // one TCK cycle: TDO is sampled before the rising edge that takes TMS and TDI
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tck);
+    tdo = tap_tdo;
+    tap_tms = tms;
+    tap_tdi = tdi;
+  endtask
+
+  task automatic tap_idle(input int unsigned count);
+    bit unused;
+    repeat (count) tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit unused;
+    repeat (5) tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  // from Run-Test/Idle, back to Run-Test/Idle
+  task automatic tap_scan_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    bit unused;
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < 4; i++) tap_step(i == 3, instruction[i], captured[i]);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    if (captured !== 4'b0001) bench_error($sformatf("Capture-IR gave %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_scan_dr(input int unsigned length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit unused;
+    data_out = '0;
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < length; i++) tap_step(i == length - 1, data_in[i], data_out[i]);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_check_idcode(input string when);
+    logic [63:0] value;
+    tap_scan_dr(32, 64'(stimulus.next()), value);
+    if (value[31:0] !== IDCODE_VALUE) bench_error($sformatf("IDCODE %s reads %h, expected %h", when, value[31:0], IDCODE_VALUE));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Common sequences
+
+  task automatic wait_clk(input int unsigned count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(input int unsigned count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic wait_sent();
+    while (stimulus.queue.size() != 0 || pcie_presented) @(posedge clk);
+  endtask
+
+  // keep the PCIe queue short so that stimulus follows the run's timing
+  task automatic wait_room(input int unsigned limit);
+    while (stimulus.queue.size() > limit) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(input int unsigned limit, input string phase);
+    longint unsigned start;
+    start = core_cycle;
+    while ((stimulus.queue.size() != 0 || pcie_presented || model.undelivered() != 0 || outstanding() != 0 ||
+            bvalid_drive) && core_cycle - start < longint'(limit))
+      @(posedge clk);
+    if (core_cycle - start >= longint'(limit))
+      bench_error($sformatf("%s: not drained after %0d cycles (%0d lines undelivered, %0d beats queued, %0d outstanding)",
+                            phase, limit, model.undelivered(), stimulus.queue.size(), outstanding()));
+    wait_clk(4);
+  endtask
+
+  task automatic fabric_fast();
+    aw_stall_pct = 0;
+    w_stall_pct = 0;
+    aw_hold = 0;
+    w_hold = 0;
+    b_delay_min = 0;
+    b_delay_max = 3;
+    b_error_pct = 0;
+  endtask
+
+  // A random AXI mood: none, AW only, W only or both channels stalled.
+  task automatic fabric_random_mood();
+    int unsigned mood;
+    mood = fabric_below(6);
+    aw_hold = 0;
+    w_hold = 0;
+    aw_stall_pct = 0;
+    w_stall_pct = 0;
+    case (mood)
+      0: ;
+      1: aw_stall_pct = 20 + fabric_below(60);
+      2: w_stall_pct = 20 + fabric_below(60);
+      3: begin aw_stall_pct = fabric_below(70); w_stall_pct = fabric_below(70); end
+      4: aw_hold = 1;
+      default: w_hold = 1;
+    endcase
+  endtask
+
+  // AXI moods change with time, not with the stimulus, so a hold always ends
+  bit          moods_on;
+  int unsigned mood_kind;
+
+  task automatic mood_loop();
+    int unsigned step;
+    step = 0;
+    while (moods_on) begin
+      if (mood_kind == 0) begin
+        fabric_random_mood();
+        b_delay_min = 0;
+        b_delay_max = fabric_below(2) != 0 ? 3 : 40;
+      end else begin
+        aw_hold = 0;
+        w_hold = 0;
+        case (step % 5)
+          0: begin aw_stall_pct = 50; w_stall_pct = 0; end
+          1: begin aw_stall_pct = 0; w_stall_pct = 50; end
+          2: begin aw_stall_pct = 0; w_stall_pct = 0; aw_hold = 1; end
+          3: begin aw_stall_pct = 0; w_stall_pct = 0; w_hold = 1; end
+          default: begin aw_stall_pct = 25; w_stall_pct = 25; end
+        endcase
+      end
+      step++;
+      wait_clk(20 + fabric_below(40));
+      aw_hold = 0;
+      w_hold = 0;
+      wait_clk(60 + fabric_below(100));
+    end
+    aw_hold = 0;
+    w_hold = 0;
+  endtask
+
+  // release rst_n between edges, as an outside reset would
+  task automatic core_reset_pulse(input int unsigned low_cycles, input real fall_offset, input real rise_offset);
+    @(posedge clk);
+    #(fall_offset);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    #(rise_offset);
+    rst_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  // Sustained full-rate unmerged lines: every set takes four lines in a row,
+  // so all four ways, eight data macros, mask and address macros are busy.
+  task automatic test_workload();
+    int unsigned total;
+    int unsigned window_cycles;
+    real         ingress;
+    real         egress;
+    logic [41:0] line;
+    bit          ro;
+
+    stimulus.track_data = 0;
+    fabric_fast();
+    b_delay_min = 24;
+    b_delay_max = 24;
+    window_cycles = 6000;
+    total = window_cycles + 700;
+    wait_clk(20);
+    window_start = core_cycle + 300;
+    window_end = window_start + longint'(window_cycles);
+    for (int n = 0; n < total; n++) begin
+      wait_room(16);
+      line = iwb_stimulus::line_in_set(6'((n / 4) % 64), stimulus.random_line());
+      ro = stimulus.below(3) != 0;
+      stimulus.queue_line(line, ro, ro ? 16'h0100 : 16'h0200, 0);
+    end
+    while (core_cycle <= window_end) @(posedge clk);
+    ingress = real'(window_lines_in) * 64.0 / (real'(window_cycles) * clk_period);
+    egress = real'(window_lines_out) * 64.0 / (real'(window_cycles) * clk_period);
+    $display("INFO workload window: edges %0d to %0d, %0d lines in, %0d lines out", window_start, window_end,
+             window_lines_in, window_lines_out);
+    $display("FIGURE ingress_gbps %0.2f", ingress);
+    $display("FIGURE egress_gbps %0.2f", egress);
+    $display("FIGURE window_start_ns %0.1f", window_start_time);
+    $display("FIGURE window_end_ns %0.1f", window_end_time);
+    wait_idle(2000, "workload");
+  endtask
+
+  // Latency of lone writes, from the edge that takes the last beat to the
+  // first edge at which axi_wvalid is seen high.
+  task automatic latency_of(input logic [47:0] addr, input int unsigned dwords, input logic [3:0] first_be,
+                            input bit ro, output longint unsigned cycles);
+    wait_idle(500, "latency");
+    wait_clk(30);
+    latency_start = 0;
+    latency_seen = 0;
+    measure_latency = 1;
+    stimulus.queue_write(addr, dwords, first_be, 4'hF, ro, 16'h0042, 0);
+    while (!latency_seen) @(posedge clk);
+    measure_latency = 0;
+    cycles = latency_result;
+  endtask
+
+  task automatic test_latency();
+    longint unsigned cycles;
+    longint unsigned worst;
+    fabric_fast();
+    b_delay_min = 20;
+    b_delay_max = 20;
+    wait_clk(20);
+    worst = 0;
+    latency_of({stimulus.random_line(), 6'd0}, 16, 4'hF, 1, cycles);
+    $display("INFO latency: aligned relaxed line %0d cycles", cycles);
+    worst = cycles;
+    latency_of({stimulus.random_line(), 6'd0}, 16, 4'hF, 0, cycles);
+    $display("INFO latency: aligned strict line %0d cycles", cycles);
+    if (cycles > worst) worst = cycles;
+    latency_of({stimulus.random_line(), 6'd0}, 16, 4'h3, 1, cycles);
+    $display("INFO latency: aligned line with partial enables %0d cycles", cycles);
+    if (cycles > worst) worst = cycles;
+    $display("FIGURE idle_latency_cycles %0d", worst);
+    latency_of({stimulus.random_line(), 6'd0} + 48'h10, 12, 4'hF, 1, cycles);
+    $display("INFO latency: unaligned write inside one line %0d cycles", cycles);
+    latency_of({stimulus.random_line(), 6'd0} + 48'h24, 16, 4'hF, 1, cycles);
+    $display("INFO latency: unaligned write over two lines %0d cycles", cycles);
+    wait_idle(500, "latency");
+  endtask
+
+  // R1: same-line writes d apart, relaxed and strict
+  task automatic phase_same_line_distance();
+    logic [41:0] target;
+    for (int round = 0; round < 6; round++) begin
+      fabric_random_mood();
+      if (aw_hold || w_hold) begin
+        aw_hold = 0;
+        w_hold = 0;
+        aw_stall_pct = 60;
+        w_stall_pct = 60;
+      end
+      b_delay_max = 3 + fabric_below(20);
+      for (int distance = 1; distance <= 4; distance++) begin
+        for (int pair = 0; pair < 4; pair++) begin
+          wait_room(8);
+          target = iwb_stimulus::line_in_set(6'(stimulus.below(4)), stimulus.random_line());
+          stimulus.queue_write({target, 6'd0} + 48'(4 * stimulus.below(4)), 1 + stimulus.below(12), 4'hF, 4'hF, pair[1],
+                      16'h1000 + 16'(round), stimulus.below(3));
+          for (int other = 1; other < distance; other++)
+            stimulus.queue_write({stimulus.random_line(), 6'd0}, 16, 4'hF, 4'hF, stimulus.below(2) != 0, 16'h1100, 0);
+          stimulus.queue_write({target, 6'd0} + 48'(4 * stimulus.below(8)), 1 + stimulus.below(8), 4'(1 + stimulus.below(15)),
+                      4'hF, pair[0], 16'h1200 + 16'(round), 0);
+        end
+      end
+    end
+    wait_sent();
+  endtask
+
+  // R2: relaxed then strict to one line, back to back, with the output free
+  task automatic phase_relaxed_then_strict();
+    logic [41:0] target;
+    fabric_fast();
+    for (int pair = 0; pair < 40; pair++) begin
+      wait_idle(400, "relaxed then strict");
+      target = stimulus.random_line();
+      stimulus.queue_write({target, 6'd0}, 16, 4'hF, 4'hF, 1, 16'h2000, 0);
+      stimulus.queue_write({target, 6'd0} + 48'(4 * stimulus.below(16)), 1, 4'hF, 4'hF, 0, 16'h2001, pair % 4);
+      if (pair % 5 == 0) stimulus.queue_write({target, 6'd0}, 4, 4'hF, 4'hF, 0, 16'h2002, 0);
+    end
+    wait_sent();
+  endtask
+
+  // R4: many lines per set, 4 KB strides, a full set and a full store
+  task automatic phase_set_pressure();
+    logic [41:0] lines[$];
+    logic [5:0]  index;
+    logic [47:0] base;
+
+    // one set, twelve lines, output held so that ways stay taken
+    index = 6'(stimulus.below(64));
+    for (int i = 0; i < 12; i++) lines.push_back(iwb_stimulus::line_in_set(index, stimulus.random_line()));
+    aw_hold = 1;
+    w_hold = 1;
+    for (int i = 0; i < 40; i++)
+      stimulus.queue_write({lines[stimulus.below(i < 12 ? i + 1 : 12)], 6'd0}, 1 + stimulus.below(16), 4'hF, 4'hF,
+                  stimulus.below(3) != 0, 16'h4000, stimulus.below(2));
+    wait_clk(150);
+    aw_hold = 0;
+    wait_clk(60);
+    w_hold = 0;
+    b_delay_min = 0;
+    b_delay_max = 10;
+    wait_sent();
+
+    // 4 KB strides, which the fold spreads over sets, and their same-set aliases
+    base = {36'(stimulus.next()), 12'h0};
+    aw_stall_pct = 40;
+    w_stall_pct = 40;
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 24; k++) begin
+        wait_room(8);
+        stimulus.queue_write(base + 48'(4096 * k) + 48'(64 * round), 16, 4'hF, 4'hF, stimulus.below(2) != 0, 16'h4100, 0);
+        if (k % 6 == 0)
+          stimulus.queue_write({iwb_stimulus::line_in_set(iwb_stimulus::set_of(base[47:6] + 42'(64 * k)), stimulus.random_line()), 6'd0}, 16, 4'hF, 4'hF, 1, 16'h4101, 0);
+      end
+    end
+    wait_sent();
+
+    // more than 128 distinct lines with the output held: the store fills
+    aw_stall_pct = 0;
+    w_stall_pct = 0;
+    aw_hold = 1;
+    w_hold = 1;
+    for (int i = 0; i < 137; i++)
+      stimulus.queue_line(iwb_stimulus::line_in_set(6'(i % 64), stimulus.random_line()), stimulus.below(4) != 0, 16'h4200, 0);
+    wait_clk(200);
+    w_hold = 0;
+    wait_clk(20);
+    aw_hold = 0;
+    wait_sent();
+  endtask
+
+  // R5: responses at 0 to 3 cycles while the same lines are rewritten
+  task automatic phase_fast_responses();
+    logic [41:0] lines[3];
+    fabric_fast();
+    b_delay_min = 0;
+    b_delay_max = 3;
+    for (int i = 0; i < 3; i++) lines[i] = stimulus.random_line();
+    for (int i = 0; i < 150; i++) begin
+      wait_room(4);
+      stimulus.queue_write({lines[stimulus.below(3)], 6'd0} + 48'(4 * stimulus.below(4)), 1 + stimulus.below(12), 4'hF,
+                  4'(1 + stimulus.below(15)), stimulus.below(3) != 0, 16'h5000, stimulus.below(6));
+    end
+    wait_sent();
+  endtask
+
+  // R6: twenty-odd strict writes behind a W stall, then behind an AW stall
+  task automatic phase_strict_behind_stall();
+    logic [41:0] same;
+    for (int round = 0; round < 2; round++) begin
+      fabric_fast();
+      if (round == 0) w_hold = 1;
+      else aw_hold = 1;
+      same = stimulus.random_line();
+      for (int i = 0; i < 26; i++) begin
+        if (i % 7 == 3) stimulus.queue_write({same, 6'd0}, 1 + stimulus.below(16), 4'hF, 4'hF, 0, 16'h6000, 0);
+        else stimulus.queue_line(stimulus.random_line(), 0, 16'h6001, 0);
+      end
+      wait_clk(300);
+      aw_hold = 0;
+      w_hold = 0;
+      wait_sent();
+      wait_idle(2000, "strict behind a stall");
+    end
+  endtask
+
+  // Strict S to line A right after X to line B in another set, while A's
+  // newest entry is strict and open because the output has no room.
+  task automatic phase_strict_after_other_set();
+    logic [41:0] line_a;
+    logic [41:0] line_b;
+    for (int round = 0; round < 8; round++) begin
+      wait_idle(2000, "strict after other set");
+      fabric_fast();
+      aw_hold = 1;
+      w_hold = 1;
+      for (int i = 0; i < 6; i++) stimulus.queue_line(stimulus.random_line(), 1, 16'h7000, 0);
+      wait_sent();
+      wait_clk(20);
+      line_a = stimulus.random_line();
+      line_b = iwb_stimulus::line_in_set(iwb_stimulus::set_of(line_a) ^ 6'd1, stimulus.random_line());
+      stimulus.queue_write({line_a, 6'd0}, 16, 4'hF, 4'hF, 0, 16'h7001, 0);
+      wait_sent();
+      wait_clk(10 + stimulus.below(4));
+      stimulus.queue_write({line_b, 6'd0}, 1 + stimulus.below(16), 4'hF, 4'hF, round[0], 16'h7002, 0);
+      stimulus.queue_write({line_a, 6'd0} + 48'(4 * stimulus.below(16)), 1, 4'hF, 4'hF, 0, 16'h7003, 32'(round[1]));
+      wait_sent();
+      wait_clk(30);
+      if (round[2]) w_hold = 0;
+      else aw_hold = 0;
+      wait_clk(5);
+      aw_hold = 0;
+      w_hold = 0;
+    end
+  endtask
+
+  // Every start offset with one to four beats, then a long random mix
+  task automatic phase_offsets_and_mix(input int unsigned count);
+    logic [41:0] line;
+    fabric_random_mood();
+    aw_hold = 0;
+    w_hold = 0;
+    b_delay_min = 0;
+    b_delay_max = 20;
+    wait_clk(200);
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int beats = 1; beats <= 4; beats++) begin
+        wait_room(8);
+        line = iwb_stimulus::line_in_set(6'(stimulus.below(3)), stimulus.random_line());
+        stimulus.queue_write({line, 6'd0} + 48'(4 * offset), (beats - 1) * 16 + 1 + stimulus.below(16),
+                    4'(1 + stimulus.below(15)), 4'(1 + stimulus.below(15)), stimulus.below(2) != 0, 16'(stimulus.below(65536)),
+                    stimulus.below(3), stimulus.below(4) == 0 ? 15 : 0, beats > 1 && stimulus.below(6) == 0);
+      end
+    end
+    wait_sent();
+
+    stimulus.default_profile();
+    for (int i = 0; i < 10; i++) stimulus.pool.push_back(iwb_stimulus::line_in_set(6'(i % 2), stimulus.random_line()));
+    for (int i = 0; i < 4; i++) stimulus.pool.push_back(stimulus.random_line());
+    stimulus.pool_pct = 70;
+    stimulus.strict_pct = 35;
+    stimulus.max_beats = 4;
+    stimulus.unaligned_pct = 50;
+    stimulus.partial_pct = 40;
+    stimulus.hole_pct = 10;
+    stimulus.empty_line_pct = 5;
+    stimulus.gap_max = 6;
+    stimulus.gap_pct = 30;
+    stimulus.beat_gap_pct = 5;
+    mood_kind = 0;
+    moods_on = 1;
+    fork
+      mood_loop();
+    join_none
+    for (int i = 0; i < count; i++) begin
+      wait_room(8);
+      stimulus.random_write();
+    end
+    wait_sent();
+    moods_on = 0;
+    stimulus.beat_gap_pct = 0;
+    wait_clk(300);
+  endtask
+
+  // A few hot lines, two of them in one set, written over and over while the
+  // output stalls, so that entries stay open and merge runs grow long
+  task automatic phase_hot_lines(input int unsigned count);
+    logic [41:0] first;
+    stimulus.default_profile();
+    first = stimulus.random_line();
+    stimulus.pool.push_back(first);
+    stimulus.pool.push_back(iwb_stimulus::line_in_set(iwb_stimulus::set_of(first), stimulus.random_line()));
+    stimulus.pool.push_back(stimulus.random_line());
+    stimulus.pool.push_back(stimulus.random_line());
+    stimulus.pool_pct = 90;
+    stimulus.strict_pct = 30;
+    stimulus.max_beats = 2;
+    stimulus.unaligned_pct = 60;
+    stimulus.partial_pct = 60;
+    stimulus.hole_pct = 20;
+    stimulus.gap_max = 3;
+    stimulus.gap_pct = 30;
+    mood_kind = 0;
+    moods_on = 1;
+    fork
+      mood_loop();
+    join_none
+    for (int i = 0; i < count; i++) begin
+      wait_room(8);
+      stimulus.random_write();
+    end
+    wait_sent();
+    moods_on = 0;
+    wait_clk(300);
+  endtask
+
+  task automatic test_ordering();
+    wait_clk(20);
+    phase_offsets_and_mix(300);
+    phase_hot_lines(500);
+    phase_same_line_distance();
+    phase_relaxed_then_strict();
+    phase_fast_responses();
+    phase_set_pressure();
+    phase_strict_behind_stall();
+    phase_strict_after_other_set();
+    fabric_fast();
+    b_delay_max = 30;
+    phase_offsets_and_mix(300);
+    fabric_fast();
+    wait_idle(4000, "ordering");
+  endtask
+
+  // R3: AW-only and W-only stalls under full-rate traffic, error responses
+  task automatic test_axi_stalls();
+    longint unsigned start;
+    longint unsigned start_lines;
+    logic [31:0]     value;
+    logic [41:0]     recent[$];
+    real             rate;
+
+    fabric_fast();
+    b_delay_min = 5;
+    b_delay_max = 30;
+    b_error_pct = 6;
+    wait_clk(20);
+    start = core_cycle;
+    start_lines = model.lines_accepted;
+    mood_kind = 1;
+    moods_on = 1;
+    fork
+      mood_loop();
+    join_none
+    for (int n = 0; n < 3000; n++) begin
+      wait_room(16);
+      if (recent.size() != 0 && stimulus.below(10) == 0)
+        stimulus.queue_write({recent[stimulus.below(recent.size())], 6'd0}, 1 + stimulus.below(16), 4'hF, 4'hF, 1, 16'h3001, 0);
+      else begin
+        recent.push_back(iwb_stimulus::line_in_set(6'(n % 64), stimulus.random_line()));
+        if (recent.size() > 8) void'(recent.pop_front());
+        stimulus.queue_line(recent[recent.size() - 1], stimulus.below(3) != 0, 16'h3000, 0);
+      end
+    end
+    wait_sent();
+    moods_on = 0;
+    rate = real'(model.lines_accepted - start_lines) * 64.0 / (real'(core_cycle - start) * clk_period);
+    $display("INFO throughput under AW-only and W-only stalls: %0.2f GB/s over %0d cycles", rate, core_cycle - start);
+    fabric_fast();
+    b_error_pct = 0;
+    wait_idle(3000, "axi stalls");
+
+    @(posedge hclk);
+    ahb_expect(REG_ERR_COUNT, 32'(error_responses), "ERR_COUNT");
+    ahb_expect(REG_ERR_INFO, error_seen ? {29'd0, 1'b1, first_error} : 32'd0, "ERR_INFO");
+    ahb_expect(REG_CNT_ISSUED, 32'(aw_handshakes), "CNT_ISSUED");
+    $display("INFO axi stalls: %0d error responses, first code %0d", error_responses, first_error);
+
+    // a response with nothing outstanding is ignored
+    stray_request = 1;
+    wait_clk(40);
+    if (stray_sent != 1) bench_error("stray response was not sent");
+    @(posedge hclk);
+    ahb_expect(REG_ERR_COUNT, 32'(error_responses), "ERR_COUNT after a stray response");
+    for (int n = 0; n < 40; n++) stimulus.queue_line(stimulus.random_line(), 1, 16'h3002, 0);
+    wait_idle(1000, "after stray response");
+  endtask
+
+  // R7, R8: each reset alone in mid-traffic, and an access just after it
+  bit background_traffic;
+
+  task automatic traffic_loop();
+    while (background_traffic) begin
+      wait_room(6);
+      stimulus.random_write();
+    end
+  endtask
+
+  task automatic test_resets();
+    int unsigned waited;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [63:0] bits_out;
+    bit          done;
+    logic [3:0]  captured;
+
+    hresetn_checks = 1;
+    tap_checks = 1;
+    wait_clk(20);
+    stimulus.default_profile();
+    stimulus.max_beats = 4;
+    stimulus.unaligned_pct = 50;
+    stimulus.partial_pct = 20;
+    stimulus.strict_pct = 30;
+    stimulus.gap_max = 3;
+    stimulus.gap_pct = 40;
+    b_delay_min = 2;
+    b_delay_max = 20;
+    aw_stall_pct = 20;
+    w_stall_pct = 20;
+    background_traffic = 1;
+    fork
+      traffic_loop();
+    join_none
+
+    // trst_n alone, tck running, in the middle of a BYPASS shift
+    $display("INFO cycle %0d: trst_n with tck running in mid-traffic", core_cycle);
+    tap_idle(2);
+    tap_scan_ir(IR_BYPASS, captured);
+    begin
+      bit unused_bit;
+      tap_step(1, 0, unused_bit);
+      tap_step(0, 0, unused_bit);
+      tap_step(0, 0, unused_bit);
+      repeat (3) tap_step(0, 1, unused_bit);
+    end
+    #(TCK_PERIOD / 4);
+    trst_n = 1'b0;
+    tap_tms = 1'b0;
+    #(TCK_PERIOD * 2.3);
+    @(negedge tck);
+    #(TCK_PERIOD / 8);
+    trst_n = 1'b1;
+    // the very next rising edge moves Test-Logic-Reset to Run-Test/Idle
+    tap_check_idcode("right after trst_n with tck running");
+
+    // trst_n alone with tck stopped
+    $display("INFO cycle %0d: trst_n with tck stopped in mid-traffic", core_cycle);
+    tap_scan_ir(IR_BYPASS, captured);
+    tap_idle(1);
+    tck_running = 0;
+    #(TCK_PERIOD * 2);
+    trst_n = 1'b0;
+    #(TCK_PERIOD);
+    trst_n = 1'b1;
+    #(TCK_PERIOD / 3);
+    tck_running = 1;
+    tap_check_idcode("after trst_n with tck stopped");
+
+    // ahb_hresetn alone, cutting off a read and then a same-value CFG write
+    $display("INFO cycle %0d: ahb_hresetn in mid-traffic", core_cycle);
+    for (int round = 0; round < 2; round++) begin
+      @(posedge hclk);
+      fork
+        begin
+          if (round == 0) ahb_transfer(0, REG_CNT_LINES, '0, 2'b10, unused, done);
+          else ahb_transfer(1, REG_CFG, CFG_RESET, 2'b10, unused, done);
+        end
+        begin
+          wait_hclk(3 + round);
+          hresetn_drive = 1'b0;
+        end
+      join
+      if (done) $display("INFO ahb_hresetn came after the transfer completed (round %0d)", round);
+      wait_hclk(6);
+      // release with the first transfer's address phase in the next cycle
+      hresetn_drive = 1'b1;
+      ahb_transfer(0, REG_ID, '0, 2'b10, value, done);
+      if (!done || value !== ID_VALUE) bench_error($sformatf("first AHB read after ahb_hresetn gave %h (done %0d)", value, done));
+      ahb_expect(REG_CFG, CFG_RESET, "CFG after ahb_hresetn");
+    end
+    cfg_write(32'h0000_01A5);
+    ahb_expect(REG_CFG, 32'h0000_01A5, "CFG");
+
+    // rst_n alone: AW taken and W held at the fall, a write cut mid-way
+    $display("INFO cycle %0d: rst_n in mid-traffic", core_cycle);
+    for (int round = 0; round < 2; round++) begin
+      wait_clk(40 + stimulus.below(20));
+      // A short W stall: a longer one fills the epochs with strict writes
+      // and the ingress stops.
+      w_hold = 1;
+      aw_stall_pct = 0;
+      wait_clk(3);
+      // fall in a cycle where a beat can be taken and AXI valids wait
+      waited = 0;
+      do begin
+        @(posedge clk);
+        #(clk_period * 0.3);
+        waited++;
+        if (waited == 2000) bench_error($sformatf("stimulus: no cycle with a beat and an AXI valid waiting (ready %0d, valid %0d, aw %0d, w %0d)",
+                                                 pcie_wr_ready, pcie_valid_drive, axi_awvalid, axi_wvalid));
+      end while (!(pcie_wr_ready && pcie_valid_drive && (axi_awvalid || axi_wvalid)) && waited < 2000);
+      reset_timing = 1;
+      rst_n = 1'b0;
+      background_traffic = 0;
+      // a register access waits for the core and then sees reset values
+      fork
+        begin
+          @(posedge hclk);
+          ahb_expect(REG_CFG, CFG_RESET, "CFG read across rst_n");
+        end
+      join_none
+      wait_clk(25);
+      w_hold = 0;
+      // The source starts again as rst_n rises: in round 0 with the rest of a
+      // write that the reset cut, which must be dropped, in round 1 with a new write.
+      stimulus.queue.delete();
+      pcie_presented = 0;
+      pcie_gap_loaded = 0;
+      pcie_valid_drive = 0;
+      if (round == 0) stimulus.queue_tail(2);
+      stimulus.queue_write({stimulus.random_line(), 6'd0}, 16, 4'hF, 4'hF, 0, 16'h8001, 0);
+      @(posedge clk);
+      @(posedge clk);
+      if (!pcie_presented || pcie_current.sop != (round == 1)) bench_error("stimulus: wrong beat waiting at rst_n release");
+      #(clk_period * 0.6);
+      rst_n = 1'b1;
+      reset_timing = 0;
+      wait_clk(30);
+      background_traffic = 1;
+      fork
+        traffic_loop();
+      join_none
+      if (round == 0) begin
+        @(posedge hclk);
+        cfg_write(32'h0000_0312);
+      end
+    end
+    $display("INFO resets: %0d beats taken while rst_n was low, %0d lines lost", beats_in_reset, model.lost_lines);
+    wait_clk(300);
+    background_traffic = 0;
+    fabric_fast();
+    wait_idle(3000, "resets");
+  endtask
+
+  // Registers, counters against the bench's own counts, CFG in mid-traffic
+  task automatic test_registers();
+    logic [31:0]     value;
+    longint unsigned base_writes;
+    longint unsigned base_lines;
+    longint unsigned base_merges;
+    longint unsigned base_issued;
+    longint unsigned base_errors;
+    longint unsigned count_before;
+    longint unsigned count_after;
+    logic [31:0]     unused;
+    bit              done;
+    logic [11:0]     unlisted[6] = '{12'h018, 12'h01C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+
+    hresetn_checks = 1;
+    wait_clk(20);
+    @(posedge hclk);
+
+    // reset values
+    ahb_expect(REG_ID, ID_VALUE, "ID");
+    ahb_expect(REG_CFG, CFG_RESET, "CFG");
+    ahb_expect(REG_STATUS, 32'd0, "STATUS");
+    ahb_expect(REG_BIST_CTRL, 32'd0, "BIST_CTRL");
+    ahb_expect(REG_BIST_STATUS, 32'd0, "BIST_STATUS");
+    ahb_expect(REG_BIST_CYCLES, 32'd0, "BIST_CYCLES");
+    for (logic [11:0] a = REG_CNT_WRITES; a <= REG_CNT_REPLAYS; a += 4) ahb_expect(a, 32'd0, $sformatf("counter %h", a));
+    ahb_expect(REG_ERR_INFO, 32'd0, "ERR_INFO");
+    foreach (unlisted[i]) ahb_expect(unlisted[i], 32'd0, $sformatf("unlisted %h", unlisted[i]));
+
+    // byte lanes of the address are ignored, and so is hsize
+    ahb_expect(REG_ID | 12'h3, ID_VALUE, "ID at offset 3");
+    ahb_expect(REG_CFG | 12'h1, CFG_RESET, "CFG at offset 1");
+
+    // read-only and unlisted registers ignore writes
+    ahb_write(REG_ID, 32'hFFFF_FFFF);
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_BIST_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_BIST_CYCLES, 32'hFFFF_FFFF);
+    ahb_write(REG_CNT_LINES, 32'h1234_5678);
+    ahb_write(REG_ERR_INFO, 32'hFFFF_FFFF);
+    foreach (unlisted[i]) ahb_write(unlisted[i], 32'hA5A5_A5A5);
+    ahb_expect(REG_ID, ID_VALUE, "ID after a write");
+    ahb_expect(REG_STATUS, 32'd0, "STATUS after a write");
+    ahb_expect(REG_BIST_STATUS, 32'd0, "BIST_STATUS after a write");
+    ahb_expect(REG_BIST_CYCLES, 32'd0, "BIST_CYCLES after a write");
+    ahb_expect(REG_CNT_LINES, 32'd0, "CNT_LINES after a write");
+    ahb_expect(REG_ERR_INFO, 32'd0, "ERR_INFO after a write");
+    foreach (unlisted[i]) ahb_expect(unlisted[i], 32'd0, $sformatf("unlisted %h after a write", unlisted[i]));
+    ahb_expect(REG_CFG, CFG_RESET, "CFG after writes elsewhere");
+
+    // CFG fields, an IDLE cycle that must not write, SEQ that must
+    cfg_write(32'hFFFF_FFFF);
+    ahb_expect(REG_CFG, 32'h0000_07FF, "CFG after writing all ones");
+    ahb_transfer(1, REG_CFG, 32'h0000_0000, 2'b00, unused, done);
+    wait_hclk(12);
+    ahb_expect(REG_CFG, 32'h0000_07FF, "CFG after an IDLE transfer");
+    cfg_next = 11'h2C6;
+    cfg_pending = 1;
+    ahb_transfer(1, REG_CFG, 32'h0000_02C6, 2'b11, unused, done);
+    if (cfg_pending) begin
+      cfg_in_force = cfg_next;
+      cfg_pending = 0;
+    end
+    ahb_expect(REG_CFG, 32'h0000_02C6, "CFG written by a SEQ transfer");
+
+    // AXI fields follow CFG
+    stimulus.default_profile();
+    for (int i = 0; i < 30; i++) stimulus.random_write();
+    wait_idle(1000, "CFG fields");
+
+    // counters: an uncontended phase, then merges, a full set and errors
+    @(posedge hclk);
+    ahb_write(REG_CNT_CLEAR, 32'h0);
+    base_writes = writes_taken;
+    base_lines = model.lines_accepted;
+    base_merges = model.merges;
+    base_issued = aw_handshakes;
+    base_errors = error_responses;
+    error_seen = 0;
+    for (logic [11:0] a = REG_CNT_WRITES; a <= REG_CNT_REPLAYS; a += 4) ahb_expect(a, 32'd0, $sformatf("counter %h after CNT_CLEAR", a));
+    ahb_expect(REG_ERR_INFO, 32'd0, "ERR_INFO after CNT_CLEAR");
+
+    stimulus.default_profile();
+    stimulus.max_beats = 3;
+    stimulus.unaligned_pct = 40;
+    stimulus.gap_max = 12;
+    stimulus.gap_pct = 100;
+    stimulus.empty_line_pct = 20;
+    fabric_fast();
+    for (int i = 0; i < 60; i++) begin
+      stimulus.random_write();
+      wait_room(2);
+    end
+    wait_idle(2000, "uncontended counters");
+    @(posedge hclk);
+    ahb_expect(REG_CNT_WRITES, 32'(writes_taken - base_writes), "CNT_WRITES");
+    ahb_expect(REG_CNT_LINES, 32'(model.lines_accepted - base_lines), "CNT_LINES");
+    ahb_expect(REG_CNT_MERGES, 32'(model.merges - base_merges), "CNT_MERGES");
+    ahb_expect(REG_CNT_ISSUED, 32'(aw_handshakes - base_issued), "CNT_ISSUED");
+    ahb_expect(REG_ERR_COUNT, 32'd0, "ERR_COUNT");
+    ahb_expect(REG_CNT_REPLAYS, 32'd0, "CNT_REPLAYS with no contention");
+
+    // STATUS counts entries in use while the output is held
+    aw_hold = 1;
+    w_hold = 1;
+    for (int i = 0; i < 10; i++) stimulus.queue_line(iwb_stimulus::line_in_set(6'(i), stimulus.random_line()), 1, 16'h9000, 0);
+    wait_sent();
+    wait_clk(40);
+    @(posedge hclk);
+    ahb_expect(REG_STATUS, 32'd10, "STATUS with ten lines held");
+
+    // six lines in one set with the output held: a full set replays
+    begin
+      logic [5:0] index;
+      logic [41:0] line;
+      index = 6'(stimulus.below(64));
+      if (index < 6'd10) index = index + 6'd10;
+      for (int i = 0; i < 6; i++) begin
+        line = iwb_stimulus::line_in_set(index, stimulus.random_line());
+        stimulus.queue_line(line, 1, 16'h9001, 0);
+        stimulus.queue_write({line, 6'd0} + 48'd8, 2, 4'hF, 4'hF, 1, 16'h9002, 0);
+      end
+    end
+    wait_clk(120);
+    b_error_pct = 30;
+    b_delay_min = 10;
+    b_delay_max = 30;
+    w_hold = 0;
+    wait_clk(10);
+    aw_hold = 0;
+    wait_sent();
+    wait_idle(2000, "contended counters");
+    b_error_pct = 0;
+    @(posedge hclk);
+    ahb_expect(REG_CNT_WRITES, 32'(writes_taken - base_writes), "CNT_WRITES");
+    ahb_expect(REG_CNT_LINES, 32'(model.lines_accepted - base_lines), "CNT_LINES");
+    ahb_expect(REG_CNT_MERGES, 32'(model.merges - base_merges), "CNT_MERGES");
+    ahb_expect(REG_CNT_ISSUED, 32'(aw_handshakes - base_issued), "CNT_ISSUED");
+    ahb_expect(REG_ERR_COUNT, 32'(error_responses - base_errors), "ERR_COUNT");
+    ahb_expect(REG_ERR_INFO, error_seen ? {29'd0, 1'b1, first_error} : 32'd0, "ERR_INFO");
+    ahb_read(REG_CNT_REPLAYS, value);
+    if (value == 0) bench_error("CNT_REPLAYS is 0 after a full set");
+    $display("INFO registers: %0d merges, %0d replays, %0d error responses", model.merges - base_merges, value,
+             error_responses - base_errors);
+
+    // CNT_CLEAR in mid-traffic: the count lies between what followed the
+    // end of the clear write and what followed its start
+    stimulus.default_profile();
+    stimulus.gap_max = 2;
+    stimulus.gap_pct = 50;
+    background_traffic = 1;
+    fork
+      traffic_loop();
+    join_none
+    wait_clk(100);
+    @(posedge hclk);
+    count_before = writes_taken;
+    ahb_write(REG_CNT_CLEAR, 32'h1);
+    count_after = writes_taken;
+    wait_clk(50);
+    background_traffic = 0;
+    wait_idle(2000, "clear in traffic");
+    @(posedge hclk);
+    ahb_read(REG_CNT_WRITES, value);
+    if (longint'(value) > writes_taken - count_before || longint'(value) < writes_taken - count_after)
+      bench_error($sformatf("CNT_WRITES after a clear in traffic is %0d, expected %0d to %0d", value,
+                            writes_taken - count_after, writes_taken - count_before));
+
+    // CFG in mid-traffic with late responses, AW held at the moment of the write
+    stimulus.default_profile();
+    stimulus.pool.push_back(stimulus.random_line());
+    stimulus.pool.push_back(stimulus.random_line());
+    stimulus.pool_pct = 30;
+    stimulus.max_beats = 2;
+    fabric_fast();
+    b_delay_min = 28;
+    b_delay_max = 32;
+    background_traffic = 1;
+    fork
+      traffic_loop();
+    join_none
+    for (int round = 0; round < 3; round++) begin
+      wait_clk(150);
+      if (round != 1) aw_stall_pct = 70;
+      @(posedge hclk);
+      count_before = core_cycle;
+      cfg_write(round == 2 ? CFG_RESET : {21'd0, 3'(round + 2), 4'(round + 5), 4'(round + 9)});
+      aw_stall_pct = 0;
+      $display("INFO CFG write in traffic took %0d core cycles", core_cycle - count_before);
+      ahb_expect(REG_CFG, {21'd0, cfg_in_force}, "CFG read after a write in traffic");
+    end
+    wait_clk(150);
+    background_traffic = 0;
+    wait_idle(3000, "registers");
+  endtask
+
+  // BIST helpers
+  task automatic bist_wait_ahb(input longint unsigned start, output logic [31:0] status, output longint unsigned seen);
+    logic [31:0]     control;
+    longint unsigned read_start;
+    do begin
+      read_start = core_cycle;
+      ahb_read(REG_BIST_CTRL, control);
+      if (control[0]) busy_read_start = read_start;
+    end while (control[0] && core_cycle - start < 40000);
+    ahb_read(REG_BIST_STATUS, status);
+    seen = core_cycle - start;
+    if (control[0]) bench_error("BIST never finished");
+  endtask
+
+  task automatic bist_in_traffic(input int unsigned round);
+    logic [31:0]     status;
+    longint unsigned start;
+    longint unsigned seen;
+    @(posedge hclk);
+    start = core_cycle;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    // Beats stop at once. The run is certainly still going when the last
+    // read of BIST_CTRL that returned 1 began, so no beat may be taken from
+    // just after the acknowledged start until then.
+    stop_check_from = core_cycle + 2;
+    stopped_beats.delete();
+    stop_check = 1;
+    $display("INFO BIST start written at cycle %0d, acknowledged at cycle %0d", start, core_cycle);
+    busy_read_start = 0;
+    bist_wait_ahb(start, status, seen);
+    stop_check = 0;
+    foreach (stopped_beats[i])
+      if (stopped_beats[i] <= busy_read_start)
+        bench_error($sformatf("beat taken at cycle %0d while the ingress was stopped for BIST (stopped from %0d to at least %0d)",
+                              stopped_beats[i], stop_check_from, busy_read_start));
+    if (model.oldest_pending_cycle() < stop_check_from)
+      bench_error($sformatf("a line taken at cycle %0d, before the BIST start, was not written out before the run",
+                            model.oldest_pending_cycle()));
+    if (status[1:0] !== 2'b01) bench_error($sformatf("BIST in traffic reports %h", status));
+    $display("INFO BIST in traffic (round %0d): %0d core cycles, status %h", round, seen, status);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0]     status;
+    logic [31:0]     value;
+    longint unsigned start;
+    longint unsigned seen;
+    logic [31:0]     cycles;
+
+    hresetn_checks = 1;
+    wait_clk(20);
+    @(posedge hclk);
+
+    // clean run from AHB on an idle block
+    start = core_cycle;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    ahb_expect(REG_BIST_CTRL, 32'h1, "BIST_CTRL during a run");
+    ahb_read(REG_STATUS, value);
+    if (value[9] !== 1'b1 || value[10] !== 1'b1) bench_error($sformatf("STATUS during BIST is %h", value));
+    // a start from AHB during a run is ignored
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    do begin
+      ahb_read(REG_BIST_STATUS, status);
+    end while (!status[0] && core_cycle - start < 40000);
+    seen = core_cycle - start;
+    $display("FIGURE bist_cycles %0d", seen);
+    if (status !== 32'h0000_0001) bench_error($sformatf("clean BIST_STATUS %h, expected 00000001", status));
+    ahb_read(REG_BIST_CYCLES, cycles);
+    $display("INFO BIST_CYCLES %0d", cycles);
+    if (cycles == 0 || longint'(cycles) > seen) bench_error($sformatf("BIST_CYCLES %0d outside 1 to %0d", cycles, seen));
+    wait_clk(200);
+    @(posedge hclk);
+    ahb_expect(REG_BIST_CTRL, 32'h0, "BIST_CTRL after the run");
+    ahb_read(REG_STATUS, value);
+    if (value[10:9] !== 2'b00) bench_error($sformatf("STATUS after BIST is %h", value));
+
+    // traffic after a run
+    stimulus.default_profile();
+    stimulus.max_beats = 2;
+    stimulus.unaligned_pct = 30;
+    for (int i = 0; i < 40; i++) stimulus.random_write();
+    wait_idle(1000, "after BIST");
+
+    // BIST_STATUS clears when a run starts
+    @(posedge hclk);
+    start = core_cycle;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    ahb_read(REG_BIST_STATUS, status);
+    if (status[0] !== 1'b0) bench_error("BIST_STATUS.done still set after a new start");
+    bist_wait_ahb(start, status, seen);
+    if (status !== 32'h0000_0001) bench_error($sformatf("second BIST_STATUS %h", status));
+
+    // start in mid-traffic with lines held, writes cut mid-way
+    stimulus.default_profile();
+    stimulus.pool.push_back(stimulus.random_line());
+    stimulus.pool_pct = 20;
+    stimulus.max_beats = 4;
+    stimulus.unaligned_pct = 50;
+    stimulus.partial_pct = 20;
+    aw_stall_pct = 50;
+    w_stall_pct = 50;
+    b_delay_min = 5;
+    b_delay_max = 25;
+    background_traffic = 1;
+    fork
+      traffic_loop();
+    join_none
+    wait_clk(200);
+    bist_in_traffic(0);
+    wait_clk(200);
+
+    // a single line taken one or two cycles before the start: back-to-back
+    // lines with a free output, and lone lines at swept offsets
+    fabric_fast();
+    b_delay_max = 10;
+    stimulus.default_profile();
+    wait_clk(100);
+    bist_in_traffic(1);
+    wait_clk(100);
+    background_traffic = 0;
+    wait_idle(2000, "BIST in traffic");
+    for (int offset = 0; offset < 4; offset++) begin
+      @(posedge hclk);
+      fork
+        ahb_write(REG_BIST_CTRL, 32'h1);
+        begin
+          wait_clk(offset * 3);
+          stimulus.queue_line(stimulus.random_line(), offset[0], 16'hB000, 0);
+        end
+      join
+      start = core_cycle;
+      bist_wait_ahb(start, status, seen);
+      if (status !== 32'h0000_0001) bench_error($sformatf("BIST_STATUS %h with a lone line at offset %0d", status, offset));
+      wait_idle(500, "lone line before BIST");
+    end
+    for (int i = 0; i < 40; i++) stimulus.random_write();
+    wait_idle(2000, "bist");
+  endtask
+
+  task automatic test_bist_fault();
+    logic [31:0]     status;
+    longint unsigned start;
+    longint unsigned seen;
+    logic [3:0]      captured;
+    logic [63:0]     bits_out;
+
+    hresetn_checks = 1;
+    wait_clk(20);
+    @(posedge hclk);
+    start = core_cycle;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    do begin
+      ahb_read(REG_BIST_STATUS, status);
+    end while (!status[0] && core_cycle - start < 40000);
+    $display("INFO BIST with data macro 5 bit 17 stuck at 1: status %h after %0d cycles", status, core_cycle - start);
+    // done, fail, and fail-map bit 25 (data macro 5) alone
+    if (status !== 32'h0200_0003) bench_error($sformatf("BIST_STATUS %h, expected 02000003", status));
+
+    tap_checks = 1;
+    tap_reset_by_tms();
+    tap_scan_ir(IR_BIST_STATUS, captured);
+    tap_scan_dr(16, 64'h0, bits_out);
+    if (bits_out[15:0] !== 16'h0803) bench_error($sformatf("TAP BIST_STATUS %h, expected 0803", bits_out[15:0]));
+  endtask
+
+  // TAP: IDCODE, BYPASS, BIST; start-up with tck stopped and trst_n low
+  task automatic test_tap();
+    logic [3:0]  captured;
+    logic [63:0] bits_out;
+    logic [63:0] pattern;
+    logic [31:0] status;
+    int unsigned polls;
+
+    // traffic flows with tck stopped and trst_n held low, and no BIST starts
+    hresetn_checks = 1;
+    wait_clk(20);
+    stimulus.default_profile();
+    stimulus.max_beats = 2;
+    for (int i = 0; i < 60; i++) stimulus.random_write();
+    wait_idle(2000, "start-up with the TAP held");
+    @(posedge hclk);
+    ahb_expect(REG_BIST_STATUS, 32'd0, "BIST_STATUS with the TAP held");
+    ahb_expect(REG_BIST_CTRL, 32'd0, "BIST_CTRL with the TAP held");
+
+    tck_running = 1;
+    wait_clk(60);
+    @(negedge tck);
+    trst_n = 1'b1;
+    tap_checks = 1;
+
+    // IDCODE after trst_n, then after Test-Logic-Reset by TMS
+    tap_idle(1);
+    tap_check_idcode("after trst_n");
+    tap_scan_ir(IR_BYPASS, captured);
+    tap_reset_by_tms();
+    tap_check_idcode("after Test-Logic-Reset");
+    tap_scan_ir(IR_IDCODE, captured);
+    tap_check_idcode("selected by its code");
+
+    // BYPASS and an unlisted code: one bit, capture 0
+    for (int round = 0; round < 2; round++) begin
+      tap_scan_ir(round == 0 ? IR_BYPASS : 4'b0101, captured);
+      pattern = stimulus.next();
+      tap_scan_dr(33, pattern, bits_out);
+      if (bits_out[0] !== 1'b0 || bits_out[32:1] !== pattern[31:0])
+        bench_error($sformatf("BYPASS (IR %b) shifted %h from %h", round == 0 ? IR_BYPASS : 4'b0101,
+                              bits_out[32:0], pattern[32:0]));
+    end
+
+    // BIST from the TAP, with traffic running
+    stimulus.default_profile();
+    stimulus.max_beats = 3;
+    stimulus.unaligned_pct = 40;
+    aw_stall_pct = 30;
+    b_delay_max = 20;
+    background_traffic = 1;
+    fork
+      traffic_loop();
+    join_none
+    tap_scan_ir(IR_BIST_CTRL, captured);
+    tap_scan_dr(1, 64'h1, bits_out);
+    if (bits_out[0] !== 1'b0) bench_error("BIST_CTRL request flag set before the request");
+    polls = 0;
+    do begin
+      tap_idle(4);
+      tap_scan_dr(1, 64'h0, bits_out);
+      if (polls == 0 && bits_out[0] !== 1'b1) bench_error("BIST_CTRL request flag not set after Update-DR");
+      polls++;
+    end while (bits_out[0] && polls < 400);
+    if (bits_out[0]) bench_error("TAP BIST request never ended");
+    tap_scan_ir(IR_BIST_STATUS, captured);
+    tap_scan_dr(16, 64'h0, bits_out);
+    if (bits_out[15:0] !== 16'h0001) bench_error($sformatf("TAP BIST_STATUS %h, expected 0001", bits_out[15:0]));
+    background_traffic = 0;
+    @(posedge hclk);
+    ahb_expect(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS after a TAP run");
+    ahb_read(REG_BIST_CYCLES, status);
+    $display("INFO TAP BIST: %0d polls, BIST_CYCLES %0d", polls, status);
+    tap_idle(3);
+    fabric_fast();
+    wait_idle(3000, "tap");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.176;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+
+    model = new();
+    bench_errors = 0;
+    core_cycle = 0;
+    hclk_cycle = 0;
+    finishing = 0;
+    begin
+      longint unsigned mix;
+      mix = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h1000_0000_01B3);
+      for (int i = 0; i < test_name.len(); i++) mix = mix * 31 + longint'(test_name[i]);
+      stimulus = new(mix);
+    end
+    fabric_state = 64'hC2B2_AE3D_27D4_EB4F ^ (longint'(seed) * 64'h5851_F42D_4C95_7F2D);
+    case (test_name)
+      "workload":   watchdog_cycles = 20000;
+      "latency":    watchdog_cycles = 5000;
+      "ordering":   watchdog_cycles = 60000;
+      "axi_stalls": watchdog_cycles = 30000;
+      "resets":     watchdog_cycles = 30000;
+      "registers":  watchdog_cycles = 40000;
+      "tap":        watchdog_cycles = 40000;
+      "bist":       watchdog_cycles = 60000;
+      "bist_fault": watchdog_cycles = 30000;
+      default:      watchdog_cycles = 1000;
+    endcase
+
+    // quiet inputs
+    pcie_valid_drive = 0;
+    pcie_sop_drive = 0;
+    pcie_eop_drive = 0;
+    pcie_addr_drive = '0;
+    pcie_data_drive = '0;
+    pcie_be_drive = '0;
+    pcie_rid_drive = '0;
+    pcie_ro_drive = 0;
+    pcie_presented = 0;
+    pcie_gap_left = 0;
+    pcie_gap_loaded = 0;
+    beats_taken = 0;
+    writes_taken = 0;
+    beats_in_reset = 0;
+    last_eop_cycle = 0;
+    measure_latency = 0;
+    latency_start = 0;
+    latency_result = 0;
+    latency_seen = 0;
+    stop_check = 0;
+    stop_check_from = 0;
+    awready_drive = 0;
+    wready_drive = 0;
+    bvalid_drive = 0;
+    bid_drive = '0;
+    bresp_drive = '0;
+    aw_hold = 0;
+    w_hold = 0;
+    aw_stall_pct = 0;
+    w_stall_pct = 0;
+    b_delay_min = 0;
+    b_delay_max = 0;
+    b_error_pct = 0;
+    stray_request = 0;
+    w_unpaired = 0;
+    aw_handshakes = 0;
+    w_handshakes = 0;
+    b_handshakes = 0;
+    error_responses = 0;
+    first_error = '0;
+    error_seen = 0;
+    stray_sent = 0;
+    cfg_in_force = CFG_RESET[10:0];
+    cfg_next = CFG_RESET[10:0];
+    cfg_pending = 0;
+    cfg_switch_cycle = 0;
+    window_start = 0;
+    window_end = 0;
+    window_lines_in = 0;
+    window_lines_out = 0;
+    window_start_time = 0;
+    window_end_time = 0;
+    reset_edges = 0;
+    release_edges = 0;
+    reset_timing = 0;
+    valid_before_fall = 0;
+    ready_before_fall = 0;
+    ready_low_edge = 0;
+    valid_low_edge = 0;
+    core_running = 0;
+    hresetn_checks = 0;
+    hreset_edges = 0;
+    ahb_hsel_drive = 0;
+    ahb_haddr_drive = '0;
+    ahb_htrans_drive = 2'b00;
+    ahb_hwrite_drive = 0;
+    ahb_hsize_drive = 3'b010;
+    ahb_hwdata_drive = '0;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+    tap_checks = 0;
+    tap_state = TEST_LOGIC_RESET;
+    last_tck_rise = 0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    background_traffic = 0;
+    moods_on = 0;
+    mood_kind = 0;
+    stimulus.default_profile();
+
+    // every reset asserted; tck stopped in the TAP test's start-up
+    clk = 1'b0;
+    hclk = 1'b0;
+    tck = 1'b0;
+    rst_n = 1'b0;
+    hresetn_drive = 1'b0;
+    trst_n = 1'b0;
+    tck_running = (test_name != "tap");
+
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(0.37);
+        forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+      end
+      begin
+        #(1.9);
+        forever begin
+          #(TCK_PERIOD / 2.0);
+          tck = tck_running ? ~tck : 1'b0;
+        end
+      end
+    join_none
+
+    $display("INFO test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
+    repeat (12) @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    @(posedge hclk);
+    hresetn_drive = 1'b1;
+    if (test_name != "tap") begin
+      #(TCK_PERIOD * 1.3);
+      trst_n = 1'b1;
+    end
+
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "ordering":   test_ordering();
+      "axi_stalls": test_axi_stalls();
+      "resets":     test_resets();
+      "registers":  test_registers();
+      "tap":        test_tap();
+      "bist":       test_bist();
+      "bist_fault": test_bist_fault();
+      default:      bench_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    bench_errors += stimulus.errors;
+    if (test_name != "bist_fault") model.final_check();
+    model.summary();
+    $display("INFO AXI: %0d AW, %0d W, %0d B handshakes, %0d error responses", aw_handshakes, w_handshakes,
+             b_handshakes, error_responses);
+    $display("FIGURE cycles %0d", core_cycle);
+    finishing = 1;
+    if (bench_errors == 0 && model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d bench errors, %0d model errors", bench_errors, model.errors);
+    end
+    $finish;
+  end
+
+endmodule
