@@ -1574,7 +1574,7 @@ module punakha_iwb_tb;
     wait_idle(3000, "registers");
   endtask
 
-  // BIST helpers
+  // BIST tasks
   task automatic bist_wait_ahb(input longint unsigned start, output logic [31:0] status, output longint unsigned seen);
     logic [31:0]     control;
     longint unsigned read_start;
