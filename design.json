@@ -65,6 +65,8 @@
       "+test=latency",
       "+test=ordering +seed=1",
       "+test=ordering +seed=2",
+      "+test=store_full",
+      "+test=same_set",
       "+test=axi_stalls",
       "+test=resets",
       "+test=registers",

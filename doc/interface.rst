@@ -262,7 +262,10 @@ Memory BIST
 A run tests all 14 macros at once through both of their ports. It writes and
 reads March C- with a solid background and again with a checkerboard, then
 writes a pseudo-random pass from a 64-bit LFSR and reads it back. A run takes
-about 1,800 core cycles. A start from either side is a drain request: the block
+exactly 1,808 core cycles from taking the macros to done: each of the 14
+March and LFSR elements steps through 129 addresses (reading address ``a`` on
+the edge that writes ``a - 1``), and two cycles flush the last compare. A start
+from either side is a drain request: the block
 stops taking beats, finishes what it holds, runs, and then resumes taking
 beats. The store is empty after a run, and needs no reset.
 

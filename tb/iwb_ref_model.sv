@@ -27,6 +27,7 @@ package iwb_ref_model_pkg;
     logic [63:0]     mask;
     logic [15:0]     rid;
     bit              ro;
+    bit              must_merge;
     longint unsigned cycle;
   endclass
 
@@ -70,6 +71,13 @@ package iwb_ref_model_pkg;
     line_chain       chains[logic [41:0]];
     line_write       pending[longint unsigned];
 
+    // lines whose next writes must merge into the open entry ahead of them
+    bit              merge_lines[logic [41:0]];
+    longint unsigned required_merges;
+
+    // lines lost by rst_n, which must never reach the AXI port afterwards
+    bit              lost[logic [41:0]];
+
     // AXI channels
     address_beat     address_queue[$];
     data_beat        data_queue[$];
@@ -91,6 +99,7 @@ package iwb_ref_model_pkg;
 
     function new();
       errors = 0;
+      required_merges = 0;
       message_limit = 30;
       cycle = 0;
       in_write = 0;
@@ -196,6 +205,9 @@ package iwb_ref_model_pkg;
       write.rid = write_rid;
       write.ro = write_ro;
       write.cycle = cycle;
+      write.must_merge = merge_lines.exists(current_line) && chains.exists(current_line) &&
+                         chains[current_line].writes.size() != 0;
+      if (write.must_merge) required_merges++;
       if (!chains.exists(current_line)) chains[current_line] = new();
       chains[current_line].writes.push_back(write);
       pending[write.seq] = write;
@@ -276,7 +288,10 @@ package iwb_ref_model_pkg;
 
       line = address.addr[47:6];
       if (!chains.exists(line) || chains[line].writes.size() == 0) begin
-        fail($sformatf("AXI write to line %h (strobe %h) with no undelivered write", line, beat.strb));
+        if (lost.exists(line))
+          fail($sformatf("AXI write to line %h (strobe %h), which rst_n cut off, after the reset", line, beat.strb));
+        else
+          fail($sformatf("AXI write to line %h (strobe %h) with no undelivered write", line, beat.strb));
         return;
       end
       chain = chains[line];
@@ -304,6 +319,9 @@ package iwb_ref_model_pkg;
       end
 
       first = chain.writes[0];
+      if (first.must_merge)
+        fail($sformatf("line %h: write seq %0d had to merge into the open entry ahead of it but opened transfer of its own",
+                       line, first.seq));
       if (address.user !== {first.ro, first.rid})
         fail($sformatf("line %h: awuser %h, expected %h of the write that opened it (seq %0d)",
                        line, address.user, {first.ro, first.rid}, first.seq));
@@ -381,6 +399,8 @@ package iwb_ref_model_pkg;
     // port is reset with it, so nothing of it can reach the AXI port any more.
     function void core_reset_asserted();
       lost_lines += longint'(pending.num());
+      foreach (chains[line]) if (chains[line].writes.size() != 0) lost[line] = 1;
+      merge_lines.delete();
       pending.delete();
       chains.delete();
       address_queue.delete();
@@ -429,6 +449,7 @@ package iwb_ref_model_pkg;
                lines_accepted, strict_lines, lines_delivered, transfers, merges, longest_run);
       $display("INFO model: %0d empty lines dropped, %0d lost by reset, %0d beats discarded, most pending %0d, ambiguous %0d",
                empty_lines, lost_lines, discarded_beats, most_pending, ambiguous);
+      if (required_merges != 0) $display("INFO model: %0d writes had to merge", required_merges);
     endfunction
 
   endclass

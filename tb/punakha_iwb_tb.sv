@@ -38,6 +38,9 @@ module punakha_iwb_tb;
 
   localparam int unsigned AHB_TIMEOUT = 6000;
 
+  // interface specification, Memory BIST: 14 elements of 129 steps and a two-cycle flush
+  localparam logic [31:0] BIST_RUN_CYCLES = 32'd1808;
+
   // clocks and resets
   real         clk_period;
   logic        clk;
@@ -421,6 +424,11 @@ module punakha_iwb_tb;
   int unsigned     valid_low_edge;
   bit              core_running;
 
+  // one-cycle rst_n pulses: edges counted from the fall
+  bit              pulse_armed;
+  bit              pulse_active;
+  int unsigned     pulse_edge_count;
+
   function automatic void pcie_edge();
     bit taken;
     taken = pcie_presented && pcie_wr_ready;
@@ -471,6 +479,18 @@ module punakha_iwb_tb;
   // rst_n checks. The fall is asynchronous; edge n is the n-th rising edge
   // after it, and the value seen at edge n was launched at edge n-1.
   function automatic void reset_edge();
+    // A pulse of one cycle resets the core at the fourth edge after the
+    // fall, so ready is low in the cycle before that edge. The AXI valids
+    // are low from two cycles after the fall until new lines can have
+    // reached the port.
+    if (pulse_active) begin
+      pulse_edge_count++;
+      if (pulse_edge_count == 4 && pcie_wr_ready !== 1'b0)
+        bench_error($sformatf("pcie_wr_ready high at edge %0d after a one-cycle rst_n pulse", pulse_edge_count));
+      if (pulse_edge_count >= 3 && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0))
+        bench_error($sformatf("AXI valid high at edge %0d after a one-cycle rst_n pulse", pulse_edge_count));
+      if (pulse_edge_count == 16) pulse_active = 0;
+    end
     if (!rst_n) begin
       reset_edges++;
       release_edges = 0;
@@ -494,7 +514,9 @@ module punakha_iwb_tb;
       end
     end else begin
       if (reset_edges != 0) begin
-        if (pcie_wr_ready !== 1'b0) bench_error("pcie_wr_ready high at the first edge after rst_n rose");
+        // With rst_n low at three edges or more, the core reset has begun
+        // by the time it rises.
+        if (reset_edges >= 3 && pcie_wr_ready !== 1'b0) bench_error("pcie_wr_ready high at the first edge after rst_n rose");
         reset_edges = 0;
       end
       release_edges++;
@@ -512,6 +534,11 @@ module punakha_iwb_tb;
       valid_low_edge = 0;
       cfg_in_force = CFG_RESET[10:0];
       cfg_pending = 0;
+      if (pulse_armed) begin
+        pulse_armed = 0;
+        pulse_active = 1;
+        pulse_edge_count = 0;
+      end
     end
     fabric_reset();
   end
@@ -525,7 +552,10 @@ module punakha_iwb_tb;
     model.cycle = core_cycle;
     reset_edge();
     pcie_edge();
-    if (rst_n) fabric_edge();
+    // The valids may still show a line from before a one-cycle pulse at the
+    // second edge after the fall, so the fabric, in reset with the core,
+    // looks at the port again from the third.
+    if (rst_n && !(pulse_active && pulse_edge_count < 3)) fabric_edge();
     if (window_end != 0 && core_cycle == window_start) window_start_time = $realtime;
     if (window_end != 0 && core_cycle == window_end) window_end_time = $realtime;
     if (!finishing && (bench_errors + model.errors > 60)) begin
@@ -798,6 +828,18 @@ module punakha_iwb_tb;
     int unsigned step;
     step = 0;
     while (moods_on) begin
+      if (mood_kind == 2) begin
+        fabric_random_mood();
+        b_delay_min = 0;
+        b_delay_max = 3;
+        wait_clk(5 + fabric_below(25));
+        aw_hold = 0;
+        w_hold = 0;
+        aw_stall_pct = fabric_below(2) != 0 ? fabric_below(50) : 0;
+        w_stall_pct = fabric_below(2) != 0 ? fabric_below(50) : 0;
+        wait_clk(10 + fabric_below(40));
+        continue;
+      end
       if (mood_kind == 0) begin
         fabric_random_mood();
         b_delay_min = 0;
@@ -1070,6 +1112,31 @@ module punakha_iwb_tb;
     end
   endtask
 
+  // The protocol models' deadlock trace: with the older epochs drained, 16 or
+  // more strict writes back to back while W is stalled, so the epoch name
+  // would come round to the oldest of them.
+  task automatic phase_strict_epoch_wrap();
+    logic [41:0] same;
+    for (int round = 0; round < 4; round++) begin
+      fabric_fast();
+      wait_idle(2000, "strict epoch wrap");
+      stimulus.queue_line(stimulus.random_line(), 0, 16'h6100, 0);
+      wait_idle(500, "strict epoch wrap");
+      if (round == 3) aw_hold = 1;
+      else w_hold = 1;
+      same = stimulus.random_line();
+      for (int i = 0; i < 16 + 2 * round; i++) begin
+        if (round == 2 && i % 5 == 4) stimulus.queue_write({same, 6'd0}, 1 + stimulus.below(16), 4'hF, 4'hF, 0, 16'h6101, 0);
+        else stimulus.queue_line(stimulus.random_line(), 0, 16'h6102, 0);
+      end
+      wait_sent();
+      wait_clk(200);
+      aw_hold = 0;
+      w_hold = 0;
+      wait_idle(2000, "strict epoch wrap");
+    end
+  endtask
+
   // Every start offset with one to four beats, then a long random mix
   task automatic phase_offsets_and_mix(input int unsigned count);
     logic [41:0] line;
@@ -1160,11 +1227,214 @@ module punakha_iwb_tb;
     phase_set_pressure();
     phase_strict_behind_stall();
     phase_strict_after_other_set();
+    phase_strict_epoch_wrap();
     fabric_fast();
     b_delay_max = 30;
     phase_offsets_and_mix(300);
     fabric_fast();
     wait_idle(4000, "ordering");
+  endtask
+
+  // Full store: with the AXI side held, distinct lines (at most three a set)
+  // until all 128 entries are in use and the next write waits, then a
+  // release that drains every entry. Each round uses every entry number.
+  task automatic test_store_full();
+    longint unsigned base;
+    longint unsigned taken;
+    longint unsigned later;
+    logic [31:0]     value;
+    logic [5:0]      index;
+
+    wait_clk(20);
+    for (int round = 0; round < 6; round++) begin
+      fabric_fast();
+      b_delay_min = (round % 3 == 2) ? 10 : 0;
+      b_delay_max = (round % 3 == 2) ? 40 : 3;
+      wait_idle(4000, "before a full store");
+      aw_hold = 1;
+      w_hold = 1;
+      base = model.lines_accepted;
+      // Few strict lines, so no strict write waits for an epoch.
+      for (int i = 0; i < 140; i++) begin
+        index = 6'((i + 23 * round) % 64);
+        stimulus.queue_line(iwb_stimulus::line_in_set(index, stimulus.random_line()), (i % 16) != 5, 16'hE000 + 16'(i), 0);
+      end
+      wait_clk(300);
+      taken = model.lines_accepted - base;
+      wait_clk(200);
+      later = model.lines_accepted - base;
+      if (taken < 128 || taken > 133)
+        bench_error($sformatf("%0d lines taken with the AXI side held, expected 128 in the store and up to 5 in the line queue", taken));
+      if (later != taken) bench_error($sformatf("lines still taken with the store full: %0d, then %0d", taken, later));
+      if (pcie_wr_ready !== 1'b0 || !pcie_presented) bench_error("pcie_wr_ready high, or no beat waiting, with the store full");
+      @(posedge hclk);
+      ahb_read(REG_STATUS, value);
+      if (value[7:0] !== 8'd128) bench_error($sformatf("STATUS %h with the store full, expected 128 entries in use", value));
+      $display("INFO store full (round %0d): %0d lines taken, STATUS %h", round, taken, value);
+      case (round % 3)
+        0: begin aw_hold = 0; wait_clk(30); w_hold = 0; end
+        1: begin w_hold = 0; wait_clk(30); aw_hold = 0; end
+        default: begin aw_hold = 0; w_hold = 0; aw_stall_pct = 30; w_stall_pct = 30; end
+      endcase
+      wait_sent();
+      wait_idle(4000, "full store");
+    end
+    fabric_fast();
+    wait_idle(2000, "store full");
+  endtask
+
+  // Under a full AXI hold with the output queue full no entry can become
+  // eligible, so every relaxed write to a line with an entry opened in the
+  // window must merge into it. Patterns cover same-line writes at distance
+  // one and two (the forward of the way word written two lines ahead) in
+  // each way, and other lines of the same set at distance two.
+  task automatic phase_required_merges(input int unsigned rounds);
+    logic [41:0] lines[$];
+    logic [41:0] line;
+    logic [5:0]  index;
+    logic [5:0]  other;
+    int unsigned lower_ways;
+    int unsigned pick;
+    int unsigned offset;
+    bit          seen[logic [41:0]];
+
+    for (int round = 0; round < rounds; round++) begin
+      fabric_fast();
+      wait_idle(3000, "required merges");
+      aw_hold = 1;
+      w_hold = 1;
+      index = 6'(stimulus.below(64));
+      other = index ^ 6'd8;
+      // fill the output queue from other sets
+      for (int i = 0; i < 4; i++)
+        stimulus.queue_line(iwb_stimulus::line_in_set(index ^ 6'(16 + 4 * i), stimulus.random_line()), 1, 16'hF000, 0);
+      wait_sent();
+      wait_clk(30);
+      lines.delete();
+      seen.delete();
+      for (int i = 0; i < 4; i++) lines.push_back(iwb_stimulus::line_in_set(index, stimulus.random_line()));
+      for (int i = 0; i < 2; i++) lines.push_back(iwb_stimulus::line_in_set(other, stimulus.random_line()));
+      foreach (lines[i]) model.merge_lines[lines[i]] = 1;
+      // the way of the first line: earlier lines of the set take the lower ways
+      lower_ways = round % 4;
+      for (int i = 0; i < lower_ways; i++) begin
+        stimulus.queue_line(lines[3 - i], stimulus.below(2) != 0, 16'hF001, 0);
+        seen[lines[3 - i]] = 1;
+      end
+      for (int step = 0; step < 40; step++) begin
+        case (step % 8)
+          0, 2: pick = 0;
+          1: pick = (round % 2 == 0) ? 1 : 4;
+          3: pick = 1 + stimulus.below(3);
+          4: pick = 4 + stimulus.below(2);
+          default: pick = stimulus.below(6);
+        endcase
+        line = lines[pick];
+        offset = stimulus.below(16);
+        stimulus.queue_write({line, 6'd0} + 48'(4 * offset), 1 + stimulus.below(16 - offset), 4'(1 + stimulus.below(15)), 4'hF,
+                             seen.exists(line) ? 1'b1 : stimulus.below(2) != 0, 16'hF002 + 16'(step), 0);
+        seen[line] = 1;
+      end
+      wait_sent();
+      wait_clk(30);
+      model.merge_lines.delete();
+      if (round % 2 == 0) begin
+        w_hold = 0;
+        wait_clk(10);
+        aw_hold = 0;
+      end else begin
+        aw_hold = 0;
+        wait_clk(10);
+        w_hold = 0;
+      end
+      wait_idle(3000, "required merges");
+    end
+  endtask
+
+  // Heavy traffic on a few sets, with every way in use and lines coming and
+  // going: chains drain and are freed while other lines of the set are
+  // written, so a way-valid clear through a wrong back-pointer breaks the
+  // order or the data of another line.
+  task automatic phase_same_set_churn(input int unsigned count, input int unsigned strict_pct);
+    logic [5:0] index;
+    stimulus.default_profile();
+    index = 6'(stimulus.below(64));
+    for (int i = 0; i < 6; i++) stimulus.pool.push_back(iwb_stimulus::line_in_set(index, stimulus.random_line()));
+    for (int i = 0; i < 4; i++) stimulus.pool.push_back(iwb_stimulus::line_in_set(index ^ 6'd8, stimulus.random_line()));
+    for (int i = 0; i < 2; i++) stimulus.pool.push_back(iwb_stimulus::line_in_set(index ^ 6'd1, stimulus.random_line()));
+    stimulus.pool_pct = 100;
+    stimulus.strict_pct = strict_pct;
+    stimulus.max_beats = 1;
+    stimulus.partial_pct = 60;
+    stimulus.gap_max = 2;
+    stimulus.gap_pct = 30;
+    mood_kind = 2;
+    moods_on = 1;
+    fork
+      mood_loop();
+    join_none
+    for (int i = 0; i < count; i++) begin
+      wait_room(6);
+      stimulus.random_write();
+    end
+    wait_sent();
+    moods_on = 0;
+    wait_clk(100);
+    fabric_fast();
+    wait_idle(3000, "same-set churn");
+  endtask
+
+  // Lines in ways 0 to N of one set drain and are freed, which must clear
+  // each of their ways. Then, with the output held, new lines of other sets
+  // reuse the freed entries and stay open, and the first lines are written
+  // again. A way left valid would send such a write into another line's entry.
+  // Lines ahead of the first ones place them on chosen entry numbers and
+  // keep the first four new lines, which fill the output queue, off them.
+  task automatic phase_way_clear(input int unsigned rounds, input int unsigned ahead);
+    logic [41:0] lines[$];
+    logic [5:0]  index;
+    int unsigned count;
+    for (int round = 0; round < rounds; round++) begin
+      fabric_fast();
+      b_delay_min = 0;
+      b_delay_max = 3;
+      wait_idle(3000, "way clear");
+      index = 6'(stimulus.below(64));
+      lines.delete();
+      count = (ahead == 8) ? round % 4 + 1 : 4;
+      for (int i = 0; i < count; i++) lines.push_back(iwb_stimulus::line_in_set(index, stimulus.random_line()));
+      aw_hold = 1;
+      for (int i = 0; i < ahead + ((ahead == 8) ? 0 : round); i++)
+        stimulus.queue_line(iwb_stimulus::line_in_set(index ^ 6'(1 + i % 63), stimulus.random_line()), 1, 16'hF103, 0);
+      foreach (lines[i]) stimulus.queue_line(lines[i], stimulus.below(2) != 0, 16'hF100, 0);
+      wait_sent();
+      wait_clk(20);
+      aw_hold = 0;
+      wait_idle(1000, "way clear");
+      aw_hold = 1;
+      w_hold = 1;
+      for (int i = 0; i < ahead + round + 12; i++)
+        stimulus.queue_line(iwb_stimulus::line_in_set(index ^ 6'(1 + i % 63), stimulus.random_line()), 1, 16'hF101, 0);
+      foreach (lines[i])
+        stimulus.queue_write({lines[i], 6'd0} + 48'(4 * stimulus.below(8)), 1 + stimulus.below(8), 4'hF, 4'hF, 1, 16'hF102, 0);
+      wait_sent();
+      wait_clk(20);
+      aw_hold = 0;
+      w_hold = 0;
+      wait_idle(1000, "way clear");
+    end
+  endtask
+
+  task automatic test_same_set();
+    wait_clk(20);
+    phase_way_clear(8, 8);
+    // the same with the first lines on entries 96 to 111
+    phase_way_clear(13, 96);
+    phase_required_merges(12);
+    for (int round = 0; round < 6; round++) phase_same_set_churn(800, 20 + 15 * (round % 3));
+    phase_required_merges(4);
+    fabric_fast();
+    wait_idle(3000, "same set");
   endtask
 
   // R3: AW-only and W-only stalls under full-rate traffic, error responses
@@ -1376,6 +1646,70 @@ module punakha_iwb_tb;
     background_traffic = 0;
     fabric_fast();
     wait_idle(3000, "resets");
+    short_reset_pulses();
+  endtask
+
+  // rst_n low for one clk period, so the core is reset for one cycle, while
+  // lines wait in the line queue. What the reset cuts off never reaches the
+  // AXI port afterwards.
+  task automatic short_reset_pulses();
+    logic [5:0]  index;
+    longint unsigned lost_before;
+    for (int round = 0; round < 6; round++) begin
+      fabric_fast();
+      wait_idle(3000, "before a one-cycle rst_n pulse");
+      @(posedge hclk);
+      cfg_write(32'h0000_0256);
+      stimulus.default_profile();
+      case (round % 3)
+        // a full set: the lines behind it replay from the queue
+        0: begin
+          aw_hold = 1;
+          w_hold = 1;
+          index = 6'(stimulus.below(64));
+          for (int i = 0; i < 7; i++) stimulus.queue_line(iwb_stimulus::line_in_set(index, stimulus.random_line()), 1, 16'hC000, 0);
+          for (int i = 0; i < 3; i++) stimulus.queue_line(stimulus.random_line(), 1, 16'hC001, 0);
+        end
+        // strict lines behind a W stall: the newest waits for its epoch
+        1: begin
+          w_hold = 1;
+          for (int i = 0; i < 22; i++) stimulus.queue_line(stimulus.random_line(), 0, 16'hC002, 0);
+        end
+        // full-rate lines in every stage
+        default: begin
+          for (int i = 0; i < 60; i++) stimulus.queue_line(stimulus.random_line(), stimulus.below(2) != 0, 16'hC003, 0);
+        end
+      endcase
+      wait_clk(40 + 5 * round);
+      @(posedge clk);
+      #(clk_period * 0.3);
+      lost_before = model.lost_lines;
+      aw_hold = 1;
+      w_hold = 1;
+      stimulus.queue.delete();
+      pcie_presented = 0;
+      pcie_gap_loaded = 0;
+      pcie_valid_drive = 0;
+      pulse_armed = 1;
+      rst_n = 1'b0;
+      @(posedge clk);
+      #(clk_period * 0.3);
+      rst_n = 1'b1;
+      wait_clk(24);
+      if (pulse_active) bench_error("one-cycle rst_n pulse not followed to its end");
+      $display("INFO one-cycle rst_n pulse (round %0d) cut off %0d lines", round, model.lost_lines - lost_before);
+      @(posedge hclk);
+      ahb_expect(REG_CFG, CFG_RESET, "CFG after a one-cycle rst_n pulse");
+      ahb_expect(REG_STATUS, 32'd0, "STATUS after a one-cycle rst_n pulse");
+      ahb_expect(REG_CNT_LINES, 32'd0, "CNT_LINES after a one-cycle rst_n pulse");
+      wait_clk(30);
+      aw_hold = 0;
+      w_hold = 0;
+      stimulus.default_profile();
+      stimulus.max_beats = 2;
+      for (int i = 0; i < 30; i++) stimulus.random_write();
+      wait_idle(3000, "after a one-cycle rst_n pulse");
+    end
   endtask
 
   // Registers, counters against the bench's own counts, CFG in mid-traffic
@@ -1572,6 +1906,38 @@ module punakha_iwb_tb;
     wait_clk(150);
     background_traffic = 0;
     wait_idle(3000, "registers");
+    cfg_sweep();
+  endtask
+
+  // A CFG write on an idle block against one line sent at every cycle from
+  // six before the write to well after it. A line already granted keeps the
+  // old fields and its address never changes while it waits.
+  task automatic cfg_sweep();
+    logic [31:0] value;
+    fabric_fast();
+    b_delay_min = 0;
+    b_delay_max = 2;
+    for (int offset = 0; offset < 28; offset++) begin
+      wait_idle(1000, "CFG sweep");
+      value = {21'd0, 3'(offset), 4'(offset + 3), offset[0] ? 4'h5 : 4'hA};
+      aw_stall_pct = (offset >= 14) ? 30 : 0;
+      @(posedge hclk);
+      fork
+        begin
+          wait_clk(6);
+          @(posedge hclk);
+          cfg_write(value);
+        end
+        begin
+          wait_clk(offset % 14);
+          stimulus.queue_line(stimulus.random_line(), offset[1], 16'hD000, 0);
+          if (offset % 3 == 0) stimulus.queue_line(stimulus.random_line(), 1, 16'hD001, 0);
+        end
+      join
+      aw_stall_pct = 0;
+      ahb_expect(REG_CFG, value & 32'h7FF, "CFG after a write in the sweep");
+    end
+    wait_idle(1000, "CFG sweep");
   endtask
 
   // BIST tasks
@@ -1586,6 +1952,14 @@ module punakha_iwb_tb;
     ahb_read(REG_BIST_STATUS, status);
     seen = core_cycle - start;
     if (control[0]) bench_error("BIST never finished");
+    bist_check_cycles("after a run");
+  endtask
+
+  task automatic bist_check_cycles(input string when);
+    logic [31:0] cycles;
+    ahb_read(REG_BIST_CYCLES, cycles);
+    if (cycles !== BIST_RUN_CYCLES)
+      bench_error($sformatf("BIST_CYCLES %0d %s, expected %0d", cycles, when, BIST_RUN_CYCLES));
   endtask
 
   task automatic bist_in_traffic(input int unsigned round);
@@ -1622,6 +1996,7 @@ module punakha_iwb_tb;
     longint unsigned start;
     longint unsigned seen;
     logic [31:0]     cycles;
+    logic [31:0]     no_start[2] = '{32'h0000_0000, 32'hFFFF_FFFE};
 
     hresetn_checks = 1;
     wait_clk(20);
@@ -1644,11 +2019,27 @@ module punakha_iwb_tb;
     ahb_read(REG_BIST_CYCLES, cycles);
     $display("INFO BIST_CYCLES %0d", cycles);
     if (cycles == 0 || longint'(cycles) > seen) bench_error($sformatf("BIST_CYCLES %0d outside 1 to %0d", cycles, seen));
+    if (cycles !== BIST_RUN_CYCLES) bench_error($sformatf("BIST_CYCLES %0d, expected %0d", cycles, BIST_RUN_CYCLES));
     wait_clk(200);
     @(posedge hclk);
     ahb_expect(REG_BIST_CTRL, 32'h0, "BIST_CTRL after the run");
     ahb_read(REG_STATUS, value);
     if (value[10:9] !== 2'b00) bench_error($sformatf("STATUS after BIST is %h", value));
+
+    // Writes with bit 0 clear start nothing, so the last result stays.
+    foreach (no_start[i]) begin
+      ahb_write(REG_BIST_CTRL, no_start[i]);
+      ahb_expect(REG_BIST_CTRL, 32'h0, $sformatf("BIST_CTRL after writing %h", no_start[i]));
+      ahb_read(REG_STATUS, value);
+      if (value[10:9] !== 2'b00) bench_error($sformatf("STATUS is %h after writing %h to BIST_CTRL", value, no_start[i]));
+      ahb_expect(REG_BIST_STATUS, 32'h0000_0001, $sformatf("BIST_STATUS after writing %h to BIST_CTRL", no_start[i]));
+    end
+    stimulus.default_profile();
+    for (int i = 0; i < 20; i++) stimulus.random_write();
+    wait_idle(3000, "after BIST_CTRL writes with bit 0 clear");
+    @(posedge hclk);
+    ahb_expect(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS well after the writes with bit 0 clear");
+    bist_check_cycles("well after the writes with bit 0 clear");
 
     // traffic after a run
     stimulus.default_profile();
@@ -1731,6 +2122,7 @@ module punakha_iwb_tb;
     $display("INFO BIST with data macro 5 bit 17 stuck at 1: status %h after %0d cycles", status, core_cycle - start);
     // done, fail, and fail-map bit 25 (data macro 5) alone
     if (status !== 32'h0200_0003) bench_error($sformatf("BIST_STATUS %h, expected 02000003", status));
+    bist_check_cycles("of a run with a stuck bit");
 
     tap_checks = 1;
     tap_reset_by_tms();
@@ -1812,6 +2204,7 @@ module punakha_iwb_tb;
     ahb_expect(REG_BIST_STATUS, 32'h0000_0001, "BIST_STATUS after a TAP run");
     ahb_read(REG_BIST_CYCLES, status);
     $display("INFO TAP BIST: %0d polls, BIST_CYCLES %0d", polls, status);
+    if (status !== BIST_RUN_CYCLES) bench_error($sformatf("BIST_CYCLES %0d after a TAP run, expected %0d", status, BIST_RUN_CYCLES));
     tap_idle(3);
     fabric_fast();
     wait_idle(3000, "tap");
@@ -1847,6 +2240,8 @@ module punakha_iwb_tb;
       "tap":        watchdog_cycles = 40000;
       "bist":       watchdog_cycles = 60000;
       "bist_fault": watchdog_cycles = 30000;
+      "store_full": watchdog_cycles = 30000;
+      "same_set":   watchdog_cycles = 80000;
       default:      watchdog_cycles = 1000;
     endcase
 
@@ -1911,6 +2306,9 @@ module punakha_iwb_tb;
     ready_low_edge = 0;
     valid_low_edge = 0;
     core_running = 0;
+    pulse_armed = 0;
+    pulse_active = 0;
+    pulse_edge_count = 0;
     hresetn_checks = 0;
     hreset_edges = 0;
     ahb_hsel_drive = 0;
@@ -1977,6 +2375,8 @@ module punakha_iwb_tb;
       "tap":        test_tap();
       "bist":       test_bist();
       "bist_fault": test_bist_fault();
+      "store_full": test_store_full();
+      "same_set":   test_same_set();
       default:      bench_error($sformatf("unknown test %s", test_name));
     endcase
 
