@@ -2,10 +2,12 @@ Punakha-IWB design review
 =========================
 
 The plan was reviewed against the requirements before design work began, by
-working concrete cases through it. Findings R1 to R12 come from that review and
-S1 to S5 from a second reading of the plan. Every fix is part of the
-specification, and each case has a bench run, model or layout run that covers
-it.
+working concrete cases through it. Findings R1 to R12 come from that review,
+S1 to S5 from a second reading of the plan, and M1 from the protocol models.
+Every fix is part of the specification, and each case names the bench runs,
+models or layout runs that cover it. A bench run is one ``+test`` run of the
+testbench, and ``make -C model faults`` plants each known fault in the models
+and fails unless every one is caught.
 
 .. list-table::
    :header-rows: 1
@@ -23,16 +25,17 @@ it.
      - serious
      - An entry closes to merges at the first edge at which it could be picked,
        one edge before its earliest read.
-     - bench run test=ordering (seeds 1 and 2), bench run test=axi_stalls,
-       model iwb_pipeline
+     - bench runs test=ordering (seeds 1 and 2) and test=axi_stalls, model
+       iwb_messages, model iwb_pipeline, ``make -C model faults``
    * - R2
      - A relaxed then a strict write to one line, back to back. The strict
        entry is linked behind an entry granted on that edge, never becomes a
        head, and its epoch never drains.
      - serious
-     - An entry appended behind a predecessor that is freed, granted, or granted
-       on the same edge is itself its chain's head.
-     - bench run test=ordering, model iwb_pipeline
+     - An entry appended behind a predecessor that is freed, granted, or in the
+       scheduler's grant register is itself its chain's head.
+     - bench run test=ordering (seeds 1 and 2), model iwb_messages, model
+       iwb_pipeline, ``make -C model faults``
    * - R3
      - AW taken but W stalled while the next line arrives. A single output
        stage overwrites the waiting data, and the fabric pairs the wrong address
@@ -40,13 +43,14 @@ it.
      - serious
      - A 4-slot output queue with separate AW and W flags, readies acting on
        flags, pointers and clock-gate enables only, grants against queue credit.
-     - bench run test=axi_stalls, bench run test=workload
+     - bench runs test=axi_stalls and test=workload
    * - R4
      - Two new lines in one set, back to back. The second misses the first's
        way allocation, takes the same way, and the first line's chain is lost.
      - serious
      - Forwarding by set from the lines one and two ahead.
-     - bench run test=ordering, model iwb_pipeline
+     - bench runs test=same_set and test=ordering (seeds 1 and 2), model
+       iwb_pipeline, ``make -C model faults``
    * - R5
      - A response frees a chain's tail while a write to that line is in lookup.
        The way-valid bit is cleared after the append, and a later write starts a
@@ -54,14 +58,17 @@ it.
      - serious
      - An append sets way-valid and wins over a clear on the same edge, and a
        free clears it only if the entry is still the tail after the write stage.
-     - bench run test=ordering, bench run test=axi_stalls, model iwb_pipeline
+     - bench runs test=same_set, test=ordering (seeds 1 and 2) and
+       test=axi_stalls, model iwb_messages, model iwb_pipeline,
+       ``make -C model faults``
    * - R6
      - Seventeen strict writes behind a stall reuse epoch 0, so a young strict
        write issues early or the scheduler deadlocks.
      - serious
      - A strict write waits while the epoch it would open still has ungranted
-       entries.
-     - bench run test=ordering, model iwb_messages (reduced epoch width)
+       entries (extended in M1).
+     - bench run test=ordering (seeds 1 and 2), model iwb_messages, model
+       iwb_pipeline, ``make -C model faults``
    * - R7
      - BIST started with lines queued overwrites them, and a core reset with AW
        taken and W pending leaves the fabric pairing the next data with the old
@@ -70,28 +77,31 @@ it.
      - BIST start is a drain request. ``rst_n`` is also the AXI link reset,
        shared by the fabric port, and the ingress drops beats until the next
        ``sop`` after release.
-     - bench run test=bist, bench run test=resets
+     - bench runs test=bist and test=resets
    * - R8
      - ``ahb_hresetn`` and ``trst_n`` through release synchronizers miss an
        access or TMS edges just after reset, and HREADYOUT is not high in reset.
      - serious
      - ``ahb_hresetn`` is used directly as a synchronous reset with
        ``ahb_hreadyout`` high, and ``trst_n`` resets the TAP asynchronously.
-     - bench run test=resets, bench run test=tap
+     - bench runs test=resets and test=tap
    * - R9
      - TDO launched on the falling edge with a 10 ns output budget leaves no
        time inside the block.
      - serious
      - TDO is launched on the rising edge, and the chip retimes it to the
        falling edge at its pin.
-     - bench run test=tap, func and bist timing on ``tap_tdo``
+     - bench run test=tap, placed timing in func and bist
+       (``runs/first-placement.rst``)
    * - R10
      - TCK at 20 ns in shift while the other chains shift at 10 ns loses every
        second bit at the lockup latch.
      - serious
      - All three clocks come from one 10 ns tester clock in shift, and TAP pins
        get the 4.5 ns shift budget.
-     - shift-mode timing and scan shift simulation
+     - shift-mode timing (``flow/constraints/shift.sdc``) now. The scan shift
+       simulation comes with scan stitching, which is not yet built, so it has
+       not been run.
    * - R11
      - The AXI ID changes with writes outstanding, so a strict write on the new
        ID completes early and its response frees the wrong entry.
@@ -105,7 +115,7 @@ it.
      - minor
      - Budget restated, and the way macros' clock pins are placed on the
        branches of the outcome flops.
-     - placed timing, trial netlist run record
+     - placed timing, ``runs/first-placement.rst``
    * - S1
      - A BIST start while an accepted write is still in the ingress or lookup
        pipeline, with the store already empty. BIST takes the macros and the
@@ -121,14 +131,16 @@ it.
      - serious
      - An allocation in the write stage counts as newer than the tail unless it
        is the tail itself.
-     - bench run test=ordering, model iwb_pipeline (two sets)
+     - bench run test=ordering (seeds 1 and 2), model iwb_messages, model
+       iwb_pipeline (two sets), ``make -C model faults``
    * - S3
      - With ``tck`` stopped, nothing resets the TAP's BIST request, which can
        start a run at power-up.
      - serious
      - ``trst_n`` resets the request flop asynchronously, and the flop stays
        out of the chains.
-     - bench run test=tap (core started with ``tck`` stopped)
+     - bench runs test=tap (core started with ``tck`` stopped) and
+       test=resets
    * - S4
      - ``rst_n`` asserted asynchronously into flops with synchronous reset.
        ``pcie_wr_ready`` can go metastable and a beat is taken into logic in
@@ -144,3 +156,14 @@ it.
      - A pending ``CFG`` write stops new grants and is applied, and
        acknowledged, once no granted line waits for issue or response.
      - bench run test=registers
+   * - M1
+     - Fifteen strict writes wait in epochs k-14 to k with the older epochs
+       drained. A 16th passes the R6 wait and takes epoch k+1, which is the
+       epoch just before the oldest of them. The oldest then waits for the
+       newest, the newest for epoch k, and the block deadlocks.
+     - serious
+     - A strict write also waits while the strict entry that opened epoch k+2
+       has not been granted (``strict_busy``).
+     - model iwb_messages, model iwb_pipeline, ``make -C model faults``, bench
+       run test=ordering (seeds 1 and 2) with 16 to 20 strict writes behind a
+       W stall

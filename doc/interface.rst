@@ -65,8 +65,10 @@ after that last beat.
 ``pcie_wr_ready`` is low while the core is in reset and from at least one cycle
 before the core logic is reset. After the core reset is released the block
 discards beats until the next ``sop``. It is also low while the line queue is
-full, while a BIST run is waiting for the block to drain or is running, and
-whenever the store or a lookup set is full.
+full, and while a BIST run is waiting for the block to drain or is running. A
+line that must wait for a way in its set, for a free entry or for its epoch
+holds every younger line behind it, so the queue fills and ``pcie_wr_ready``
+falls a few cycles later.
 
 AXI4 write master (south edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +233,7 @@ Offset Name            Type Reset      Fields
 0x000  ``ID``          RO   0x0B0E0100 Block identification.
 0x004  ``CFG``         RW   0x00000030 [3:0] ``AXI_ID``, [7:4] ``AWCACHE``, [10:8] ``AWPROT``.
 0x008  ``STATUS``      RO   0          [7:0] entries in use (0 to 128), [8] ``CFG`` write
-                                       pending, [9] BIST draining or running,
+                                       pending, [9] BIST requested, draining or running,
                                        [10] ingress stopped.
 0x00C  ``BIST_CTRL``   RW   0          [0] write 1 to start a run. Reads 1 while a run
                                        is requested, draining or running.

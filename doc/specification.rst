@@ -60,17 +60,19 @@ Floorplan
 
 The outline is 4:1 at 48% utilization, counting cells, taps and macros over the
 core. The ten 128x64 macros are 8.36 by 33.6 um and the four 64x64 macros 8.36
-by 28 um, which gives 3,745 um2 of macros. With about 8,000 um2 of standard
-cells the core area is (8,000 + 3,745) / 0.48 = 24,470 um2, and a 4:1 rectangle
-of that area is about 313 by 78 um. The cell area is a planning estimate. The
-real figure comes from the first synthesis, and the outline joins the limits at
-RTL freeze.
+by 28 um, which gives 3,745 um2 of macros. The first synthesis of the full RTL
+gave 9,178 um2 of standard cells (``runs/first-synthesis.rst``), and
+(9,178 + 3,745) / 0.48 = 26,923 um2. The core is fixed at 331.56 by 81.27 um
+(26,946 um2) inside a die of 333.72 by 83.43 um, so that pins and bumps do not
+move with later netlists. The outline joins the limits at RTL freeze.
 
-The 14 macros stand in one row across the middle of the core at about 22 um
-pitch, all in orientation R0 with their pins on the west side facing a 13.6 um
-logic channel. From west to east the row holds D0 to D3, the four lookup ways,
-the byte mask and the line address macro, then D4 to D7. The row spans about
-294 um and leaves a band of about 22 um above and below it.
+The 14 macros stand in one row across the middle of the core at a pitch of
+23.68 um, the core width divided by 14. All are in orientation R0 with their
+pins on the west side, and each sits 2.16 um from the east end of its slot, which
+leaves a 15.32 um logic channel in front of its pins. From west to east the row
+holds D0 to D3, the four lookup ways, the byte mask and the line address macro,
+then D4 to D7. The row spans the core width and leaves a band of about 24 um
+above and below the 33.6 um macros.
 
 The bands follow the data flow:
 
@@ -228,11 +230,16 @@ registered before it fans out, two younger lines are already past the queue
 when it takes effect, and they must be replayed in order with the stalled line.
 Keeping every line in its slot until it commits makes that a pointer rewind.
 
-The queue has 5 slots. A slot is taken when the ingress sets ``pcie_wr_ready``
-for a beat (edge -1 for the beat taken at edge 0), and the write stage's
-registered outcome returns it as a credit in cycle 3, in time to set ready again
-at edge 4. A slot is therefore held for 5 cycles, and 5 slots sustain one line
-per cycle. A register added to the release or ready path adds one slot.
+The queue has 5 slots, and the ingress holds a credit for each. It takes a
+credit at the edge that accepts a beat (edge 0). The release, ``lq_release``, is
+the write stage's valid flop, high in cycle 3, and the closing edge of that
+cycle frees the slot. The ingress adds the release to its count in the same
+cycle, so its credit register holds it from cycle 4. Since ``pcie_wr_ready`` is
+a flop, the ready decided in cycle c is for the beat taken at edge c+2, and the
+beats taken at edges c-2 to c+1 still hold credits then. With the release in
+cycle K, the beats of K+1 edges hold credits at each decision, so full rate
+needs at least K+2 slots, which is 5 for K = 3. A register added to the release
+or ready path adds one slot.
 
 Chain lookup
 ------------
@@ -330,15 +337,21 @@ Open and closed
 An entry is open from its allocation until the first edge at which it could be
 picked, meaning eligible, with output-queue credit and no configuration hold.
 From that edge it is closed. A lookup in cycle t treats an entry as open only if
-it is valid, not closed and not pickable in cycle t. An entry that the write
-stage is allocating in cycle t counts as open, with the write stage's strict
-flag.
+it is valid, not closed and not pickable in cycle t.
 
 This closes an entry one edge before its earliest read. A merge decided in
 cycle t writes the store macros at edge t+2, and an entry that is pickable in
 cycle t can be granted at edge t+1 and read at edge t+2. The rule keeps that
 merge out. Under AXI back-pressure no entry is pickable, so entries stay open
 and keep merging.
+
+A line directly behind an allocation to the same line merges into the entry
+being allocated. The lookup forwards that entry from the write stage as open and
+as the newest entry, with the write stage's strict flag. This is safe under the
+same rule. For a line in lookup in cycle t, the entry is written at edge t+1 and
+the merge at edge t+2, and the entry can first be pickable in cycle t+1, so its
+earliest read is at edge t+3. The pipeline model leaves this merge out
+(``model/README.rst``).
 
 Merge rule
 ~~~~~~~~~~
@@ -359,11 +372,17 @@ Chains and heads
 ~~~~~~~~~~~~~~~~
 
 When the write stage appends entry F behind E and E is still valid, it sets E's
-link to F. F becomes the head of its chain when E is no longer valid, is already
-granted, or is granted at the same edge. A new chain's entry is always its head.
-When an entry is granted and has a successor, the successor becomes the head.
-Without the same-edge case, an entry appended behind a predecessor granted on
-that edge would never become a head, and its epoch would never drain.
+link to F. F starts as the head of its chain when E is no longer valid, is
+already granted, or is in the scheduler's grant register in that cycle. A new
+chain's entry is always its head.
+
+The store acts on a registered grant at the next edge. It sets the entry's
+granted flop and makes its successor, if any, the head, and the epoch counter
+drops at the same edge. That promotion reads E's link before F's append lands,
+which is why the head rule above tests the grant register. Without it F would
+never become a head, and its epoch would never drain. In the cycle between, the
+scheduler masks the entry in its grant register out of the eligible set and
+counts its epoch decrement as done.
 
 Epochs
 ~~~~~~
@@ -376,22 +395,31 @@ each of the 16 epochs, incremented at allocation and decremented at grant.
 An entry is eligible when it is valid, ungranted and the head of its chain and,
 if it is strict with epoch k, when the counter of epoch k-1 is zero. A strict
 entry of epoch k-1 can only have been granted after epoch k-2 had drained, so a
-zero counter at k-1 means every older entry has been granted. Strict writes to
-different lines can therefore issue back to back.
+zero counter at k-1 means every older entry has been granted. Epoch k-1 also
+counts as drained when its only ungranted entry is the one in the grant
+register, so strict writes to different lines are granted one per cycle.
 
-A strict line waits, by replay, while the counter of epoch k+1 is non-zero,
-where k is the current epoch. Epoch k+1 is the oldest name in use, so this wait
-keeps the 4-bit epoch from wrapping onto a live one. When 15 older strict
-writes are still waiting, the next strict write waits until the oldest epoch
-drains.
+A strict line waits, by replay, while epoch k+1 has ungranted entries or the
+strict entry that opened epoch k+2 has not been granted, where k is the current
+epoch. The first test keeps the new epoch off a live one. The second covers the
+wrap, which the protocol models found. With 15 strict writes waiting in epochs
+k-14 to k and the older epochs drained, a 16th would pass the first test and
+take epoch k+1. That is k-15 modulo 16, the epoch just before the oldest of the
+15, so the oldest would wait for the newest, the newest for epoch k, and the
+block would deadlock. Only the strict entry of an epoch tests the epoch before
+it, so once the strict entry of epoch k+2 is granted, the counter of k+1 is read
+by the new write alone. The scheduler keeps one flop per epoch for this
+(``strict_busy``), set when a strict entry is allocated in the epoch and cleared
+at the edge after its registered grant.
 
 Frees and way-valid
 ~~~~~~~~~~~~~~~~~~~
 
-An entry is freed at the edge after its response is taken. If it has no
-successor and the write stage is not appending behind it in that cycle, it is
-still its chain's tail, and its way-valid bit is cleared through the
-back-pointer. An append or a new chain sets the way-valid bit, and a set wins
+A free is registered twice. The AXI master registers the response, and the
+store registers the free again before it acts on it, so an entry is freed at the
+second edge after its response is taken. If it has no successor and the write
+stage is not appending behind it in the cycle before that edge, it is still its
+chain's tail, and its way-valid bit is cleared through the back-pointer. An append or a new chain sets the way-valid bit, and a set wins
 over a clear of the same bit on the same edge. A line that hit a tail freed
 while it was in lookup therefore appends behind it, becomes the head of its
 chain, and keeps the way valid for the next write to the line.
@@ -420,7 +448,8 @@ handshake is at edge g+3, and the released credit is counted at that edge, so
 it allows a new grant at edge g+4. Four grants are in flight over that loop, and
 4 slots sustain one line per cycle.
 
-Each grant pushes its entry number into an issue-order list of 128 entries.
+Each line read out pushes its entry number into an issue-order list of 128
+entries.
 Every response pops the oldest and frees that entry, whatever ``axi_bid`` says,
 because every write uses one AXI ID and the fabric returns responses in issue
 order. SLVERR and DECERR free the entry too and are counted. A response with no
@@ -487,11 +516,10 @@ beats at once. The BIST takes the macros only when all of these hold:
 
 During the run the BIST-active flop switches every wrapper to the BIST port
 inputs, and all 14 macros are tested at once through both ports at the core
-clock. Each element of March C- reads address a through the read port while the
-write port writes address a-1, so an element of reads and writes takes about
-N+1 cycles for N words. A read never meets a write to the same address on one
-edge. The 64-word ways take part for addresses 0 to 63 and are idle for the
-rest of each element.
+clock. Each element steps through 129 addresses. Step s reads address s through
+the read port while the write port writes address s-1, so a read never meets a
+write to the same address on one edge. The 64-word ways take part for addresses
+0 to 63 and are idle for the rest of each element.
 
 The run makes three passes:
 
@@ -499,16 +527,19 @@ The run makes three passes:
    ``r0 w1`` down, ``r1 w0`` down, ``r0``.
 2. March C- with a checkerboard background (0x5555... at even addresses and its
    inverse at odd ones).
-3. A write of 128 words from a 64-bit LFSR, then a read that restarts the LFSR
-   from its seed and compares. The LFSR is maximal length with taps at bits 64,
-   63, 61 and 60, in the form given in "A test data compression method based on
-   LFSR state correlation", section 1.1.
+3. A write of 128 words from a 64-bit LFSR, then a read that compares with the
+   same sequence. The LFSR is x^64 + x^63 + x^61 + x^60 + 1, maximal length, in
+   the form given in "A test data compression method based on LFSR state
+   correlation", section 1.1. It starts from the seed 0x0123456789ABCDEF for
+   each of the two elements.
 
-Each March C- pass takes about 6N = 768 cycles and the LFSR pass 2N = 256, so a
-run takes about 2 x 768 + 256 = 1,792 cycles plus a few cycles of pipeline. That
-is about 1,800 cycles against the specification's limit of 20,000. The bench
-reports it as ``bist_cycles``, and ``BIST_CYCLES`` counts it from taking the
-macros to done.
+A run takes exactly 1,808 cycles, which is 14 elements of 129 steps and 2 flush
+cycles that carry the last compare into the fail map. The specification's limit
+is 20,000. ``BIST_CYCLES`` counts the run from taking the macros to done. The
+bench's ``bist_cycles`` figure is 1,838, because it counts from its own write to
+``BIST_CTRL`` until its AHB read sees the run done, which adds the AHB accesses,
+the drain and the polling. A write to ``BIST_CTRL`` with bit 0 clear starts
+nothing.
 
 Each wrapper compares its read data with the expected word and registers a fail
 bit, which the BIST collects into the fail map. After the run the store is
@@ -588,20 +619,39 @@ Static IR drop
 
 The specification's limit is under 3% per rail at 1.25 times the peak workload
 power. Static drop scales with current, so that is 2.4% at the workload's own
-power, which is what the sign-off check measures. The workload is full-rate unmerged lines in and out with every macro active,
-and each macro is assumed to draw 2 mW, 28 mW in all. The planning estimate for
-the whole block is about 2.7 W/mm2, about 66 mW over the core. The block's
-bumps fall on a 50 um grid per rail, which over 313 by 78 um gives six or seven
-columns and one or two rows of each rail. The worst drop is expected in the
+power, which is what the sign-off check measures. The workload is full-rate
+unmerged lines in and out with every macro active, and each macro is assumed to
+draw 2 mW, 28 mW in all. The planning estimate for the whole block is about
+2.7 W/mm2, about 73 mW over the core. The block's bumps fall on a 50 um grid per
+rail, which over the 333.72 by 83.43 um die gives six or seven columns and one
+or two rows of each rail. The worst drop is expected in the
 macro row between bump rows. The macro power and the block power are estimates
 until the workload run gives the activity.
 
 Cells and flops
 ~~~~~~~~~~~~~~~
 
-================================= ========
-Part                              Flops
-================================= ========
+The first synthesis of the full RTL gave the figures below
+(``runs/first-synthesis.rst``). The plan had estimated about 50,000 instances
+and 10,000 flops.
+
+=============================== ==================
+Figure                          First synthesis
+=============================== ==================
+Cells                           70,855
+Standard-cell area              9,178 um2
+Flops                           12,501
+Flops with asynchronous reset   21, all in the TAP
+Clock gates                     6
+=============================== ==================
+
+The flop count agrees with an estimate by part, in which the line queue
+accounts for most of the difference from the plan. The plan had a single skid
+register in its place.
+
+================================= ==================
+Part                              Flops (estimate)
+================================= ==================
 Ingress and residue               1,300
 Line queue, 5 slots of 635 bits   3,200
 Lookup stages and way-valid       600
@@ -610,17 +660,96 @@ Scheduler                         150
 Output queue and issue list       3,500
 Registers, BIST and TAP           700
 Total                             12,700
-================================= ========
+================================= ==================
 
-Without the line queue's four slots beyond a single skid register the count
-would be about 10,000. With them it is about 12,700. At 0.36 um2 for a scan flop that is about
-4,600 um2, and with the logic, clock gates and buffers about 8,000 um2 of cells
-and about 50,000 instances after layout. The specification allows up to 100,000
-synthesized cells. The chains are about 800 flops long, and hold buffers must
-stay under 8% of the cell area, about 640 um2. The number of lookup ways (2 to
-4) is set after the first synthesis count.
+The cell count is within the specification's ceiling of 100,000 synthesized
+cells. Of the 12,501 flops, all but the three of the reset synchronizer go into
+the chains, which gives chains of about 780 flops. Hold buffers must stay under
+8% of the cell area, about 730 um2.
+
+The lookup keeps four ways. The specification fixes 14 macros, and the ways
+account for only part of the lookup unit's 18,500 cells, which also hold the
+line queue, the set forwarding and the way-valid flops (see the per-unit table
+in ``runs/first-synthesis.rst``). Two ways would therefore not bring the block
+near 50,000 cells.
 
 Protocol models
 ---------------
 
-The protocol models are in ``model/`` and their results in ``model/README.rst``.
+The chain, merge, epoch and free rules were checked with two Murphi models in
+``model/`` before the RTL of the lookup, store and scheduler was written. Both
+check ownership, data, order and deadlock. ``make model`` runs them outside CI,
+and ``make -C model faults`` plants each known fault in a copy of a model and
+fails unless every one is caught. ``model/README.rst`` has the full tables.
+
+The message model, ``iwb_messages``, takes one message per step (a write
+accepted, a lookup outcome, the write stage landing, a grant, an AXI issue, a
+response), so appends meet grants and frees in every order. The pipeline model,
+``iwb_pipeline``, takes one clock edge per step and follows the pipeline above
+cycle by cycle, with replay from the line queue, the way macros and their
+corrupt read on a write edge, way-valid flops, forwarding by set, the entry
+flops, the allocation register, the epoch counters, the grant register with
+output-queue credit, the store read and the way-valid clear on a free.
+
+============ ============================================================ ========= ======
+Model        Size                                                         States    Time
+============ ============================================================ ========= ======
+iwb_messages 2 lines in one set of 2 ways, 4 entries, 2-bit epoch, line   1,307,085 23 s
+             queue of 1, 2 output-queue slots, 3 writes pending per line
+iwb_pipeline 3 lines (two in one set), 1 way per set, 3 entries, 1-bit    2,038,056 51 s
+             epoch, line queue of 3, 1 output-queue slot, 2 writes
+             pending per line
+============ ============================================================ ========= ======
+
+The pipeline model is cut down to 3 entries, because with 4 it passed 34 million
+states without finishing in five minutes. Both models leave out byte masks and
+data beyond a write id, the align stage and residue lines, separate AW and W
+handshakes, configuration hold, BIST drain and resets. The pipeline model moves
+read data into the output-queue slot one cycle earlier than the RTL, which only
+shortens the time to a response.
+
+Every planted fault is caught.
+
+===================================== ================================= ====================
+Rule removed                          Caught as                         Faults
+===================================== ================================= ====================
+R1, close when pickable               Merge lands on or after the read  pipeline 1,
+                                                                        messages 6
+R2, head behind a granted entry       Deadlock                          messages 1,
+                                                                        pipeline 2 and 9
+R4, forwarding by set                 Corrupt way word, two chains      pipeline 6 and 7
+R5, way-valid clear and set-wins      Line out of order, two chains     messages 2,
+                                                                        pipeline 12 and 13
+R6, wait for the new epoch            Deadlock                          messages 3,
+                                                                        pipeline 3
+Wait on epoch k+2, the wrap           Deadlock                          messages 7,
+                                                                        pipeline 8
+Newest counts the write stage         Strict write before an older one  messages 4,
+                                                                        pipeline 5
+Allocation register                   Entry allocated while in use      messages 5,
+                                                                        pipeline 11
+===================================== ================================= ====================
+
+Pipeline faults 4 and 10 each remove one half of the R5 rule and pass, since
+either half is enough alone.
+
+The models settled these decisions:
+
+* A strict allocation also waits on epoch k+2, as described under Epochs. The
+  models wait for any ungranted entry of that epoch, and the RTL for its strict
+  entry only.
+* The epoch test in the models also counts the allocation in the write stage.
+  That term matters only at a 1-bit epoch and is never true at 4 bits, so the
+  RTL leaves it out.
+* In the pipeline model an entry opens when its valid flop is set, so the line
+  one behind an allocation to the same line appends. The RTL merges it, as
+  described under Open and closed.
+* The message model closes an entry while it is pickable instead of keeping a
+  closed flag. That allows more merges than the RTL and is safe because its
+  grant waits for a pending merge.
+
+Each counterexample became a bench case. Bench run test=ordering replays the
+epoch-wrap trace with 16, 18 and 20 strict writes behind a W stall and 22
+behind an AW stall, and the cross-set strict merge. Bench run test=same_set
+covers the R4 and R5 way cases, and bench run test=store_full the allocation
+faults with all 128 entries in use.
