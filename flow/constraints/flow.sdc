@@ -1,0 +1,26 @@
+# Flow constraints: the functional clocks with scan_en and the BIST select
+# left free, so that placement and repair build and time their trees too.
+# Sign-off holds them by case analysis in each mode.
+source /opt/signoff/sdc.tcl
+
+set clk_period 1176
+set hclk_period 2500
+set tck_period 20000
+set clk_setup_uncertainty 35
+source flow/constraints/clocks.tcl
+
+# test_mode is static and reaches only the reset bypass
+set_case_analysis 0 [get_ports test_mode]
+
+source flow/constraints/pcie.tcl
+source flow/constraints/axi.tcl
+source flow/constraints/ahb.tcl
+source flow/constraints/tap.tcl
+source flow/constraints/crossings.tcl
+
+# scan_en switches only in shift mode, where the tester's 4.5 ns of the 10 ns
+# period and 75 ps of uncertainty leave its tree 5,425 ps. The flow gives it
+# that bound, so that repair buffers it without racing the core clock, and
+# its hold check stays.
+set_input_delay 0 -clock clk [get_ports scan_en]
+set_max_delay 5425 -from [get_ports scan_en]

@@ -1,0 +1,46 @@
+# Placement: timing-driven global placement, port buffers, repair, legalization
+source flow/scripts/setup.tcl
+load_stage scan
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
+
+# Constraints must reach every endpoint before anything is timed
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set unconstrained [sta::redirect_string_end]
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  error "constraints leave endpoints unchecked"
+}
+
+global_placement -timing_driven -routability_driven -density 0.60
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+check_placement -verbose
+
+# every supply pin on its net, and each supply net one piece
+global_connect
+set open 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open }
+  }
+}
+if {$open} { error "$open supply pins are unconnected" }
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage place
+
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}

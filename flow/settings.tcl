@@ -1,0 +1,41 @@
+# Floorplan and grid settings, read by the stage scripts and by scripts/check_floorplan.tcl
+
+# outline
+set core_utilization 0.48
+set die_aspect 4.0
+set core_margin 1.08
+
+# Core area fixed at the first synthesis of the full RTL (9,178 um2 of cells
+# and 3,745 um2 of macros at 48%), so that pins and bumps stay put. Empty
+# makes the stage compute it from the netlist it reads.
+set core_area_um2 26946
+
+# macro row, west to east
+set macro_order {u_data0 u_data1 u_data2 u_data3 u_way0 u_way1 u_way2 u_way3 u_mask u_addr
+                 u_data4 u_data5 u_data6 u_data7}
+set macro_halo 2.16
+set macro_east_gap 2.16
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# power mesh: M9 up under the bumps that the sign-off configuration lists,
+# M8 across over the rails of its own net
+set m9_width 1.6
+set m9_pitch 10.0
+set m8_width 0.36
+set m8_pitch 3.24
+
+# taps
+set tap_distance 25
+
+# scan: registers kept out of the chains
+set scan_excluded {u_rst_sync.*}
+
+# The platform's list plus DFFHQx4, which has no scan twin (the Makefile gives synthesis the same)
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# The checks of every landing, each counted; make ci runs this from the project's root
+set -u
+
+passed=0
+failed=0
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (log build/ci/$name.log)"
+    tail -n 30 "build/ci/$name.log"
+  fi
+}
+
+step signoff-ci make signoff-ci
+step flow make place
+if [ -f build/pd/place.odb ]; then
+  step early make early
+  step check-floorplan make check-floorplan
+  step vt-share make vt-share
+fi
+step check-floorplan-bad make check-floorplan-bad
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,130 @@
+include = "signoff/punakha_iwb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pd/synth.v"
+odb = "build/pd/final.odb"
+gds = "build/pd/final.gds"
+
+# timing modes, func first
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/constraints/bist.sdc"]
+
+# register files, with the project's own models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# Power from the bench's sustained workload. The 2 mW that the specification
+# assumes for each macro is added on top of the macro Liberty's own figure,
+# which already counts 1.345 pJ on each edge of rclk and wclk (about 4.6 mW
+# at 850 MHz) and 0.13 mW of leakage. Each macro is so taken at about 6.7 mW.
+#
+# Bumps: each rail has a bump every 50 um in two rows 50 um apart (y = 16.7
+# and 66.7 um), VDD from x = 13.08 um and VSS 25 um along from each. A bump
+# is a 16 um pad centred on an M9 strap of its rail (straps every 10 um per
+# rail), fed here at three points 6 um apart along that strap.
+[power]
+workload = "test=workload"
+macro_mw.fakeregfile_64x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
+sources.VDD = [
+  ["M9", 13.08, 10.70], ["M9", 13.08, 16.70], ["M9", 13.08, 22.70], ["M9", 63.08, 10.70], ["M9", 63.08, 16.70], ["M9", 63.08, 22.70],
+  ["M9", 113.08, 10.70], ["M9", 113.08, 16.70], ["M9", 113.08, 22.70], ["M9", 163.08, 10.70], ["M9", 163.08, 16.70], ["M9", 163.08, 22.70],
+  ["M9", 213.08, 10.70], ["M9", 213.08, 16.70], ["M9", 213.08, 22.70], ["M9", 263.08, 10.70], ["M9", 263.08, 16.70], ["M9", 263.08, 22.70],
+  ["M9", 313.08, 10.70], ["M9", 313.08, 16.70], ["M9", 313.08, 22.70], ["M9", 13.08, 60.70], ["M9", 13.08, 66.70], ["M9", 13.08, 72.70],
+  ["M9", 63.08, 60.70], ["M9", 63.08, 66.70], ["M9", 63.08, 72.70], ["M9", 113.08, 60.70], ["M9", 113.08, 66.70], ["M9", 113.08, 72.70],
+  ["M9", 163.08, 60.70], ["M9", 163.08, 66.70], ["M9", 163.08, 72.70], ["M9", 213.08, 60.70], ["M9", 213.08, 66.70], ["M9", 213.08, 72.70],
+  ["M9", 263.08, 60.70], ["M9", 263.08, 66.70], ["M9", 263.08, 72.70], ["M9", 313.08, 60.70], ["M9", 313.08, 66.70], ["M9", 313.08, 72.70],
+]
+sources.VSS = [
+  ["M9", 38.08, 10.70], ["M9", 38.08, 16.70], ["M9", 38.08, 22.70], ["M9", 88.08, 10.70], ["M9", 88.08, 16.70], ["M9", 88.08, 22.70],
+  ["M9", 138.08, 10.70], ["M9", 138.08, 16.70], ["M9", 138.08, 22.70], ["M9", 188.08, 10.70], ["M9", 188.08, 16.70], ["M9", 188.08, 22.70],
+  ["M9", 238.08, 10.70], ["M9", 238.08, 16.70], ["M9", 238.08, 22.70], ["M9", 288.08, 10.70], ["M9", 288.08, 16.70], ["M9", 288.08, 22.70],
+  ["M9", 38.08, 60.70], ["M9", 38.08, 66.70], ["M9", 38.08, 72.70], ["M9", 88.08, 60.70], ["M9", 88.08, 66.70], ["M9", 88.08, 72.70],
+  ["M9", 138.08, 60.70], ["M9", 138.08, 66.70], ["M9", 138.08, 72.70], ["M9", 188.08, 60.70], ["M9", 188.08, 66.70], ["M9", 188.08, 72.70],
+  ["M9", 238.08, 60.70], ["M9", 238.08, 66.70], ["M9", 238.08, 72.70], ["M9", 288.08, 60.70], ["M9", 288.08, 66.70], ["M9", 288.08, 72.70],
+]
+
+# core reset: asserted and released through the synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "core reset pin, taken by the three-stage reset synchronizer"
+
+# In shift and capture test_mode bypasses the synchronizer, and the tester
+# drives rst_n in step with its clock.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer; the tester times rst_n as a shift input"
+
+# TAP reset
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TAP reset, asynchronous to tck by definition; it clears the TAP controller, instruction register and BIST request through their reset pins, and the controller holds Test-Logic-Reset while TMS is high around the release"
+
+# AHB to core four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_q$*"]
+reason = "AHB request level into the core through iwb_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_q$*"]
+reason = "core acknowledge level back to hclk through iwb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.req_address_q*", "u_regs.req_write_q$*", "u_regs.req_wdata_q*"]
+reason = "request fields held from the raise of the request until its acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_q*"]
+reason = "read data held in the core from the acknowledge until the request falls"
+
+# TAP to core BIST request and acknowledge. The flat netlist names these
+# registers after the ports they drive (bist_req_q as bist_req, tap_ack_q as
+# tap_bist_ack, done_q and fail_map_q as bist_done and bist_fail_map).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_req$*"]
+reason = "TAP BIST request level into the core through iwb_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.tap_bist_ack$*"]
+reason = "BIST acknowledge level back to tck through iwb_sync"
+
+# BIST status captured by the TAP. Capture-DR takes it on the TAP state alone,
+# with no enable from the acknowledge synchronizer, so it is not qualified
+# data in structure; it is held by the protocol instead.
+[[crossing]]
+scheme = "other"
+from = ["u_mbist.bist_done$*", "u_mbist.bist_fail_map*"]
+reason = "BIST status is static from done until the next run, which only a new request starts; the TAP reads it after done, as the interface specification's TAP sequence requires"
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis; the RTL ties scan_out low"
