@@ -201,7 +201,7 @@ A response frees a line's newest entry while a write  The write still lands afte
 to that line is being looked up                       a new entry, that entry is the head of its line's chain.
 A write to a set whose four ways hold other lines     The write waits (back-pressure) until a way is free.
 A write when all 128 entries are in use               The write waits until a response frees an entry.
-A strict write when 15 older strict writes are        The write waits until the oldest of them has been issued.
+A strict write when 15 older strict writes are        The write waits until the oldest of them is taken for issue.
 still waiting
 Response with SLVERR or DECERR                        The entry is freed, ``ERR_COUNT`` counts it, and
                                                       ``ERR_INFO`` keeps the first one's response code.

@@ -736,11 +736,14 @@ either half is enough alone.
 The models settled these decisions:
 
 * A strict allocation also waits on epoch k+2, as described under Epochs. The
-  models wait for any ungranted entry of that epoch, and the RTL for its strict
-  entry only.
-* The epoch test in the models also counts the allocation in the write stage.
-  That term matters only at a 1-bit epoch and is never true at 4 bits, so the
-  RTL leaves it out.
+  models use the RTL's rule, which waits for that epoch's strict entry only,
+  with the flag dropping one edge after its grant is registered.
+* The pipeline model's 1-bit epoch makes k+2 the current epoch, so there a
+  strict allocation still in the write stage also counts as busy. Without that
+  term the 1-bit model deadlocks in 8 edges (planted fault 15). At 4 bits the
+  write stage always allocates in the current epoch, never in k+1 or k+2, so
+  the RTL needs no such term. This last step rests on that invariant and on
+  reasoning, not on a 4-bit model run.
 * In the pipeline model an entry opens when its valid flop is set, so the line
   one behind an allocation to the same line appends. The RTL merges it, as
   described under Open and closed.

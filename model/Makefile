@@ -8,8 +8,8 @@ BUILD ?= $(abspath ../build/model)
 MODELS := iwb_messages iwb_pipeline
 
 # planted faults, each must be caught
-MESSAGE_FAULTS := 1 2 3 4 5 6 7
-PIPELINE_FAULTS := 1 2 3 5 6 7 8 9 11 12 13
+MESSAGE_FAULTS := 1 2 3 4 5 6 7 8
+PIPELINE_FAULTS := 1 2 3 5 6 7 8 9 11 12 13 14 15
 
 # Either half of the R5 rule alone still passes, so these runs must pass.
 PIPELINE_SPARE := 4 10

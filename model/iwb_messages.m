@@ -73,6 +73,7 @@ var
   entries: array [entry_t] of entry_rec;
   ways: array [line_t] of way_rec;
   ungranted: array [epoch_t] of entry_count_t;
+  strict_busy: array [epoch_t] of boolean;
   last_alloc_valid: boolean;
   last_alloc: entry_t;
   out_queue: array [0..SLOTS-1] of entry_t;
@@ -181,9 +182,9 @@ begin
     return false;
   end;
 
-  -- The epoch after the new one must be drained as well, because a strict
-  -- entry there tests the new epoch as its predecessor.
-  return ungranted[1] != 0 | (FAULT != 7 & ungranted[2 % EPOCHS] != 0);
+  -- The strict entry that opened the epoch after the new one must be
+  -- granted as well, because it tests the new epoch as its predecessor.
+  return ungranted[1] != 0 | (FAULT != 7 & strict_busy[2 % EPOCHS]);
 end;
 
 -- a strict write must not leave before any write already in the store
@@ -206,6 +207,7 @@ end;
 
 procedure open_epoch();
 var first: entry_count_t;
+    first_busy: boolean;
 begin
   for e: entry_t do
     if entries[e].valid then
@@ -218,10 +220,13 @@ begin
     write_stage.epoch := (write_stage.epoch + EPOCHS - 1) % EPOCHS;
   end;
   first := ungranted[0];
+  first_busy := strict_busy[0];
   for k: 0..EPOCHS-2 do
     ungranted[k] := ungranted[k + 1];
+    strict_busy[k] := strict_busy[k + 1];
   end;
   ungranted[EPOCHS - 1] := first;
+  strict_busy[EPOCHS - 1] := first_busy;
 end;
 
 procedure shift_ids(l: line_t; k: id_t);
@@ -313,6 +318,9 @@ begin
     end;
 
     ungranted[write_stage.epoch] := ungranted[write_stage.epoch] + 1;
+    if w.strict then
+      strict_busy[write_stage.epoch] := true;
+    end;
     last_alloc_valid := true;
     last_alloc := e;
   end;
@@ -418,6 +426,9 @@ ruleset e: entry_t do
       entries[n].head := true;
     end;
     ungranted[entries[e].epoch] := ungranted[entries[e].epoch] - 1;
+    if entries[e].strict | FAULT = 8 then
+      strict_busy[entries[e].epoch] := false;
+    end;
     undefine entries[e].head;
     undefine entries[e].strict;
     undefine entries[e].epoch;
@@ -532,6 +543,7 @@ begin
   end;
   for k: epoch_t do
     ungranted[k] := 0;
+    strict_busy[k] := false;
   end;
   last_alloc_valid := false;
   undefine last_alloc;
@@ -567,6 +579,19 @@ invariant "epoch counters match the entries"
   forall k: epoch_t do
     ungranted[k] = ungranted_entries(k)
   endforall;
+
+invariant "strict busy matches the entries"
+  forall k: epoch_t do
+    strict_busy[k] = exists e: entry_t do
+                       entries[e].valid & !entries[e].granted & entries[e].strict
+                       & entries[e].epoch = k
+                     endexists
+  endforall;
+
+-- The strict-busy test leaves out the write stage, which is safe because
+-- the write stage's allocation is always in the current epoch.
+invariant "write stage allocates in the current epoch"
+  (write_stage.busy & write_stage.outcome = alloc) -> write_stage.epoch = 0;
 
 -- data
 

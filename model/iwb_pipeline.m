@@ -86,6 +86,8 @@ type
   grant_rec: record
     valid: boolean;
     entry: entry_t;
+    strict: boolean;
+    epoch: epoch_t;
   end;
 
 -- Epochs are kept relative to the lookup's epoch register, which is always 0
@@ -105,6 +107,7 @@ var
   way_valid: array [set_t] of array [way_t] of boolean;
   entries: array [entry_t] of entry_rec;
   ungranted: array [epoch_t] of entry_count_t;
+  strict_busy: array [epoch_t] of boolean;
   last_alloc_valid: boolean;
   last_alloc: entry_t;
   alloc_next_valid: boolean;
@@ -175,15 +178,24 @@ begin
   return last_alloc_valid & last_alloc = e;
 end;
 
--- The write stage's allocation counts as busy too. With a 1-bit epoch the
--- epoch after next is the current one, whose newest entry is still in the
--- write stage, and at 4 bits the term is never true.
+-- The scheduler's counter takes the registered grant off one edge later.
 function epoch_busy(k: epoch_t): boolean;
 begin
   if ungranted[k] != 0 then
     return true;
   end;
-  return stage_allocates() & write_stage.epoch = k;
+  return grant_q.valid & grant_q.epoch = k;
+end;
+
+-- With a 1-bit epoch the epoch after next is the current one, whose strict
+-- entry may still be in the write stage, so that allocation counts here. At
+-- 4 bits the write stage is never in the epoch after next.
+function strict_epoch_busy(k: epoch_t): boolean;
+begin
+  if strict_busy[k] then
+    return true;
+  end;
+  return FAULT != 15 & stage_allocates() & write_stage.write.strict & write_stage.epoch = k;
 end;
 
 function free_entries(): entry_count_t;
@@ -241,6 +253,7 @@ end;
 
 procedure open_epoch();
 var first: entry_count_t;
+    first_busy: boolean;
 begin
   for e: entry_t do
     if entries[e].valid then
@@ -249,11 +262,17 @@ begin
       end;
     end;
   end;
+  if grant_q.valid then
+    grant_q.epoch := (grant_q.epoch + EPOCHS - 1) % EPOCHS;
+  end;
   first := ungranted[0];
+  first_busy := strict_busy[0];
   for k: 0..EPOCHS-2 do
     ungranted[k] := ungranted[k + 1];
+    strict_busy[k] := strict_busy[k + 1];
   end;
   ungranted[EPOCHS - 1] := first;
+  strict_busy[EPOCHS - 1] := first_busy;
 end;
 
 procedure shift_ids(l: line_t; k: id_t);
@@ -295,6 +314,8 @@ ruleset new_line: line_choice_t; strict: boolean; axi_ready: boolean;
   ==>
   var
     pick: array [entry_t] of boolean;
+    grant_strict: boolean;
+    grant_epoch: epoch_t;
     promote_valid: boolean;
     promote: entry_t;
 
@@ -439,10 +460,10 @@ ruleset new_line: line_choice_t; strict: boolean; axi_ready: boolean;
         elsif free_entries() < taken + 1 then
           do_stall := true;
 
-        -- The epoch after the new one must be drained as well, because a
-        -- strict entry there tests the new epoch as its predecessor.
+        -- The strict entry that opened the epoch after the new one must be
+        -- granted as well, because it tests the new epoch as its predecessor.
         elsif look.strict & FAULT != 3
-              & (epoch_busy(1) | (FAULT != 8 & epoch_busy(2 % EPOCHS))) then
+              & (epoch_busy(1) | (FAULT != 8 & strict_epoch_busy(2 % EPOCHS))) then
           do_stall := true;
         else
           do_alloc := true;
@@ -625,6 +646,16 @@ ruleset new_line: line_choice_t; strict: boolean; axi_ready: boolean;
       end;
     end;
 
+    -- strict busy, cleared by the registered grant, a set wins
+    if grant_q.valid then
+      if grant_q.strict | FAULT = 14 then
+        strict_busy[grant_q.epoch] := false;
+      end;
+    end;
+    if land & !write_stage.merge & write_stage.write.strict then
+      strict_busy[write_stage.epoch] := true;
+    end;
+
     -- grant registered
     for e: entry_t do
       if pick[e] & entries[e].valid then
@@ -635,6 +666,8 @@ ruleset new_line: line_choice_t; strict: boolean; axi_ready: boolean;
       if promote_valid then
         entries[promote].head := true;
       end;
+      grant_strict := entries[grant].strict;
+      grant_epoch := entries[grant].epoch;
       ungranted[entries[grant].epoch] := ungranted[entries[grant].epoch] - 1;
       entries[grant].granted := true;
       undefine entries[grant].closed;
@@ -645,6 +678,8 @@ ruleset new_line: line_choice_t; strict: boolean; axi_ready: boolean;
       credit := credit - 1;
       grant_q.valid := true;
       grant_q.entry := grant;
+      grant_q.strict := grant_strict;
+      grant_q.epoch := grant_epoch;
     else
       undefine grant_q;
       grant_q.valid := false;
@@ -793,6 +828,7 @@ begin
   end;
   for k: epoch_t do
     ungranted[k] := 0;
+    strict_busy[k] := false;
   end;
   last_alloc_valid := false;
   undefine last_alloc;
@@ -847,6 +883,19 @@ invariant "epoch counters match the entries"
   forall k: epoch_t do
     ungranted[k] = ungranted_entries(k)
   endforall;
+
+invariant "strict busy matches the entries"
+  forall k: epoch_t do
+    strict_busy[k] = ((exists e: entry_t do
+                         entries[e].valid & !entries[e].granted & entries[e].strict
+                         & entries[e].epoch = k
+                       endexists)
+                      | (grant_q.valid & grant_q.strict & grant_q.epoch = k))
+  endforall;
+
+-- So at 4 bits neither epoch test can see the write stage's allocation.
+invariant "write stage allocates in the current epoch"
+  stage_allocates() -> write_stage.epoch = 0;
 
 invariant "output queue credit"
   credit + out_count + (grant_q.valid ? 1 : 0) = SLOTS;
