@@ -28,7 +28,7 @@ STAGE = mkdir -p $(BUILD)/logs && $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $
 SHELL := /bin/bash
 
 .PHONY: all synth floorplan pdn scan place flow early check-floorplan check-floorplan-bad \
-        vt-share unit-cells model bench signoff-ci ci clean
+        vt-share unit-cells flow-stops-bad model bench signoff-ci ci clean
 
 all: place
 
@@ -83,6 +83,12 @@ check-floorplan-bad: $(BUILD)/place.odb
 	  > $(BUILD)/logs/check_floorplan_bad.log 2>&1; test $$? -ne 0
 	grep -E '^FAIL (macro_orientation|pin_sides|byte_lanes|keep_out)' $(BUILD)/logs/check_floorplan_bad.log
 	test $$(grep -cE '^FAIL (macro_orientation|pin_sides|byte_lanes|keep_out)' $(BUILD)/logs/check_floorplan_bad.log) -eq 4
+
+# Each stop of the flow must fire on its planted fault
+flow-stops-bad: $(BUILD)/place.odb
+	$(OPENROAD) tests/cases/flow_stops_bad.tcl > $(BUILD)/logs/flow_stops_bad.log 2>&1; \
+	  status=$$?; cat $(BUILD)/logs/flow_stops_bad.log | grep -E '^(PASS|CAUGHT|MISSED)|planted'; test $$status -eq 0
+	grep -E '$(UNMATCHED)' $(BUILD)/logs/flow_stops_bad.log
 
 # verification
 model:

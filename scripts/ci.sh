@@ -28,6 +28,7 @@ if [ -f build/pd/place.odb ]; then
   step vt-share make vt-share
 fi
 step check-floorplan-bad make check-floorplan-bad
+step flow-stops-bad make flow-stops-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -61,23 +61,7 @@ foreach unit $macro_order {
 puts [format "macro pitch %.2f um" $pitch]
 
 # macros inside the core, on the manufacturing grid, apart
-set grid [[[ord::get_db] getTech] getManufacturingGrid]
-set core [$block getCoreArea]
-set placed_macros [macros]
-foreach inst $placed_macros {
-  set box [$inst getBBox]
-  if {[$box xMin] % $grid || [$box yMin] % $grid || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]
-      || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
-    error "macro [$inst getName] is off grid or outside the core"
-  }
-  foreach other $placed_macros {
-    set near [$other getBBox]
-    if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
-        && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
-      error "macros [$inst getName] and [$other getName] overlap"
-    }
-  }
-}
+stop_macros
 
 # rows cut around each macro with a keep-out, then taps
 tapcell -distance $tap_distance \

@@ -6,13 +6,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
 
 # Constraints must reach every endpoint before anything is timed
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-set unconstrained [sta::redirect_string_end]
-if {[string trim $unconstrained] ne ""} {
-  puts $unconstrained
-  error "constraints leave endpoints unchecked"
-}
+stop_unconstrained
 
 global_placement -timing_driven -routability_driven -density 0.60
 estimate_parasitics -placement
@@ -24,16 +18,7 @@ check_placement -verbose
 
 # every supply pin on its net, and each supply net one piece
 global_connect
-set open 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open }
-  }
-}
-if {$open} { error "$open supply pins are unconnected" }
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+stop_supplies
 
 save_stage place
 

@@ -5,6 +5,7 @@ if {![info exists ::env(BUILD)]} { set ::env(BUILD) build/pd }
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
 source flow/settings.tcl
+source flow/scripts/stops.tcl
 
 set vts {L R SL}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
