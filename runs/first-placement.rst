@@ -79,3 +79,36 @@ enable remains open for the clock tree stage.
 
 Not checked yet: clock tree, hold at the fast corner, routing, IR drop,
 scan stitching.
+
+Layout
+------
+
+.. image:: images/placed.png
+   :width: 100%
+
+Cells are coloured by unit, drawn by ``scripts/placement_dump.tcl`` and
+``scripts/layout_picture.py`` from ``build/pd/place.odb`` of place-3. The
+store (green) settles over data macros 0 to 3 and the lookup (red) over the
+ways and the east half, the ingress (blue) along the north edge and the AXI
+master (purple) along the south edge. Grey marks gates whose names carry no
+unit.
+
+Report excerpt
+--------------
+
+The lookup path (review finding R12) at SS in func, place-3, from
+``build/pd/logs/paths_func.log``::
+
+  Startpoint: u_lookup.u_way1.u_macro
+  Endpoint: u_lookup.epoch_q[3]$_SDFFE_PN0P_
+      27   37.1   23.2  239.8  239.8 ^ u_lookup.u_way1.u_macro/rdata_out[36] (fakeregfile_64x64)
+      24   21.0  133.2  114.4  354.2 ^ place13239/Y (BUFx2_ASAP7_75t_L)
+  ...
+                  14.2    0.0 1079.7 v u_lookup.epoch_q[3]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+                        -35.0 1141.0   clock uncertainty
+                        -23.1 1117.9   library setup time
+                                38.2   slack (MET)
+
+The macro output's first buffer drives 24 loads at a 133 ps slew, and 114 ps
+goes there alone. Splitting the tag bits' fanout per way before the compare
+is the first thing to try when the tree takes this margin.
