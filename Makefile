@@ -98,7 +98,7 @@ bench:
 	signoff run $(CONFIG) --only design,bench -j $(THREADS)
 
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,goals,coverage,mutants --out build/signoff-ci -j $(THREADS)
 
 ci:
 	bash scripts/ci.sh

@@ -28,7 +28,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 | Egress throughput | at least 54.4 GB/s | 54.42 GB/s | bench run test=workload |
 | Idle latency | at most 10 cycles | 8 cycles | bench run test=latency |
 
-Bench figures come from `make signoff-ci` (`signoff run --only lock,design,bench,mutants`), which passes with 27 of 30 and 19 of 20 mutants caught. No whole sign-off run has been made, so nothing here is signed off.
+Bench figures come from `make signoff-ci` (`signoff run --only lock,design,bench,goals,coverage,mutants`), which passes with 27 of 30 and 19 of 20 mutants caught. No whole sign-off run has been made, so nothing here is signed off.
 
 ## Status
 
@@ -40,7 +40,7 @@ Open: clock tree, scan stitching with lockup latches, routing, GDS, the whole si
 
 The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-flow-scripts, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and rumur.
 
-CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`: the sign-off tool's lock, design, bench and mutant checks, the flow through placement, `signoff run --early` on the placed database, and the floorplan check with its planted bad case.
+CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`: the sign-off tool's lock, design, bench, goals, coverage and mutant checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its planted bad case, and the flow's stops on their planted faults (`make flow-stops-bad`).
 
 | Command | What it does |
 |---|---|
