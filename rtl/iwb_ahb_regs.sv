@@ -208,8 +208,12 @@ module iwb_ahb_regs (
   assign request_new   = req_core && !ack_q && !cfg_hold_q;
   assign cfg_write     = request_new && req_write_q && (req_address_q == OFFSET_CFG[11:2]);
   assign access_now    = request_new && !cfg_write;
-  assign cfg_apply     = cfg_hold_q && req_core && !grant_busy && !outstanding;
   assign counter_clear = access_now && req_write_q && (req_address_q == OFFSET_CNT_CLEAR[11:2]);
+
+  // The scheduler sees cfg_hold through its own register and can still grant
+  // at the edge after the hold rises. grant_busy stays high until that
+  // register is set, so the earliest apply is the second cycle of the hold.
+  assign cfg_apply = cfg_hold_q && req_core && !grant_busy && !outstanding;
 
   // A CFG write whose request is withdrawn by ahb_hresetn is dropped, so that
   // no late acknowledge can meet the next request.

@@ -91,7 +91,9 @@ module iwb_axi_master (
   logic [7:0]   fifo_count_q;
   logic [7:0]   fifo_count_next;
   logic [7:0]   awaiting_q;
-  logic         response_taken;
+  logic         response_expected;
+  logic         response_q;
+  logic [1:0]   response_code_q;
 
   logic         issued_q;
   logic         error_q;
@@ -203,9 +205,24 @@ module iwb_axi_master (
     end
   end
 
-  // A response counts only against an address already taken, so a stray
-  // response cannot free an entry that has not been issued.
-  assign response_taken = axi_bvalid && axi_bready && (awaiting_q != 8'd0);
+  // The response is registered at the port and counted a cycle later, so
+  // axi_bvalid meets one flop after its 590 ps input budget. A response
+  // counts only against an address already taken, so a stray one cannot free
+  // an entry that has not been issued. awaiting_q still counts the response
+  // held in response_q, so that one is left out of the test.
+  assign response_expected = awaiting_q != {7'd0, response_q};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_q <= 1'b0;
+    end else begin
+      response_q <= axi_bvalid && axi_bready && response_expected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_code_q <= axi_bresp;
+  end
 
   // entry numbers in issue order
   always_ff @(posedge clk) begin
@@ -214,7 +231,7 @@ module iwb_axi_master (
     end
   end
 
-  assign fifo_count_next = fifo_count_q + 8'(rd_valid) - 8'(response_taken);
+  assign fifo_count_next = fifo_count_q + 8'(rd_valid) - 8'(response_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,15 +245,15 @@ module iwb_axi_master (
       outstanding_q <= 1'b0;
     end else begin
       fifo_count_q  <= fifo_count_next;
-      awaiting_q    <= awaiting_q + 8'(aw_handshake) - 8'(response_taken);
-      free_valid_q  <= response_taken;
+      awaiting_q    <= awaiting_q + 8'(aw_handshake) - 8'(response_q);
+      free_valid_q  <= response_q;
       issued_q      <= aw_handshake;
-      error_q       <= response_taken && axi_bresp[1];
+      error_q       <= response_q && response_code_q[1];
       outstanding_q <= (fifo_count_next != 8'd0) || (|aw_pending_next) || (|w_pending_next);
       if (rd_valid) begin
         fifo_write_q <= fifo_write_q + 7'd1;
       end
-      if (response_taken) begin
+      if (response_q) begin
         fifo_read_q <= fifo_read_q + 7'd1;
       end
     end
@@ -244,9 +261,9 @@ module iwb_axi_master (
 
   // freed entry and error code
   always_ff @(posedge clk) begin
-    if (response_taken) begin
+    if (response_q) begin
       free_entry_q <= entry_fifo_q[fifo_read_q];
-      error_resp_q <= axi_bresp;
+      error_resp_q <= response_code_q;
     end
   end
 

@@ -52,6 +52,7 @@ module iwb_drain_sched (
   logic [3:0]   grant_epoch_q;
   logic         grant_strict_q;
   logic         issue_valid_q;
+  logic         hold_q;
   logic [15:0]  group_mask_q;
   logic [127:0] local_mask_q;
 
@@ -123,8 +124,19 @@ module iwb_drain_sched (
     end
   end
 
+  // The hold comes from the register block at the west end of the row, so it
+  // is registered again here, next to the pick. One more grant can follow the
+  // rise of cfg_hold, and grant_busy covers it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= 1'b0;
+    end else begin
+      hold_q <= cfg_hold;
+    end
+  end
+
   assign eligible    = valid_vec & ~granted_vec & ~grant_pending & head_vec & (~strict_vec | strict_ready);
-  assign issue_allow = (credit_q != 3'd0) && !cfg_hold;
+  assign issue_allow = (credit_q != 3'd0) && !hold_q;
   assign pickable    = issue_allow ? eligible : 128'd0;
 
   // round robin, over groups of eight and inside each group
@@ -221,7 +233,10 @@ module iwb_drain_sched (
   assign grant_valid = grant_valid_q;
   assign grant_entry = grant_entry_q;
   assign strict_busy = strict_busy_q;
-  assign grant_busy  = grant_valid_q || issue_valid_q;
+
+  // Busy until the registered hold has stopped the pick and the last grant
+  // has left the read stage, so a CFG write is never applied under a grant.
+  assign grant_busy = !hold_q || grant_valid_q || issue_valid_q;
 
   always_comb begin
     for (int epoch = 0; epoch < EPOCHS; epoch++) begin

@@ -91,6 +91,7 @@ module iwb_entry_store (
   logic [6:0]   last_alloc_q;
   logic         free_valid_q;
   logic [6:0]   free_entry_q;
+  logic [127:0] free_select_q;
   logic         read_valid_q;
   logic [6:0]   read_entry_q;
 
@@ -99,7 +100,6 @@ module iwb_entry_store (
   logic         pred_live;
   logic         new_head;
   logic [127:0] alloc_select;
-  logic [127:0] free_select;
   logic [127:0] grant_select;
   logic [127:0] link_select;
   logic [127:0] promote_select;
@@ -152,11 +152,10 @@ module iwb_entry_store (
   // tested here directly.
   assign new_head = !ws_pred_valid || !pred_live || granted_q[ws_pred] || (grant_valid && grant_entry == ws_pred);
 
-  // grant, promotion and free decode
+  // grant and promotion decode, next free entry
   assign grant_select   = grant_valid ? (128'd1 << grant_entry) : 128'd0;
   assign promote_select = (grant_valid && has_next_q[grant_entry]) ? (128'd1 << next_q[grant_entry]) : 128'd0;
-  assign free_select    = free_valid_q ? (128'd1 << free_entry_q) : 128'd0;
-  assign valid_next     = (valid_q & ~free_select) | alloc_select;
+  assign valid_next     = (valid_q & ~free_select_q) | alloc_select;
   assign alloc_lowest   = lowest_zero(valid_next);
 
   // per-entry flags
@@ -192,7 +191,9 @@ module iwb_entry_store (
     end
   end
 
-  // allocation and free
+  // The freed entry is registered both as a number, for the way-valid clear,
+  // and decoded to one flop per entry. The next-free search then starts from
+  // the decoded flops instead of a 128-way decode with about a hundred loads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_next_q <= 7'd0;
@@ -200,6 +201,7 @@ module iwb_entry_store (
       last_alloc_q <= 7'd0;
       free_valid_q <= 1'b0;
       free_entry_q <= 7'd0;
+      free_select_q <= 128'd0;
     end else begin
       alloc_next_q <= alloc_lowest;
       free_count_q <= free_count_q - {7'd0, allocating} + {7'd0, free_valid_q};
@@ -208,6 +210,7 @@ module iwb_entry_store (
       end
       free_valid_q <= free_valid;
       free_entry_q <= free_entry;
+      free_select_q <= free_valid ? (128'd1 << free_entry) : 128'd0;
     end
   end
 
