@@ -60,11 +60,12 @@ Floorplan
 
 The outline is 4:1 at 48% utilization, counting cells, taps and macros over the
 core. The ten 128x64 macros are 8.36 by 33.6 um and the four 64x64 macros 8.36
-by 28 um, which gives 3,745 um2 of macros. The first synthesis of the full RTL
-gave 9,178 um2 of standard cells (``runs/first-synthesis.rst``), and
-(9,178 + 3,745) / 0.48 = 26,923 um2. The core is fixed at 331.56 by 81.27 um
-(26,946 um2) inside a die of 333.72 by 83.43 um, so that pins and bumps do not
-move with later netlists. The outline joins the limits at RTL freeze.
+by 28 um, which gives 3,745 um2 of macros. The synthesis of the frozen RTL
+gives 9,208 um2 of standard cells (``runs/first-signoff.rst``), and
+(9,208 + 3,745) / 0.48 = 26,984 um2. Rows and the 4:1 aspect, snapped to the
+site and row grid, make that a core of 331.56 by 81.27 um (26,946 um2, 48.1%)
+inside a die of 333.72 by 83.43 um (27,843 um2). This is the outline that the
+limits take at RTL freeze, and pins and bumps do not move with it.
 
 The 14 macros stand in one row across the middle of the core at a pitch of
 23.68 um, the core width divided by 14. All are in orientation R0 with their
@@ -121,10 +122,30 @@ separates the functional paths into the macros from the BIST paths.
 
 Setup uncertainty is 35 ps on ``clk`` and 75 ps on ``hclk`` and ``tck`` (75 ps
 on every clock in ``shift``), and hold uncertainty is 8 ps on every clock. The
-``clk`` tree is a register tree from the north centre. The way macros' ``rclk`` and ``wclk`` pins hang on the
-same branches as the lookup outcome flops to keep their unshared clock path
-short. Clock gates are ``ICGx1`` cells behind ``iwb_clock_gate``. Their test
-enable is ``scan_en``, so every gated clock runs while the chains shift.
+``clk`` tree is a register tree from the north centre, built of LVT buffers with
+its wires estimated on M5. The register files' ``rclk`` and ``wclk`` pins are
+taken off the net before the tree is built and are then hung on the leaf net of
+the nearest register, so a macro is clocked with the flops beside it rather than
+on a tree of its own. The way macros take the leaf of the nearest lookup
+register, which keeps the unshared clock path of the lookup cycle short. Clock
+gates are ``ICGx1`` cells behind ``iwb_clock_gate``. Their test enable is
+``scan_en``, so every gated clock runs while the chains shift.
+
+The trees are held to these bounds at SS and at FF, over every register, latch
+and macro clock pin of each clock. A clock gate's own clock pin stands ahead of
+its subtree and is left out, since its enable is timed by the clock-gating check.
+
+======= ========= ==========
+Clock   Skew      Insertion
+======= ========= ==========
+clk     60 ps     450 ps
+hclk    100 ps    450 ps
+tck     100 ps    450 ps
+======= ========= ==========
+
+The 60 ps on ``clk`` is 5% of its period and also the 15 to 45 ps of derate on
+the unshared path that the lookup budget below allows. An insertion of 450 ps
+carries at most about 23 ps of OCV derate into any path.
 
 The signals that cross between domains are few and each has one scheme.
 
@@ -415,9 +436,10 @@ at the edge after its registered grant.
 Frees and way-valid
 ~~~~~~~~~~~~~~~~~~~
 
-A free is registered twice. The AXI master registers the response, and the
-store registers the free again before it acts on it, so an entry is freed at the
-second edge after its response is taken. If it has no successor and the write
+A free is registered three times. The AXI master registers the response at
+the port and the free after it has counted the response, and the store
+registers the free again before it acts on it, so an entry is freed at the
+third edge after its response is taken. If it has no successor and the write
 stage is not appending behind it in the cycle before that edge, it is still its
 chain's tail, and its way-valid bit is cleared through the back-pointer. An append or a new chain sets the way-valid bit, and a set wins
 over a clear of the same bit on the same edge. A line that hit a tail freed
@@ -470,6 +492,12 @@ issue or read stage, the output queue is empty and no response is outstanding.
 Only then is the AHB write acknowledged and granting resumes. Applying the
 setting whenever the block falls idle would not be enough, since under
 continuous traffic it might never fall idle.
+
+The hold flag starts at the register block, at the west end of the row, and
+the scheduler registers it again next to its pick. A grant can therefore still
+be registered at the edge after the hold rises, and the scheduler reports
+itself busy until its own copy of the hold is set. The earliest apply is in
+the second cycle of the hold.
 
 Resets
 ------
