@@ -5,10 +5,10 @@ set core_utilization 0.48
 set die_aspect 4.0
 set core_margin 1.08
 
-# Core area fixed at the first synthesis of the full RTL (9,178 um2 of cells
-# and 3,745 um2 of macros at 48%), so that pins and bumps stay put. Empty
-# makes the stage compute it from the netlist it reads.
-set core_area_um2 26946
+# Core area fixed at the synthesis of the frozen RTL (9,208 um2 of cells and
+# 3,745 um2 of macros at 48%), so that pins and bumps stay put. Empty makes
+# the stage compute it from the netlist it reads.
+set core_area_um2 26984
 
 # macro row, west to east
 set macro_order {u_data0 u_data1 u_data2 u_data3 u_way0 u_way1 u_way2 u_way3 u_mask u_addr
@@ -39,3 +39,18 @@ set scan_excluded {u_rst_sync.*}
 
 # The platform's list plus DFFHQx4, which has no scan twin (the Makefile gives synthesis the same)
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# clock tree: LVT buffers like the flops, wires estimated on M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# repair margins (ps)
+set setup_margin 10
+set hold_margin 10
+
+# global routing: clocks from M3, capacity kept back for the detailed router
+set min_clock_layer M3
+set routing_adjustment 0.25
+set routing_adjustment_m2 0.4

@@ -1,6 +1,9 @@
 include = "signoff/punakha_iwb.limits.toml"
 design = "design.json"
 
+# flat block of about 80,000 cells: every tool gets four times its time-out
+patience = 4
+
 [files]
 synth = "build/pd/synth.v"
 odb = "build/pd/final.odb"
@@ -128,3 +131,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis; the RTL ties scan_out low"
+
+# lockup latches between clock domains on the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to another; transparent while the launching clock is low, so they hold its bit for half a cycle"

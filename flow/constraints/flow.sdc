@@ -22,5 +22,11 @@ source flow/constraints/crossings.tcl
 # period and 75 ps of uncertainty leave its tree 5,425 ps. The flow gives it
 # that bound, so that repair buffers it without racing the core clock, and
 # its hold check stays.
-set_input_delay 0 -clock clk [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_max_delay 5425 -from [get_ports scan_en]
+
+# Scan chain ports, used only in shift mode, timed here against clk with no
+# outside delay so that their chain ends get hold repair. Chains that start
+# in the hclk or tck domain are bounded by the crossing limits.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_in*]
+set_output_delay {*}[at_mean_arrival clk] 0 [get_ports scan_out*]

@@ -107,9 +107,12 @@ for {set macro 0} {$macro < 8} {incr macro} {
     lappend north {*}[bus_bits pcie_wr_data [expr {8 * $lane}] [expr {8 * $lane + 7}]] "pcie_wr_be\[$lane\]"
     lappend south {*}[bus_bits axi_wdata [expr {8 * $lane}] [expr {8 * $lane + 7}]] "axi_wstrb\[$lane\]"
   }
+  # the east lanes stop short of the corner, since data macro 7 ends 2.16 um from the core edge
   set half [expr {0.4 * $pitch}]
-  place_group $north north [expr {$centre - $half}] [expr {$centre + $half}]
-  place_group $south south [expr {$centre - $half}] [expr {$centre + $half}]
+  set from [expr {max($m, $centre - $half)}]
+  set to [expr {min($die_width - $m, $centre + $half)}]
+  place_group $north north $from $to
+  place_group $south south $from $to
 }
 
 # Line address, IDs and handshakes over the lookup and address macros, with

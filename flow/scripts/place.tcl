@@ -9,6 +9,9 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${mi
 stop_unconstrained
 
 global_placement -timing_driven -routability_driven -density 0.60
+
+# scan chains by location, before the port buffers and legalization
+source flow/scripts/stitch.tcl
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs

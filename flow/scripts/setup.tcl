@@ -15,20 +15,28 @@ foreach vt $vts {
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# slow corner
+# Timing at the slow corner, and at the fast one for hold. The register files
+# have a typical view only, read at both.
 suppress_message STA 1212
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]
+define_corners slow fast
+foreach {corner kit_corner} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release
+    }
   }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 }
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
-proc load_stage {name} {
+# From the clock tree on, the SDC is read with propagated clocks, so that
+# port budgets count from the tree's mean arrival
+proc load_stage {name {tree_built 0}} {
   read_db $::build/$name.odb
+  set ::clock_tree_built $tree_built
   read_sdc flow/constraints/flow.sdc
   source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
 }
 
 proc save_stage {name} {

@@ -1,0 +1,25 @@
+# Filler and decap in every gap, then the hand-off files
+source flow/scripts/setup.tcl
+load_stage route 1
+
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+stop_supplies
+
+save_stage final
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+write_sdc -no_timestamp $build/final.sdc
+
+# parasitics with the platform's extraction rules, one file for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area

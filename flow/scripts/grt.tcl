@@ -1,0 +1,47 @@
+# Global routing on M2 to M7, repair against its parasitics, antennas
+source flow/scripts/setup.tcl
+load_stage cts 1
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
+set_global_routing_layer_adjustment ${min_routing_layer}-${max_routing_layer} $routing_adjustment
+set_global_routing_layer_adjustment M2 $routing_adjustment_m2
+
+# Resistance-aware layer assignment keeps the long buses off M2 and M3: without
+# it the first route read -270 ps against -31 ps with it, on the same tree.
+pin_access
+global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $build/logs/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair, then route what repair and legalization moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $build/logs/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $build/logs/congestion_repair_timing.rpt
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+stop_supplies
+
+write_guides $build/route.guide
+save_stage grt
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout}
