@@ -35,14 +35,16 @@ result settings_layers [expr {$max_routing_layer eq $target_top_layer}] "signals
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-result outline [expr {abs($aspect - $target_aspect) < 0.02 * $target_aspect}] \
+result outline [expr {abs($aspect - $target_aspect) <= 0.01 * $target_aspect}] \
   [format "die %.2f x %.2f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
 
-# utilization: cells, taps and macros over the core, from 48% at the first count to what placement added
+# utilization: cells, taps and macros over the core, from 48% at the first count to what placement added.
+# Fill and decap of the final database are left out.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} { lappend macros $inst }
@@ -86,7 +88,7 @@ result macro_legal [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad "
 # keep-outs: no cell inside a macro's halo
 set intruders 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
   foreach macro $macros {
     set m [$macro getBBox]
@@ -135,6 +137,18 @@ foreach bterm [$block getBTerms] {
     if {abs($x - [dict get $macro_x u_data[expr {$lane / 8}]]) > $pitch / 2} { lappend lanes_off $name }
   }
 }
+# every pin shape inside the die; a pin off the edge cannot be routed
+set outside {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box xMin] < [$die xMin] || [$box xMax] > [$die xMax] || [$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
+      lappend outside [$bterm getName]
+    }
+  }
+}
+result pins_inside [expr {![llength $outside]}] \
+  [expr {[llength $outside] ? "[llength $outside] pins outside the die: [join [lrange $outside 0 4] {, }]" : "every pin inside the die"}]
 result pin_sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 9] ", "] : "PCIe north, AXI south, the rest west"}]
 result byte_lanes [expr {![llength $lanes_off]}] \
   [expr {[llength $lanes_off] ? "[llength $lanes_off] lane pins away from their data macro" : "every lane over or under its data macro"}]

@@ -26,9 +26,12 @@ if [ -f build/pd/place.odb ]; then
   step early make early
   step check-floorplan make check-floorplan
   step vt-share make vt-share
+  step check-scan make check-scan
 fi
 step check-floorplan-bad make check-floorplan-bad
 step flow-stops-bad make flow-stops-bad
+step check-scan-bad make check-scan-bad
+step vt-share-bad make vt-share-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

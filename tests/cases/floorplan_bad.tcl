@@ -1,5 +1,6 @@
 # Floorplan faults for scripts/check_floorplan.tcl, applied to the placed database in memory:
-# a turned macro, a PCIe lane pin on the south edge and a cell inside a macro keep-out.
+# a turned macro, a PCIe lane pin on the south edge, a cell inside a macro keep-out
+# and an AXI pin past the east end of the die.
 set block [ord::get_db_block]
 
 set macro [$block findInst u_store.u_data3.u_macro]
@@ -17,3 +18,11 @@ set cell [lindex [lsearch -all -inline -not -exact [lmap inst [$block getInsts] 
   expr {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE" ? "" : $inst}}] ""] 0]
 set area [[$block findInst u_store.u_data0.u_macro] getBBox]
 $cell setLocation [expr {[$area xMin] - 1000}] [$area yMin]
+
+set pin [lindex [[$block findBTerm {axi_wdata[511]}] getBPins] 0]
+set box [$pin getBBox]
+set shape [lindex [$pin getBoxes] 0]
+set layer [$shape getTechLayer]
+set die [$block getDieArea]
+odb::dbBox_destroy $shape
+odb::dbBox_create $pin $layer [expr {[$die xMax] + 100}] [$box yMin] [expr {[$die xMax] + 148}] [$box yMax]
