@@ -5,6 +5,9 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDbUnitsPerMicron]"
 foreach inst [$block getInsts] {
+  # filler, decap and taps would hide the logic
+  if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {DECAP*} [[$inst getMaster] getName]]
+      || [string match {TAPCELL*} [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {

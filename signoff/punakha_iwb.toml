@@ -125,6 +125,16 @@ scheme = "other"
 from = ["u_mbist.bist_done$*", "u_mbist.bist_fail_map*"]
 reason = "BIST status is static from done until the next run, which only a new request starts; the TAP reads it after done, as the interface specification's TAP sequence requires"
 
+# Scan pins outside shift mode, where the specification gives them no budget.
+# The chip's scan compression, a neighbour on the core clock, holds scan_in
+# still and ignores scan_out, and with scan_en low they reach no functional
+# path. They take the AXI side's 590 ps, the budget of one hop to a neighbour.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
 # scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

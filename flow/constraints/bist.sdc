@@ -17,4 +17,5 @@ source flow/constraints/pcie.tcl
 source flow/constraints/axi.tcl
 source flow/constraints/ahb.tcl
 source flow/constraints/tap.tcl
+source flow/constraints/scan_ports.tcl
 source flow/constraints/crossings.tcl

@@ -25,8 +25,6 @@ source flow/constraints/crossings.tcl
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_max_delay 5425 -from [get_ports scan_en]
 
-# Scan chain ports, used only in shift mode, timed here against clk with no
-# outside delay so that their chain ends get hold repair. Chains that start
-# in the hclk or tck domain are bounded by the crossing limits.
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_in*]
-set_output_delay {*}[at_mean_arrival clk] 0 [get_ports scan_out*]
+# Scan chain ports as outside shift mode. A chain that starts in the hclk or
+# tck domain is bounded by the crossing limits.
+source flow/constraints/scan_ports.tcl

@@ -36,7 +36,7 @@ The RTL is complete at full size: 14 register files, 128 entries, 4 lookup ways.
 
 Open: clock tree, scan stitching with lockup latches, routing, GDS, the whole sign-off run and every figure that needs a routed block (timing with parasitics, hold, IR drop, DRC and LVS). The worst placed paths are listed with their RTL fixes in runs/first-placement.rst. The TAP's capture of the BIST status is listed as a crossing of scheme `other`, since its capture is not yet gated by a synchronized signal.
 
-Four mutants survive the bench (`make signoff-ci`, mutants/mutants.csv). Two change only the round-robin order among relaxed entries, which the specification leaves free (`iwb_drain_sched.sv` lines 99 and 186). One runs the LFSR read element with March writes to addresses already read, which changes neither the status nor the cycle count. One applies a `CFG` write while a grant is still between the scheduler and the output queue. At the ports that looks the same as a correct design whose request reached the core two cycles sooner, and the specification does not fix that delay. The bench has no test that catches any of the four.
+Four mutants survive the bench (`make signoff-ci`, mutants/mutants.csv). Two change only the round-robin order among relaxed entries, which the specification leaves free (`iwb_drain_sched.sv` lines 100 and 198). One runs the LFSR read element with March writes to addresses already read, which changes neither the status nor the cycle count. One applies a `CFG` write while a grant is still between the scheduler and the output queue. At the ports that looks the same as a correct design whose request reached the core a few cycles sooner, and the specification does not fix that delay. The bench has no test that catches any of the four.
 
 
 ## Tools
