@@ -147,3 +147,48 @@ reason = "scan flops are swapped in and chains stitched after synthesis; the RTL
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to another; transparent while the launching clock is low, so they hold its bit for half a cycle"
+
+# Constant outputs, fixed by the interface specification
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every AXI write is one whole 64-byte line, so the line address's bits 5:0 are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast"]
+reason = "every AXI write is a single 64-byte INCR beat: length 0, size 3'b110, burst INCR, and the one beat is the last"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every register transfer completes with OKAY; unlisted addresses read 0 and ignore writes"
+
+# Unread inputs, ignored by the interface specification
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize"]
+reason = "every AHB access reads or writes a whole 32-bit register, so the byte offset and the size are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both start a transfer and IDLE and BUSY neither, so only htrans[1] decides"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+         "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+         "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+         "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable bit above bit 10 (CFG holds bits 10:0, BIST_CTRL bit 0)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid"]
+reason = "responses are taken in issue order, since every write uses the one AXI ID of CFG"
+
+[[allow]]
+what = "unread_input"
+names = ["pcie_wr_addr[0]", "pcie_wr_addr[1]"]
+reason = "PCIe write addresses are dword aligned, so bits 1:0 are zero"

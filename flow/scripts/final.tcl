@@ -2,6 +2,14 @@
 source flow/scripts/setup.tcl
 load_stage route 1
 
+# decap first where it fits, then plain filler: the platform's list in every
+# Vt, since the placer fills each gap with the flavour of its neighbours
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${base}_ASAP7_75t_$vt
+  }
+}
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
