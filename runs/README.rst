@@ -4,20 +4,38 @@ Runs
 Each row is one run of the flow on the full RTL. Timing is at SS (0.63 V,
 100 C) in func with 5% OCV, 10% on the register files and 35 ps of setup
 uncertainty. Before the clock tree the clocks are ideal and parasitics are the
-placement estimate. Overflow is the global placer's routing estimate
-(``GPL-0041``), since no global route has been run yet. A dash means the stage
+placement estimate; the clock tree and global route rows use the placement and
+global-route estimates with the tree's arrivals, after repair at SS and FF.
+The signoff row is the sign-off tool's, with its own extraction: hold there is
+the worst of func at every corner (shift is in its record). Overflow is the
+global placer's routing estimate (``GPL-0041``) up to placement and the global
+router's after it. DRC is the router's markers for a routed row and the
+sign-off deck's judged markers for the signoff row. A dash means the stage
 does not give the figure.
 
-======= ============= ======== ======== ========= ======== === ========== ====== ===================
-Run     Stage reached WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (um2) Cells  Record
-======= ============= ======== ======== ========= ======== === ========== ====== ===================
-synth-1 synthesis     \-       \-       \-        \-       \-  9,178      70,855 first-synthesis.rst
-place-1 placement     -3,135   \-       \-        \-       \-  \-         \-     first-placement.rst
-place-2 placement     -20.7    -75.7    +11.8     130.6    \-  14,443     77,441 first-placement.rst
-place-3 placement     -17.4    -139.2   +11.7     122.8    \-  14,443     77,403 first-placement.rst
-======= ============= ======== ======== ========= ======== === ========== ====== ===================
+========= ============= ======== ======== ========= ======== ===== ========== ====== ===================
+Run       Stage reached WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2) Cells  Record
+========= ============= ======== ======== ========= ======== ===== ========== ====== ===================
+synth-1   synthesis     \-       \-       \-        \-       \-    9,178      70,855 first-synthesis.rst
+place-1   placement     -3,135   \-       \-        \-       \-    \-         \-     first-placement.rst
+place-2   placement     -20.7    -75.7    +11.8     130.6    \-    14,443     77,441 first-placement.rst
+place-3   placement     -17.4    -139.2   +11.7     122.8    \-    14,443     77,403 first-placement.rst
+place-4   placement     -30.9    -1,021.6 -4.4      71.8     \-    14,523     \-     first-signoff.rst
+cts-1     clock tree    +10.1    0        +7.8      \-       \-    15,499     \-     first-signoff.rst
+grt-1     global route  +10.3    0        +1.7      0        \-    15,552     \-     first-signoff.rst
+route-1   detail route  \-       \-       \-        \-       308   \-         \-     first-signoff.rst
+signoff-1 sign-off      -45.2    -1,684   -2.0      \-       3,285 15,400     83,807 first-signoff.rst
+========= ============= ======== ======== ========= ======== ===== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
 loads on a 4.2 ns buffer chain. place-2 bounded it by the shift mode's budget.
-place-3 is the committed flow, which CI reruns at every landing. A CI run on a clean clone of commit 3f8e768 reproduced it exactly (WNS -17.35 ps, TNS -139.18 ps, worst hold +11.74 ps). Area is the
-design area with macros; the synthesis row gives standard cells alone.
+place-3 was the flow of the trial netlist; a CI run on a clean clone of commit
+3f8e768 reproduced it exactly (WNS -17.35 ps, TNS -139.18 ps, worst hold
++11.74 ps). place-4 is the frozen netlist with its chains stitched after global
+placement and the scan ports at 590 ps; it is the placement that CI reruns at
+every landing, and a CI run on a clean clone of commit 5e2c836 reproduced it
+exactly (WNS -30.86 ps, TNS -1,021.56 ps, worst hold -4.43 ps). Why its
+placement slack is 13 ps below place-3's has not been traced; the clock tree
+stage's repair takes it to +10.1 ps. Area is the design area with macros; the
+synthesis row gives standard cells alone. cts-1 to signoff-1 are one run,
+recorded in first-signoff.rst, and signoff-1's figures are in signoff.csv.

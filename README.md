@@ -2,53 +2,73 @@
 
 Punakha-IWB is the inbound posted-write buffer of a PCIe host interface. It takes host writes from the PCIe transaction layer, merges and orders them per 64-byte line in a 128-entry store, and writes them to the memory fabric as single-beat 512-bit AXI4 writes, one line a cycle each way at 850 MHz. It is one flat ASAP7 block with 14 register-file macros, scan, and a memory BIST reached from AHB-Lite and an IEEE 1149.1 TAP.
 
-![Placed block, cells coloured by unit](runs/images/placed.png)
+![Routed block, M2 to M7](runs/images/routed.png)
 
-The placed block (333.72 x 83.43 um). The 14 register files stand in one row: data 0 to 3, the four lookup ways, mask, address, data 4 to 7. Cells are coloured by unit (ingress blue, lookup red, store green, scheduler orange, AXI master purple, registers brown, BIST pink, TAP cyan); unnamed gates are grey.
+The routed block (333.72 x 83.43 um), M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal; the power mesh on M8 and M9 is not drawn. The 14 register files stand in one row: data 0 to 3, the four lookup ways, mask, address, data 4 to 7. They have no layout in the kit, so their slots show only the wires over them (runs/first-signoff.rst).
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, what the chip must provide in `doc/integration.rst`, and the review of the plan in `doc/design_review.rst`.
 
+## RTL freeze
+
+The RTL is frozen at commit faeae22. Its synthesis gives 9,207.5 um2 of standard cells and 3,745.3 um2 of macros, and at 48% utilization and 4:1 the outline is a core of 331.56 x 81.27 um (26,946 um2) inside a die of 333.72 x 83.43 um (27,843 um2), as derived in runs/first-signoff.rst. The flow holds this outline (`core_area_um2` in flow/settings.tcl). A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
 ## Targets and results
+
+The figures are from run signoff-1 (`make signoff` on the routed block, runs/first-signoff.rst) unless the row says otherwise. The whole run is not signed off: the sign-off tool's verdict is SIGNOFF FAIL, and every miss is listed in signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.176 ns (850 MHz) in func and bist | placed, ideal clocks: WNS -17.4 ps (func and bist), within the -59 ps trial bound; not signed off | runs/first-placement.rst |
-| AHB and TAP clocks | 2.5 ns and 20 ns in func and bist | met at placement (ideal clocks) | runs/first-placement.rst |
-| Scan shift | 10 ns on all three clocks | WNS +1,456 ps at placement (ideal clocks) | runs/first-placement.rst |
-| Setup and hold uncertainty | 35 ps core, 75 ps fabric and TAP, 8 ps hold | in the SDC; `signoff --early` sdc check passes | CI step early |
-| Port budgets | PCIe 470 in, 500 out; AXI 590; AHB 1.25 ns; TAP 10 ns; 4.5 ns in shift | in the SDC; `signoff --early` sdc check passes | CI step early |
-| Vt mix | SLVT at most 32% of cells | 4.3% | runs/first-placement.rst, `make vt-share` |
-| Outline | 4:1 at 48% utilization | 333.72 x 83.43 um die sized at 48% from the first count; 53.6% after scan swap, taps and placement repair | runs/first-synthesis.rst, runs/first-placement.rst |
-| Layers | signals M1 to M7, power M8 and M9 | set in the flow and held by the floorplan check; not routed yet | `make check-floorplan` |
-| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | not yet run | |
-| Hold buffers | under 8% of cell area | not yet run (no clock tree) | |
-| Scan chains, lockup latches, 30 um hop | 16 chains within 2%, `DLLx1` between domains | flops swapped to scan flops (12,498); chains not stitched yet | runs/first-placement.rst |
-| BIST | at most 20,000 core cycles | 1,838 seen by the bench (1,808 by `BIST_CYCLES`) | bench run test=bist |
+| Core clock, setup | 1.176 ns (850 MHz) in func and bist | **missed**: WNS -45.2 ps at SS (122 endpoints, scheduler epoch path); +126 ps at TT, +193 ps at FF | signoff-1 |
+| Hold | 8 ps uncertainty, every mode and corner | **missed**: -2.0 ps at FF in func and bist (2 scan-in pins); -190 ps in shift at SS (hclk and tck trees 300 ps earlier than clk) | signoff-1 |
+| AHB and TAP clocks | 2.5 ns and 20 ns in func and bist | met (within the func and bist figures above) | signoff-1 |
+| Scan shift | 10 ns on all three clocks | setup met (+1,423 ps at SS); hold missed, as above | signoff-1 |
+| Port budgets | PCIe 470 in, 500 out; AXI 590; AHB 1.25 ns; TAP 10 ns; scan 590 ps outside shift, 4.5 ns in shift | in the SDC; sdc and constrained checks pass | signoff-1 |
+| Vt mix | SLVT at most 32% of cells | 4.2% of 83,807 cells | signoff-1, `make vt-share-final` |
+| Outline | 4:1 at 48% utilization at RTL freeze | die 333.72 x 83.43 um (27,843 um2), core 48.1% at synthesis; 57.7% placed and routed | signoff-1 |
+| Layers | signals M1 to M7, power M8 and M9 | met (routing check: no net above M7, no supply above M9) | signoff-1 |
+| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | **missed**: 4.13% VDD, 4.33% VSS at 132.2 mW | signoff-1 |
+| DRC | the kit's deck, clean | **missed**: 3,285 judged markers (V8 in the power grid, M4 at the west pins) | signoff-1 |
+| LVS | clean | traced metal and vias clean (no shorts, no opens); the kit has no device-level deck | signoff-1 |
+| Clock tree | clk skew 60 ps, hclk and tck 100 ps, insertion 450 ps, at SS and FF | **missed**: clk skew 94.0 ps SS, 71.6 ps FF; insertion 376 ps; hclk and tck met | signoff-1, `make check-clock-tree` |
+| Hold buffers | under 8% of cell area | 6.48% (10,363 buffers, 755.5 um2) | signoff-1, `make check-hold-buffers` |
+| Scan chains, lockup latches, 30 um hop | 16 chains within 2%, `DLLx1` between domains | 16 chains of 789 and 790 flops, 2 lockups, longest hop 25.11 um; all 16 shift on the final netlist; one lockup loads a synchronizer's first stage (**missed**, crossings) | signoff-1, `make check-scan-final scan-shift` |
+| Reset X | no control output unknown after reset | control outputs met; register-file enables unknown from 586.5 ns (**missed**) | signoff-1, `make xprop` |
+| BIST | at most 20,000 core cycles; flags a stuck bit | 1,838 (1,808 by `BIST_CYCLES`) on the RTL and the final netlist; stuck bit flagged on both | signoff-1 gatesim |
 | Ingress throughput | at least 54.4 GB/s | 54.42 GB/s | bench run test=workload |
 | Egress throughput | at least 54.4 GB/s | 54.42 GB/s | bench run test=workload |
 | Idle latency | at most 10 cycles | 8 cycles | bench run test=latency |
+| Power | on the workload run at 1.176 ns, activity on at least 95% of pins | 132.2 mW at TT, 100% of pins annotated; 94.5 mW of it in the register files' Liberty power | signoff-1 |
 
-Bench figures come from `make signoff-ci` (`signoff run --only lock,design,bench,goals,coverage,mutants`), which passes with 27 of 30 and 19 of 20 mutants caught. No whole sign-off run has been made, so nothing here is signed off.
+Bench figures come from `make signoff-ci` (`signoff run --only lock,design,bench,goals,coverage,mutants`), which passes with 27 of 30 and 19 of 20 mutants caught and 97.0% of lines and 95.9% of branches covered.
 
 ## Status
 
-The RTL is complete at full size: 14 register files, 128 entries, 4 lookup ways. The bench's twelve runs pass on the RTL, with coverage above 90% and the mutation bars met. Both protocol models pass (`make model`). The block is synthesized (70,855 cells), floorplanned, given its power mesh and scan flops, and placed at 1.176 ns within 5% of the period at SS.
-
-Open: clock tree, scan stitching with lockup latches, routing, GDS, the whole sign-off run and every figure that needs a routed block (timing with parasitics, hold, IR drop, DRC and LVS). The worst placed paths are listed with their RTL fixes in runs/first-placement.rst. The TAP's capture of the BIST status is listed as a crossing of scheme `other`, since its capture is not yet gated by a synchronized signal.
+The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. In run signoff-1, 20 of the tool's checks pass, among them equivalence of the final netlist to the synthesized one, every bench run on both netlists, traced LVS, power and the constraints, and 8 fail. The misses, with their figures and causes, are in signoff/pending and runs/first-signoff.rst. In order: scan stitching that changes domain at a synchronizer's first stage; insertion delay on hclk and tck to match clk for shift hold; an unbuffered trst_n; M4 pin access at the west edge; the power grid's V8 arrays and IR drop; clk skew; the scheduler's epoch path at SS; and register-file enables that the reset simulation finds unknown.
 
 Four mutants survive the bench (`make signoff-ci`, mutants/mutants.csv). Two change only the round-robin order among relaxed entries, which the specification leaves free (`iwb_drain_sched.sv` lines 100 and 198). One runs the LFSR read element with March writes to addresses already read, which changes neither the status nor the cycle count. One applies a `CFG` write while a grant is still between the scheduler and the output queue. At the ports that looks the same as a correct design whose request reached the core a few cycles sooner, and the specification does not fix that delay. The bench has no test that catches any of the four.
 
+Known weaknesses:
+
+- The register-file models in tb/models treat an unknown enable as 0, which is optimistic in gate-level runs.
+- The kit's FF SIMPLE_RVT Liberty lacks some arcs of its SS twin (`STA-1111`), so the flow's two-corner sessions warn on them.
+- Scan stitching by placement puts flop-to-flop scan hops across clock leaves. Of the 10,363 hold buffers, 4,696 drive a flop's scan-in pin and 277 a data pin; the rest drive further hold buffers or other cells (counted in build/pd/final.v of signoff-1).
+- The reset X simulation runs one reset sequence and one PCIe write.
+- The scan shift check takes the chain lengths that the stitcher wrote (scan_chains.txt) as its expectation.
+- The TAP's capture of the BIST status is listed as a crossing of scheme `other`, since its capture is not yet gated by a synchronized signal.
+- The register files have a typical Liberty view only, so their timing at SS and FF and their power are estimates.
 
 ## Tools
 
 The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-flow-scripts, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and rumur.
 
-CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`: the sign-off tool's lock, design, bench, goals, coverage and mutant checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check with its planted bad case, and the flow's stops on their planted faults (`make flow-stops-bad`).
+CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`: the sign-off tool's lock, design, bench, goals, coverage and mutant checks, the flow through placement with scan stitching, `signoff run --early` on the placed database, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks and of the flow's stops.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The tests that CI runs on every landing |
 | `make model` | The protocol models, outside CI |
-| `make place` | Synthesis, floorplan, power grid, scan swap and placement into build/pd |
+| `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching into build/pd |
+| `make gds` | Every stage on to the clock tree, global and detailed routing, fill, extraction and GDS |
+| `make signoff` | `make gds`, then the sign-off tool's whole run and the own checks beside it (clock tree, hold buffers, scan rules and shift, SLVT share, floorplan, reset X), each with its planted bad case; `RECORD=--record` renews runs/signoff.csv |
 
-`make signoff` (every stage to GDS, then the whole sign-off run) is not written yet, since the flow ends at placement.
+A whole `make signoff` from an empty build/ took about 4 hours 35 minutes on 8 threads, 2 hours 29 minutes of it in detailed routing (runs/first-signoff.rst).
