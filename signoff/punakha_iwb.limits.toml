@@ -119,3 +119,11 @@ max = 10
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# Outline fixed at RTL freeze: 9,207.5 um2 of cells and 3,745.3 um2 of macros
+# at 48% give a 4:1 core of 331.56 x 81.27 um, and the die with its 1.08 um
+# ring is 333.72 x 83.43 um (27,842 um2). The band allows for grid snapping.
+[[goal]]
+figure = "die_area_um2"
+min = 27700
+max = 27950
