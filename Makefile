@@ -110,8 +110,8 @@ check-floorplan: $(BUILD)/place.odb
 check-floorplan-bad: $(BUILD)/place.odb
 	PLACED=$(BUILD)/place.odb EDIT=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD)/logs/check_floorplan_bad.log 2>&1; test $$? -ne 0
-	grep -E '^FAIL (macro_orientation|pin_sides|byte_lanes|keep_out|pins_inside)' $(BUILD)/logs/check_floorplan_bad.log
-	test $$(grep -cE '^FAIL (macro_orientation|pin_sides|byte_lanes|keep_out|pins_inside)' $(BUILD)/logs/check_floorplan_bad.log) -eq 5
+	grep -E '^FAIL (macro_orientation|pin_sides|byte_lanes|keep_out|pins_inside|pin_shapes)' $(BUILD)/logs/check_floorplan_bad.log
+	test $$(grep -cE '^FAIL (macro_orientation|pin_sides|byte_lanes|keep_out|pins_inside|pin_shapes)' $(BUILD)/logs/check_floorplan_bad.log) -eq 6
 
 # Each stop of the flow must fire on its planted fault
 flow-stops-bad: $(BUILD)/place.odb

@@ -149,6 +149,33 @@ foreach bterm [$block getBTerms] {
 }
 result pins_inside [expr {![llength $outside]}] \
   [expr {[llength $outside] ? "[llength $outside] pins outside the die: [join [lrange $outside 0 4] {, }]" : "every pin inside the die"}]
+# pin shapes: one track wide, on a track, and longer along the layer than across it
+set misshaped {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set grid [$block findTrackGrid $layer]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set across [expr {[$box yMax] - [$box yMin]}]
+        set along [expr {[$box xMax] - [$box xMin]}]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set tracks [$grid getGridY]
+      } else {
+        set across [expr {[$box xMax] - [$box xMin]}]
+        set along [expr {[$box yMax] - [$box yMin]}]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set tracks [$grid getGridX]
+      }
+      if {$across != [$layer getWidth] || $along <= $across || [lsearch -exact -integer -sorted $tracks $centre] < 0} {
+        lappend misshaped [$bterm getName]
+      }
+    }
+  }
+}
+result pin_shapes [expr {![llength $misshaped]}] \
+  [expr {[llength $misshaped] ? "[llength $misshaped] pins off track or not one track wide: [join [lrange $misshaped 0 4] {, }]" : "every pin one track wide, on a track, along its layer"}]
 result pin_sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 9] ", "] : "PCIe north, AXI south, the rest west"}]
 result byte_lanes [expr {![llength $lanes_off]}] \
   [expr {[llength $lanes_off] ? "[llength $lanes_off] lane pins away from their data macro" : "every lane over or under its data macro"}]

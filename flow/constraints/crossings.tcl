@@ -8,13 +8,6 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # Hold on an asynchronous input has no meaning
 set_false_path -hold -from [get_ports rst_n]
 
-# trst_n clears the TAP controller, instruction register and request flop
-# through their asynchronous reset pins, with tck running or stopped.
-set_input_delay 0 -clock tck [get_ports trst_n]
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports trst_n]
-# Removal against a stopped or unrelated tck has no meaning
-set_false_path -hold -from [get_ports trst_n]
-
 # The AHB request and acknowledge, the TAP BIST request and acknowledge and
 # their qualified data pass through iwb_sync. Each path is held to one
 # core period, so qualified data settles well before the synchronized

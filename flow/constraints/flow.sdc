@@ -18,6 +18,13 @@ source flow/constraints/ahb.tcl
 source flow/constraints/tap.tcl
 source flow/constraints/crossings.tcl
 
+# trst_n as the tester drives it in shift mode, where its removal check
+# against tck counts, so that repair meets it. Func and bist take it as
+# asynchronous (tap_reset.tcl).
+set_input_delay {*}[at_mean_arrival tck] -max 0 [get_ports trst_n]
+set_input_delay {*}[at_mean_arrival tck] -min 0 [get_ports trst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports trst_n]
+
 # scan_en switches only in shift mode, where the tester's 4.5 ns of the 10 ns
 # period and 75 ps of uncertainty leave its tree 5,425 ps. The flow gives it
 # that bound, so that repair buffers it without racing the core clock, and

@@ -19,3 +19,4 @@ source flow/constraints/ahb.tcl
 source flow/constraints/tap.tcl
 source flow/constraints/scan_ports.tcl
 source flow/constraints/crossings.tcl
+source flow/constraints/tap_reset.tcl

@@ -73,7 +73,10 @@ proc on_track {value} {
   return [format %.3f [expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}]]
 }
 
-# Place the pins of one group evenly over a span of an edge, on track
+# Place the pins of one group evenly over a span of an edge, on track. A pin
+# is one track wide and runs along its layer's direction: the deck allows no
+# M4 or M5 width between 0.024 and 0.12 um, and the router bends its access
+# wire at a pin that lies across the layer.
 proc place_group {pins edge from to} {
   global die_width die_height pin_layer_vertical pin_layer_horizontal
   set count [llength $pins]
@@ -83,11 +86,11 @@ proc place_group {pins edge from to} {
   foreach pin $pins {
     set along [expr {$from + ($i + 0.5) * $step}]
     switch $edge {
-      north { set layer $pin_layer_vertical; set location [list [on_track $along] $die_height] }
-      south { set layer $pin_layer_vertical; set location [list [on_track $along] 0] }
-      west  { set layer $pin_layer_horizontal; set location [list 0 [on_track $along]] }
+      north { set layer $pin_layer_vertical; set location [list [on_track $along] $die_height]; set size {0.024 0.5} }
+      south { set layer $pin_layer_vertical; set location [list [on_track $along] 0]; set size {0.024 0.5} }
+      west  { set layer $pin_layer_horizontal; set location [list 0 [on_track $along]]; set size {0.5 0.024} }
     }
-    place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.048 0.5} -force_to_die_boundary
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr i
   }
 }

@@ -12,6 +12,15 @@ global_placement -timing_driven -routability_driven -density 0.60
 
 # scan chains by location, before the port buffers and legalization
 source flow/scripts/stitch.tcl
+
+# One tie cell for each load. Repair leaves tie nets alone, and one TIEHIx1
+# behind the TAP's unused set pins drove 25 loads at 3.3 ns of slew.
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  lassign [split $port /] cell pin
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs

@@ -1,6 +1,7 @@
 # Floorplan faults for scripts/check_floorplan.tcl, applied to the placed database in memory:
 # a turned macro, a PCIe lane pin on the south edge, a cell inside a macro keep-out
-# and an AXI pin past the east end of the die.
+# an AXI pin past the east end of the die, and a TAP pin that lies across
+# its layer, two tracks wide.
 set block [ord::get_db_block]
 
 set macro [$block findInst u_store.u_data3.u_macro]
@@ -26,3 +27,10 @@ set layer [$shape getTechLayer]
 set die [$block getDieArea]
 odb::dbBox_destroy $shape
 odb::dbBox_create $pin $layer [expr {[$die xMax] + 100}] [$box yMin] [expr {[$die xMax] + 148}] [$box yMax]
+
+set pin [lindex [[$block findBTerm tap_tdo] getBPins] 0]
+set box [$pin getBBox]
+set shape [lindex [$pin getBoxes] 0]
+set layer [$shape getTechLayer]
+odb::dbBox_destroy $shape
+odb::dbBox_create $pin $layer 0 [expr {[$box yMin] - 238}] 48 [expr {[$box yMin] + 262}]
