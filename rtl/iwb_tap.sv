@@ -2,7 +2,10 @@
 // registers. The controller, the instruction register and the BIST request
 // are reset asynchronously by trst_n, so that they reset with tck stopped. The
 // BIST request is a four-phase handshake with the core, whose acknowledge is
-// synchronized here. tap_tdo is launched on the rising edge of tck.
+// synchronized here. Done is synchronized too, and the fail map is taken into
+// a tck copy only once synchronized done is high, so the status register never
+// sees the core's status while it changes. tap_tdo is launched on the rising
+// edge of tck.
 module iwb_tap (
   input  logic        tck,
   input  logic        trst_n,
@@ -60,6 +63,9 @@ module iwb_tap (
   logic        bist_req_q;
   logic        ack_tck;
   logic        bist_update;
+  logic        done_tck;
+  logic        status_done_q;
+  logic [14:0] status_q;
 
   // controller
   always_comb begin
@@ -224,8 +230,31 @@ module iwb_tap (
     endcase
   end
 
-  // The status inputs come from the core clock domain. They are static
-  // whenever done is read as 1.
+  // BIST status
+  iwb_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_done_sync (
+    .clk   (tck),
+    .rst_n (1'b1),
+    .d     (bist_done),
+    .q     (done_tck)
+  );
+
+  // The core sets the last fail bit on the edge that sets done, so the fail
+  // map is taken only on the first tck cycle of synchronized done, when it has
+  // been still for at least a tck cycle. The copy then holds while done stays
+  // high here, even if a new run clears the core's map in the meantime.
+  always_ff @(posedge tck) begin
+    if (!done_tck) begin
+      status_done_q <= 1'b0;
+      status_q      <= '0;
+    end else if (!status_done_q) begin
+      status_done_q <= 1'b1;
+      status_q      <= {bist_fail_map, bist_fail};
+    end
+  end
+
   always_comb begin
     case (dr_select)
       SELECT_IDCODE: begin
@@ -237,7 +266,7 @@ module iwb_tap (
         dr_shifted = {dr_shift_q[31:1], tap_tdi};
       end
       SELECT_BIST_STATUS: begin
-        dr_capture = {16'd0, bist_fail_map, bist_fail, bist_done};
+        dr_capture = {16'd0, status_q, status_done_q};
         dr_shifted = {dr_shift_q[31:16], tap_tdi, dr_shift_q[15:1]};
       end
       default: begin

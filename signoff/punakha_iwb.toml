@@ -117,13 +117,18 @@ scheme = "synchroniser"
 from = ["u_mbist.tap_bist_ack$*"]
 reason = "BIST acknowledge level back to tck through iwb_sync"
 
-# BIST status captured by the TAP. Capture-DR takes it on the TAP state alone,
-# with no enable from the acknowledge synchronizer, so it is not qualified
-# data in structure; it is held by the protocol instead.
+# BIST status into the TAP. Done reaches tck through iwb_sync, and the TAP
+# loads its copy of the fail map only on the first tck cycle of synchronized
+# done.
 [[crossing]]
-scheme = "other"
-from = ["u_mbist.bist_done$*", "u_mbist.bist_fail_map*"]
-reason = "BIST status is static from done until the next run, which only a new request starts; the TAP reads it after done, as the interface specification's TAP sequence requires"
+scheme = "synchroniser"
+from = ["u_mbist.bist_done$*"]
+reason = "BIST done level into tck through iwb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.bist_fail_map*"]
+reason = "the fail map is held in the core from done until the next run starts, and the TAP takes it only on synchronized done"
 
 # Scan pins outside shift mode, where the specification gives them no budget.
 # The chip's scan compression, a neighbour on the core clock, holds scan_in
