@@ -700,6 +700,13 @@ module punakha_iwb_tb;
 
   always @(posedge tck) last_tck_rise = $realtime;
 
+  // the rising edge on which the selected data register captures
+  realtime last_capture_time;
+
+  always @(posedge tck) begin
+    if (tap_state == CAPTURE_DR) last_capture_time = $realtime;
+  end
+
   // TDO is launched on the rising edge and is 0 outside the shift states
   always @(negedge tck) begin
     if (tap_checks && trst_n && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tap_tdo !== 1'b0)
@@ -2104,6 +2111,100 @@ module punakha_iwb_tb;
     wait_idle(2000, "bist");
   endtask
 
+  // TAP status around done. The ingress takes beats again one cycle after the
+  // run ends, so the rise of pcie_wr_ready, less one core cycle, dates the
+  // core edge that sets done and the last fail bit.
+  localparam int unsigned SWEEP_RUNS = 24;
+  localparam int unsigned DONE_EARLIEST_EDGE = 4;
+  localparam int unsigned DONE_LATEST_EDGE = 5;
+
+  realtime ready_rise_time;
+
+  always @(posedge pcie_wr_ready) ready_rise_time = $realtime;
+
+  task automatic bist_status_sweep(input logic [15:0] result);
+    bit          unused;
+    bit          bits[2];
+    realtime     capture_times[$];
+    logic [1:0]  capture_bits[$];
+    realtime     start_time;
+    realtime     done_time;
+    int          edges;
+    int unsigned done_reads;
+    int unsigned seen[int];
+    logic [3:0]  captured;
+    logic [63:0] bits_out;
+
+    tap_scan_ir(IR_BIST_STATUS, captured);
+    for (int run = 0; run < SWEEP_RUNS; run++) begin
+      // move the start along hclk, and the capture loop along tck
+      @(posedge hclk);
+      repeat (run) @(posedge hclk);
+      ready_rise_time = 0;
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      start_time = $realtime;
+      capture_times.delete();
+      capture_bits.delete();
+      tap_idle(run % 6);
+
+      // A capture every six tck cycles, shifting out done and fail only
+      tap_step(1, 0, unused);
+      tap_step(0, 0, unused);
+      done_reads = 0;
+      do begin
+        tap_step(0, 0, unused);
+        tap_step(0, 0, bits[0]);
+        tap_step(1, 0, bits[1]);
+        capture_times.push_back(last_capture_time);
+        capture_bits.push_back({bits[1], bits[0]});
+        if (bits[0]) done_reads++;
+        tap_step(1, 0, unused);
+        if (done_reads < 3 && capture_times.size() < 60) begin
+          tap_step(1, 0, unused);
+          tap_step(0, 0, unused);
+        end
+      end while (done_reads < 3 && capture_times.size() < 60);
+      tap_step(0, 0, unused);
+      tap_scan_dr(16, 64'h0, bits_out);
+      if (bits_out[15:0] !== result)
+        bench_error($sformatf("TAP BIST_STATUS %h after sweep run %0d, expected %h", bits_out[15:0], run, result));
+
+      if (ready_rise_time <= start_time) begin
+        bench_error($sformatf("sweep run %0d: the ingress never resumed", run));
+        continue;
+      end
+      done_time = ready_rise_time - clk_period;
+
+      // Each capture must read the whole result or nothing. Within a few tck
+      // cycles of the start it may still show the last run's result.
+      foreach (capture_times[i]) begin
+        if (capture_times[i] > done_time)
+          edges = int'($floor((capture_times[i] - done_time - TCK_PERIOD / 1000.0) / TCK_PERIOD)) + 1;
+        else
+          edges = -int'($floor((done_time - capture_times[i]) / TCK_PERIOD));
+        if (edges >= -2 && edges <= 8) seen[edges]++;
+        if (capture_bits[i] == 2'b10)
+          bench_error($sformatf("sweep run %0d: capture %0.3f ns from done reads fail without done", run,
+                                capture_times[i] - done_time));
+        else if (capture_bits[i] == 2'b01)
+          bench_error($sformatf("sweep run %0d: capture %0.3f ns from done reads done without the failure", run,
+                                capture_times[i] - done_time));
+        else if (edges <= int'(DONE_EARLIEST_EDGE) - 1 && capture_bits[i] !== 2'b00 &&
+            capture_times[i] > start_time + 8 * TCK_PERIOD)
+          bench_error($sformatf("sweep run %0d: capture on tck edge %0d after done (%0.3f ns) reads %b, expected 00",
+                                run, edges, capture_times[i] - done_time, capture_bits[i]));
+        else if (edges >= int'(DONE_LATEST_EDGE) && capture_bits[i] !== 2'b11)
+          bench_error($sformatf("sweep run %0d: capture on tck edge %0d after done (%0.3f ns) reads %b, expected 11",
+                                run, edges, capture_times[i] - done_time, capture_bits[i]));
+        if (edges >= -1 && edges <= 6)
+          $display("INFO sweep run %0d: capture on tck edge %0d after done, %0.3f ns, reads %b", run, edges,
+                   capture_times[i] - done_time, capture_bits[i]);
+      end
+    end
+    for (int edge_index = 0; edge_index <= 6; edge_index++)
+      if (!seen.exists(edge_index)) bench_error($sformatf("sweep: no capture on tck edge %0d after done", edge_index));
+  endtask
+
   task automatic test_bist_fault();
     logic [31:0]     status;
     longint unsigned start;
@@ -2129,6 +2230,8 @@ module punakha_iwb_tb;
     tap_scan_ir(IR_BIST_STATUS, captured);
     tap_scan_dr(16, 64'h0, bits_out);
     if (bits_out[15:0] !== 16'h0803) bench_error($sformatf("TAP BIST_STATUS %h, expected 0803", bits_out[15:0]));
+    tap_idle(2);
+    bist_status_sweep(16'h0803);
   endtask
 
   // TAP: IDCODE, BYPASS, BIST; start-up with tck stopped and trst_n low
@@ -2239,7 +2342,7 @@ module punakha_iwb_tb;
       "registers":  watchdog_cycles = 40000;
       "tap":        watchdog_cycles = 40000;
       "bist":       watchdog_cycles = 60000;
-      "bist_fault": watchdog_cycles = 30000;
+      "bist_fault": watchdog_cycles = 90000;
       "store_full": watchdog_cycles = 30000;
       "same_set":   watchdog_cycles = 80000;
       default:      watchdog_cycles = 1000;
@@ -2322,6 +2425,8 @@ module punakha_iwb_tb;
     tap_checks = 0;
     tap_state = TEST_LOGIC_RESET;
     last_tck_rise = 0;
+    last_capture_time = 0;
+    ready_rise_time = 0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
