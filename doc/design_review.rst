@@ -3,7 +3,8 @@ Punakha-IWB design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Findings R1 to R12 come from that review,
-S1 to S5 from a second reading of the plan, and M1 from the protocol models.
+S1 to S5 from a second reading of the plan, M1 from the protocol models, and
+T1 from a reading of the RTL's clock-domain crossings.
 Every fix is part of the specification, and each case names the bench runs,
 models or layout runs that cover it. A bench run is one ``+test`` run of the
 testbench, and ``make -C model faults`` plants each known fault in the models
@@ -167,3 +168,13 @@ and fails unless every one is caught.
      - model iwb_messages, model iwb_pipeline, ``make -C model faults``, bench
        run test=ordering (seeds 1 and 2) with 16 to 20 strict writes behind a
        W stall
+   * - T1
+     - The last read of a run fails on the core edge that also sets done. A
+       Capture-DR of ``BIST_STATUS`` in that ``tck`` cycle can take done as set
+       and the fail bit as still clear, which reads as a pass.
+     - serious
+     - Done reaches ``tck`` through a two-stage ``iwb_sync``, and the TAP loads
+       its copy of the fail map only on the first ``tck`` cycle of
+       synchronized done. Until then the register reads 0.
+     - bench run test=bist_fault (24 runs whose captures step across the edge
+       that sets done, with a stuck bit that the last read also sees)

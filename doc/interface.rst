@@ -279,6 +279,19 @@ A run can be started in two ways:
   core acknowledges the end of the run. Then load ``BIST_STATUS`` and shift out
   its 16 bits.
 
+The TAP sees done through a two-stage synchronizer. A Capture-DR of
+``BIST_STATUS`` on one of the first three rising edges of ``tck`` after the core
+edge that sets done reads 0 in every bit, and one on the fifth edge or later
+reads the result. On the fourth edge it reads either. The request flag falls
+with the same delay, so once a capture of ``BIST_CTRL`` reads it 0, the scan
+that loads ``BIST_STATUS`` into the IR gives done time to arrive. When a new
+run starts, a capture on the first three rising edges of ``tck`` after the
+core clears its status (four if the first stage resolves late) still reads the
+last result, and later ones read 0 until that run is done. A run started from
+AHB less than three ``tck`` cycles after the previous done can reach the TAP
+before its copy of the result is taken, so the TAP is not read while AHB
+restarts BIST.
+
 TAP instructions
 ~~~~~~~~~~~~~~~~
 
@@ -293,7 +306,8 @@ IDCODE      0001   32      0x0B0E0001 (bit 0 is 1, as IEEE 1149.1 requires).
 BIST_CTRL   1000   1       Capture loads the request flag. Update with 1 raises the
                            request if none is pending.
 BIST_STATUS 1001   16      Capture loads [0] done, [1] fail, [15:2] fail map in the
-                           order of ``BIST_STATUS``.
+                           order of ``BIST_STATUS``, or 0 in every bit until done
+                           has reached ``tck``.
 BYPASS      1111   1       Capture loads 0.
 =========== ====== ======= ===========================================================
 

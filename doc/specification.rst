@@ -157,8 +157,11 @@ AHB request                   hclk, clk        Two-stage ``iwb_sync``. Address, 
 Core acknowledge              clk, hclk        Two-stage ``iwb_sync``. Read data is held
                                                stable until the request falls.
 TAP BIST request              tck, clk         Two-stage ``iwb_sync``.
-BIST acknowledge              clk, tck         Two-stage ``iwb_sync``. Status is stable
-                                               from done until the next run.
+BIST acknowledge              clk, tck         Two-stage ``iwb_sync``.
+BIST done                     clk, tck         Two-stage ``iwb_sync``.
+BIST fail map                 clk, tck         Held from done until the next run. The
+                                               TAP takes it on the first ``tck`` cycle
+                                               of synchronized done.
 ``rst_n``                     pin, clk         ``iwb_reset_sync``, three stages.
 ``ahb_hresetn``               pin, hclk        Synchronous to ``hclk``, timed as an input.
 ``trst_n``                    pin, tck         Asynchronous reset, timed for recovery and
@@ -573,6 +576,18 @@ Each wrapper compares its read data with the expected word and registers a fail
 bit, which the BIST collects into the fail map. After the run the store is
 empty and all control state is in flops, so no reset is needed and the block
 resumes taking beats.
+
+The last compare of a run reaches the fail map on the edge that sets done, so
+the TAP must not take the two together. It passes done through its own
+two-stage synchronizer and loads its copy of the fail map only on the first
+``tck`` cycle in which synchronized done is high, when the map has been still
+for at least one ``tck`` cycle. A capture therefore reads done from the fourth
+rising edge of ``tck`` after the core sets it (the fifth if the first stage
+resolves late), and 0 in all bits before that. The copy holds while
+synchronized done stays high, so a new run that clears the core's status after
+the copy is taken does not show through as a pass. A run started from AHB
+within three ``tck`` cycles of the previous done, before the copy is taken, is
+not covered, and the TAP must not be read while the AHB side restarts BIST.
 
 Scan
 ----

@@ -55,7 +55,6 @@ Known weaknesses:
 - `check-scan`'s `sync_end` rule looks only at the ends of chains. It passed chain 0, where a lockup latch loads a synchronizer's first stage, which the sign-off crossings check caught.
 - The reset X simulation runs one reset sequence and one PCIe write.
 - The scan shift check takes the chain lengths that the stitcher wrote (scan_chains.txt) as its expectation.
-- The TAP's capture of the BIST status is listed as a crossing of scheme `other`, since its capture is not yet gated by a synchronized signal.
 - The register files have a typical Liberty view only, so their timing at SS and FF and their power are estimates.
 
 ## Tools
