@@ -32,7 +32,7 @@ SHELL := /bin/bash
         vt-share unit-cells flow-stops-bad xprop xprop-bad vt-share-bad check-hold-buffers \
         check-hold-buffers-bad check-clock-tree check-clock-tree-bad check-floorplan-final vt-share-final \
         signoff-tool signoff check-scan check-scan-final check-scan-bad \
-        scan-shift scan-shift-bad model bench signoff-ci ci clean
+        scan-shift scan-shift-bad model bench signoff-ci tap-status-bad ci clean
 
 all: place
 
@@ -212,6 +212,10 @@ bench:
 
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,goals,coverage,mutants --out build/signoff-ci -j $(THREADS)
+
+# the bench's TAP status sweep, and its planted fault (status captured raw)
+tap-status-bad:
+	THREADS=$(THREADS) bash tests/cases/tap_status_raw.sh build/tap-status-raw
 
 ci:
 	bash scripts/ci.sh

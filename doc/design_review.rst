@@ -177,4 +177,6 @@ and fails unless every one is caught.
        its copy of the fail map only on the first ``tck`` cycle of
        synchronized done. Until then the register reads 0.
      - bench run test=bist_fault (24 runs whose captures step across the edge
-       that sets done, with a stuck bit that the last read also sees)
+       that sets done, with a stuck bit that the last read also sees), and
+       ``make tap-status-bad``, where that run must fail on a TAP that
+       captures the status raw

@@ -32,6 +32,7 @@ step check-floorplan-bad make check-floorplan-bad
 step flow-stops-bad make flow-stops-bad
 step check-scan-bad make check-scan-bad
 step vt-share-bad make vt-share-bad
+step tap-status-bad make tap-status-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -61,7 +61,7 @@ Known weaknesses:
 
 The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-flow-scripts, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and rumur.
 
-CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`: the sign-off tool's lock, design, bench, goals, coverage and mutant checks, the flow through placement with scan stitching, `signoff run --early` on the placed database, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks and of the flow's stops.
+CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`: the sign-off tool's lock, design, bench, goals, coverage and mutant checks, the flow through placement with scan stitching, `signoff run --early` on the placed database, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail).
 
 | Command | What it does |
 |---|---|
