@@ -55,14 +55,13 @@ Known weaknesses:
 - `check-scan`'s `sync_end` rule looks only at the ends of chains. It passed chain 0, where a lockup latch loads a synchronizer's first stage, which the sign-off crossings check caught.
 - The reset X simulation runs one reset sequence and one PCIe write.
 - The scan shift check takes the chain lengths that the stitcher wrote (scan_chains.txt) as its expectation.
-- The TAP's capture of the BIST status is listed as a crossing of scheme `other`, since its capture is not yet gated by a synchronized signal.
 - The register files have a typical Liberty view only, so their timing at SS and FF and their power are estimates.
 
 ## Tools
 
 The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-flow-scripts, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and rumur.
 
-CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`: the sign-off tool's lock, design, bench, goals, coverage and mutant checks, the flow through placement with scan stitching, `signoff run --early` on the placed database, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks and of the flow's stops.
+CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`: the sign-off tool's lock, design, bench, goals, coverage and mutant checks, the flow through placement with scan stitching, `signoff run --early` on the placed database, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail).
 
 | Command | What it does |
 |---|---|
