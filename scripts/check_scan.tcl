@@ -136,7 +136,8 @@ foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     lappend flops $inst
     set chains_of($inst) 0
-    if {[early_stage $inst]} { incr early_stages }
+    set is_early($inst) [early_stage $inst]
+    incr early_stages $is_early($inst)
   }
 }
 
@@ -149,6 +150,8 @@ set missing_lockups {}
 set wrong_clocks {}
 set lockup_count 0
 set early_ends {}
+set early_changes {}
+set changes 0
 for {set chain 0} {$chain < $target_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -186,6 +189,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     set seen($element) 1
     set previous $element
     if {[is_latch [$element getMaster]]} {
+      if {$launcher ne "" && $is_early($launcher)} { lappend early_changes "chain $chain [$launcher getName] into [$element getName]" }
       set latch $element
       set net [[$element findITerm Q] getNet]
       if {$net eq "NULL"} { set error "[$element getName] drives nothing"; break }
@@ -196,6 +200,8 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     set domain [domain_of $element]
     if {$domain eq ""} { set error "no clock port behind [$element getName]"; break }
     if {$launcher ne "" && [domain_of $launcher] ne $domain} {
+      incr changes
+      if {$latch eq "" && $is_early($launcher)} { lappend early_changes "chain $chain [$launcher getName] into [$element getName]" }
       set edge [expr {[string match SDFL* [[$launcher getMaster] getName]] ? "DHLx1" : "DLLx1"}]
       if {$latch eq "" || ![string match ${edge}_* [[$latch getMaster] getName]]} {
         lappend missing_lockups "chain $chain [domain_of $launcher] to $domain at [$element getName]"
@@ -220,7 +226,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   }
   incr lockup_count $lockups
   lappend lengths $length
-  if {[early_stage $launcher]} { lappend early_ends "chain $chain on [$launcher getName]" }
+  if {$is_early($launcher)} { lappend early_ends "chain $chain on [$launcher getName]" }
   puts [format "  chain %2d: %4d flops, %d lockups, parity %d" $chain $length $lockups $parity]
 }
 
@@ -255,6 +261,9 @@ result lockup_clock [expr {[llength $lengths] && ![llength $wrong_clocks]}] \
 
 result sync_end [expr {$early_stages && [llength $lengths] && ![llength $early_ends]}] \
   [expr {[llength $early_ends] ? [join $early_ends {, }] : "no chain ends on one of $early_stages early synchronizer stages"}]
+
+result sync_change [expr {$early_stages && $changes && [llength $lengths] && ![llength $early_changes]}] \
+  [expr {[llength $early_changes] ? "domain change right after an early synchronizer stage: [join $early_changes {, }]" : "none of $changes domain changes follows one of $early_stages early synchronizer stages"}]
 
 set wrong_enable {}
 foreach inst $flops {

@@ -1,6 +1,7 @@
 # Scan faults for scripts/check_scan.tcl, applied to the stitched database in memory, one of each
 # kind: a broken chain, a flop off every chain, a short chain, two long hops, a missing lockup,
-# a lockup on the capturing clock, a chain ending on a synchronizer's first stage and an SE off scan_en.
+# a lockup on the capturing clock, a lockup after a synchronizer's first stage, a chain ending on one
+# and an SE off scan_en.
 set block [ord::get_db_block]
 
 proc is_scan_element {iterm} {
@@ -93,6 +94,7 @@ for {set chain 0} {$chain < 16 && ![llength $latches]} {incr chain} {
   set elements [chain_elements $chain]
   set latches [lmap inst $elements {expr {[string match DLLx* [[$inst getMaster] getName]] ? $inst : [continue]}}]
   set crossing $elements
+  set crossing_chain $chain
 }
 if {[llength $latches] < 2} { error "no chain with two lockups to plant faults on" }
 set latch [lindex $latches 0]
@@ -105,6 +107,22 @@ move [$after findITerm SI] $launch_net
 set latch [lindex $latches 1]
 set after [lindex $crossing [expr {[lsearch -exact $crossing $latch] + 1}]]
 move [$latch findITerm CLK] [[$after findITerm CLK] getNet]
+
+# domain change right after a synchronizer's first stage: the first stage on the
+# launching clock of the second lockup leaves its place to drive that lockup
+set elements [chain_elements $crossing_chain]
+set launcher [lindex $elements [expr {[lsearch -exact $elements $latch] - 1}]]
+set early ""
+foreach inst [$block getInsts] {
+  if {[string first {_sync.sync_q\[0\]\[0\]} [$inst getName]] >= 0 && $inst ne $launcher
+      && [[$inst findITerm CLK] getNet] eq [[$launcher findITerm CLK] getNet]} {
+    set early $inst
+  }
+}
+if {$early eq ""} { error "no first synchronizer stage on the clock of [$launcher getName]" }
+move [lindex [next_load [output_net $early]] 0] [[$early findITerm SI] getNet]
+move [$early findITerm SI] [[$latch findITerm D] getNet]
+move [$latch findITerm D] [output_net $early]
 
 # chain ending on a synchronizer's first stage: it leaves its chain for the end of chain 12
 set early [$block findInst {u_regs.u_req_sync.sync_q\[0\]\[0\]$_SDFF_PN0_}]

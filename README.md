@@ -52,7 +52,6 @@ Known weaknesses:
 - The register-file models in tb/models treat an unknown enable as 0, which is optimistic in gate-level runs.
 - The kit's FF SIMPLE_RVT Liberty lacks some arcs of its SS twin (`STA-1111`), so the flow's two-corner sessions warn on them.
 - Scan stitching by placement puts flop-to-flop scan hops across clock leaves. Of the 10,363 hold buffers, 4,696 drive a flop's scan-in pin and 277 a data pin; the rest drive further hold buffers or other cells (counted in build/pd/final.v of signoff-1).
-- `check-scan`'s `sync_end` rule looks only at the ends of chains. It passed chain 0, where a lockup latch loads a synchronizer's first stage, which the sign-off crossings check caught.
 - The reset X simulation runs one reset sequence and one PCIe write.
 - The scan shift check takes the chain lengths that the stitcher wrote (scan_chains.txt) as its expectation.
 - The TAP's capture of the BIST status is listed as a crossing of scheme `other`, since its capture is not yet gated by a synchronized signal.
