@@ -47,8 +47,10 @@ proc scan_clock_port {iterm} {
   return $port
 }
 
-# A chain must not end on a synchronizer stage that feeds another, or the
-# scan-out port loads the crossing. Reset gating sits between the stages.
+# A synchronizer stage that feeds another must drive no lockup latch and no
+# scan-out port, since in functional mode those load the crossing beside the
+# next stage. A flop's scan input is held off by scan_en and does no harm.
+# Reset gating sits between the stages.
 proc scan_early_stage {inst} {
   if {![regexp {^(.*)sync_q} [$inst getName] -> prefix]} { return 0 }
   set nets [list [list [[$inst findITerm QN] getNet] 0]]
@@ -278,16 +280,22 @@ foreach chain $ranked {
 }
 if {[scan_strips $reserve] != [llength $rows]} { error "strips do not take every flop" }
 
-# chain order, with no early synchronizer stage at the end
+# chain order, with no early synchronizer stage at the end of a domain's run
 foreach chain $ranked {
   set order($chain) [concat $head($chain) $connector($chain,up) $strip($chain,out) $strip($chain,back) [lreverse $connector($chain,down)]]
   set last [expr {[llength $order($chain)] - 1}]
-  set swap $last
-  while {$swap > 0 && [scan_early_stage [lindex $order($chain) $swap]]} { incr swap -1 }
-  if {$swap != $last} {
-    set early [lindex $order($chain) $last]
-    lset order($chain) $last [lindex $order($chain) $swap]
-    lset order($chain) $swap $early
+  for {set index 0} {$index <= $last} {incr index} {
+    set inst [lindex $order($chain) $index]
+    if {$index < $last && $domain_of([lindex $order($chain) $index+1]) eq $domain_of($inst)} continue
+    set swap $index
+    while {$swap > 0 && $domain_of([lindex $order($chain) $swap-1]) eq $domain_of($inst) && [scan_early_stage [lindex $order($chain) $swap]]} {
+      incr swap -1
+    }
+    if {[scan_early_stage [lindex $order($chain) $swap]]} { error "chain $chain: no flop of $domain_of($inst) to follow [$inst getName]" }
+    if {$swap != $index} {
+      lset order($chain) $index [lindex $order($chain) $swap]
+      lset order($chain) $swap $inst
+    }
   }
   if {[llength $order($chain)] != $length($chain)} { error "chain $chain has [llength $order($chain)] flops, not $length($chain)" }
 }
