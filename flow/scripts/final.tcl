@@ -21,10 +21,9 @@ write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
 write_sdc -no_timestamp $build/final.sdc
 
-# parasitics with the platform's extraction rules, one file for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+# parasitics with the platform's extraction rules and cut resistances
+source flow/scripts/extraction.tcl
+extract_routed $build/final.spef
 
 report_tns
 report_wns
