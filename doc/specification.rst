@@ -455,6 +455,18 @@ numbers, and registers the grant. The granted entry's number drives the read
 address of the store macros in the issue cycle, and its data, mask and address
 are written into an output-queue slot at the end of the read cycle.
 
+The round robin runs over 16 groups of eight entries, with one mask register
+for the groups and one for the entries of each group. Every group encodes its
+own pick (entry number, epoch and strict flag) while the group pick settles, so
+the group pick passes only one 16-way select on its way to the grant register.
+Beside the entry number, the grant register holds the granted group and the
+entry's place in it as one-hot vectors, which mask the granted entry out of the
+eligible set, and the entry's epoch as a one-hot vector. Each epoch counter
+also has a zero flag and a one flag, registered from its next value, so the
+epoch test of every entry starts from flops. No event moves by a cycle, and the
+loop from the grant register through the eligible set into the next grant is
+shorter.
+
 The output queue has 4 slots with separate AW and W valid flags and read
 pointers. ``axi_awready`` and ``axi_wready`` act in the same cycle on those
 flags and pointers and on the enables of about ten clock gates over the queue's

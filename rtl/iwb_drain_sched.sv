@@ -3,7 +3,9 @@
 // macros. A strict entry of epoch k is eligible once the counter of ungranted
 // entries of epoch k-1 is zero. The grant registered at the last edge counts
 // as done in that test, so strict entries can be granted back to back although
-// the counters and the granted flags are updated one edge later.
+// the counters and the granted flags are updated one edge later. To keep that
+// loop short, the grant is also registered as one-hot group, slot and epoch
+// vectors, and each entry's epoch test reads per-epoch flags from flops.
 module iwb_drain_sched (
   input  logic         clk,
   input  logic         rst_n,
@@ -45,18 +47,22 @@ module iwb_drain_sched (
   localparam int QUEUE_SLOTS  = 4;
 
   logic [7:0]   epoch_count_q [EPOCHS];
+  logic [7:0]   epoch_count_next [EPOCHS];
+  logic [15:0]  epoch_empty_q;
+  logic [15:0]  epoch_single_q;
   logic [15:0]  strict_busy_q;
   logic [2:0]   credit_q;
   logic         grant_valid_q;
   logic [6:0]   grant_entry_q;
-  logic [3:0]   grant_epoch_q;
+  logic [15:0]  grant_in_epoch_q;
+  logic [15:0]  grant_group_q;
+  logic [7:0]   grant_slot_q;
   logic         grant_strict_q;
   logic         issue_valid_q;
   logic         hold_q;
   logic [15:0]  group_mask_q;
   logic [127:0] local_mask_q;
 
-  logic [15:0]  grant_in_epoch;
   logic [15:0]  alloc_in_epoch;
   logic [15:0]  epoch_clear;
   logic [15:0]  previous_clear;
@@ -67,13 +73,18 @@ module iwb_drain_sched (
 
   logic [15:0]  group_request;
   logic [15:0]  group_masked;
+  logic [15:0]  group_first;
   logic [15:0]  group_pick;
   logic [127:0] local_pick;
   logic [127:0] grant_onehot;
   logic         grant_valid_next;
   logic [6:0]   grant_entry_next;
-  logic [3:0]   grant_epoch_next;
+  logic [15:0]  grant_in_epoch_next;
+  logic [7:0]   grant_slot_next;
   logic         grant_strict_next;
+  logic [2:0]   local_index [GROUPS];
+  logic [15:0]  local_epoch [GROUPS];
+  logic         local_strict [GROUPS];
 
   // lowest set bit, as a one-hot vector
   function automatic logic [15:0] first_one16(input logic [15:0] request);
@@ -102,21 +113,20 @@ module iwb_drain_sched (
   endfunction
 
   // epoch events
-  assign grant_in_epoch = grant_valid_q ? (16'd1 << grant_epoch_q) : 16'd0;
   assign alloc_in_epoch = (ws_valid && ws_alloc) ? (16'd1 << ws_epoch) : 16'd0;
 
   // Epoch k counts as empty when its only ungranted entry is the one granted
   // at the last edge, whose decrement lands at the next edge.
-  always_comb begin
-    for (int epoch = 0; epoch < EPOCHS; epoch++) begin
-      epoch_clear[epoch] = (epoch_count_q[epoch] == 8'd0) || (epoch_count_q[epoch] == 8'd1 && grant_in_epoch[epoch]);
-    end
-  end
+  assign epoch_clear = epoch_empty_q | (epoch_single_q & grant_in_epoch_q);
 
   assign previous_clear = {epoch_clear[14:0], epoch_clear[15]};
 
   // eligibility
-  assign grant_pending = grant_valid_q ? (128'd1 << grant_entry_q) : 128'd0;
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      grant_pending[entry] = grant_group_q[entry / GROUP_SIZE] && grant_slot_q[entry % GROUP_SIZE];
+    end
+  end
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -139,23 +149,27 @@ module iwb_drain_sched (
   assign issue_allow = (credit_q != 3'd0) && !hold_q;
   assign pickable    = issue_allow ? eligible : 128'd0;
 
-  // round robin, over groups of eight and inside each group
+  // Round robin, over groups of eight and inside each group. The pick runs on
+  // the eligible set, and the credit and hold gate only the group pick, so they
+  // stay off the start of the loop. Both priority picks of each round robin are
+  // formed and then selected, to keep the select at the end.
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      group_request[group] = pickable[GROUP_SIZE*group +: GROUP_SIZE] != 8'd0;
+      group_request[group] = eligible[GROUP_SIZE*group +: GROUP_SIZE] != 8'd0;
     end
   end
 
   assign group_masked = group_request & group_mask_q;
-  assign group_pick   = first_one16((group_masked != 16'd0) ? group_masked : group_request);
+  assign group_first  = (group_masked != 16'd0) ? first_one16(group_masked) : first_one16(group_request);
+  assign group_pick   = issue_allow ? group_first : 16'd0;
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       logic [7:0] local_request;
       logic [7:0] local_masked;
-      local_request = pickable[GROUP_SIZE*group +: GROUP_SIZE];
+      local_request = eligible[GROUP_SIZE*group +: GROUP_SIZE];
       local_masked = local_request & local_mask_q[GROUP_SIZE*group +: GROUP_SIZE];
-      local_pick[GROUP_SIZE*group +: GROUP_SIZE] = first_one8((local_masked != 8'd0) ? local_masked : local_request);
+      local_pick[GROUP_SIZE*group +: GROUP_SIZE] = (local_masked != 8'd0) ? first_one8(local_masked) : first_one8(local_request);
     end
   end
 
@@ -165,17 +179,34 @@ module iwb_drain_sched (
     end
   end
 
-  assign grant_valid_next = group_request != 16'd0;
+  assign grant_valid_next = issue_allow && group_request != 16'd0;
 
-  // grant encode
+  // Grant encode, per group first and then across groups. The local fields
+  // settle in parallel with the group pick, which then passes only one 16-way
+  // AND-OR.
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      local_index[group] = 3'd0;
+      local_epoch[group] = 16'd0;
+      local_strict[group] = 1'b0;
+      for (int slot = 0; slot < GROUP_SIZE; slot++) begin
+        local_index[group] = local_index[group] | ({3{local_pick[GROUP_SIZE*group + slot]}} & 3'(slot));
+        local_epoch[group] = local_epoch[group] | ({16{local_pick[GROUP_SIZE*group + slot]}} & (16'd1 << epoch_vec[4*(GROUP_SIZE*group + slot) +: 4]));
+        local_strict[group] = local_strict[group] | (local_pick[GROUP_SIZE*group + slot] & strict_vec[GROUP_SIZE*group + slot]);
+      end
+    end
+  end
+
   always_comb begin
     grant_entry_next = 7'd0;
-    grant_epoch_next = 4'd0;
+    grant_in_epoch_next = 16'd0;
+    grant_slot_next = 8'd0;
     grant_strict_next = 1'b0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      grant_entry_next = grant_entry_next | (grant_onehot[entry] ? 7'(entry) : 7'd0);
-      grant_epoch_next = grant_epoch_next | (grant_onehot[entry] ? epoch_vec[4*entry +: 4] : 4'd0);
-      grant_strict_next = grant_strict_next | (grant_onehot[entry] && strict_vec[entry]);
+    for (int group = 0; group < GROUPS; group++) begin
+      grant_entry_next = grant_entry_next | ({7{group_pick[group]}} & {4'(group), local_index[group]});
+      grant_in_epoch_next = grant_in_epoch_next | ({16{group_pick[group]}} & local_epoch[group]);
+      grant_slot_next = grant_slot_next | ({8{group_pick[group]}} & local_pick[GROUP_SIZE*group +: GROUP_SIZE]);
+      grant_strict_next = grant_strict_next | (group_pick[group] & local_strict[group]);
     end
   end
 
@@ -184,7 +215,9 @@ module iwb_drain_sched (
     if (!rst_n) begin
       grant_valid_q <= 1'b0;
       grant_entry_q <= 7'd0;
-      grant_epoch_q <= 4'd0;
+      grant_in_epoch_q <= 16'd0;
+      grant_group_q <= 16'd0;
+      grant_slot_q <= 8'd0;
       grant_strict_q <= 1'b0;
       issue_valid_q <= 1'b0;
       group_mask_q <= 16'd0;
@@ -192,7 +225,9 @@ module iwb_drain_sched (
     end else begin
       grant_valid_q <= grant_valid_next;
       grant_entry_q <= grant_entry_next;
-      grant_epoch_q <= grant_epoch_next;
+      grant_in_epoch_q <= grant_in_epoch_next;
+      grant_group_q <= group_pick;
+      grant_slot_q <= grant_slot_next;
       grant_strict_q <= grant_strict_next;
       issue_valid_q <= grant_valid_q;
       if (grant_valid_next) begin
@@ -206,18 +241,28 @@ module iwb_drain_sched (
     end
   end
 
-  // epoch counters and strict entries waiting per epoch
+  // epoch counters, their zero and one flags, and strict entries waiting per epoch
+  always_comb begin
+    for (int epoch = 0; epoch < EPOCHS; epoch++) begin
+      epoch_count_next[epoch] = epoch_count_q[epoch] + {7'd0, alloc_in_epoch[epoch]} - {7'd0, grant_in_epoch_q[epoch]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int epoch = 0; epoch < EPOCHS; epoch++) begin
         epoch_count_q[epoch] <= 8'd0;
       end
+      epoch_empty_q <= 16'hffff;
+      epoch_single_q <= 16'd0;
       strict_busy_q <= 16'd0;
     end else begin
       for (int epoch = 0; epoch < EPOCHS; epoch++) begin
-        epoch_count_q[epoch] <= epoch_count_q[epoch] + {7'd0, alloc_in_epoch[epoch]} - {7'd0, grant_in_epoch[epoch]};
+        epoch_count_q[epoch] <= epoch_count_next[epoch];
+        epoch_empty_q[epoch] <= epoch_count_next[epoch] == 8'd0;
+        epoch_single_q[epoch] <= epoch_count_next[epoch] == 8'd1;
       end
-      strict_busy_q <= (strict_busy_q & ~(grant_strict_q ? grant_in_epoch : 16'd0)) | (ws_strict ? alloc_in_epoch : 16'd0);
+      strict_busy_q <= (strict_busy_q & ~(grant_strict_q ? grant_in_epoch_q : 16'd0)) | (ws_strict ? alloc_in_epoch : 16'd0);
     end
   end
 
@@ -238,15 +283,13 @@ module iwb_drain_sched (
   // has left the read stage, so a CFG write is never applied under a grant.
   assign grant_busy = !hold_q || grant_valid_q || issue_valid_q;
 
-  always_comb begin
-    for (int epoch = 0; epoch < EPOCHS; epoch++) begin
-      ep_busy[epoch] = epoch_count_q[epoch] != 8'd0;
-    end
-  end
+  assign ep_busy = ~epoch_empty_q;
 
   // checks
-  logic [7:0] ungranted_entries;
-  logic [7:0] counted_entries;
+  logic [7:0]  ungranted_entries;
+  logic [7:0]  counted_entries;
+  logic [15:0] ep_count_nonzero;
+  logic [15:0] ep_count_one;
 
   always_comb begin
     ungranted_entries = 8'd0;
@@ -256,6 +299,8 @@ module iwb_drain_sched (
     end
     for (int epoch = 0; epoch < EPOCHS; epoch++) begin
       counted_entries = counted_entries + epoch_count_q[epoch];
+      ep_count_nonzero[epoch] = epoch_count_q[epoch] != 8'd0;
+      ep_count_one[epoch] = epoch_count_q[epoch] == 8'd1;
     end
   end
 
@@ -263,7 +308,9 @@ module iwb_drain_sched (
   release_in_range: assert property (@(posedge clk) disable iff (!rst_n) !(oq_release && credit_q == 3'(QUEUE_SLOTS) && !grant_valid_next));
   grant_one_hot: assert property (@(posedge clk) disable iff (!rst_n) (grant_onehot & (grant_onehot - 128'd1)) == 128'd0);
   grant_of_live_entry: assert property (@(posedge clk) disable iff (!rst_n) !grant_valid_q || (valid_vec[grant_entry_q] && !granted_vec[grant_entry_q] && head_vec[grant_entry_q]));
-  count_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) (grant_in_epoch & ~ep_busy) == 16'd0);
+  count_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) (grant_in_epoch_q & ~ep_busy) == 16'd0);
   count_matches_entries: assert property (@(posedge clk) disable iff (!rst_n) counted_entries == ungranted_entries);
+  flags_match_counts: assert property (@(posedge clk) disable iff (!rst_n) epoch_empty_q == ~ep_count_nonzero && epoch_single_q == ep_count_one);
+  grant_vectors_match: assert property (@(posedge clk) disable iff (!rst_n) grant_pending == (grant_valid_q ? (128'd1 << grant_entry_q) : 128'd0) && grant_in_epoch_q == (grant_valid_q ? (16'd1 << epoch_vec[4*grant_entry_q +: 4]) : 16'd0));
 
 endmodule
