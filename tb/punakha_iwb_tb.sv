@@ -930,9 +930,29 @@ module punakha_iwb_tb;
     cycles = latency_result;
   endtask
 
+  // Lines written back to back into the idle block, each to a new entry, with
+  // the responses held back so that no entry is reused. The time from the
+  // last beat to the W handshake of the last line is returned.
+  task automatic burst_latency(input int unsigned lines, output longint unsigned cycles);
+    int unsigned target;
+    wait_idle(1000, "latency");
+    b_delay_min = 400;
+    b_delay_max = 400;
+    wait_clk(30);
+    target = w_handshakes + lines;
+    for (int n = 0; n < int'(lines); n++)
+      stimulus.queue_line(iwb_stimulus::line_in_set(6'(n % 64), stimulus.random_line()), 1, 16'h0100, 0);
+    while (w_handshakes < target) @(posedge clk);
+    cycles = core_cycle - last_eop_cycle;
+    wait_idle(1000, "latency");
+    b_delay_min = 20;
+    b_delay_max = 20;
+  endtask
+
   task automatic test_latency();
     longint unsigned cycles;
     longint unsigned worst;
+    longint unsigned single;
     fabric_fast();
     b_delay_min = 20;
     b_delay_max = 20;
@@ -952,6 +972,14 @@ module punakha_iwb_tb;
     $display("INFO latency: unaligned write inside one line %0d cycles", cycles);
     latency_of({stimulus.random_line(), 6'd0} + 48'h24, 16, 4'hF, 1, cycles);
     $display("INFO latency: unaligned write over two lines %0d cycles", cycles);
+
+    // A burst through all 128 entries leaves at one line a cycle, so its last
+    // line sees the latency of a lone line.
+    burst_latency(1, single);
+    burst_latency(128, cycles);
+    $display("INFO latency: last of 128 back-to-back lines %0d cycles after its last beat, lone line %0d", cycles, single);
+    if (cycles != single)
+      bench_error($sformatf("latency: 128 back-to-back lines took %0d extra cycles", longint'(cycles) - longint'(single)));
     wait_idle(500, "latency");
   endtask
 

@@ -39,13 +39,13 @@ The figures are from run signoff-1 (`make signoff` on the routed block, runs/fir
 | Idle latency | at most 10 cycles | 8 cycles | bench run test=latency |
 | Power | on the workload run at 1.176 ns, activity on at least 95% of pins | 132.2 mW at TT, 100% of pins annotated; 94.5 mW of it in the register files' Liberty power | signoff-1 |
 
-Bench figures come from `make signoff-ci` (`signoff run --only lock,design,bench,goals,coverage,mutants`), which passes with 27 of 30 and 19 of 20 mutants caught and 97.0% of lines and 95.9% of branches covered.
+Bench figures come from `make signoff-ci` (`signoff run --only lock,design,bench,goals,coverage,mutants`). After the scheduler change that followed run signoff-1, its checks without goals pass with 26 of 30 and 19 of 20 mutants caught and 97.1% of lines and 95.9% of branches covered.
 
 ## Status
 
 The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. In run signoff-1, 20 of the tool's checks pass, among them equivalence of the final netlist to the synthesized one, every bench run on both netlists, traced LVS, power and the constraints, and 8 fail. The misses, with their figures and causes, are in signoff/pending and runs/first-signoff.rst. In order: scan stitching that changes domain at a synchronizer's first stage; insertion delay on hclk and tck to match clk for shift hold; an unbuffered trst_n; M4 pin access at the west edge; the power grid's V8 arrays and IR drop; clk skew; the scheduler's epoch path at SS; and register-file enables that the reset simulation finds unknown.
 
-Four mutants survive the bench (`make signoff-ci`, mutants/mutants.csv). Two change only the round-robin order among relaxed entries, which the specification leaves free (`iwb_drain_sched.sv` lines 100 and 198). One runs the LFSR read element with March writes to addresses already read, which changes neither the status nor the cycle count. One applies a `CFG` write while a grant is still between the scheduler and the output queue. At the ports that looks the same as a correct design whose request reached the core a few cycles sooner, and the specification does not fix that delay. The bench has no test that catches any of the four.
+Five mutants survive the bench (`make signoff-ci`, mutants/mutants.csv). Two change only the round-robin order among relaxed entries, which the specification leaves free (`iwb_drain_sched.sv` lines 111 and 233). One removes entry 1 of group 10 (entry 81) from the masked local pick (`iwb_drain_sched.sv` line 98). It is not yet known why the 128-line burst of the latency test, which should pass through that entry right after entry 80, does not catch it. One runs the LFSR read element with March writes to addresses already read, which changes neither the status nor the cycle count. One applies a `CFG` write while a grant is still between the scheduler and the output queue. At the ports that looks the same as a correct design whose request reached the core a few cycles sooner, and the specification does not fix that delay. The bench has no test that catches any of the five.
 
 Known weaknesses:
 
