@@ -650,11 +650,16 @@ power. Static drop scales with current, so that is 2.4% at the workload's own
 power, which is what the sign-off check measures. The workload is full-rate
 unmerged lines in and out with every macro active, and each macro is assumed to
 draw 2 mW, 28 mW in all. The planning estimate for the whole block is about
-2.7 W/mm2, about 73 mW over the core. The block's bumps fall on a 50 um grid per
-rail, which over the 333.72 by 83.43 um die gives six or seven columns and one
-or two rows of each rail. The worst drop is expected in the
-macro row between bump rows. The macro power and the block power are estimates
-until the workload run gives the activity.
+2.7 W/mm2, about 73 mW over the core. The block's bumps fall on a 50 um grid
+per rail, which over the 333.72 by 83.43 um die gives six or seven columns and
+one or two rows of each rail. The worst drop is expected in the macro row
+between bump rows.
+
+The register files' Liberty gives each macro about 4.75 mW in the workload
+(4.58 mW internal, 0.13 mW leakage and the rest switching), well above the
+2 mW assumed. Power and drop are analysed with the Liberty figure alone, so the
+analysis is conservative for the macros. At the typical corner the workload
+then draws 104.2 mW, of which the 14 macros take 66.5 mW.
 
 Cells and flops
 ~~~~~~~~~~~~~~~

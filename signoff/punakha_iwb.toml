@@ -31,10 +31,10 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
-# Power from the bench's sustained workload. The 2 mW that the specification
-# assumes for each macro is added on top of the macro Liberty's own figure,
-# which already counts 1.345 pJ on each edge of rclk and wclk (about 4.6 mW
-# at 850 MHz) and 0.13 mW of leakage. Each macro is so taken at about 6.7 mW.
+# Power from the bench's sustained workload. Each macro is taken at its
+# Liberty's own figure, 1.345 pJ on each edge of rclk and wclk (about 4.6 mW
+# at 850 MHz) and 0.13 mW of leakage. That is above the 2 mW that the
+# specification assumes, so nothing is added to it.
 #
 # Bumps: each rail has a bump every 50 um in two rows 50 um apart (y = 16.7
 # and 66.7 um), VDD from x = 13.08 um and VSS 25 um along from each. A bump
@@ -42,8 +42,8 @@ model = ["tb/models/fakeregfile_128x64.v"]
 # rail), fed here at three points 6 um apart along that strap.
 [power]
 workload = "test=workload"
-macro_mw.fakeregfile_64x64 = 2.0
-macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_64x64 = 0.0
+macro_mw.fakeregfile_128x64 = 0.0
 sources.VDD = [
   ["M9", 13.08, 10.70], ["M9", 13.08, 16.70], ["M9", 13.08, 22.70], ["M9", 63.08, 10.70], ["M9", 63.08, 16.70], ["M9", 63.08, 22.70],
   ["M9", 113.08, 10.70], ["M9", 113.08, 16.70], ["M9", 113.08, 22.70], ["M9", 163.08, 10.70], ["M9", 163.08, 16.70], ["M9", 163.08, 22.70],
