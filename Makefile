@@ -54,7 +54,7 @@ place: $(BUILD)/place.odb
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/scripts/floorplan.tcl flow/scripts/setup.tcl flow/settings.tcl
 	$(call STAGE,floorplan)
 
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/scripts/pdn.tcl
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/scripts/pdn.tcl flow/scripts/grid.tcl
 	$(call STAGE,pdn)
 
 $(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scripts/scan.tcl

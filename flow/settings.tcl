@@ -24,12 +24,17 @@ set pin_layer_horizontal M4
 set min_routing_layer M2
 set max_routing_layer M7
 
-# power mesh: M9 up under the bumps that the sign-off configuration lists,
-# M8 across over the rails of its own net
+# Power mesh: M9 up under the bumps that the sign-off configuration lists,
+# M8 across over the rails of its own net. Nine M9 straps of each rail in
+# 50 um put one under each bump; 5.556 um is the nearest pitch on the grid,
+# so the straps drift 24 nm from the eastmost bumps.
 set m9_width 1.6
-set m9_pitch 10.0
+set m9_pitch 5.556
+set m9_offset 0.888
 set m8_width 0.36
-set m8_pitch 3.24
+set m8_pitch 1.62
+set m8_offset 0.81
+set stack_cut_pitch 0.114
 
 # taps
 set tap_distance 25

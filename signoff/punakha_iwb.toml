@@ -38,7 +38,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 #
 # Bumps: each rail has a bump every 50 um in two rows 50 um apart (y = 16.7
 # and 66.7 um), VDD from x = 13.08 um and VSS 25 um along from each. A bump
-# is a 16 um pad centred on an M9 strap of its rail (straps every 10 um per
+# is a 16 um pad centred on an M9 strap of its rail (nine straps in 50 um per
 # rail), fed here at three points 6 um apart along that strap.
 [power]
 workload = "test=workload"
