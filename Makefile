@@ -28,7 +28,7 @@ STAGE = mkdir -p $(BUILD)/logs && $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $
         test $${PIPESTATUS[0]} -eq 0 && ! grep -E '$(UNMATCHED)' $(BUILD)/logs/$(1).log
 SHELL := /bin/bash
 
-.PHONY: all synth floorplan pdn scan place cts grt route final gds flow early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan pdn scan place cts grt route final gds flow early check-floorplan check-floorplan-bad grid-deck grid-deck-bad \
         vt-share unit-cells flow-stops-bad xprop xprop-bad vt-share-bad check-hold-buffers \
         check-hold-buffers-bad check-clock-tree check-clock-tree-bad check-floorplan-final vt-share-final \
         signoff-tool signoff check-scan check-scan-final check-scan-bad \
@@ -105,6 +105,29 @@ early: $(BUILD)/place.odb
 
 check-floorplan: $(BUILD)/place.odb
 	PLACED=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The kit's deck on a window of the grid, over a macro, a VDD bump and the rails
+# below it. The register files and cells have no layout there.
+GRID_WINDOW := 55 5 80 35
+GRID_DECK = mkdir -p $(2) && GRID_DB=$(1) GRID_WINDOW="$(GRID_WINDOW)" GRID_SHAPES=$(2)/shapes.txt \
+              $(OPENROAD) flow/scripts/grid_shapes.tcl > $(2)/shapes.log 2>&1 && \
+            $(PYTHON_EXE) flow/scripts/grid_gds.py $(2)/shapes.txt $(2)/grid.gds grid && \
+            klayout -b -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc -rd in_gds=$(abspath $(2))/grid.gds \
+              -rd report_file=$(abspath $(2))/grid.lyrdb > $(2)/deck.log 2>&1 && \
+            $(PYTHON_EXE) flow/scripts/grid_markers.py $(2)/grid.lyrdb
+
+grid-deck: $(BUILD)/pdn.odb
+	$(call GRID_DECK,$(BUILD)/pdn.odb,$(BUILD)/grid-deck)
+
+# The planted stack pitch must give V8 markers
+grid-deck-bad: $(BUILD)/floorplan.odb
+	mkdir -p $(BUILD)/grid-deck-bad
+	GRID_DB=$(BUILD)/floorplan.odb GRID_OUT=$(BUILD)/grid-deck-bad GRID_NETS= \
+	  GRID_SET="source tests/cases/grid_stack_pitch_bad.tcl" $(OPENROAD) flow/scripts/grid_drop.tcl \
+	  > $(BUILD)/grid-deck-bad/grid.log 2>&1
+	$(call GRID_DECK,$(BUILD)/grid-deck-bad/grid.odb,$(BUILD)/grid-deck-bad) > $(BUILD)/grid-deck-bad/markers.txt; \
+	  test $$? -ne 0
+	grep -E 'V8\.S\.1-2  FAIL' $(BUILD)/grid-deck-bad/markers.txt
 
 # The committed bad case must fail the check on each planted fault
 check-floorplan-bad: $(BUILD)/place.odb

@@ -32,7 +32,7 @@ set m9_width 1.6
 set m9_pitch 5.556
 set m9_offset 0.888
 set m8_width 0.36
-set m8_pitch 1.62
+set m8_pitch 2.16
 set m8_offset 0.81
 set stack_cut_pitch 0.114
 

@@ -14,16 +14,21 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch $stack_cut_pitch
 
-# M8 straps lie right over rails of their own net, VSS 0.81 um above VDD, and
-# are narrower than a row, so no stack of the other net has to pass through
-# them. Where a stack meets a strap, its two V8 cuts fall on two of the
-# strap's own: 14 columns at the stack's pitch fit in an M9 strap and 3 rows
-# in an M8 strap, both centred, so no cut overlaps another in part. Other
-# widths can break that. They are a grid of their own because pdngen would
-# otherwise look for rail connections on M8.
+# M8 straps lie right over rails of their own net and are narrower than a row,
+# so no stack of the other net has to pass through them. Each VDD strap has
+# two VSS straps 0.81 and 1.35 um above it, since VSS has no bump east of
+# x = 288 um and its current there runs along M8. Where a stack meets a strap,
+# its two V8 cuts fall on two of the strap's own: 14 columns at the stack's
+# pitch fit in an M9 strap and 3 rows in an M8 strap, both centred, so no cut
+# overlaps another in part. Other widths can break that. The straps are a grid
+# of their own because pdngen would otherwise look for rail connections on M8.
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width $m8_width -pitch $m8_pitch \
-  -spacing [expr {0.81 - $m8_width}] -offset $m8_offset -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid mesh -layer M8 -width $m8_width -pitch $m8_pitch -nets VDD \
+  -offset $m8_offset -extend_to_boundary
+foreach offset {0.81 1.35} {
+  add_pdn_stripe -grid mesh -layer M8 -width $m8_width -pitch $m8_pitch -nets VSS \
+    -offset [expr {$m8_offset + $offset}] -extend_to_boundary
+}
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # Macros: M5 straps across their M4 supply pins, stacked up to the M8 straps

@@ -14,6 +14,9 @@ file mkdir $out
 # New grid in place of the old one, from GRID_TCL if given. GRID_KEEP = 1
 # analyses the grid as read.
 if {![info exists ::env(GRID_KEEP)] || $::env(GRID_KEEP) != 1} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
   foreach name {VDD VSS} {
     set net [$block findNet $name]
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
@@ -23,6 +26,10 @@ if {![info exists ::env(GRID_KEEP)] || $::env(GRID_KEEP) != 1} {
   foreach name {VDD VSS} { check_power_grid -net $name }
   write_db $out/grid.odb
 }
+
+# GRID_NETS empty: the grid alone
+set nets [expr {[info exists ::env(GRID_NETS)] ? $::env(GRID_NETS) : {VDD VSS}}]
+if {$nets eq ""} { exit }
 
 # Sheet and cut resistances as the sign-off drop analysis takes them. The
 # technology LEF has none, and the platform's set_layer_rc leaves out M8 and
@@ -80,8 +87,6 @@ foreach name {VDD VSS} {
   if {$count == 0} { error "no sources for $name" }
 }
 
-# GRID_NETS: one rail alone
-set nets [expr {[info exists ::env(GRID_NETS)] ? $::env(GRID_NETS) : {VDD VSS}}]
 foreach name $nets {
   analyze_power_grid -net $name -voltage_file $out/$name.voltage.csv -enable_em -em_outfile $out/$name.current.csv
 }
