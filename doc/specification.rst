@@ -96,9 +96,10 @@ centre. AHB, TAP, scan and the other clock and reset pins are on the west edge.
 Signals route on M1 to M7. The power mesh uses M8 (horizontal) and M9
 (vertical), and via stacks reach the M1 and M2 rails and the macro supply pins.
 Each rail has bumps on a 50 um grid above the block, with the VSS grid offset
-from the VDD grid by half a pitch in x. The M9 straps of each rail lie under its
-bumps, so the straps alternate between VDD and VSS at 25 um. The static IR analysis models each bump as one source point on the M9 strap
-beneath it, with each rail's bumps on its own 50 um grid.
+from the VDD grid by half a pitch in x. The M9 straps alternate between VDD and
+VSS, nine of each rail in 50 um, so that a strap of its rail lies under each
+bump. The static IR analysis feeds each bump at three points 6 um apart on that
+strap.
 
 Clocks and modes
 ----------------

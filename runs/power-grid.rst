@@ -48,8 +48,9 @@ M8, M9, M1 and M2               0.77%
 M8, M9 and M4 to M7             2.42%
 =============================== =========
 
-The mesh took about 1.7 points, and the rest lay in the rails and the stacks
-down to them, which stood 10 um apart on each rail. M4 to M7 (the macros' grid)
+The mesh took about 1.7 points. Cutting either the cuts or the rails took the
+rest below 0.8%, so it lay in the run along the rails to stacks 10 um apart on
+each rail, and in the stacks' cuts. M4 to M7, where the macros' grid lies,
 took nothing. The worst VDD point was a clock buffer at (200.61, 25.65) between
 the macro row and the southern bumps, and the worst VSS point was at the east
 end, where the last VSS bump column is at x = 288.08 um.
