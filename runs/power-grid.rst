@@ -89,6 +89,10 @@ between every pair of rails
 now                                 1.41%   1.53%
 =================================== ======= =======
 
+The last row was run again from the committed files, with the same figures.
+Its worst VDD point is 9.9 mV at a clock buffer at (238.46, 54.27), and its
+worst VSS point 10.7 mV at (316.60, 59.94), still east of the last VSS bump.
+
 The second row was committed first. Its VSS figure left too little margin,
 and the narrow M8 straps of the third row were not run through the deck.
 
@@ -115,7 +119,9 @@ other V5-V9   0              0        0
 ============= ============== ======== ===========================
 
 The signoff-1 grid was rebuilt on its final database for this, and the other
-two on the floorplan.
+two on the floorplan. Among the cuts themselves, the signoff-1 window had 80
+pairs of V8 cuts that overlapped in part and 316 pairs closer than 57 nm, and
+the new one has none. Every V8 cut in both is 40 by 40 nm.
 
 The window's other markers lie in rules that stock blocks break too
 (M8.S.6, M8.S.8, M8.W.2, M9.S.7 and the V*.M*.AUX.2 rules), or at its edge
@@ -130,6 +136,20 @@ What is not checked
 The sign-off ir and drc checks have not run on the new grid. The drop above is
 on signoff-1's placement, with the new grid built over its routed wires, so a
 new placement and routing will move it somewhat. The deck ran on one window,
-not on the die. The stacks now take M3 to M7 every 2.8 um in place of every
-5 um, about 1.8 times the cuts (836 V3 cuts in the window, against 472), and
-global routing has not been compared.
+not on the die.
+
+The stacks now take M3 to M7 every 2.8 um in place of every 5 um, about 1.8
+times the cuts (836 V3 cuts in the window, against 472). The placement stage on
+the new grid (``make place THREADS=2``, still running at the time of writing,
+on the grid of the second row above, whose stacks are the same) read more
+routing overflow in the placer's estimate than signoff-1's placement did at the
+same steps:
+
+======================= ============== ===========
+GPL-0041 overflow       signoff-1 grid New grid
+======================= ============== ===========
+first estimate          116.8          151.3
+fifth estimate          89.6           107.2
+======================= ============== ===========
+
+Global routing has not been run on the new grid.
