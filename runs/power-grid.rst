@@ -150,6 +150,11 @@ GPL-0041 overflow       signoff-1 grid New grid
 ======================= ============== ===========
 first estimate          116.8          151.3
 fifth estimate          89.6           107.2
+eleventh estimate       72.1           97.2
+last (thirteenth)       71.8           \-
 ======================= ============== ===========
+
+Lighter stacks do not serve. With the M9 straps and their stacks every
+7.143 um per rail (seven in 50 um) and M8 as now, VSS dropped 2.38%.
 
 Global routing has not been run on the new grid.
