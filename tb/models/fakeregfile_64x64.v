@@ -3,6 +3,12 @@
 // inverted, so that any reliance on that case fails. +stuck_inst=TEXT,
 // +stuck_bit=N and +stuck_value=V hold bit N of every read at V in the
 // instances whose path contains TEXT.
+//
+// In four-state simulation an unknown pin is never taken as low. An unknown
+// write enable or address writes X into every bit that the write could have
+// changed, in every word it could have reached, and an unknown read enable or
+// address, or a write of unknown reach on the read word, reads X. Two-state
+// simulators see none of this and get the plain behaviour above.
 module fakeregfile_64x64 (
   input             rclk,
   input      [5:0]  raddr_in,
@@ -21,6 +27,10 @@ module fakeregfile_64x64 (
   integer    stuck_value;
   reg [8*256-1:0] stuck_inst;
   reg [8*256-1:0] path;
+
+  // edges that took an unknown enable, or an unknown address while enabled
+  integer unknown_writes;
+  integer unknown_reads;
 
   // substring test on packed strings
   function automatic contains(input [8*256-1:0] text, input [8*256-1:0] part);
@@ -52,6 +62,8 @@ module fakeregfile_64x64 (
     stuck_bit = 0;
     stuck_value = 0;
     stuck_inst = 0;
+    unknown_writes = 0;
+    unknown_reads = 0;
     $sformat(path, "%m");
     if ($value$plusargs("stuck_inst=%s", stuck_inst)) begin
       if (!$value$plusargs("stuck_bit=%d", stuck_bit)) stuck_bit = 0;
@@ -61,16 +73,52 @@ module fakeregfile_64x64 (
     end
   end
 
+  // A word that an unknown write may reach keeps the bits that the write
+  // would leave as they are and takes X in the rest.
+  function automatic [63:0] blur(input [63:0] word, input [63:0] written);
+    integer bit_index;
+    begin
+      for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin
+        blur[bit_index] = (word[bit_index] === written[bit_index]) ? word[bit_index] : 1'bx;
+      end
+    end
+  endfunction
+
+  // address equal to index for some value of its unknown bits
+  function automatic may_match(input [5:0] address, input [5:0] index);
+    integer bit_index;
+    begin
+      may_match = 1;
+      for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1) begin
+        if ((address[bit_index] ^ index[bit_index]) === 1'b1) may_match = 0;
+      end
+    end
+  endfunction
+
+  integer word;
+
   always @(posedge wclk) begin
-    if (wen_in) begin
+    if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
+      unknown_writes <= unknown_writes + 1;
+      for (word = 0; word < 64; word = word + 1) begin
+        if (may_match(waddr_in, 6'(word))) begin
+          mem[word] <= blur(mem[word], (mem[word] & ~wmask_in) | (wdata_in & wmask_in));
+        end
+      end
+    end else if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
   end
 
   always @(posedge rclk) begin
-    if (ren_in) begin
-      if (wen_in && waddr_in == raddr_in) begin
+    if ($isunknown(ren_in) || (ren_in && $isunknown(raddr_in))) begin
+      unknown_reads <= unknown_reads + 1;
+      rdata_out <= {64{1'bx}};
+    end else if (ren_in) begin
+      if (wen_in === 1'b1 && waddr_in === raddr_in) begin
         rdata_out <= ~mem[raddr_in];
+      end else if (wen_in !== 1'b0 && may_match(waddr_in, raddr_in)) begin
+        rdata_out <= {64{1'bx}};
       end else if (stuck) begin
         rdata_out <= (mem[raddr_in] & ~(64'd1 << stuck_bit)) | ({63'd0, stuck_value[0]} << stuck_bit);
       end else begin
