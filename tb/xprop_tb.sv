@@ -6,6 +6,7 @@ module xprop_tb;
   localparam real HCLK_PERIOD = 2.5;
   localparam real TCK_PERIOD  = 20.0;
   localparam real INPUT_DELAY = 0.1;
+  localparam real SETTLE      = 0.001;
 
   // Checking starts while every reset is still held, late enough for the
   // three-stage core reset synchronizer and one edge beyond it.
@@ -257,8 +258,8 @@ module xprop_tb;
     end
   end
 
-  // The macro models treat an unknown ren_in or wen_in as low and hide it,
-  // so the enables of the 14 macros are watched here instead.
+  // The 14 macro enables, watched beside the models' own count of unknown pins
+  // at their clock edges
   wire [13:0] macro_ren = {
     dut.\u_lookup.u_way0.u_macro .ren_in, dut.\u_lookup.u_way1.u_macro .ren_in,
     dut.\u_lookup.u_way2.u_macro .ren_in, dut.\u_lookup.u_way3.u_macro .ren_in,
@@ -275,19 +276,56 @@ module xprop_tb;
     dut.\u_store.u_data4.u_macro .wen_in, dut.\u_store.u_data5.u_macro .wen_in,
     dut.\u_store.u_data6.u_macro .wen_in, dut.\u_store.u_data7.u_macro .wen_in,
     dut.\u_store.u_mask.u_macro .wen_in, dut.\u_store.u_addr.u_macro .wen_in};
+  wire integer macro_unknown_pins =
+    dut.\u_lookup.u_way0.u_macro .unknown_writes + dut.\u_lookup.u_way0.u_macro .unknown_reads +
+    dut.\u_lookup.u_way1.u_macro .unknown_writes + dut.\u_lookup.u_way1.u_macro .unknown_reads +
+    dut.\u_lookup.u_way2.u_macro .unknown_writes + dut.\u_lookup.u_way2.u_macro .unknown_reads +
+    dut.\u_lookup.u_way3.u_macro .unknown_writes + dut.\u_lookup.u_way3.u_macro .unknown_reads +
+    dut.\u_store.u_data0.u_macro .unknown_writes + dut.\u_store.u_data0.u_macro .unknown_reads +
+    dut.\u_store.u_data1.u_macro .unknown_writes + dut.\u_store.u_data1.u_macro .unknown_reads +
+    dut.\u_store.u_data2.u_macro .unknown_writes + dut.\u_store.u_data2.u_macro .unknown_reads +
+    dut.\u_store.u_data3.u_macro .unknown_writes + dut.\u_store.u_data3.u_macro .unknown_reads +
+    dut.\u_store.u_data4.u_macro .unknown_writes + dut.\u_store.u_data4.u_macro .unknown_reads +
+    dut.\u_store.u_data5.u_macro .unknown_writes + dut.\u_store.u_data5.u_macro .unknown_reads +
+    dut.\u_store.u_data6.u_macro .unknown_writes + dut.\u_store.u_data6.u_macro .unknown_reads +
+    dut.\u_store.u_data7.u_macro .unknown_writes + dut.\u_store.u_data7.u_macro .unknown_reads +
+    dut.\u_store.u_mask.u_macro .unknown_writes + dut.\u_store.u_mask.u_macro .unknown_reads +
+    dut.\u_store.u_addr.u_macro .unknown_writes + dut.\u_store.u_addr.u_macro .unknown_reads;
   int  macro_unknown;
   real macro_first;
+  int  macro_pulses;
+  real macro_pulse_first;
+  int  macro_unknown_at_check;
 
   initial begin
     macro_unknown = 0;
     macro_first = 0.0;
+    macro_pulses = 0;
+    macro_pulse_first = 0.0;
   end
 
+  // The cell models have no delay, so the flops of one edge switch in one time
+  // step in no fixed order, and a gate can read X for a delta cycle between
+  // them (way 0's write enable, when ws_valid_q rises before ws_alloc_q and
+  // ws_way_q leave their unknown idle values). An enable fails only if it is
+  // still unknown 1 ps later, once the step has settled. Every clock edge and
+  // stimulus change falls on an even picosecond, so that look never shares
+  // their step.
   always @(macro_ren or macro_wen or check_active) begin
     if (check_active && (unknown(macro_ren) || unknown(macro_wen))) begin
-      if (macro_unknown == 0) macro_first = $realtime;
-      macro_unknown++;
+      if (macro_pulses == 0) macro_pulse_first = $realtime;
+      macro_pulses++;
+      #(SETTLE);
+      if (check_active && (unknown(macro_ren) || unknown(macro_wen))) begin
+        if (macro_unknown == 0) macro_first = $realtime - SETTLE;
+        macro_unknown++;
+      end
     end
+  end
+
+  initial begin
+    #(CHECK_START);
+    macro_unknown_at_check = macro_unknown_pins;
   end
 
   always @(scan_out) begin
@@ -557,10 +595,19 @@ module xprop_tb;
     end
 
     if (macro_unknown == 0) begin
-      verdict(1'b1, "macro read and write enables, never unknown");
+      verdict(1'b1, "macro read and write enables, never unknown once settled");
     end else begin
-      verdict(1'b0, $sformatf("macro read and write enables, unknown from %0.3f ns", macro_first));
+      verdict(1'b0, $sformatf("macro read and write enables, unknown from %0.3f ns (%0d times settled)",
+                              macro_first, macro_unknown));
     end
+    if (macro_pulses == 0) begin
+      $display("INFO macro enables, no unknown pulse within a time step");
+    end else begin
+      $display("INFO macro enables, %0d changes while unknown, the first at %0.3f ns", macro_pulses, macro_pulse_first);
+    end
+    verdict(macro_unknown_pins == macro_unknown_at_check,
+            $sformatf("macro pins at their clock edges, %0d unknown enables or enabled addresses from %0.1f ns (%0d before)",
+                      macro_unknown_pins - macro_unknown_at_check, CHECK_START, macro_unknown_at_check));
 
     for (int i = 0; i < DATA_COUNT; i++) begin
       if (data_checked[i] == 0) begin

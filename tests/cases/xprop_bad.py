@@ -1,4 +1,5 @@
-# Reset fault for scripts/xprop.sh, in which the flop that drives pcie_wr_ready loses its D input
+# Planted faults for scripts/xprop.sh: the flop that drives pcie_wr_ready loses
+# its D input, and way macro 0 loses its write enable
 import os
 import re
 import subprocess
@@ -52,24 +53,43 @@ for _ in range(16):
 else:
     fail(f"no flop within 16 cells of {port}")
 
-_, start, end = pins["D"]
-bad = text[:start] + ".D(xprop_cut)" + text[end:]
-header = re.search(r"^module\s+punakha_iwb\b.*?\);\n", bad, re.M | re.S)
+header = re.search(r"^module\s+punakha_iwb\b.*?\);\n", text, re.M | re.S)
 if not header:
     fail("no punakha_iwb module")
-bad = bad[:header.end()] + "  wire xprop_cut;\n" + bad[header.end():]
 
-os.makedirs(out, exist_ok=True)
-bad_netlist = os.path.join(out, "bad.v")
-open(bad_netlist, "w").write(bad)
+
+def plant(name, start, end, pin, expected):
+    bad = text[:start] + f".{pin}(xprop_cut)" + text[end:]
+    bad = bad[:header.end()] + "  wire xprop_cut;\n" + bad[header.end():]
+    folder = os.path.join(out, name)
+    os.makedirs(folder, exist_ok=True)
+    bad_netlist = os.path.join(folder, "bad.v")
+    open(bad_netlist, "w").write(bad)
+    run = subprocess.run(["bash", "scripts/xprop.sh", bad_netlist], env={**os.environ, "XPROP_OUT": folder},
+                         capture_output=True, text=True)
+    print(run.stdout, end="")
+    lines = run.stdout.splitlines()
+    caught = any(line.startswith(expected) for line in lines)
+    ran = any(re.match(r"XPROP FAIL: \d+ checks failed", line) for line in lines)
+    if run.returncode == 0 or not caught or not ran:
+        fail(f"the check did not fail '{expected}' on the {name} netlist")
+
+
+# cut reset of pcie_wr_ready
+_, start, end = pins["D"]
 print(f"cut D of {cell} {name} (was {pins['D'][0]}), which drives {port}")
+plant("reset", start, end, "D", f"FAIL {port} control")
 
-run = subprocess.run(["bash", "scripts/xprop.sh", bad_netlist], env={**os.environ, "XPROP_OUT": out},
-                     capture_output=True, text=True)
-print(run.stdout, end="")
-lines = run.stdout.splitlines()
-caught = any(line.startswith(f"FAIL {port} control") for line in lines)
-ran = any(re.match(r"XPROP FAIL: \d+ checks failed", line) for line in lines)
-if run.returncode == 0 or not caught or not ran:
-    fail(f"the check did not flag {port} on the bad netlist")
-print(f"PASS xprop_bad: the check fails on the cut reset of {port}")
+# An undriven wen_in reads Z, so the enable stays unknown after reset and the
+# model sees it at every edge.
+macro = re.search(r"^\s*fakeregfile_64x64\s+\\u_lookup\.u_way0\.u_macro\s+\((.*?)\);", text, re.M | re.S)
+if not macro:
+    fail("no way macro 0")
+enable = re.search(r"\.wen_in\(\s*(\\\S+\s|[^()\s]+)\s*\)", macro.group(1))
+if not enable:
+    fail("no wen_in on way macro 0")
+print(f"cut wen_in of u_lookup.u_way0.u_macro (was {enable.group(1).strip()})")
+plant("enable", macro.start(1) + enable.start(), macro.start(1) + enable.end(), "wen_in",
+      "FAIL macro read and write enables, unknown from")
+
+print(f"PASS xprop_bad: the check fails on the cut reset of {port} and on the cut write enable of way macro 0")
