@@ -306,8 +306,8 @@ module xprop_tb;
 
   // The cell models have no delay, so the flops of one edge switch in one time
   // step in no fixed order, and a gate can read X for a delta cycle between
-  // them (way 0's write enable, when ws_valid_q rises before ws_alloc_q and
-  // ws_way_q leave their unknown idle values). An enable fails only if it is
+  // them (way 0's write enable, when ws_valid_q rises before ws_alloc_q or
+  // ws_way_q leaves its unknown idle value). An enable fails only if it is
   // still unknown 1 ps later, once the step has settled. Every clock edge and
   // stimulus change falls on an even picosecond, so that look never shares
   // their step.

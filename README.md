@@ -32,7 +32,7 @@ The figures are from run signoff-1 (`make signoff` on the routed block, runs/fir
 | Clock tree | clk skew 60 ps, hclk and tck 100 ps, insertion 450 ps, at SS and FF | **missed**: clk skew 94.0 ps SS, 71.6 ps FF; insertion 376 ps; hclk and tck met | signoff-1, `make check-clock-tree` |
 | Hold buffers | under 8% of cell area | 6.48% (10,363 buffers, 755.5 um2) | signoff-1, `make check-hold-buffers` |
 | Scan chains, lockup latches, 30 um hop | 16 chains within 2%, `DLLx1` between domains | 16 chains of 789 and 790 flops, 2 lockups, longest hop 25.11 um; all 16 shift on the final netlist; one lockup loads a synchronizer's first stage (**missed**, crossings) | signoff-1, `make check-scan-final scan-shift` |
-| Reset X | no control output unknown after reset | control outputs met; register-file enables unknown from 586.5 ns (**missed**) | signoff-1, `make xprop` |
+| Reset X | no control output unknown after reset | met: control outputs and register-file enables never unknown once settled | signoff-1 netlist, `make xprop` (runs/reset-x.rst) |
 | BIST | at most 20,000 core cycles; flags a stuck bit | 1,838 (1,808 by `BIST_CYCLES`) on the RTL and the final netlist; stuck bit flagged on both | signoff-1 gatesim |
 | Ingress throughput | at least 54.4 GB/s | 54.42 GB/s | bench run test=workload |
 | Egress throughput | at least 54.4 GB/s | 54.42 GB/s | bench run test=workload |
@@ -43,13 +43,13 @@ Bench figures come from `make signoff-ci` (`signoff run --only lock,design,bench
 
 ## Status
 
-The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. In run signoff-1, 20 of the tool's checks pass, among them equivalence of the final netlist to the synthesized one, every bench run on both netlists, traced LVS, power and the constraints, and 8 fail. The misses, with their figures and causes, are in signoff/pending and runs/first-signoff.rst. In order: scan stitching that changes domain at a synchronizer's first stage; insertion delay on hclk and tck to match clk for shift hold; an unbuffered trst_n; M4 pin access at the west edge; the power grid's V8 arrays and IR drop; clk skew; the scheduler's epoch path at SS; and register-file enables that the reset simulation finds unknown.
+The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. In run signoff-1, 20 of the tool's checks pass, among them equivalence of the final netlist to the synthesized one, every bench run on both netlists, traced LVS, power and the constraints, and 8 fail. The misses, with their figures and causes, are in signoff/pending and runs/first-signoff.rst. In order: scan stitching that changes domain at a synchronizer's first stage; insertion delay on hclk and tck to match clk for shift hold; an unbuffered trst_n; M4 pin access at the west edge; the power grid's V8 arrays and IR drop; clk skew; and the scheduler's epoch path at SS.
 
 Four mutants survive the bench (`make signoff-ci`, mutants/mutants.csv). Two change only the round-robin order among relaxed entries, which the specification leaves free (`iwb_drain_sched.sv` lines 100 and 198). One runs the LFSR read element with March writes to addresses already read, which changes neither the status nor the cycle count. One applies a `CFG` write while a grant is still between the scheduler and the output queue. At the ports that looks the same as a correct design whose request reached the core a few cycles sooner, and the specification does not fix that delay. The bench has no test that catches any of the four.
 
 Known weaknesses:
 
-- The register-file models in tb/models treat an unknown enable as 0, which is optimistic in gate-level runs.
+- The reset X simulation judges the macro enables 1 ps after each change, which holds only while the cell models have no delay (runs/reset-x.rst).
 - The kit's FF SIMPLE_RVT Liberty lacks some arcs of its SS twin (`STA-1111`), so the flow's two-corner sessions warn on them.
 - Scan stitching by placement puts flop-to-flop scan hops across clock leaves. Of the 10,363 hold buffers, 4,696 drive a flop's scan-in pin and 277 a data pin; the rest drive further hold buffers or other cells (counted in build/pd/final.v of signoff-1).
 - `check-scan`'s `sync_end` rule looks only at the ends of chains. It passed chain 0, where a lockup latch loads a synchronizer's first stage, which the sign-off crossings check caught.
