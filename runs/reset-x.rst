@@ -47,9 +47,10 @@ is the flop named ``ev_line`` in the netlist). Before the edge
 with no delay in the cell models they switch in the same time step in no fixed
 order. Icarus updated ``ws_valid_q`` before at least one of the others, so
 for a delta cycle the AO21 saw a new ``ws_valid_q`` beside an old, unknown
-``ws_alloc_q`` or ``ws_way_q``. The check counted every change of the enables, so it caught that
-pulse. No gate with a delay can take it, and the macro model counted no
-unknown enable at its edges (below).
+``ws_alloc_q`` or ``ws_way_q``. The check counted every change of the
+enables, so it caught that pulse. The enable is known before and after the
+step, and the macro takes it only at its clock edge, where the model counted
+no unknown enable (below).
 
 The unknown ``ws_alloc_q`` and ``ws_way_q`` before the edge are real in the
 RTL too, but they are masked. Both load every cycle from the lookup
@@ -57,13 +58,13 @@ RTL too, but they are masked. Both load every cycle from the lookup
 queue holds no line, since ``beat_line_q`` in the ingress loads only on an
 accepted beat, so the set index is unknown and so is ``merge``. After it,
 the way macro's output still holds the read of a word that had not been
-written yet, and set 3, way 0, is now valid. At 589 ns the walk back from
-``ws_alloc_q``'s D pin (344 nets visited) ends at 43 output bits of way
-macro 0 and at no flop, port or other macro, and no cell in it turns known
-inputs into X. In the RTL the same
-stale word makes ``merge`` unknown, and ``ws_valid_q``, which is reset, holds
-every way write enable at 0 while no line is in the write stage. The RTL has
-no bug here, so it stays as frozen.
+written yet, set 3 way 0 is now valid, and the lookup's set register still
+reads set 3. At 589 ns the walk back from ``ws_alloc_q``'s D pin (344 nets
+visited) ends at 43 output bits of way macro 0 and at no flop, port or other
+macro, and no cell in it turns known inputs into X. In the RTL the same stale
+word makes ``merge`` unknown, and ``ws_valid_q``, which is reset, holds every
+way write enable at 0 while no line is in the write stage. The RTL has no bug
+here, so it stays as frozen.
 
 Fix
 ---
