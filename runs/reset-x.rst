@@ -143,7 +143,8 @@ The bench figures with the new models (``signoff run --only bench``) are the
 ones of run signoff-1: 54.42 GB/s each way, 8 cycles of idle latency and
 1,838 BIST cycles. ``signoff run --only gatesim`` passed every run on the
 synthesized and the final netlist from all four starts, the stuck bit in data
-macro 5 included.
+macro 5 included. ``signoff run --only lock,design,coverage,mutants`` passes,
+with the same four surviving mutants as before.
 
 Not checked
 -----------
