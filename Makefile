@@ -66,7 +66,7 @@ $(BUILD)/place.odb: $(BUILD)/scan.odb flow/scripts/place.tcl flow/scripts/stitch
 $(BUILD)/cts.odb: $(BUILD)/place.odb flow/scripts/cts.tcl
 	$(call STAGE,cts)
 
-$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/scripts/grt.tcl
+$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/scripts/grt.tcl flow/scripts/layer_rc.tcl
 	$(call STAGE,grt)
 
 $(BUILD)/route.odb: $(BUILD)/grt.odb flow/scripts/route.tcl

@@ -1,6 +1,7 @@
 # Global routing on M2 to M7, repair against its parasitics, antennas
 source flow/scripts/setup.tcl
 load_stage cts 1
+source flow/scripts/layer_rc.tcl
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
