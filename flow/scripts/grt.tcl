@@ -23,8 +23,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $build/logs/congestion_repair_design.rpt
 
+# A wider setup margin here than after the tree. With the fitted layer RC, the
+# endpoints that fail at sign-off still read about 40 ps better at this stage,
+# most of them in the lookup and the store, where nets driven by small cells
+# came out of detailed routing with up to 80% more capacitance.
+set grt_setup_margin 40
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
