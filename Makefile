@@ -6,7 +6,8 @@ THREADS   ?= 8
 BUILD     ?= build/pd
 CONFIG    := signoff/punakha_iwb.toml
 
-RTL_FILES ?= $(abspath $(filter-out rtl/iwb_clock_gate.sv,$(sort $(wildcard rtl/*.sv))))
+RTL_SOURCES := $(filter-out rtl/iwb_clock_gate.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES   ?= $(abspath $(RTL_SOURCES))
 
 # The platform's list plus DFFHQx4, which has no scan twin
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -28,67 +29,87 @@ STAGE = mkdir -p $(BUILD)/logs && $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $
         test $${PIPESTATUS[0]} -eq 0 && ! grep -E '$(UNMATCHED)' $(BUILD)/logs/$(1).log
 SHELL := /bin/bash
 
-.PHONY: all synth floorplan pdn scan place cts grt route final gds flow early check-floorplan check-floorplan-bad \
-        vt-share unit-cells flow-stops-bad xprop xprop-bad vt-share-bad check-hold-buffers \
+.PHONY: all synth floorplan pdn scan place cts grt route final gds flow adopt early check-floorplan \
+        check-floorplan-bad vt-share unit-cells flow-stops-bad xprop xprop-bad vt-share-bad check-hold-buffers \
         check-hold-buffers-bad check-clock-tree check-clock-tree-bad check-floorplan-final vt-share-final \
         signoff-tool signoff check-scan check-scan-final check-scan-bad \
-        scan-shift scan-shift-bad model bench signoff-ci ci clean
+        scan-shift scan-shift-bad model bench signoff-ci ci clean FORCE
 
 all: place
 
-# synthesis
-synth: $(BUILD)/synth.v
+# Stages run on the content of their inputs, not on file dates. Each output
+# depends only on its stamp, $(BUILD)/STAGE.inputs, with the tool version and
+# the sha256 of every file that the stage reads, the previous stage's stamp
+# among them. scripts/stamp.sh rewrites a stamp only when that content
+# changes. Stamps are written under make -n too (+), so that it shows what
+# would rerun.
+OPENROAD_VERSION := openroad $(strip $(shell openroad -version 2>/dev/null))
+YOSYS_VERSION    := $(strip $(shell yosys -V 2>/dev/null))
+STAMP = +@bash scripts/stamp.sh $@
 
-$(BUILD)/synth.v: $(RTL_FILES) flow/cells/iwb_clock_gate.v flow/config.mk
+# read by every OpenROAD stage through setup.tcl and the flow's SDC
+SETUP_INPUTS := flow/scripts/setup.tcl flow/scripts/stops.tcl flow/settings.tcl \
+                $(sort $(wildcard flow/constraints/*)) /opt/signoff/sdc.tcl
+
+# what a stage reads beyond the setup, its own script and the stage before it
+inputs_place := flow/scripts/stitch.tcl
+
+# the OpenROAD stages in order, each from the database of the one before
+STAGES := floorplan pdn scan place cts grt route final
+
+output = $(if $(filter synth,$(1)),$(BUILD)/synth.v,$(if $(filter gds,$(1)),$(BUILD)/final.gds,$(BUILD)/$(1).odb))
+
+define openroad_stage
+$(BUILD)/$(1).inputs: export STAMP_NOTE = $$(OPENROAD_VERSION)
+$(BUILD)/$(1).inputs: export STAMP_FILES = $(BUILD)/$(2).inputs flow/scripts/$(1).tcl $$(SETUP_INPUTS) $$(inputs_$(1))
+$(BUILD)/$(1).inputs: $(call output,$(2)) FORCE
+	$$(STAMP)
+$(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
+	$$(call STAGE,$(1))
+$(1): $(BUILD)/$(1).odb
+endef
+$(foreach i,$(shell seq $(words $(STAGES))),$(eval $(call openroad_stage,$(word $(i),$(STAGES)),$(word $(i),synth $(STAGES)))))
+
+# synthesis
+$(BUILD)/synth.inputs: export STAMP_NOTE = $(YOSYS_VERSION), DONT_USE $(DONT_USE)
+$(BUILD)/synth.inputs: export STAMP_FILES = $(RTL_SOURCES) flow/cells/iwb_clock_gate.v flow/config.mk flow/constraints/flow.sdc
+$(BUILD)/synth.inputs: FORCE
+	$(STAMP)
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
 	rm -rf $(ORFS_WORK)
 	$(ORFS) $(ORFS_OUT)/1_2_yosys.v
 	cp $(ORFS_OUT)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/asap7/punakha_iwb/base/synth_stat.txt $(BUILD)/synth_stat.txt
 
-# own stages, each from the database of the one before
-floorplan: $(BUILD)/floorplan.odb
-pdn: $(BUILD)/pdn.odb
-scan: $(BUILD)/scan.odb
-place: $(BUILD)/place.odb
-
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/scripts/floorplan.tcl flow/scripts/setup.tcl flow/settings.tcl
-	$(call STAGE,floorplan)
-
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/scripts/pdn.tcl
-	$(call STAGE,pdn)
-
-$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scripts/scan.tcl
-	$(call STAGE,scan)
-
-$(BUILD)/place.odb: $(BUILD)/scan.odb flow/scripts/place.tcl flow/scripts/stitch.tcl $(wildcard flow/constraints/*)
-	$(call STAGE,place)
-
-$(BUILD)/cts.odb: $(BUILD)/place.odb flow/scripts/cts.tcl
-	$(call STAGE,cts)
-
-$(BUILD)/grt.odb: $(BUILD)/cts.odb flow/scripts/grt.tcl
-	$(call STAGE,grt)
-
-$(BUILD)/route.odb: $(BUILD)/grt.odb flow/scripts/route.tcl
-	$(call STAGE,route)
-
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/scripts/final.tcl
-	$(call STAGE,final)
+synth: $(BUILD)/synth.v
 
 # GDS by the flow's own KLayout step, from the final DEF in its results folder;
 # the register files have no layout (GDS_ALLOW_EMPTY in flow/config.mk)
-$(BUILD)/final.gds: $(BUILD)/final.odb
+$(BUILD)/gds.inputs: export STAMP_NOTE = $(shell klayout -v)
+$(BUILD)/gds.inputs: export STAMP_FILES = $(BUILD)/final.inputs flow/config.mk
+$(BUILD)/gds.inputs: $(BUILD)/final.odb FORCE
+	$(STAMP)
+
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
 	mkdir -p $(ORFS_OUT) $(ORFS_WORK)/logs/asap7/punakha_iwb/base
 	cp $(BUILD)/final.def $(ORFS_OUT)/6_final.def
 	$(ORFS) do-gds 2>&1 | tee $(BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(ORFS_OUT)/6_final.gds $@
 
-flow: place
-cts: $(BUILD)/cts.odb
-grt: $(BUILD)/grt.odb
-route: $(BUILD)/route.odb
-final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
+flow: place
+
+# A build folder made before the stamps, or copied from one, is taken as built
+# from the current inputs: each output present gets its stamp, dated as the
+# output, in flow order up to the first output missing.
+adopt:
+	@for pair in $(foreach stage,synth $(STAGES) gds,$(stage):$(call output,$(stage))); do \
+	  stage=$${pair%%:*}; output=$${pair#*:}; \
+	  if [ ! -f $$output ]; then echo "adopt: no $$output, so $$stage and later stay unstamped"; break; fi; \
+	  $(MAKE) --no-print-directory $(BUILD)/$$stage.inputs > /dev/null && touch -r $$output $(BUILD)/$$stage.inputs || exit 1; \
+	  echo "adopt: $$output"; \
+	done
 
 # reports on the flow's own results
 vt-share: $(BUILD)/place.odb

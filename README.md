@@ -70,6 +70,9 @@ CI runs `.ci/run`, which installs what it uses and then runs the project's test 
 | `make model` | The protocol models, outside CI |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching into build/pd |
 | `make gds` | Every stage on to the clock tree, global and detailed routing, fill, extraction and GDS |
+| `make adopt` | Stamps the outputs present in a build folder made without stamps, as built from the current inputs |
 | `make signoff` | `make gds`, then the sign-off tool's whole run and the own checks beside it (clock tree, hold buffers, scan rules and shift, SLVT share, floorplan, reset X), each with its planted bad case; `RECORD=--record` renews runs/signoff.csv |
+
+Each stage reruns only when the content of what it reads changes: its scripts, settings, constraints, the RTL, the tool's version, or the stage before it. The sha256 of each is kept in build/pd/STAGE.inputs, so a new checkout that links build/ to a kept build folder resumes where its inputs first differ. `make -n` shows which stages would rerun and why.
 
 A whole `make signoff` from an empty build/ took about 4 hours 35 minutes on 8 threads, 2 hours 29 minutes of it in detailed routing (runs/first-signoff.rst).
