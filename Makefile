@@ -45,7 +45,11 @@ all: place
 # would rerun.
 OPENROAD_VERSION := openroad $(strip $(shell openroad -version 2>/dev/null))
 YOSYS_VERSION    := $(strip $(shell yosys -V 2>/dev/null))
+# A stage that succeeds keeps a copy of its stamp as STAGE.built, so that
+# inputs changed and changed back (after make -n, or a stopped run) find
+# its output current again.
 STAMP = +@bash scripts/stamp.sh $@
+BUILT = @cp $< $(<:.inputs=.built)
 
 # read by every OpenROAD stage through setup.tcl and the flow's SDC
 SETUP_INPUTS := flow/scripts/setup.tcl flow/scripts/stops.tcl flow/settings.tcl \
@@ -63,9 +67,10 @@ define openroad_stage
 $(BUILD)/$(1).inputs: export STAMP_NOTE = $$(OPENROAD_VERSION)
 $(BUILD)/$(1).inputs: export STAMP_FILES = $(BUILD)/$(2).inputs flow/scripts/$(1).tcl $$(SETUP_INPUTS) $$(inputs_$(1))
 $(BUILD)/$(1).inputs: $(call output,$(2)) FORCE
-	$$(STAMP)
+	$$(STAMP) $(BUILD)/$(1).odb
 $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
 	$$(call STAGE,$(1))
+	$$(BUILT)
 $(1): $(BUILD)/$(1).odb
 endef
 $(foreach i,$(shell seq $(words $(STAGES))),$(eval $(call openroad_stage,$(word $(i),$(STAGES)),$(word $(i),synth $(STAGES)))))
@@ -74,13 +79,14 @@ $(foreach i,$(shell seq $(words $(STAGES))),$(eval $(call openroad_stage,$(word 
 $(BUILD)/synth.inputs: export STAMP_NOTE = $(YOSYS_VERSION), DONT_USE $(DONT_USE)
 $(BUILD)/synth.inputs: export STAMP_FILES = $(RTL_SOURCES) flow/cells/iwb_clock_gate.v flow/config.mk flow/constraints/flow.sdc
 $(BUILD)/synth.inputs: FORCE
-	$(STAMP)
+	$(STAMP) $(BUILD)/synth.v
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	rm -rf $(ORFS_WORK)
 	$(ORFS) $(ORFS_OUT)/1_2_yosys.v
 	cp $(ORFS_OUT)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/asap7/punakha_iwb/base/synth_stat.txt $(BUILD)/synth_stat.txt
+	$(BUILT)
 
 synth: $(BUILD)/synth.v
 
@@ -89,13 +95,14 @@ synth: $(BUILD)/synth.v
 $(BUILD)/gds.inputs: export STAMP_NOTE = $(shell klayout -v)
 $(BUILD)/gds.inputs: export STAMP_FILES = $(BUILD)/final.inputs flow/config.mk
 $(BUILD)/gds.inputs: $(BUILD)/final.odb FORCE
-	$(STAMP)
+	$(STAMP) $(BUILD)/final.gds
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	mkdir -p $(ORFS_OUT) $(ORFS_WORK)/logs/asap7/punakha_iwb/base
 	cp $(BUILD)/final.def $(ORFS_OUT)/6_final.def
 	$(ORFS) do-gds 2>&1 | tee $(BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(ORFS_OUT)/6_final.gds $@
+	$(BUILT)
 
 gds: $(BUILD)/final.gds
 flow: place
@@ -108,6 +115,7 @@ adopt:
 	  stage=$${pair%%:*}; output=$${pair#*:}; \
 	  if [ ! -f $$output ]; then echo "adopt: no $$output, so $$stage and later stay unstamped"; break; fi; \
 	  $(MAKE) --no-print-directory $(BUILD)/$$stage.inputs > /dev/null && touch -r $$output $(BUILD)/$$stage.inputs || exit 1; \
+	  cp $(BUILD)/$$stage.inputs $(BUILD)/$$stage.built; \
 	  echo "adopt: $$output"; \
 	done
 
