@@ -33,7 +33,7 @@ SHELL := /bin/bash
         check-floorplan-bad vt-share unit-cells flow-stops-bad xprop xprop-bad vt-share-bad check-hold-buffers \
         check-hold-buffers-bad check-clock-tree check-clock-tree-bad check-floorplan-final vt-share-final \
         signoff-tool signoff check-scan check-scan-final check-scan-bad \
-        scan-shift scan-shift-bad model bench signoff-ci ci clean FORCE
+        scan-shift scan-shift-bad model bench signoff-ci signoff-tests signoff-goals ci clean FORCE
 
 all: place
 
@@ -239,8 +239,17 @@ model:
 bench:
 	signoff run $(CONFIG) --only design,bench -j $(THREADS)
 
-signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,goals,coverage,mutants --out build/signoff-ci -j $(THREADS)
+# CI's sign-off checks. The goals need the bench's figures and the placement
+# check's die area in one run, so that run takes the placed database as
+# files.odb. Coverage and mutants need no layout, so CI runs them beside
+# synthesis.
+signoff-ci: signoff-tests signoff-goals
+
+signoff-tests:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-tests -j $(THREADS)
+
+signoff-goals: $(BUILD)/place.odb
+	signoff run $(CONFIG) --only lock,design,bench,placement,goals -D odb=$(BUILD)/place.odb --out build/signoff-goals -j $(THREADS)
 
 ci:
 	bash scripts/ci.sh

@@ -4,9 +4,13 @@ design = "design.json"
 # flat block of about 80,000 cells: every tool gets four times its time-out
 patience = 4
 
+# CI gives the placed database instead (-D odb=build/pd/place.odb)
+[vars]
+odb = "build/pd/final.odb"
+
 [files]
 synth = "build/pd/synth.v"
-odb = "build/pd/final.odb"
+odb = "$odb"
 gds = "build/pd/final.gds"
 
 # timing modes, func first
