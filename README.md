@@ -39,7 +39,7 @@ The figures are from run signoff-1 (`make signoff` on the routed block, runs/fir
 | Idle latency | at most 10 cycles | 8 cycles | bench run test=latency |
 | Power | on the workload run at 1.176 ns, activity on at least 95% of pins | 132.2 mW at TT, 100% of pins annotated; 94.5 mW of it in the register files' Liberty power | signoff-1 |
 
-Bench figures come from `make signoff-ci` (`signoff run --only lock,design,bench,goals,coverage,mutants`), which passes with 27 of 30 and 19 of 20 mutants caught and 97.0% of lines and 95.9% of branches covered.
+Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` and, on the placed database, `--only lock,design,bench,placement,goals`, so that the die area goal has its figure. It passes with 27 of 30 and 19 of 20 mutants caught and 97.0% of lines and 95.9% of branches covered.
 
 ## Status
 
@@ -62,7 +62,7 @@ Known weaknesses:
 
 The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-flow-scripts, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and rumur.
 
-CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`: the sign-off tool's lock, design, bench, goals, coverage and mutant checks, the flow through placement with scan stitching, `signoff run --early` on the placed database, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks and of the flow's stops.
+CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching, then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks and of the flow's stops. CI keeps its build folder in /var/cache/punakha-ci, so a landing that changes no input of a stage reuses that stage's result.
 
 | Command | What it does |
 |---|---|
