@@ -39,7 +39,7 @@ The figures are from run signoff-1 (`make signoff` on the routed block, runs/fir
 | Idle latency | at most 10 cycles | 8 cycles | bench run test=latency |
 | Power | on the workload run at 1.176 ns, activity on at least 95% of pins | 132.2 mW at TT, 100% of pins annotated; 94.5 mW of it in the register files' Liberty power | signoff-1 |
 
-Bench figures come from `make signoff-ci` (`signoff run --only lock,design,bench,goals,coverage,mutants`). After the scheduler change that followed run signoff-1, its checks without goals pass with 26 of 30 and 19 of 20 mutants caught and 97.1% of lines and 95.9% of branches covered.
+Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` and, on the placed database, `--only lock,design,bench,placement,goals`, so that the die area goal has its figure. On the RTL after the scheduler and TAP changes that followed run signoff-1, the first of these passes with 26 of 30 and 19 of 20 mutants caught and 97.1% of lines and 96.0% of branches covered.
 
 ## Status
 
@@ -60,7 +60,7 @@ Known weaknesses:
 
 The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-flow-scripts, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and rumur.
 
-CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`: the sign-off tool's lock, design, bench, goals, coverage and mutant checks, the flow through placement with scan stitching, `signoff run --early` on the placed database, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail).
+CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching, then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail).
 
 | Command | What it does |
 |---|---|
@@ -68,6 +68,9 @@ CI runs `.ci/run`, which installs what it uses and then runs the project's test 
 | `make model` | The protocol models, outside CI |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching into build/pd |
 | `make gds` | Every stage on to the clock tree, global and detailed routing, fill, extraction and GDS |
+| `make adopt` | Stamps the outputs present in a build folder made without stamps, as built from the current inputs |
 | `make signoff` | `make gds`, then the sign-off tool's whole run and the own checks beside it (clock tree, hold buffers, scan rules and shift, SLVT share, floorplan, reset X), each with its planted bad case; `RECORD=--record` renews runs/signoff.csv |
+
+Each stage reruns only when the content of what it reads changes: its scripts, settings, constraints, the RTL, the tool's version, or the stage before it. The sha256 of each is kept in build/pd/STAGE.inputs, so a new checkout that links build/ to a kept build folder resumes where its inputs first differ. `make -n` shows which stages would rerun and why.
 
 A whole `make signoff` from an empty build/ took about 4 hours 35 minutes on 8 threads, 2 hours 29 minutes of it in detailed routing (runs/first-signoff.rst).
