@@ -1,14 +1,16 @@
-# Clock tree: clk, hclk and tck register trees, register files hung on the leaves,
-# then setup and hold repair at the slow and fast corners
+# Clock tree: clk, hclk and tck trees, register files on leaves of their own,
+# leaves balanced, hclk and tck delayed to clk's insertion, then setup and
+# hold repair at the slow and fast corners
 source flow/scripts/setup.tcl
+source flow/cts_settings.tcl
 load_stage place
 
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # The tree builder would give the register files a tree of their own, clocked
-# well ahead of the flops. Take their clock pins off the net here and hang each
-# on the leaf net of the nearest register after the tree is built.
+# well ahead of the flops. Take their clock pins off the net here and give
+# them leaf buffers of their own once the tree is built.
 set macro_clock_pins {}
 foreach inst [macros] {
   foreach pin {rclk wclk} {
@@ -22,6 +24,18 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
 
 # clock source of a net: the port it traces to, through buffers and
 # inverters, and whether a clock gate stands on the way
@@ -50,49 +64,285 @@ proc clock_root {net} {
   return {}
 }
 
-proc pin_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Leaf nets of the ungated clk tree, each with the place of one of its flops.
-# The way macros take the leaf of the nearest lookup register (the outcome
-# flops), the others the nearest flop of any unit.
-set leaves {}
+# Register files: each macro gets a leaf buffer of its own, fed from the net
+# that feeds the leaf buffer of its nearest register. The way macros look for
+# the nearest lookup register (the outcome flops), the others for any flop.
+set registers {}
+set free_leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  if {[dict exists $leaves [$net getName]]} {
-    dict lappend leaves [$net getName] [list [$inst getName] {*}[pin_location $clock_pin]]
-    continue
+  set driver [net_driver [$clock_pin getNet]]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set net_name [[$clock_pin getNet] getName]
+  if {![dict exists $free_leaves $net_name]} {
+    dict set free_leaves $net_name [expr {[clock_root [$clock_pin getNet]] eq {clk 0}}]
   }
-  if {[clock_root $net] ne {clk 0}} continue
-  dict lappend leaves [$net getName] [list [$inst getName] {*}[pin_location $clock_pin]]
+  if {![dict get $free_leaves $net_name]} continue
+  lappend registers [list [$inst getName] [$driver getInst] {*}[pin_location $clock_pin]]
 }
-if {[dict size $leaves] == 0} { error "no leaf net of the clk tree found" }
 
-foreach entry $macro_clock_pins {
-  lassign $entry inst pin old_net
-  set iterm [$inst findITerm $pin]
-  lassign [pin_location $iterm] x y
+set dbu [$block getDbUnitsPerMicron]
+set macro_leaves {}
+foreach inst [macros] {
+  set pins {}
+  foreach entry $macro_clock_pins {
+    if {[lindex $entry 0] eq $inst} { lappend pins [$inst findITerm [lindex $entry 1]] }
+  }
+  lassign [pin_location [lindex $pins 0]] x y
   set prefer [expr {[string match u_lookup.* [$inst getName]] ? "u_lookup.*" : "*"}]
   set best ""
   set best_distance 0
-  dict for {net flops} $leaves {
-    foreach flop $flops {
-      lassign $flop name fx fy
-      if {![string match $prefer $name]} continue
-      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+  foreach register $registers {
+    lassign $register name leaf fx fy
+    if {![string match $prefer $name]} continue
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no register leaf near [$inst getName]" }
+  set feed [[$best findITerm A] getNet]
+  foreach pin $pins { $pin connect $feed }
+  set leaf clkbuf_macro_[llength $macro_leaves]
+  insert_buffer -buffer_cell $clock_macro_cell -load_pins [lmap pin $pins {get_pins [$inst getName]/[[$pin getMTerm] getName]}] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $leaf -net_name clknet_$leaf
+  lappend macro_leaves $leaf
+  puts [format "%s on %s, fed beside %s, %.1f um from its register" [$inst getName] $leaf [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+
+# Long leaves. The tree builder lets a few gated leaves span over 100 um,
+# which gave up to 158 ps of clock slew at SS. Each leaf whose registers
+# span more than clock_leaf_span is cut along its longer side into parts of
+# equal count. The first part keeps the leaf buffer, and each other part gets
+# a copy of it, each at its part's centre and fed from the same net, so that no level
+# is added.
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [list $iterm {*}[pin_location $iterm]]
+    }
+  }
+  if {[llength $sinks] < 2} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$width + $height <= $clock_leaf_span} continue
+  set parts [expr {int(ceil(($width + $height) / $clock_leaf_span))}]
+  set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set size [expr {int(ceil([llength $sinks] / double($parts)))}]
+  set leaf [$driver getInst]
+  set feed [[$leaf findITerm A] getNet]
+  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+    set group [lrange $sinks $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach sink $group {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {$first == 0} {
+      $leaf setLocation $x $y
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$split_count]
+    set part [odb::dbNet_create $block clknet_split_$split_count]
+    $part setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $part
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $part
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr split_count
+  }
+  puts [format "%s: %d registers over %.1f x %.1f um cut into %d" [$net getName] [llength $sinks] $width $height $parts]
+}
+
+# scan chain re-order on the built tree
+
+# Late arrival (ps) of a clock's rising source edge at a pin, the latest of
+# every corner, so the slow one
+proc clock_arrival {pin clock} {
+  set latest ""
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock} continue
+      set time [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# A net is a leaf when every cell it feeds is a register, latch or macro, or
+# passes the clock nowhere (the tree builder's dummy loads)
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} { return 0 }
       }
     }
   }
-  $iterm connect [$block findNet $best]
-  puts [format "%s/%s on %s, %.1f um from its register" [$inst getName] $pin $best \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  return 1
+}
+
+# Sinks of a clock grouped into leaves, each with its sinks' late arrivals.
+# A leaf is the cell that drives a leaf net. A sink on a net that also feeds
+# buffers or gates is a leaf of its own. ::leaf_inputs keeps the pins that a
+# delay ahead of each leaf must feed.
+proc clock_leaves {clock} {
+  sta::worst_slack_cmd max
+  set leaves {}
+  set kinds {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set time [clock_arrival $pin $clock]
+    if {$time eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    if {![dict exists $kinds [$net getName]]} { dict set kinds [$net getName] [is_leaf $net] }
+    set inst [$driver getInst]
+    if {[dict get $kinds [$net getName]]} {
+      set leaf [$inst getName]
+      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    } else {
+      set leaf [get_full_name $pin]
+      set input $iterm
+    }
+    dict lappend leaves $leaf $time
+    dict set ::leaf_inputs $leaf $input
+  }
+  return $leaves
+}
+
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  dict for {leaf times} [clock_leaves $clock] {
+    foreach time $times { set sum [expr {$sum + $time}]; incr count }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Put count delay cells ahead of a leaf's input. The chain is built in the
+# database directly, since insert_buffer took minutes for a few thousand calls.
+proc delay_ahead {leaf count} {
+  set block [ord::get_db_block]
+  set input [dict get $::leaf_inputs $leaf]
+  set master [[ord::get_db] findMaster $::clock_delay_cell]
+  lassign [[$input getInst] getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set feed [$input getNet]
+    set buffer [odb::dbInst_create $block $master clkdelay_$::delay_count]
+    set net [odb::dbNet_create $block clkdelay_net_$::delay_count]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr ::delay_count
+  }
+}
+
+# Leaf balance. Every clk leaf (a buffer whose net reaches registers, latches
+# or macros) is delayed up to the latest leaf at the slow corner, gated
+# subtrees and the register files' leaves included. The tree builder balances
+# the gated subtrees against the free ones only coarsely, and ignores
+# set_clock_latency.
+set ::clock_tree_built 1
+read_sdc flow/constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set delay_count 0
+set leaf_inputs {}
+estimate_parasitics -placement
+for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+  set latest {}
+  dict for {leaf times} [clock_leaves clk] {
+    dict set latest $leaf [tcl::mathfunc::max {*}$times]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  set spread [expr {$target - [tcl::mathfunc::min {*}[dict values $latest]]}]
+  if {$pass == 0} {
+    # The first pass puts one delay cell on each leaf that is 20 ps or more
+    # early, and measures the cell from its own pins. A leaf moves by less
+    # than that on its first cell, since its buffer then sees a sharper edge.
+    set first $delay_count
+    dict for {leaf time} $latest {
+      if {$target - $time >= 20} { delay_ahead $leaf 1 }
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set total 0.0
+    for {set i $first} {$i < $delay_count} {incr i} {
+      set total [expr {$total + [clock_arrival [sta::find_pin clkdelay_$i/Y] clk] - [clock_arrival [sta::find_pin clkdelay_$i/A] clk]}]
+    }
+    set cell_delay [expr {$total / max(1, $delay_count - $first)}]
+    puts [format "clk leaf balance pass %d: %d leaves, %.1f ps apart, latest %.1f ps, %d delayed by one cell of %.1f ps" \
+      $pass [dict size $latest] $spread $target [expr {$delay_count - $first}] $cell_delay]
+    continue
+  }
+  set delayed 0
+  set cells 0
+  dict for {leaf time} $latest {
+    set short [expr {$target - $time}]
+    if {$short <= $clock_balance_tolerance} continue
+    set count [expr {$pass < $clock_balance_passes - 1 ? int($short / $cell_delay) : int($short / $cell_delay + 0.5)}]
+    if {$count} { delay_ahead $leaf $count; incr delayed; incr cells $count }
+  }
+  set last [lindex [lsort -real -stride 2 -index 1 $latest] end-1]
+  puts [format "clk leaf balance pass %d: %d leaves, %.1f ps apart, latest %.1f ps (%s), %d delayed by %d cells" \
+    $pass [dict size $latest] $spread $target $last $delayed $cells]
+  estimate_parasitics -placement
+}
+set latest {}
+dict for {leaf times} [clock_leaves clk] { dict set latest $leaf [tcl::mathfunc::max {*}$times] }
+puts [format "clk leaves after balance: %.1f to %.1f ps, %d delay cells" \
+  [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]] $delay_count]
+
+# hclk and tck: in shift mode the one tester clock drives all three trees, so
+# each root gets a delay chain up to clk's mean arrival at its registers
+set clk_mean [mean_arrival clk]
+foreach clock {hclk tck} {
+  set loads {}
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { error "$clock port drives [llength $loads] pins, its root buffer only was expected" }
+  set root ${clock}_root
+  dict set ::leaf_inputs $root [lindex $loads 0]
+  for {set round 0} {$round < 4} {incr round} {
+    set short [expr {$clk_mean - [mean_arrival $clock]}]
+    if {$short <= $clock_match_tolerance} break
+    delay_ahead $root [expr {max(1, int($short / $cell_delay + ($round ? 0.5 : 0.0)))}]
+    estimate_parasitics -placement
+  }
+  puts [format "%s mean arrival %.1f ps against clk's %.1f ps" $clock [mean_arrival $clock] $clk_mean]
 }
 
 # Constraints again, now against the tree's arrivals
