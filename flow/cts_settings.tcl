@@ -17,3 +17,4 @@ set clock_split_cell BUFx8_ASAP7_75t_L
 
 # Leaves whose registers span more than this (um, width plus height) are cut
 set clock_leaf_span 50
+set clock_part_length 25

@@ -115,10 +115,10 @@ foreach inst [macros] {
 
 # Long leaves. The tree builder lets a few gated leaves span over 100 um,
 # which gave up to 158 ps of clock slew at SS. Each leaf whose registers
-# span more than clock_leaf_span is cut along its longer side into parts of
-# equal count. The first part keeps the leaf buffer, and each other part gets
-# a copy of it, each at its part's centre and fed from the same net, so that no level
-# is added.
+# span more than clock_leaf_span is cut along its longer side into parts no
+# longer than clock_part_length. The first part keeps the leaf buffer, and
+# each other part gets a copy of it. Each buffer stands at its part's centre,
+# fed from the same net, so that no level is added.
 set split_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -136,13 +136,23 @@ foreach net [$block getNets] {
   set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
   set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
   if {$width + $height <= $clock_leaf_span} continue
-  set parts [expr {int(ceil(($width + $height) / $clock_leaf_span))}]
-  set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set size [expr {int(ceil([llength $sinks] / double($parts)))}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set groups {}
+  set group {}
+  foreach sink $sinks {
+    if {[llength $group] && [lindex $sink $axis] - [lindex $group 0 $axis] > $clock_part_length * $dbu} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  set parts [llength $groups]
   set leaf [$driver getInst]
   set feed [[$leaf findITerm A] getNet]
-  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
-    set group [lrange $sinks $first [expr {$first + $size - 1}]]
+  set first 1
+  foreach group $groups {
     set x 0
     set y 0
     foreach sink $group {
@@ -151,8 +161,9 @@ foreach net [$block getNets] {
     }
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
-    if {$first == 0} {
+    if {$first} {
       $leaf setLocation $x $y
+      set first 0
       continue
     }
     set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$split_count]
