@@ -22,6 +22,7 @@ place-2   placement     -20.7    -75.7    +11.8     130.6    \-    14,443     77
 place-3   placement     -17.4    -139.2   +11.7     122.8    \-    14,443     77,403 first-placement.rst
 place-4   placement     -30.9    -1,021.6 -4.4      71.8     \-    14,523     \-     first-signoff.rst
 cts-1     clock tree    +10.1    0        +7.8      \-       \-    15,499     \-     first-signoff.rst
+cts-2     clock tree    +10.4    0        +8.2      \-       \-    15,640     \-     clock-tree.rst
 grt-1     global route  +10.3    0        +1.7      0        \-    15,552     \-     first-signoff.rst
 route-1   detail route  \-       \-       \-        \-       308   \-         \-     first-signoff.rst
 signoff-1 sign-off      -45.2    -1,684   -2.0      \-       3,285 15,400     83,807 first-signoff.rst
