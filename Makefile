@@ -63,7 +63,7 @@ $(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scripts/scan.tcl
 $(BUILD)/place.odb: $(BUILD)/scan.odb flow/scripts/place.tcl flow/scripts/stitch.tcl $(wildcard flow/constraints/*)
 	$(call STAGE,place)
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb flow/scripts/cts.tcl
+$(BUILD)/cts.odb: $(BUILD)/place.odb flow/scripts/cts.tcl flow/cts_settings.tcl
 	$(call STAGE,cts)
 
 $(BUILD)/grt.odb: $(BUILD)/cts.odb flow/scripts/grt.tcl

@@ -11,10 +11,10 @@ set clock_balance_passes 4
 # hclk and tck follow clk's mean arrival at its registers within this (ps)
 set clock_match_tolerance 6
 
-# Register files' leaf buffer, and the buffer of each part of a long leaf
+# Register files' leaf buffer
 set clock_macro_cell BUFx12f_ASAP7_75t_L
-set clock_split_cell BUFx8_ASAP7_75t_L
 
 # Leaves whose registers span more than this (um, width plus height) are cut
+# into parts no longer than clock_part_length (um)
 set clock_leaf_span 50
 set clock_part_length 25
