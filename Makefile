@@ -58,7 +58,7 @@ SETUP_INPUTS := flow/scripts/setup.tcl flow/scripts/stops.tcl flow/settings.tcl 
 # what a stage reads beyond the setup, its own script and the stage before it
 inputs_pdn := flow/scripts/grid.tcl
 inputs_place := flow/scripts/stitch.tcl
-inputs_cts := flow/scripts/restitch.tcl
+inputs_cts := flow/scripts/restitch.tcl flow/cts_settings.tcl
 inputs_grt := flow/scripts/layer_rc.tcl
 inputs_eco_shift := flow/scripts/eco.tcl flow/scripts/extraction.tcl
 inputs_eco_func := flow/scripts/eco.tcl flow/scripts/extraction.tcl
