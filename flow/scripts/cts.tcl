@@ -183,7 +183,10 @@ foreach net [$block getNets] {
   puts [format "%s: %d registers over %.1f x %.1f um cut into %d" [$net getName] [llength $sinks] $width $height $parts]
 }
 
-# scan chain re-order on the built tree
+# Scan chains re-ordered on the built tree. A hop within one leaf shares
+# the whole clock path, so it needs no hold buffer.
+source flow/scripts/restitch.tcl
+restitch_scan_chains
 
 # Late arrival (ps) of a clock's rising source edge at a pin, the latest of
 # every corner, so the slow one
