@@ -29,7 +29,7 @@ STAGE = mkdir -p $(BUILD)/logs && $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $
         test $${PIPESTATUS[0]} -eq 0 && ! grep -E '$(UNMATCHED)' $(BUILD)/logs/$(1).log
 SHELL := /bin/bash
 
-.PHONY: all synth floorplan pdn scan place cts grt route eco_shift eco_func final gds flow adopt early check-floorplan \
+.PHONY: all synth floorplan pdn scan place cts cts_shift grt route eco final gds flow adopt early check-floorplan \
         check-floorplan-bad grid-deck grid-deck-bad vt-share unit-cells flow-stops-bad xprop xprop-bad vt-share-bad \
         check-hold-buffers check-hold-buffers-bad check-clock-tree check-clock-tree-bad check-floorplan-final \
         vt-share-final signoff-tool signoff check-scan check-scan-final check-scan-bad \
@@ -60,12 +60,11 @@ inputs_pdn := flow/scripts/grid.tcl
 inputs_place := flow/scripts/stitch.tcl
 inputs_cts := flow/scripts/restitch.tcl flow/cts_settings.tcl
 inputs_grt := flow/scripts/layer_rc.tcl
-inputs_eco_shift := flow/scripts/eco.tcl flow/scripts/extraction.tcl
-inputs_eco_func := flow/scripts/eco.tcl flow/scripts/extraction.tcl
+inputs_eco := flow/scripts/extraction.tcl
 inputs_final := flow/scripts/extraction.tcl
 
 # the OpenROAD stages in order, each from the database of the one before
-STAGES := floorplan pdn scan place cts grt route eco_shift eco_func final
+STAGES := floorplan pdn scan place cts cts_shift grt route eco final
 
 output = $(if $(filter synth,$(1)),$(BUILD)/synth.v,$(if $(filter gds,$(1)),$(BUILD)/final.gds,$(BUILD)/$(1).odb))
 

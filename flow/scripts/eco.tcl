@@ -1,96 +1,108 @@
-# ECO on the routed database: timing repair against the routed wires in one
-# mode, then an incremental route of every net that it touched. The stage
-# scripts set eco_from, eco_to, eco_sdc and eco_repairs.
+# ECO on the routed database by threshold-voltage swap alone. The R, L and SL
+# flavours of a cell share one layout but for the implant, so a swap leaves
+# every wire in place and needs no routing.
 source flow/scripts/setup.tcl
-set from $eco_from
-set to $eco_to
-set sdc $eco_sdc
-set repairs $eco_repairs
-
-read_db $build/$from.odb
-set ::clock_tree_built 1
-read_sdc $sdc
+load_stage route 1
 set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
-set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
 set block [ord::get_db_block]
 
-# parasitics of the routed wires, with the cut resistances of sign-off extraction
 source flow/scripts/extraction.tcl
-extract_routed $build/$to.spef
+extract_routed $build/eco.spef
+
+set eco_setup_margin 3
+set eco_hold_margin 3
+set eco_rounds 40
+
+# the flavour beside a cell's, one step faster (1) or slower (-1), or ""
+proc flavour_step {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} { return "" }
+  set order {R L SL}
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} { return "" }
+  set name $base[lindex $order $index]
+  if {![llength [get_lib_cells -quiet */$name]]} { return "" }
+  return $name
+}
+
+# Cells of a path that a swap may touch, with their output pins: logic and
+# registers, never the clock tree, its gates or the macros
+proc swappable {path} {
+  set cells {}
+  foreach pin [$path pins] {
+    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match clk* [$inst getName]] || [string match ICG* [$master getName]] || [$master isBlock]} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    lappend cells [list $inst $pin]
+  }
+  return $cells
+}
+
+proc swap {inst master} {
+  replace_cell [$inst getName] $master
+  incr ::swapped
+}
 
 puts "before the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# cells as they stand, to find what the repair touches
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Small margins: the parasitics here are the routed wires' own
-set eco_setup_margin 5
-set eco_hold_margin 5
-
-global_route -start_incremental
-if {"setup" in $repairs} {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
-}
-if {"hold" in $repairs} {
-  repair_timing -hold -hold_margin $eco_hold_margin -verbose
-}
-
-# only new and resized cells move in legalization
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend resized $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# Setup: on each failing path, the first cell from its start that can go one
+# flavour faster does, a round at a time
+set swapped 0
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin]
+  if {![llength $ends]} break
+  set before $swapped
+  set done {}
+  foreach end $ends {
+    foreach cell [swappable [$end path]] {
+      set inst [lindex $cell 0]
+      if {[dict exists $done $inst]} break
+      set faster [flavour_step [[$inst getMaster] getName] 1]
+      if {$faster eq ""} continue
+      swap $inst $faster
+      dict set done $inst 1
+      break
+    }
   }
+  puts [format "setup round %d: %d paths under the margin, %d swaps" $round [llength $ends] [expr {$swapped - $before}]]
+  if {$swapped == $before} break
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
 
-# wires of every net on a new, resized or moved cell go, so that routing redoes them
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+# Hold: on each failing path, a cell with setup slack to spare goes one
+# flavour slower
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin]
+  if {![llength $ends]} break
+  set before $swapped
+  foreach end $ends {
+    foreach cell [swappable [$end path]] {
+      lassign $cell inst pin
+      set slower [flavour_step [[$inst getMaster] getName] -1]
+      if {$slower eq ""} continue
+      set spare [get_property $pin slack_max]
+      if {$spare eq "" || $spare < 60} continue
+      swap $inst $slower
+      break
+    }
   }
+  puts [format "hold round %d: %d paths under the margin, %d swaps" $round [llength $ends] [expr {$swapped - $before}]]
+  if {$swapped == $before} break
 }
-set added 0
-foreach inst [$block getInsts] { if {![dict exists $before [$inst getName]]} { incr added } }
-puts [format "ECO: %d cells added, %d resized, %d nets to route again" $added [llength $resized] [dict size $touched]]
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_report_file $build/logs/congestion_$to.rpt
-global_connect
-stop_supplies
+puts "ECO: $swapped flavour swaps"
 
-# A detailed route costs about 15 minutes however small the change
-if {[dict size $touched]} {
-  detailed_route -output_drc $build/logs/${to}_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
-}
-save_stage $to
+save_stage eco
 
-extract_routed $build/$to.spef
 puts "after the ECO"
+report_tns
+report_wns
 report_worst_slack -max
 report_worst_slack -min
-report_tns
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout}

@@ -1,6 +1,6 @@
 # Filler and decap in every gap, then the hand-off files
 source flow/scripts/setup.tcl
-load_stage eco_func 1
+load_stage eco 1
 
 # decap first where it fits, then plain filler: the platform's list in every
 # Vt, since the placer fills each gap with the flavour of its neighbours

@@ -1,6 +1,6 @@
 # Global routing on M2 to M7, repair against its parasitics, antennas
 source flow/scripts/setup.tcl
-load_stage cts 1
+load_stage cts_shift 1
 source flow/scripts/layer_rc.tcl
 
 set_dont_use $dont_use_cells
