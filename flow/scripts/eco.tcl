@@ -11,7 +11,7 @@ extract_routed $build/eco.spef
 
 set eco_setup_margin 3
 set eco_hold_margin 3
-set eco_rounds 40
+set eco_rounds 80
 
 # the flavour beside a cell's, one step faster (1) or slower (-1), or ""
 proc flavour_step {master step} {
@@ -50,59 +50,68 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Setup: on each failing path, the first cell from its start that can go one
-# flavour faster does, a round at a time
+# Hold: on each failing path, a cell with setup slack to spare goes one
+# flavour slower. The cells of every path are listed before any setup slack
+# is asked for, since that search frees the hold paths found (a crash in
+# Path::vertex otherwise).
 set swapped 0
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin]
+  if {![llength $ends]} break
+  set candidates [lmap end $ends {swappable [$end path]}]
+  set before $swapped
+  set chosen {}
+  foreach cells $candidates {
+    foreach cell $cells {
+      lassign $cell inst pin
+      if {[dict exists $chosen $inst]} break
+      set slower [flavour_step [[$inst getMaster] getName] -1]
+      if {$slower eq ""} continue
+      set spare [get_property $pin slack_max]
+      if {$spare eq "" || $spare < 60} continue
+      dict set chosen $inst $slower
+      break
+    }
+  }
+  dict for {inst master} $chosen { swap $inst $master }
+  puts [format "hold round %d: %d paths under the margin, %d swaps" $round [llength $ends] [expr {$swapped - $before}]]
+  if {$swapped == $before} break
+}
+
+# Setup: on each failing path, the first three cells from its start that
+# can go one flavour faster do, a round at a time
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $eco_setup_margin]
   if {![llength $ends]} break
   set before $swapped
-  set done {}
+  set chosen {}
   foreach end $ends {
+    set picked 0
     foreach cell [swappable [$end path]] {
       set inst [lindex $cell 0]
-      if {[dict exists $done $inst]} break
+      if {[dict exists $chosen $inst]} continue
       set faster [flavour_step [[$inst getMaster] getName] 1]
       if {$faster eq ""} continue
-      swap $inst $faster
-      dict set done $inst 1
-      break
+      dict set chosen $inst $faster
+      if {[incr picked] == 3} break
     }
   }
+  # the paths found point into the timing graph, which a swap rebuilds
+  dict for {inst master} $chosen { swap $inst $master }
   puts [format "setup round %d: %d paths under the margin, %d swaps" $round [llength $ends] [expr {$swapped - $before}]]
   if {$swapped == $before} break
 }
 
-# Hold: on each failing path, a cell with setup slack to spare goes one
-# flavour slower
-for {set round 0} {$round < $eco_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $eco_hold_margin]
-  if {![llength $ends]} break
-  set before $swapped
-  foreach end $ends {
-    foreach cell [swappable [$end path]] {
-      lassign $cell inst pin
-      set slower [flavour_step [[$inst getMaster] getName] -1]
-      if {$slower eq ""} continue
-      set spare [get_property $pin slack_max]
-      if {$spare eq "" || $spare < 60} continue
-      swap $inst $slower
-      break
-    }
-  }
-  puts [format "hold round %d: %d paths under the margin, %d swaps" $round [llength $ends] [expr {$swapped - $before}]]
-  if {$swapped == $before} break
-}
 puts "ECO: $swapped flavour swaps"
 
 save_stage eco
 
+# Hold after the swaps is reported by the final stage, in a session of its
+# own, since a hold search here can crash the timer (see above)
 puts "after the ECO"
 report_tns
 report_wns
 report_worst_slack -max
-report_worst_slack -min
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}
-report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout}
