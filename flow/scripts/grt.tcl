@@ -8,6 +8,11 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${mi
 set_global_routing_layer_adjustment ${min_routing_layer}-${max_routing_layer} $routing_adjustment
 set_global_routing_layer_adjustment M2 $routing_adjustment_m2
 
+# M4 to M7 keep back less. At 0.25 the route ended with 746 gcell edges
+# over, 467 of them on M6, in a band at x = 80 to 100 um where the east-west
+# traffic between the data macros and the lookup crosses the macro row.
+set_global_routing_layer_adjustment M4-M7 0.15
+
 # Resistance-aware layer assignment keeps the long buses off M2 and M3: without
 # it the first route read -270 ps against -31 ps with it, on the same tree.
 pin_access
