@@ -280,9 +280,142 @@ foreach chain $ranked {
 }
 if {[scan_strips $reserve] != [llength $rows]} { error "strips do not take every flop" }
 
-# chain order, with no early synchronizer stage at the end of a domain's run
+# A hop over the bound is undone by reversing the run of flops that starts or
+# ends at it (a 2-opt move), taking the move whose two new hops are within the
+# bound and add the least length. Only the main domain's flops move, so the
+# lockups stay put. Legalization still moves flops by a few um, so the bound
+# keeps 5 um back from the specification's 30.
+set hop_bound [expr {25 * $dbu}]
+
+proc scan_points {chain} {
+  global order location_of port_at
+  return [list $port_at(in,$chain) {*}[lmap inst $order($chain) {set location_of($inst)}] $port_at(out,$chain)]
+}
+
+proc scan_long_hop {chain start} {
+  global hop_bound
+  set points [scan_points $chain]
+  for {set hop $start} {$hop < [llength $points] - 1} {incr hop} {
+    if {[scan_distance [lindex $points $hop] [lindex $points $hop+1]] > $hop_bound} { return $hop }
+  }
+  return -1
+}
+
+proc scan_reverse {chain hop} {
+  global order head hop_bound
+  set points [scan_points $chain]
+  set first [expr {[llength $head($chain)] + 1}]
+  set last [llength $order($chain)]
+  set best ""
+  foreach {low high} [list [expr {$hop + 1}] $last $first [expr {$hop - 1}]] side {start end} {
+    if {$side eq "start" && $hop + 1 < $first} continue
+    for {set other [expr {max($low, $first)}]} {$other <= $high} {incr other} {
+      lassign [expr {$side eq "start" ? [list [expr {$hop + 1}] $other] : [list $other $hop]}] begin finish
+      set before [lindex $points $begin-1]
+      set after [lindex $points $finish+1]
+      set into [scan_distance $before [lindex $points $finish]]
+      set out [scan_distance [lindex $points $begin] $after]
+      if {$into > $hop_bound || $out > $hop_bound} continue
+      set gain [expr {$into + $out - [scan_distance $before [lindex $points $begin]] - [scan_distance [lindex $points $finish] $after]}]
+      if {$best eq "" || $gain < $best_gain} {
+        set best [list $begin $finish]
+        set best_gain $gain
+      }
+    }
+  }
+  if {$best eq ""} { return 0 }
+  lassign $best begin finish
+  set order($chain) [concat [lrange $order($chain) 0 $begin-2] [lreverse [lrange $order($chain) $begin-1 $finish-1]] \
+    [lrange $order($chain) $finish end]]
+  return 1
+}
+
+# Where the chain has no flops of its own along a hop, it borrows a flop of
+# another chain that passes there and hands that chain one of its own in
+# return, at the same place, so lengths stay.
+proc scan_relay {chain hop} {
+  global order head ranked hop_bound location_of
+  set points [scan_points $chain]
+  set first [expr {[llength $head($chain)] + 1}]
+  if {$hop + 1 < $first} { return 0 }
+  set from [lindex $points $hop]
+  set to [lindex $points $hop+1]
+  set offers {}
+  foreach other $ranked {
+    if {$other == $chain} continue
+    for {set index [llength $head($other)]} {$index < [llength $order($other)]} {incr index} {
+      set flop [lindex $order($other) $index]
+      set into [scan_distance $from $location_of($flop)]
+      set out [scan_distance $location_of($flop) $to]
+      if {$into <= $hop_bound && $out <= $hop_bound} { lappend offers [list [expr {$into + $out}] $other $index] }
+    }
+  }
+  foreach offer [lsort -integer -index 0 $offers] {
+    lassign $offer cost other index
+    set flop [lindex $order($other) $index]
+    set near [scan_points $other]
+    set previous [lindex $near $index]
+    set next [lindex $near $index+2]
+    set trial [linsert $order($chain) $hop $flop]
+    set best ""
+    for {set give [expr {$first - 1}]} {$give < [llength $trial]} {incr give} {
+      if {$give == $hop} continue
+      set inst [lindex $trial $give]
+      set spot $location_of($inst)
+      if {[scan_distance $previous $spot] > $hop_bound || [scan_distance $spot $next] > $hop_bound} continue
+      set before [expr {$give ? $location_of([lindex $trial $give-1]) : [lindex $points 0]}]
+      set after [expr {$give < [llength $trial] - 1 ? $location_of([lindex $trial $give+1]) : [lindex $points end]}]
+      set joined [scan_distance $before $after]
+      if {$joined > $hop_bound} continue
+      set gain [expr {$joined - [scan_distance $before $spot] - [scan_distance $spot $after] \
+        + [scan_distance $previous $spot] + [scan_distance $spot $next]}]
+      if {$best eq "" || $gain < $best_gain} {
+        set best $give
+        set best_gain $gain
+      }
+    }
+    if {$best eq ""} continue
+    lset order($other) $index [lindex $trial $best]
+    set order($chain) [lreplace $trial $best $best]
+    return 1
+  }
+  return 0
+}
+
+# chain order, with every hop within the bound where a reversal or a relay can do it
 foreach chain $ranked {
   set order($chain) [concat $head($chain) $connector($chain,up) $strip($chain,out) $strip($chain,back) [lreverse $connector($chain,down)]]
+  set reversed($chain) 0
+  set relayed($chain) 0
+}
+foreach chain $ranked {
+  set start 0
+  while {[set hop [scan_long_hop $chain $start]] >= 0} {
+    if {[scan_reverse $chain $hop]} {
+      incr reversed($chain)
+      set start 0
+    } elseif {[scan_relay $chain $hop]} {
+      incr relayed($chain)
+      set start 0
+    } else {
+      set start [expr {$hop + 1}]
+    }
+  }
+}
+foreach chain $ranked {
+  set over 0
+  set points [scan_points $chain]
+  for {set hop 0} {$hop < [llength $points] - 1} {incr hop} {
+    if {[scan_distance [lindex $points $hop] [lindex $points $hop+1]] > $hop_bound} { incr over }
+  }
+  if {$reversed($chain) || $relayed($chain) || $over} {
+    puts [format "scan: chain %d, %d runs reversed, %d flops relayed, %d hops left over %.0f um" \
+      $chain $reversed($chain) $relayed($chain) $over [expr {$hop_bound / double($dbu)}]]
+  }
+}
+
+# no early synchronizer stage at the end of a domain's run
+foreach chain $ranked {
   set last [expr {[llength $order($chain)] - 1}]
   for {set index 0} {$index <= $last} {incr index} {
     set inst [lindex $order($chain) $index]
