@@ -79,6 +79,12 @@ $(1): $(BUILD)/$(1).odb
 endef
 $(foreach i,$(shell seq $(words $(STAGES))),$(eval $(call openroad_stage,$(word $(i),$(STAGES)),$(word $(i),synth $(STAGES)))))
 
+# PLACE_EFFORT=ci selects CI's lighter global placement (flow/scripts/place.tcl).
+# Its stamp names the effort, so that the full flow never builds on it.
+PLACE_EFFORT ?=
+export PLACE_EFFORT
+$(BUILD)/place.inputs: export STAMP_NOTE = $(OPENROAD_VERSION)$(if $(PLACE_EFFORT), placement effort $(PLACE_EFFORT))
+
 # synthesis
 $(BUILD)/synth.inputs: export STAMP_NOTE = $(YOSYS_VERSION), DONT_USE $(DONT_USE)
 $(BUILD)/synth.inputs: export STAMP_FILES = $(RTL_SOURCES) flow/cells/iwb_clock_gate.v flow/config.mk flow/constraints/flow.sdc

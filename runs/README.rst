@@ -32,9 +32,12 @@ loads on a 4.2 ns buffer chain. place-2 bounded it by the shift mode's budget.
 place-3 was the flow of the trial netlist; a CI run on a clean clone of commit
 3f8e768 reproduced it exactly (WNS -17.35 ps, TNS -139.18 ps, worst hold
 +11.74 ps). place-4 is the frozen netlist with its chains stitched after global
-placement and the scan ports at 590 ps; it is the placement that CI reruns at
-every landing, and a CI run on a clean clone of commit 5e2c836 reproduced it
-exactly (WNS -30.86 ps, TNS -1,021.56 ps, worst hold -4.43 ps). Why its
+placement and the scan ports at 590 ps, and a CI run on a clean clone of
+commit 5e2c836 reproduced it exactly (WNS -30.86 ps, TNS -1,021.56 ps, worst
+hold -4.43 ps). CI now places without the timing-driven reweights
+(``PLACE_EFFORT=ci``), which gave WNS -530.4 ps, TNS -166.0 ns and a routing
+overflow of 320.5 on the same scan database, in 6.2 minutes instead of about
+25, so its slack is not a figure of the flow. Why its
 placement slack is 13 ps below place-3's has not been traced; the clock tree
 stage's repair takes it to +10.1 ps. Area is the design area with macros; the
 synthesis row gives standard cells alone. cts-1 to signoff-1 are one run,

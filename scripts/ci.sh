@@ -38,7 +38,7 @@ status=0
 wait "$tests" || status=$?
 count signoff-tests "$status" "$tests_started"
 
-step flow make place THREADS="$threads"
+step flow make place THREADS="$threads" PLACE_EFFORT=ci
 
 # The goals run (bench, placement check and goals) goes beside the checks
 # of the placed database and their planted bad cases, half the threads each.

@@ -8,7 +8,14 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${mi
 # Constraints must reach every endpoint before anything is timed
 stop_unconstrained
 
-global_placement -timing_driven -routability_driven -density 0.60
+# CI (PLACE_EFFORT=ci) places without the timing-driven reweights, since each
+# of them runs repair_design and then rebuffers every net, 10 to 15 minutes
+# here, and CI judges no slack. The full flow keeps them.
+if {[info exists ::env(PLACE_EFFORT)] && $::env(PLACE_EFFORT) eq "ci"} {
+  global_placement -routability_driven -density 0.60
+} else {
+  global_placement -timing_driven -routability_driven -density 0.60
+}
 
 # scan chains by location, before the port buffers and legalization
 source flow/scripts/stitch.tcl
