@@ -2,7 +2,10 @@
 # The checks of every landing, each counted; make ci runs this from the project's root
 set -u
 
-threads=${THREADS:-8}
+# CI has the machine to itself and keeps one of its 15 cores back
+threads=${THREADS:-14}
+# CI's lighter placement, for every make below, so that the checks find it current
+export PLACE_EFFORT=ci
 passed=0
 failed=0
 mkdir -p build/ci
@@ -38,23 +41,31 @@ status=0
 wait "$tests" || status=$?
 count signoff-tests "$status" "$tests_started"
 
-step flow make place THREADS="$threads" PLACE_EFFORT=ci
+step flow make place THREADS="$threads"
 
-# The goals run (bench, placement check and goals) goes beside the checks
-# of the placed database and their planted bad cases, half the threads each.
-half=$((threads / 2))
+# The early sign-off run (nine timing sessions) and the goals run (bench,
+# placement check and goals) go beside the checks of the placed database and
+# their planted bad cases. The early run takes half the threads, the others a
+# quarter each.
+quarter=$(( threads / 4 > 0 ? threads / 4 : 1 ))
+early_threads=$(( threads - 2 * quarter > 0 ? threads - 2 * quarter : 1 ))
 if [ -f build/pd/place.odb ]; then
-  echo "=== signoff-goals, beside the checks"
-  goals_started=$SECONDS
-  make signoff-goals THREADS="$half" > build/ci/signoff-goals.log 2>&1 &
+  echo "=== early and signoff-goals, beside the checks"
+  placed_started=$SECONDS
+  make early THREADS="$early_threads" > build/ci/early.log 2>&1 &
+  early=$!
+  make signoff-goals THREADS="$quarter" > build/ci/signoff-goals.log 2>&1 &
   goals=$!
-  for check in early check-floorplan vt-share check-scan \
+  for check in check-floorplan vt-share check-scan \
                check-floorplan-bad flow-stops-bad check-scan-bad vt-share-bad tap-status-bad; do
-    step "$check" make "$check" THREADS="$half"
+    step "$check" make "$check" THREADS="$quarter"
   done
   status=0
+  wait "$early" || status=$?
+  count early "$status" "$placed_started"
+  status=0
   wait "$goals" || status=$?
-  count signoff-goals "$status" "$goals_started"
+  count signoff-goals "$status" "$placed_started"
 else
   failed=$((failed + 1))
   echo "FAIL placed checks: the flow left no build/pd/place.odb"
