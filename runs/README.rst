@@ -26,6 +26,10 @@ cts-2     clock tree    +10.4    0        +8.2      \-       \-    15,640     \-
 grt-1     global route  +10.3    0        +1.7      0        \-    15,552     \-     first-signoff.rst
 route-1   detail route  \-       \-       \-        \-       308   \-         \-     first-signoff.rst
 signoff-1 sign-off      -45.2    -1,684   -2.0      \-       3,285 15,400     83,807 first-signoff.rst
+synth-2   synthesis     \-       \-       \-        \-       \-    9,408      73,854 second-run.rst
+place-5   placement     -20.9    -224.4   -0.4      184.7    \-    14,780     \-     second-run.rst
+cts-3     clock tree    +10.3    0        +7.5      \-       \-    15,507     \-     second-run.rst
+grt-2     global route  \-       \-       \-        746      \-    \-         \-     second-run.rst
 ========= ============= ======== ======== ========= ======== ===== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -38,8 +42,11 @@ commit 5e2c836 reproduced it exactly (WNS -30.86 ps, TNS -1,021.56 ps, worst
 hold -4.43 ps). CI now places without the timing-driven reweights
 (``PLACE_EFFORT=ci``), which gave WNS -530.4 ps, TNS -166.0 ns and a routing
 overflow of 320.5 on the same scan database, in 6.2 minutes instead of about
-25, so its slack is not a figure of the flow. Why its
-placement slack is 13 ps below place-3's has not been traced; the clock tree
+25, so its slack is not a figure of the flow. Why place-4's
+slack is 13 ps below place-3's has not been traced; the clock tree
 stage's repair takes it to +10.1 ps. Area is the design area with macros; the
 synthesis row gives standard cells alone. cts-1 to signoff-1 are one run,
 recorded in first-signoff.rst, and signoff-1's figures are in signoff.csv.
+synth-2 to grt-2 are one run of the RTL after the scheduler and TAP changes
+with the closure fixes, from an empty build folder. Its first global route
+ended in overflow (second-run.rst), so it has no sign-off row.

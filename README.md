@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 ## RTL freeze
 
-The RTL is frozen at commit faeae22. Its synthesis gives 9,207.5 um2 of standard cells and 3,745.3 um2 of macros, and at 48% utilization and 4:1 the outline is a core of 331.56 x 81.27 um (26,946 um2) inside a die of 333.72 x 83.43 um (27,843 um2), as derived in runs/first-signoff.rst. The flow holds this outline (`core_area_um2` in flow/settings.tcl). A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit faeae22. Its synthesis gives 9,207.5 um2 of standard cells and 3,745.3 um2 of macros, and at 48% utilization and 4:1 the outline is a core of 331.56 x 81.27 um (26,946 um2) inside a die of 333.72 x 83.43 um (27,843 um2), as derived in runs/first-signoff.rst. The flow holds this outline (`core_area_um2` in flow/settings.tcl), and the die-area goal of the limits holds it in CI. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. Two followed run signoff-1: the scheduler's epoch pick (2569f66, the run's worst setup path, runs/setup.rst) and the TAP's BIST status capture through a synchronized done (b612078, review case T1, runs/crossings.rst). With them synthesis gives 9,408 um2 of standard cells in the same outline.
 
 ## Targets and results
 
@@ -37,13 +37,15 @@ The figures are from run signoff-1 (`make signoff` on the routed block, runs/fir
 | Ingress throughput | at least 54.4 GB/s | 54.42 GB/s | bench run test=workload |
 | Egress throughput | at least 54.4 GB/s | 54.42 GB/s | bench run test=workload |
 | Idle latency | at most 10 cycles | 8 cycles | bench run test=latency |
-| Power | on the workload run at 1.176 ns, activity on at least 95% of pins | 132.2 mW at TT, 100% of pins annotated; 94.5 mW of it in the register files' Liberty power | signoff-1 |
+| Power | on the workload run at 1.176 ns, activity on at least 95% of pins | 132.2 mW at TT, 100% of pins annotated, with 2 mW a macro added on the register files' Liberty power; 104.2 mW from the same run's instance power without that addition, which the configuration no longer makes (runs/power-grid.rst) | signoff-1 |
 
 Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` and, on the placed database, `--only lock,design,bench,placement,goals`, so that the die area goal has its figure. On the RTL after the scheduler and TAP changes that followed run signoff-1, the first of these passes with 26 of 30 and 19 of 20 mutants caught and 97.1% of lines and 96.0% of branches covered.
 
 ## Status
 
-The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. In run signoff-1, 20 of the tool's checks pass, among them equivalence of the final netlist to the synthesized one, every bench run on both netlists, traced LVS, power and the constraints, and 8 fail. The misses, with their figures and causes, are in signoff/pending and runs/first-signoff.rst. In order: scan stitching that changes domain at a synchronizer's first stage; insertion delay on hclk and tck to match clk for shift hold; an unbuffered trst_n; M4 pin access at the west edge; the power grid's V8 arrays and IR drop; clk skew; and the scheduler's epoch path at SS.
+The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. It is not signed off. In run signoff-1, 20 of the tool's checks pass, among them equivalence of the final netlist to the synthesized one, every bench run on both netlists, traced LVS, power and the constraints, and 8 fail. The misses, with their figures and causes, are in signoff/pending and runs/first-signoff.rst.
+
+Each class of those misses now has a fix in the flow or the RTL, with its record in runs/: setup (setup.rst, timing-correlation.rst), the clock trees and shift hold (clock-tree.rst, second-run.rst), the power grid and IR drop (power-grid.rst), pins, tie cells and the TAP reset (pins-and-electrical.rst), crossings (crossings.rst), the reset X check (reset-x.rst) and the ECO on the routed database (second-run.rst). None of them has been judged by a sign-off run yet. The run of the changed RTL with all of them (second-run.rst) reached global routing, which ended with 746 gcell edges over capacity in a band where the traffic between the data macros and the lookup crosses the macro row, and a second global route with less capacity kept back on M4 to M7 was still running when this was written.
 
 Five mutants survive the bench (`make signoff-ci`, mutants/mutants.csv). Two change only the round-robin order among relaxed entries, which the specification leaves free (`iwb_drain_sched.sv` lines 111 and 233). One removes entry 1 of group 10 (entry 81) from the masked local pick (`iwb_drain_sched.sv` line 98). It is not yet known why the 128-line burst of the latency test, which should pass through that entry right after entry 80, does not catch it. One runs the LFSR read element with March writes to addresses already read, which changes neither the status nor the cycle count. One applies a `CFG` write while a grant is still between the scheduler and the output queue. At the ports that looks the same as a correct design whose request reached the core a few cycles sooner, and the specification does not fix that delay. The bench has no test that catches any of the five.
 
@@ -51,7 +53,11 @@ Known weaknesses:
 
 - The reset X simulation judges the macro enables 1 ps after each change, which holds only while the cell models have no delay (runs/reset-x.rst).
 - The kit's FF SIMPLE_RVT Liberty lacks some arcs of its SS twin (`STA-1111`), so the flow's two-corner sessions warn on them.
-- Scan stitching by placement puts flop-to-flop scan hops across clock leaves. Of the 10,363 hold buffers, 4,696 drive a flop's scan-in pin and 277 a data pin; the rest drive further hold buffers or other cells (counted in build/pd/final.v of signoff-1).
+- Scan stitching by placement put flop-to-flop scan hops across clock leaves: of signoff-1's 10,363 hold buffers, 4,696 drive a flop's scan-in pin. The clock tree stage now re-orders the chains along the built tree's leaves (7,326 leaf changes to 2,386 in the second run) and its hold repair added 4,203 buffers against 9,845, but the remaining changes between leaves are not yet chosen by close arrival.
+- The ECO on the routed database only swaps cells between Vt flavours, so it cannot add delay. A hold miss that needs a buffer after routing has no scripted fix, because a detailed route in a new session reroutes the whole block.
+- A hold search after many setup swaps crashed OpenSTA in one session (an assertion in its edge table, then a crash in `Path::vertex`), so the ECO does hold first and the final stage reads hold in a session of its own.
+- The routing demand of the changed RTL is 17% above signoff-1's, and global routing did not converge with 0.25 of M4 to M7 kept back (second-run.rst).
+- The power grid meets the drop limit only in the flow's own analysis on signoff-1's placement (runs/power-grid.rst); the sign-off ir and drc checks have not judged it.
 - The reset X simulation runs one reset sequence and one PCIe write.
 - The scan shift check takes the chain lengths that the stitcher wrote (scan_chains.txt) as its expectation.
 - The register files have a typical Liberty view only, so their timing at SS and FF and their power are estimates.
