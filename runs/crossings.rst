@@ -1,5 +1,5 @@
 Crossings: scan stitching at synchronizers, and the TAP's BIST status
-====================================================================
+=====================================================================
 
 Scan chain 0 and the synchronizer's first stage
 -----------------------------------------------

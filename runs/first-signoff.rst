@@ -98,7 +98,7 @@ Scan shift (``scan-shift``)      pass: 16 of 16 chains return 806 or 807 bits   
                                  (Icarus, final netlist, 11.5 min)                       chain 5
 Hold buffers                     pass: 10,363 buffers, 755.5 of 11,654.5 um2, 6.48%      fails
 (``check-hold-buffers``)         (under 8%)
-Clock tree (``check-clock-tree``) **fail**: clk skew 94.0 ps at SS, 71.6 ps at FF        fails 3
+Clock (``check-clock-tree``)      **fail**: clk skew 94.0 ps at SS, 71.6 ps at FF        fails 3
                                  (limit 60); insertion 376.0 and 233.2 ps (limit 450);   a corner
                                  hclk and tck skew under 3 ps, insertion under 80 ps
 Reset X (``xprop``)              **fail**: register-file read and write enables unknown  fails

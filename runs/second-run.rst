@@ -4,8 +4,8 @@ Second run: the closure fixes up to global routing
 This run took the RTL after the scheduler and TAP changes, and every flow fix
 of the closure work, from an empty build folder (``make place`` then
 ``make gds`` at 8 threads, build folder ``/var/cache/punakha-run2``). It reached
-global routing, which ended in overflow, and a second global route with less
-capacity kept back was still running when this record was written. No
+global routing, which ended in overflow. A second global route with less
+capacity kept back on M4 to M7 converged, and the run went on from there. No
 detailed route, extraction or sign-off run of this RTL exists yet, so no
 sign-off figure below is new. Commits: the flow at 2c9bc41 (the global-route
 adjustment); the earlier stages ran from ddd4768.
@@ -35,9 +35,26 @@ Clock tree hold buffers       9,845               4,203
 Tree stage WNS / hold         +10.1 / +7.8 ps     +10.3 / +7.5 ps
 Shift hold before repair      -190 ps (sign-off)  -53.2 ps
 Shift hold after cts_shift    \-                  +9.4 ps (97 buffers)
-Global route overflow         0                   746 (M6 467, M4 168, M2 107)
-Global route demand           34.2%               40.5%
+Global route overflow         0                   746, then 0 at 0.15 on M4-M7
+Global route demand           34.2%               40.5%, then 35.3%
 ============================= =================== ============================
+
+The project's own checks on the database after the shift repair, with
+placement parasitics (``scripts/check_clock_tree.tcl``, one corner a session,
+and ``scripts/check_scan.tcl``)::
+
+  PASS clk_skew: SS 31.0 ps, limit 60
+  PASS clk_insertion: SS 400.5 ps, limit 450
+  PASS clk_skew: FF 38.0 ps, limit 60
+  PASS hclk_skew: SS 2.3 ps, limit 100
+  PASS tck_skew: SS 1.7 ps, limit 100
+  PASS hops: longest 25.70 um
+  PASS sync_change: none of 2 domain changes follows one of 5 early synchronizer stages
+
+signoff-1 read 94.0 ps of clk skew at SS on its routed database. The
+insertion of 400.5 ps leaves 49.5 ps to the specification's 450 ps before
+routing, and the routed figure is not measured yet. hclk arrives at 407.6 to
+409.9 ps and tck at 393.9 to 395.6 ps at SS, against clk's 369.5 to 400.5 ps.
 
 Global routing
 --------------
@@ -65,8 +82,14 @@ test that laid the new mesh over signoff-1's tree database, which was placed
 for the old mesh, did not converge in 50 iterations either.
 
 ``flow/scripts/grt.tcl`` now keeps back 0.15 of M4 to M7 instead of 0.25. The
-second global route with that setting was at extra iteration 28 of 50 when
-this record was written.
+second global route with that setting converged after 28 extra iterations::
+
+  M4              716353        332582           46.43%             0 /  0 /  0
+  M6              563702        230078           40.82%             0 /  0 /  0
+  Total          3825023       1350358           35.30%             0 /  0 /  0
+
+Before the stage's repair it read WNS -37.9 ps and worst hold -1.25 ps at SS
+with the fitted layer RC.
 
 ECO stage
 ---------
