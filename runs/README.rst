@@ -30,6 +30,7 @@ synth-2   synthesis     \-       \-       \-        \-       \-    9,408      73
 place-5   placement     -20.9    -224.4   -0.4      184.7    \-    14,780     \-     second-run.rst
 cts-3     clock tree    +10.3    0        +7.5      \-       \-    15,507     \-     second-run.rst
 grt-2     global route  \-       \-       \-        746      \-    \-         \-     second-run.rst
+grt-3     global route  +38.0    0        +10.0     0        \-    15,547     \-     second-run.rst
 ========= ============= ======== ======== ========= ======== ===== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -47,6 +48,8 @@ slack is 13 ps below place-3's has not been traced; the clock tree
 stage's repair takes it to +10.1 ps. Area is the design area with macros; the
 synthesis row gives standard cells alone. cts-1 to signoff-1 are one run,
 recorded in first-signoff.rst, and signoff-1's figures are in signoff.csv.
-synth-2 to grt-2 are one run of the RTL after the scheduler and TAP changes
+synth-2 to grt-3 are one run of the RTL after the scheduler and TAP changes
 with the closure fixes, from an empty build folder. Its first global route
-ended in overflow (second-run.rst), so it has no sign-off row.
+ended in overflow, and grt-3 is the same stage with 0.15 kept back on M4 to M7
+(second-run.rst). Its detailed route had not ended when this table was
+written, so it has no sign-off row.

@@ -89,7 +89,10 @@ second global route with that setting converged after 28 extra iterations::
   Total          3825023       1350358           35.30%             0 /  0 /  0
 
 Before the stage's repair it read WNS -37.9 ps and worst hold -1.25 ps at SS
-with the fitted layer RC.
+with the fitted layer RC. The repair to the 40 ps setup margin resized 237
+cells and added 65 buffers (55 more came from repair_design), and hold repair
+added 177 buffers. The stage ended at WNS +38.0 ps and worst hold +10.0 ps,
+with 15,547 um2 of design area (58%). Detailed routing started at 08:12.
 
 ECO stage
 ---------
