@@ -45,7 +45,7 @@ Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,d
 
 The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. It is not signed off. In run signoff-1, 20 of the tool's checks pass, among them equivalence of the final netlist to the synthesized one, every bench run on both netlists, traced LVS, power and the constraints, and 8 fail. The misses, with their figures and causes, are in signoff/pending and runs/first-signoff.rst.
 
-Each class of those misses now has a fix in the flow or the RTL, with its record in runs/: setup (setup.rst, timing-correlation.rst), the clock trees and shift hold (clock-tree.rst, second-run.rst), the power grid and IR drop (power-grid.rst), pins, tie cells and the TAP reset (pins-and-electrical.rst), crossings (crossings.rst), the reset X check (reset-x.rst) and the ECO on the routed database (second-run.rst). None of them has been judged by a sign-off run yet. The run of the changed RTL with all of them (second-run.rst) reached global routing, which ended with 746 gcell edges over capacity in a band where the traffic between the data macros and the lookup crosses the macro row, and a second global route with less capacity kept back on M4 to M7 was still running when this was written.
+Each class of those misses now has a fix in the flow or the RTL, with its record in runs/: setup (setup.rst, timing-correlation.rst), the clock trees and shift hold (clock-tree.rst, second-run.rst), the power grid and IR drop (power-grid.rst), pins, tie cells and the TAP reset (pins-and-electrical.rst), crossings (crossings.rst), the reset X check (reset-x.rst) and the ECO on the routed database (second-run.rst). None of them has been judged by a sign-off run yet. The run of the changed RTL with all of them (second-run.rst) reached global routing, which ended with 746 gcell edges over capacity in a band where the traffic between the data macros and the lookup crosses the macro row, and a second global route with 0.15 kept back on M4 to M7 instead of 0.25 converged with no overflow, at WNS +38.0 ps and hold +10.0 ps after the stage's repair. Its detailed route had not ended when this was written.
 
 Five mutants survive the bench (`make signoff-ci`, mutants/mutants.csv). Two change only the round-robin order among relaxed entries, which the specification leaves free (`iwb_drain_sched.sv` lines 111 and 233). One removes entry 1 of group 10 (entry 81) from the masked local pick (`iwb_drain_sched.sv` line 98). It is not yet known why the 128-line burst of the latency test, which should pass through that entry right after entry 80, does not catch it. One runs the LFSR read element with March writes to addresses already read, which changes neither the status nor the cycle count. One applies a `CFG` write while a grant is still between the scheduler and the output queue. At the ports that looks the same as a correct design whose request reached the core a few cycles sooner, and the specification does not fix that delay. The bench has no test that catches any of the five.
 
