@@ -111,10 +111,14 @@ Figure                before the ECO after 956 swaps
 Setup WNS, SS         -45.15 ps      +3.50 ps
 Setup TNS, SS         -1,683.5 ps    0
 Hold paths under 3 ps 23             3
+Worst hold, SS and FF -2.66 ps       +1.67 ps
+SLVT share            4.2%           4.5%
 ===================== ============== ===============
 
-The hold figure after the ECO is read in the final stage's session, since a
-hold search after setup swaps crashed the timer in the same session.
+Hold after the ECO was read in a session of its own on the ECO's database
+and SPEF, as the final stage reads it, since a hold search after setup swaps
+crashed the timer in the same session. The SLVT share is from
+``scripts/vt_share.tcl`` on that database.
 
 Not run
 -------
