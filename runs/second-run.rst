@@ -93,6 +93,9 @@ with the fitted layer RC. The repair to the 40 ps setup margin resized 237
 cells and added 65 buffers (55 more came from repair_design), and hold repair
 added 177 buffers. The stage ended at WNS +38.0 ps and worst hold +10.0 ps,
 with 15,547 um2 of design area (58%). Detailed routing started at 08:12.
+Its first pass ended with 36,658 markers after about 28 minutes, against
+24,475 in about 18 minutes for signoff-1, which fits the higher demand. The
+router was in its second pass when this record was written.
 
 ECO stage
 ---------
