@@ -247,6 +247,20 @@ scan-shift: $(BUILD)/final.odb
 scan-shift-bad: $(BUILD)/final.odb
 	bash tests/cases/scan_broken.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan-shift-broken
 
+# Tables and picture of the integration notes. The scan table traces every
+# chain in the final netlist, and its planted case swaps two flops of a chain.
+.PHONY: scan-table scan-table-bad pin-map
+scan-table: $(BUILD)/final.odb
+	$(PYTHON_EXE) scripts/scan_table.py $(BUILD)/scan_chains.txt $(BUILD)/final.v doc/scan_chains.inc
+
+scan-table-bad: $(BUILD)/final.odb
+	bash tests/cases/scan_table_bad.sh $(BUILD)/scan_chains.txt $(BUILD)/final.v $(BUILD)/scan-table-bad
+
+pin-map: $(BUILD)/floorplan.odb
+	mkdir -p $(BUILD)/pin-map
+	PLACED=$(BUILD)/floorplan.odb DUMP=$(BUILD)/pin-map/pins.txt $(OPENROAD) scripts/pin_dump.tcl > $(BUILD)/pin-map/dump.log
+	$(PYTHON_EXE) scripts/pin_map.py $(BUILD)/pin-map/pins.txt doc/images/pin_map.png
+
 # the floorplan and Vt checks again on the final database
 check-floorplan-final: $(BUILD)/final.odb
 	PLACED=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
