@@ -728,11 +728,11 @@ cells. Of the 12,501 flops, all but the three of the reset synchronizer go into
 the chains, which gives chains of about 780 flops. Hold buffers must stay under
 8% of the cell area, about 730 um2.
 
-The lookup keeps four ways. The specification fixes 14 macros, and the ways
-account for only part of the lookup unit's 18,500 cells, which also hold the
-line queue, the set forwarding and the way-valid flops (see the per-unit table
-in ``runs/first-synthesis.rst``). Two ways would therefore not bring the block
-near 50,000 cells.
+The lookup keeps four ways, and the block its 14 macros, which the scope
+names. A synthesis of the current RTL with two ways gives 70,545 cells against
+73,854 with four, 4.5% fewer (``runs/two-way-trial.rst``), so the way count
+does not bring the block near 50,000 cells. The planned size is corrected to
+the measured one, 73,854 synthesized cells with four ways.
 
 Protocol models
 ---------------
