@@ -14,8 +14,8 @@ Outline and pins
 .. image:: images/pin_map.png
    :width: 100%
 
-The picture was drawn by ``make pin-map`` (``scripts/pin_dump.tcl`` and
-``scripts/pin_map.py``) from the floorplan database of run signoff-1. Pins
+The picture was drawn by ``scripts/pin_dump.tcl`` and ``scripts/pin_map.py``,
+the steps of ``make pin-map``, from the floorplan database of run signoff-1. Pins
 are drawn as 3 um ticks so that they show at this scale. Pin places and the
 outline are the same today. Since that run each pin has become one track
 wide along its layer, 0.024 by 0.5 um on M5 at the north and south edges and
