@@ -298,6 +298,17 @@ module punakha_iwb_tb;
   bit              cfg_pending;
   longint unsigned cfg_switch_cycle;
 
+  // The request of a CFG write is raised no earlier than the hclk edge that
+  // takes its data, passes two core flops and then sets the hold register,
+  // so the hold rises no earlier than the third core edge after that hclk
+  // edge. A grant registered up to the edge after the hold rises still goes
+  // out under the old setting, and its AW is first seen three edges after
+  // the grant. An AW seen up to seven core edges after the data edge must
+  // therefore carry the old setting.
+  localparam int unsigned CFG_OLD_EDGES = 7;
+  bit              cfg_data_edge_due;
+  longint unsigned cfg_old_until;
+
   // throughput window
   longint unsigned window_start;
   longint unsigned window_end;
@@ -324,6 +335,9 @@ module punakha_iwb_tb;
     seen = {axi_awprot, axi_awcache, axi_awid};
     if (seen == cfg_in_force) return;
     if (cfg_pending && seen == cfg_next) begin
+      if (cfg_data_edge_due || core_cycle <= cfg_old_until)
+        bench_error($sformatf("new CFG %h on an AW seen at edge %0d, whose line was granted before the CFG write could hold the scheduler (old setting due up to edge %0d)",
+                              cfg_next, core_cycle, cfg_old_until));
       if (outstanding() != 0)
         bench_error($sformatf("new CFG %h on AW while %0d issued writes wait for address, data or response",
                               cfg_next, outstanding()));
@@ -617,6 +631,10 @@ module punakha_iwb_tb;
     ahb_hwdata_drive = write ? wdata : 32'(stimulus.next());
     waited = 0;
     @(posedge hclk);
+    if (cfg_data_edge_due) begin
+      cfg_old_until = core_cycle + CFG_OLD_EDGES;
+      cfg_data_edge_due = 0;
+    end
     while (ahb_hready !== 1'b1) begin
       if (!ahb_hresetn) return;
       waited++;
@@ -652,7 +670,9 @@ module punakha_iwb_tb;
   task automatic cfg_write(input logic [31:0] value);
     cfg_next = value[10:0];
     cfg_pending = (value[10:0] != cfg_in_force);
+    cfg_data_edge_due = cfg_pending;
     ahb_write(REG_CFG, value);
+    cfg_data_edge_due = 0;
     if (cfg_pending) begin
       cfg_in_force = cfg_next;
       cfg_pending = 0;
@@ -2423,6 +2443,8 @@ module punakha_iwb_tb;
     cfg_next = CFG_RESET[10:0];
     cfg_pending = 0;
     cfg_switch_cycle = 0;
+    cfg_data_edge_due = 0;
+    cfg_old_until = 0;
     window_start = 0;
     window_end = 0;
     window_lines_in = 0;
