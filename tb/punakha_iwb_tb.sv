@@ -317,6 +317,13 @@ module punakha_iwb_tb;
   realtime         window_start_time;
   realtime         window_end_time;
 
+  // a metered port lets one handshake through for each token
+  bit              fabric_metered;
+  int unsigned     aw_tokens;
+  int unsigned     w_tokens;
+  bit              record_aw;
+  logic [41:0]     aw_lines[$];
+
   function automatic int unsigned outstanding();
     return aw_waiting_ids.size() + w_unpaired + responses.size();
   endfunction
@@ -391,8 +398,11 @@ module punakha_iwb_tb;
     if (axi_awvalid && axi_awready) begin
       aw_waiting_ids.push_back(axi_awid);
       aw_handshakes++;
+      if (record_aw) aw_lines.push_back(axi_awaddr[47:6]);
+      if (aw_tokens != 0) aw_tokens--;
     end
     if (axi_wvalid && axi_wready) begin
+      if (w_tokens != 0) w_tokens--;
       w_unpaired++;
       w_handshakes++;
       if (core_cycle > window_start && core_cycle <= window_end) window_lines_out++;
@@ -424,6 +434,10 @@ module punakha_iwb_tb;
 
     awready_drive = !aw_hold && fabric_below(100) >= aw_stall_pct;
     wready_drive = !w_hold && fabric_below(100) >= w_stall_pct;
+    if (fabric_metered) begin
+      awready_drive = aw_tokens != 0;
+      wready_drive = w_tokens != 0;
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1301,6 +1315,9 @@ module punakha_iwb_tb;
     logic [5:0]      index;
 
     wait_clk(20);
+    phase_second_slot(10);
+    phase_second_slot(3);
+    phase_second_slot(14);
     for (int round = 0; round < 6; round++) begin
       fabric_fast();
       b_delay_min = (round % 3 == 2) ? 10 : 0;
@@ -1334,8 +1351,155 @@ module punakha_iwb_tb;
       wait_sent();
       wait_idle(4000, "full store");
     end
+    phase_round_robin(300);
     fabric_fast();
     wait_idle(2000, "store full");
+  endtask
+
+  // Entry 8g+1 as the lowest eligible entry of group g at the group's first
+  // pick. With the output held, entries 0 to 8g-1 take new lines, a strict
+  // write to the line of entry 8g-1 takes entry 8g behind it (a strict write
+  // never merges into a relaxed entry), and a new line takes entry 8g+1. On
+  // the release the round robin comes to group g before it grants entry
+  // 8g-1, so entry 8g is not yet a head there, and it must still leave after
+  // entry 8g-1. The group's entry mask must not hold slot 1, which holds
+  // after reset and after a round in which all eight entries left in order.
+  task automatic phase_second_slot(input int unsigned group);
+    logic [41:0] line;
+    logic [41:0] shared;
+    fabric_fast();
+    wait_idle(4000, "before the second-slot case");
+    aw_hold = 1;
+    w_hold = 1;
+    for (int i = 0; i < int'(8 * group); i++) begin
+      line = iwb_stimulus::line_in_set(6'(i % 64), stimulus.random_line());
+      stimulus.queue_line(line, 1, 16'hE100, 0);
+      shared = line;
+    end
+    stimulus.queue_write({shared, 6'd0} + 48'd8, 2, 4'hF, 4'hF, 0, 16'hE101, 0);
+    stimulus.queue_line(iwb_stimulus::line_in_set(6'((8 * group + 1) % 64), stimulus.random_line()), 1, 16'hE102, 0);
+    wait_sent();
+    wait_clk(40);
+    aw_hold = 0;
+    w_hold = 0;
+    wait_idle(4000, "second-slot case");
+  endtask
+
+  // Round robin with the store full. The output is metered to one line a
+  // step: its response frees its entry, and the line waiting at the head of
+  // the queue takes that entry, in the same set as the freed line so that no
+  // set fills. The bench therefore knows which line each entry holds (line n
+  // of the fill is entry n) and which entries are eligible at each pick. Four
+  // lines wait in the output queue, so the grant that reaches the port at
+  // step n was picked at step n-4. Round robin over the groups and over the
+  // entries of each group means that no entry is granted twice while another
+  // entry of its group waits eligible, and no group twice while another
+  // group with an eligible entry waits ungranted.
+  task automatic phase_round_robin(input int unsigned steps);
+    logic [41:0] lines[$];
+    int          entry_of[$];
+    int          ready_step[$];
+    bit          granted[$];
+    int          line_number[logic [41:0]];
+    int          holder[128];
+    int          entry_pick[128];
+    int          group_pick[16];
+    int          line;
+    int          entry;
+    int          group;
+    int          pick;
+    int          other;
+    int          errors_before;
+    logic [41:0] address;
+
+    fabric_fast();
+    b_delay_min = 6;
+    b_delay_max = 6;
+    wait_idle(4000, "before the round-robin case");
+    fabric_metered = 1;
+    aw_tokens = 0;
+    w_tokens = 0;
+    aw_lines.delete();
+    record_aw = 1;
+    errors_before = bench_errors;
+    foreach (entry_pick[i]) entry_pick[i] = -1000;
+    foreach (group_pick[i]) group_pick[i] = -1000;
+
+    // 128 lines fill the store and one more waits
+    for (int n = 0; n <= 128; n++) begin
+      address = iwb_stimulus::line_in_set(6'(n % 64), stimulus.random_line());
+      lines.push_back(address);
+      line_number[address] = n;
+      entry_of.push_back(n < 128 ? n : -1);
+      ready_step.push_back(0);
+      granted.push_back(0);
+      if (n < 128) holder[n] = n;
+      stimulus.queue_line(address, 1, 16'hE200, 0);
+    end
+    wait_sent();
+    wait_clk(100);
+
+    for (int step = 0; step < int'(steps); step++) begin
+      aw_tokens = 1;
+      w_tokens = 1;
+      for (int waited = 0; aw_lines.size() <= step && waited < 200; waited++) @(posedge clk);
+      if (aw_lines.size() <= step) begin
+        bench_error($sformatf("round robin: no AXI write at step %0d", step));
+        break;
+      end
+      if (!line_number.exists(aw_lines[step])) begin
+        bench_error($sformatf("round robin: AXI write to line %h, not a line of this case", aw_lines[step]));
+        break;
+      end
+      line = line_number[aw_lines[step]];
+      entry = entry_of[line];
+      group = entry / 8;
+      granted[line] = 1;
+
+      // the first four grants were picked while the store filled, one line at a time
+      pick = step - 4;
+      if (step < 4) begin
+        pick = -1;
+        if (line != step) bench_error($sformatf("round robin: line %0d of the fill left as write %0d", line, step));
+      end
+      for (int slot = 0; slot < 8; slot++) begin
+        other = holder[8 * group + slot];
+        if (8 * group + slot != entry && !granted[other] && ready_step[other] <= entry_pick[entry])
+          bench_error($sformatf("round robin: entry %0d granted at steps %0d and %0d while entry %0d of its group waited eligible",
+                                entry, entry_pick[entry], pick, 8 * group + slot));
+      end
+      for (int g = 0; g < 16; g++) begin
+        if (g == group || group_pick[g] >= group_pick[group]) continue;
+        for (int slot = 0; slot < 8; slot++) begin
+          other = holder[8 * g + slot];
+          if (!granted[other] && ready_step[other] <= group_pick[group])
+            bench_error($sformatf("round robin: group %0d granted at steps %0d and %0d while entry %0d of group %0d waited eligible",
+                                  group, group_pick[group], pick, 8 * g + slot, g));
+        end
+      end
+      entry_pick[entry] = pick;
+      group_pick[group] = pick;
+      if (bench_errors != errors_before) break;
+
+      // the response frees the entry for the waiting line, and one more line waits
+      wait_clk(30);
+      entry_of[128 + step] = entry;
+      ready_step[128 + step] = step + 1;
+      holder[entry] = 128 + step;
+      address = iwb_stimulus::line_in_set(iwb_stimulus::set_of(lines[line]), stimulus.random_line());
+      lines.push_back(address);
+      line_number[address] = 129 + step;
+      entry_of.push_back(-1);
+      ready_step.push_back(0);
+      granted.push_back(0);
+      stimulus.queue_line(address, 1, 16'hE201, 0);
+      wait_clk(10);
+    end
+    $display("INFO round robin with the store full: %0d steps", aw_lines.size());
+    record_aw = 0;
+    fabric_metered = 0;
+    fabric_fast();
+    wait_idle(4000, "round-robin case");
   endtask
 
   // Under a full AXI hold with the output queue full no entry can become
@@ -2445,6 +2609,10 @@ module punakha_iwb_tb;
     cfg_switch_cycle = 0;
     cfg_data_edge_due = 0;
     cfg_old_until = 0;
+    fabric_metered = 0;
+    aw_tokens = 0;
+    w_tokens = 0;
+    record_aw = 0;
     window_start = 0;
     window_end = 0;
     window_lines_in = 0;
