@@ -33,7 +33,7 @@ SHELL := /bin/bash
         check-floorplan-bad grid-deck grid-deck-bad vt-share unit-cells flow-stops-bad xprop xprop-bad vt-share-bad \
         check-hold-buffers check-hold-buffers-bad check-clock-tree check-clock-tree-bad check-floorplan-final \
         vt-share-final signoff-tool signoff check-scan check-scan-final check-scan-bad \
-        scan-shift scan-shift-bad model bench signoff-ci signoff-tests signoff-goals tap-status-bad ci clean FORCE
+        scan-shift scan-shift-bad model bench signoff-ci signoff-tests signoff-goals tap-status-bad bench-planted ci clean FORCE
 
 all: place
 
@@ -288,6 +288,10 @@ signoff-goals: $(BUILD)/place.odb
 # the bench's TAP status sweep, and its planted fault (status captured raw)
 tap-status-bad:
 	THREADS=$(THREADS) bash tests/cases/tap_status_raw.sh build/tap-status-raw
+
+# the bench's checks of the BIST sequence, the CFG hold and the round robin, each against its planted fault
+bench-planted:
+	THREADS=$(THREADS) bash tests/cases/bench_planted.sh build/bench-planted
 
 ci:
 	bash scripts/ci.sh
