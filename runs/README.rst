@@ -53,3 +53,6 @@ with the closure fixes, from an empty build folder. Its first global route
 ended in overflow, and grt-3 is the same stage with 0.15 kept back on M4 to M7
 (second-run.rst). Its detailed route had not ended when this table was
 written, so it has no sign-off row.
+
+The bench's mutant check is not a run of the flow and has no row. Its record
+after the tests for the last survivors is mutants.rst.

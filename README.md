@@ -39,7 +39,7 @@ The figures are from run signoff-1 (`make signoff` on the routed block, runs/fir
 | Idle latency | at most 10 cycles | 8 cycles | bench run test=latency |
 | Power | on the workload run at 1.176 ns, activity on at least 95% of pins | 132.2 mW at TT, 100% of pins annotated, with 2 mW a macro added on the register files' Liberty power; 104.2 mW from the same run's instance power without that addition, which the configuration no longer makes (runs/power-grid.rst) | signoff-1 |
 
-Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` and, on the placed database, `--only lock,design,bench,placement,goals`, so that the die area goal has its figure. On the RTL after the scheduler and TAP changes that followed run signoff-1, the first of these passes with 26 of 30 and 19 of 20 mutants caught and 97.1% of lines and 96.0% of branches covered.
+Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` and, on the placed database, `--only lock,design,bench,placement,goals`, so that the die area goal has its figure. On the RTL after the scheduler and TAP changes that followed run signoff-1, the first of these passes with 30 of 30 and 20 of 20 mutants caught and 97.1% of lines and 96.0% of branches covered (runs/mutants.rst).
 
 ## Status
 
@@ -47,7 +47,7 @@ The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M
 
 Each class of those misses now has a fix in the flow or the RTL, with its record in runs/: setup (setup.rst, timing-correlation.rst), the clock trees and shift hold (clock-tree.rst, second-run.rst), the power grid and IR drop (power-grid.rst), pins, tie cells and the TAP reset (pins-and-electrical.rst), crossings (crossings.rst), the reset X check (reset-x.rst) and the ECO on the routed database (second-run.rst). None of them has been judged by a sign-off run yet. The run of the changed RTL with all of them (second-run.rst) reached global routing, which ended with 746 gcell edges over capacity in a band where the traffic between the data macros and the lookup crosses the macro row, and a second global route with 0.15 kept back on M4 to M7 instead of 0.25 converged with no overflow, at WNS +38.0 ps and hold +10.0 ps after the stage's repair. Its detailed route had not ended when this was written.
 
-Five mutants survive the bench (`make signoff-ci`, mutants/mutants.csv). Two change only the round-robin order among relaxed entries, which the specification leaves free (`iwb_drain_sched.sv` lines 111 and 233). One removes entry 1 of group 10 (entry 81) from the masked local pick (`iwb_drain_sched.sv` line 98). It is not yet known why the 128-line burst of the latency test, which should pass through that entry right after entry 80, does not catch it. One runs the LFSR read element with March writes to addresses already read, which changes neither the status nor the cycle count. One applies a `CFG` write while a grant is still between the scheduler and the output queue. At the ports that looks the same as a correct design whose request reached the core a few cycles sooner, and the specification does not fix that delay. The bench has no test that catches any of the five.
+Every mutant of the default draw is caught (`make signoff-tests`, runs/mutants.rst). The five that survived before each broke a property that the specification fixes, and each now has a test. The register-file models follow every BIST run at their pins, so the LFSR read element may not write. test=store_full offers entry 81 as the only eligible entry of its group, and holds a metered full-store churn to the scheduler's round robin over groups and over the entries of each group. test=registers requires the old `CFG` setting on every AW seen within seven core edges of the write's data edge, since those lines were granted before the hold could rise. The 128-line burst of test=latency had missed entry 81 because each of its entries is granted alone, so entry 81 always came through the masked pick, and the mutant sat in the unmasked one. `make bench-planted` plants a fault for each new check and sees its run fail. Another draw (`--seed 2`) catches 25 of 30, below the bar of 26, and 15 of 20 in control logic, and its survivors are not yet analysed.
 
 Known weaknesses:
 
@@ -59,6 +59,8 @@ Known weaknesses:
 - The routing demand of the changed RTL is 17% above signoff-1's, and global routing did not converge with 0.25 of M4 to M7 kept back (second-run.rst).
 - The power grid meets the drop limit only in the flow's own analysis on signoff-1's placement (runs/power-grid.rst); the sign-off ir and drc checks have not judged it.
 - The reset X simulation runs one reset sequence and one PCIe write.
+- The BIST monitor in the register-file models recognizes a run by its first element and cannot report to the bench, so a run that it does not recognize passes unchecked (runs/mutants.rst).
+- The round-robin case of test=store_full infers entry numbers from the allocation of the lowest free entry, so it must follow any change to that rule.
 - The scan shift check takes the chain lengths that the stitcher wrote (scan_chains.txt) as its expectation.
 - The register files have a typical Liberty view only, so their timing at SS and FF and their power are estimates.
 
@@ -74,6 +76,7 @@ A dry run of `.ci/run` on a clean clone of a75a72a, with an empty HOME and 7 thr
 |---|---|
 | `make ci` | The tests that CI runs on every landing |
 | `make model` | The protocol models, outside CI |
+| `make bench-planted` | The bench's BIST pin monitor, `CFG` hold and round-robin checks against their planted faults, outside CI |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching into build/pd |
 | `make gds` | Every stage on to the clock tree, global and detailed routing, fill, extraction and GDS |
 | `make adopt` | Stamps the outputs present in a build folder made without stamps, as built from the current inputs |
