@@ -292,5 +292,73 @@ tap-status-bad:
 ci:
 	bash scripts/ci.sh
 
+# Hand-off views of the routed block, in build/views. They read the final
+# database and the sign-off parasitics by absolute path, which no rule of the
+# flow names, so that make never reruns a stage for them: make gds and make
+# signoff build those.
+VIEWS       := $(dir $(BUILD))views
+VIEWS_WORK  := $(BUILD)/logs/views
+FINAL       := $(abspath $(BUILD))/final
+SIGNOFF_OUT ?= build/signoff/punakha_iwb
+PARASITICS  := $(abspath $(SIGNOFF_OUT))/parasitics
+CORNERS     := SS TT FF
+VIEW_MODES   = $(shell $(PYTHON_EXE) scripts/signoff_config.py $(CONFIG) modes)
+VIEW_SOURCES = $(FINAL).odb scripts/kit_liberty.tcl
+
+VIEW_FILES = $(VIEWS)/punakha_iwb.gds $(VIEWS)/punakha_iwb.lef $(VIEWS)/punakha_iwb.v $(VIEWS)/punakha_iwb_physical.v \
+             $(foreach corner,$(CORNERS),$(VIEWS)/punakha_iwb_$(corner).lib $(VIEWS)/punakha_iwb_$(corner).spef) \
+             $(foreach mode,$(VIEW_MODES),$(VIEWS)/punakha_iwb_$(firstword $(subst :, ,$(mode))).sdc)
+
+VIEW_RUN = $(OPENROAD) scripts/$(1).tcl > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -20 $(VIEWS_WORK)/$(2).log; exit 1; }
+
+.PHONY: views check-views check-views-bad
+
+views: $(VIEW_FILES)
+	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
+	@echo "views: $(VIEWS) from $(FINAL).odb"
+
+# The flow streams no metal fill (the kit has no fill rules), so the GDS is
+# the flow's own, with its filler and decap cells
+$(VIEWS)/punakha_iwb.gds: $(FINAL).gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/punakha_iwb.lef $(VIEWS)/punakha_iwb.v $(VIEWS)/punakha_iwb_physical.v &: $(VIEW_SOURCES) \
+    scripts/views_layout.tcl scripts/signoff_config.py $(CONFIG)
+	rm -rf $(VIEWS_WORK)/layout && mkdir -p $(VIEWS_WORK)/layout $(VIEWS)
+	VIEWS_DB=$(FINAL).odb VIEWS_DIR=$(VIEWS_WORK)/layout \
+	  VIEWS_SUPPLY="$$($(PYTHON_EXE) scripts/signoff_config.py $(CONFIG) supply)" $(call VIEW_RUN,views_layout,layout)
+	mv $(addprefix $(VIEWS_WORK)/layout/,punakha_iwb.lef punakha_iwb.v punakha_iwb_physical.v) $(VIEWS)/
+
+$(VIEWS)/punakha_iwb_%.spef: $(PARASITICS)/%.spef
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Each model in a session of its own, with only its corner loaded
+$(VIEWS)/punakha_iwb_%.lib: $(VIEW_SOURCES) $(PARASITICS)/%.spef $(VIEWS)/punakha_iwb_func.sdc scripts/views_liberty.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_CORNER=$* VIEWS_DB=$(FINAL).odb VIEWS_SPEF=$(PARASITICS)/$*.spef VIEWS_SDC=$(VIEWS)/punakha_iwb_func.sdc \
+	  VIEWS_WORK=$(VIEWS_WORK) VIEWS_OUT=$@.part $(call VIEW_RUN,views_liberty,liberty_$*)
+	mv $@.part $@
+
+# The SDC of each mode that the sign-off configuration names
+define view_sdc
+$(VIEWS)/punakha_iwb_$(1).sdc: $(VIEW_SOURCES) $(foreach corner,$(CORNERS),$(PARASITICS)/$(corner).spef) $(2) \
+    $(sort $(wildcard flow/constraints/*.tcl)) /opt/signoff/sdc.tcl scripts/views_sdc.tcl
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	VIEWS_MODE=$(1) VIEWS_SDC=$(2) VIEWS_DB=$(FINAL).odb VIEWS_SPEF=$(PARASITICS) VIEWS_OUT=$$@.part \
+	  $$(call VIEW_RUN,views_sdc,sdc_$(1))
+	mv $$@.part $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(firstword $(subst :, ,$(mode))),$(lastword $(subst :, ,$(mode))))))
+
+# read-back of the views against the database and the sign-off run
+check-views: views
+	bash scripts/check_views.sh $(VIEWS) $(FINAL).odb $(SIGNOFF_OUT) $(VIEWS_WORK)/check
+
+# the planted bad views must fail the read-back, each for its own fault
+check-views-bad: views
+	bash tests/cases/views_bad.sh $(VIEWS) $(FINAL).odb $(SIGNOFF_OUT) $(VIEWS_WORK)/check-bad
+
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,25 @@
+# Kit Liberty of one corner, for the views and their read-back
+
+# corner is SS, TT or FF; scene, when given, is the STA corner to load it into.
+# The register files have a typical view only, which every corner takes.
+proc read_kit_liberty {corner {scene ""}} {
+  set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+  set library $flow_home/platforms/asap7/lib/NLDM
+  set into [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      read_liberty {*}$into $library/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+    }
+  }
+  read_liberty {*}$into $library/fakeregfile_64x64.lib
+  read_liberty {*}$into $library/fakeregfile_128x64.lib
+}
+
+proc kit_lefs {} {
+  set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+  set lef $flow_home/platforms/asap7/lef
+  set files [list $lef/asap7_tech_1x_201209.lef]
+  foreach vt {L R SL} { lappend files $lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+  lappend files $lef/fakeregfile_64x64.lef $lef/fakeregfile_128x64.lef
+  return $files
+}
