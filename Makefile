@@ -302,7 +302,7 @@ FINAL       := $(abspath $(BUILD))/final
 SIGNOFF_OUT ?= build/signoff/punakha_iwb
 PARASITICS  := $(abspath $(SIGNOFF_OUT))/parasitics
 CORNERS     := SS TT FF
-VIEW_MODES   = $(shell $(PYTHON_EXE) scripts/signoff_config.py $(CONFIG) modes)
+VIEW_MODES   = $(shell $(PYTHON_EXE) scripts/signoff_config.py $(CONFIG) modes 2>/dev/null)
 VIEW_SOURCES = $(FINAL).odb scripts/kit_liberty.tcl
 
 VIEW_FILES = $(VIEWS)/punakha_iwb.gds $(VIEWS)/punakha_iwb.lef $(VIEWS)/punakha_iwb.v $(VIEWS)/punakha_iwb_physical.v \
@@ -314,6 +314,7 @@ VIEW_RUN = $(OPENROAD) scripts/$(1).tcl > $(VIEWS_WORK)/$(2).log 2>&1 || { tail 
 .PHONY: views check-views check-views-bad
 
 views: $(VIEW_FILES)
+	@test -n "$(VIEW_MODES)" || { echo "views: no timing modes read from $(CONFIG)"; exit 1; }
 	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
 	@echo "views: $(VIEWS) from $(FINAL).odb"
 
