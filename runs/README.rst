@@ -26,7 +26,7 @@ cts-2     clock tree    +10.4    0        +8.2      \-       \-    15,640     \-
 grt-1     global route  +10.3    0        +1.7      0        \-    15,552     \-     first-signoff.rst
 route-1   detail route  \-       \-       \-        \-       308   \-         \-     first-signoff.rst
 signoff-1 sign-off      -45.2    -1,684   -2.0      \-       3,285 15,400     83,807 first-signoff.rst
-synth-2   synthesis     \-       \-       \-        \-       \-    9,408      73,854 second-run.rst
+synth-2   synthesis     \-       \-       \-        \-       \-    9,484      73,854 second-run.rst
 place-5   placement     -20.9    -224.4   -0.4      184.7    \-    14,780     \-     second-run.rst
 cts-3     clock tree    +10.3    0        +7.5      \-       \-    15,507     \-     second-run.rst
 grt-2     global route  \-       \-       \-        746      \-    \-         \-     second-run.rst

@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 ## RTL freeze
 
-The RTL was frozen at commit faeae22. Its synthesis gives 9,207.5 um2 of standard cells and 3,745.3 um2 of macros, and at 48% utilization and 4:1 the outline is a core of 331.56 x 81.27 um (26,946 um2) inside a die of 333.72 x 83.43 um (27,843 um2), as derived in runs/first-signoff.rst. The flow holds this outline (`core_area_um2` in flow/settings.tcl), and the die-area goal of the limits holds it in CI. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. Two followed run signoff-1: the scheduler's epoch pick (2569f66, the run's worst setup path, runs/setup.rst) and the TAP's BIST status capture through a synchronized done (b612078, review case T1, runs/crossings.rst). With them synthesis gives 9,408 um2 of standard cells in the same outline.
+The RTL was frozen at commit faeae22. Its synthesis gives 9,207.5 um2 of standard cells and 3,745.3 um2 of macros, and at 48% utilization and 4:1 the outline is a core of 331.56 x 81.27 um (26,946 um2) inside a die of 333.72 x 83.43 um (27,843 um2), as derived in runs/first-signoff.rst. The flow holds this outline (`core_area_um2` in flow/settings.tcl), and the die-area goal of the limits holds it in CI. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. Two followed run signoff-1: the scheduler's epoch pick (2569f66, the run's worst setup path, runs/setup.rst) and the TAP's BIST status capture through a synchronized done (b612078, review case T1, runs/crossings.rst). With them synthesis gives 9,484 um2 of standard cells in the same outline.
 
 ## Targets and results
 
