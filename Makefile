@@ -324,7 +324,8 @@ VIEW_MODES   = $(shell $(PYTHON_EXE) scripts/signoff_config.py $(CONFIG) modes 2
 VIEW_SOURCES = $(FINAL).odb scripts/kit_liberty.tcl
 
 VIEW_FILES = $(VIEWS)/punakha_iwb.gds $(VIEWS)/punakha_iwb.lef $(VIEWS)/punakha_iwb.v $(VIEWS)/punakha_iwb_physical.v \
-             $(foreach corner,$(CORNERS),$(VIEWS)/punakha_iwb_$(corner).lib $(VIEWS)/punakha_iwb_$(corner).spef) \
+             $(foreach corner,$(CORNERS),$(VIEWS)/punakha_iwb_$(corner)_late.lib $(VIEWS)/punakha_iwb_$(corner)_early.lib \
+               $(VIEWS)/punakha_iwb_$(corner).spef) \
              $(foreach mode,$(VIEW_MODES),$(VIEWS)/punakha_iwb_$(firstword $(subst :, ,$(mode))).sdc)
 
 VIEW_RUN = $(OPENROAD) scripts/$(1).tcl > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -20 $(VIEWS_WORK)/$(2).log; exit 1; }
@@ -353,12 +354,21 @@ $(VIEWS)/punakha_iwb_%.spef: $(PARASITICS)/%.spef
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# Each model in a session of its own, with only its corner loaded
-$(VIEWS)/punakha_iwb_%.lib: $(VIEW_SOURCES) $(PARASITICS)/%.spef $(VIEWS)/punakha_iwb_func.sdc scripts/views_liberty.tcl
+# Each corner's models from sessions with that corner alone. write_timing_model
+# leaves out the derates and gives each output its latest path only, so its
+# model is rewritten into a late and an early one from the flat block's arcs
+# timed without and with the func derates.
+$(VIEWS)/punakha_iwb_%_late.lib $(VIEWS)/punakha_iwb_%_early.lib &: $(VIEW_SOURCES) $(PARASITICS)/%.spef \
+    $(VIEWS)/punakha_iwb_func.sdc scripts/views_liberty.tcl scripts/views_arcs.tcl scripts/views_derate.py
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_CORNER=$* VIEWS_DB=$(FINAL).odb VIEWS_SPEF=$(PARASITICS)/$*.spef VIEWS_SDC=$(VIEWS)/punakha_iwb_func.sdc \
-	  VIEWS_WORK=$(VIEWS_WORK) VIEWS_OUT=$@.part $(call VIEW_RUN,views_liberty,liberty_$*)
-	mv $@.part $@
+	  VIEWS_WORK=$(VIEWS_WORK) VIEWS_OUT=$(VIEWS_WORK)/punakha_iwb_$*_nominal.lib $(call VIEW_RUN,views_liberty,liberty_$*)
+	VIEWS_CORNER=$* VIEWS_DB=$(FINAL).odb VIEWS_SPEF=$(PARASITICS)/$*.spef VIEWS_SDC=$(VIEWS)/punakha_iwb_func.sdc \
+	  VIEWS_MODEL=$(VIEWS_WORK)/punakha_iwb_$*_nominal.lib VIEWS_OUT=$(VIEWS_WORK)/arcs_$*.tsv $(call VIEW_RUN,views_arcs,arcs_$*)
+	$(PYTHON_EXE) scripts/views_derate.py $(VIEWS_WORK)/punakha_iwb_$*_nominal.lib $(VIEWS_WORK)/arcs_$*.tsv \
+	  $(VIEWS)/punakha_iwb_func.sdc $(VIEWS)/punakha_iwb_$*_late.lib.part $(VIEWS)/punakha_iwb_$*_early.lib.part
+	mv $(VIEWS)/punakha_iwb_$*_late.lib.part $(VIEWS)/punakha_iwb_$*_late.lib
+	mv $(VIEWS)/punakha_iwb_$*_early.lib.part $(VIEWS)/punakha_iwb_$*_early.lib
 
 # The SDC of each mode that the sign-off configuration names
 define view_sdc

@@ -1,4 +1,5 @@
-# Liberty timing model of the routed block at one corner, func mode
+# write_timing_model's model of the routed block at one corner, func mode, which
+# leaves out the derates (scripts/views_derate.py adds them)
 # Environment: VIEWS_CORNER (SS, TT or FF), VIEWS_DB, VIEWS_SPEF, VIEWS_SDC (func view), VIEWS_WORK, VIEWS_OUT
 source scripts/kit_liberty.tcl
 set corner $::env(VIEWS_CORNER)
