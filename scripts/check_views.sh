@@ -38,7 +38,7 @@ modes=${CHECK_MODES:-$(for pair in $modes; do echo -n "${pair%%:*} "; done)}
 # every view present
 missing=()
 for file in punakha_iwb.gds punakha_iwb.lef punakha_iwb.v punakha_iwb_physical.v \
-    $(for corner in SS TT FF; do echo punakha_iwb_$corner.lib punakha_iwb_$corner.spef; done) \
+    $(for corner in SS TT FF; do echo punakha_iwb_${corner}_late.lib punakha_iwb_${corner}_early.lib punakha_iwb_$corner.spef; done) \
     $(for mode in $modes; do echo punakha_iwb_$mode.sdc; done); do
   [ -s "$views/$file" ] || missing+=("$file")
 done
@@ -105,10 +105,15 @@ else
   result "FAIL netlist_equiv: no sign-off report or netlist command line in $signoff"
 fi
 
-# Liberty and LEF in a top level against the flat block, corner by corner
+# Liberty and LEF in a top level against the flat block, corner by corner:
+# the pair of models as a top level reads them, then each model alone
 for corner in $corners; do
   export CHECK_CORNER=$corner CHECK_VIEWS=$views CHECK_WORK=$work
-  CHECK_VIEW=model run model_$corner $openroad scripts/check_views_timing.tcl
+  rm -f "$work"/arcs_{pair,late,early}_$corner.tsv
+  CHECK_VIEW=pair $openroad scripts/check_views_timing.tcl > "$work/pair_$corner.log" 2>&1 ||
+    result "FAIL pair_$corner: exit status $?, log $work/pair_$corner.log"
+  CHECK_VIEW=late run late_$corner $openroad scripts/check_views_timing.tcl
+  CHECK_VIEW=early run early_$corner $openroad scripts/check_views_timing.tcl
   CHECK_VIEW=flat run flat_$corner $openroad scripts/check_views_timing.tcl
   echo "arcs at $corner (ps):"
   sed -n '/^group /,/^\(PASS\|FAIL\)/p' "$work/flat_$corner.log" | grep -vE '^(PASS|FAIL)'

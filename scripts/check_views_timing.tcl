@@ -1,6 +1,7 @@
 # Port timing of the block: as one instance in a top level from its LEF and
-# Liberty model (CHECK_VIEW=model), or flat from its netlist and SPEF
-# (CHECK_VIEW=flat), which then compares the two
+# Liberty models (CHECK_VIEW=pair, the late model for max and the early one
+# for min; late or early, one model alone), or flat from its netlist and SPEF
+# (CHECK_VIEW=flat), which then compares them
 # Environment: CHECK_VIEW, CHECK_CORNER, CHECK_VIEWS (folder), CHECK_WORK
 source scripts/kit_liberty.tcl
 set view $::env(CHECK_VIEW)
@@ -12,7 +13,7 @@ set work $::env(CHECK_WORK)
 set tolerance 2.0
 
 suppress_message STA 1212
-if {$view eq "model"} {
+if {$view ne "flat"} {
   # wrapper from the block's port declarations
   set declarations {}
   set channel [open $views/punakha_iwb.v]
@@ -34,7 +35,12 @@ if {$view eq "model"} {
 
   read_lef [lindex [kit_lefs] 0]
   read_lef $views/punakha_iwb.lef
-  read_liberty $views/punakha_iwb_$corner.lib
+  if {$view eq "pair"} {
+    read_liberty -max $views/punakha_iwb_${corner}_late.lib
+    read_liberty -min $views/punakha_iwb_${corner}_early.lib
+  } else {
+    read_liberty $views/punakha_iwb_${corner}_$view.lib
+  }
   read_verilog $work/top.v
   link_design punakha_iwb_top
 } else {
@@ -123,12 +129,13 @@ proc save {arcs file} {
   close $channel
 }
 
-if {$view eq "model"} {
+if {$view ne "flat"} {
   set model [arcs]
-  save $model $work/arcs_model_$corner.tsv
+  save $model $work/arcs_${view}_$corner.tsv
+  if {$view eq "pair"} exit
 
   # Every input with an arc has a capacitance. The unread inputs have none.
-  set library [get_name [lindex [get_libs punakha_iwb_$corner] 0]]
+  set library [get_name [lindex [get_libs punakha_iwb_${corner}_$view] 0]]
   set none {}
   set unread 0
   set values {}
@@ -145,18 +152,15 @@ if {$view eq "model"} {
     }
   }
   if {[llength $none] || ![llength $values]} {
-    puts "FAIL capacitance_$corner: [llength $none] timed inputs without a capacitance: [lrange $none 0 4]"
+    puts "FAIL capacitance_${view}_$corner: [llength $none] timed inputs without a capacitance: [lrange $none 0 4]"
   } else {
-    puts [format "PASS capacitance_%s: %d inputs, %.2f to %.2f fF; %d unread inputs without" $corner [llength $values] \
+    puts [format "PASS capacitance_%s_%s: %d inputs, %.2f to %.2f fF; %d unread inputs without" $view $corner [llength $values] \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $unread]
   }
   exit
 }
 
-# Flat twice: first without derates, as write_timing_model times the block,
-# then with the func SDC's derates, as sign-off does
-set nominal [arcs]
-save $nominal $work/arcs_nominal_$corner.tsv
+# Flat with the func SDC's derates, as sign-off times the block
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -168,25 +172,29 @@ set_timing_derate -late 1.10 -cell_check $macro_cells
 set signoff [arcs]
 save $signoff $work/arcs_signoff_$corner.tsv
 
-set model {}
-set channel [open $work/arcs_model_$corner.tsv]
-while {[gets $channel line] >= 0} {
-  lassign [split $line \t] port group arc_max arc_min
-  dict set model $port [list $group $arc_max $arc_min]
+proc load {file} {
+  set arcs {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] port group arc_max arc_min
+    dict set arcs $port [list $group $arc_max $arc_min]
+  }
+  close $channel
+  return $arcs
 }
-close $channel
 
-# Model against one flat timing. sides: which arcs count, max or min per
-# direction. Returns {faults compared largest} and fills ::worst(view,group,arc).
-proc compare {name flat sides} {
+# Models against the flat block. sides: which arcs count, max or min per
+# direction. Returns {faults compared largest}. The pair's figures also go
+# into ::worst(view,group,arc).
+proc compare {model name sides} {
   set faults {}
   set compared 0
   set largest 0.0
   dict for {group ports} $::members {
     set direction [expr {[string match *_in $group] ? "in" : "out"}]
     foreach port $ports {
-      lassign [dict get $flat $port] - flat_max flat_min
-      lassign [expr {[dict exists $::model $port] ? [dict get $::model $port] : {- {} {}}}] - model_max model_min
+      lassign [dict get $::signoff $port] - flat_max flat_min
+      lassign [expr {[dict exists $model $port] ? [dict get $model $port] : {- {} {}}}] - model_max model_min
       foreach side [dict get $sides $direction] {
         set measured [set flat_$side]
         set modelled [set model_$side]
@@ -199,7 +207,8 @@ proc compare {name flat sides} {
         set gap [expr {abs($modelled - $measured)}]
         set largest [expr {max($largest, $gap)}]
         if {$gap > $::tolerance} { lappend faults [format "%s %s: model %.1f, flat %.1f ps" $port $side $modelled $measured] }
-        foreach {label value} [list model $modelled $name $measured] {
+        if {$name ne "pair"} continue
+        foreach {label value} [list model $modelled signoff $measured] {
           set key $label,$group,$side
           set keep [expr {$direction eq "out" && $side eq "min" ? "min" : "max"}]
           if {![info exists ::worst($key)]} { set ::worst($key) $value }
@@ -220,8 +229,14 @@ proc verdict {name corner text result} {
   }
 }
 
-set fidelity [compare nominal $nominal {in {max min} out {max}}]
-set against [compare signoff $signoff {in {max min} out {max min}}]
+# The pair as a top level reads it. A top that reads one model for both
+# setup and hold takes the setup arcs of the early model and the hold arcs of
+# the late one, which the pair never uses, so those are held to sign-off too.
+set against [compare [load $work/arcs_pair_$corner.tsv] pair {in {max min} out {max min}}]
+set late_alone [compare [load $work/arcs_late_$corner.tsv] late {in {min} out {}}]
+set early_alone [compare [load $work/arcs_early_$corner.tsv] early {in {max} out {}}]
+set single [list [concat [lindex $late_alone 0] [lindex $early_alone 0]] \
+  [expr {[lindex $late_alone 1] + [lindex $early_alone 1]}] [expr {max([lindex $late_alone 2], [lindex $early_alone 2])}]]
 
 puts [format "%-9s %5s  %-15s %-15s %-15s %-15s" group ports "setup" "hold" "clock-out max" "clock-out min"]
 puts [format "%-9s %5s  %-15s %-15s %-15s %-15s" "" "" "model/signoff" "model/signoff" "model/signoff" "model/signoff"]
@@ -240,5 +255,5 @@ dict for {group ports} $members {
   }
   puts [format "%-9s %5d  %-15s %-15s %-15s %-15s" $group [llength $ports] {*}$cells]
 }
-verdict arcs $corner "the flat block without derates" $fidelity
-verdict signoff_arcs $corner "the flat block as signed off" $against
+verdict arcs $corner "the flat block as signed off, late model for max and early for min" $against
+verdict single $corner "the flat block as signed off, early model's setup and late model's hold each read alone" $single
