@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# The views read-back must fail on a copy of the views with three planted faults: pin pcie_wr_data[0]
-# moved 1 um along the north edge in the LEF, the SS model's setup arcs of axi_wready 50 ps longer, and
-# one tie cell more in the netlist. Each must fail its own check, and nothing may fail on the copy that
-# passes on the views themselves.
+# The views read-back must fail on a copy of the views with four planted faults: pin pcie_wr_data[0]
+# moved 1 um along the north edge in the LEF, the SS late model's setup arcs of axi_wready 50 ps longer,
+# the SS early model's setup arcs of axi_awready 50 ps longer (arcs that a top level reading the pair
+# never uses), and one tie cell more in the netlist. Each must fail its own check, and nothing may fail
+# on the copy that passes on the views themselves.
 # Usage: views_bad.sh VIEWS DATABASE SIGNOFF_OUT WORK
 set -uo pipefail
 
@@ -16,7 +17,7 @@ mkdir -p "$work/views"
 for file in "$views"/*; do
   ln -s "$(realpath "$file")" "$work/views/$(basename "$file")"
 done
-for file in punakha_iwb.lef punakha_iwb_SS.lib punakha_iwb.v; do
+for file in punakha_iwb.lef punakha_iwb_SS_late.lib punakha_iwb_SS_early.lib punakha_iwb.v; do
   rm "$work/views/$file"
 done
 
@@ -34,13 +35,17 @@ moved = re.sub(r"RECT  ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;",
 assert moved != pin[0], "no rectangle on pcie_wr_data[0]"
 open(f"{target}/punakha_iwb.lef", "w").write(text.replace(pin[0], moved))
 
-# Liberty: both setup constraints of axi_wready plus 50 ps
-text = open(f"{source}/punakha_iwb_SS.lib").read()
-pin = re.search(r'    pin\("axi_wready"\) \{\n.*?\n    \}\n', text, re.S)
-setup = re.search(r"timing_type : setup_rising;.*?\n      \}\n", pin[0], re.S)
-longer = re.sub(r'values\("([-\d.]+)"\)', lambda m: f'values("{float(m[1]) + 50:.5f}")', setup[0])
-assert longer.count("values") == 2, "axi_wready has no rise and fall setup constraint"
-open(f"{target}/punakha_iwb_SS.lib", "w").write(text.replace(pin[0], pin[0].replace(setup[0], longer)))
+# Liberty: both setup constraints of one input plus 50 ps
+def longer_setup(model, port):
+    text = open(f"{source}/{model}").read()
+    pin = re.search(rf'    pin\("{port}"\) \{{\n.*?\n    \}}\n', text, re.S)
+    setup = re.search(r"timing_type : setup_rising;.*?\n      \}\n", pin[0], re.S)
+    longer = re.sub(r'values\("([-\d.]+)"\)', lambda m: f'values("{float(m[1]) + 50:.5f}")', setup[0])
+    assert longer.count("values") == 2, f"{port} has no rise and fall setup constraint"
+    open(f"{target}/{model}", "w").write(text.replace(pin[0], pin[0].replace(setup[0], longer)))
+
+longer_setup("punakha_iwb_SS_late.lib", "axi_wready")
+longer_setup("punakha_iwb_SS_early.lib", "axi_awready")
 
 # netlist: a tie cell that drives nothing, before the end of the module
 text = open(f"{source}/punakha_iwb.v").read()
@@ -66,6 +71,7 @@ fi
 expected=(
   'lef_pins:^FAIL lef_pins: 1 wrong: pcie_wr_data\[0\] at '
   'arcs_SS:^FAIL arcs_SS: 1 of [0-9]+ arcs .*: axi_wready max: model '
+  'single_SS:^FAIL single_SS: 1 of [0-9]+ arcs .*: axi_awready max: model '
   'netlist_equiv:^FAIL netlist_equiv: punakha_iwb.v differs from '
 )
 caught=0
@@ -81,9 +87,9 @@ for entry in "${expected[@]}"; do
   fi
 done
 
-# nothing fails on the planted copy but what fails on the views and the three faults
+# nothing fails on the planted copy but what fails on the views and the planted faults
 failures() { grep -E '^FAIL ' "$1" | cut -d: -f1 | sort -u; }
-others=$(comm -23 <(failures "$work/bad.log") <(failures "$work/good.log") | grep -vE '^FAIL (lef_pins|arcs_SS|netlist_equiv)$')
+others=$(comm -23 <(failures "$work/bad.log") <(failures "$work/good.log") | grep -vE '^FAIL (lef_pins|arcs_SS|single_SS|netlist_equiv)$')
 if [ -n "$others" ]; then
   echo "MISSED: other checks failed too: $others"
   exit 1
