@@ -335,21 +335,40 @@ first. ``make check-views`` reads every view back against the database and the
 sign-off run, and ``make check-views-bad`` must see planted faults in the views
 fail that read-back.
 
-=================================== ===========================================
-File                                Content
-=================================== ===========================================
-``punakha_iwb.gds``                 Layout of the routed block, with its filler
-                                    and decap cells
-``punakha_iwb.lef``                 Abstract: outline, pins and obstructions
-``punakha_iwb.v``                   Netlist without physical cells
-``punakha_iwb_physical.v``          Netlist with filler, decap and tap cells
-``punakha_iwb_SS.lib``,             Timing models in func at SS, TT and FF
-``_TT.lib``, ``_FF.lib``
-``punakha_iwb_SS.spef``,            Parasitics of the sign-off extraction, one
-``_TT.spef``, ``_FF.spef``          per corner
-``punakha_iwb_func.sdc``,           Constraints of each mode
+===================================== ===========================================
+File                                  Content
+===================================== ===========================================
+``punakha_iwb.gds``                   Layout of the routed block, with its filler
+                                      and decap cells
+``punakha_iwb.lef``                   Abstract: outline, pins and obstructions
+``punakha_iwb.v``                     Netlist without physical cells
+``punakha_iwb_physical.v``            Netlist with filler, decap and tap cells
+``punakha_iwb_SS_late.lib``,          Timing models in func at SS, TT and FF,
+``_TT_late.lib``, ``_FF_late.lib``    for setup
+``punakha_iwb_SS_early.lib``,         Timing models in func at SS, TT and FF,
+``_TT_early.lib``, ``_FF_early.lib``  for hold
+``punakha_iwb_SS.spef``,              Parasitics of the sign-off extraction, one
+``_TT.spef``, ``_FF.spef``            per corner
+``punakha_iwb_func.sdc``,             Constraints of each mode
 ``_shift.sdc``, ``_bist.sdc``
-=================================== ===========================================
+===================================== ===========================================
+
+A top level reads the late model of its corner as the max library, for setup,
+and the early model as the min library, for hold (in OpenSTA,
+``read_liberty -max punakha_iwb_SS_late.lib`` and
+``read_liberty -min punakha_iwb_SS_early.lib``). The late model's
+clock-to-output arcs come from each output's latest path and the early
+model's from its earliest. Both carry the same setup and hold arcs, so a tool
+that reads one model only still has those right, but it then takes one
+clock-to-output for both checks. The models agree with the block as signed
+off within 0.6 ps at 5 fF on the outputs, and within about 2 ps at 20 fF
+(SS and FF).
+
+The models already carry the func derates of the block's sign-off (5% on
+cells and nets, 10% on the register files), so the top level must not derate
+the block again. A top that derates every cell should set a derate of 1.0 on
+the block's instance or on the library cell ``punakha_iwb``. The models
+contain the block's clock trees, so they are meant for propagated clocks.
 
 The register files have a typical Liberty view only, so every figure of the
 block's timing models on a path through a register file is an estimate.

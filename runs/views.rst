@@ -3,12 +3,16 @@ Hand-off views of signoff-1's database
 
 ``make views`` writes the block's hand-off views into ``build/views`` from the
 final database, its GDS and the sign-off run's parasitics, and
-``make check-views`` reads them back. This run built them from run
-signoff-1's database (``final.odb``, ``final.gds`` and the sign-off tool's
+``make check-views`` reads them back. This run built them from run signoff-1's
+database (``final.odb``, ``final.gds`` and the sign-off tool's
 ``parasitics/{SS,TT,FF}.spef``, copied into a build folder of their own) with
-the scripts of commit a23d24c, at two threads, and read them back with those of
-e904433. The views took 21 minutes and
-the read-back 8. A later run will build them again on the final database.
+the scripts of commit a23d24c, at two threads, and read them back with those
+of e904433. The views took 21 minutes and the read-back 8. The timing models
+were then built again as a late and an early model per corner with the scripts
+of commit 18800eb, which took 8 minutes at two threads, and every view was
+read back with the scripts of 771ff19 in 6 minutes. The other views were kept,
+because their scripts had not changed, and were touched so that make took them
+as current. A later run will build them again on the final database.
 ``make -n views`` in that folder listed only the view steps and no stage of
 the flow, because the view rules name the flow's outputs by absolute path,
 which no rule of the flow has as a target.
@@ -23,7 +27,8 @@ File                                  Contents
 ``punakha_iwb.lef``                   Abstract: outline, signal pins, supply pins, obstructions
 ``punakha_iwb.v``                     Netlist without physical-only cells
 ``punakha_iwb_physical.v``            Netlist with every cell and the supply pins
-``punakha_iwb_{SS,TT,FF}.lib``        Timing model in func mode, one corner each
+``punakha_iwb_{SS,TT,FF}_late.lib``   Timing model in func mode for setup, one corner each
+``punakha_iwb_{SS,TT,FF}_early.lib``  Timing model in func mode for hold, one corner each
 ``punakha_iwb_{SS,TT,FF}.spef``       The sign-off run's parasitics
 ``punakha_iwb_{func,shift,bist}.sdc`` The constraints of each mode that the sign-off configuration
                                       names
@@ -49,13 +54,15 @@ The kit's tie cells drive a signal, so they stay in the netlist without
 physical cells. That netlist is written as the sign-off tool writes the one
 that its equivalence check reads, leaving out every cell without a signal pin.
 
-Each Liberty model is written by ``write_timing_model`` in a session with its
-corner alone, from the func view without its ``set_driving_cell`` line. The
-SDC views are the mode's own constraint files with their comments, inlined.
-The helper that measures the mean clock arrival is replaced by a procedure
-that names the register clock pins it picked on the routed block, with all
-three corners loaded, so that the files need no tool of ours. The propagated
-clocks that the helper used to set are set after the clocks.
+The timing models start from ``write_timing_model``, run in a session with its
+corner alone on the func view without its ``set_driving_cell`` line. That
+model leaves out the derates and gives each output its latest path only, so it
+is rewritten into a late and an early model from the flat block's own arcs
+(below). The SDC views are the mode's own constraint files with their
+comments, inlined. The helper that measures the mean clock arrival is replaced
+by a procedure that names the register clock pins it picked on the routed
+block, with all three corners loaded, so that the files need no tool of ours.
+The propagated clocks that the helper used to set are set after the clocks.
 
 Read-back
 ---------
@@ -73,90 +80,142 @@ GDS outline       pass     the cell's extent and the DIEAREA shape are 0 0 333.7
 GDS signed off    pass     the hash of the GDS that the sign-off run read
 Netlist           pass     byte for byte the netlist that the sign-off equivalence check
                            read, on the database whose hash the sign-off report gives
-Pin capacitance   pass     698 inputs at 0.62 to 42.38 fF (SS); the 33 unread inputs have
-                           none
-Model arcs        pass     2,080 arcs within 0.54 ps (SS), 0.53 (TT, FF) of the flat block
-                           timed without derates
-Model against     **fail** every arc off the flat block with the func derates, at every
-sign-off                   corner
+Pin capacitance   pass     698 inputs at 0.62 to 42.38 fF (SS) in each model; the 33
+                           unread inputs have none
+Model pair        pass     2,780 arcs within 0.57 ps (SS), 0.56 (TT) and 0.55 (FF) of the
+                           flat block with the func derates
+Models alone      pass     1,380 arcs within 0.01 ps at every corner, the early model's
+                           setup and the late model's hold
 SDC views         pass     at SS, setup -45.15 ps and hold +11.17 ps in func and bist,
                            +1,424.0 and -190.0 ps in shift (sign-off: +1,423.5 and -190.0)
 ================= ======== =============================================================
 
-The model is timed as one instance in a top level read from the LEF and the
-Liberty, against the block alone read from the netlist and the SPEF. Both
-take each clock ideal at its port and zero budgets, so that a slack reads as
-an arc, and both leave out paths between clocks, which are bounded crossings
-inside the block. The SDC views are each read on the netlist and the SS SPEF,
-and their worst slack is held to the sign-off report's within 1 ps. Shift
-setup differs by 0.5 ps because the view's reference registers are the ones
-nearest the mean at all three corners, where sign-off picks them a corner at
-a time.
+The models are timed as one instance in a top level read from the LEF and
+the Liberty, the late model as the max library and the early one as the min
+library. The flat block is read from the netlist and the SPEF and timed with
+the func SDC's derates, as the sign-off run times it. Both take each clock
+ideal at its port and zero budgets, so that a slack reads as an arc, and both
+leave out paths between clocks, which are bounded crossings inside the block.
+OpenSTA takes setup from the max library and hold from the min one, so a
+50 ps change to the early model's setup arcs left the pair's figures as they
+were. Each model is therefore also read alone, and the arcs that the pair
+does not use are held to the same figures. The SDC views are each read on the
+netlist and the SS SPEF, and their worst slack is held to the sign-off
+report's within 1 ps. Shift setup differs by 0.5 ps because the view's
+reference registers are the ones nearest the mean at all three corners, where
+sign-off picks them a corner at a time.
 
 Worst arcs at SS in ps, each pair the model's and then the flat block's with
-the func SDC's derates, as the sign-off run times it. Setup and hold are the
-time needed before and after the clock edge at the port, and the
-clock-to-output columns the latest and the earliest output change:
+the func derates. Setup and hold are the time needed before and after the
+clock edge at the port, and the clock-to-output columns the latest and the
+earliest output change:
 
 ======== ===== ============= ============= ============= =============
 Group    Ports Setup         Hold          Clock-out max Clock-out min
 ======== ===== ============= ============= ============= =============
-pcie_in  644   319.2 / 359.7 214.3 / 230.4
-pcie_out 1                                 531.4 / 558.3 524.5 / 474.8
-axi_in   9     193.6 / 227.4 145.0 / 165.9
-axi_out  669                               784.1 / 823.6 556.9 / 345.7
-ahb_in   53    213.6 / 228.0 -11.6 / -5.2
-ahb_out  34                                189.9 / 199.7 168.0 / 149.8
-tap_in   2     138.5 / 149.3 2.9 / 9.1
-tap_out  1                                 269.1 / 282.7 268.1 / 179.6
-scan_in  16    -57.9 / -36.1 144.5 / 162.9
-scan_out 16                                416.7 / 437.9 366.4 / 325.7
+pcie_in  644   359.7 / 359.7 230.4 / 230.4
+pcie_out 1                                 558.0 / 558.3 474.6 / 474.8
+axi_in   9     227.4 / 227.4 165.9 / 165.9
+axi_out  669                               823.3 / 823.6 345.4 / 345.7
+ahb_in   53    228.0 / 228.0 -5.2 / -5.2
+ahb_out  34                                199.3 / 199.7 149.4 / 149.8
+tap_in   2     149.3 / 149.3 9.1 / 9.1
+tap_out  1                                 282.5 / 282.7 179.4 / 179.6
+scan_in  16    -36.1 / -36.1 162.9 / 162.9
+scan_out 16                                437.6 / 437.9 325.4 / 325.7
 ======== ===== ============= ============= ============= =============
 
-TT and FF show the same pattern, with the setup of pcie_in at 215.7 / 245.9
-and 160.8 / 185.5 ps and the earliest axi_out change at 407.7 / 255.5 and
-322.4 / 204.1 ps. The full tables are printed by ``make check-views``.
+The tables of TT and FF are printed by ``make check-views``.
 
-Why the model misses
---------------------
+Derates and early arcs
+----------------------
 
-The models agree with the flat block within 0.54 ps once the flat block is
-timed without derates, so ``write_timing_model`` leaves out
-``set_timing_derate``. Its latest clock-to-output is the flat figure divided
-by 1.05 (784.1 against 823.6 ps), and its setup arcs are short by the 5% of
-the data path and of the capture clock's latency (10 to 40 ps at SS). Each
-output also gets one clock-to-output arc, from its latest path, which the
-top then uses as its earliest too. On ``axi_wvalid`` at SS the model gives
-667.0 ps late and 648.8 ps early, and the flat block 700.6 and 453.1 ps. Over
-the AXI outputs the earliest change comes 211 ps before the model's, which
-would hide hold misses at a top level. The miss stands in signoff/pending as
-``check-views``.
+The first models, one per corner straight from ``write_timing_model``, agreed
+with the flat block within 0.54 ps when the flat block was timed without
+derates, so the tool leaves out ``set_timing_derate``. Their latest
+clock-to-output was the flat figure divided by 1.05, and their setup arcs
+were short by 5% of the data path and of the capture clock's latency. Each
+output also had one clock-to-output arc, from its latest path, which a top
+level then uses as its earliest too. On ``axi_wvalid`` at SS the model gave
+667.0 ps late and 648.8 ps early, where the flat block gives 700.6 and
+453.1 ps. Such a model would hide hold misses at a top level.
 
-Until the model carries both, a top level should be timed flat from
-``punakha_iwb.v``, the SPEF of its corner and the mode's SDC view, which
-reproduce the sign-off slack exactly. A derate of 1.05 on the instance's cell
-delays gives the model's latest clock-to-output the flat figure, but no
-single derate gives its setup and hold arcs.
+We now time the flat block at each corner twice, without and with the func
+view's derates, in the frame that ``write_timing_model`` uses (clocks ideal
+at their ports, zero budgets), and keep every port's rise and fall arcs
+(``scripts/views_arcs.tcl``). ``scripts/views_derate.py`` then rewrites the
+tool's model twice. A setup or hold constraint moves by what the derates add
+to that arc on the flat block. A clock-to-output table is scaled by the cell
+derate, 1.05 in the late model and 0.95 in the early one, because its load
+slope is the output stage's delay, and shifted so that at the flat block's
+5 fF it gives the derated latest or earliest arc. The clock tree path arcs
+are scaled by 0.95 (min) and 1.05 (max). ``rst_n`` and ``trst_n`` are bounded
+in func by ``set_max_delay -ignore_clock_latency``, and the flat timing bounds
+them the same way, so their setup arcs move with the data path's derate only.
+Both models carry the same setup and hold arcs and differ in clock-to-output.
+
+Largest gap, model less flat block with the func derates, in ps, for the
+single models of commit a23d24c and for the pair:
+
+============= ============== ============== ==============
+Arc           SS             TT             FF
+              before / after before / after before / after
+============= ============== ============== ==============
+Setup         -40.5 / 0.0    -30.2 / 0.0    -24.6 / 0.0
+Hold          -26.6 / 0.0    -19.3 / 0.0    -16.1 / 0.0
+Clock-out max -39.5 / -0.6   -30.8 / -0.6   -26.0 / -0.6
+Clock-out min +408.8 / -0.5  +327.5 / -0.5  +288.2 / -0.5
+============= ============== ============== ==============
+
+The largest early gap was on ``axi_wdata[202]``, whose model gave its latest
+change (783.9 ps) for its earliest (375.1 ps). The 0.5 to 0.6 ps left on the
+outputs is the error of ``write_timing_model``'s own load table against the
+flat block, because the shift is taken from the flat block's arc without
+derates and not from the table. The setup and hold constraints are single
+figures and keep no error.
+
+Away from 5 fF the tables are less exact. We ran the check's timing once with
+20 fF on every output (not part of ``make check-views``). The pair was then
+within 2.02 ps of the flat block at SS (late, ``axi_wdata[37]``) and 1.99 ps
+at FF, and ``write_timing_model``'s own model was already 1.93 ps off the flat
+block without derates at SS. Nearly all of that error is the table's
+interpolation between 11.52 and 23.04 fF, and the derating adds about 0.1 ps.
+
+Two other ways were looked at. A Liberty ``ocv_derate`` group of 1.05 late
+and 0.95 early, added to the SS model as its default, was read without a
+warning, and OpenSTA timed ``axi_wvalid`` at 667.0 and 648.8 ps as before.
+It would in any case scale the latest path for the early arc. Folding the
+derates into the delays of a second ``write_timing_model`` run was not tried,
+because setup needs the data path late and the capture clock early in the
+same run, and the tool writes no earliest path at all.
+
+Because the models carry the block's derates, a top level that derates every
+cell must leave the block out. With the pair at SS and global derates of 1.05
+and 0.95 on cell delays and checks, ``axi_wvalid`` moved from 700.3 and
+452.8 ps to 735.3 and 430.2 ps, and the setup of ``axi_wready`` from 105.9 to
+111.2 ps. A derate of 1.0 on the instance, or on the library cell
+``punakha_iwb``, gave back the model's figures.
 
 Planted faults
 --------------
 
-``make check-views-bad`` copies the views with three faults: pin
-``pcie_wr_data[0]`` moved 1 um east in the LEF, the SS model's setup arcs of
-``axi_wready`` 50 ps longer, and one more tie cell in the netlist. It runs the
-read-back at SS in func on the views and on the copy, and passes only when
-each fault fails its own check and nothing else fails on the copy that
-passes on the views.
+``make check-views-bad`` copies the views with four faults: pin
+``pcie_wr_data[0]`` moved 1 um east in the LEF, the setup arcs of
+``axi_wready`` 50 ps longer in the SS late model, those of ``axi_awready``
+50 ps longer in the SS early model, and one more tie cell in the netlist. It
+runs the read-back at SS in func on the views and on the copy, and passes
+only when each fault fails its own check and nothing else fails on the copy
+that passes on the views.
 
-It passed in 6 minutes. The lines of the copy's read-back::
+It passed in about 7 minutes. The lines of the copy's read-back::
 
   FAIL lef_pins: 1 wrong: pcie_wr_data[0] at {M5 9628 82930 9676 83430}, drawn at {M5 8628 82930 8676 83430}
   FAIL netlist_equiv: punakha_iwb.v differs from build/signoff/punakha_iwb/layout/final.v in 1 lines
-  FAIL arcs_SS: 1 of 2080 arcs off the flat block without derates by more than 2.0 ps: axi_wready max: model 127.4, flat 77.4 ps
-  CAUGHT: 3 of 3 planted faults, each by its own check
+  FAIL arcs_SS: 1 of 2780 arcs off the flat block as signed off, late model for max and early for min by more than 2.0 ps: axi_wready max: model 155.9, flat 105.9 ps
+  FAIL single_SS: 1 of 1380 arcs off the flat block as signed off, early model's setup and late model's hold each read alone by more than 2.0 ps: axi_awready max: model 277.4, flat 227.4 ps
+  CAUGHT: 4 of 4 planted faults, each by its own check
 
-The other checks of the copy passed, but for the standing miss against
-sign-off (above).
+The other checks of the copy passed.
 
 Not checked
 -----------
@@ -166,6 +225,17 @@ Not checked
   through them is an estimate, at SS and FF as at TT.
 * The models cover func mode only. Shift and bist have SDC views but no
   model.
+* The models were compared at one point only: each clock without slew or
+  latency at its port, inputs without slew, 5 fF on every output (and once
+  at 20 fF, above).
+  Their setup and hold arcs are single figures without slew dependence, as
+  ``write_timing_model`` writes them, and the early model's output
+  transitions are those of the latest path.
+* The setup arcs of ``rst_n`` and ``trst_n`` were derated but not compared,
+  since the check leaves the resets out.
+* A top level that does not propagate its clocks was not compared. OpenSTA
+  then takes the models' clock tree path arcs off every arc, and gave
+  ``axi_wvalid`` at SS as 367.6 and 249.1 ps.
 * The SDC views were read at SS only. They were read flat on the block, not
   as an instance under a chip's constraints.
 * The netlist with physical cells was written, not read back.
