@@ -172,7 +172,7 @@ set_timing_derate -late 1.10 -cell_check $macro_cells
 set signoff [arcs]
 save $signoff $work/arcs_signoff_$corner.tsv
 
-proc load {file} {
+proc read_arcs {file} {
   set arcs {}
   set channel [open $file]
   while {[gets $channel line] >= 0} {
@@ -229,12 +229,12 @@ proc verdict {name corner text result} {
   }
 }
 
-# The pair as a top level reads it. A top that reads one model for both
-# setup and hold takes the setup arcs of the early model and the hold arcs of
-# the late one, which the pair never uses, so those are held to sign-off too.
-set against [compare [load $work/arcs_pair_$corner.tsv] pair {in {max min} out {max min}}]
-set late_alone [compare [load $work/arcs_late_$corner.tsv] late {in {min} out {}}]
-set early_alone [compare [load $work/arcs_early_$corner.tsv] early {in {max} out {}}]
+# The pair as a top level reads it, then each model alone. A top that reads
+# one model only takes setup and hold from it, so the early model's setup and
+# the late model's hold, which the pair never uses, are held to sign-off too.
+set against [compare [read_arcs $work/arcs_pair_$corner.tsv] pair {in {max min} out {max min}}]
+set late_alone [compare [read_arcs $work/arcs_late_$corner.tsv] late {in {min} out {}}]
+set early_alone [compare [read_arcs $work/arcs_early_$corner.tsv] early {in {max} out {}}]
 set single [list [concat [lindex $late_alone 0] [lindex $early_alone 0]] \
   [expr {[lindex $late_alone 1] + [lindex $early_alone 1]}] [expr {max([lindex $late_alone 2], [lindex $early_alone 2])}]]
 
