@@ -10,7 +10,7 @@ the scripts of commit a23d24c, at two threads, and read them back with those
 of e904433. The views took 21 minutes and the read-back 8. The timing models
 were then built again as a late and an early model per corner with the scripts
 of commit 18800eb, which took 8 minutes at two threads, and every view was
-read back with the scripts of 771ff19 in 6 minutes. The other views were kept,
+read back with the scripts of 9a8892c in 6 minutes. The other views were kept,
 because their scripts had not changed, and were touched so that make took them
 as current. A later run will build them again on the final database.
 ``make -n views`` in that folder listed only the view steps and no stage of
