@@ -6,8 +6,14 @@ load_stage route 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-source flow/scripts/extraction.tcl
-extract_routed $build/eco.spef
+# Extraction reorders the wires in memory and drops the router's M2 patches
+# (the end caps at stacked vias), and this session saves the database. So the
+# routed database is extracted by a process of its own and read back here.
+exec env EXTRACT_STAGE=route EXTRACT_SPEF=$build/eco.spef \
+  openroad -exit -no_init -threads $::env(THREADS) flow/scripts/extract_route.tcl \
+  > $build/logs/eco_extract.log 2>@ stderr
+read_spef -corner slow $build/eco.spef
+read_spef -corner fast $build/eco.spef
 
 set eco_setup_margin 3
 set eco_hold_margin 3
