@@ -11,7 +11,9 @@ Power
 -----
 
 The register files' Liberty already gives about 4.75 mW each in the workload,
-so ``macro_mw`` is now 0 for both. From signoff-1's ``power/instances.tsv`` that
+so the configuration adds nothing to them (no ``macro_mw`` entry; the tool
+refuses an entry of 0, which stopped the power and ir checks of run
+signoff-2). From signoff-1's ``power/instances.tsv`` that
 takes the total at TT from 132.2 mW to 104.2 mW, with 66.5 mW in the 14 macros.
 The specification's power section says so.
 

@@ -46,8 +46,6 @@ model = ["tb/models/fakeregfile_128x64.v"]
 # rail), fed here at three points 6 um apart along that strap.
 [power]
 workload = "test=workload"
-macro_mw.fakeregfile_64x64 = 0.0
-macro_mw.fakeregfile_128x64 = 0.0
 sources.VDD = [
   ["M9", 13.08, 10.70], ["M9", 13.08, 16.70], ["M9", 13.08, 22.70], ["M9", 63.08, 10.70], ["M9", 63.08, 16.70], ["M9", 63.08, 22.70],
   ["M9", 113.08, 10.70], ["M9", 113.08, 16.70], ["M9", 113.08, 22.70], ["M9", 163.08, 10.70], ["M9", 163.08, 16.70], ["M9", 163.08, 22.70],
