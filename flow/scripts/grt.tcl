@@ -23,7 +23,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair, then route what repair and legalization moved
-repair_design
+# Slew here reads low: place10592's 16 loads read 289.5 ps on this estimate
+# and 411.6 ps at sign-off in run signoff-2, against the 320 ps limit, so
+# repair keeps 30% back.
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $build/logs/congestion_repair_design.rpt
