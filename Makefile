@@ -33,7 +33,8 @@ SHELL := /bin/bash
         check-floorplan-bad grid-deck grid-deck-bad vt-share unit-cells flow-stops-bad xprop xprop-bad vt-share-bad \
         check-hold-buffers check-hold-buffers-bad check-clock-tree check-clock-tree-bad check-floorplan-final \
         vt-share-final signoff-tool signoff check-scan check-scan-final check-scan-bad \
-        scan-shift scan-shift-bad model bench signoff-ci signoff-tests signoff-goals tap-status-bad ci clean FORCE
+        scan-shift scan-shift-bad scan-trace-bad \
+        model bench signoff-ci signoff-tests signoff-goals tap-status-bad ci clean FORCE
 
 all: place
 
@@ -247,6 +248,10 @@ scan-shift: $(BUILD)/final.odb
 scan-shift-bad: $(BUILD)/final.odb
 	bash tests/cases/scan_broken.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan-shift-broken
 
+# chains whole but one flop moved between them, which only the comparison with the stitch record can see
+scan-trace-bad: $(BUILD)/final.odb
+	$(PYTHON_EXE) tests/cases/scan_rewired.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan-rewired
+
 # the floorplan and Vt checks again on the final database
 check-floorplan-final: $(BUILD)/final.odb
 	PLACED=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -257,7 +262,7 @@ vt-share-final: $(BUILD)/final.odb
 # whole sign-off of the routed block: the sign-off tool, then the own checks.
 # RECORD=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan-final check-floorplan-bad vt-share-final vt-share-bad \
-              check-scan-final check-scan-bad scan-shift scan-shift-bad \
+              check-scan-final check-scan-bad scan-shift scan-shift-bad scan-trace-bad \
               check-hold-buffers check-hold-buffers-bad check-clock-tree check-clock-tree-bad xprop xprop-bad
 
 signoff-tool: $(BUILD)/final.gds

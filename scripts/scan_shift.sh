@@ -22,22 +22,23 @@ mkdir -p "$work"
 sed -E -e 's/\b(SDF[HL]x[0-9])_ASAP7_75t_(L|R|SL)\b/\1_delayed/g' -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' \
   "$netlist" > "$work/netlist.v"
 
-# Expected length and inversion of each chain from the stitch record, not
-# from the netlist, so that a broken or rewired chain cannot set its own
-# expectation. The parity on a chain's last flop is that of the whole chain.
-plusargs=$(awk '
-  /^#/ { next }
-  $4 ~ /^SDF/ { length_of[$1]++; parity_of[$1] = $6 }
-  END {
-    for (chain = 0; chain < 16; chain++) {
-      if (!(chain in length_of)) { print "missing"; exit }
-      printf "+length%d=%d +parity%d=%d ", chain, length_of[chain], chain, parity_of[chain]
-    }
-  }' "$chains")
-if [[ "$plusargs" == *missing* ]]; then
-  echo "FAIL $chains does not list 16 chains"
+# Chains traced through the netlist and held to the stitch record. The bench
+# takes the traced length and parity of each whole chain, and the record's for
+# a chain that does not trace, so that it still judges a broken chain.
+rm -f "$work/expected.txt"
+trace_status=0
+${PYTHON_EXE:-python3} scripts/trace_scan.py "$netlist" "$chains" "$work/expected.txt" > "$work/trace.log" 2>&1 || trace_status=1
+cat "$work/trace.log"
+if ! grep -qE '^TRACE (PASS|FAIL)' "$work/trace.log"; then
+  echo "FAIL the chain trace gave no verdict"
   exit 1
 fi
+expected=$(grep -c '^+length' "$work/expected.txt" 2> /dev/null || true)
+if [ "$expected" != 16 ]; then
+  echo "FAIL no expected length for every one of 16 chains"
+  exit 1
+fi
+plusargs=$(tr '\n' ' ' < "$work/expected.txt")
 
 rm -f "$work/scan_shift.vvp"
 if ! iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
@@ -50,6 +51,21 @@ if ! iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
   exit 1
 fi
 
+start=$(date +%s)
+status=0
 # shellcheck disable=SC2086
-vvp -n "$work/scan_shift.vvp" $plusargs | tee "$work/scan_shift.log"
+timeout "${SCAN_SHIFT_TIMEOUT:-3600}" vvp -n "$work/scan_shift.vvp" $plusargs > "$work/scan_shift.log" 2>&1 || status=$?
+cat "$work/scan_shift.log"
+echo "simulated in $(( $(date +%s) - start )) s"
+if [ "$status" -eq 124 ]; then
+  echo "FAIL time-out after ${SCAN_SHIFT_TIMEOUT:-3600} s"
+  exit 1
+elif [ "$status" -ne 0 ]; then
+  echo "FAIL the simulator stopped with exit $status"
+  exit 1
+fi
+if [ "$trace_status" -ne 0 ]; then
+  echo "FAIL the chains of the netlist do not trace as stitched"
+  exit 1
+fi
 grep -q '^SCAN SHIFT PASS' "$work/scan_shift.log"

@@ -32,6 +32,8 @@ if bash scripts/scan_shift.sh "$work/broken.v" "$chains" "$work"; then
   echo "FAIL the scan shift passed a broken chain"
   exit 1
 fi
+grep -q '^FAIL trace chain 5: stops' "$work/trace.log"
+test "$(grep -c '^PASS trace chain' "$work/trace.log")" -eq 15
 grep -q '^FAIL chain 5:' "$work/scan_shift.log"
 test "$(grep -c '^PASS chain' "$work/scan_shift.log")" -eq 15
-echo "PASS the scan shift caught the broken chain 5 and passed the other 15"
+echo "PASS the trace and the shift caught the broken chain 5 and passed the other 15"
