@@ -33,7 +33,7 @@ SHELL := /bin/bash
         check-floorplan-bad grid-deck grid-deck-bad vt-share unit-cells flow-stops-bad xprop xprop-bad vt-share-bad \
         check-hold-buffers check-hold-buffers-bad check-clock-tree check-clock-tree-bad check-floorplan-final \
         vt-share-final signoff-tool signoff check-scan check-scan-final check-scan-bad \
-        scan-shift scan-shift-bad scan-trace-bad \
+        scan-shift scan-shift-bad scan-trace-bad gate-bist gate-bist-fault gate-scan-shift gate-xprop gate-tests \
         model bench signoff-ci signoff-tests signoff-goals tap-status-bad ci clean FORCE
 
 all: place
@@ -296,6 +296,32 @@ tap-status-bad:
 
 ci:
 	bash scripts/ci.sh
+
+# Gate-level tests of a netlist, by default the final one: the bench's clean
+# and stuck-bit BIST runs, the chain trace and shift, and the reset X
+# simulation. They read only the netlist and the stitch record, so they never
+# start the flow. make -k runs every part past a failing one.
+GATE_NETLIST ?= $(BUILD)/final.v
+GATE_CHAINS  ?= $(BUILD)/scan_chains.txt
+GATE_WORK    ?= build/gate
+
+gate-bist:
+	bash scripts/gate_bench.sh $(GATE_NETLIST) $(GATE_WORK)/bench bist
+	grep -E '^FIGURE bist_cycles [0-9]+$$' $(GATE_WORK)/bench/bist.log
+	grep -E '^INFO BIST_CYCLES 1808$$' $(GATE_WORK)/bench/bist.log
+
+gate-bist-fault:
+	bash scripts/gate_bench.sh $(GATE_NETLIST) $(GATE_WORK)/bench bist_fault +stuck_inst=u_data5 +stuck_bit=17 +stuck_value=1
+	test $$(grep -c 'u_data5.* bit 17 stuck at 1$$' $(GATE_WORK)/bench/bist_fault,stuck_inst=u_data5,stuck_bit=17,stuck_value=1.log) -eq 1
+	grep -E ': status 02000003 after [0-9]+ cycles$$' $(GATE_WORK)/bench/bist_fault,stuck_inst=u_data5,stuck_bit=17,stuck_value=1.log
+
+gate-scan-shift:
+	bash scripts/scan_shift.sh $(GATE_NETLIST) $(GATE_CHAINS) $(GATE_WORK)/scan-shift
+
+gate-xprop:
+	XPROP_OUT=$(GATE_WORK)/xprop bash scripts/xprop.sh $(GATE_NETLIST)
+
+gate-tests: gate-bist gate-bist-fault gate-scan-shift gate-xprop
 
 clean:
 	rm -rf $(BUILD)
