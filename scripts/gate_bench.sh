@@ -8,6 +8,7 @@ work=${2:?work folder}
 test_name=${3:?test}
 shift 3
 limit=${GATE_TIMEOUT:-1800}
+build_limit=${GATE_BUILD_TIMEOUT:-3600}
 seed=${GATE_SEED:-1}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 run_name=$(echo "$test_name $*" | sed -E 's/ +$//; s/ \+/,/g; s/ /,/g')
@@ -26,7 +27,7 @@ for file in "${models[@]}"; do
   [ -f "$file" ] || fail "no cell model $file"
 done
 sources=(tb/iwb_ref_model.sv tb/iwb_stimulus.sv tb/punakha_iwb_tb.sv tb/models/fakeregfile_64x64.v
-         tb/models/fakeregfile_128x64.v)
+         tb/models/fakeregfile_128x64.v tb/gate_flops.v)
 
 # One build serves every run of the same netlist. The lock keeps two runs
 # side by side from building into the same folder.
@@ -38,21 +39,23 @@ if [ ! -x "$work/obj/bench" ] || [ "$inputs" != "$(cat "$work/inputs.txt" 2> /de
   rm -rf "$work/obj" "$work/inputs.txt"
 
   # The kit's models carry the RVT names only, and the other flavours have
-  # the same function.
-  sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist.v" || fail "cannot copy $netlist"
+  # the same function. The flops go to the delayed wrappers of
+  # tb/gate_flops.v, without which they race in Verilator.
+  sed -E -e 's/\b((SDF[HL]|DFF[HL]QN|DFFASRHQN)x[0-9])_ASAP7_75t_(L|R|SL)\b/\1_delayed/g' \
+    -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist.v" || fail "cannot copy $netlist"
 
   # The netlist and the kit's models give no timescale, so they take the
   # bench's. The model is 150 MB of C++, mostly the kit's timing checks turned
   # into triggers. It is compiled at -O1 in small groups, because -Os in one
   # group a job took over 10 minutes and 3 GB a group.
   start=$(date +%s)
-  timeout "$limit" verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-2}" --output-groups 24 \
+  timeout "$build_limit" verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-2}" --output-groups 24 \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module punakha_iwb_tb --Mdir "$work/obj" -o bench \
     "${sources[@]}" "$work/netlist.v" "${models[@]}" > "$work/build.log" 2>&1
   status=$?
   echo "built in $(( $(date +%s) - start )) s"
-  [ $status -eq 124 ] && fail "build time-out after $limit s (log $work/build.log)"
+  [ $status -eq 124 ] && fail "build time-out after $build_limit s (log $work/build.log)"
   [ $status -eq 0 ] && [ -x "$work/obj/bench" ] || { grep -m 10 '%Error' "$work/build.log"; fail "build exit $status (log $work/build.log)"; }
   echo "$inputs" > "$work/inputs.txt"
 fi

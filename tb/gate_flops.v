@@ -1,0 +1,44 @@
+`timescale 1ns/1ps
+// Zero-delay flops of the kit for gate-level runs of the bench.
+// The kit's sequential primitives update at once in a Verilator model, so a
+// flop whose D comes from another flop on the same edge takes the new value,
+// and a synchronizer or a shift register passes its bit through in one cycle.
+// Each flop is therefore given 10 ps from clock to output here. Latches and clock
+// gates keep no delay, so that the gated clocks rise in the same time step as
+// their source.
+
+`define DELAYED_FLOP(cell) \
+  module cell``_delayed (output QN, input D, input CLK); \
+    wire kit_qn; \
+    cell``_ASAP7_75t_R kit_cell (.QN(kit_qn), .D(D), .CLK(CLK)); \
+    assign #0.01 QN = kit_qn; \
+  endmodule
+
+`define DELAYED_SCAN_FLOP(cell) \
+  module cell``_delayed (output QN, input D, input SE, input SI, input CLK); \
+    wire kit_qn; \
+    cell``_ASAP7_75t_R kit_cell (.QN(kit_qn), .D(D), .SE(SE), .SI(SI), .CLK(CLK)); \
+    assign #0.01 QN = kit_qn; \
+  endmodule
+
+`DELAYED_FLOP(DFFHQNx1)
+`DELAYED_FLOP(DFFHQNx2)
+`DELAYED_FLOP(DFFHQNx3)
+`DELAYED_FLOP(DFFLQNx1)
+`DELAYED_FLOP(DFFLQNx2)
+`DELAYED_FLOP(DFFLQNx3)
+
+`DELAYED_SCAN_FLOP(SDFHx1)
+`DELAYED_SCAN_FLOP(SDFHx2)
+`DELAYED_SCAN_FLOP(SDFHx3)
+`DELAYED_SCAN_FLOP(SDFHx4)
+`DELAYED_SCAN_FLOP(SDFLx1)
+`DELAYED_SCAN_FLOP(SDFLx2)
+`DELAYED_SCAN_FLOP(SDFLx3)
+`DELAYED_SCAN_FLOP(SDFLx4)
+
+module DFFASRHQNx1_delayed (output QN, input D, input RESETN, input SETN, input CLK);
+  wire kit_qn;
+  DFFASRHQNx1_ASAP7_75t_R kit_cell (.QN(kit_qn), .D(D), .RESETN(RESETN), .SETN(SETN), .CLK(CLK));
+  assign #0.01 QN = kit_qn;
+endmodule
