@@ -3,22 +3,25 @@
 // The kit's sequential primitives update at once in a Verilator model, so a
 // flop whose D comes from another flop on the same edge takes the new value,
 // and a synchronizer or a shift register passes its bit through in one cycle.
-// Each flop is therefore given 10 ps from clock to output here. Latches and clock
-// gates keep no delay, so that the gated clocks rise in the same time step as
-// their source.
+// Each flop here passes its output on through a nonblocking assignment, so
+// every flop clocked in a time step samples before any of them changes, as
+// in RTL. A delay would do the same, but it slows the run about fifteen times
+// and moves tap_tdo off the tck edge, where the bench requires it. Latches
+// and clock gates are left as they are, so that the gated clocks rise in the
+// same time step as their source.
 
 `define DELAYED_FLOP(cell) \
-  module cell``_delayed (output QN, input D, input CLK); \
+  module cell``_delayed (output reg QN, input D, input CLK); \
     wire kit_qn; \
     cell``_ASAP7_75t_R kit_cell (.QN(kit_qn), .D(D), .CLK(CLK)); \
-    assign #0.01 QN = kit_qn; \
+    always @(kit_qn) QN <= kit_qn; \
   endmodule
 
 `define DELAYED_SCAN_FLOP(cell) \
-  module cell``_delayed (output QN, input D, input SE, input SI, input CLK); \
+  module cell``_delayed (output reg QN, input D, input SE, input SI, input CLK); \
     wire kit_qn; \
     cell``_ASAP7_75t_R kit_cell (.QN(kit_qn), .D(D), .SE(SE), .SI(SI), .CLK(CLK)); \
-    assign #0.01 QN = kit_qn; \
+    always @(kit_qn) QN <= kit_qn; \
   endmodule
 
 `DELAYED_FLOP(DFFHQNx1)
@@ -37,8 +40,8 @@
 `DELAYED_SCAN_FLOP(SDFLx3)
 `DELAYED_SCAN_FLOP(SDFLx4)
 
-module DFFASRHQNx1_delayed (output QN, input D, input RESETN, input SETN, input CLK);
+module DFFASRHQNx1_delayed (output reg QN, input D, input RESETN, input SETN, input CLK);
   wire kit_qn;
   DFFASRHQNx1_ASAP7_75t_R kit_cell (.QN(kit_qn), .D(D), .RESETN(RESETN), .SETN(SETN), .CLK(CLK));
-  assign #0.01 QN = kit_qn;
+  always @(kit_qn) QN <= kit_qn;
 endmodule

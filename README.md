@@ -59,7 +59,7 @@ Known weaknesses:
 - The routing demand of the changed RTL is 17% above signoff-1's, and global routing did not converge with 0.25 of M4 to M7 kept back (second-run.rst).
 - The power grid meets the drop limit only in the flow's own analysis on signoff-1's placement (runs/power-grid.rst); the sign-off ir and drc checks have not judged it.
 - The reset X simulation runs one reset sequence and one PCIe write.
-- The scan shift check takes the chain lengths that the stitcher wrote (scan_chains.txt) as its expectation.
+- The gate-level BIST runs (`make gate-tests`) use one random start and the two BIST tests only, and the reset X check runs the kit's flops without the delay that keeps them from racing (runs/gate-level.rst).
 - The register files have a typical Liberty view only, so their timing at SS and FF and their power are estimates.
 
 ## Tools
@@ -77,6 +77,7 @@ A dry run of `.ci/run` on a clean clone of a75a72a, with an empty HOME and 7 thr
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching into build/pd |
 | `make gds` | Every stage on to the clock tree, global and detailed routing, fill, extraction and GDS |
 | `make adopt` | Stamps the outputs present in a build folder made without stamps, as built from the current inputs |
+| `make gate-tests` | The BIST runs, the scan chain trace and shift, and the reset X check on build/pd/final.v, without starting the flow (runs/gate-level.rst) |
 | `make signoff` | `make gds`, then the sign-off tool's whole run and the own checks beside it (clock tree, hold buffers, scan rules and shift, SLVT share, floorplan, reset X), each with its planted bad case; `RECORD=--record` renews runs/signoff.csv |
 
 Each stage reruns only when the content of what it reads changes: its scripts, settings, constraints, the RTL, the tool's version, or the stage before it. The sha256 of each is kept in build/pd/STAGE.inputs, so a new checkout that links build/ to a kept build folder resumes where its inputs first differ. `make -n` shows which stages would rerun and why.
