@@ -33,7 +33,8 @@ SHELL := /bin/bash
         check-floorplan-bad grid-deck grid-deck-bad vt-share unit-cells flow-stops-bad xprop xprop-bad vt-share-bad \
         check-hold-buffers check-hold-buffers-bad check-clock-tree check-clock-tree-bad check-floorplan-final \
         vt-share-final signoff-tool signoff check-scan check-scan-final check-scan-bad \
-        scan-shift scan-shift-bad model bench signoff-ci signoff-tests signoff-goals tap-status-bad bench-planted ci clean FORCE
+         scan-shift scan-shift-bad scan-trace-bad gate-bist gate-bist-fault gate-scan-shift gate-xprop gate-tests \
+         model bench signoff-ci signoff-tests signoff-goals tap-status-bad bench-planted ci clean FORCE
 
 all: place
 
@@ -261,6 +262,10 @@ pin-map: $(BUILD)/floorplan.odb
 	PLACED=$(BUILD)/floorplan.odb DUMP=$(BUILD)/pin-map/pins.txt $(OPENROAD) scripts/pin_dump.tcl > $(BUILD)/pin-map/dump.log
 	$(PYTHON_EXE) scripts/pin_map.py $(BUILD)/pin-map/pins.txt doc/images/pin_map.png
 
+# chains whole but one flop moved between them, which only the comparison with the stitch record can see
+scan-trace-bad: $(BUILD)/final.odb
+	$(PYTHON_EXE) tests/cases/scan_rewired.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan-rewired
+
 # the floorplan and Vt checks again on the final database
 check-floorplan-final: $(BUILD)/final.odb
 	PLACED=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -271,7 +276,7 @@ vt-share-final: $(BUILD)/final.odb
 # whole sign-off of the routed block: the sign-off tool, then the own checks.
 # RECORD=--record renews runs/signoff.csv.
 OWN_CHECKS := check-floorplan-final check-floorplan-bad vt-share-final vt-share-bad \
-              check-scan-final check-scan-bad scan-shift scan-shift-bad \
+              check-scan-final check-scan-bad scan-shift scan-shift-bad scan-trace-bad \
               check-hold-buffers check-hold-buffers-bad check-clock-tree check-clock-tree-bad xprop xprop-bad
 
 signoff-tool: $(BUILD)/final.gds
@@ -388,6 +393,32 @@ check-views: views
 # the planted bad views must fail the read-back, each for its own fault
 check-views-bad: views
 	bash tests/cases/views_bad.sh $(VIEWS) $(FINAL).odb $(SIGNOFF_OUT) $(VIEWS_WORK)/check-bad
+
+# Gate-level tests of a netlist, by default the final one: the bench's clean
+# and stuck-bit BIST runs, the chain trace and shift, and the reset X
+# simulation. They read only the netlist and the stitch record, so they never
+# start the flow. make -k runs every part past a failing one.
+GATE_NETLIST ?= $(BUILD)/final.v
+GATE_CHAINS  ?= $(BUILD)/scan_chains.txt
+GATE_WORK    ?= build/gate
+
+gate-bist:
+	bash scripts/gate_bench.sh $(GATE_NETLIST) $(GATE_WORK)/bench bist
+	grep -E '^FIGURE bist_cycles [0-9]+$$' $(GATE_WORK)/bench/bist.log
+	grep -E '^INFO BIST_CYCLES 1808$$' $(GATE_WORK)/bench/bist.log
+
+gate-bist-fault:
+	bash scripts/gate_bench.sh $(GATE_NETLIST) $(GATE_WORK)/bench bist_fault +stuck_inst=u_data5 +stuck_bit=17 +stuck_value=1
+	test $$(grep -c 'u_data5.* bit 17 stuck at 1$$' $(GATE_WORK)/bench/bist_fault,stuck_inst=u_data5,stuck_bit=17,stuck_value=1.log) -eq 1
+	grep -E ': status 02000003 after [0-9]+ cycles$$' $(GATE_WORK)/bench/bist_fault,stuck_inst=u_data5,stuck_bit=17,stuck_value=1.log
+
+gate-scan-shift:
+	bash scripts/scan_shift.sh $(GATE_NETLIST) $(GATE_CHAINS) $(GATE_WORK)/scan-shift
+
+gate-xprop:
+	XPROP_OUT=$(GATE_WORK)/xprop bash scripts/xprop.sh $(GATE_NETLIST)
+
+gate-tests: gate-bist gate-bist-fault gate-scan-shift gate-xprop
 
 clean:
 	rm -rf $(BUILD)
