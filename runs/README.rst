@@ -13,25 +13,32 @@ router's after it. DRC is the router's markers for a routed row and the
 sign-off deck's judged markers for the signoff row. A dash means the stage
 does not give the figure.
 
-========= ============= ======== ======== ========= ======== ===== ========== ====== ===================
-Run       Stage reached WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2) Cells  Record
-========= ============= ======== ======== ========= ======== ===== ========== ====== ===================
-synth-1   synthesis     \-       \-       \-        \-       \-    9,178      70,855 first-synthesis.rst
-place-1   placement     -3,135   \-       \-        \-       \-    \-         \-     first-placement.rst
-place-2   placement     -20.7    -75.7    +11.8     130.6    \-    14,443     77,441 first-placement.rst
-place-3   placement     -17.4    -139.2   +11.7     122.8    \-    14,443     77,403 first-placement.rst
-place-4   placement     -30.9    -1,021.6 -4.4      71.8     \-    14,523     \-     first-signoff.rst
-cts-1     clock tree    +10.1    0        +7.8      \-       \-    15,499     \-     first-signoff.rst
-cts-2     clock tree    +10.4    0        +8.2      \-       \-    15,640     \-     clock-tree.rst
-grt-1     global route  +10.3    0        +1.7      0        \-    15,552     \-     first-signoff.rst
-route-1   detail route  \-       \-       \-        \-       308   \-         \-     first-signoff.rst
-signoff-1 sign-off      -45.2    -1,684   -2.0      \-       3,285 15,400     83,807 first-signoff.rst
-synth-2   synthesis     \-       \-       \-        \-       \-    9,484      73,854 second-run.rst
-place-5   placement     -20.9    -224.4   -0.4      184.7    \-    14,780     \-     second-run.rst
-cts-3     clock tree    +10.3    0        +7.5      \-       \-    15,507     \-     second-run.rst
-grt-2     global route  \-       \-       \-        746      \-    \-         \-     second-run.rst
-grt-3     global route  +38.0    0        +10.0     0        \-    15,547     \-     second-run.rst
-========= ============= ======== ======== ========= ======== ===== ========== ====== ===================
+========= ============= ======== ======== ========= ======== ====== ========== ====== ===================
+Run       Stage reached WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2) Cells  Record
+========= ============= ======== ======== ========= ======== ====== ========== ====== ===================
+synth-1   synthesis     \-       \-       \-        \-       \-     9,178      70,855 first-synthesis.rst
+place-1   placement     -3,135   \-       \-        \-       \-     \-         \-     first-placement.rst
+place-2   placement     -20.7    -75.7    +11.8     130.6    \-     14,443     77,441 first-placement.rst
+place-3   placement     -17.4    -139.2   +11.7     122.8    \-     14,443     77,403 first-placement.rst
+place-4   placement     -30.9    -1,021.6 -4.4      71.8     \-     14,523     \-     first-signoff.rst
+cts-1     clock tree    +10.1    0        +7.8      \-       \-     15,499     \-     first-signoff.rst
+cts-2     clock tree    +10.4    0        +8.2      \-       \-     15,640     \-     clock-tree.rst
+grt-1     global route  +10.3    0        +1.7      0        \-     15,552     \-     first-signoff.rst
+route-1   detail route  \-       \-       \-        \-       308    \-         \-     first-signoff.rst
+signoff-1 sign-off      -45.2    -1,684   -2.0      \-       3,285  15,400     83,807 first-signoff.rst
+synth-2   synthesis     \-       \-       \-        \-       \-     9,484      73,854 second-run.rst
+place-5   placement     -20.9    -224.4   -0.4      184.7    \-     14,780     \-     second-run.rst
+cts-3     clock tree    +10.3    0        +7.5      \-       \-     15,507     \-     second-run.rst
+grt-2     global route  \-       \-       \-        746      \-     \-         \-     second-run.rst
+grt-3     global route  +38.0    0        +10.0     0        \-     15,547     \-     second-run.rst
+synth-3   synthesis     \-       \-       \-        \-       \-     9,484      73,854 third-run.rst
+place-6   placement     -20.9    -224.4   -0.4      184.7    \-     14,780     \-     third-run.rst
+cts-4     clock tree    +10.3    0        +7.5      \-       \-     15,515     \-     third-run.rst
+grt-4     global route  +38.9    0        +10.0     0        \-     15,546     \-     third-run.rst
+route-2   detail route  \-       \-       \-        \-       0      \-         \-     third-run.rst
+signoff-2 sign-off      +4.9     0        +3.1      \-       19,719 15,394     82,660 third-run.rst
+signoff-3 sign-off      +4.9     0        +3.1      \-       0      15,394     82,660 third-run.rst
+========= ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
 loads on a 4.2 ns buffer chain. place-2 bounded it by the shift mode's budget.
@@ -51,8 +58,11 @@ recorded in first-signoff.rst, and signoff-1's figures are in signoff.csv.
 synth-2 to grt-3 are one run of the RTL after the scheduler and TAP changes
 with the closure fixes, from an empty build folder. Its first global route
 ended in overflow, and grt-3 is the same stage with 0.15 kept back on M4 to M7
-(second-run.rst). Its detailed route had not ended when this table was
-written, so it has no sign-off row.
+(second-run.rst). Its detailed route did not end before the machine
+stopped, so it has no sign-off row. synth-3 to signoff-3 are one run of commit
+24f632b from an empty build folder, taken on from its ECO stage after the
+fixes that signoff-2 called for (third-run.rst). signoff-2's DRC figure counts
+the markers of the lost M2 patches.
 
 The bench's mutant check is not a run of the flow and has no row. Its record
 after the tests for the last survivors is mutants.rst.

@@ -4,7 +4,7 @@ Punakha-IWB is the inbound posted-write buffer of a PCIe host interface. It take
 
 ![Routed block, M2 to M7](runs/images/routed.png)
 
-The routed block (333.72 x 83.43 um), M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal; the power mesh on M8 and M9 is not drawn. The 14 register files stand in one row: data 0 to 3, the four lookup ways, mask, address, data 4 to 7. They have no layout in the kit, so their slots show only the wires over them (runs/first-signoff.rst).
+The routed block (333.72 x 83.43 um), M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal; the power mesh on M8 and M9 is not drawn. The 14 register files stand in one row: data 0 to 3, the four lookup ways, mask, address, data 4 to 7. They have no layout in the kit, so their slots show only the wires over them (run signoff-3, runs/third-run.rst).
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, what the chip must provide in `doc/integration.rst`, and the review of the plan in `doc/design_review.rst`.
 
@@ -14,38 +14,40 @@ The RTL was frozen at commit faeae22. Its synthesis gives 9,207.5 um2 of standar
 
 ## Targets and results
 
-The figures are from run signoff-1 (`make signoff` on the routed block, runs/first-signoff.rst) unless the row says otherwise. The whole run is not signed off: the sign-off tool's verdict is SIGNOFF FAIL, and every miss is listed in signoff/pending.
+The figures are from run signoff-3 (`make signoff` on the routed block of commit 1def12d, runs/third-run.rst), built from an empty build folder, unless the row says otherwise. The sign-off tool's verdict is SIGNOFF OPEN: 27 checks pass and one, electrical, is open on the slew of long nets, listed in signoff/pending. The block is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.176 ns (850 MHz) in func and bist | **missed**: WNS -45.2 ps at SS (122 endpoints, scheduler epoch path); +126 ps at TT, +193 ps at FF | signoff-1 |
-| Hold | 8 ps uncertainty, every mode and corner | **missed**: -2.0 ps at FF in func and bist (2 scan-in pins); -190 ps in shift at SS (hclk and tck trees 300 ps earlier than clk) | signoff-1 |
-| AHB and TAP clocks | 2.5 ns and 20 ns in func and bist | met (within the func and bist figures above) | signoff-1 |
-| Scan shift | 10 ns on all three clocks | setup met (+1,423 ps at SS); hold missed, as above | signoff-1 |
-| Port budgets | PCIe 470 in, 500 out; AXI 590; AHB 1.25 ns; TAP 10 ns; scan 590 ps outside shift, 4.5 ns in shift | in the SDC; sdc and constrained checks pass | signoff-1 |
-| Vt mix | SLVT at most 32% of cells | 4.2% of 83,807 cells | signoff-1, `make vt-share-final` |
-| Outline | 4:1 at 48% utilization at RTL freeze | die 333.72 x 83.43 um (27,843 um2), core 48.1% at synthesis; 57.7% placed and routed | signoff-1 |
-| Layers | signals M1 to M7, power M8 and M9 | met (routing check: no net above M7, no supply above M9) | signoff-1 |
-| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | **missed**: 4.13% VDD, 4.33% VSS at 132.2 mW | signoff-1 |
-| DRC | the kit's deck, clean | **missed**: 3,285 judged markers (V8 in the power grid, M4 at the west pins) | signoff-1 |
-| LVS | clean | traced metal and vias clean (no shorts, no opens); the kit has no device-level deck | signoff-1 |
-| Clock tree | clk skew 60 ps, hclk and tck 100 ps, insertion 450 ps, at SS and FF | **missed**: clk skew 94.0 ps SS, 71.6 ps FF; insertion 376 ps; hclk and tck met | signoff-1, `make check-clock-tree` |
-| Hold buffers | under 8% of cell area | 6.48% (10,363 buffers, 755.5 um2) | signoff-1, `make check-hold-buffers` |
-| Scan chains, lockup latches, 30 um hop | 16 chains within 2%, `DLLx1` between domains | 16 chains of 789 and 790 flops, 2 lockups, longest hop 25.11 um; all 16 shift on the final netlist; one lockup loads a synchronizer's first stage (**missed**, crossings) | signoff-1, `make check-scan-final scan-shift` |
-| Reset X | no control output unknown after reset | met: control outputs and register-file enables never unknown once settled | signoff-1 netlist, `make xprop` (runs/reset-x.rst) |
-| BIST | at most 20,000 core cycles; flags a stuck bit | 1,838 (1,808 by `BIST_CYCLES`) on the RTL and the final netlist; stuck bit flagged on both | signoff-1 gatesim |
+| Core clock, setup | 1.176 ns (850 MHz) in func and bist | met: +4.9 ps at SS, +129.3 ps at TT, +184.5 ps at FF | signoff-3 |
+| Hold | 8 ps uncertainty, every mode and corner | met: +3.1 ps at FF, +11.4 ps at TT, +15.3 ps at SS, in func, bist and shift | signoff-3 |
+| AHB and TAP clocks | 2.5 ns and 20 ns in func and bist | met (within the func and bist figures above) | signoff-3 |
+| Scan shift | 10 ns on all three clocks | met: setup +297.9 ps, hold +15.3 ps at SS | signoff-3 |
+| Port budgets | PCIe 470 in, 500 out; AXI 590; AHB 1.25 ns; TAP 10 ns; scan 590 ps outside shift, 4.5 ns in shift | in the SDC; sdc and constrained checks pass | signoff-3 |
+| Vt mix | SLVT at most 32% of cells | 4.8% of 82,660 cells | signoff-3, `make vt-share-final` |
+| Outline | 4:1 at 48% utilization at RTL freeze | die 333.72 x 83.43 um (27,842 um2), core 48.1% at synthesis; 57.7% placed and routed | signoff-3 |
+| Layers | signals M1 to M7, power M8 and M9 | met (routing check: no net above M7, no supply above M9) | signoff-3 |
+| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | met: 2.00% (14.0 mV) on the worst rail at 106.1 mW | signoff-3 |
+| DRC | the kit's deck, clean | met: no judged marker on the 62 windows that the tool drew; the router's checker clean | signoff-3 |
+| LVS | clean | traced metal and vias clean (no shorts, no opens); the kit has no device-level deck | signoff-3 |
+| Clock tree | clk skew 60 ps, hclk and tck 100 ps, insertion 450 ps, at SS and FF | met: clk skew 54.2 ps SS, 41.9 ps FF; insertion 399.4 ps SS; hclk and tck skew under 3 ps | signoff-3, `make check-clock-tree` |
+| Clock slew | 60 ps at every clock pin | met: 23.4 ps worst | signoff-3 |
+| Slew | 0.32 ns at every pin | **open**: 100 pins over at SS, worst 0.41 ns, on long nets of placement buffers | signoff-3 |
+| Hold buffers | under 8% of cell area | 2.77% (4,426 buffers, 322.7 um2) | signoff-3, `make check-hold-buffers` |
+| Scan chains, lockup latches, 30 um hop | 16 chains within 2%, `DLLx1` between domains | 16 chains of 794 and 795 flops, 2 lockups, longest hop 25.27 um, no lockup or chain end at a synchronizer's first stage; all 16 shift on the final netlist | signoff-3, `make check-scan-final scan-shift` |
+| Reset X | no control output unknown after reset | met: control outputs and register-file enables never unknown once settled | signoff-3, `make xprop` |
+| BIST | at most 20,000 core cycles; flags a stuck bit | 1,838 (1,808 by `BIST_CYCLES`) on the RTL and the final netlist; stuck bit flagged on both | signoff-3 gatesim |
 | Ingress throughput | at least 54.4 GB/s | 54.42 GB/s | bench run test=workload |
 | Egress throughput | at least 54.4 GB/s | 54.42 GB/s | bench run test=workload |
 | Idle latency | at most 10 cycles | 8 cycles | bench run test=latency |
-| Power | on the workload run at 1.176 ns, activity on at least 95% of pins | 132.2 mW at TT, 100% of pins annotated, with 2 mW a macro added on the register files' Liberty power; 104.2 mW from the same run's instance power without that addition, which the configuration no longer makes (runs/power-grid.rst) | signoff-1 |
+| Power | on the workload run at 1.176 ns, activity on at least 95% of pins | 106.1 mW at TT, 66.6 mW of it in the register files at their Liberty figure | signoff-3 |
 
 Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` and, on the placed database, `--only lock,design,bench,placement,goals`, so that the die area goal has its figure. On the RTL after the scheduler and TAP changes that followed run signoff-1, the first of these passes with 30 of 30 and 20 of 20 mutants caught and 97.1% of lines and 96.0% of branches covered (runs/mutants.rst).
 
 ## Status
 
-The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. It is not signed off. In run signoff-1, 20 of the tool's checks pass, among them equivalence of the final netlist to the synthesized one, every bench run on both netlists, traced LVS, power and the constraints, and 8 fail. The misses, with their figures and causes, are in signoff/pending and runs/first-signoff.rst.
+The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. It is not signed off. Run signoff-3 (runs/third-run.rst) passes 27 of the tool's checks and all 15 of the project's own, among them setup and hold in every mode and corner, the clock trees, IR drop, DRC, LVS, crossings, equivalence of the final netlist to the synthesized one and every bench run on both netlists. One check is open: 100 pins exceed 0.32 ns of slew at SS on long nets of placement buffers, which global route's repair judged on an estimate 30% low. Global route now repairs with a 30% slew margin (6688fe4), and no run has judged that yet.
 
-Each class of those misses now has a fix in the flow or the RTL, with its record in runs/: setup (setup.rst, timing-correlation.rst), the clock trees and shift hold (clock-tree.rst, second-run.rst), the power grid and IR drop (power-grid.rst), pins, tie cells and the TAP reset (pins-and-electrical.rst), crossings (crossings.rst), the reset X check (reset-x.rst) and the ECO on the routed database (second-run.rst). None of them has been judged by a sign-off run yet. The run of the changed RTL with all of them (second-run.rst) reached global routing, which ended with 746 gcell edges over capacity in a band where the traffic between the data macros and the lookup crosses the macro row, and a second global route with 0.15 kept back on M4 to M7 instead of 0.25 converged with no overflow, at WNS +38.0 ps and hold +10.0 ps after the stage's repair. Its detailed route had not ended when this was written.
+Every miss of run signoff-1 was fixed at its cause, with its record in runs/: setup (setup.rst, timing-correlation.rst), the clock trees and shift hold (clock-tree.rst, second-run.rst), the power grid and IR drop (power-grid.rst), pins, tie cells and the TAP reset (pins-and-electrical.rst), crossings (crossings.rst), the reset X check (reset-x.rst) and the ECO on the routed database (second-run.rst, third-run.rst). signoff-3 judged every one of them cleared. Its run started from an empty build folder at commit 24f632b. Its sign-off run, signoff-2, found that the ECO stage lost the router's M2 patches and that the configuration's power entry stopped the power and ir checks, and the run was taken on from its ECO stage at 1def12d with both fixed.
 
 Every mutant of the default draw is caught (`make signoff-tests`, runs/mutants.rst). The five that survived before each broke a property that the specification fixes, and each now has a test. The register-file models follow every BIST run at their pins, so the LFSR read element may not write. test=store_full offers entry 81 as the only eligible entry of its group, and holds a metered full-store churn to the scheduler's round robin over groups and over the entries of each group. test=registers requires the old `CFG` setting on every AW seen within seven core edges of the write's data edge, since those lines were granted before the hold could rise. The 128-line burst of test=latency had missed entry 81 because each of its entries is granted alone, so entry 81 always came through the masked pick, and the mutant sat in the unmasked one. `make bench-planted` plants a fault for each new check and sees its run fail. Another draw (`--seed 2`) catches 25 of 30, below the bar of 26, and 15 of 20 in control logic, and its survivors are not yet analysed.
 
@@ -53,11 +55,12 @@ Known weaknesses:
 
 - The reset X simulation judges the macro enables 1 ps after each change, which holds only while the cell models have no delay (runs/reset-x.rst).
 - The kit's FF SIMPLE_RVT Liberty lacks some arcs of its SS twin (`STA-1111`), so the flow's two-corner sessions warn on them.
-- Scan stitching by placement put flop-to-flop scan hops across clock leaves: of signoff-1's 10,363 hold buffers, 4,696 drive a flop's scan-in pin. The clock tree stage now re-orders the chains along the built tree's leaves (7,326 leaf changes to 2,386 in the second run) and its hold repair added 4,203 buffers against 9,845, but the remaining changes between leaves are not yet chosen by close arrival.
+- The clock tree stage re-orders the scan chains along the built tree's leaves (7,325 leaf changes to 2,385 in signoff-3's run), but the remaining changes between leaves are not chosen by close arrival.
 - The ECO on the routed database only swaps cells between Vt flavours, so it cannot add delay. A hold miss that needs a buffer after routing has no scripted fix, because a detailed route in a new session reroutes the whole block.
 - A hold search after many setup swaps crashed OpenSTA in one session (an assertion in its edge table, then a crash in `Path::vertex`), so the ECO does hold first and the final stage reads hold in a session of its own.
 - The routing demand of the changed RTL is 17% above signoff-1's, and global routing did not converge with 0.25 of M4 to M7 kept back (second-run.rst).
-- The power grid meets the drop limit only in the flow's own analysis on signoff-1's placement (runs/power-grid.rst); the sign-off ir and drc checks have not judged it.
+- Setup read 90 ps worse on the routed extraction than at global route in signoff-3's run, against 55 ps in signoff-1, and only the Vt-swap ECO closed it (+4.9 ps at sign-off). The cause of the larger gap is not traced.
+- The drc check ran the kit's deck on 62 of the die's 306 windows of 10 um, as the tool does at this size, so the other windows are not checked.
 - The reset X simulation runs one reset sequence and one PCIe write.
 - The BIST monitor in the register-file models recognizes a run by its first element and cannot report to the bench, so a run that it does not recognize passes unchecked (runs/mutants.rst).
 - The round-robin case of test=store_full infers entry numbers from the allocation of the lowest free entry, so it must follow any change to that rule.
@@ -70,7 +73,7 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 
 CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail).
 
-A dry run of `.ci/run` on a clean clone of a75a72a, with an empty HOME and 7 threads beside a global route of the flow, passed 13 of 13 steps in 1,262 s: synthesis 268 s with the bench, coverage and mutants beside it, the flow through placement 564 s, then the placed checks, the goals run (every goal, die area 27,842 um2 against 27,700 to 27,950) and `--early`, 406 s side by side.
+A dry run of `.ci/run` on a clean clone of 1def12d, with an empty HOME and 7 threads beside the ECO and sign-off stages of run signoff-3, passed 13 of 13 steps in 1,454 s.
 
 | Command | What it does |
 |---|---|
@@ -85,4 +88,4 @@ A dry run of `.ci/run` on a clean clone of a75a72a, with an empty HOME and 7 thr
 
 Each stage reruns only when the content of what it reads changes: its scripts, settings, constraints, the RTL, the tool's version, or the stage before it. The sha256 of each is kept in build/pd/STAGE.inputs, so a new checkout that links build/ to a kept build folder resumes where its inputs first differ. `make -n` shows which stages would rerun and why.
 
-A whole `make signoff` from an empty build/ took about 4 hours 35 minutes on 8 threads, 2 hours 29 minutes of it in detailed routing (runs/first-signoff.rst).
+signoff-3's run took 3 hours 2 minutes from an empty build/ to GDS on 12 threads, beside other jobs of one to three threads, 1 hour 19 minutes of it in detailed routing. Its sign-off tool run took 36 minutes and the own checks beside it 48 (runs/third-run.rst). On 8 threads signoff-1's whole `make signoff` took about 4 hours 35 minutes.
