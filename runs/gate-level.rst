@@ -26,6 +26,29 @@ gate-xprop        ``scripts/xprop.sh``, four-state       XPROP PASS
 Every part uses the kit's cell models (the RVT files, with LVT and SLVT cells
 renamed to RVT) and the register-file models of ``tb/models``.
 
+signoff-3's netlist
+-------------------
+
+``make -k gate-tests THREADS=2`` passed all four parts on signoff-3's final
+netlist and stitch record (run of commit 24f632b, final stage of 1def12d,
+runs/third-run.rst), with the nonblocking flop wrappers of this commit's
+bench::
+
+  FIGURE bist_cycles 1838
+  INFO BIST_CYCLES 1808
+  GATE PASS bist
+  INFO BIST with data macro 5 bit 17 stuck at 1: status 02000003 after 1838 cycles
+  GATE PASS bist_fault,stuck_inst=u_data5,stuck_bit=17,stuck_value=1
+  PASS trace coverage: 12716 scan flops, each on exactly one chain
+  TRACE PASS: 16 chains as stitched
+  SCAN SHIFT PASS: 16 of 16 chains
+  XPROP PASS: 7 control outputs never unknown, 12 data outputs known when qualified
+
+The bench build took 1,693 s, test=bist 409 s, test=bist_fault 1,403 s with
+the TAP status sweep, the shift 628 s and the reset check 81 s. The chains
+hold 794 and 795 flops. The figures in the sections below are from
+signoff-1's netlist, where the scripts were first run.
+
 The netlist
 -----------
 

@@ -242,3 +242,15 @@ Not checked
 * The SPEF views are copies of the sign-off run's, which are one extraction
   of one rule set for all three corners (the kit has one), so the three files
   are the same.
+
+On signoff-3's database
+-----------------------
+
+``make views`` and ``make check-views`` ran on copies of signoff-3's final
+database, GDS and sign-off parasitics (commit 5760197, 2 threads). 24 of the
+25 checks passed: the LEF, the GDS (the same hash as the GDS that signoff-3
+read), every arc of the late and early models within 0.54 ps at SS, TT and
+FF, and the SDC views at signoff-3's slack within 1 ps. ``netlist_equiv``
+failed because the copy of the sign-off folder held no netlist command line
+of the sign-off run, so the netlist was not compared. That check has not been
+run again with the whole folder.
