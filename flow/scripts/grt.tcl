@@ -23,10 +23,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair, then route what repair and legalization moved
-# Slew here reads low: place10592's 16 loads read 289.5 ps on this estimate
-# and 411.6 ps at sign-off in run signoff-2, against the 320 ps limit, so
-# repair keeps 30% back.
-repair_design -slew_margin 30 -cap_margin 20
+# Slew here reads low. On run signoff-3's databases the 100 pins over the
+# 320 ps limit at sign-off read 229 to 308 ps on this estimate, 1.29 to 1.44
+# times lower (place10592's 16 loads: 289.5 ps here, 411.6 ps at sign-off).
+# A margin of 40% repairs to 192 ps, which holds the limit up to a ratio of
+# 1.67; on the same estimate it takes in 439 nets (2,561 pins), against 162
+# at 30%.
+repair_design -slew_margin 40 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $build/logs/congestion_repair_design.rpt
