@@ -31,7 +31,7 @@ serve configuration and test::
                                           |
                                    iwb_axi_master ---- AXI4 (south)
 
-   iwb_ahb_regs (hclk)   iwb_tap (tck)   iwb_mbist (clk)      (west end)
+   iwb_ahb_regs (hclk)   iwb_tap (tck)   iwb_mbist (clk)
 
 ========================= ==============================================================
 Unit                      Work
@@ -55,52 +55,6 @@ Wrappers                  ``iwb_rf_64x64`` and ``iwb_rf_128x64`` (macro with the
                           ``iwb_reset_sync``.
 ========================= ==============================================================
 
-Floorplan
----------
-
-The outline is 4:1 at 48% utilization, counting cells, taps and macros over the
-core. The ten 128x64 macros are 8.36 by 33.6 um and the four 64x64 macros 8.36
-by 28 um, which gives 3,745 um2 of macros. The synthesis of the frozen RTL
-gives 9,208 um2 of standard cells (``runs/first-signoff.rst``), and
-(9,208 + 3,745) / 0.48 = 26,984 um2. Rows and the 4:1 aspect, snapped to the
-site and row grid, make that a core of 331.56 by 81.27 um (26,946 um2, 48.1%)
-inside a die of 333.72 by 83.43 um (27,843 um2). This is the outline that the
-limits take at RTL freeze, and pins and bumps do not move with it.
-
-The 14 macros stand in one row across the middle of the core at a pitch of
-23.68 um, the core width divided by 14. All are in orientation R0 with their
-pins on the west side, and each sits 2.16 um from the east end of its slot, which
-leaves a 15.32 um logic channel in front of its pins. From west to east the row
-holds D0 to D3, the four lookup ways, the byte mask and the line address macro,
-then D4 to D7. The row spans the core width and leaves a band of about 24 um
-above and below the 33.6 um macros.
-
-The bands follow the data flow:
-
-* The north band holds the ingress, the rotator and the line queue.
-* The south band holds the output queue and the AXI control.
-* The lookup, store state and scheduler sit in the centre, in the channels
-  beside the ways, mask and address macros.
-* The AHB slave, TAP and BIST controller sit at the west end.
-
-PCIe data and byte-enable pins are ordered along the north edge by byte lane,
-and AXI data and strobe pins along the south edge the same way, so lane k lies
-over or under the data macro that holds it. Bytes 0 to 31 are at D0 to D3 and
-bytes 32 to 63 at D4 to D7. Each data slice of the line queue and of the output
-queue sits in its band next to its macro, so a slice runs straight from its
-north pins through its macro to its south pins. Only the rotator and the control
-buses cross the full length. The address, ID and control pins of both streams
-sit near the centre of their edges, and ``clk`` and ``rst_n`` enter at the north
-centre. AHB, TAP, scan and the other clock and reset pins are on the west edge.
-
-Signals route on M1 to M7. The power mesh uses M8 (horizontal) and M9
-(vertical), and via stacks reach the M1 and M2 rails and the macro supply pins.
-Each rail has bumps on a 50 um grid above the block, with the VSS grid offset
-from the VDD grid by half a pitch in x. The M9 straps alternate between VDD and
-VSS, nine of each rail in 50 um, so that a strap of its rail lies under each
-bump. The static IR analysis feeds each bump at three points 6 um apart on that
-strap.
-
 Clocks and modes
 ----------------
 
@@ -122,31 +76,10 @@ selects the macro inputs in the wrappers, and case analysis on its output
 separates the functional paths into the macros from the BIST paths.
 
 Setup uncertainty is 35 ps on ``clk`` and 75 ps on ``hclk`` and ``tck`` (75 ps
-on every clock in ``shift``), and hold uncertainty is 8 ps on every clock. The
-``clk`` tree is a register tree from the north centre, built of LVT buffers with
-its wires estimated on M5. The register files' ``rclk`` and ``wclk`` pins are
-taken off the net before the tree is built and are then hung on the leaf net of
-the nearest register, so a macro is clocked with the flops beside it rather than
-on a tree of its own. The way macros take the leaf of the nearest lookup
-register, which keeps the unshared clock path of the lookup cycle short. Clock
-gates are ``ICGx1`` cells behind ``iwb_clock_gate``. Their test enable is
-``scan_en``, so every gated clock runs while the chains shift.
-
-The trees are held to these bounds at SS and at FF, over every register, latch
-and macro clock pin of each clock. A clock gate's own clock pin stands ahead of
-its subtree and is left out, since its enable is timed by the clock-gating check.
-
-======= ========= ==========
-Clock   Skew      Insertion
-======= ========= ==========
-clk     60 ps     450 ps
-hclk    100 ps    450 ps
-tck     100 ps    450 ps
-======= ========= ==========
-
-The 60 ps on ``clk`` is 5% of its period and also the 15 to 45 ps of derate on
-the unshared path that the lookup budget below allows. An insertion of 450 ps
-carries at most about 23 ps of OCV derate into any path.
+on every clock in ``shift``), and hold uncertainty is 8 ps on every clock.
+Clock gates are ``ICGx1`` cells behind ``iwb_clock_gate``. Their test enable is
+``scan_en``, so every gated clock runs while the chains shift. The clock trees
+and their bounds are described under Physical design.
 
 The signals that cross between domains are few and each has one scheme.
 
@@ -615,6 +548,367 @@ bit for half a cycle. ``scan_en`` is also the test enable of every clock gate,
 and ``test_mode`` is static. The chains are stitched after synthesis, so the RTL
 leaves ``scan_in`` unread and ``scan_out`` low.
 
+Physical design
+---------------
+
+The block is laid out by the stage scripts in ``flow/scripts``, with their
+settings in ``flow/settings.tcl`` and ``flow/cts_settings.tcl``. The figures
+below are from run signoff-3 (``runs/third-run.rst``), the latest run from an
+empty build folder through sign-off, and the tables name it in their headings.
+The floorplan, grid and clock tree stages and the RTL have not changed since
+that run.
+
+Floorplan
+~~~~~~~~~
+
+The outline is 4:1 at 48% utilization, counting cells, taps and macros over the
+core. The ten 128x64 macros are 8.36 by 33.6 um and the four 64x64 macros 8.36
+by 28 um, which gives 3,745 um2 of macros. The synthesis of the frozen RTL
+gives 9,208 um2 of standard cells (``runs/first-signoff.rst``), and
+(9,208 + 3,745) / 0.48 = 26,984 um2. Rows and the 4:1 aspect, snapped to the
+site and row grid, make that a core of 331.56 by 81.27 um (26,946 um2, 48.1%)
+inside a die of 333.72 by 83.43 um (27,842 um2), with a ring of 1.08 um on
+every side. This is the outline that the limits take at RTL freeze. The flow
+keeps it (``core_area_um2`` in ``flow/settings.tcl``) rather than deriving it
+from the netlist that it reads, so that pins and bumps do not move. The RTL of
+run signoff-3 synthesizes to 9,484 um2 of cells, 49.1% of the same core.
+
+The core holds 301 rows of 6,140 sites of ``asap7sc7p5t`` (0.054 by 0.27 um),
+with VDD and VSS rails on alternate row edges.
+
+The 14 macros stand in one row across the middle of the core, all in
+orientation R0 with their pins on the west side. From west to east the row
+holds D0 to D3, the four lookup ways, the byte mask and the line address macro,
+then D4 to D7. The floorplan stage divides the core width into 14 slots of
+23.68 um and places each macro at the east end of its slot, at least 2.16 um
+short of the slot's end, with x snapped down to 0.432 um and y centred on the
+core and snapped to 2.16 um.
+
+========= ========================== ================== ===============
+Macro     Instance                   x (um)             y (um)
+========= ========================== ================== ===============
+D0        ``u_store.u_data0``        13.824 to 22.184   25.92 to 59.52
+D1        ``u_store.u_data1``        37.584 to 45.944   25.92 to 59.52
+D2        ``u_store.u_data2``        61.344 to 69.704   25.92 to 59.52
+D3        ``u_store.u_data3``        85.104 to 93.464   25.92 to 59.52
+Way 0     ``u_lookup.u_way0``        108.864 to 117.224 28.08 to 56.08
+Way 1     ``u_lookup.u_way1``        132.624 to 140.984 28.08 to 56.08
+Way 2     ``u_lookup.u_way2``        155.952 to 164.312 28.08 to 56.08
+Way 3     ``u_lookup.u_way3``        179.712 to 188.072 28.08 to 56.08
+Mask      ``u_store.u_mask``         203.472 to 211.832 25.92 to 59.52
+Address   ``u_store.u_addr``         227.232 to 235.592 25.92 to 59.52
+D4        ``u_store.u_data4``        250.992 to 259.352 25.92 to 59.52
+D5        ``u_store.u_data5``        274.752 to 283.112 25.92 to 59.52
+D6        ``u_store.u_data6``        298.080 to 306.440 25.92 to 59.52
+D7        ``u_store.u_data7``        321.840 to 330.200 25.92 to 59.52
+========= ========================== ================== ===============
+
+Each instance is the ``u_macro`` inside the wrapper named in the table. The
+snap makes the macro pitch 23.76 um, except 23.33 um before way 2 and D6. The
+logic channel in front of each macro's pins is therefore 15.40 um wide, or
+14.97 um before way 2 and D6, where the plan had 15.32 um throughout. D0's
+channel reaches 12.74 um to the west edge of the core, and D7 ends 2.44 um from
+the east edge. The 128x64 macros leave a band of 22.8 um above them and
+24.8 um below.
+
+The tap cell step cuts the rows within 2.16 um of each macro, so no cell is
+placed in that ring, and the 301 rows become 2,050 row pieces. No other
+placement blockage is set. ``TAPCELL_ASAP7_75t_L`` cells stand in the rows at
+the step's distance of 25 um, 1,114 of them, and the same cell closes both ends
+of every row piece, another 4,100. No cell lies more than 12.42 um from a tap
+(run signoff-3, sign-off placement check).
+
+Every pin is one track wide and 0.5 um long, on M5 at the north and south edges
+and on M4 at the west edge, and lies on a routing track. PCIe data and
+byte-enable pins are ordered along the north edge by byte lane, and AXI data
+and strobe pins along the south edge the same way, so lane k lies over or under
+the data macro that holds it. Bytes 0 to 31 are at D0 to D3 and bytes 32 to 63
+at D4 to D7. The 72 pins of one data macro's eight lanes are spread evenly over
+0.8 of the slot width, centred on the macro, and D7's stop at the east edge of
+the core. The 69 PCIe address and control pins sit at the north centre over the
+ways, mask and address macros, in two halves on either side of ``clk`` and
+``rst_n``, which take the middle 2 um of the edge. The 102 AXI address, ID,
+response and handshake pins take the same span on the south edge. The 127 west
+pins are spread evenly over the core height, with ``hclk`` and the AHB pins at
+the top, then the TAP pins, ``test_mode`` and ``scan_en``, and the scan ports
+at the bottom. The integration notes give the span of each group and a pin map.
+
+Global placement is routability- and timing-driven at a target density of
+0.60. No region or fence is set, so the units settle by their connections to
+the pins and the macros, and the bands of the plan are not enforced. In run
+signoff-3 the placer put them as below, counted by their flops, which keep
+their unit's name in the netlist. North is above the 128x64 macros
+(y of 59.52 um or more) and south below them (y under 25.92 um).
+
+============== ====== ===== ====== ===== ============
+Unit           Flops  North Centre South Mean x (um)
+============== ====== ===== ====== ===== ============
+``u_ingress``  1,222  91%   5%     5%    264
+``u_lookup``   3,546  30%   43%    26%   249
+``u_store``    3,366  59%   25%    17%   103
+``u_sched``    356    10%   39%    51%   59
+``u_axi``      3,500  0%    0%     100%  179
+``u_mbist``    345    0%    34%    66%   177
+``u_regs``     318    0%    77%    23%   10
+``u_tap``      77     0%    0%     100%  10
+============== ====== ===== ====== ===== ============
+
+The output queue and most of the ingress took their planned bands, and the
+register block and TAP the west end. The lookup, most of whose flops are the
+line queue, spreads over all three bands east of the ways. The scheduler lies
+toward the west end and the BIST controller in the south band near the middle,
+not in the places that the plan gave them. Signal routing uses M2 to M7, and M1
+holds only the cells' own shapes and the rails.
+
+=================================================== ========== ================
+Final database (run signoff-3)                      Cells      Area (um2)
+=================================================== ========== ================
+Standard cells, tie cells included                  82,660     11,648
+Of these, registers                                 12,740
+Of these, clock buffers, delay cells and gates      2,684
+Of these, hold buffers                              4,426      322.7
+Tap and end cells                                   5,214
+Register files                                      14         3,745
+Fill and decap cells                                102,575
+Utilization, cells, taps and macros over the core   57.7%
+=================================================== ========== ================
+
+Power grid
+~~~~~~~~~~
+
+The grid is built by pdngen from ``flow/scripts/grid.tcl``, with its widths and
+pitches in ``flow/settings.tcl``. The cells draw from M1 and M2 rails on the
+row edges. Each M9 strap is stacked straight down to every M2 rail of its own
+net that it crosses, so along a rail the stacks of its net stand 5.556 um
+apart. M8 straps tie the M9 straps together across the block, and each
+macro has M5 straps of its own, stacked up to M8. M3 to M7 carry no straps,
+only the landing pads of the stacks. A stack is two cuts wide, which leaves
+M3 to M7 beside it free for signals.
+
+===================== ================================================= ======== ============= ===============
+Layer                 Shapes                                            Width    Pitch of one  signoff-3,
+                                                                        (um)     rail (um)     VDD / VSS
+===================== ================================================= ======== ============= ===============
+M1, M2                Rails on the row edges, the two nets alternating  0.018    0.54          1,021 / 1,017
+                                                                                               pieces a layer
+V1                    Cuts of 18 nm along the whole of each rail        \-       0.036         \-
+V2 to V8              Stacks from M2 to M9 wherever an M9 strap crosses \-       5.556 along   7,180 / 7,118
+                      a rail of its net, two cuts 114 nm apart on each           a rail
+                      level but V5, which has one
+M8                    Straps across, each over a rail of its own net,   0.36     2.16          38 / 74
+                      one VDD and two VSS in every 2.16 um
+M9                    Straps up, the two nets alternating 2.778 um      1.6      5.556         60 / 60
+                      apart
+V8 (mesh)             3 by 14 cuts, 114 nm apart, where an M8 and an    \-       \-            2,280 / 4,440
+                      M9 strap of one net cross
+M5 (macros)           Straps up over each macro, the two nets 1 um      0.216    2.0           56 / 56
+                      apart
+V4 (macros)           Two bar cuts where a strap crosses a macro's M4   \-       \-            2,048 / 2,064
+                      supply pin
+V5 to V7 (macros)     Stacks from M5 to M8 of 12, 12 and 15 cuts, 78 nm \-       \-            808 / 1,696
+                      apart, where a strap meets an M8 strap of its net
+===================== ================================================= ======== ============= ===============
+
+The stacks from the rails use a cut pitch of 114 nm because they include V8,
+whose 40 nm cuts need 57 nm of space. Where a stack meets an M8 strap its two
+V8 cuts then fall on two of the mesh's own, since 14 columns at that pitch fit
+in an M9 strap and 3 rows in an M8 strap, both centred. The macro stacks end at
+M8 and keep 78 nm. VSS has two M8 straps to each VDD strap, because it has no
+bump east of x = 288 um and its current there runs along M8.
+``check_power_grid`` passes on both nets in the pdn stage, and the sign-off
+grid check found both connected and fed (run signoff-3).
+
+The block assumes the chip's bumps on a 50 um grid for each rail, in two rows
+at y = 16.7 and 66.7 um. VDD bumps stand at x = 13.08 um and every 50 um to
+313.08 um (seven columns), and VSS bumps 25 um along from each, from 38.08 to
+288.08 um (six columns). A bump is a 16 um pad centred on an M9 strap of its
+rail, which is why there are nine M9 straps of each rail in 50 um. The nearest
+pitch on the manufacturing grid is 5.556 um, so the straps drift up to 24 nm
+from the eastern bumps. The sign-off configuration lists the bumps as the
+sources of the static IR analysis, each fed at three points 6 um apart along
+its strap (y = 10.7, 16.7 and 22.7 um, and 60.7, 66.7 and 72.7 um), which
+makes 42 points for VDD and 36 for VSS, all at the ideal supply.
+``flow/scripts/grid_drop.tcl`` reads the same list, so a change to the grid can
+be judged on a placed database before a full run. The grid was sized that way
+after signoff-1's drop of 4.13% on VDD and 4.33% on VSS
+(``runs/power-grid.rst``).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification's limit is under 3% per rail at 1.25 times the peak workload
+power. Static drop scales with current, so that is 2.4% at the workload's own
+power, which is what the sign-off check measures. The workload is full-rate
+unmerged lines in and out with every macro active (bench run test=workload).
+The specification assumes 2 mW for each macro, but the register files'
+Liberty gives each about 4.75 mW in the workload (4.58 mW internal, 0.13 mW
+leakage and the rest switching). Power and drop are analysed with the Liberty
+figure alone, so the analysis is conservative for the macros. That Liberty is
+a typical view only, so power and drop are estimates.
+
+=============================== ========== ===================
+Figure                          Limit      signoff-3
+=============================== ========== ===================
+Workload power at TT            \-         106.1 mW
+Of it in the 14 register files  \-         66.6 mW
+Worst VDD drop                  2.4%       2.00% (14.0 mV)
+Worst VSS drop                  2.4%       1.84% (12.9 mV)
+Average VDD / VSS drop          \-         4.2 / 3.6 mV
+=============================== ========== ===================
+
+The worst VDD point is a clock buffer at (214.70, 52.11) um, in the macro row
+between the two bump rows, and the worst VSS point is at (319.09, 57.78) um,
+east of the last VSS bump column. The plan estimated about 2.7 W/mm2, or 73 mW
+over the core. The block draws 106.1 mW, 3.9 W/mm2, and 66.6 mW of that is the
+register files' Liberty figure.
+
+Clock trees
+~~~~~~~~~~~
+
+The three trees are built by ``flow/scripts/cts.tcl``. Their buffers and
+delay cells are LVT like the flops, and the ``ICGx1`` clock gates are RVT.
+Before routing, clock wires are estimated on M5.
+
+The stage first takes the register files' ``rclk`` and ``wclk`` pins off the
+net, because the tree builder would give them a tree of their own, clocked well
+ahead of the flops. ``clock_tree_synthesis`` then builds from a ``BUFx16f``
+root and the list ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f``, of which
+it used ``BUFx16f`` alone, and clusters registers into leaves of up to 20
+within 40 um. It treats the six clock gates as macro sinks and gives them a
+small tree from the ``clk`` pin. It builds the register tree and each gated
+subtree as H-trees of their own, and adds six delay buffers near the root to
+balance the two. The register tree's root stands at (166.6, 41.6) um, in the
+channel before way 3 below the ``clk`` pin. The four slot gates of ``u_axi``
+sit together near the south edge below it, the beat gate of ``u_ingress`` near
+the north edge and its residue gate in the channel before D5. The script then
+adds the steps below.
+
+Each register file gets a ``BUFx12f`` leaf buffer of its own at its clock pins,
+driving ``rclk`` and ``wclk``. The buffer is fed from the net that feeds the
+leaf buffer of the nearest register, and for the way macros the nearest lookup
+register, which keeps the unshared clock path of the lookup cycle short. In run
+signoff-3 the store macros are fed beside registers 3.6 to 4.5 um away and the
+ways beside lookup registers 11.5 to 21.7 um away. The plan hung the macro pins
+on the register's leaf net itself. On signoff-1's placement that loaded a leaf
+with 50 fF and made the macros the latest sinks of the tree
+(``runs/clock-tree.rst``), so each macro now has a leaf of its own at the same
+level.
+
+The builder lets some leaves spread over 50 to 110 um, most of them under the
+``u_axi`` slot gates along the south band. A leaf whose registers span more than
+50 um (width plus height) is cut along its longer side into parts no longer
+than 25 um. Each extra part gets a copy of the leaf buffer on the same feed
+net, so no level is added. Run signoff-3 cut 49 leaves, 42 of them under the
+slot gates, and added 77 buffers. The scan chains are then re-ordered along the
+built leaves (``flow/scripts/restitch.tcl``), which took the hops between leaves
+from 7,325 to 2,385.
+
+Every ``clk`` leaf, the cell that drives a net reaching only registers,
+latches, macros or the builder's dummy loads, is then delayed with ``BUFx2``
+cells up to the latest leaf at the slow corner. This includes the gated
+subtrees and the register files' leaves, since the builder balances the gated
+subtrees against the free ones only coarsely. The first pass puts one cell
+ahead of every leaf that is 20 ps or more early and measures it, and three
+more passes time the leaves again and add what is still missing, leaving any
+leaf within 4 ps of the latest alone. In run signoff-3 the cell measured
+32.1 ps at SS, and the 724 leaves went from 90.4 ps apart to 368.7 to 395.7 ps
+with 1,812 cells, on the placement estimate.
+
+=============================================== ============ ===================
+``clk`` tree (run signoff-3)                    Cell         Count
+=============================================== ============ ===================
+Root tree to the six gates and the register     ``BUFx16f``  4, and 6 delay
+tree, with the builder's delay buffers                       buffers
+Register tree, 8,835 registers in 442 leaves,   ``BUFx16f``  487
+5 or 6 levels
+Gated subtrees, ``u_ingress`` beat and residue  ``ICGx1``,   228, 35 to 39 under
+(641 and 572 registers) and four ``u_axi``      ``BUFx16f``  each gate
+slots (635 each)
+Copies from cut leaves                          ``BUFx16f``  77
+Register-file leaves                            ``BUFx12f``  14
+Leaf balance                                    ``BUFx2``    1,812
+=============================================== ============ ===================
+
+``hclk`` (76 registers) and ``tck`` (78) have small trees at the west end, a
+``BUFx16f`` root and eight ``BUFx16f`` leaf buffers each. The builder also
+left 59 dummy loads over the three trees.
+
+The tree stage repairs setup and hold at SS and FF with 10 ps margins. The
+flow's SDC leaves hold between the three clocks untimed, as in ``func``, so
+hold in ``shift`` is repaired by a stage of its own, described below.
+
+Global and detailed routing take clock nets on M3 to M7. M2 carries only
+short pieces at the clock pins, none longer than 4.1 um. The scripts set no
+routing rule for clocks. By its own default the tree builder gives the 24 nets
+nearest the roots (the clock pins' nets, the gate outputs, the roots' outputs
+and a few below them) a rule of default width and double spacing, and every
+other clock net routes with the default rule.
+
+=========================== ======= ======= ======= ======= ======= =======
+Routed clock wire (um)      M2      M3      M4      M5      M6      M7
+=========================== ======= ======= ======= ======= ======= =======
+2,687 nets, run signoff-3   2,966   5,485   6,779   1,956   10,034  1,930
+=========================== ======= ======= ======= ======= ======= =======
+
+Skew and insertion
+^^^^^^^^^^^^^^^^^^
+
+The trees are held to the bounds below at SS and at FF, over every register,
+latch and macro clock pin of each clock. A clock gate's own clock pin stands
+ahead of its subtree and is left out, since its enable is timed by the
+clock-gating check. ``scripts/check_clock_tree.tcl`` measures them on the
+routed database with its extracted parasitics (``make check-clock-tree``).
+
+====================== ===================== ===================== =====================
+Figure, run signoff-3  ``clk``               ``hclk``              ``tck``
+====================== ===================== ===================== =====================
+Clock pins             12,622                76                    78
+Arrival at SS (ps)     345.3 to 399.4        394.9 to 397.8        387.2 to 389.5
+Skew at SS / FF (ps)   54.2 / 41.9           2.9 / 2.8             2.3 / 2.8
+Skew limit (ps)        60                    100                   100
+Insertion at SS / FF   399.4 / 243.4         397.8 / 222.4         389.5 / 218.2
+(ps)
+Insertion limit (ps)   450                   450                   450
+====================== ===================== ===================== =====================
+
+The 60 ps on ``clk`` is 5% of its period and also the 15 to 45 ps of derate on
+the unshared path that the lookup budget below allows. An insertion of 450 ps
+carries at most about 23 ps of OCV derate into any path. With the six gates'
+own clock pins, ``clk`` spreads over 283.8 ps at SS. The sign-off clocks check
+read 23.4 ps of clock-pin slew at TT, worst of 12,742 pins, against its limit
+of 60 ps, and found the ``clk`` registers on port paths within 22.1 ps of their
+mean arrival at SS (run signoff-3).
+
+Shift mode
+^^^^^^^^^^
+
+In ``shift`` one tester clock drives all three trees, and a chain passes from
+one domain to another. On signoff-1's placement the plain trees brought
+``hclk`` and ``tck`` to their registers at 77 to 91 ps at SS, against 300 to
+400 ps for ``clk``, and paths from them into ``clk`` failed hold by up to 194
+ps (``runs/clock-tree.rst``). The stage therefore puts a chain of ``BUFx2``
+cells ahead of the ``hclk`` and ``tck`` roots and lengthens it, in at most four
+rounds, until the clock's mean arrival at its registers is within 6 ps of
+``clk``'s or later. ``flow/scripts/cts_shift.tcl`` then reads the shift
+constraints on the built tree and repairs hold across the three clocks and at
+the scan ports before routing.
+
+=============================================== ===================================
+Shift balance (run signoff-3)                   Figure
+=============================================== ===================================
+Root chains                                     16 ``BUFx2`` on ``hclk``, 16 on
+                                                ``tck``
+Mean arrival at the tree stage, SS              ``clk`` 386.5, ``hclk`` 393.8,
+                                                ``tck`` 374.7 ps
+Worst shift hold before and after               -53.2 ps, +9.4 ps with 97 hold
+``cts_shift.tcl``                               buffers
+Shift setup and hold at sign-off, SS            +297.9 ps, +15.3 ps
+Shift hold at sign-off, FF                      +3.1 ps
+=============================================== ===================================
+
+The tree stage figures are on the placement estimate. ``tck`` stayed 11.8 ps
+short of ``clk``'s mean after the four rounds.
+
 Sizes and margins
 -----------------
 
@@ -669,25 +963,6 @@ Queues
 The line queue has 5 slots and the output queue 4 slots, from the loops derived
 above. Both are sized for one line per cycle with no slack, so a register added
 to either loop needs one more slot.
-
-Static IR drop
-~~~~~~~~~~~~~~
-
-The specification's limit is under 3% per rail at 1.25 times the peak workload
-power. Static drop scales with current, so that is 2.4% at the workload's own
-power, which is what the sign-off check measures. The workload is full-rate
-unmerged lines in and out with every macro active, and each macro is assumed to
-draw 2 mW, 28 mW in all. The planning estimate for the whole block is about
-2.7 W/mm2, about 73 mW over the core. The block's bumps fall on a 50 um grid
-per rail, which over the 333.72 by 83.43 um die gives six or seven columns and
-one or two rows of each rail. The worst drop is expected in the macro row
-between bump rows.
-
-The register files' Liberty gives each macro about 4.75 mW in the workload
-(4.58 mW internal, 0.13 mW leakage and the rest switching), well above the
-2 mW assumed. Power and drop are analysed with the Liberty figure alone, so the
-analysis is conservative for the macros. At the typical corner the workload
-then draws 104.2 mW, of which the 14 macros take 66.5 mW.
 
 Cells and flops
 ~~~~~~~~~~~~~~~
