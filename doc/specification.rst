@@ -640,6 +640,16 @@ signoff-3 the placer put them as below, counted by their flops, which keep
 their unit's name in the netlist. North is above the 128x64 macros
 (y of 59.52 um or more) and south below them (y under 25.92 um).
 
+.. image:: images/placement.png
+   :width: 100%
+
+The picture shows the cells of run signoff-3's final database by unit:
+``u_store`` green, ``u_lookup`` red, ``u_ingress`` blue, ``u_axi`` purple,
+``u_sched`` orange, ``u_mbist`` pink, ``u_regs`` brown, ``u_tap`` cyan, other
+cells light grey and the register files dark grey. Hatched areas hold no
+cell, among them the ring around each register file. It was drawn by
+``scripts/placement_dump.tcl`` and ``scripts/layout_picture.py``.
+
 ============== ====== ===== ====== ===== ============
 Unit           Flops  North Centre South Mean x (um)
 ============== ====== ===== ====== ===== ============
