@@ -554,7 +554,8 @@ Physical design
 The block is laid out by the stage scripts in ``flow/scripts``, with their
 settings in ``flow/settings.tcl`` and ``flow/cts_settings.tcl``. The figures
 below are from run signoff-3 (``runs/third-run.rst``), the latest run from an
-empty build folder through sign-off, and the tables name it in their headings.
+empty build folder through sign-off, and each table names it in its heading or
+in the sentence before it.
 The floorplan, grid and clock tree stages and the RTL have not changed since
 that run.
 
@@ -582,7 +583,7 @@ holds D0 to D3, the four lookup ways, the byte mask and the line address macro,
 then D4 to D7. The floorplan stage divides the core width into 14 slots of
 23.68 um and places each macro at the east end of its slot, at least 2.16 um
 short of the slot's end, with x snapped down to 0.432 um and y centred on the
-core and snapped to 2.16 um.
+core and snapped to 2.16 um. In run signoff-3 that gave these positions.
 
 ========= ========================== ================== ===============
 Macro     Instance                   x (um)             y (um)
@@ -869,25 +870,31 @@ ahead of its subtree and is left out, since its enable is timed by the
 clock-gating check. ``scripts/check_clock_tree.tcl`` measures them on the
 routed database with its extracted parasitics (``make check-clock-tree``).
 
-====================== ===================== ===================== =====================
-Figure, run signoff-3  ``clk``               ``hclk``              ``tck``
-====================== ===================== ===================== =====================
-Clock pins             12,622                76                    78
-Arrival at SS (ps)     345.3 to 399.4        394.9 to 397.8        387.2 to 389.5
-Skew at SS / FF (ps)   54.2 / 41.9           2.9 / 2.8             2.3 / 2.8
-Skew limit (ps)        60                    100                   100
-Insertion at SS / FF   399.4 / 243.4         397.8 / 222.4         389.5 / 218.2
-(ps)
-Insertion limit (ps)   450                   450                   450
-====================== ===================== ===================== =====================
+============================= ================= ================= =================
+Figure, run signoff-3         ``clk``           ``hclk``          ``tck``
+============================= ================= ================= =================
+Clock pins, gates included    12,622            76                78
+Arrival at SS (ps)            345.3 to 399.4    394.9 to 397.8    387.2 to 389.5
+Arrival at FF (ps)            201.6 to 243.4    219.5 to 222.4    215.4 to 218.2
+Of these, the 28 register     359.5 to 391.4    \-                \-
+file pins at SS (ps)
+Of these, the 28 register     212.4 to 233.5    \-                \-
+file pins at FF (ps)
+Six gates at SS (ps), not     115.6 to 183.0    \-                \-
+judged
+Six gates at FF (ps)          68.9 to 106.8     \-                \-
+Skew at SS / FF (ps)          54.2 / 41.9       2.9 / 2.8         2.3 / 2.8
+Skew limit (ps)               60                100               100
+Insertion at SS / FF (ps)     399.4 / 243.4     397.8 / 222.4     389.5 / 218.2
+Insertion limit (ps)          450               450               450
+============================= ================= ================= =================
 
 The 60 ps on ``clk`` is 5% of its period and also the 15 to 45 ps of derate on
 the unshared path that the lookup budget below allows. An insertion of 450 ps
-carries at most about 23 ps of OCV derate into any path. With the six gates'
-own clock pins, ``clk`` spreads over 283.8 ps at SS. The sign-off clocks check
-read 23.4 ps of clock-pin slew at TT, worst of 12,742 pins, against its limit
-of 60 ps, and found the ``clk`` registers on port paths within 22.1 ps of their
-mean arrival at SS (run signoff-3).
+carries at most about 23 ps of OCV derate into any path. The sign-off clocks
+check read 23.4 ps of clock-pin slew at TT, worst of 12,742 pins, against its
+limit of 60 ps, and found the ``clk`` registers on port paths within 22.1 ps of
+their mean arrival at SS (run signoff-3).
 
 Shift mode
 ^^^^^^^^^^
