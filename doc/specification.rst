@@ -702,7 +702,8 @@ Layer                 Shapes                                            Width   
 ===================== ================================================= ======== ============= ===============
 M1, M2                Rails on the row edges, the two nets alternating  0.018    0.54          1,021 / 1,017
                                                                                                pieces a layer
-V1                    Cuts of 18 nm along the whole of each rail        \-       0.036         \-
+V1                    Cuts of 18 nm along the whole of each rail        \-       0.036 along   \-
+                                                                                 a rail
 V2 to V8              Stacks from M2 to M9 wherever an M9 strap crosses \-       5.556 along   7,180 / 7,118
                       a rail of its net, two cuts 114 nm apart on each           a rail
                       level but V5, which has one
@@ -787,12 +788,12 @@ root and the list ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f``, of which
 it used ``BUFx16f`` alone, and clusters registers into leaves of up to 20
 within 40 um. It treats the six clock gates as macro sinks and gives them a
 small tree from the ``clk`` pin. It builds the register tree and each gated
-subtree as H-trees of their own, and adds six delay buffers near the root to
-balance the two. The register tree's root stands at (166.6, 41.6) um, in the
-channel before way 3 below the ``clk`` pin. The four slot gates of ``u_axi``
-sit together near the south edge below it, the beat gate of ``u_ingress`` near
-the north edge and its residue gate in the channel before D5. The script then
-adds the steps below.
+subtree as H-trees of their own, and adds six delay buffers of its own to
+balance the gated subtrees against the register tree. The register tree's root
+stands at (166.6, 41.6) um, in the channel before way 3 below the ``clk`` pin.
+The four slot gates of ``u_axi`` sit together near the south edge below it, the
+beat gate of ``u_ingress`` near the north edge and its residue gate in the
+channel before D5. The script then adds the steps below.
 
 Each register file gets a ``BUFx12f`` leaf buffer of its own at its clock pins,
 driving ``rclk`` and ``wclk``. The buffer is fed from the net that feeds the
@@ -840,7 +841,7 @@ Register-file leaves                            ``BUFx12f``  14
 Leaf balance                                    ``BUFx2``    1,812
 =============================================== ============ ===================
 
-``hclk`` (76 registers) and ``tck`` (78) have small trees at the west end, a
+``hclk`` (76 clock pins) and ``tck`` (78) have small trees at the west end, a
 ``BUFx16f`` root and eight ``BUFx16f`` leaf buffers each. The builder also
 left 59 dummy loads over the three trees.
 
