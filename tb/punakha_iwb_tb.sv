@@ -1351,6 +1351,8 @@ module punakha_iwb_tb;
       wait_sent();
       wait_idle(4000, "full store");
     end
+    phase_full_store_merges();
+    phase_strict_behind_group(15);
     phase_round_robin(300);
     fabric_fast();
     wait_idle(2000, "store full");
@@ -1383,6 +1385,78 @@ module punakha_iwb_tb;
     aw_hold = 0;
     w_hold = 0;
     wait_idle(4000, "second-slot case");
+  endtask
+
+  // With the output held, 128 new lines fill the store, and the first four
+  // fill the output queue. No other entry can become eligible with credit
+  // while the queue stays full, so each of the other 124 entries stays open,
+  // and a relaxed write to its line must be taken and merged without waiting
+  // for a free entry.
+  task automatic phase_full_store_merges();
+    logic [41:0]     lines[$];
+    longint unsigned start;
+
+    fabric_fast();
+    wait_idle(4000, "before the full-store merges");
+    aw_hold = 1;
+    w_hold = 1;
+    for (int n = 0; n < 128; n++) begin
+      lines.push_back(iwb_stimulus::line_in_set(6'(n % 64), stimulus.random_line()));
+      stimulus.queue_line(lines[n], 1, 16'hE300, 0);
+    end
+    wait_sent();
+    wait_clk(40);
+
+    for (int n = 4; n < 128; n++) begin
+      model.merge_lines[lines[n]] = 1;
+      stimulus.queue_write({lines[n], 6'd0}, 1 + stimulus.below(16), 4'hF, 4'hF, 1, 16'hE301, 0);
+    end
+    start = core_cycle;
+    while ((stimulus.queue.size() != 0 || pcie_presented) && core_cycle - start < 600) @(posedge clk);
+    if (stimulus.queue.size() != 0 || pcie_presented)
+      bench_error($sformatf("full store: %0d writes to lines held in open entries still wait with the output held",
+                            stimulus.queue.size() + 32'(pcie_presented)));
+    wait_clk(40);
+    model.merge_lines.delete();
+    aw_hold = 0;
+    w_hold = 0;
+    wait_sent();
+    wait_idle(4000, "full-store merges");
+  endtask
+
+  // A strict write never merges into a relaxed entry, so with the store full
+  // a strict write to the line of each entry of group g, from the top entry
+  // down, waits for a free entry. The port is then metered to one line a step. The first four frees
+  // are the lines of the output queue, and the next ones were granted after
+  // them as the round robin went on from group 0 over the groups above it.
+  // Group 15 is granted last, so every strict write is linked behind an
+  // entry that is still waiting, and it must leave after that entry.
+  task automatic phase_strict_behind_group(input int unsigned group);
+    logic [41:0] lines[$];
+
+    fabric_fast();
+    wait_idle(4000, "before the strict writes behind a group");
+    fabric_metered = 1;
+    aw_tokens = 0;
+    w_tokens = 0;
+    for (int n = 0; n < 128; n++) begin
+      lines.push_back(iwb_stimulus::line_in_set(6'(n % 64), stimulus.random_line()));
+      stimulus.queue_line(lines[n], 1, 16'hE400, 0);
+    end
+    for (int slot = 7; slot >= 0; slot--)
+      stimulus.queue_write({lines[8 * group + slot], 6'd0}, 1 + slot, 4'hF, 4'hF, 0, 16'hE401, 0);
+    while (stimulus.queue.size() > 8) @(posedge clk);
+    wait_clk(100);
+
+    for (int step = 0; step < 8; step++) begin
+      aw_tokens = 1;
+      w_tokens = 1;
+      wait_clk(30);
+    end
+    fabric_metered = 0;
+    fabric_fast();
+    wait_sent();
+    wait_idle(4000, $sformatf("strict writes behind group %0d", group));
   endtask
 
   // Round robin with the store full. The output is metered to one line a
