@@ -1683,27 +1683,53 @@ module punakha_iwb_tb;
   // again. A way left valid would send such a write into another line's entry.
   // Lines ahead of the first ones place them on chosen entry numbers and
   // keep the first four new lines, which fill the output queue, off them.
-  task automatic phase_way_clear(input int unsigned rounds, input int unsigned ahead);
+  // With linked set, those entries first hold a chain of two in another set
+  // (a line and a strict write behind it), which drains before the round, so
+  // each entry starts its life with the first line after a life with a
+  // successor.
+  task automatic phase_way_clear(input int unsigned rounds, input int unsigned ahead, input bit linked = 0);
     logic [41:0] lines[$];
+    logic [41:0] chained[$];
     logic [5:0]  index;
     int unsigned count;
+    int unsigned first;
+    string       phase;
+    phase = linked ? "linked way clear" : "way clear";
     for (int round = 0; round < rounds; round++) begin
       fabric_fast();
       b_delay_min = 0;
       b_delay_max = 3;
-      wait_idle(3000, "way clear");
+      wait_idle(3000, phase);
       index = 6'(stimulus.below(64));
       lines.delete();
       count = (ahead == 8) ? round % 4 + 1 : 4;
+      first = ahead + ((ahead == 8) ? 0 : round);
       for (int i = 0; i < count; i++) lines.push_back(iwb_stimulus::line_in_set(index, stimulus.random_line()));
+
+      if (linked) begin
+        chained.delete();
+        aw_hold = 1;
+        for (int i = 0; i < first; i++)
+          stimulus.queue_line(iwb_stimulus::line_in_set(index ^ 6'(1 + i % 63), stimulus.random_line()), 1, 16'hF104, 0);
+        for (int i = 0; i < count; i++) begin
+          chained.push_back(iwb_stimulus::line_in_set(index ^ 6'd63, stimulus.random_line()));
+          stimulus.queue_line(chained[i], 1, 16'hF105, 0);
+        end
+        foreach (chained[i]) stimulus.queue_write({chained[i], 6'd0}, 2, 4'hF, 4'hF, 0, 16'hF106, 0);
+        wait_sent();
+        wait_clk(20);
+        aw_hold = 0;
+        wait_idle(1000, "linked entries");
+      end
+
       aw_hold = 1;
-      for (int i = 0; i < ahead + ((ahead == 8) ? 0 : round); i++)
+      for (int i = 0; i < first; i++)
         stimulus.queue_line(iwb_stimulus::line_in_set(index ^ 6'(1 + i % 63), stimulus.random_line()), 1, 16'hF103, 0);
       foreach (lines[i]) stimulus.queue_line(lines[i], stimulus.below(2) != 0, 16'hF100, 0);
       wait_sent();
       wait_clk(20);
       aw_hold = 0;
-      wait_idle(1000, "way clear");
+      wait_idle(1000, phase);
       aw_hold = 1;
       w_hold = 1;
       for (int i = 0; i < ahead + round + 12; i++)
@@ -1714,7 +1740,7 @@ module punakha_iwb_tb;
       wait_clk(20);
       aw_hold = 0;
       w_hold = 0;
-      wait_idle(1000, "way clear");
+      wait_idle(1000, phase);
     end
   endtask
 
@@ -1723,6 +1749,8 @@ module punakha_iwb_tb;
     phase_way_clear(8, 8);
     // the same with the first lines on entries 96 to 111
     phase_way_clear(13, 96);
+    // the same on entries 24 to 32, each after a life with a successor
+    phase_way_clear(6, 24, 1);
     phase_required_merges(12);
     for (int round = 0; round < 6; round++) phase_same_set_churn(800, 20 + 15 * (round % 3));
     phase_required_merges(4);
