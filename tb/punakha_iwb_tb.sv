@@ -2421,6 +2421,37 @@ module punakha_iwb_tb;
       if (status !== 32'h0000_0001) bench_error($sformatf("BIST_STATUS %h with a lone line at offset %0d", status, offset));
       wait_idle(500, "lone line before BIST");
     end
+
+    // Lines held in the store by a CFG write. With the output held, four
+    // lines fill the output queue and eight wait in the store. A BIST start
+    // stops the ingress and a CFG write then stops grants. When the output is
+    // released the four lines leave, and nothing is outstanding while the
+    // eight still wait for the CFG write to be applied. BIST must wait until
+    // they have left too.
+    fabric_fast();
+    aw_hold = 1;
+    w_hold = 1;
+    for (int i = 0; i < 12; i++) stimulus.queue_line(iwb_stimulus::line_in_set(6'(i), stimulus.random_line()), 1, 16'hB100, 0);
+    wait_sent();
+    wait_clk(40);
+    $display("INFO BIST start with lines held by a CFG write");
+    @(posedge hclk);
+    start = core_cycle;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    fork
+      cfg_write(32'h0000_0235);
+      begin
+        wait_clk(60);
+        aw_hold = 0;
+        w_hold = 0;
+      end
+    join
+    bist_wait_ahb(start, status, seen);
+    if (status !== 32'h0000_0001) bench_error($sformatf("BIST_STATUS %h after a run behind a CFG write", status));
+    if (model.undelivered() != 0)
+      bench_error($sformatf("%0d lines held behind a CFG write were not written out before the run", model.undelivered()));
+    $display("INFO BIST behind a CFG write: %0d core cycles, status %h", seen, status);
+    wait_idle(500, "BIST behind a CFG write");
     for (int i = 0; i < 40; i++) stimulus.random_write();
     wait_idle(2000, "bist");
   endtask
