@@ -308,7 +308,8 @@ signoff-goals: $(BUILD)/place.odb
 tap-status-bad:
 	THREADS=$(THREADS) bash tests/cases/tap_status_raw.sh build/tap-status-raw
 
-# the bench's checks of the BIST sequence, the CFG hold and the round robin, each against its planted fault
+# the bench's checks of the BIST sequence, the CFG hold, the round robin, full-store merges and links,
+# way clears after a link and the BIST drain, each against its planted fault
 bench-planted:
 	THREADS=$(THREADS) bash tests/cases/bench_planted.sh build/bench-planted
 

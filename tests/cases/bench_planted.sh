@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The bench's BIST pin monitor, CFG hold check, round-robin check and second-slot case must each fail on a copy of the RTL with its fault planted.
+# Each of the bench's checks below must fail on a copy of the RTL with its fault planted.
 # Usage: bench_planted.sh [WORK], by default build/bench-planted
 set -euo pipefail
 
@@ -46,9 +46,10 @@ PY
 
 status=0
 
-# run NAME TEST PATTERN: the run must fail, with a line that matches PATTERN
+# run NAME TEST PATTERN [AFTER]: the run must fail, with a line that matches
+# PATTERN and, given AFTER, no error before the line that matches AFTER
 run() {
-  local name=$1 test=$2 pattern=$3
+  local name=$1 test=$2 pattern=$3 after=${4:-}
   local log="$work/$name/$test.log"
   "$work/$name/obj/bench" +test="$test" +period_ns=1.176 > "$log" 2>&1 || true
   grep -E "$pattern" "$log" | head -n 2 || true
@@ -57,6 +58,9 @@ run() {
     status=1
   elif ! grep -qE "$pattern" "$log"; then
     echo "FAIL test=$test failed with $name, but not on its check (log $log)"
+    status=1
+  elif [ -n "$after" ] && ! grep -m1 -E "^ERROR|$after" "$log" | grep -qE "$after"; then
+    echo "FAIL test=$test with $name failed before its case (log $log)"
     status=1
   else
     echo "PASS test=$test fails with $name"
@@ -81,5 +85,26 @@ if grep -m1 -nE '^ERROR|^INFO store full' "$work/slot/store_full.log" | grep -q 
   echo "FAIL test=store_full with slot failed only after the second-slot cases"
   status=1
 fi
+
+# Entry 124 links its successor with bit 4 set.
+plant link124 \
+  "rtl/iwb_entry_store.sv=next_q[entry] <= alloc_next_q;=>next_q[entry] <= (entry == 124) ? (alloc_next_q | 7'd16) : alloc_next_q;"
+run link124 store_full 'strict writes behind group 15: not drained'
+
+# The link of entry 121 lands in entry 120, and BIST takes the macros with
+# lines still in the store.
+plant link121 \
+  "rtl/iwb_entry_store.sv=next_q[entry] <= alloc_next_q;=>next_q[(entry == 121) ? 120 : entry] <= alloc_next_q;" \
+  "rtl/iwb_mbist.sv=ingress_idle && lookup_idle && store_empty && !outstanding=>ingress_idle && lookup_idle && !outstanding"
+run link121 store_full 'strict writes behind group 15: not drained'
+run link121 bist 'ERROR cycle [0-9]+ model: ' 'INFO BIST start with lines held by a CFG write'
+
+# Entry 68 closes while no entry can be picked, and entry 28 keeps its link
+# flag when it is allocated again.
+plant open68 \
+  "rtl/iwb_drain_sched.sv=assign pickable    = issue_allow ? eligible : 128'd0;=>assign pickable    = issue_allow ? eligible : (128'd1 << 68);" \
+  "rtl/iwb_entry_store.sv=has_next_q <= (has_next_q | link_select) & ~alloc_select;=>has_next_q <= (has_next_q | link_select) & ~(alloc_select & ~(128'd1 << 28));"
+run open68 store_full 'full store: [0-9]+ writes to lines held in open entries still wait'
+run open68 same_set 'linked way clear: not drained'
 
 exit $status
