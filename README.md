@@ -49,7 +49,7 @@ The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M
 
 Every miss of run signoff-1 was fixed at its cause, with its record in runs/: setup (setup.rst, timing-correlation.rst), the clock trees and shift hold (clock-tree.rst, second-run.rst), the power grid and IR drop (power-grid.rst), pins, tie cells and the TAP reset (pins-and-electrical.rst), crossings (crossings.rst), the reset X check (reset-x.rst) and the ECO on the routed database (second-run.rst, third-run.rst). signoff-3 judged every one of them cleared. Its run started from an empty build folder at commit 24f632b. Its sign-off run, signoff-2, found that the ECO stage lost the router's M2 patches and that the configuration's power entry stopped the power and ir checks, and the run was taken on from its ECO stage at 1def12d with both fixed.
 
-Every mutant of the default draw is caught (`make signoff-tests`, runs/mutants.rst). The five that survived before each broke a property that the specification fixes, and each now has a test. The register-file models follow every BIST run at their pins, so the LFSR read element may not write. test=store_full offers entry 81 as the only eligible entry of its group, and holds a metered full-store churn to the scheduler's round robin over groups and over the entries of each group. test=registers requires the old `CFG` setting on every AW seen within seven core edges of the write's data edge, since those lines were granted before the hold could rise. The 128-line burst of test=latency had missed entry 81 because each of its entries is granted alone, so entry 81 always came through the masked pick, and the mutant sat in the unmasked one. `make bench-planted` plants a fault for each new check and sees its run fail. Another draw (`--seed 2`) catches 25 of 30, below the bar of 26, and 15 of 20 in control logic, and its survivors are not yet analysed.
+Every mutant of the default draw is caught (`make signoff-tests`, runs/mutants.rst). The five that survived before each broke a property that the specification fixes, and each now has a test. The register-file models follow every BIST run at their pins, so the LFSR read element may not write. test=store_full offers entry 81 as the only eligible entry of its group, and holds a metered full-store churn to the scheduler's round robin over groups and over the entries of each group. test=registers requires the old `CFG` setting on every AW seen within seven core edges of the write's data edge, since those lines were granted before the hold could rise. The 128-line burst of test=latency had missed entry 81 because each of its entries is granted alone, so entry 81 always came through the masked pick, and the mutant sat in the unmasked one. `make bench-planted` plants a fault for each new check and sees its run fail. Another draw (`--seed 2`) caught 25 of 30, below the bar of 26, and 15 of 20 in control logic. Five of its survivors broke a property that the specification fixes, and new cases of test=store_full, test=same_set and test=bist catch them, so that draw now catches 29 of 30 and 16 of 20. The other five (27, 104, 93, 103, 106) change nothing at the ports and registers, or only `BIST_CYCLES` during a run, which the specification leaves free, and they stay listed in runs/mutants.rst.
 
 Known weaknesses:
 
@@ -63,6 +63,7 @@ Known weaknesses:
 - The drc check ran the kit's deck on 62 of the die's 306 windows of 10 um, as the tool does at this size, so the other windows are not checked.
 - The reset X simulation runs one reset sequence and one PCIe write.
 - The BIST monitor in the register-file models recognizes a run by its first element and cannot report to the bench, so a run that it does not recognize passes unchecked (runs/mutants.rst).
+- The bench's `queue_write` keeps 64 bytes a beat inside the 4 KB page, so a short write at an offset in a page's last line lands on the line before (runs/mutants.rst).
 - The round-robin case of test=store_full infers entry numbers from the allocation of the lowest free entry, so it must follow any change to that rule.
 - The gate-level BIST runs (`make gate-tests`) use one random start and the two BIST tests only, and the reset X check runs the kit's flops without the delay that keeps them from racing (runs/gate-level.rst).
 - The register files have a typical Liberty view only, so their timing at SS and FF and their power are estimates.
@@ -79,7 +80,7 @@ A dry run of `.ci/run` on a clean clone of 1def12d, with an empty HOME and 7 thr
 |---|---|
 | `make ci` | The tests that CI runs on every landing |
 | `make model` | The protocol models, outside CI |
-| `make bench-planted` | The bench's BIST pin monitor, `CFG` hold and round-robin checks against their planted faults, outside CI |
+| `make bench-planted` | The bench's checks that answer surviving mutants, each against its planted fault, outside CI |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching into build/pd |
 | `make gds` | Every stage on to the clock tree, global and detailed routing, fill, extraction and GDS |
 | `make adopt` | Stamps the outputs present in a build folder made without stamps, as built from the current inputs |
