@@ -1351,6 +1351,8 @@ module punakha_iwb_tb;
       wait_sent();
       wait_idle(4000, "full store");
     end
+    phase_full_store_merges();
+    phase_strict_behind_group(15);
     phase_round_robin(300);
     fabric_fast();
     wait_idle(2000, "store full");
@@ -1383,6 +1385,78 @@ module punakha_iwb_tb;
     aw_hold = 0;
     w_hold = 0;
     wait_idle(4000, "second-slot case");
+  endtask
+
+  // With the output held, 128 new lines fill the store, and the first four
+  // fill the output queue. No other entry can become eligible with credit
+  // while the queue stays full, so each of the other 124 entries stays open,
+  // and a relaxed write to its line must be taken and merged without waiting
+  // for a free entry.
+  task automatic phase_full_store_merges();
+    logic [41:0]     lines[$];
+    longint unsigned start;
+
+    fabric_fast();
+    wait_idle(4000, "before the full-store merges");
+    aw_hold = 1;
+    w_hold = 1;
+    for (int n = 0; n < 128; n++) begin
+      lines.push_back(iwb_stimulus::line_in_set(6'(n % 64), stimulus.random_line()));
+      stimulus.queue_line(lines[n], 1, 16'hE300, 0);
+    end
+    wait_sent();
+    wait_clk(40);
+
+    for (int n = 4; n < 128; n++) begin
+      model.merge_lines[lines[n]] = 1;
+      stimulus.queue_write({lines[n], 6'd0}, 1 + stimulus.below(16), 4'hF, 4'hF, 1, 16'hE301, 0);
+    end
+    start = core_cycle;
+    while ((stimulus.queue.size() != 0 || pcie_presented) && core_cycle - start < 600) @(posedge clk);
+    if (stimulus.queue.size() != 0 || pcie_presented)
+      bench_error($sformatf("full store: %0d writes to lines held in open entries still wait with the output held",
+                            stimulus.queue.size() + 32'(pcie_presented)));
+    wait_clk(40);
+    model.merge_lines.delete();
+    aw_hold = 0;
+    w_hold = 0;
+    wait_sent();
+    wait_idle(4000, "full-store merges");
+  endtask
+
+  // A strict write never merges into a relaxed entry, so with the store full
+  // a strict write to the line of each entry of group g, from the top entry
+  // down, waits for a free entry. The port is then metered to one line a step. The first four frees
+  // are the lines of the output queue, and the next ones were granted after
+  // them as the round robin went on from group 0 over the groups above it.
+  // Group 15 is granted last, so every strict write is linked behind an
+  // entry that is still waiting, and it must leave after that entry.
+  task automatic phase_strict_behind_group(input int unsigned group);
+    logic [41:0] lines[$];
+
+    fabric_fast();
+    wait_idle(4000, "before the strict writes behind a group");
+    fabric_metered = 1;
+    aw_tokens = 0;
+    w_tokens = 0;
+    for (int n = 0; n < 128; n++) begin
+      lines.push_back(iwb_stimulus::line_in_set(6'(n % 64), stimulus.random_line()));
+      stimulus.queue_line(lines[n], 1, 16'hE400, 0);
+    end
+    for (int slot = 7; slot >= 0; slot--)
+      stimulus.queue_write({lines[8 * group + slot], 6'd0}, 1 + slot, 4'hF, 4'hF, 0, 16'hE401, 0);
+    while (stimulus.queue.size() > 8) @(posedge clk);
+    wait_clk(100);
+
+    for (int step = 0; step < 8; step++) begin
+      aw_tokens = 1;
+      w_tokens = 1;
+      wait_clk(30);
+    end
+    fabric_metered = 0;
+    fabric_fast();
+    wait_sent();
+    wait_idle(4000, $sformatf("strict writes behind group %0d", group));
   endtask
 
   // Round robin with the store full. The output is metered to one line a
@@ -1609,27 +1683,53 @@ module punakha_iwb_tb;
   // again. A way left valid would send such a write into another line's entry.
   // Lines ahead of the first ones place them on chosen entry numbers and
   // keep the first four new lines, which fill the output queue, off them.
-  task automatic phase_way_clear(input int unsigned rounds, input int unsigned ahead);
+  // With linked set, those entries first hold a chain of two in another set
+  // (a line and a strict write behind it), which drains before the round, so
+  // each entry starts its life with the first line after a life with a
+  // successor.
+  task automatic phase_way_clear(input int unsigned rounds, input int unsigned ahead, input bit linked = 0);
     logic [41:0] lines[$];
+    logic [41:0] chained[$];
     logic [5:0]  index;
     int unsigned count;
+    int unsigned first;
+    string       phase;
+    phase = linked ? "linked way clear" : "way clear";
     for (int round = 0; round < rounds; round++) begin
       fabric_fast();
       b_delay_min = 0;
       b_delay_max = 3;
-      wait_idle(3000, "way clear");
+      wait_idle(3000, phase);
       index = 6'(stimulus.below(64));
       lines.delete();
       count = (ahead == 8) ? round % 4 + 1 : 4;
+      first = ahead + ((ahead == 8) ? 0 : round);
       for (int i = 0; i < count; i++) lines.push_back(iwb_stimulus::line_in_set(index, stimulus.random_line()));
+
+      if (linked) begin
+        chained.delete();
+        aw_hold = 1;
+        for (int i = 0; i < first; i++)
+          stimulus.queue_line(iwb_stimulus::line_in_set(index ^ 6'(1 + i % 63), stimulus.random_line()), 1, 16'hF104, 0);
+        for (int i = 0; i < count; i++) begin
+          chained.push_back(iwb_stimulus::line_in_set(index ^ 6'd63, stimulus.random_line()));
+          stimulus.queue_line(chained[i], 1, 16'hF105, 0);
+        end
+        foreach (chained[i]) stimulus.queue_write({chained[i], 6'd0}, 2, 4'hF, 4'hF, 0, 16'hF106, 0);
+        wait_sent();
+        wait_clk(20);
+        aw_hold = 0;
+        wait_idle(1000, "linked entries");
+      end
+
       aw_hold = 1;
-      for (int i = 0; i < ahead + ((ahead == 8) ? 0 : round); i++)
+      for (int i = 0; i < first; i++)
         stimulus.queue_line(iwb_stimulus::line_in_set(index ^ 6'(1 + i % 63), stimulus.random_line()), 1, 16'hF103, 0);
       foreach (lines[i]) stimulus.queue_line(lines[i], stimulus.below(2) != 0, 16'hF100, 0);
       wait_sent();
       wait_clk(20);
       aw_hold = 0;
-      wait_idle(1000, "way clear");
+      wait_idle(1000, phase);
       aw_hold = 1;
       w_hold = 1;
       for (int i = 0; i < ahead + round + 12; i++)
@@ -1640,7 +1740,7 @@ module punakha_iwb_tb;
       wait_clk(20);
       aw_hold = 0;
       w_hold = 0;
-      wait_idle(1000, "way clear");
+      wait_idle(1000, phase);
     end
   endtask
 
@@ -1649,6 +1749,8 @@ module punakha_iwb_tb;
     phase_way_clear(8, 8);
     // the same with the first lines on entries 96 to 111
     phase_way_clear(13, 96);
+    // the same on entries 24 to 32, each after a life with a successor
+    phase_way_clear(6, 24, 1);
     phase_required_merges(12);
     for (int round = 0; round < 6; round++) phase_same_set_churn(800, 20 + 15 * (round % 3));
     phase_required_merges(4);
@@ -2319,6 +2421,37 @@ module punakha_iwb_tb;
       if (status !== 32'h0000_0001) bench_error($sformatf("BIST_STATUS %h with a lone line at offset %0d", status, offset));
       wait_idle(500, "lone line before BIST");
     end
+
+    // Lines held in the store by a CFG write. With the output held, four
+    // lines fill the output queue and eight wait in the store. A BIST start
+    // stops the ingress and a CFG write then stops grants. When the output is
+    // released the four lines leave, and nothing is outstanding while the
+    // eight still wait for the CFG write to be applied. BIST must wait until
+    // they have left too.
+    fabric_fast();
+    aw_hold = 1;
+    w_hold = 1;
+    for (int i = 0; i < 12; i++) stimulus.queue_line(iwb_stimulus::line_in_set(6'(i), stimulus.random_line()), 1, 16'hB100, 0);
+    wait_sent();
+    wait_clk(40);
+    $display("INFO BIST start with lines held by a CFG write");
+    @(posedge hclk);
+    start = core_cycle;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    fork
+      cfg_write(32'h0000_0235);
+      begin
+        wait_clk(60);
+        aw_hold = 0;
+        w_hold = 0;
+      end
+    join
+    bist_wait_ahb(start, status, seen);
+    if (status !== 32'h0000_0001) bench_error($sformatf("BIST_STATUS %h after a run behind a CFG write", status));
+    if (model.undelivered() != 0)
+      bench_error($sformatf("%0d lines held behind a CFG write were not written out before the run", model.undelivered()));
+    $display("INFO BIST behind a CFG write: %0d core cycles, status %h", seen, status);
+    wait_idle(500, "BIST behind a CFG write");
     for (int i = 0; i < 40; i++) stimulus.random_write();
     wait_idle(2000, "bist");
   endtask
