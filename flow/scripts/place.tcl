@@ -32,6 +32,26 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
 repair_design
+
+# buffer_ports and repair_design skip a net under case analysis, and the
+# test_mode port drove its one inverter 152 um away at 0.33 ns of slew
+# (release-1). A buffer halfway along splits the wire.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set loads [get_pins -of_objects [get_nets test_mode] -filter "direction==input"]
+set port_box [[$block findBTerm test_mode] getBBox]
+set x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]
+set y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]
+set load_x 0
+set load_y 0
+foreach pin $loads {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+  set load_x [expr {$load_x + $pin_x / double([llength $loads])}]
+  set load_y [expr {$load_y + $pin_y / double([llength $loads])}]
+}
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -buffer_name test_mode_buffer \
+  -location [list [expr {($x + $load_x) / 2 / $units}] [expr {($y + $load_y) / 2 / $units}]]
+
 detailed_placement
 check_placement -verbose
 

@@ -8,10 +8,6 @@ The routed block (333.72 x 83.43 um), M2 blue, M3 red, M4 green, M5 orange, M6 p
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, what the chip must provide in `doc/integration.rst`, and the review of the plan in `doc/design_review.rst`.
 
-## RTL freeze
-
-The RTL was frozen at commit faeae22. Its synthesis gives 9,207.5 um2 of standard cells and 3,745.3 um2 of macros, and at 48% utilization and 4:1 the outline is a core of 331.56 x 81.27 um (26,946 um2) inside a die of 333.72 x 83.43 um (27,843 um2), as derived in runs/first-signoff.rst. The flow holds this outline (`core_area_um2` in flow/settings.tcl), and the die-area goal of the limits holds it in CI. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. Two followed run signoff-1: the scheduler's epoch pick (2569f66, the run's worst setup path, runs/setup.rst) and the TAP's BIST status capture through a synchronized done (b612078, review case T1, runs/crossings.rst). With them synthesis gives 9,484 um2 of standard cells in the same outline.
-
 ## Targets and results
 
 The figures are from run signoff-3 (`make signoff` on the routed block of commit 1def12d, runs/third-run.rst), built from an empty build folder, unless the row says otherwise. The sign-off tool's verdict is SIGNOFF OPEN: 27 checks pass and one, electrical, is open on the slew of long nets, listed in signoff/pending. The block is not signed off.
@@ -42,6 +38,10 @@ The figures are from run signoff-3 (`make signoff` on the routed block of commit
 | Power | on the workload run at 1.176 ns, activity on at least 95% of pins | 106.1 mW at TT, 66.6 mW of it in the register files at their Liberty figure | signoff-3 |
 
 Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` and, on the placed database, `--only lock,design,bench,placement,goals`, so that the die area goal has its figure. On the RTL after the scheduler and TAP changes that followed run signoff-1, the first of these passes with 30 of 30 and 20 of 20 mutants caught and 97.1% of lines and 96.0% of branches covered (runs/mutants.rst).
+
+## RTL freeze
+
+The RTL was frozen at commit faeae22. Its synthesis gives 9,207.5 um2 of standard cells and 3,745.3 um2 of macros, and at 48% utilization and 4:1 the outline is a core of 331.56 x 81.27 um (26,946 um2) inside a die of 333.72 x 83.43 um (27,843 um2), as derived in runs/first-signoff.rst. The flow holds this outline (`core_area_um2` in flow/settings.tcl), and the die-area goal of the limits holds it in CI. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. Two followed run signoff-1: the scheduler's epoch pick (2569f66, the run's worst setup path, runs/setup.rst) and the TAP's BIST status capture through a synchronized done (b612078, review case T1, runs/crossings.rst). With them synthesis gives 9,484 um2 of standard cells in the same outline.
 
 ## Status
 
