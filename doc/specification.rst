@@ -553,11 +553,12 @@ Physical design
 
 The block is laid out by the stage scripts in ``flow/scripts``, with their
 settings in ``flow/settings.tcl`` and ``flow/cts_settings.tcl``. The figures
-below are from run signoff-3 (``runs/third-run.rst``), the latest run from an
-empty build folder through sign-off, and each table names it in its heading or
-in the sentence before it.
-The floorplan, grid and clock tree stages and the RTL have not changed since
-that run.
+below are from run signoff-3 (``runs/third-run.rst``), and each table names it
+in its heading or in the sentence before it. The release run of release 1.0,
+release-1 (``runs/release-1.0.rst``), repeats signoff-3's run exactly up to the
+clock tree, since the floorplan, grid and clock tree stages and the RTL are the
+same, so those figures hold for it too. Where the later stages change a figure,
+the release run's is given beside it.
 
 Floorplan
 ~~~~~~~~~
@@ -671,18 +672,18 @@ toward the west end and the BIST controller in the south band near the middle,
 not in the places that the plan gave them. Signal routing uses M2 to M7, and M1
 holds only the cells' own shapes and the rails.
 
-=================================================== ========== ================
-Final database (run signoff-3)                      Cells      Area (um2)
-=================================================== ========== ================
-Standard cells, tie cells included                  82,660     11,648
-Of these, registers                                 12,740
-Of these, clock buffers, delay cells and gates      2,684
-Of these, hold buffers                              4,426      322.7
-Tap and end cells                                   5,214
-Register files                                      14         3,745
-Fill and decap cells                                102,575
-Utilization, cells, taps and macros over the core   57.7%
-=================================================== ========== ================
+=================================================== ================== ==================
+Final database                                      signoff-3          release-1
+=================================================== ================== ==================
+Standard cells, tie cells included                  82,660, 11,648 um2 83,481, 11,773 um2
+Of these, registers                                 12,740             12,740
+Of these, clock buffers, delay cells and gates      2,684              2,684
+Of these, hold buffers                              4,426, 322.7 um2   4,448, 324.3 um2
+Tap and end cells                                   5,214              5,214
+Register files                                      14, 3,745 um2      14, 3,745 um2
+Fill and decap cells                                102,575            not counted
+Utilization, cells, taps and macros over the core   57.7%              58.2%
+=================================================== ================== ==================
 
 Power grid
 ~~~~~~~~~~
@@ -758,15 +759,15 @@ leakage and the rest switching). Power and drop are analysed with the Liberty
 figure alone, so the analysis is conservative for the macros. That Liberty is
 a typical view only, so power and drop are estimates.
 
-=============================== ========== ===================
-Figure                          Limit      signoff-3
-=============================== ========== ===================
-Workload power at TT            \-         106.1 mW
-Of it in the 14 register files  \-         66.6 mW
-Worst VDD drop                  2.4%       2.00% (14.0 mV)
-Worst VSS drop                  2.4%       1.84% (12.9 mV)
-Average VDD / VSS drop          \-         4.2 / 3.6 mV
-=============================== ========== ===================
+=============================== ========== =================== ===================
+Figure                          Limit      signoff-3           release-1
+=============================== ========== =================== ===================
+Workload power at TT            \-         106.1 mW            106.2 mW
+Of it in the 14 register files  \-         66.6 mW             66.6 mW
+Worst VDD drop                  2.4%       2.00% (14.0 mV)     2.01% (14.0 mV)
+Worst VSS drop                  2.4%       1.84% (12.9 mV)     1.84% (12.9 mV)
+Average VDD / VSS drop          \-         4.2 / 3.6 mV        not read
+=============================== ========== =================== ===================
 
 The worst VDD point is a clock buffer at (214.70, 52.11) um, in the macro row
 between the two bump rows, and the worst VSS point is at (319.09, 57.78) um,
@@ -895,7 +896,10 @@ the unshared path that the lookup budget below allows. An insertion of 450 ps
 carries at most about 23 ps of OCV derate into any path. The sign-off clocks
 check read 23.4 ps of clock-pin slew at TT, worst of 12,742 pins, against its
 limit of 60 ps, and found the ``clk`` registers on port paths within 22.1 ps of
-their mean arrival at SS (run signoff-3).
+their mean arrival at SS (run signoff-3). In release-1 the same check gives
+``clk`` a skew of 55.2 ps at SS and 41.8 ps at FF and an insertion of 401.5 ps
+and 243.2 ps, ``hclk`` 2.9 and 2.8 ps of skew, ``tck`` 2.5 ps at SS, and the
+sign-off clocks check 24.6 ps of clock-pin slew.
 
 Shift mode
 ^^^^^^^^^^

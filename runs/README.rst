@@ -38,6 +38,12 @@ grt-4     global route  +38.9    0        +10.0     0        \-     15,546     \
 route-2   detail route  \-       \-       \-        \-       0      \-         \-     third-run.rst
 signoff-2 sign-off      +4.9     0        +3.1      \-       19,719 15,394     82,660 third-run.rst
 signoff-3 sign-off      +4.9     0        +3.1      \-       0      15,394     82,660 third-run.rst
+synth-4   synthesis     \-       \-       \-        \-       \-     9,484      73,840 release-1.0.rst
+place-7   placement     -20.9    -224.4   -0.4      \-       \-     14,780     \-     release-1.0.rst
+cts-5     clock tree    +10.3    0        +7.5      \-       \-     \-         \-     release-1.0.rst
+grt-5     global route  +37.7    0        +9.6      0        \-     15,670     \-     release-1.0.rst
+route-3   detail route  \-       \-       \-        \-       0      \-         \-     release-1.0.rst
+release-1 sign-off      +3.5     0        +3.3      \-       0      15,518     83,481 release-1.0.rst
 ========= ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -66,3 +72,8 @@ the markers of the lost M2 patches.
 
 The bench's mutant check is not a run of the flow and has no row. Its record
 after the tests for the last survivors is mutants.rst.
+
+synth-4 to release-1 are the release run of release 1.0, from a fresh clone
+of 4523557 with an empty build folder. It repeats signoff-3's run exactly up
+to the clock tree, and its global route repairs slew with a 40% margin.
+release-1 is SIGNOFF FAIL on one slew pin (runs/slew.rst).

@@ -144,7 +144,7 @@ Slew over 0.32 ns, SS             66 pins          100 pins (open)
 
 The slew is the one miss. Global route's estimate read 289.5 ps at
 _121763_/A2, the worst pin, where sign-off reads 411.6 ps. Global route now
-repairs with a 30% slew margin (6688fe4), which no run has judged yet.
+repairs with a 30% slew margin (6688fe4), which no run has judged yet. The next run took a 40% margin instead (runs/slew.rst).
 
 Not run or not judged
 ---------------------
