@@ -79,7 +79,7 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 
 CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail).
 
-A dry run of `.ci/run` on a clean clone of 1def12d, with an empty HOME and 7 threads beside the ECO and sign-off stages of run signoff-3, passed 13 of 13 steps in 1,454 s.
+A dry run of `.ci/run` on a clean clone of 285d69a, with an empty HOME and its default 14 threads on an idle machine, passed 13 of 13 steps in 1,249 s.
 
 | Command | What it does |
 |---|---|
