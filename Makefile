@@ -316,6 +316,35 @@ bench-planted:
 ci:
 	bash scripts/ci.sh
 
+# Slack lost between global route and the routed extraction, endpoint by
+# endpoint and wire by wire (runs/routing-gap.rst), on the global-route
+# database, the routed one and the ECO stage's extraction of it. Like the
+# views, it names no stage's output as a prerequisite, so that make never
+# reruns a stage for it.
+GAP := $(dir $(BUILD))gap-trace
+GAP_RUN = env BUILD=$(BUILD) $(2) $(OPENROAD) scripts/gap_trace.tcl > $(GAP)/$(1).log 2>&1 || { tail -20 $(GAP)/$(1).log; exit 1; }
+
+.PHONY: gap-trace
+gap-trace:
+	test -f $(BUILD)/grt.odb -a -f $(BUILD)/route.odb -a -f $(BUILD)/eco.spef
+	rm -rf $(GAP) && mkdir -p $(GAP)
+	$(call GAP_RUN,grt,GAP_STAGE=grt GAP_SLACK=120 GAP_OUT=$(GAP)/grt.json GAP_SPEF_OUT=$(GAP)/grt.spef) & \
+	$(call GAP_RUN,route,GAP_STAGE=route GAP_SPEF=$(BUILD)/eco.spef GAP_SLACK=60 GAP_OUT=$(GAP)/route.json); \
+	wait $$! || exit 1
+	test -s $(GAP)/grt.json -a -s $(GAP)/grt_slow.spef
+	python3 scripts/gap_trace.py ends $(GAP)/grt.json $(GAP)/route.json 0 | tee $(GAP)/ends.txt
+	python3 scripts/gap_trace.py through $(GAP)/route.json 0 > $(GAP)/through.txt
+	$(call GAP_RUN,grt_through,GAP_STAGE=grt GAP_THROUGH=$(GAP)/through.txt GAP_OUT=$(GAP)/grt_through.json) & \
+	$(call GAP_RUN,route_through,GAP_STAGE=route GAP_SPEF=$(BUILD)/eco.spef GAP_THROUGH=$(GAP)/through.txt GAP_OUT=$(GAP)/route_through.json); \
+	wait $$! || exit 1
+	python3 scripts/gap_trace.py paths $(GAP)/grt_through.json $(GAP)/route_through.json | tee $(GAP)/paths.txt
+	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(BUILD)/eco.spef $$(sed -n 's/^nets: //p' $(GAP)/paths.txt) | tee $(GAP)/nets.txt
+	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(BUILD)/eco.spef $$(sed -n 's/^path nets: //p' $(GAP)/paths.txt) > $(GAP)/path_nets.txt
+	tail -n 2 $(GAP)/path_nets.txt
+	DB=$(BUILD)/route.odb NETS="$$(sed -n 's/^nets: //p' $(GAP)/paths.txt)" $(OPENROAD) -python scripts/net_wires.py 2>&1 \
+	  | sed -n '/^net /,$$p' | tee $(GAP)/wires.txt
+	test -s $(GAP)/wires.txt
+
 # Hand-off views of the routed block, in build/views. They read the final
 # database and the sign-off parasitics by absolute path, which no rule of the
 # flow names, so that make never reruns a stage for them: make gds and make
