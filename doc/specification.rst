@@ -554,11 +554,12 @@ Physical design
 The block is laid out by the stage scripts in ``flow/scripts``, with their
 settings in ``flow/settings.tcl`` and ``flow/cts_settings.tcl``. The figures
 below are from run signoff-3 (``runs/third-run.rst``), and each table names it
-in its heading or in the sentence before it. The release run of release 1.0,
-release-1 (``runs/release-1.0.rst``), repeats signoff-3's run exactly up to the
-clock tree, since the floorplan, grid and clock tree stages and the RTL are the
-same, so those figures hold for it too. Where the later stages change a figure,
-the release run's is given beside it.
+in its heading or in the sentence before it. The release run of release 1.1,
+release-2 (``runs/release-1.1.rst``), has the same floorplan, grid, RTL and
+clock tree scripts. Its placement adds one buffer on ``test_mode``, and its
+placement and clock tree figures equal signoff-3's, so the figures of those
+stages hold for it too. Where the later stages change a figure, the release
+run's is given beside it.
 
 Floorplan
 ~~~~~~~~~
@@ -673,15 +674,15 @@ not in the places that the plan gave them. Signal routing uses M2 to M7, and M1
 holds only the cells' own shapes and the rails.
 
 =================================================== ================== ==================
-Final database                                      signoff-3          release-1
+Final database                                      signoff-3          release-2
 =================================================== ================== ==================
-Standard cells, tie cells included                  82,660, 11,648 um2 83,481, 11,773 um2
+Standard cells, tie cells included                  82,660, 11,648 um2 83,464, 11,773 um2
 Of these, registers                                 12,740             12,740
-Of these, clock buffers, delay cells and gates      2,684              2,684
-Of these, hold buffers                              4,426, 322.7 um2   4,448, 324.3 um2
-Tap and end cells                                   5,214              5,214
+Of these, clock buffers, delay cells and gates      2,684              not counted
+Of these, hold buffers                              4,426, 322.7 um2   4,443, 323.9 um2
+Tap and end cells                                   5,214              not counted
 Register files                                      14, 3,745 um2      14, 3,745 um2
-Fill and decap cells                                102,575            not counted
+Fill and decap cells                                102,575            102,317
 Utilization, cells, taps and macros over the core   57.7%              58.2%
 =================================================== ================== ==================
 
@@ -760,11 +761,11 @@ figure alone, so the analysis is conservative for the macros. That Liberty is
 a typical view only, so power and drop are estimates.
 
 =============================== ========== =================== ===================
-Figure                          Limit      signoff-3           release-1
+Figure                          Limit      signoff-3           release-2
 =============================== ========== =================== ===================
 Workload power at TT            \-         106.1 mW            106.2 mW
 Of it in the 14 register files  \-         66.6 mW             66.6 mW
-Worst VDD drop                  2.4%       2.00% (14.0 mV)     2.01% (14.0 mV)
+Worst VDD drop                  2.4%       2.00% (14.0 mV)     2.00% (14.0 mV)
 Worst VSS drop                  2.4%       1.84% (12.9 mV)     1.84% (12.9 mV)
 Average VDD / VSS drop          \-         4.2 / 3.6 mV        not read
 =============================== ========== =================== ===================
@@ -896,10 +897,10 @@ the unshared path that the lookup budget below allows. An insertion of 450 ps
 carries at most about 23 ps of OCV derate into any path. The sign-off clocks
 check read 23.4 ps of clock-pin slew at TT, worst of 12,742 pins, against its
 limit of 60 ps, and found the ``clk`` registers on port paths within 22.1 ps of
-their mean arrival at SS (run signoff-3). In release-1 the same check gives
-``clk`` a skew of 55.2 ps at SS and 41.8 ps at FF and an insertion of 401.5 ps
-and 243.2 ps, ``hclk`` 2.9 and 2.8 ps of skew, ``tck`` 2.5 ps at SS, and the
-sign-off clocks check 24.6 ps of clock-pin slew.
+their mean arrival at SS (run signoff-3). In release-2 the same check gives
+``clk`` a skew of 52.0 ps at SS and 48.2 ps at FF and an insertion of 398.9 ps
+and 249.7 ps, ``hclk`` 2.9 and 2.8 ps of skew, ``tck`` 2.4 and 2.8 ps, and
+the sign-off clocks check 26.8 ps of clock-pin slew.
 
 Shift mode
 ^^^^^^^^^^

@@ -44,6 +44,12 @@ cts-5     clock tree    +10.3    0        +7.5      \-       \-     \-         \
 grt-5     global route  +37.7    0        +9.6      0        \-     15,670     \-     release-1.0.rst
 route-3   detail route  \-       \-       \-        \-       0      \-         \-     release-1.0.rst
 release-1 sign-off      +3.5     0        +3.3      \-       0      15,518     83,481 release-1.0.rst
+synth-5   synthesis     \-       \-       \-        \-       \-     9,484      73,840 release-1.1.rst
+place-8   placement     -20.9    -224.4   -0.4      \-       \-     14,780     \-     release-1.1.rst
+cts-6     clock tree    +10.3    0        +7.5      \-       \-     \-         \-     release-1.1.rst
+grt-6     global route  +37.8    0        +10.0     0        \-     15,670     \-     release-1.1.rst
+route-4   detail route  \-       \-       \-        \-       0      \-         \-     release-1.1.rst
+release-2 sign-off      +3.2     0        +3.0      \-       0      15,518     83,464 release-1.1.rst
 ========= ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -77,3 +83,9 @@ synth-4 to release-1 are the release run of release 1.0, from a fresh clone
 of 4523557 with an empty build folder. It repeats signoff-3's run exactly up
 to the clock tree, and its global route repairs slew with a 40% margin.
 release-1 is SIGNOFF FAIL on one slew pin (runs/slew.rst).
+
+synth-5 to release-2 are the release run of release 1.1, from a fresh clone
+of 105c8e7 with an empty build folder. It adds a buffer on ``test_mode`` at
+placement to release 1.0, and repeats release-1's figures up to global route.
+release-2 is SIGNOFF PASS. Its databases are also the ones of the trace in
+routing-gap.rst.

@@ -90,11 +90,11 @@ it fails, and the bad cases ran in the same call.
 Check                            Result on the routed block                              Bad
                                                                                          case
 ================================ ======================================================= ======
-Floorplan (``check-floorplan``)  pass: outline 4.000, pins on their sides, 57.7%          fails 5
+Floorplan (``check-floorplan``)  pass: outline 4.000, pins on their sides, 57.7%         fails 5
 SLVT share (``vt-share``)        pass: 4.2% of 83,807 cells (at most 32%)                fails
 Scan rules (``check-scan``)      pass: 16 chains, 789 to 790 flops, hop 25.11 um,        fails 8
                                  2 lockups on the launching clock
-Scan shift (``scan-shift``)      pass: 16 of 16 chains return 806 or 807 bits             fails
+Scan shift (``scan-shift``)      pass: 16 of 16 chains return 806 or 807 bits            fails
                                  (Icarus, final netlist, 11.5 min)                       chain 5
 Hold buffers                     pass: 10,363 buffers, 755.5 of 11,654.5 um2, 6.48%      fails
 (``check-hold-buffers``)         (under 8%)

@@ -11,11 +11,11 @@ punakha_iwb,core_area_um2,26945.9
 punakha_iwb,die_area_um2,27842.3
 punakha_iwb,excepted_endpoints,1272
 punakha_iwb,exceptions,11
-punakha_iwb,hold_slack_ns,0.003323
+punakha_iwb,hold_slack_ns,0.003014
 punakha_iwb,max_delays_ns,1.176
 punakha_iwb,period_ns,1.176
-punakha_iwb,power_mw,106.187
-punakha_iwb,setup_slack_ns,0.003473
+punakha_iwb,power_mw,106.237
+punakha_iwb,setup_slack_ns,0.003217
 punakha_iwb,synth_cells,73840
 punakha_iwb,timed_endpoints,95676
-punakha_iwb,wire_length_um,788527
+punakha_iwb,wire_length_um,788119

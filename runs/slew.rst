@@ -77,23 +77,35 @@ inserts a ``BUFx4`` halfway between the port and its loads
 (``flow/scripts/place.tcl``). On release-1's placement database that takes the
 inverter's input from 205.6 ps to 79.5 ps on the placement estimate, and the
 buffer's own input to 78.4 ps. The change moves every stage from placement
-on, so no full run has judged it yet.
+on.
 
-=============================== =============== ===============
-Figure                          signoff-3       release-1
-=============================== =============== ===============
-Pins over 0.32 ns, SS           100             1
-Pins over 0.32 ns, TT           62              0
-Worst slew, SS                  0.4116 ns       0.3291 ns
-Slew repairs at global route    38 nets, 56     446 nets, 883
-                                buffers         buffers
-Global route stage time         37 min          61 min
-=============================== =============== ===============
+Run release-2 (runs/release-1.1.rst) judged it from an empty build folder at
+commit 105c8e7, and the electrical check passed::
+
+  slew/func/SS: 0 pins over; worst place13330/A 0.3013 ns (at most 0.32)
+
+The flow's timer reads 117.5 ps at ``_088648_/A`` on that run's final
+database with the tool's SS parasitics. No pin is over at any corner in any
+mode, and signoff/pending lists nothing.
+
+=============================== =============== =============== ===============
+Figure                          signoff-3       release-1       release-2
+=============================== =============== =============== ===============
+Pins over 0.32 ns, SS           100             1               0
+Pins over 0.32 ns, TT           62              0               0
+Worst slew, SS                  0.4116 ns       0.3291 ns       0.3013 ns
+Slew repairs at global route    38 nets, 56     446 nets, 883   452 nets, 888
+                                buffers         buffers         buffers
+Global route stage time         37 min          61 min          30 min
+=============================== =============== =============== ===============
+
+Global route took 30 minutes in release-2 against 61 in release-1 with the
+same repair, since every stage of that run ran about twice as fast.
 
 Not checked
 -----------
 
 The ratio between the global-route estimate and the routed extraction was
 measured only on the pins that failed in signoff-3, so it says nothing of the
-nets that passed. The test_mode buffer was judged on the placement estimate
-alone.
+nets that passed. The worst pin of release-2, ``place13330/A``, has 19 ps to
+spare, and the margin of the 40% repair at global route was not traced on it.

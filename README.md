@@ -4,38 +4,38 @@ Punakha-IWB is the inbound posted-write buffer of a PCIe host interface. It take
 
 ![Routed block, M2 to M7](runs/images/routed-small.png)
 
-The routed block (333.72 x 83.43 um), M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal; the power mesh on M8 and M9 is not drawn. The 14 register files stand in one row: data 0 to 3, the four lookup ways, mask, address, data 4 to 7. They have no layout in the kit, so their slots show only the wires over them (run release-1, runs/release-1.0.rst; a larger picture is runs/images/routed.png).
+The routed block (333.72 x 83.43 um), M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal; the power mesh on M8 and M9 is not drawn. The 14 register files stand in one row: data 0 to 3, the four lookup ways, mask, address, data 4 to 7. They have no layout in the kit, so their slots show only the wires over them (run release-2, runs/release-1.1.rst; a larger picture is runs/images/routed.png).
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, what the chip must provide in `doc/integration.rst`, and the review of the plan in `doc/design_review.rst`.
 
 ## Targets and results
 
-The figures are from run release-1, the release run of release 1.0: `make signoff` on a fresh clone of commit 4523557 (tag `v1.0`) from an empty build folder (runs/release-1.0.rst), unless the row says otherwise. The block is not signed off. The sign-off tool's verdict is SIGNOFF FAIL: 27 checks pass and one, electrical, fails on a single pin, the load of the `test_mode` port, at 0.329 ns of slew at SS against 0.32 ns. All 15 of the project's own checks pass. The miss is listed in signoff/pending, and its fix (a buffer on `test_mode` at placement, 67a6ebc) has not been run.
+The figures are from run release-2, the release run of release 1.1: `make signoff` on a fresh clone of commit 105c8e7 (tag `v1.1`) from an empty build folder (runs/release-1.1.rst), unless the row says otherwise. The block is signed off. The sign-off tool's verdict is SIGNOFF PASS, with 28 checks passed and 6 not applicable, and all 15 of the project's own checks pass. signoff/pending lists nothing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.176 ns (850 MHz) in func and bist | met: +3.5 ps at SS, +128.9 ps at TT, +190.0 ps at FF | release-1 |
-| Hold | 8 ps uncertainty, every mode and corner | met: +3.3 ps at FF, +8.4 ps at TT (shift), +10.9 ps at SS (shift), in func, bist and shift | release-1 |
-| AHB and TAP clocks | 2.5 ns and 20 ns in func and bist | met (within the func and bist figures above) | signoff-3 |
-| Scan shift | 10 ns on all three clocks | met: setup +369.6 ps, hold +10.9 ps at SS | release-1 |
-| Port budgets | PCIe 470 in, 500 out; AXI 590; AHB 1.25 ns; TAP 10 ns; scan 590 ps outside shift, 4.5 ns in shift | in the SDC; sdc and constrained checks pass | release-1 |
-| Vt mix | SLVT at most 32% of cells | 4.9% of 83,481 cells | release-1, `make vt-share-final` |
-| Outline | 4:1 at 48% utilization at RTL freeze | die 333.72 x 83.43 um (27,842 um2), core 48.1% at synthesis; 58.2% placed and routed | release-1 |
-| Layers | signals M1 to M7, power M8 and M9 | met (routing check: no net above M7, no supply above M9) | release-1 |
-| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | met: 2.01% (14.0 mV) on the worst rail at 106.2 mW | release-1 |
-| DRC | the kit's deck, clean | met: no judged marker on the 62 windows that the tool drew; the router's checker clean | release-1 |
-| LVS | clean | traced metal and vias clean (no shorts, no opens); the kit has no device-level deck | release-1 |
-| Clock tree | clk skew 60 ps, hclk and tck 100 ps, insertion 450 ps, at SS and FF | met: clk skew 55.2 ps SS, 41.8 ps FF; insertion 401.5 ps SS; hclk and tck skew under 3 ps | release-1, `make check-clock-tree` |
-| Clock slew | 60 ps at every clock pin | met: 24.6 ps worst | release-1 |
-| Slew | 0.32 ns at every pin | **failed**: 1 pin over at SS, 0.329 ns at the load of `test_mode`, none at TT and FF (signoff-3: 100 pins, 0.41 ns) | release-1 |
-| Hold buffers | under 8% of cell area | 2.75% (4,448 buffers, 324.3 um2) | release-1, `make check-hold-buffers` |
-| Scan chains, lockup latches, 30 um hop | 16 chains within 2%, `DLLx1` between domains | 16 chains of 794 and 795 flops, 2 lockups, longest hop 25.27 um, no lockup or chain end at a synchronizer's first stage; all 16 shift on the final netlist | release-1, `make check-scan-final scan-shift` |
-| Reset X | no control output unknown after reset | met: control outputs and register-file enables never unknown once settled | release-1, `make xprop` |
-| BIST | at most 20,000 core cycles; flags a stuck bit | 1,838 (1,808 by `BIST_CYCLES`) on the RTL and the final netlist; stuck bit flagged on both | release-1 gatesim |
+| Core clock, setup | 1.176 ns (850 MHz) in func and bist | met: +3.2 ps at SS, +137.1 ps at TT, +196.1 ps at FF | release-2 |
+| Hold | 8 ps uncertainty, every mode and corner | met: +3.0 ps at FF, +6.2 ps at TT (shift), +11.1 ps at SS (shift), in func, bist and shift | release-2 |
+| AHB and TAP clocks | 2.5 ns and 20 ns in func and bist | met (within the func and bist figures above) | release-2 |
+| Scan shift | 10 ns on all three clocks | met: setup +363.1 ps, hold +11.1 ps at SS | release-2 |
+| Port budgets | PCIe 470 in, 500 out; AXI 590; AHB 1.25 ns; TAP 10 ns; scan 590 ps outside shift, 4.5 ns in shift | in the SDC; sdc and constrained checks pass | release-2 |
+| Vt mix | SLVT at most 32% of cells | 5.0% of 83,464 cells | release-2, `make vt-share-final` |
+| Outline | 4:1 at 48% utilization at RTL freeze | die 333.72 x 83.43 um (27,842 um2), core 48.1% at synthesis; 58.2% placed and routed | release-2 |
+| Layers | signals M1 to M7, power M8 and M9 | met (routing check: no net above M7, no supply above M9) | release-2 |
+| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | met: 2.00% (14.0 mV) on VDD, 1.84% on VSS, at 106.2 mW | release-2 |
+| DRC | the kit's deck, clean | met: no judged marker on the 62 windows that the tool drew; the router's checker clean | release-2 |
+| LVS | clean | traced metal and vias clean (no shorts, no opens); the kit has no device-level deck | release-2 |
+| Clock tree | clk skew 60 ps, hclk and tck 100 ps, insertion 450 ps, at SS and FF | met: clk skew 52.0 ps SS, 48.2 ps FF; insertion 398.9 ps SS; hclk and tck skew under 3 ps | release-2, `make check-clock-tree` |
+| Clock slew | 60 ps at every clock pin | met: 26.8 ps worst | release-2 |
+| Slew | 0.32 ns at every pin | met: 0.301 ns worst at SS, 0.294 ns at TT, 0.292 ns at FF (release-1: 1 pin at 0.329 ns; signoff-3: 100 pins, 0.41 ns) | release-2 |
+| Hold buffers | under 8% of cell area | 2.75% (4,443 buffers, 323.9 um2) | release-2, `make check-hold-buffers` |
+| Scan chains, lockup latches, 30 um hop | 16 chains within 2%, `DLLx1` between domains | 16 chains of 794 and 795 flops, 2 lockups, longest hop 25.27 um, no lockup or chain end at a synchronizer's first stage; all 16 shift on the final netlist | release-2, `make check-scan-final scan-shift` |
+| Reset X | no control output unknown after reset | met: control outputs and register-file enables never unknown once settled | release-2, `make xprop` |
+| BIST | at most 20,000 core cycles; flags a stuck bit | 1,838 (1,808 by `BIST_CYCLES`) on the RTL and the final netlist; stuck bit flagged on both | release-2 gatesim |
 | Ingress throughput | at least 54.4 GB/s | 54.42 GB/s | bench run test=workload |
 | Egress throughput | at least 54.4 GB/s | 54.42 GB/s | bench run test=workload |
 | Idle latency | at most 10 cycles | 8 cycles | bench run test=latency |
-| Power | on the workload run at 1.176 ns, activity on at least 95% of pins | 106.2 mW at TT, 66.6 mW of it in the register files at their Liberty figure | release-1 |
+| Power | on the workload run at 1.176 ns, activity on at least 95% of pins | 106.2 mW at TT, 66.6 mW of it in the register files at their Liberty figure | release-2 |
 
 Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` and, on the placed database, `--only lock,design,bench,placement,goals`, so that the die area goal has its figure. On the RTL after the scheduler and TAP changes that followed run signoff-1, the first of these passes with 30 of 30 and 20 of 20 mutants caught and 97.1% of lines and 96.0% of branches covered (runs/mutants.rst).
 
@@ -45,7 +45,9 @@ The RTL was frozen at commit faeae22. Its synthesis gives 9,207.5 um2 of standar
 
 ## Status
 
-The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. It is not signed off. Release 1.0 (commit 4523557, tag `v1.0`) was built and signed off from a fresh clone in run release-1 (runs/release-1.0.rst). It passes 27 of the tool's checks and all 15 of the project's own, among them setup and hold in every mode and corner, the clock trees, IR drop, DRC, LVS, crossings, equivalence of the final netlist to the synthesized one and every bench run on both netlists. One check fails, electrical, on one pin: the `test_mode` port drives its only load, an inverter 152 um away, at 0.329 ns of slew at SS. The port is held by case analysis in the flow, so neither the port buffers nor repair touch it. The long nets of placement buffers that left 100 pins over in signoff-3 are repaired at global route with a 40% slew margin, since the global-route estimate read their slew 1.29 to 1.44 times low (runs/slew.rst). Placement now buffers `test_mode` halfway to its load (67a6ebc), which no full run has judged yet. The miss is in signoff/pending with its attempts.
+The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. It is signed off. Release 1.1 (commit 105c8e7, tag `v1.1`) was built from a fresh clone with an empty build folder in run release-2, and the sign-off tool gave SIGNOFF PASS: setup and hold in every mode and corner, slew, the clock trees, IR drop, DRC, LVS, crossings, equivalence of the final netlist to the synthesized one and every bench run on both netlists, with all 15 of the project's own checks passing beside it (runs/release-1.1.rst). `signoff run --release` on the same build also gave SIGNOFF PASS, with 29 checks passed, among them the comparison of its figures with runs/signoff.csv. The run took 1 hour 56 minutes to GDS on 12 threads.
+
+Release 1.0 (commit 4523557, run release-1, runs/release-1.0.rst) failed one check, electrical, on one pin: the `test_mode` port drove its only load, an inverter 152 um away, at 0.329 ns of slew at SS. The port is held by case analysis in the flow, so neither the port buffers nor repair touched it. Placement now buffers `test_mode` halfway to its load (67a6ebc), and release-2 reads 0.301 ns at the worst pin. The long nets of placement buffers that left 100 pins over in signoff-3 are repaired at global route with a 40% slew margin, since the global-route estimate read their slew 1.29 to 1.44 times low (runs/slew.rst).
 
 Every miss of run signoff-1 was fixed at its cause, with its record in runs/: setup (setup.rst, timing-correlation.rst), the clock trees and shift hold (clock-tree.rst, second-run.rst), the power grid and IR drop (power-grid.rst), pins, tie cells and the TAP reset (pins-and-electrical.rst), crossings (crossings.rst), the reset X check (reset-x.rst) and the ECO on the routed database (second-run.rst, third-run.rst). signoff-3 judged every one of them cleared. Its run started from an empty build folder at commit 24f632b. Its sign-off run, signoff-2, found that the ECO stage lost the router's M2 patches and that the configuration's power entry stopped the power and ir checks, and the run was taken on from its ECO stage at 1def12d with both fixed.
 
@@ -59,7 +61,7 @@ Known weaknesses:
 - The ECO on the routed database only swaps cells between Vt flavours, so it cannot add delay. A hold miss that needs a buffer after routing has no scripted fix, because a detailed route in a new session reroutes the whole block.
 - A hold search after many setup swaps crashed OpenSTA in one session (an assertion in its edge table, then a crash in `Path::vertex`), so the ECO does hold first and the final stage reads hold in a session of its own.
 - The routing demand of the changed RTL is 17% above signoff-1's, and global routing did not converge with 0.25 of M4 to M7 kept back (second-run.rst).
-- Setup read 90 ps worse on the routed extraction than at global route in signoff-3's run and 109 ps worse in release-1 (+37.7 to -70.9 ps), against 55 ps in signoff-1, and only the Vt-swap ECO closed it (+3.5 ps at sign-off in release-1). The slew on the nets that failed in signoff-3 was traced: the routed wire capacitance is only 3 to 21% above the estimate, and the rest is resistance of wire that the router took onto M2 and M3 (runs/slew.rst). The setup gap itself is not traced path by path.
+- Setup reads worse on the routed extraction than at global route: 92.5 ps in release-2 (+37.8 to -54.7 ps), 109 ps in release-1 and 90 ps in signoff-3, against 55 ps in signoff-1. Only the Vt-swap ECO closes it (198 swaps in release-2, to +3.2 ps). Traced path by path on release-2 (runs/routing-gap.rst), the clock trees and capacitance agree, and the loss is wire resistance: on the 24 slowest nets of the failing paths the resistance from driver to load is 1.5 times the estimate. Those nets are placement's high-fanout buffer nets, routed as combs on M2 and M3, and long M6 runs that change track through M5 every few um, four times under a column of the power grid's stacks. The three fixes that follow from it (a resistance fit on long nets, high-fanout nets kept off M2 and M3, cheaper stack columns) have not been run.
 - The drc check ran the kit's deck on 62 of the die's 306 windows of 10 um, as the tool does at this size, so the other windows are not checked.
 - The reset X simulation runs one reset sequence and one PCIe write.
 - The BIST monitor in the register-file models recognizes a run by its first element and cannot report to the bench, so a run that it does not recognize passes unchecked (runs/mutants.rst).
@@ -67,7 +69,7 @@ Known weaknesses:
 - The round-robin case of test=store_full infers entry numbers from the allocation of the lowest free entry, so it must follow any change to that rule.
 - The gate-level BIST runs (`make gate-tests`) use one random start and the two BIST tests only, and the reset X check runs the kit's flops without the delay that keeps them from racing (runs/gate-level.rst).
 - The register files have a typical Liberty view only, so their timing at SS and FF and their power are estimates.
-- An input under case analysis in the flow's SDC is never buffered or repaired by the stock commands. Only `test_mode` is, and it now has its own buffer, but a new such input needs the same.
+- An input under case analysis in the flow's SDC is never buffered or repaired by the stock commands. Only `test_mode` is, and it now has its own buffer (release-2: 117.5 ps at its load, on the flow's timer with the tool's SS parasitics), but a new such input needs the same.
 - Each supply stack has one cut on V5, although the grid script asks for stacks two cuts wide; the IR analysis includes it.
 - The `tck` root delay chain ended 11.8 ps short of `clk`'s mean arrival in signoff-3's run, against a 6 ps tolerance, and the stage does not report a miss of its tolerance.
 - The tree builder puts its own double-spacing rule on 24 root nets without the scripts asking for it, and about 3 mm of clock wire lies on M2 although clock routing is set to M3 to M7.
@@ -89,9 +91,10 @@ A dry run of `.ci/run` on a clean clone of 285d69a, with an empty HOME and its d
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching into build/pd |
 | `make gds` | Every stage on to the clock tree, global and detailed routing, fill, extraction and GDS |
 | `make adopt` | Stamps the outputs present in a build folder made without stamps, as built from the current inputs |
+| `make gap-trace` | The slack lost between global route and the routed extraction, by endpoint, path, net and wire, on build/pd's grt.odb, route.odb and eco.spef (runs/routing-gap.rst) |
 | `make gate-tests` | The BIST runs, the scan chain trace and shift, and the reset X check on build/pd/final.v, without starting the flow (runs/gate-level.rst) |
 | `make signoff` | `make gds`, then the sign-off tool's whole run and the own checks beside it (clock tree, hold buffers, scan rules and shift, SLVT share, floorplan, reset X), each with its planted bad case; `RECORD=--record` renews runs/signoff.csv |
 
 Each stage reruns only when the content of what it reads changes: its scripts, settings, constraints, the RTL, the tool's version, or the stage before it. The sha256 of each is kept in build/pd/STAGE.inputs, so a new checkout that links build/ to a kept build folder resumes where its inputs first differ. `make -n` shows which stages would rerun and why.
 
-Run release-1 took 3 hours 54 minutes from an empty build/ to GDS on 12 threads, beside other jobs of two to three threads, 1 hour 36 minutes of it in detailed routing and 61 minutes in global routing with its slew repair. Its sign-off tool run took 33 minutes and the own checks beside it 44 (runs/release-1.0.rst). signoff-3's run took 3 hours 2 minutes to GDS.
+Run release-2 took 1 hour 56 minutes from an empty build/ to GDS on 12 threads, 50 minutes of it in detailed routing and 30 minutes in global routing with its slew repair. Its sign-off tool run took 16 minutes and the own checks beside it 21.5 (runs/release-1.1.rst). Run release-1, with the same flow and thread count, took 3 hours 54 minutes to GDS, and every stage of release-2 ran about twice as fast; the cause was not traced. `make gap-trace` compares the timing of global route with the routed extraction on a build folder's databases (runs/routing-gap.rst).
