@@ -26,6 +26,24 @@ gate-xprop        ``scripts/xprop.sh``, four-state       XPROP PASS
 Every part uses the kit's cell models (the RVT files, with LVT and SLVT cells
 renamed to RVT) and the register-file models of ``tb/models``.
 
+Release 1.1's netlist
+---------------------
+
+``make -k gate-tests THREADS=2`` passed all four parts on the final netlist
+and stitch record of run release-2, the release run of release 1.1 (commit
+105c8e7, runs/release-1.1.rst), whose bench includes the cases added for
+the seed-2 mutant survivors. It ran from 23:41 to 00:08 UTC, beside the
+views and ``signoff run --release``::
+
+  FIGURE bist_cycles 1838
+  INFO BIST_CYCLES 1808
+  GATE PASS bist
+  INFO BIST with data macro 5 bit 17 stuck at 1: status 02000003 after 1838 cycles
+  GATE PASS bist_fault,stuck_inst=u_data5,stuck_bit=17,stuck_value=1
+  TRACE PASS: 16 chains as stitched
+  SCAN SHIFT PASS: 16 of 16 chains
+  XPROP PASS: 7 control outputs never unknown, 12 data outputs known when qualified
+
 signoff-3's netlist
 -------------------
 

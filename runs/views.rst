@@ -17,6 +17,32 @@ as current. A later run will build them again on the final database.
 the flow, because the view rules name the flow's outputs by absolute path,
 which no rule of the flow has as a target.
 
+Release 1.1
+-----------
+
+``make views check-views THREADS=2`` ran in run release-2's build folder, on
+the database of release 1.1 (commit 105c8e7, runs/release-1.1.rst), right
+after its sign-off run and beside ``signoff run --release``. The views took
+15 minutes and the read-back 6, and every check passed::
+
+  PASS gds_signed_off: the GDS that the sign-off run read (13e36d9138c0...)
+  PASS netlist_equiv: punakha_iwb.v is build/signoff/punakha_iwb/layout/final.v, proved equal to synthesis on this database
+  PASS arcs_SS: 2780 arcs within 0.57 ps of the flat block as signed off, late model for max and early for min
+  PASS single_SS: 1380 arcs within 0.00 ps of the flat block as signed off, early model's setup and late model's hold each read alone
+  PASS arcs_TT: 2780 arcs within 0.57 ps of the flat block as signed off, late model for max and early for min
+  PASS arcs_FF: 2780 arcs within 0.57 ps of the flat block as signed off, late model for max and early for min
+  PASS sdc_func: setup 0.003217 ns, hold 0.016507 ns at SS, as the sign-off run (within 1 ps)
+  PASS sdc_shift: setup 0.363767 ns, hold 0.011545 ns at SS, as the sign-off run (within 1 ps)
+  PASS sdc_bist: setup 0.003217 ns, hold 0.016507 ns at SS, as the sign-off run (within 1 ps)
+  VIEWS PASS: 25 checks
+
+The LEF has 1,452 signal pins and 13 straps of VDD and VSS as supply pins, and
+the inputs carry 0.57 to 44.04 fF across the corners. The views are not
+committed, since they are built files; they rebuild from the release commit
+with ``make gds``, ``make signoff`` and ``make views``. The sections below
+describe the views and their checks as first built on signoff-1's database,
+and their figures are from that database.
+
 The views
 ---------
 

@@ -81,7 +81,7 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 
 CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail).
 
-A dry run of `.ci/run` on a clean clone of 285d69a, with an empty HOME and its default 14 threads on an idle machine, passed 13 of 13 steps in 1,249 s.
+A dry run of `.ci/run` on a clean clone of 6b440fa, with an empty HOME and 10 threads (`THREADS=10`), beside `make gate-tests` at two threads, `make gap-trace` at one and the last minutes of `make check-views`, passed 13 of 13 steps in 656 s. An earlier one on 285d69a, at the default 14 threads on an idle machine, took 1,249 s.
 
 | Command | What it does |
 |---|---|
@@ -93,6 +93,7 @@ A dry run of `.ci/run` on a clean clone of 285d69a, with an empty HOME and its d
 | `make adopt` | Stamps the outputs present in a build folder made without stamps, as built from the current inputs |
 | `make gap-trace` | The slack lost between global route and the routed extraction, by endpoint, path, net and wire, on build/pd's grt.odb, route.odb and eco.spef (runs/routing-gap.rst) |
 | `make gate-tests` | The BIST runs, the scan chain trace and shift, and the reset X check on build/pd/final.v, without starting the flow (runs/gate-level.rst) |
+| `make views`, `make check-views` | The hand-off views of the routed block in build/views, and their read-back against the database and the sign-off run (runs/views.rst) |
 | `make signoff` | `make gds`, then the sign-off tool's whole run and the own checks beside it (clock tree, hold buffers, scan rules and shift, SLVT share, floorplan, reset X), each with its planted bad case; `RECORD=--record` renews runs/signoff.csv |
 
 Each stage reruns only when the content of what it reads changes: its scripts, settings, constraints, the RTL, the tool's version, or the stage before it. The sha256 of each is kept in build/pd/STAGE.inputs, so a new checkout that links build/ to a kept build folder resumes where its inputs first differ. `make -n` shows which stages would rerun and why.
