@@ -106,6 +106,10 @@ placement buffer and has 19 ps to spare. ``_088648_/A``, the load of
 flow's timer on this run's final database with the tool's SS parasitics
 (``get_property slew_max``), now behind the new buffer.
 
+``make views check-views`` (VIEWS PASS, 25 checks) and ``make -k gate-tests``
+(all four parts) passed on this run's database, beside the release run
+(runs/views.rst, runs/gate-level.rst).
+
 Not run or not checked
 ----------------------
 
