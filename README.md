@@ -73,7 +73,7 @@ Known weaknesses:
 - Each supply stack has one cut on V5, although the grid script asks for stacks two cuts wide; the IR analysis includes it.
 - The `tck` root delay chain ended 11.8 ps short of `clk`'s mean arrival in signoff-3's run, against a 6 ps tolerance, and the stage does not report a miss of its tolerance.
 - The tree builder puts its own double-spacing rule on 24 root nets without the scripts asking for it, and about 3 mm of clock wire lies on M2 although clock routing is set to M3 to M7.
-- The floorplan log reports 3,140 end cells, while the database holds 4,100; the difference is not traced.
+- The floorplan log reports 3,140 end cells (`TAP-0004`), while the database holds 4,100: release-2's floorplan.odb has 2,050 row pieces with an end cell at each end, and 1,114 tap cells. Why the tapcell command's message counts fewer was not traced.
 
 ## Tools
 
