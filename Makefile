@@ -332,18 +332,22 @@ gap-trace:
 	$(call GAP_RUN,route,GAP_STAGE=route GAP_SPEF=$(BUILD)/eco.spef GAP_SLACK=60 GAP_OUT=$(GAP)/route.json); \
 	wait $$! || exit 1
 	test -s $(GAP)/grt.json -a -s $(GAP)/grt_slow.spef
-	python3 scripts/gap_trace.py ends $(GAP)/grt.json $(GAP)/route.json 0 | tee $(GAP)/ends.txt
+	python3 scripts/gap_trace.py ends $(GAP)/grt.json $(GAP)/route.json 0 > $(GAP)/ends.txt
+	cat $(GAP)/ends.txt
 	python3 scripts/gap_trace.py through $(GAP)/route.json 0 > $(GAP)/through.txt
 	$(call GAP_RUN,grt_through,GAP_STAGE=grt GAP_THROUGH=$(GAP)/through.txt GAP_OUT=$(GAP)/grt_through.json) & \
 	$(call GAP_RUN,route_through,GAP_STAGE=route GAP_SPEF=$(BUILD)/eco.spef GAP_THROUGH=$(GAP)/through.txt GAP_OUT=$(GAP)/route_through.json); \
 	wait $$! || exit 1
-	python3 scripts/gap_trace.py paths $(GAP)/grt_through.json $(GAP)/route_through.json | tee $(GAP)/paths.txt
-	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(BUILD)/eco.spef $$(sed -n 's/^nets: //p' $(GAP)/paths.txt) | tee $(GAP)/nets.txt
+	python3 scripts/gap_trace.py paths $(GAP)/grt_through.json $(GAP)/route_through.json > $(GAP)/paths.txt
+	cat $(GAP)/paths.txt
+	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(BUILD)/eco.spef $$(sed -n 's/^nets: //p' $(GAP)/paths.txt) > $(GAP)/nets.txt
+	cat $(GAP)/nets.txt
 	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(BUILD)/eco.spef $$(sed -n 's/^path nets: //p' $(GAP)/paths.txt) > $(GAP)/path_nets.txt
 	tail -n 2 $(GAP)/path_nets.txt
-	DB=$(BUILD)/route.odb NETS="$$(sed -n 's/^nets: //p' $(GAP)/paths.txt)" $(OPENROAD) -python scripts/net_wires.py 2>&1 \
-	  | sed -n '/^net /,$$p' | tee $(GAP)/wires.txt
-	test -s $(GAP)/wires.txt
+	DB=$(BUILD)/route.odb NETS="$$(sed -n 's/^nets: //p' $(GAP)/paths.txt)" $(OPENROAD) -python scripts/net_wires.py \
+	  > $(GAP)/wires.log 2>&1 || { tail -5 $(GAP)/wires.log; exit 1; }
+	sed -n '/^net /,$$p' $(GAP)/wires.log | tee $(GAP)/wires.txt
+	test $$(wc -l < $(GAP)/wires.txt) -gt 1
 
 # Hand-off views of the routed block, in build/views. They read the final
 # database and the sign-off parasitics by absolute path, which no rule of the

@@ -50,6 +50,8 @@ cts-6     clock tree    +10.3    0        +7.5      \-       \-     \-         \
 grt-6     global route  +37.8    0        +10.0     0        \-     15,670     \-     release-1.1.rst
 route-4   detail route  \-       \-       \-        \-       0      \-         \-     release-1.1.rst
 release-2 sign-off      +3.2     0        +3.0      \-       0      15,518     83,464 release-1.1.rst
+grt-7     global route  +40.2    0        +9.8      0        \-     15,677     \-     routing-gap.rst
+grt60-1   sign-off      +7.1     0        +3.3      \-       0      15,525     83,505 routing-gap.rst
 ========= ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -89,3 +91,8 @@ of 105c8e7 with an empty build folder. It adds a buffer on ``test_mode`` at
 placement to release 1.0, and repeats release-1's figures up to global route.
 release-2 is SIGNOFF PASS. Its databases are also the ones of the trace in
 routing-gap.rst.
+
+grt-7 and grt60-1 are an experiment that did not land: release-2's build
+folder taken on from global route with a setup margin of 60 ps there instead
+of 40. Its sign-off row is SIGNOFF FAIL on shift hold at SS (-15.1 ps at
+``scan_in[0]``), which the func hold column does not show (routing-gap.rst).

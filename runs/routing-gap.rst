@@ -159,6 +159,59 @@ net8121      4     M6 75.5, M7 7.7, M4-M5 10.5, M2-M3 2.4       V1 5, V2 5, V3 5
 Neither was measured over the whole block, and the share of the track changes
 that the stack columns cause, rather than the other wires, was not counted.
 
+A wider margin at global route, tried
+-------------------------------------
+
+The first measure that follows from the mean loss is a setup margin at
+global route above 56.7 ps. It was tried once, as an experiment that did not
+land: release-2's build folder was copied, ``set grt_setup_margin 40`` in
+``flow/scripts/grt.tcl`` of commit 6b440fa became 60, and ``make eco
+THREADS=12`` and ``make signoff THREADS=12 RECORD=--record`` ran from global
+route on (the stamps reran global route and every stage after it). Run
+grt60-1 then had ``make gap-trace`` run on its databases.
+
+================================= ================ ================
+Figure                            release-2 (40)   grt60-1 (60)
+================================= ================ ================
+repair_timing at global route     35 buffers, 405  72 buffers, 552
+                                  resized          resized
+Its own final WNS                 +40.0 ps         +60.0 ps
+Saved grt.odb, WNS / hold         +37.8 / +10.0 ps +40.2 / +9.8 ps
+Design area at global route       15,670 um2       15,677 um2
+Routed WNS / TNS (ECO stage)      -54.7 / -311.8   -38.9 / -178.6
+                                  ps               ps
+Routed endpoints under 0 ps       42               6
+ECO swaps                         198              44
+Setup SS at sign-off              +3.2 ps          +7.1 ps
+Shift hold SS at sign-off         +11.1 ps         **-15.1 ps**
+Verdict                           PASS             FAIL (slack)
+================================= ================ ================
+
+The repair reached its 60 ps, but the incremental global route and the
+legalization after it gave back 20 of them, so the saved database read only
+2.4 ps better. The speed-ups held through routing all the same: 16 ps better
+routed WNS, 43% less TNS, and a fifth of the ECO's swaps.
+
+The run failed shift hold at SS and TT on one path::
+
+  fail hold/shift/SS: -0.015129 ns (at least 0), scan_in[0] to u_tap.dr_shift_q[21]$_SDFFCE_PP0P_/SI
+
+In release-2 the three hold buffers and the port buffer on that path
+(``hold19220``, ``hold19124``, ``input14169``, ``hold19125``) are RVT and
+LVT. In grt60-1 all four are SLVT: ``repair_timing -setup`` swapped them to
+speed up the path from ``scan_in[0]``, which the flow SDC times against
+``clk`` at a 590 ps input delay. The flow's own hold on the final database
+read +3.3 ps, so its SDC does not time this path as the shift mode does. That
+was not traced further. The margin was not adopted. A repair that may not
+touch the hold buffers of the scan ports, or shift hold in the flow's hold
+view, would have to come first.
+
+Of the 6 endpoints that still failed after routing, the 6 same-pin paths lost
+101.3 ps, 93.9 ps of it in wires. The worst starts at a lookup way's read data:
+``u_lookup.u_way1.rdata[36]`` has 67 loads driven by the register file's pin.
+It is routed as a comb on M2 and M3 with 170 V2 cuts, and its Elmore delay
+reads 110.7 ps estimated and 156.8 ps routed, 1.66 times the resistance.
+
 What it costs, and what was not done
 ------------------------------------
 
@@ -166,8 +219,9 @@ The flow meets timing at sign-off because global route repairs with a 40 ps
 setup margin and the ECO stage recovers the rest by Vt swaps: 198 in
 release-2 (28 for hold), and 316 in release-1. The margin was set from
 signoff-1's gap of 55 ps (runs/timing-correlation.rst), and it covers the
-mean loss here (56.7 ps) only with the ECO's help. No change was made from this
-trace. Three fixes follow from it, and none has been run:
+mean loss here (56.7 ps) only with the ECO's help. A wider margin was tried
+and not adopted (above). Three fixes follow from the trace, and none has been
+run:
 
 1. Fit the global-route estimate's resistance to the long nets. The layer RC
    fit of runs/timing-correlation.rst weighed all 41,767 nets of 1 um or

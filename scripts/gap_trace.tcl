@@ -35,8 +35,12 @@ if {[info exists ::env(GAP_THROUGH)]} {
   set count 0
   while {[gets $handle line] >= 0} {
     set pins [split [string trim $line]]
-    # the names carry brackets, which a pattern reads as a class
-    set pins [lmap pin $pins { string map {[ \\[ ] \\]} $pin }]
+    # Instance names carry brackets, which a pattern reads as a class; a
+    # pin's own name keeps its bus index (a register file's rdata_out[36])
+    set pins [lmap pin $pins {
+      set cut [string last / $pin]
+      string cat [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$cut - 1}]]] [string range $pin $cut end]
+    }]
     set args [list -to [lindex $pins end]]
     foreach pin [lrange $pins 0 end-1] { lappend args -through $pin }
     report_checks -path_delay max {*}$args -digits 6 -fields {slew cap fanout} -format json >> $::env(GAP_OUT)

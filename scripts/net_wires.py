@@ -23,7 +23,8 @@ block = db.getChip().getBlock()
 units = block.getDbUnitsPerMicron()
 print(f"{'net':12} {'loads':>5}  routed um by layer; vias by lower layer; guides um by layer")
 for name in os.environ["NETS"].split():
-    net = block.findNet(name)
+    # a bus bit's name is kept with escaped brackets
+    net = block.findNet(name) or block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
     if net is None:
         sys.exit(f"net_wires: no net {name}")
     wire = net.getWire()
