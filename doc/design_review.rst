@@ -180,3 +180,70 @@ and fails unless every one is caught.
        that sets done, with a stuck bit that the last read also sees), and
        ``make tap-status-bad``, where that run must fail on a TAP that
        captures the status raw
+
+Release 1.2 ECO
+---------------
+
+The plan for release 1.2, which adds ``CFG.STRICT`` as an ECO on release 1.1's
+routed database, was reviewed in the same way. Findings E1 to E6 come from that
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An ECO started from the routed database before release 1.1's Vt swaps
+       leaves every path outside the touched cone at the routed figures (WNS
+       -54.7 ps, hold -4.1 ps). One started from the filled final database has
+       no free site.
+     - serious
+     - Start from the final database after the swaps, remove only the fill
+       where new cells go (listed as exceptions), and refill. The ECO has its
+       own make target and build folder.
+     - frozen check on the ECO database, ECO sign-off timing
+   * - E2
+     - The ECO's repair reads the flow's constraints, where hold between
+       ``hclk`` and ``clk`` is false. Sign-off's shift mode times
+       ``req_wdata_q[11]`` to ``cfg_q[11]`` from one tester clock, and release
+       1.1's shift hold at FF is +3.0 ps, so a new capture leaf up to 21 ps
+       late fails it.
+     - serious
+     - ``cfg_q[11]`` is clocked from ``cfg_q[10]``'s leaf, and hold is
+       repaired again in a session that reads the shift constraints.
+     - sign-off shift hold at FF on the ECO database
+   * - E3
+     - Extraction in the ECO session drops the router's 99,491 M2 patches
+       before the database is saved (third run: 17,497 V1.M2.EN.2 markers and
+       123 LVS opens).
+     - serious
+     - Timing is read from a SPEF written by a separate extraction process,
+       and the database is saved before any extraction in the session.
+     - drc and lvs on the ECO database
+   * - E4
+     - A residue line of a relaxed write waits in the ingress for credit across
+       a ``CFG`` write that clears ``STRICT``, then leaves relaxed, against
+       "lines accepted before the write keep their attribute".
+     - minor
+     - The setting is taken when a line leaves the ingress, and a line held
+       there across the write may take either. Lines that left before the
+       write keep theirs.
+     - bench run test=strict, residue line held across a ``CFG`` write that
+       clears and one that sets ``STRICT``
+   * - E5
+     - One new flop in each of two chains flips both chains' inversion (SDFH
+       passes QN), which the integration notes publish.
+     - minor
+     - Both new flops go into chain 0 (797 flops, 0.4% over 794).
+     - scan rules and shift on the ECO netlist, scan table
+   * - E6
+     - A rerouted-nets goal set from the edited nets alone fails, since the
+       detailed router also moves neighbours.
+     - minor
+     - The bound covers the nets inside the new nets' route boxes.
+     - frozen goals

@@ -1115,3 +1115,154 @@ epoch-wrap trace with 16, 18 and 20 strict writes behind a W stall and 22
 behind an AW stall, and the cross-set strict merge. Bench run test=same_set
 covers the R4 and R5 way cases, and bench run test=store_full the allocation
 faults with all 128 entries in use.
+
+Release 1.2: ``CFG.STRICT``
+---------------------------
+
+Release 1.2 adds one configuration bit, ``CFG.STRICT`` (bit 11), as an ECO on
+release 1.1's routed database. While it is set, the ingress hands every line to
+the lookup as strict, whatever ``pcie_wr_ro`` says, so every line leaves only
+after every older line. A receiver may always ignore relaxed ordering, so the
+bit may be set or cleared at any time. It is the workaround for a host or fabric
+that mishandles reordered writes.
+
+The frozen RTL, bench and scripts stay as they are, so make still rebuilds
+release 1.1. The RTL, reference model, bench and ``design.json`` changes are in
+``eco/strict.patch``, which ``make strict-src`` applies to a copy in
+``build/eco-strict/src``. That copy has its own sign-off configuration,
+``signoff/punakha_iwb_strict.toml``, with the same limits.
+
+================= =================================================================
+Module            Change
+================= =================================================================
+``iwb_ahb_regs``  ``req_wdata_q`` and ``cfg_q`` widen from 11 to 12 bits. ``CFG``
+                  reads back bit 11 and resets to 0x030 with it clear. The bit is
+                  taken at ``cfg_apply`` with the other fields, and ``rst_n``
+                  clears it.
+``iwb_ingress``   ``line_ro = beat_ro_q && !cfg_strict``.
+``punakha_iwb``   ``cfg_strict`` (``cfg_q[11]``) runs from the registers to the
+                  ingress.
+================= =================================================================
+
+Where a line's attribute is fixed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The attribute is taken once, at the edge where the ingress hands the line to
+the line queue. From there on the merge rule, the entry's strict flop, the
+epochs and ``axi_awuser[16]`` all read the stored flag, so the attribute stays
+the same from lookup to issue and no unit behind the ingress knows about
+``STRICT``. A line takes the setting in force when it leaves the ingress.
+
+Most lines leave one edge after their last beat, so for them that is the
+setting at acceptance. The exception is the residue line of an unaligned write,
+which waits in the ingress for line queue credit as long as the queue is
+stalled. Take a one-beat write of 64 bytes to 0x1020, accepted with the last
+credit while a full set stalls the queue. Its first line, 0x1000, leaves with
+that credit, and the 32 bytes for line 0x1040 wait. If a ``CFG`` write changes
+``STRICT`` in the meantime, line 0x1040 takes the new setting although its
+write was accepted before the ``CFG`` write began. The interface therefore lets a line held in the
+ingress across a ``CFG`` write take either attribute. Lines that left before the
+write keep theirs, and lines accepted after its acknowledge take the new one.
+
+Testbench
+~~~~~~~~~
+
+The reference model keeps the setting as the lines leaving the ingress see it.
+From the start of a ``CFG`` write that changes ``STRICT`` until its
+acknowledge, a relaxed line may take either attribute, and so may the lines of
+the last beat taken before the write, which can still be in the ingress. When
+such a line opens an AXI write, the model reads the attribute it took from
+``axi_awuser[16]`` and, if it is strict, holds it to the strict rule. Every
+other line must show exactly the attribute that the model gave it.
+
+The bench has at most twelve runs. The ``STRICT`` cases therefore share one run,
+test=strict, which also carries the ``STRICT`` workload, and the two ordering
+seeds share the run ``+test=ordering +seed=1 +rounds=2``, which repeats the
+test with seed 2 after seed 1.
+
+=========================================== ============== ==============================================
+Case                                        Run            Checked
+=========================================== ============== ==============================================
+Read-back of bit 11                         test=registers ``CFG`` reads 0xFFF after all ones are written,
+                                            test=strict    and 0x030 after reset
+Sustained full-rate lines with ``STRICT``   test=strict    Throughput, below
+set, 6,000-cycle window
+500 random writes with random               test=strict    Every line strict, and every AXI write after
+``pcie_wr_ro`` and AXI stalls                              every line accepted before it
+``STRICT`` set and cleared 12 times in      test=strict    Attributes as above, ``CFG`` read after each
+traffic, with AXI stalls                                   write
+Residue line held across a ``CFG`` write    test=strict    The line ahead of it and the lines in the queue
+(design review E4), clearing and setting                   keep their attribute, lines after the
+                                                           acknowledge take the new one
+BIST start with ``STRICT`` set              test=strict    Lines taken before the start leave first, the
+                                                           run passes, ``STRICT`` stays set
+``ahb_hresetn`` alone with a ``CFG`` write  test=strict    The first read after the release returns the
+of ``STRICT`` pending, 13 offsets                          old or the new value, and later lines follow it
+``rst_n`` alone in mid-traffic with         test=strict    ``CFG`` read across the reset gives 0x030, and a
+``STRICT`` set                                             relaxed write taken in the first cycle after the
+                                                           reset leaves relaxed
+=========================================== ============== ==============================================
+
+In the residue case the spill line took the new setting both ways, relaxed
+when ``STRICT`` was cleared and strict when it was set. In the ``ahb_hresetn``
+case the AXI address channel is held through the reset, or released 1 to 12
+``hclk`` cycles ahead of it. The write was dropped when the channel was held and
+at 1 to 4 cycles, applied although its transfer was cut off at 5 to 10 and at
+12, and completed at 11.
+
+Results
+~~~~~~~
+
+``signoff run signoff/punakha_iwb_strict.toml --only lock,design,bench`` passes
+all twelve runs, which take about 3 s together. The ``STRICT`` workload sends
+the same lines as test=workload. Each strict line opens an epoch of its own,
+and an entry counts the epoch before it as drained when only the entry in the
+grant register is left there, so strict lines to different lines still leave
+one a cycle.
+
+=============================== ============== ================ ===============
+Workload                        Run            Ingress (GB/s)   Egress (GB/s)
+=============================== ============== ================ ===============
+Default setting                 test=workload  54.42            54.42
+``STRICT`` set                  test=strict    54.42            54.42
+=============================== ============== ================ ===============
+
+``make strict-tests`` runs coverage and mutants on the patched copy. The
+default draw has no survivor. A second draw (``--seed 2``) leaves the five
+mutants 27, 93, 103, 104 and 106, which survive on release 1.1 too and change
+nothing at the ports and registers (``runs/mutants.rst``). Neither draw put a
+mutant in the new logic, so we also ran test=strict on copies of the RTL with
+the ingress ignoring ``STRICT``, bit 11 missing from the ``CFG`` read,
+``cfg_q[11]`` without its reset, and ``axi_awuser[16]`` cleared at issue
+instead of at the ingress. The run failed on each. The frozen configuration's
+bench still passes. The patched bench has not been run on a netlist here.
+
+================================ ==================== ========================
+Check                            Figure               Limit
+================================ ==================== ========================
+Line coverage                    97.1% (841 of 866)   90%
+Branch coverage                  96.0% (357 of 372)   90%
+Mutants, default draw            30 of 30, 20 of 20   26 of 30, 14 of 20
+Mutants, ``--seed 2``            29 of 30, 16 of 20   26 of 30, 14 of 20
+================================ ==================== ========================
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The Murphi models need no change. In both, the attribute of every write is a
+free choice made when the write enters the line queue, which is the point where
+the RTL fixes ``line_ro``. In ``iwb_messages.m`` the rule "accept write" is a
+ruleset over the line and ``s: boolean``, its guard does not read ``s``, and
+the only writes of the flag are ``line_queue[queue_count].strict := s`` there
+and ``entries[e].strict := w.strict`` when the write lands. In
+``iwb_pipeline.m`` the edge rule takes ``strict: boolean`` as a parameter,
+restricted only when no line arrives (``new_line < LINES | !strict``), and the
+flag is again written only into the new queue slot and into the entry that the
+write lands in. Replay and the queue shift copy the whole record. Every
+sequence of attributes is therefore explored, including all strict and a change
+at any write, so ``STRICT`` adds no behaviour that the models do not already
+check. The residue line and configuration hold stay outside the models, as
+before.
+
+The physical ECO, its placement, routing and timing, is recorded in
+``runs/eco-strict.rst``.

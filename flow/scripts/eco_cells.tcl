@@ -1,0 +1,340 @@
+# Cell and wire edits on a routed, filled database: new cells at free sites
+# next to their fan-in, with only the fill under them taken out, and a route
+# of the nets that changed with every other wire held. No start cell is moved.
+
+set eco_fill_patterns {FILLER* DECAP*}
+set eco_removed_fill {}
+set eco_added {}
+set eco_touched {}
+
+proc eco_is_fill {inst} {
+  set master [[$inst getMaster] getName]
+  foreach pattern $::eco_fill_patterns {
+    if {[string match $pattern $master]} { return 1 }
+  }
+  return 0
+}
+
+# Instance by its register or cell name as the RTL writes it (u_regs.cfg_q[10]),
+# whatever suffix synthesis gave it
+proc eco_find {rtl_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {$name eq $rtl_name || [string first "$rtl_name\$" $name] == 0} { lappend found $inst }
+  }
+  if {[llength $found] != 1} {
+    error "eco_find: $rtl_name matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc eco_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco_pin: [$inst getName] has no pin $pin" }
+  return $iterm
+}
+
+proc eco_net_of {inst pin} {
+  set net [[eco_pin $inst $pin] getNet]
+  if {$net eq "NULL"} { error "eco_net_of: [$inst getName]/$pin is unconnected" }
+  return $net
+}
+
+# the cell that drives a net, and the pin of a cell that a net reaches
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "eco_driver: [$net getName] has no driving cell"
+}
+
+proc eco_touch {net} {
+  if {[lsearch -exact $::eco_touched $net] < 0} { lappend ::eco_touched $net }
+}
+
+# every net that gains or loses a pin is routed again whole
+proc eco_connect {inst pin net} {
+  set iterm [eco_pin $inst $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    eco_touch [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  eco_touch $net
+}
+
+proc eco_new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} { error "eco_new_net: $name exists" }
+  $net setSigType SIGNAL
+  eco_touch $net
+  return $net
+}
+
+# Rows as lists of occupied spans, for the site search. Fill is listed
+# separately, since it may be taken out.
+proc eco_index_rows {} {
+  set block [ord::get_db_block]
+  set ::eco_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::eco_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set row_ys [lsort -integer [dict keys $::eco_rows]]
+  set y0 [lindex $row_ys 0]
+  set pitch [expr {[lindex $row_ys 1] - $y0}]
+  set ::eco_blocked {}
+  set ::eco_fill {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set fill [eco_is_fill $inst]
+    set first [expr {$y0 + max(0, ([$box yMin] - $y0) / $pitch) * $pitch}]
+    for {set y $first} {$y < [$box yMax]} {incr y $pitch} {
+      if {$fill} {
+        dict lappend ::eco_fill $y [list [$box xMin] [$box xMax] $inst]
+      } else {
+        dict lappend ::eco_blocked $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# The free place nearest to (x, y) in microns for a cell of the master,
+# within reach um, fill counting as free
+proc eco_find_site {master x y reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tx [expr {round($x * $dbu)}]
+  set ty [expr {round($y * $dbu)}]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [$site getWidth]
+  set limit [expr {round($reach * $dbu)}]
+  set best {}
+  set best_cost [expr {2 * $limit}]
+  dict for {row_y spans} $::eco_rows {
+    set dy [expr {abs($row_y - $ty)}]
+    if {$dy >= $best_cost} continue
+    set taken [expr {[dict exists $::eco_blocked $row_y] ? [dict get $::eco_blocked $row_y] : {}}]
+    # a cell of the master's height takes this row only
+    foreach span $spans {
+      lassign $span row_x0 row_x1 orient
+      set first [expr {max($row_x0, $tx - $limit)}]
+      set first [expr {$row_x0 + (($first - $row_x0 + $step - 1) / $step) * $step}]
+      set last [expr {min($row_x1 - $width, $tx + $limit)}]
+      for {set cx $first} {$cx <= $last} {incr cx $step} {
+        set cost [expr {$dy + abs($cx - $tx)}]
+        if {$cost >= $best_cost} continue
+        set free 1
+        foreach used $taken {
+          if {[lindex $used 0] < $cx + $width && [lindex $used 1] > $cx} { set free 0; break }
+        }
+        if {$free} {
+          set best [list $cx $row_y $orient]
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  if {$best eq ""} { error "eco_find_site: no free site for [$master getName] within $reach um of $x $y" }
+  return $best
+}
+
+# A new cell at the free place nearest to (x, y), with the fill under it taken out
+proc eco_place_cell {name master_name x y {reach 20}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "eco_place_cell: no master $master_name" }
+  lassign [eco_find_site $master $x $y $reach] cx cy orient
+  set cx1 [expr {$cx + [$master getWidth]}]
+  set kept {}
+  foreach fill [expr {[dict exists $::eco_fill $cy] ? [dict get $::eco_fill $cy] : {}}] {
+    lassign $fill fx0 fx1 inst
+    if {$fx0 < $cx1 && $fx1 > $cx} {
+      lappend ::eco_removed_fill [$inst getName]
+      odb::dbInst_destroy $inst
+    } else {
+      lappend kept $fill
+    }
+  }
+  dict set ::eco_fill $cy $kept
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} { error "eco_place_cell: $name exists" }
+  $inst setOrient $orient
+  $inst setLocation $cx $cy
+  $inst setPlacementStatus PLACED
+  dict lappend ::eco_blocked $cy [list $cx $cx1]
+  lappend ::eco_added $inst
+  puts [format "eco: %s %s at %.3f %.3f" $name $master_name [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
+  return $inst
+}
+
+# The touched nets are routed again whole, and no other wire moves. A plain
+# detailed route of a routed block reroutes the whole block, so every other
+# routed net is held while it runs: its wire is detached, its shapes are
+# copied into special wiring, which global and detailed routing treat as
+# fixed, and afterwards the copy goes and the wire is attached again. Access
+# points come from the placement alone, as in the flow's own global route,
+# since the detailed router stops when it writes them with held nets.
+proc eco_begin {} {
+  eco_index_rows
+}
+
+proc eco_hold_wires {} {
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set copy [odb::dbSWire_create $net ROUTED]
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+      while {[odb::dbWirePathItr_getNextShape $paths $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $item]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          odb::dbSBox_create $copy $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    $net clearGuides
+    $net setSpecial
+    $wire detach
+    lappend held [list $net $wire]
+  }
+  return $held
+}
+
+proc eco_release_wires {held} {
+  foreach item $held {
+    lassign $item net wire
+    foreach copy [$net getSWires] { odb::dbSWire_destroy $copy }
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+proc eco_route {drc_report} {
+  foreach net $::eco_touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  pin_access
+  set held [eco_hold_wires]
+  puts "eco: [llength $held] nets held, [llength $::eco_touched] routed"
+  global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt
+  detailed_route -no_pin_access -output_drc $drc_report -or_seed 42 -droute_end_iter 64 -verbose 1
+  eco_release_wires $held
+  check_antennas -report_file [file rootname $drc_report]_antennas.rpt
+}
+
+# Repair of a placed and routed database after an edit, timed from parasitics
+# read in: setup by flavour swaps (R to L to SL, one layout, so no wire moves),
+# hold by a delay buffer in front of the failing pin, which eco_route then
+# routes.
+
+# the flavour beside a cell's, one step faster (1) or slower (-1), or ""
+proc eco_flavour_step {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} { return "" }
+  set order {R L SL}
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} { return "" }
+  set name $base[lindex $order $index]
+  if {![llength [get_lib_cells -quiet */$name]]} { return "" }
+  return $name
+}
+
+# cells of a path that a swap may touch: logic and registers, never the
+# clock tree, its gates or the macros
+proc eco_swappable {path} {
+  set cells {}
+  foreach pin [$path pins] {
+    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match clk* [$inst getName]] || [string match ICG* [$master getName]] || [$master isBlock]} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc eco_setup_swaps {margin rounds} {
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $ends]} break
+    set chosen {}
+    foreach end $ends {
+      set picked 0
+      foreach inst [eco_swappable [$end path]] {
+        if {[dict exists $chosen $inst]} continue
+        set faster [eco_flavour_step [[$inst getMaster] getName] 1]
+        if {$faster eq ""} continue
+        dict set chosen $inst $faster
+        if {[incr picked] == 3} break
+      }
+    }
+    if {![dict size $chosen]} break
+    dict for {inst master} $chosen {
+      replace_cell [$inst getName] $master
+      incr swapped
+    }
+    puts [format "setup round %d: %d endpoints under %.1f ps, %d swaps" $round [llength $ends] $margin [dict size $chosen]]
+  }
+  return $swapped
+}
+
+# A buffer in front of each endpoint whose hold slack is under the margin,
+# as long as its setup slack keeps the margin after the buffer's delay. The
+# buffer goes at the free place nearest the endpoint's cell.
+proc eco_hold_buffers {margin master prefix rounds} {
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $ends]} break
+    # the paths found are freed by the next search, so the pins and slacks
+    # are taken first and the setup slack asked for after
+    set found [lmap end $ends {[$end path] pin}]
+    set pins {}
+    foreach pin $found {
+      set slack [get_property $pin slack_min]
+      if {[$pin is_top_level_port]} {
+        puts "hold: [get_full_name $pin] is a port, left"
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup ne "" && $setup < $margin + 30} {
+        puts "hold: [get_full_name $pin] has $setup ps of setup slack, left"
+        continue
+      }
+      lappend pins [list [sta::sta_to_db_pin $pin] $slack]
+    }
+    if {![llength $pins]} break
+    foreach item $pins {
+      lassign $item iterm slack
+      set inst [$iterm getInst]
+      set name ${prefix}_hold_$::eco_hold_count
+      incr ::eco_hold_count
+      lassign [$inst getLocation] x y
+      set buffer [eco_place_cell $name $master [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      set net [eco_new_net ${name}_out]
+      eco_connect $buffer A [$iterm getNet]
+      eco_connect $buffer Y $net
+      eco_connect $inst [[$iterm getMTerm] getName] $net
+      puts [format "hold: %s/%s at %.1f ps gets %s" [$inst getName] [[$iterm getMTerm] getName] $slack $name]
+      incr added
+    }
+  }
+  return $added
+}
+set eco_hold_count 0
