@@ -500,14 +500,19 @@ STRICT_SETUP := $(SETUP_INPUTS) flow/scripts/eco_cells.tcl
 STRICT_RUN = mkdir -p $(STRICT)/logs && env BUILD=$(STRICT) $(2) $(OPENROAD) $(1) > $(STRICT)/logs/$(3).log 2>&1; \
              status=$$?; tail -n 5 $(STRICT)/logs/$(3).log; test $$status -eq 0 && ! grep -E '$(UNMATCHED)' $(STRICT)/logs/$(3).log
 STRICT_EXTRACT = $(call STRICT_RUN,flow/scripts/extract_route.tcl,EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(STRICT)/$(1).spef,extract_$(1))
+# a repair stage's buffers are routed when it asked for it, else its database stands
+STRICT_ROUTE = if [ -f $(STRICT)/$(1).route ]; then $(call STRICT_RUN,flow/scripts/eco_route.tcl,ECO_IN=$(1)_placed ECO_OUT=$(1),route_$(1)); \
+               else cp $(STRICT)/$(1)_placed.odb $(STRICT)/$(1).odb; fi
 
 $(STRICT)/edit.inputs: export STAMP_NOTE = $(OPENROAD_VERSION)
-$(STRICT)/edit.inputs: export STAMP_FILES = $(BUILD)/final.inputs $(BUILD)/scan_chains.txt eco/strict_edit.tcl $(STRICT_SETUP)
+$(STRICT)/edit.inputs: export STAMP_FILES = $(BUILD)/final.inputs $(BUILD)/scan_chains.txt eco/strict_edit.tcl \
+                                             flow/scripts/eco_route.tcl $(STRICT_SETUP)
 $(STRICT)/edit.inputs: $(BUILD)/final.odb FORCE
 	$(STAMP) $(STRICT)/edit.odb
 
 $(STRICT)/edit.odb: $(STRICT)/edit.inputs
 	$(call STRICT_RUN,eco/strict_edit.tcl,ECO_START=$(BUILD)/final.odb,edit)
+	$(call STRICT_RUN,flow/scripts/eco_route.tcl,ECO_IN=edit_placed ECO_OUT=edit,route_edit)
 	$(call STRICT_EXTRACT,edit)
 	$(BUILT)
 
@@ -519,6 +524,7 @@ $(STRICT)/func.inputs: $(STRICT)/edit.odb FORCE
 
 $(STRICT)/func.odb: $(STRICT)/func.inputs
 	$(call STRICT_RUN,eco/strict_repair.tcl,ECO_MODE=func ECO_IN=edit ECO_OUT=func,func)
+	$(call STRICT_ROUTE,func)
 	$(call STRICT_EXTRACT,func)
 	$(BUILT)
 
@@ -529,6 +535,7 @@ $(STRICT)/shift.inputs: $(STRICT)/func.odb FORCE
 
 $(STRICT)/shift.odb: $(STRICT)/shift.inputs
 	$(call STRICT_RUN,eco/strict_repair.tcl,ECO_MODE=shift ECO_IN=func ECO_OUT=shift,shift)
+	$(call STRICT_ROUTE,shift)
 	$(BUILT)
 
 $(STRICT)/final.inputs: export STAMP_NOTE = $(OPENROAD_VERSION)

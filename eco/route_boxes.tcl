@@ -5,7 +5,7 @@
 source flow/scripts/setup.tcl
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
-set gcell [expr {15 * [[lindex [$block getRows] 0] getSite] getHeight]}]
+set gcell [expr {15 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 proc pin_box {net} {
   set box {}

@@ -1,5 +1,5 @@
 # CFG.STRICT on release 1.1's final database: the new cells, their nets,
-# their scan and clock pins, and the incremental route
+# and their scan and clock pins
 source flow/scripts/setup.tcl
 source flow/scripts/eco_cells.tcl
 read_db $::env(ECO_START)
@@ -36,11 +36,6 @@ proc source_port {net} {
   }
 }
 
-# global routing as the flow's own stage sets it
-set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
-set_global_routing_layer_adjustment ${min_routing_layer}-${max_routing_layer} $routing_adjustment
-set_global_routing_layer_adjustment M2 $routing_adjustment_m2
-set_global_routing_layer_adjustment M4-M7 0.15
 eco_begin
 
 # Bit 10 of CFG, which bit 11 copies: (q | apply) & (data | !apply) & reset
@@ -255,9 +250,6 @@ puts $out "nets touched [llength $::eco_touched]: [lmap net $::eco_touched {$net
 close $out
 puts "eco: [llength $::eco_added] cells added, [llength $::eco_removed_fill] fill cells removed, [llength $::eco_touched] nets touched"
 
-set started [clock seconds]
-eco_route $build/logs/eco_route_drc.rpt
-puts "eco: routed in [expr {[clock seconds] - $started}] s"
-
-# saved before any extraction in this session, which would drop the router's M2 patches
-write_db $build/edit.odb
+# access points for the route, which flow/scripts/eco_route.tcl runs
+eco_prepare_route
+write_db $build/edit_placed.odb

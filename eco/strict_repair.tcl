@@ -1,6 +1,5 @@
 # Setup and hold after the CFG.STRICT edit, in one timing mode, from the
-# parasitics of a separate extraction. Hold buffers are routed here, and the
-# database is saved before any extraction.
+# parasitics of a separate extraction
 source flow/scripts/setup.tcl
 source flow/scripts/eco_cells.tcl
 set mode $::env(ECO_MODE)
@@ -18,10 +17,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
-set_global_routing_layer_adjustment ${min_routing_layer}-${max_routing_layer} $routing_adjustment
-set_global_routing_layer_adjustment M2 $routing_adjustment_m2
-set_global_routing_layer_adjustment M4-M7 0.15
 eco_begin
 
 # hold first, since a buffer costs setup slack that the swaps then win back
@@ -29,12 +24,16 @@ set buffers [eco_hold_buffers 3 BUFx2_ASAP7_75t_R eco_strict_$mode 4]
 set swaps [eco_setup_swaps 3 40]
 puts "repair in $mode: $buffers hold buffers, $swaps swaps"
 
+# The new buffers' nets are routed by flow/scripts/eco_route.tcl, in a
+# session of its own; the file ECO_OUT.route asks for it
+file delete $build/$::env(ECO_OUT).route
 if {$buffers > 0} {
-  set started [clock seconds]
-  eco_route $build/logs/eco_${mode}_drc.rpt
-  puts "eco: routed in [expr {[clock seconds] - $started}] s"
+  eco_prepare_route
+  set marker [open $build/$::env(ECO_OUT).route w]
+  puts $marker [lmap net $::eco_touched {$net getName}]
+  close $marker
 }
-write_db $build/$::env(ECO_OUT).odb
+write_db $build/$::env(ECO_OUT)_placed.odb
 
 puts "after repair in $mode, new nets unextracted"
 report_worst_slack -max

@@ -16,6 +16,33 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER_*"]
 reason = "the STRICT edit removes the fill cells (FILLER_*) under each cell that it adds, lists them in build/eco-strict/eco_cells.txt, and fills the gaps again with cells named ECO_FILL_*"
 
+# Goals on the frozen figures, from the plan: 2 flops, 10 gates and 3
+# buffers of the edit, up to 8 hold buffers in each repair mode, and the
+# refill of the gaps; fill removed under each; no start cell moved; Vt
+# swaps of the repair only. Rerouted nets are bounded by the 15,020 nets
+# whose pins lie inside the route boxes of the 30 nets that the edit
+# touches (eco/route_boxes.tcl on the placed edit), since the router may
+# move any of them.
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 60
+
+[[goal]]
+figure = "nets_rerouted"
+max = 15020
+
 # the ECO database, and the patched RTL resynthesized
 [files]
 synth = "build/eco-strict/synth.v"

@@ -175,22 +175,49 @@ proc eco_place_cell {name master_name x y {reach 20}} {
 # detailed route of a routed block reroutes the whole block, so every other
 # routed net is held while it runs: its wire is detached, its shapes are
 # copied into special wiring, which global and detailed routing treat as
-# fixed, and afterwards the copy goes and the wire is attached again. Access
-# points come from the placement alone, as in the flow's own global route,
-# since the detailed router stops when it writes them with held nets.
+# fixed, and afterwards the copy goes and the wire is attached again.
+#
+# Access points are found in the editing session, with every wire detached,
+# as in the flow's own global route: with the wires present some pins get
+# none (DRT-1231). The route then runs in a session of its own
+# (flow/scripts/eco_route.tcl) on the access points saved, because the
+# detailed router keeps the design that pin_access read, and because it
+# stops when it writes access points itself with held nets.
 proc eco_begin {} {
   eco_index_rows
 }
 
-proc eco_hold_wires {} {
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set item [odb::new_dbWirePathShape]
-  set held {}
+proc eco_prepare_route {} {
+  foreach net $::eco_touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set detached [eco_detach_wires]
+  pin_access
+  foreach pair $detached {
+    lassign $pair net wire
+    $wire attach $net
+  }
+}
+
+proc eco_detach_wires {} {
+  set detached {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    $wire detach
+    lappend detached [list $net $wire]
+  }
+  return $detached
+}
+
+proc eco_hold_wires {} {
+  set held [eco_detach_wires]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  foreach pair $held {
+    lassign $pair net wire
     set copy [odb::dbSWire_create $net ROUTED]
     odb::dbWirePathItr_begin $paths $wire
     while {[odb::dbWirePathItr_getNextPath $paths $path]} {
@@ -208,8 +235,6 @@ proc eco_hold_wires {} {
     }
     $net clearGuides
     $net setSpecial
-    $wire detach
-    lappend held [list $net $wire]
   }
   return $held
 }
@@ -223,13 +248,14 @@ proc eco_release_wires {held} {
   }
 }
 
+# in the routing session: the nets without wires are the ones to route
 proc eco_route {drc_report} {
-  foreach net $::eco_touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  pin_access
   set held [eco_hold_wires]
-  puts "eco: [llength $held] nets held, [llength $::eco_touched] routed"
+  set open 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open }
+  }
+  puts "eco: [llength $held] nets held, $open to route"
   global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt
   detailed_route -no_pin_access -output_drc $drc_report -or_seed 42 -droute_end_iter 64 -verbose 1
   eco_release_wires $held

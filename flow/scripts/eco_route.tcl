@@ -1,0 +1,17 @@
+# Route of the nets that an ECO session left without wires, every other wire
+# held (flow/scripts/eco_cells.tcl), on the access points that it saved
+source flow/scripts/setup.tcl
+source flow/scripts/eco_cells.tcl
+read_db $build/$::env(ECO_IN).odb
+
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
+set_global_routing_layer_adjustment ${min_routing_layer}-${max_routing_layer} $routing_adjustment
+set_global_routing_layer_adjustment M2 $routing_adjustment_m2
+set_global_routing_layer_adjustment M4-M7 0.15
+
+set started [clock seconds]
+eco_route $build/logs/$::env(ECO_OUT)_drc.rpt
+puts "eco: routed in [expr {[clock seconds] - $started}] s"
+
+# saved before any extraction, which would drop the router's M2 patches
+write_db $build/$::env(ECO_OUT).odb
