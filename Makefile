@@ -353,9 +353,10 @@ gap-trace:
 # database and the sign-off parasitics by absolute path, which no rule of the
 # flow names, so that make never reruns a stage for them: make gds and make
 # signoff build those.
-VIEWS       := $(dir $(BUILD))views
-VIEWS_WORK  := $(BUILD)/logs/views
-FINAL       := $(abspath $(BUILD))/final
+VIEW_BUILD  ?= $(BUILD)
+VIEWS       ?= $(dir $(BUILD))views
+VIEWS_WORK  := $(VIEW_BUILD)/logs/views
+FINAL       := $(abspath $(VIEW_BUILD))/final
 SIGNOFF_OUT ?= build/signoff/punakha_iwb
 PARASITICS  := $(abspath $(SIGNOFF_OUT))/parasitics
 CORNERS     := SS TT FF
@@ -499,9 +500,16 @@ strict-tests: $(STRICT_SRC)/design.json
 STRICT_SETUP := $(SETUP_INPUTS) flow/scripts/eco_cells.tcl
 STRICT_RUN = mkdir -p $(STRICT)/logs && env BUILD=$(STRICT) $(2) $(OPENROAD) $(1) > $(STRICT)/logs/$(3).log 2>&1; \
              status=$$?; tail -n 5 $(STRICT)/logs/$(3).log; test $$status -eq 0 && ! grep -E '$(UNMATCHED)' $(STRICT)/logs/$(3).log
+# A route that leaves markers asks for another on the nets that they name,
+# up to three sessions in all
+STRICT_ROUTE_RUN = in=$(2); for attempt in 1 2 3; do \
+                     $(call STRICT_RUN,flow/scripts/eco_route.tcl,ECO_IN=$$in ECO_OUT=$(1),route_$(1)_$$attempt) && break; \
+                     test -f $(STRICT)/$(1)_again.odb -a $$attempt -lt 3 || exit 1; \
+                     mv $(STRICT)/$(1)_again.odb $(STRICT)/$(1)_again_$$attempt.odb; in=$(1)_again_$$attempt; \
+                   done
 STRICT_EXTRACT = $(call STRICT_RUN,flow/scripts/extract_route.tcl,EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(STRICT)/$(1).spef,extract_$(1))
 # a repair stage's buffers are routed when it asked for it, else its database stands
-STRICT_ROUTE = if [ -f $(STRICT)/$(1).route ]; then $(call STRICT_RUN,flow/scripts/eco_route.tcl,ECO_IN=$(1)_placed ECO_OUT=$(1),route_$(1)); \
+STRICT_ROUTE = if [ -f $(STRICT)/$(1).route ]; then $(call STRICT_ROUTE_RUN,$(1),$(1)_placed); \
                else cp $(STRICT)/$(1)_placed.odb $(STRICT)/$(1).odb; fi
 
 $(STRICT)/edit.inputs: export STAMP_NOTE = $(OPENROAD_VERSION)
@@ -512,7 +520,7 @@ $(STRICT)/edit.inputs: $(BUILD)/final.odb FORCE
 
 $(STRICT)/edit.odb: $(STRICT)/edit.inputs
 	$(call STRICT_RUN,eco/strict_edit.tcl,ECO_START=$(BUILD)/final.odb,edit)
-	$(call STRICT_RUN,flow/scripts/eco_route.tcl,ECO_IN=edit_placed ECO_OUT=edit,route_edit)
+	$(call STRICT_ROUTE_RUN,edit,edit_placed)
 	$(call STRICT_EXTRACT,edit)
 	$(BUILT)
 
@@ -610,7 +618,7 @@ signoff-strict: $(STRICT)/final.gds $(STRICT)/synth.v
 
 # hand-off views of the ECO database, from its sign-off run's parasitics
 .PHONY: views-strict check-views-strict
-STRICT_VIEWS = BUILD=$(STRICT) VIEWS=build/views-strict SIGNOFF_OUT=build/signoff/punakha_iwb_strict CONFIG=$(STRICT_CONFIG)
+STRICT_VIEWS = VIEW_BUILD=$(STRICT) VIEWS=build/views-strict SIGNOFF_OUT=build/signoff/punakha_iwb_strict CONFIG=$(STRICT_CONFIG)
 
 views-strict:
 	$(MAKE) --no-print-directory views $(STRICT_VIEWS)

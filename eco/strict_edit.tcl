@@ -175,8 +175,8 @@ eco_connect $cfg_next SI $cfg11_qn
 # CFG read-back of bit 11
 set read11_term [place_near eco_strict_read_term OR2x2_ASAP7_75t_R [lindex $cfg10_read 0]]
 set read11_clear [place_near eco_strict_read_clear AND2x2_ASAP7_75t_R $rdata11_next]
-set read11_term_net [eco_new_net eco_strict_read_term]
-set read11_clear_net [eco_new_net eco_strict_read_clear]
+set read11_term_net [eco_new_net eco_strict_cfg_read]
+set read11_clear_net [eco_new_net eco_strict_rdata_clear]
 eco_connect $read11_term A $cfg11_qn
 eco_connect $read11_term B $cfg_unselected
 eco_connect $read11_term Y $read11_term_net
@@ -200,7 +200,7 @@ foreach stop $strict_path {
 
 # The lookup takes line_ro & !STRICT; the register's own hold keeps the raw value
 set ro_gate [place_near eco_strict_line_ro AND2x2_ASAP7_75t_R $ro_true_driver]
-set ro_gated [eco_new_net eco_strict_line_ro]
+set ro_gated [eco_new_net eco_strict_line_ro_gated]
 eco_connect $ro_gate A $ro_true
 eco_connect $ro_gate B $relaxed_net
 eco_connect $ro_gate Y $ro_gated

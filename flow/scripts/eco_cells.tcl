@@ -248,18 +248,58 @@ proc eco_release_wires {held} {
   }
 }
 
-# in the routing session: the nets without wires are the ones to route
+# In the routing session: the nets without wires are the ones to route. It
+# returns the markers left. Where a marker is left between a routed net and
+# a held one, the caller takes the wires off every net that the markers
+# name and routes those again in a new session (the router keeps its design
+# from one call to the next in a session): the router's usual way of
+# moving a neighbour.
 proc eco_route {drc_report} {
   set held [eco_hold_wires]
   set open 0
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open }
   }
-  puts "eco: [llength $held] nets held, $open to route"
+  puts "eco: [llength $held] nets held, $open routed"
   global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt
-  detailed_route -no_pin_access -output_drc $drc_report -or_seed 42 -droute_end_iter 64 -verbose 1
+  file delete $drc_report
+  detailed_route -no_pin_access -output_drc $drc_report -or_seed 42 -droute_end_iter 20 -verbose 1
   eco_release_wires $held
   check_antennas -report_file [file rootname $drc_report]_antennas.rpt
+  return [eco_drc_count $drc_report]
+}
+
+# takes the wires off the nets that the markers of a report name
+proc eco_unroute_marked {drc_report} {
+  set block [ord::get_db_block]
+  set names [eco_drc_nets $drc_report]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: the marker's net $name is not in the design" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "eco: $name is routed again"
+  }
+  return [llength $names]
+}
+
+proc eco_drc_count {report} {
+  if {![file exists $report]} { return 0 }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  return [regexp -all {violation type:} $text]
+}
+
+proc eco_drc_nets {report} {
+  if {![file exists $report]} { return {} }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni $names} { lappend names $name }
+  }
+  return $names
 }
 
 # Repair of a placed and routed database after an edit, timed from parasitics
