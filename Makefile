@@ -6,6 +6,12 @@ THREADS   ?= 8
 BUILD     ?= build/pd
 CONFIG    := signoff/punakha_iwb.toml
 
+# release 1.2's ECO: its build folder, the patched copy of the sources, and
+# its sign-off configuration
+STRICT        := build/eco-strict
+STRICT_SRC    := $(STRICT)/src
+STRICT_CONFIG := signoff/punakha_iwb_strict.toml
+
 RTL_SOURCES := $(filter-out rtl/iwb_clock_gate.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES   ?= $(abspath $(RTL_SOURCES))
 
@@ -462,9 +468,6 @@ clean:
 # frozen sources stay as they are; eco/strict.patch changes a copy of the RTL,
 # the reference model, the bench and design.json in $(STRICT_SRC), which is
 # resynthesized for the equivalence check only.
-STRICT        := build/eco-strict
-STRICT_SRC    := $(STRICT)/src
-STRICT_CONFIG := signoff/punakha_iwb_strict.toml
 STRICT_RTL     = $(filter-out $(STRICT_SRC)/rtl/iwb_clock_gate.sv,$(sort $(wildcard $(STRICT_SRC)/rtl/*.sv)))
 
 .PHONY: strict-src strict-synth strict-bench strict-ci strict-tests
