@@ -9,12 +9,11 @@ patience = 4
 
 # The ECO starts from release 1.1's final database and may change logic,
 # clock sinks and wires, but no port, pin, outline or start cell's place.
-# Fill is taken out under each new cell and put back in the gaps left.
+# The fill that it takes out under each new cell, and puts back in the gaps
+# left, is not a placed cell to this check, so it needs no exception.
 [frozen]
 start = "build/pd/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the STRICT edit removes the fill cells (FILLER_*) under each cell that it adds, lists them in build/eco-strict/eco_cells.txt, and fills the gaps again with cells named ECO_FILL_*"
 
 # Goals on the frozen figures, from the plan: 2 flops, 10 gates and 3
 # buffers of the edit, up to 8 hold buffers in each repair mode, and the

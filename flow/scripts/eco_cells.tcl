@@ -188,6 +188,7 @@ proc eco_begin {} {
 }
 
 proc eco_prepare_route {} {
+  eco_clear_new_cells
   foreach net $::eco_touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -196,6 +197,43 @@ proc eco_prepare_route {} {
   foreach pair $detached {
     lassign $pair net wire
     $wire attach $net
+  }
+}
+
+# A wire on M1, V1 or M2 that runs through the place of a new cell ran over
+# fill, and now shorts the cell or blocks its pins. Its net is routed again.
+proc eco_clear_new_cells {} {
+  set boxes [lmap inst $::eco_added {[$inst getBBox]}]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [lsearch -exact $::eco_touched $net] >= 0} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    odb::dbWirePathItr_begin $paths $wire
+    while {!$hit && [odb::dbWirePathItr_getNextPath $paths $path]} {
+      while {!$hit && [odb::dbWirePathItr_getNextShape $paths $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
+        } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+          continue
+        }
+        foreach box $boxes {
+          if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      puts "eco: [$net getName] runs through a new cell and is routed again"
+      eco_touch $net
+    }
   }
 }
 
