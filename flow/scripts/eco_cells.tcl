@@ -203,7 +203,7 @@ proc eco_prepare_route {} {
 # A wire on M1, V1 or M2 that runs through the place of a new cell ran over
 # fill, and now shorts the cell or blocks its pins. Its net is routed again.
 proc eco_clear_new_cells {} {
-  set boxes [lmap inst $::eco_added {[$inst getBBox]}]
+  set boxes [lmap inst $::eco_added {$inst getBBox}]
   set paths [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set item [odb::new_dbWirePathShape]
