@@ -503,11 +503,13 @@ strict-tests: $(STRICT_SRC)/design.json
 STRICT_SETUP := $(SETUP_INPUTS) flow/scripts/eco_cells.tcl
 STRICT_RUN = mkdir -p $(STRICT)/logs && env BUILD=$(STRICT) $(2) $(OPENROAD) $(1) > $(STRICT)/logs/$(3).log 2>&1; \
              status=$$?; tail -n 5 $(STRICT)/logs/$(3).log; test $$status -eq 0 && ! grep -E '$(UNMATCHED)' $(STRICT)/logs/$(3).log
-# A route that leaves markers asks for another on the nets that they name,
-# up to three sessions in all
-STRICT_ROUTE_RUN = in=$(2); for attempt in 1 2 3; do \
-                     $(call STRICT_RUN,flow/scripts/eco_route.tcl,ECO_IN=$$in ECO_OUT=$(1),route_$(1)_$$attempt) && break; \
-                     test -f $(STRICT)/$(1)_again.odb -a $$attempt -lt 3 || exit 1; \
+# A route that leaves markers, or whose nets the router's checker then
+# marks, asks for another on the nets that the markers name, up to six
+# sessions in all
+STRICT_ROUTE_RUN = in=$(2); for attempt in 1 2 3 4 5 6; do \
+                     $(call STRICT_RUN,flow/scripts/eco_route.tcl,ECO_IN=$$in ECO_OUT=$(1),route_$(1)_$$attempt) && \
+                     { $(call STRICT_RUN,flow/scripts/eco_check.tcl,ECO_OUT=$(1),check_$(1)_$$attempt) && break; }; \
+                     test -f $(STRICT)/$(1)_again.odb -a $$attempt -lt 6 || exit 1; \
                      mv $(STRICT)/$(1)_again.odb $(STRICT)/$(1)_again_$$attempt.odb; in=$(1)_again_$$attempt; \
                    done
 STRICT_EXTRACT = $(call STRICT_RUN,flow/scripts/extract_route.tcl,EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(STRICT)/$(1).spef,extract_$(1))
@@ -517,7 +519,7 @@ STRICT_ROUTE = if [ -f $(STRICT)/$(1).route ]; then $(call STRICT_ROUTE_RUN,$(1)
 
 $(STRICT)/edit.inputs: export STAMP_NOTE = $(OPENROAD_VERSION)
 $(STRICT)/edit.inputs: export STAMP_FILES = $(BUILD)/final.inputs $(BUILD)/scan_chains.txt eco/strict_edit.tcl \
-                                             flow/scripts/eco_route.tcl $(STRICT_SETUP)
+                                             flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl $(STRICT_SETUP)
 $(STRICT)/edit.inputs: $(BUILD)/final.odb FORCE
 	$(STAMP) $(STRICT)/edit.odb
 

@@ -299,6 +299,11 @@ proc eco_route {drc_report} {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open }
   }
   puts "eco: [llength $held] nets held, $open routed"
+  set file [open [file rootname $drc_report].routed w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { puts $file [$net getName] }
+  }
+  close $file
   global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt
   file delete $drc_report
   detailed_route -no_pin_access -output_drc $drc_report -or_seed 42 -droute_end_iter 20 -verbose 1
@@ -318,6 +323,66 @@ proc eco_unroute_marked {drc_report} {
     puts "eco: $name is routed again"
   }
   return [llength $names]
+}
+
+# The router does not hold its new wires to every rule against held ones
+# (corner spacing, end-of-line keep-out), so a session of its own checks the
+# routed nets' boxes with every net regular.
+proc eco_check_routed {routed_list report} {
+  set block [ord::get_db_block]
+  set file [open $routed_list]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set markers 0
+  set kept ""
+  set routed_cells {}
+  foreach name $names {
+    foreach iterm [[$block findNet $name] getITerms] { dict set routed_cells [[$iterm getInst] getName] 1 }
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    set x0 {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set box [[$iterm getInst] getBBox]
+      lappend x0 [$box xMin]; lappend y0 [$box yMin]; lappend x1 [$box xMax]; lappend y1 [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend x0 [$box xMin]; lappend y0 [$box yMin]; lappend x1 [$box xMax]; lappend y1 [$box yMax]
+      }
+    }
+    set die [$block getDieArea]
+    set box [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$x0] - $margin)}] \
+                  [expr {max([$die yMin], [tcl::mathfunc::min {*}$y0] - $margin)}] \
+                  [expr {min([$die xMax], [tcl::mathfunc::max {*}$x1] + $margin)}] \
+                  [expr {min([$die yMax], [tcl::mathfunc::max {*}$y1] + $margin)}]]
+    unset x0 y0 x1 y1
+    drt::check_drc -box $box -output_file $report.part
+    set in [open $report.part]
+    set text [read $in]
+    close $in
+    # markers of the stock route, which touch neither a routed net nor a
+    # cell on one, are left out
+    foreach block_text [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+      set keep 0
+      foreach {match kind object} [regexp -all -inline {(net|inst):(\S+)} $block_text] {
+        if {$kind eq "net" && $object in $names} { set keep 1 }
+        if {$kind eq "inst" && [dict exists $routed_cells $object]} { set keep 1 }
+      }
+      if {$keep && [string first $block_text $kept] < 0} {
+        append kept "violation type:$block_text"
+        incr markers
+      }
+    }
+  }
+  file delete $report.part
+  set out [open $report w]
+  puts -nonewline $out $kept
+  close $out
+  return $markers
 }
 
 proc eco_drc_count {report} {
