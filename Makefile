@@ -506,7 +506,7 @@ STRICT_RUN = mkdir -p $(STRICT)/logs && env BUILD=$(STRICT) $(2) $(OPENROAD) $(1
 # A route that leaves markers, or whose nets the router's checker then
 # marks, asks for another on the nets that the markers name, up to six
 # sessions in all
-STRICT_ROUTE_RUN = in=$(2); for attempt in 1 2 3 4 5 6; do \
+STRICT_ROUTE_RUN = in=$(2); rm -f $(STRICT)/logs/$(1)_drc.routed; for attempt in 1 2 3 4 5 6; do \
                      $(call STRICT_RUN,flow/scripts/eco_route.tcl,ECO_IN=$$in ECO_OUT=$(1),route_$(1)_$$attempt) && \
                      { $(call STRICT_RUN,flow/scripts/eco_check.tcl,ECO_OUT=$(1),check_$(1)_$$attempt) && break; }; \
                      test -f $(STRICT)/$(1)_again.odb -a $$attempt -lt 6 || exit 1; \

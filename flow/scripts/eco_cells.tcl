@@ -299,7 +299,8 @@ proc eco_route {drc_report} {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open }
   }
   puts "eco: [llength $held] nets held, $open routed"
-  set file [open [file rootname $drc_report].routed w]
+  # every net routed in the stage's rounds, for the check after each
+  set file [open [file rootname $drc_report].routed a]
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { puts $file [$net getName] }
   }
@@ -331,7 +332,7 @@ proc eco_unroute_marked {drc_report} {
 proc eco_check_routed {routed_list report} {
   set block [ord::get_db_block]
   set file [open $routed_list]
-  set names [split [string trim [read $file]] "\n"]
+  set names [lsort -unique [split [string trim [read $file]] "\n"]]
   close $file
   set margin [expr {2 * [$block getDbUnitsPerMicron]}]
   set markers 0

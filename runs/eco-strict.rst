@@ -1,0 +1,160 @@
+ECO: CFG.STRICT on release 1.1
+==============================
+
+Release 1.2 adds ``CFG.STRICT`` (bit 11 of ``CFG``) to release 1.1 as an ECO on
+its final database, after release 1.1's own Vt swaps. The frozen RTL and
+scripts are unchanged, so ``make gds`` still rebuilds release 1.1, and the run
+below rebuilt it exactly: its ``final.def`` is byte for byte release-2's.
+``make eco-strict`` builds the ECO in build/eco-strict from build/pd/final.odb,
+one stamped step at a time:
+
+====== ============================================================ ==========================================
+Step   What it does                                                 Scripts
+====== ============================================================ ==========================================
+edit   new cells, nets, scan and clock pins; access points; route   eco/strict_edit.tcl, flow/scripts/eco_route.tcl,
+       of the touched nets and the router's check; extraction       flow/scripts/eco_check.tcl
+func   setup and hold in func from the edit's SPEF; route of any    eco/strict_repair.tcl
+       hold buffers; extraction
+shift  the same with the shift constraints                          eco/strict_repair.tcl
+final  fill back into the gaps; netlist, DEF, SDC, SPEF             eco/strict_final.tcl
+gds    the flow's KLayout step                                      ORFS ``do-gds``
+====== ============================================================ ==========================================
+
+The edit
+--------
+
+Every object is found by query. Bit 11 copies bit 10's logic as synthesis
+built it: ``cfg_q[10]``'s next state is an OA211 of ``(q | apply) & (data |
+!apply) & reset``, and ``req_wdata_q[10]``'s an AO21 of ``q & hold | hwdata &
+raise``, so the new bit takes the same apply, hold, raise and reset nets and
+the same masters. ``CFG``'s read term of bit 10 is ``!cfg_q[10] | !select``,
+which gives the select for bit 11's term, and an AND2 adds that term to
+``rdata_q[11]``'s AND tree. In the ingress, the attribute register (named
+``u_ingress.line_ro`` in release 1.1, since it drove ``line_ro`` alone) keeps
+its own hold loop, and its five loads in the lookup move behind an AND2 with
+``!STRICT``. ``!STRICT`` is ``cfg_q[11]``'s QN, which runs about 220 um
+to the ingress, north of the register files and then east above them,
+through three ``BUFx4f``.
+
+============================== ======================= =================== ==================================
+Cell                           Master                  Place (um)          Function
+============================== ======================= =================== ==================================
+``u_regs.req_wdata_q[11]``     ``SDFHx1_ASAP7_75t_L``  5.022, 45.900        request data bit 11, ``hclk``
+``eco_strict_input``           ``BUFx2_ASAP7_75t_L``   1.188, 59.670        ``ahb_hwdata[11]`` input buffer
+``eco_strict_wdata_take``,     AND2, AO21, INV          by bit 10's cells    next state and true output
+``_next``, ``_true``
+``u_regs.cfg_q[11]``           ``SDFHx1_ASAP7_75t_L``  8.046, 41.580        ``CFG.STRICT``, ``clk``
+``eco_strict_cfg_data``,       OR2, OA211, INV          by bit 10's cells    next state and true output
+``_next``, ``_true``
+``eco_strict_read_term``,      OR2, AND2                10.0, 41.0; 3.0, 37.8 read-back of bit 11
+``_read_clear``
+``eco_strict_drive``,          ``BUFx4f_ASAP7_75t_R``  10.9, 42.9; 55.0,    ``!STRICT`` to the ingress
+``_west``, ``_middle``                                 62.9; 120.2, 69.9
+``eco_strict_line_ro``         ``AND2x2_ASAP7_75t_R``  187.866, 79.380      ``line_ro & !STRICT``
+============================== ======================= =================== ==================================
+
+Each new cell goes to the free site nearest its target, where fill counts as
+free, and only the fill under it is removed (22 cells). ``cfg_q[11]`` takes
+``cfg_q[10]``'s clock leaf (``clknet_leaf_23_clk_regs``) and
+``req_wdata_q[11]`` takes ``req_wdata_q[10]``'s (``clknet_3_6__leaf_hclk``).
+Both go into chain 0, which already holds ``hclk`` and ``clk`` flops:
+``req_wdata_q[11]`` after ``req_wdata_q[10]`` and ``cfg_q[11]`` after
+``count_replays_q[9]``, each taking the next flop's scan input. Chain 0 grows
+from 795 to 797 flops. Its two new inversions cancel, so its inversion is
+unchanged, and the stitch record (build/eco-strict/scan_chains.txt) is
+written with the parity counted again.
+
+Routing the touched nets alone
+------------------------------
+
+The first attempts show why the route needed its own method.
+
+1. A plain ``detailed_route`` on the edited database, with the touched nets'
+   wires removed and ``global_route -start_incremental`` and
+   ``-end_incremental`` around the edit, assigned tracks to all of the block's
+   guides (440,553 vertical wires) and took 25 GB by 20% of its first pass,
+   that is, it rerouted the whole block. It also stopped with ``DRT-1231``
+   (no access point) on ``u_store.epoch_q[0][189]/SE``, a pin of an untouched
+   net near the new ``!STRICT`` wire. Keeping the wires of nets that only
+   gained a pin did not change that. One of these runs, beside release 1.1's
+   own route in the same build, ran the machine out of memory and the kernel
+   stopped that route, which was then run again.
+2. Held nets: every routed net that the edit does not touch has its wire
+   detached, and its shapes copied into special wiring, which the routers
+   treat as fixed. After the route the copies go and the wires are attached
+   again. On a test net this changed no other net's wire (eco/wire_diff.py
+   found 1 net changed of 84,999). Two traps followed. With the router's own
+   pin access it crashed writing access points back
+   (``dbITerm::setAccessPoint``), so access points are found by ``pin_access``
+   in the edit session, with every wire detached, as in the flow's global
+   route, and the route runs with ``-no_pin_access``. And the router keeps the
+   design that it read from one call to the next in a session, so the route
+   runs in a session of its own, and each further round in another.
+3. Sign-off of the first complete ECO database (run signoff-strict-1, below)
+   found 26 routing markers and 2 shorts. The router does not hold its new
+   wires to corner spacing and end-of-line rules against special wiring, and
+   two held wires had run on M2 over the fill that a new flop replaced. So the
+   edit also routes again every net with an M1, V1 or M2 shape inside a new
+   cell, and after each route a session of its own runs the router's checker
+   (``drt::check_drc``) on each routed net's box with every net regular. It
+   keeps the markers that touch a routed net or a cell on one (25 on that
+   database, against sign-off's 26), and the nets that they name are routed
+   again in the next round, up to six.
+
+Run signoff-strict-1
+--------------------
+
+The first complete ECO database came from the method of step 2, built in the
+working copy between commits c2945e4 and 657f9f5, and was signed off
+with ``signoff run signoff/punakha_iwb_strict.toml -j 5``::
+
+  SIGNOFF FAIL punakha_iwb_strict (not signed off): 25 passed; failed: frozen,
+  routing, drc, lvs, record; not applicable: antenna, rebuilt, levels, faults
+
+========================== ==============================================================
+Check                      Finding
+========================== ==============================================================
+frozen                     ``frozen.except names that match no change: FILLER_*``. The
+                           check counts no fill, so the exception was removed.
+routing                    26 markers: corner spacing on M2, M3 and M5, end-of-line
+                           keep-out and spacing on M2 at ``cfg_q[11]``, shorts on M2 at
+                           ``req_wdata_q[11]``
+lvs                        2 shorts: ``_070142_`` to the inside of ``req_wdata_q[11]``,
+                           ``_000101_`` to ``net2790``
+drc                        2 markers of M3.S.6 (corner to corner), at 85.64, 66.51 and
+                           125.20, 79.23 um, beside the ``!STRICT`` wire
+record                     runs/signoff.csv had no row for the configuration yet
+========================== ==============================================================
+
+Everything else passed, among it equivalence of the ECO netlist with the
+patched RTL resynthesized, the 12 bench runs on both netlists (gatesim), the
+crossings, setup and hold in all three modes at SS, TT and FF, slew, the clock
+trees, power and IR drop, and the frozen goals. The own checks
+``strict-floorplan``, ``strict-vt-share``, ``strict-scan`` (16 chains of 794 to
+797 flops, longest hop 25.27 um), ``strict-scan-shift``,
+``strict-hold-buffers``, ``strict-clock-tree``, the reset X simulation and the
+gate-level BIST passed on the same database.
+
+========================== ======================== ==========================
+Figure                     release 1.1 (release-2)  signoff-strict-1
+========================== ======================== ==========================
+Setup SS / TT / FF (func)  +3.2 / +137.1 / +196.1   +3.2 / +135.4 / +196.6
+Hold FF, func and shift    +3.0                     +3.0
+Shift hold SS              +11.1                    +11.5
+Shift setup SS             +363.1                   +363.5
+Cells added                \-                       19 (15 of the edit, 4 hold)
+Cells removed, moved,      \-                       0, 0, 0
+resized
+Nets rerouted              \-                       36
+Power (TT)                 106.24 mW                106.24 mW
+IR drop VDD                2.00%                    2.00%
+Wire length                788,119 um               788,452 um
+========================== ======================== ==========================
+
+The repair sessions read the separately extracted SPEF. In func, the new
+``ahb_hwdata[11]`` path read 2.0 ps of hold at FF, under the 3 ps margin, and
+got one buffer, as bit 10 has one. In shift, three ``ahb_hrdata`` flops read
+2.6 ps at their SE pins, on ``net2790`` that the edit had rerouted, and got one
+each. No setup swap was needed. The ``req_wdata_q[11]`` to ``cfg_q[11]`` path
+(design review E2) needed no buffer in shift, because ``cfg_q[11]`` is on
+``cfg_q[10]``'s leaf.
