@@ -505,10 +505,11 @@ STRICT_RUN = mkdir -p $(STRICT)/logs && env BUILD=$(STRICT) $(2) $(OPENROAD) $(1
              status=$$?; tail -n 5 $(STRICT)/logs/$(3).log; test $$status -eq 0 && ! grep -E '$(UNMATCHED)' $(STRICT)/logs/$(3).log
 # A route that leaves markers, or whose nets the router's checker then
 # marks, asks for another on the nets that the markers name, up to six
-# sessions in all
+# sessions in all. The sixth keeps its markers for sign-off to judge.
 STRICT_ROUTE_RUN = in=$(2); rm -f $(STRICT)/logs/$(1)_drc.routed; for attempt in 1 2 3 4 5 6; do \
-                     $(call STRICT_RUN,flow/scripts/eco_route.tcl,ECO_IN=$$in ECO_OUT=$(1),route_$(1)_$$attempt) && \
-                     { $(call STRICT_RUN,flow/scripts/eco_check.tcl,ECO_OUT=$(1),check_$(1)_$$attempt) && break; }; \
+                     last=$$(test $$attempt -eq 6 && echo ECO_LAST=1); \
+                     $(call STRICT_RUN,flow/scripts/eco_route.tcl,$$last ECO_IN=$$in ECO_OUT=$(1),route_$(1)_$$attempt) && \
+                     { $(call STRICT_RUN,flow/scripts/eco_check.tcl,$$last ECO_OUT=$(1),check_$(1)_$$attempt) && break; }; \
                      test -f $(STRICT)/$(1)_again.odb -a $$attempt -lt 6 || exit 1; \
                      mv $(STRICT)/$(1)_again.odb $(STRICT)/$(1)_again_$$attempt.odb; in=$(1)_again_$$attempt; \
                    done

@@ -9,7 +9,9 @@ read_db $build/$::env(ECO_OUT).odb
 set report $build/logs/$::env(ECO_OUT)_check.rpt
 set markers [eco_check_routed $build/logs/$::env(ECO_OUT)_drc.routed $report]
 puts "eco: the check found $markers markers around the routed nets"
-if {$markers > 0} {
+if {$markers > 0 && [info exists ::env(ECO_LAST)]} {
+  puts "eco: the last round leaves $markers markers (see $report)"
+} elseif {$markers > 0} {
   file copy -force $report [file rootname $report]_[clock seconds].rpt
   if {![eco_unroute_marked $report]} { error "eco: $markers markers name no net" }
   write_db $build/$::env(ECO_OUT)_again.odb

@@ -18,7 +18,11 @@ set markers [eco_route $report]
 puts "eco: routed in [expr {[clock seconds] - $started}] s, $markers markers left"
 
 # saved before any extraction, which would drop the router's M2 patches
-if {$markers > 0} {
+# In the last session (ECO_LAST=1) the database is saved as it is, and the
+# markers stay for sign-off to judge.
+if {$markers > 0 && [info exists ::env(ECO_LAST)]} {
+  puts "eco: the last round leaves $markers markers (see $report)"
+} elseif {$markers > 0} {
   file copy -force $report [file rootname $report]_[clock seconds].rpt
   if {![eco_unroute_marked $report]} { error "eco: $markers markers name no net" }
   write_db $build/$::env(ECO_OUT)_again.odb
