@@ -13,46 +13,47 @@ router's after it. DRC is the router's markers for a routed row and the
 sign-off deck's judged markers for the signoff row. A dash means the stage
 does not give the figure.
 
-========= ============= ======== ======== ========= ======== ====== ========== ====== ===================
-Run       Stage reached WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2) Cells  Record
-========= ============= ======== ======== ========= ======== ====== ========== ====== ===================
-synth-1   synthesis     \-       \-       \-        \-       \-     9,178      70,855 first-synthesis.rst
-place-1   placement     -3,135   \-       \-        \-       \-     \-         \-     first-placement.rst
-place-2   placement     -20.7    -75.7    +11.8     130.6    \-     14,443     77,441 first-placement.rst
-place-3   placement     -17.4    -139.2   +11.7     122.8    \-     14,443     77,403 first-placement.rst
-place-4   placement     -30.9    -1,021.6 -4.4      71.8     \-     14,523     \-     first-signoff.rst
-cts-1     clock tree    +10.1    0        +7.8      \-       \-     15,499     \-     first-signoff.rst
-cts-2     clock tree    +10.4    0        +8.2      \-       \-     15,640     \-     clock-tree.rst
-grt-1     global route  +10.3    0        +1.7      0        \-     15,552     \-     first-signoff.rst
-route-1   detail route  \-       \-       \-        \-       308    \-         \-     first-signoff.rst
-signoff-1 sign-off      -45.2    -1,684   -2.0      \-       3,285  15,400     83,807 first-signoff.rst
-synth-2   synthesis     \-       \-       \-        \-       \-     9,484      73,854 second-run.rst
-place-5   placement     -20.9    -224.4   -0.4      184.7    \-     14,780     \-     second-run.rst
-cts-3     clock tree    +10.3    0        +7.5      \-       \-     15,507     \-     second-run.rst
-grt-2     global route  \-       \-       \-        746      \-     \-         \-     second-run.rst
-grt-3     global route  +38.0    0        +10.0     0        \-     15,547     \-     second-run.rst
-synth-3   synthesis     \-       \-       \-        \-       \-     9,484      73,854 third-run.rst
-place-6   placement     -20.9    -224.4   -0.4      184.7    \-     14,780     \-     third-run.rst
-cts-4     clock tree    +10.3    0        +7.5      \-       \-     15,515     \-     third-run.rst
-grt-4     global route  +38.9    0        +10.0     0        \-     15,546     \-     third-run.rst
-route-2   detail route  \-       \-       \-        \-       0      \-         \-     third-run.rst
-signoff-2 sign-off      +4.9     0        +3.1      \-       19,719 15,394     82,660 third-run.rst
-signoff-3 sign-off      +4.9     0        +3.1      \-       0      15,394     82,660 third-run.rst
-synth-4   synthesis     \-       \-       \-        \-       \-     9,484      73,840 release-1.0.rst
-place-7   placement     -20.9    -224.4   -0.4      \-       \-     14,780     \-     release-1.0.rst
-cts-5     clock tree    +10.3    0        +7.5      \-       \-     \-         \-     release-1.0.rst
-grt-5     global route  +37.7    0        +9.6      0        \-     15,670     \-     release-1.0.rst
-route-3   detail route  \-       \-       \-        \-       0      \-         \-     release-1.0.rst
-release-1 sign-off      +3.5     0        +3.3      \-       0      15,518     83,481 release-1.0.rst
-synth-5   synthesis     \-       \-       \-        \-       \-     9,484      73,840 release-1.1.rst
-place-8   placement     -20.9    -224.4   -0.4      \-       \-     14,780     \-     release-1.1.rst
-cts-6     clock tree    +10.3    0        +7.5      \-       \-     \-         \-     release-1.1.rst
-grt-6     global route  +37.8    0        +10.0     0        \-     15,670     \-     release-1.1.rst
-route-4   detail route  \-       \-       \-        \-       0      \-         \-     release-1.1.rst
-release-2 sign-off      +3.2     0        +3.0      \-       0      15,518     83,464 release-1.1.rst
-grt-7     global route  +40.2    0        +9.8      0        \-     15,677     \-     routing-gap.rst
-grt60-1   sign-off      +7.1     0        +3.3      \-       0      15,525     83,505 routing-gap.rst
-========= ============= ======== ======== ========= ======== ====== ========== ====== ===================
+================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
+Run              Stage reached WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Area (um2) Cells  Record
+================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
+synth-1          synthesis     \-       \-       \-        \-       \-     9,178      70,855 first-synthesis.rst
+place-1          placement     -3,135   \-       \-        \-       \-     \-         \-     first-placement.rst
+place-2          placement     -20.7    -75.7    +11.8     130.6    \-     14,443     77,441 first-placement.rst
+place-3          placement     -17.4    -139.2   +11.7     122.8    \-     14,443     77,403 first-placement.rst
+place-4          placement     -30.9    -1,021.6 -4.4      71.8     \-     14,523     \-     first-signoff.rst
+cts-1            clock tree    +10.1    0        +7.8      \-       \-     15,499     \-     first-signoff.rst
+cts-2            clock tree    +10.4    0        +8.2      \-       \-     15,640     \-     clock-tree.rst
+grt-1            global route  +10.3    0        +1.7      0        \-     15,552     \-     first-signoff.rst
+route-1          detail route  \-       \-       \-        \-       308    \-         \-     first-signoff.rst
+signoff-1        sign-off      -45.2    -1,684   -2.0      \-       3,285  15,400     83,807 first-signoff.rst
+synth-2          synthesis     \-       \-       \-        \-       \-     9,484      73,854 second-run.rst
+place-5          placement     -20.9    -224.4   -0.4      184.7    \-     14,780     \-     second-run.rst
+cts-3            clock tree    +10.3    0        +7.5      \-       \-     15,507     \-     second-run.rst
+grt-2            global route  \-       \-       \-        746      \-     \-         \-     second-run.rst
+grt-3            global route  +38.0    0        +10.0     0        \-     15,547     \-     second-run.rst
+synth-3          synthesis     \-       \-       \-        \-       \-     9,484      73,854 third-run.rst
+place-6          placement     -20.9    -224.4   -0.4      184.7    \-     14,780     \-     third-run.rst
+cts-4            clock tree    +10.3    0        +7.5      \-       \-     15,515     \-     third-run.rst
+grt-4            global route  +38.9    0        +10.0     0        \-     15,546     \-     third-run.rst
+route-2          detail route  \-       \-       \-        \-       0      \-         \-     third-run.rst
+signoff-2        sign-off      +4.9     0        +3.1      \-       19,719 15,394     82,660 third-run.rst
+signoff-3        sign-off      +4.9     0        +3.1      \-       0      15,394     82,660 third-run.rst
+synth-4          synthesis     \-       \-       \-        \-       \-     9,484      73,840 release-1.0.rst
+place-7          placement     -20.9    -224.4   -0.4      \-       \-     14,780     \-     release-1.0.rst
+cts-5            clock tree    +10.3    0        +7.5      \-       \-     \-         \-     release-1.0.rst
+grt-5            global route  +37.7    0        +9.6      0        \-     15,670     \-     release-1.0.rst
+route-3          detail route  \-       \-       \-        \-       0      \-         \-     release-1.0.rst
+release-1        sign-off      +3.5     0        +3.3      \-       0      15,518     83,481 release-1.0.rst
+synth-5          synthesis     \-       \-       \-        \-       \-     9,484      73,840 release-1.1.rst
+place-8          placement     -20.9    -224.4   -0.4      \-       \-     14,780     \-     release-1.1.rst
+cts-6            clock tree    +10.3    0        +7.5      \-       \-     \-         \-     release-1.1.rst
+grt-6            global route  +37.8    0        +10.0     0        \-     15,670     \-     release-1.1.rst
+route-4          detail route  \-       \-       \-        \-       0      \-         \-     release-1.1.rst
+release-2        sign-off      +3.2     0        +3.0      \-       0      15,518     83,464 release-1.1.rst
+grt-7            global route  +40.2    0        +9.8      0        \-     15,677     \-     routing-gap.rst
+grt60-1          sign-off      +7.1     0        +3.3      \-       0      15,525     83,505 routing-gap.rst
+signoff-strict-1 ECO sign-off  +3.2     0        +3.0      \-       2      15,520     83,483 eco-strict.rst
+================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
 loads on a 4.2 ns buffer chain. place-2 bounded it by the shift mode's budget.
@@ -96,3 +97,7 @@ grt-7 and grt60-1 are an experiment that did not land: release-2's build
 folder taken on from global route with a setup margin of 60 ps there instead
 of 40. Its sign-off row is SIGNOFF FAIL on shift hold at SS (-15.1 ps at
 ``scan_in[0]``), which the func hold column does not show (routing-gap.rst).
+signoff-strict-1 is release 1.2's first complete ECO database, signed off
+with the ECO's configuration (eco-strict.rst): its area and cells are
+release-2's with the 19 cells that the ECO added, and its DRC figure is the
+deck's judged markers. The tool's routing check also found 26 markers on it.

@@ -36,22 +36,45 @@ its own hold loop, and its five loads in the lookup move behind an AND2 with
 to the ingress, north of the register files and then east above them,
 through three ``BUFx4f``.
 
-============================== ======================= =================== ==================================
-Cell                           Master                  Place (um)          Function
-============================== ======================= =================== ==================================
-``u_regs.req_wdata_q[11]``     ``SDFHx1_ASAP7_75t_L``  5.022, 45.900        request data bit 11, ``hclk``
-``eco_strict_input``           ``BUFx2_ASAP7_75t_L``   1.188, 59.670        ``ahb_hwdata[11]`` input buffer
-``eco_strict_wdata_take``,     AND2, AO21, INV          by bit 10's cells    next state and true output
-``_next``, ``_true``
-``u_regs.cfg_q[11]``           ``SDFHx1_ASAP7_75t_L``  8.046, 41.580        ``CFG.STRICT``, ``clk``
-``eco_strict_cfg_data``,       OR2, OA211, INV          by bit 10's cells    next state and true output
-``_next``, ``_true``
-``eco_strict_read_term``,      OR2, AND2                10.0, 41.0; 3.0, 37.8 read-back of bit 11
-``_read_clear``
-``eco_strict_drive``,          ``BUFx4f_ASAP7_75t_R``  10.9, 42.9; 55.0,    ``!STRICT`` to the ingress
-``_west``, ``_middle``                                 62.9; 120.2, 69.9
-``eco_strict_line_ro``         ``AND2x2_ASAP7_75t_R``  187.866, 79.380      ``line_ro & !STRICT``
-============================== ======================= =================== ==================================
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Place (um)
+     - Function
+   * - ``u_regs.req_wdata_q[11]``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 5.022, 45.900
+     - request data bit 11, ``hclk``
+   * - ``eco_strict_input``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1.188, 59.670
+     - ``ahb_hwdata[11]`` input buffer
+   * - ``eco_strict_wdata_take``, ``_next``, ``_true``
+     - AND2, AO21, INV
+     - beside bit 10's cells
+     - next state and true output
+   * - ``u_regs.cfg_q[11]``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 8.046, 41.580
+     - ``CFG.STRICT``, ``clk``
+   * - ``eco_strict_cfg_data``, ``_next``, ``_true``
+     - OR2, OA211, INV
+     - beside bit 10's cells
+     - next state and true output
+   * - ``eco_strict_read_term``, ``_read_clear``
+     - OR2, AND2
+     - 10.0, 41.0 and 3.0, 37.8
+     - read-back of bit 11
+   * - ``eco_strict_drive``, ``_west``, ``_middle``
+     - ``BUFx4f_ASAP7_75t_R``
+     - 10.9, 42.9; 55.0, 62.9; 120.2, 69.9
+     - ``!STRICT`` to the ingress
+   * - ``eco_strict_line_ro``
+     - ``AND2x2_ASAP7_75t_R``
+     - 187.866, 79.380
+     - ``line_ro & !STRICT``
 
 Each new cell goes to the free site nearest its target, where fill counts as
 free, and only the fill under it is removed (22 cells). ``cfg_q[11]`` takes
@@ -158,3 +181,64 @@ got one buffer, as bit 10 has one. In shift, three ``ahb_hrdata`` flops read
 each. No setup swap was needed. The ``req_wdata_q[11]`` to ``cfg_q[11]`` path
 (design review E2) needed no buffer in shift, because ``cfg_q[11]`` is on
 ``cfg_q[10]``'s leaf.
+
+Run release-3
+-------------
+
+``make signoff THREADS=12 RECORD=--record`` on a fresh clone of c7e71f3 in
+an empty build folder built release 1.1 first. Its global route ran beside
+an ECO experiment that ran the machine out of memory, the kernel stopped
+the route, and ``make gds`` ran it again from its stamp. Every stage then
+matched release-2: placement WNS -20.9 ps, 36,600 and 7,287 router markers
+after the first two passes, routed WNS -54.69 ps, 198 Vt swaps to +3.22 ps
+and +3.01 ps of hold on the flow's timer, and a ``final.def`` equal byte for
+byte to release-2's. The clone was then brought forward, commit by commit, to
+the ECO's scripts, which the stamps show leave release 1.1's stages current.
+
+The ECO's edit ran at e4f9084, and its route needed seven sessions:
+
+======= ============== =========================== ==============================
+Session Nets routed    Router's markers, time      Checker's markers (nets named)
+======= ============== =========================== ==============================
+1       52             0, 473 s                    41 (55)
+2       55             1, 598 s                    not run
+3       2              0, 95 s                     5 (7)
+4       7              1, 572 s                    not run
+5       1              1, 243 s                    not run
+6       1              1, 242 s                    not run, stage stopped
+7       1              1, 277 s                    60 over all 96 nets
+======= ============== =========================== ==============================
+
+The 52 nets of the first session are the 30 that the edit touched and 22
+whose wires ran over a new cell. From session 4 on, ``net9753`` kept one
+marker of metal spacing to a VSS strap on M6 at 87.5, 41.7 um, which the
+router never cleared. At e4f9084 the checker looked only at the last
+session's nets, so after session 2 it saw 2 nets of the 55, and the sixth
+session stopped the stage. Session 7 ran at 114f7cd by hand, on the sixth
+session's database, with the rule that the last session keeps its markers,
+and the checker then ran over all 96 nets routed in the stage: 60 markers,
+42 of them corner spacing, mostly on M3 (35) and M4 (18). The list of routed
+nets now grows over a stage's sessions (6de20a7), but the loop had not
+converged on that database either: 30 long nets made 25 markers, and the 55
+nets routed again for them made new ones with their own held neighbours.
+
+The edit's stamp was then written by hand, and make went on from the func
+repair. (RELEASE3_ECO_TAIL)
+
+What failed, and what is open
+-----------------------------
+
+* Routing beside held wires does not converge to a clean database. The
+  detailed router keeps new wires clear of held special wiring for shorts and
+  most spacing, but not for corner spacing and end-of-line rules, which only
+  the checker sees with every net regular. Routing the named neighbours again
+  moves the markers to their neighbours. Not tried: holding only nets away
+  from the routed boxes and leaving the neighbours regular with their wires,
+  or fixing the last markers by hand-placed wire edits.
+* The ECO database has not been signed off clean. signoff/pending lists
+  routing, drc, lvs, frozen and record for ``punakha_iwb_strict``, with the
+  figures of signoff-strict-1.
+* ``make views-strict`` and ``check-views-strict`` were not run.
+* The stage time is dominated by the route rounds: about 5 minutes for the
+  edit with its access points, then 1.5 to 10 minutes a session, against 50
+  minutes for release 1.1's full detailed route.

@@ -39,6 +39,28 @@ The figures are from run release-2, the release run of release 1.1: `make signof
 
 Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` and, on the placed database, `--only lock,design,bench,placement,goals`, so that the die area goal has its figure. On the RTL after the scheduler and TAP changes that followed run signoff-1, the first of these passes with 30 of 30 and 20 of 20 mutants caught and 97.1% of lines and 96.0% of branches covered (runs/mutants.rst).
 
+## Release 1.2: CFG.STRICT as an ECO
+
+Release 1.2 adds one configuration bit, `CFG.STRICT` (bit 11), which makes every line strict whatever `pcie_wr_ro` says (`doc/interface.rst`). It is built as an ECO on release 1.1's final database: the frozen RTL and scripts stay as they are, `eco/strict.patch` changes a copy of the RTL, reference model and bench (`make strict-src`), and `make eco-strict` adds 2 flops, 10 gates and 3 buffers, plus the hold buffers that repair asks for, and routes only the nets that changed, with every other wire held (`runs/eco-strict.rst`). It has its own sign-off configuration, `signoff/punakha_iwb_strict.toml`, with the same limits, a `[frozen]` table and goals on the frozen figures. `make signoff` builds and signs off both configurations.
+
+Release 1.2 is not signed off. Its first complete ECO database (run signoff-strict-1) passed 25 of the tool's checks, among them equivalence with the patched RTL, every bench run on both netlists, setup and hold in every mode and corner, IR drop and the frozen goals, and every own check passed on it; it failed routing, DRC and LVS at the new wires, and the frozen check on an exception that matched nothing. The fixes that followed (c2399af to 114f7cd) route again the nets under new cells and run the router's checker after each round, but in the release run (release-3) the rounds had not converged: 60 checker markers were left, mostly corner spacing on M3 and M4. signoff/pending lists each open item with its figure, cause and attempts.
+
+| Target | Limit | release 1.1 (release-2) | release 1.2 ECO (signoff-strict-1) |
+|---|---|---|---|
+| Setup SS / TT / FF, func | 1.176 ns | +3.2 / +137.1 / +196.1 ps | +3.2 / +135.4 / +196.6 ps |
+| Hold FF, every mode | 8 ps uncertainty | +3.0 ps | +3.0 ps |
+| Scan shift setup / hold, SS | 10 ns | +363.1 / +11.1 ps | +363.5 / +11.5 ps |
+| Slew, clock slew | 0.32 ns, 60 ps | 0.301 ns, 26.8 ps | passed (electrical), 26.8 ps |
+| Static IR drop | 2.4% per rail at workload power | 2.00% VDD | 2.00% VDD |
+| Power at TT | \- | 106.24 mW | 106.24 mW |
+| Routing, DRC, LVS | clean | clean | failed: 26 routing markers, 2 DRC markers (M3.S.6), 2 shorts |
+| Scan chains | 16 within 2%, hop 30 um | 794 and 795 flops, 25.27 um | 794 to 797 flops (chain 0), 25.27 um |
+| Ingress / egress throughput | 54.4 GB/s | 54.42 / 54.42 GB/s | 54.42 / 54.42 GB/s, also with STRICT set |
+| Frozen: cells added, removed, moved, resized | goals 80, 60, 0, 60 | \- | 19, 0, 0, 0 |
+| Frozen: nets rerouted | goal 15,020 | \- | 36 |
+
+Run signoff-strict-1 is the first complete ECO database, from the scripts between commits c2945e4 and 657f9f5, signed off with `signoff run signoff/punakha_iwb_strict.toml`. Release 1.1's figures are those of release-2, which run release-3 reproduced (runs/eco-strict.rst). The patched bench's figures come from `make strict-tests` (coverage 97.1% of lines and 96.0% of branches, mutants 30 of 30 and 20 of 20). `make views-strict` was not run.
+
 ## RTL freeze
 
 The RTL was frozen at commit faeae22. Its synthesis gives 9,207.5 um2 of standard cells and 3,745.3 um2 of macros, and at 48% utilization and 4:1 the outline is a core of 331.56 x 81.27 um (26,946 um2) inside a die of 333.72 x 83.43 um (27,843 um2), as derived in runs/first-signoff.rst. The flow holds this outline (`core_area_um2` in flow/settings.tcl), and the die-area goal of the limits holds it in CI. A later RTL change needs a reason from a report, a review or a failing test, named in its commit. Two followed run signoff-1: the scheduler's epoch pick (2569f66, the run's worst setup path, runs/setup.rst) and the TAP's BIST status capture through a synchronized done (b612078, review case T1, runs/crossings.rst). With them synthesis gives 9,484 um2 of standard cells in the same outline.
@@ -81,7 +103,7 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 
 CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail).
 
-A dry run of `.ci/run` on a clean clone of 1f5b1b2, with an empty HOME and 13 threads (`THREADS=13`) beside `make gap-trace` at one, passed 13 of 13 steps in 546 s; one on 6b440fa at 10 threads took 656 s, and one on 285d69a, at the default 14 threads on the day of run release-1, whose flow stages also ran about half as fast as release-2's, 1,249 s.
+CI also applies `eco/strict.patch` and runs the lock, design and bench checks of release 1.2's configuration on the patched copy (`make strict-ci`). A dry run of `.ci/run` on a clean clone of 6de20a7, with an empty HOME and 4 threads beside release-3's ECO and sign-off runs, passed 14 of 14 steps in 829 s. A dry run on a clean clone of 1f5b1b2, with an empty HOME and 13 threads (`THREADS=13`) beside `make gap-trace` at one, passed 13 of 13 steps in 546 s; one on 6b440fa at 10 threads took 656 s, and one on 285d69a, at the default 14 threads on the day of run release-1, whose flow stages also ran about half as fast as release-2's, 1,249 s.
 
 | Command | What it does |
 |---|---|
@@ -94,7 +116,11 @@ A dry run of `.ci/run` on a clean clone of 1f5b1b2, with an empty HOME and 13 th
 | `make gap-trace` | The slack lost between global route and the routed extraction, by endpoint, path, net and wire, on build/pd's grt.odb, route.odb and eco.spef (runs/routing-gap.rst) |
 | `make gate-tests` | The BIST runs, the scan chain trace and shift, and the reset X check on build/pd/final.v, without starting the flow (runs/gate-level.rst) |
 | `make views`, `make check-views` | The hand-off views of the routed block in build/views, and their read-back against the database and the sign-off run (runs/views.rst) |
-| `make signoff` | `make gds`, then the sign-off tool's whole run and the own checks beside it (clock tree, hold buffers, scan rules and shift, SLVT share, floorplan, reset X), each with its planted bad case; `RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | `make gds` and `make eco-strict`, then for each release the sign-off tool's whole run and the own checks beside it (clock tree, hold buffers, scan rules and shift, SLVT share, floorplan, reset X), each with its planted bad case; `RECORD=--record` renews runs/signoff.csv |
+| `make strict-src`, `make strict-synth` | Release 1.2's patched copy of the RTL and bench in build/eco-strict/src, and its synthesis for the equivalence check |
+| `make strict-tests` | Lock, design, bench, coverage and mutants of release 1.2's configuration on the patched copy |
+| `make eco-strict` | Release 1.2's ECO on release 1.1's final database, to GDS in build/eco-strict (runs/eco-strict.rst) |
+| `make views-strict`, `make check-views-strict` | The hand-off views of the ECO database in build/views-strict (not run yet) |
 
 Each stage reruns only when the content of what it reads changes: its scripts, settings, constraints, the RTL, the tool's version, or the stage before it. The sha256 of each is kept in build/pd/STAGE.inputs, so a new checkout that links build/ to a kept build folder resumes where its inputs first differ. `make -n` shows which stages would rerun and why.
 
