@@ -52,6 +52,7 @@ route-4          detail route  \-       \-       \-        \-       0      \-   
 release-2        sign-off      +3.2     0        +3.0      \-       0      15,518     83,464 release-1.1.rst
 grt-7            global route  +40.2    0        +9.8      0        \-     15,677     \-     routing-gap.rst
 grt60-1          sign-off      +7.1     0        +3.3      \-       0      15,525     83,505 routing-gap.rst
+release-3        sign-off      +3.2     0        +3.0      \-       0      15,518     83,464 eco-strict.rst
 signoff-strict-1 ECO sign-off  +3.2     0        +3.0      \-       2      15,520     83,483 eco-strict.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 

@@ -194,6 +194,15 @@ after the first two passes, routed WNS -54.69 ps, 198 Vt swaps to +3.22 ps
 and +3.01 ps of hold on the flow's timer, and a ``final.def`` equal byte for
 byte to release-2's. The clone was then brought forward, commit by commit, to
 the ECO's scripts, which the stamps show leave release 1.1's stages current.
+The sign-off tool's run on release 1.1 (``make signoff-tool THREADS=5
+RECORD=--record``, 10:23 to 10:57, beside the ECO) gave::
+
+  SIGNOFF PASS punakha_iwb: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+and left runs/signoff.csv unchanged. The 15 own checks of release 1.1 passed
+beside it. These two parts of ``make signoff`` were started by hand, since the
+ECO's part had to be resumed (below).
 
 The ECO's edit ran at e4f9084, and its route needed seven sessions:
 
@@ -223,7 +232,21 @@ converged on that database either: 30 long nets made 25 markers, and the 55
 nets routed again for them made new ones with their own held neighbours.
 
 The edit's stamp was then written by hand, and make went on from the func
-repair. (RELEASE3_ECO_TAIL)
+repair. In func, the flow's timer on the separate extraction read setup
++4.01 ps and hold +2.48 ps at ``req_wdata_q[11]/D``, which got one buffer;
+its route took two sessions, the checker finding 1 marker after the first and
+none after the second. In shift, hold read +3.01 ps and nothing was added.
+The final stage placed the fill back and wrote the database at 10:54. The
+ECO's sign-off run started after that and had not ended when this record was
+written, so release 1.2 has no sign-off figure from release-3; its routing
+check will see the 60 markers of the edit.
+
+.. image:: images/eco-strict-1.png
+   :width: 100%
+
+The picture is signoff-strict-1's final GDS (``scripts/gds_picture.py``). At
+this scale it looks like release 1.1's: the 19 new cells and their wires lie
+in the west end and along the north channel above the register files.
 
 What failed, and what is open
 -----------------------------

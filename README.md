@@ -59,7 +59,7 @@ Release 1.2 is not signed off. Its first complete ECO database (run signoff-stri
 | Frozen: cells added, removed, moved, resized | goals 80, 60, 0, 60 | \- | 19, 0, 0, 0 |
 | Frozen: nets rerouted | goal 15,020 | \- | 36 |
 
-Run signoff-strict-1 is the first complete ECO database, from the scripts between commits c2945e4 and 657f9f5, signed off with `signoff run signoff/punakha_iwb_strict.toml`. Release 1.1's figures are those of release-2, which run release-3 reproduced (runs/eco-strict.rst). The patched bench's figures come from `make strict-tests` (coverage 97.1% of lines and 96.0% of branches, mutants 30 of 30 and 20 of 20). `make views-strict` was not run.
+Run signoff-strict-1 is the first complete ECO database, from the scripts between commits c2945e4 and 657f9f5, signed off with `signoff run signoff/punakha_iwb_strict.toml`. Release 1.1's figures are those of release-2. Run release-3 rebuilt release 1.1 from an empty build folder at c7e71f3, to a final DEF equal byte for byte to release-2's, and the tool again gave SIGNOFF PASS (28 passed) with all 15 own checks passing (runs/eco-strict.rst). The patched bench's figures come from `make strict-tests` (coverage 97.1% of lines and 96.0% of branches, mutants 30 of 30 and 20 of 20). `make views-strict` was not run.
 
 ## RTL freeze
 
