@@ -237,9 +237,18 @@ repair. In func, the flow's timer on the separate extraction read setup
 its route took two sessions, the checker finding 1 marker after the first and
 none after the second. In shift, hold read +3.01 ps and nothing was added.
 The final stage placed the fill back and wrote the database at 10:54. The
-ECO's sign-off run started after that and had not ended when this record was
-written, so release 1.2 has no sign-off figure from release-3; its routing
-check will see the 60 markers of the edit.
+ECO's sign-off (``make signoff-strict THREADS=8 RECORD=--record``, 10:59 to
+11:29) gave::
+
+  SIGNOFF FAIL punakha_iwb_strict (not signed off): 26 passed; failed:
+  routing, drc, electrical; not applicable: antenna, rebuilt, levels,
+  faults, record
+
+Frozen (goals passed) and LVS now pass. Routing found 42 corner-spacing
+markers (35 on M3), DRC 2 of M2.S.6 and 5 of M3.S.6, and electrical one pin
+over the slew limit, ``place13302/A`` at 0.379 ns at SS, on a placement
+buffer net that the rounds routed again. All nine own checks passed on this
+database (strict-floorplan to strict-gate-bist-fault).
 
 .. image:: images/eco-strict-1.png
    :width: 100%

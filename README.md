@@ -43,7 +43,7 @@ Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,d
 
 Release 1.2 adds one configuration bit, `CFG.STRICT` (bit 11), which makes every line strict whatever `pcie_wr_ro` says (`doc/interface.rst`). It is built as an ECO on release 1.1's final database: the frozen RTL and scripts stay as they are, `eco/strict.patch` changes a copy of the RTL, reference model and bench (`make strict-src`), and `make eco-strict` adds 2 flops, 10 gates and 3 buffers, plus the hold buffers that repair asks for, and routes only the nets that changed, with every other wire held (`runs/eco-strict.rst`). It has its own sign-off configuration, `signoff/punakha_iwb_strict.toml`, with the same limits, a `[frozen]` table and goals on the frozen figures. `make signoff` builds and signs off both configurations.
 
-Release 1.2 is not signed off. Its first complete ECO database (run signoff-strict-1) passed 25 of the tool's checks, among them equivalence with the patched RTL, every bench run on both netlists, setup and hold in every mode and corner, IR drop and the frozen goals, and every own check passed on it; it failed routing, DRC and LVS at the new wires, and the frozen check on an exception that matched nothing. The fixes that followed (c2399af to 114f7cd) route again the nets under new cells and run the router's checker after each round, but in the release run (release-3) the rounds had not converged: 60 checker markers were left, mostly corner spacing on M3 and M4. signoff/pending lists each open item with its figure, cause and attempts.
+Release 1.2 is not signed off. Its first complete ECO database (run signoff-strict-1) passed 25 of the tool's checks, among them equivalence with the patched RTL, every bench run on both netlists, setup and hold in every mode and corner, IR drop and the frozen goals, and every own check passed on it; it failed routing, DRC and LVS at the new wires, and the frozen check on an exception that matched nothing. The fixes that followed (c2399af to 114f7cd) route again the nets under new cells and run the router's checker after each round, but in the release run (release-3) the rounds had not converged: its ECO sign-off gave SIGNOFF FAIL with 26 passed (frozen, LVS and equivalence among them, and all 9 own checks on the ECO database passing) and failed routing (42 corner-spacing markers), DRC (7 corner-to-corner markers) and electrical (one pin at 0.379 ns of slew). signoff/pending lists each open item with its figure, cause and attempts.
 
 | Target | Limit | release 1.1 (release-2) | release 1.2 ECO (signoff-strict-1) |
 |---|---|---|---|
