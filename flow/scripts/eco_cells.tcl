@@ -173,9 +173,12 @@ proc eco_place_cell {name master_name x y {reach 20}} {
 
 # The touched nets are routed again whole, and no other wire moves. A plain
 # detailed route of a routed block reroutes the whole block, so every other
-# routed net is held while it runs: its wire is detached, its shapes are
-# copied into special wiring, which global and detailed routing treat as
-# fixed, and afterwards the copy goes and the wire is attached again.
+# routed net is held while it runs: its wire is detached, the net is made
+# special so that neither router routes it, and its shapes are copied into
+# obstructions on their layers. The copies are obstructions rather than the
+# net's own special wiring because the detailed router does not check corner
+# spacing or end-of-line rules against special wiring. Afterwards the copies
+# go and the wire is attached again.
 #
 # Access points are found in the editing session, with every wire detached,
 # as in the flow's own global route: with the wires present some pins get
@@ -249,14 +252,45 @@ proc eco_detach_wires {} {
   return $detached
 }
 
+# The router's patches (RECT in a DEF wire) by net, which the wire path
+# iterator leaves out and no odb call reads in Tcl: from a DEF written for the
+# purpose
+proc eco_wire_patches {} {
+  set file [file join $::build logs eco_patches.def]
+  write_def $file
+  set patches {}
+  set in [open $file]
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(NETS|END NETS)} $line -> section]} continue
+    if {$section ne "NETS"} continue
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net [string map {\\ ""} $name]
+    }
+    if {[string first RECT $line] < 0} continue
+    if {![regexp {(?:ROUTED|NEW|FIXED) (\S+) (?:TAPER |TAPERRULE \S+ )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+           -> layer x y x0 y0 x1 y1]} {
+      error "eco: patch not read: $line"
+    }
+    dict lappend patches $net [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  }
+  close $in
+  file delete $file
+  puts "eco: [llength [join [dict values $patches]]] patches on [dict size $patches] nets"
+  return $patches
+}
+
 proc eco_hold_wires {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set patches [eco_wire_patches]
   set held [eco_detach_wires]
+  set copies {}
   set paths [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set item [odb::new_dbWirePathShape]
   foreach pair $held {
     lassign $pair net wire
-    set copy [odb::dbSWire_create $net ROUTED]
     odb::dbWirePathItr_begin $paths $wire
     while {[odb::dbWirePathItr_getNextPath $paths $path]} {
       while {[odb::dbWirePathItr_getNextShape $paths $item]} {
@@ -265,22 +299,36 @@ proc eco_hold_wires {} {
           set point [odb::dbWirePathShape_point_get $item]
           set via [$shape getTechVia]
           if {$via eq "NULL"} { set via [$shape getVia] }
-          odb::dbSBox_create $copy $via [$point getX] [$point getY] NONE
+          set x [$point getX]
+          set y [$point getY]
+          foreach box [$via getBoxes] {
+            lappend copies [odb::dbObstruction_create $block [$box getTechLayer] \
+              [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+          }
         } else {
-          odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          lappend copies [odb::dbObstruction_create $block [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
+      }
+    }
+    set name [string map {\\ ""} [$net getName]]
+    if {[dict exists $patches $name]} {
+      foreach patch [dict get $patches $name] {
+        lassign $patch layer x0 y0 x1 y1
+        lappend copies [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
       }
     }
     $net clearGuides
     $net setSpecial
   }
-  return $held
+  return [list $held $copies]
 }
 
-proc eco_release_wires {held} {
+proc eco_release_wires {hold} {
+  lassign $hold held copies
+  foreach copy $copies { odb::dbObstruction_destroy $copy }
   foreach item $held {
     lassign $item net wire
-    foreach copy [$net getSWires] { odb::dbSWire_destroy $copy }
     $net clearSpecial
     $wire attach $net
   }
@@ -293,12 +341,12 @@ proc eco_release_wires {held} {
 # from one call to the next in a session): the router's usual way of
 # moving a neighbour.
 proc eco_route {drc_report} {
-  set held [eco_hold_wires]
+  set hold [eco_hold_wires]
   set open 0
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open }
   }
-  puts "eco: [llength $held] nets held, $open routed"
+  puts "eco: [llength [lindex $hold 0]] nets held in [llength [lindex $hold 1]] obstructions, $open routed"
   # every net routed in the stage's rounds, for the check after each
   set file [open [file rootname $drc_report].routed a]
   foreach net [[ord::get_db_block] getNets] {
@@ -308,7 +356,7 @@ proc eco_route {drc_report} {
   global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt
   file delete $drc_report
   detailed_route -no_pin_access -output_drc $drc_report -or_seed 42 -droute_end_iter 20 -verbose 1
-  eco_release_wires $held
+  eco_release_wires $hold
   check_antennas -report_file [file rootname $drc_report]_antennas.rpt
   return [eco_drc_count $drc_report]
 }

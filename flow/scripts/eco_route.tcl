@@ -1,8 +1,5 @@
 # Route of the nets that an ECO session left without wires, every other wire
-# held (flow/scripts/eco_cells.tcl), on the access points that it saved. A
-# marker left makes the session take the wires off the nets that it names,
-# save the database as ECO_OUT_again.odb and stop with exit code 3, so that
-# the caller routes those nets in a new session.
+# held (flow/scripts/eco_cells.tcl), on the access points that it saved
 source flow/scripts/setup.tcl
 source flow/scripts/eco_cells.tcl
 read_db $build/$::env(ECO_IN).odb
@@ -17,15 +14,8 @@ set report $build/logs/$::env(ECO_OUT)_drc.rpt
 set markers [eco_route $report]
 puts "eco: routed in [expr {[clock seconds] - $started}] s, $markers markers left"
 
-# saved before any extraction, which would drop the router's M2 patches
-# In the last session (ECO_LAST=1) the database is saved as it is, and the
-# markers stay for sign-off to judge.
-if {$markers > 0 && [info exists ::env(ECO_LAST)]} {
-  puts "eco: the last round leaves $markers markers (see $report)"
-} elseif {$markers > 0} {
-  file copy -force $report [file rootname $report]_[clock seconds].rpt
-  if {![eco_unroute_marked $report]} { error "eco: $markers markers name no net" }
-  write_db $build/$::env(ECO_OUT)_again.odb
-  exit 3
-}
+# Saved before any extraction, which would drop the router's M2 patches.
+# Markers left against held wires name no held net, so the check that
+# follows (flow/scripts/eco_check.tcl), with every net regular, judges them
+# and names the nets to route again.
 write_db $build/$::env(ECO_OUT).odb
