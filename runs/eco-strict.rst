@@ -123,6 +123,23 @@ The first attempts show why the route needed its own method.
    keeps the markers that touch a routed net or a cell on one (25 on that
    database, against sign-off's 26), and the nets that they name are routed
    again in the next round, up to six.
+4. Held wires as obstructions. Rounds of step 3 did not converge (run
+   release-3, below), so one of release-3's markers was looked at alone: the
+   router's checker, on a 7 um box around the corner-spacing marker between
+   ``_000087_`` (routed) and ``_012718_`` (held) on M3, reports it with every
+   net regular and reports nothing with ``_012718_`` held as special wiring.
+   It does report it against obstructions drawn on the same shapes. The held
+   shapes are therefore copied into obstructions on their layers, and each
+   held net is made special only so that neither router routes it. The copies
+   had also lacked the router's patches, the short ``RECT`` pieces of a DEF
+   wire (182,051 in this block), which the wire path iterator skips. They
+   gave the last three markers, all on M2, and are now read from a DEF that
+   the route session writes for the purpose. A marker that the router leaves
+   against obstructions names no held net, so the route session always saves
+   its database and the check with every net regular decides what is routed
+   again. On release-3's edit database the first session then left one
+   router marker (an end-of-line keep-out against obstructions at
+   30.02, 34.65 um) and the check found none around the 52 routed nets.
 
 Run signoff-strict-1
 --------------------
