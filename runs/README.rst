@@ -54,6 +54,8 @@ grt-7            global route  +40.2    0        +9.8      0        \-     15,67
 grt60-1          sign-off      +7.1     0        +3.3      \-       0      15,525     83,505 routing-gap.rst
 release-3        sign-off      +3.2     0        +3.0      \-       0      15,518     83,464 eco-strict.rst
 signoff-strict-1 ECO sign-off  +3.2     0        +3.0      \-       2      15,520     83,483 eco-strict.rst
+release-4        sign-off      +3.2     0        +3.0      \-       0      15,518     83,464 eco-strict.rst
+release-4-strict ECO sign-off  +3.1     0        +3.0      \-       0      15,520     83,483 eco-strict.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -102,3 +104,6 @@ signoff-strict-1 is release 1.2's first complete ECO database, signed off
 with the ECO's configuration (eco-strict.rst): its area and cells are
 release-2's with the 19 cells that the ECO added, and its DRC figure is the
 deck's judged markers. The tool's routing check also found 26 markers on it.
+release-4 and release-4-strict are one ``make signoff`` from an empty build
+folder: release 1.1 again and the ECO built on it with held wires as
+obstructions, both SIGNOFF PASS.

@@ -274,20 +274,138 @@ The picture is signoff-strict-1's final GDS (``scripts/gds_picture.py``). At
 this scale it looks like release 1.1's: the 19 new cells and their wires lie
 in the west end and along the north channel above the register files.
 
-What failed, and what is open
------------------------------
+Run signoff-strict-2
+--------------------
 
-* Routing beside held wires does not converge to a clean database. The
-  detailed router keeps new wires clear of held special wiring for shorts and
-  most spacing, but not for corner spacing and end-of-line rules, which only
-  the checker sees with every net regular. Routing the named neighbours again
-  moves the markers to their neighbours. Not tried: holding only nets away
-  from the routed boxes and leaving the neighbours regular with their wires,
-  or fixing the last markers by hand-placed wire edits.
-* The ECO database has not been signed off clean. signoff/pending lists
-  routing, drc, lvs, frozen and record for ``punakha_iwb_strict``, with the
-  figures of signoff-strict-1.
-* ``make views-strict`` and ``check-views-strict`` were not run.
-* The stage time is dominated by the route rounds: about 5 minutes for the
-  edit with its access points, then 1.5 to 10 minutes a session, against 50
-  minutes for release 1.1's full detailed route.
+``make eco-strict THREADS=8`` rebuilt the ECO at abcd3e1 (step 4) in the
+working build, from the same release 1.1 database, beside release-4's
+placement and route. Every route session converged at once:
+
+======= ============================ ============== ============= =============
+Step    Held nets (obstructions)     Nets routed    Router        Check, every
+                                                                  net regular
+======= ============================ ============== ============= =============
+edit    84,963 (4,468,719)           52             1 marker,     0 markers
+                                                    632 s
+func    85,010 (4,478,964)           6              0, 107 s      0
+shift   85,013 (4,479,004)           6              0, 118 s      0
+======= ============================ ============== ============= =============
+
+In func the separate extraction read setup +3.13 ps and hold +1.45 ps at
+``req_wdata_q[11]/D``, which got one buffer (hold +3.01 ps). In shift three
+``ahb_hrdata`` flops read 2.5 to 2.7 ps at their SE pins and got one buffer
+each, as in signoff-strict-1. That is 19 cells in all. ``eco/wire_diff.py``
+between release 1.1's database and the ECO's found 41 existing nets with
+other wires and 19 new nets. The stage took 51 minutes (edit with access
+points 8, route 11, check 5, func 12, shift 8, final and GDS 4), at 8
+threads with release-4's route beside it.
+
+The four checks that had failed were run alone on this database, each with
+its own ``--out``. Frozen and LVS passed, and drc, routing and electrical
+each failed only on its stale row in signoff/pending::
+
+  PASS  frozen       5 of 5 items passed, 183 s
+  PASS  lvs          7 of 7 items passed, 232 s
+  FAIL  drc          3 of 4 items passed, 1372 s
+          fail pending/*: nothing fails under the pending row punakha_iwb_strict:drc: remove the row
+  FAIL  electrical   19 of 20 items passed, 1386 s
+          fail pending/*: nothing fails under the pending row punakha_iwb_strict:electrical: remove the row
+  FAIL  routing      6 of 7 items passed, 545 s
+          fail pending/*: nothing fails under the pending row punakha_iwb_strict:routing: remove the row
+
+The three rows were then removed (d7179e3).
+
+Run release-4
+-------------
+
+``make signoff THREADS=12 RECORD=--record`` ran on a fresh clone of abcd3e1
+in an empty build folder, from 15:48. Release 1.1 reached GDS at 17:52, and
+its ``final.def`` is byte for byte release-2's and release-3's. The ECO
+followed from the same make, at 12 threads and alone on the machine, in 41
+minutes:
+
+====== ================== ============================================================
+Step   Time (min)         Result
+====== ================== ============================================================
+edit   21                 15 cells; route of 52 nets in one session (556 s, 1 router
+                          marker), the check with every net regular 0 markers
+func   9                  setup +3.13 ps, hold +1.45 ps, 1 buffer to +3.01 ps; route
+                          of 6 nets (90 s), check 0
+shift  9                  hold +2.49 ps, 3 buffers to +3.01 ps; route of 6 nets
+                          (101 s), check 0
+final  5                  fill, netlist, DEF, SPEF and GDS
+====== ================== ============================================================
+
+The edit step is 5 minutes of editing and access points, 9.5 of route and 5
+of check, against 50 minutes for release 1.1's full detailed route. The
+ECO's wires differ from release 1.1's on 41 existing nets, and 19 nets are
+new (``eco/wire_diff.py``). Before the sign-off the clone was brought to
+d7179e3, which changes only this record and signoff/pending.
+
+``make signoff`` then signed off both databases, each with its own checks
+beside it (18:35 to 20:16)::
+
+  SIGNOFF PASS punakha_iwb: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+  SIGNOFF PASS punakha_iwb_strict: 29 passed; not applicable: antenna,
+  rebuilt, levels, faults, record
+  26 passed, 0 failed
+
+The last line counts the two tool runs and the 24 own checks, 15 on release
+1.1's database and 9 on the ECO's. The ECO's record was written to
+runs/signoff.csv (setup 3.131 ps where signoff-strict-1 had 4.006, and wire
+length 788,461 um).
+
+========================== ======================== ==========================
+Figure                     release 1.1 (release-4)  ECO (release-4)
+========================== ======================== ==========================
+Setup SS / TT / FF (func)  +3.2 / +137.1 / +196.1   +3.1 / +136.2 / +196.5
+Hold FF, every mode        +3.0                     +3.0
+Shift hold / setup SS      +11.1 / +363.1           +11.0 / +363.0
+Cells added                \-                       19 (15 of the edit, 4 hold)
+Cells removed, moved,      \-                       0, 0, 0
+resized
+Nets rerouted              \-                       60 (41 existing, 19 new)
+Router and DRC markers     0, 0                     0, 0
+Power (TT)                 106.24 mW                106.24 mW
+IR drop VDD                2.00%                    2.00%
+Clock skew SS              50.8 ps                  50.8 ps
+Wire length                788,119 um               788,461 um
+========================== ======================== ==========================
+
+``make views-strict THREADS=2`` built the ECO's hand-off views in
+build/views-strict from the sign-off run's parasitics while that run went on
+(19:02 to 19:30). ``make check-views-strict`` first failed
+``netlist_equiv``, because the ECO's report lists two inputs that end in
+``final.odb`` (release 1.1's, for the frozen check, and the ECO's) and the
+script took the name alone as the key. It now matches the input path that
+ends the database's path (scripts/check_views.sh), and the second read-back,
+with that script copied into the clone, gave ``VIEWS PASS: 25 checks``: 2,782
+arcs of each corner within 0.57 ps of the flat block as signed off, and
+func, shift and bist slack at SS as the sign-off run's within 1 ps.
+
+.. image:: images/eco-strict-2.png
+   :width: 100%
+
+The picture is release-4's ECO GDS from x 0 to 60 um and y 30 to 62 um
+(``scripts/gds_picture.py`` with a window), the west end where the two new
+flops, their gates and the first ``!STRICT`` buffer stand, between the
+register files (the empty columns under the power straps).
+
+What is open
+------------
+
+* Runs signoff-strict-1 and release-3 failed routing, DRC and, in release-3,
+  electrical, because the router did not check corner spacing and
+  end-of-line rules against held special wiring and the held copies lacked
+  the router's patches. Step 4 above removed both causes, and release-4
+  passed every check.
+* The ECO stage takes 41 minutes at 12 threads. The route of the edit's 52
+  nets takes 9.5 of them, and the check with every net regular 5. Most of
+  the rest is loading the block, writing a DEF for the patches, the access
+  points and the two extractions.
+* The detailed router's last marker in the edit's route (an end-of-line
+  keep-out against obstructions) was not traced. The check with every net
+  regular and the sign-off tool's routing check found none there.
+* The drc check ran the kit's deck on 62 of the die's 306 windows, as for
+  release 1.1.

@@ -60,12 +60,14 @@ else
 fi
 grep -E '^(LAYERS|CELLS) ' "$work/gds.log" 2>/dev/null
 
+# The hash that the sign-off run gave a file, found by the input path that
+# ends the file's path. The ECO's report also lists release 1.1's database.
 report=$signoff/report.json
 signed() {
   $python - "$report" "$1" <<'PY'
 import json, sys
 report = json.load(open(sys.argv[1]))
-keys = [key for key in report["inputs"] if key.endswith("/" + sys.argv[2])]
+keys = [key for key in report["inputs"] if sys.argv[2].endswith("/" + key)]
 print(report["inputs"][keys[0]] if len(keys) == 1 else "")
 PY
 }
@@ -73,7 +75,7 @@ if [ ! -s "$report" ]; then
   result "FAIL signed_off: no sign-off report $report"
 else
   gds_hash=$(sha256sum < "$views/punakha_iwb.gds" | cut -d' ' -f1)
-  if [ "$gds_hash" = "$(signed final.gds)" ]; then
+  if [ "$gds_hash" = "$(signed "$(dirname "$database")/final.gds")" ]; then
     result "PASS gds_signed_off: the GDS that the sign-off run read ($gds_hash)"
   else
     result "FAIL gds_signed_off: GDS $gds_hash is not the one that the sign-off run read"
@@ -92,7 +94,7 @@ if [ -s "$report" ] && [ -s "$command" ]; then
   netlist_hash=$(sha256sum < "$views/punakha_iwb.v" | cut -d' ' -f1)
   if [ "$equiv" != pass ]; then
     result "FAIL netlist_equiv: the sign-off equivalence check reads '$equiv'"
-  elif [ "$database_hash" != "$(signed final.odb)" ]; then
+  elif [ "$database_hash" != "$(signed "$database")" ]; then
     result "FAIL netlist_equiv: $database is not the database of the sign-off run"
   elif [ ! -s "$proved" ]; then
     result "FAIL netlist_equiv: no netlist $proved"

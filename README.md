@@ -41,25 +41,26 @@ Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,d
 
 ## Release 1.2: CFG.STRICT as an ECO
 
-Release 1.2 adds one configuration bit, `CFG.STRICT` (bit 11), which makes every line strict whatever `pcie_wr_ro` says (`doc/interface.rst`). It is built as an ECO on release 1.1's final database: the frozen RTL and scripts stay as they are, `eco/strict.patch` changes a copy of the RTL, reference model and bench (`make strict-src`), and `make eco-strict` adds 2 flops, 10 gates and 3 buffers, plus the hold buffers that repair asks for, and routes only the nets that changed, with every other wire held (`runs/eco-strict.rst`). It has its own sign-off configuration, `signoff/punakha_iwb_strict.toml`, with the same limits, a `[frozen]` table and goals on the frozen figures. `make signoff` builds and signs off both configurations.
+Release 1.2 adds one configuration bit, `CFG.STRICT` (bit 11), which makes every line strict whatever `pcie_wr_ro` says (`doc/interface.rst`). It is built as an ECO on release 1.1's final database: the frozen RTL and scripts stay as they are, `eco/strict.patch` changes a copy of the RTL, reference model and bench (`make strict-src`), and `make eco-strict` adds 2 flops, 10 gates and 3 buffers, plus the hold buffers that repair asks for, and routes only the nets that changed. Every other wire is held while they route, copied into obstructions that the detailed router checks against (`runs/eco-strict.rst`). It has its own sign-off configuration, `signoff/punakha_iwb_strict.toml`, with the same limits, a `[frozen]` table and goals on the frozen figures. `make signoff` builds and signs off both configurations.
 
-Release 1.2 is not signed off. Its first complete ECO database (run signoff-strict-1) passed 25 of the tool's checks, among them equivalence with the patched RTL, every bench run on both netlists, setup and hold in every mode and corner, IR drop and the frozen goals, and every own check passed on it; it failed routing, DRC and LVS at the new wires, and the frozen check on an exception that matched nothing. The fixes that followed (c2399af to 114f7cd) route again the nets under new cells and run the router's checker after each round, but in the release run (release-3) the rounds had not converged: its ECO sign-off gave SIGNOFF FAIL with 26 passed (frozen, LVS and equivalence among them, and all 9 own checks on the ECO database passing) and failed routing (42 corner-spacing markers), DRC (7 corner-to-corner markers) and electrical (one pin at 0.379 ns of slew). signoff/pending lists each open item with its figure, cause and attempts.
+Release 1.2 is signed off. Run release-4 ran `make signoff THREADS=12 RECORD=--record` on a fresh clone of abcd3e1 from an empty build folder: it rebuilt release 1.1, built the ECO on it, and gave SIGNOFF PASS for `punakha_iwb` (28 passed) and for `punakha_iwb_strict` (29 passed, the frozen check among them with its goals), with all 24 own checks passing on the two databases. The clone was brought to d7179e3, which changes only the run record and signoff/pending, before its sign-off. `make views-strict` built the ECO's hand-off views in build/views-strict from that run. Earlier ECO databases failed routing, DRC and electrical because the router did not check corner spacing against held wires kept as special wiring (runs signoff-strict-1 and release-3, in runs/eco-strict.rst).
 
-| Target | Limit | release 1.1 (release-2) | release 1.2 ECO (signoff-strict-1) |
+| Target | Limit | release 1.1 (release-2) | release 1.2 ECO (release-4) |
 |---|---|---|---|
-| Setup SS / TT / FF, func | 1.176 ns | +3.2 / +137.1 / +196.1 ps | +3.2 / +135.4 / +196.6 ps |
+| Setup SS / TT / FF, func | 1.176 ns | +3.2 / +137.1 / +196.1 ps | +3.1 / +136.2 / +196.5 ps |
 | Hold FF, every mode | 8 ps uncertainty | +3.0 ps | +3.0 ps |
-| Scan shift setup / hold, SS | 10 ns | +363.1 / +11.1 ps | +363.5 / +11.5 ps |
+| Scan shift setup / hold, SS | 10 ns | +363.1 / +11.1 ps | +363.0 / +11.0 ps |
 | Slew, clock slew | 0.32 ns, 60 ps | 0.301 ns, 26.8 ps | passed (electrical), 26.8 ps |
 | Static IR drop | 2.4% per rail at workload power | 2.00% VDD | 2.00% VDD |
 | Power at TT | \- | 106.24 mW | 106.24 mW |
-| Routing, DRC, LVS | clean | clean | failed: 26 routing markers, 2 DRC markers (M3.S.6), 2 shorts |
+| Routing, DRC, LVS | clean | clean | clean (0 router markers, 0 judged DRC markers) |
 | Scan chains | 16 within 2%, hop 30 um | 794 and 795 flops, 25.27 um | 794 to 797 flops (chain 0), 25.27 um |
 | Ingress / egress throughput | 54.4 GB/s | 54.42 / 54.42 GB/s | 54.42 / 54.42 GB/s, also with STRICT set |
 | Frozen: cells added, removed, moved, resized | goals 80, 60, 0, 60 | \- | 19, 0, 0, 0 |
-| Frozen: nets rerouted | goal 15,020 | \- | 36 |
+| Frozen: nets rerouted | goal 15,020 | \- | 60 |
+| ECO stage time | minutes | \- | 41 min at 12 threads (route 9.5 min) |
 
-Run signoff-strict-1 is the first complete ECO database, from the scripts between commits c2945e4 and 657f9f5, signed off with `signoff run signoff/punakha_iwb_strict.toml`. Release 1.1's figures are those of release-2. Run release-3 rebuilt release 1.1 from an empty build folder at c7e71f3, to a final DEF equal byte for byte to release-2's, and the tool again gave SIGNOFF PASS (28 passed) with all 15 own checks passing (runs/eco-strict.rst). The patched bench's figures come from `make strict-tests` (coverage 97.1% of lines and 96.0% of branches, mutants 30 of 30 and 20 of 20). `make views-strict` was not run.
+Release 1.1's figures are those of release-2. Run release-4 rebuilt release 1.1 from an empty build folder on a fresh clone of abcd3e1, to a final DEF equal byte for byte to release-2's, and built and signed off the ECO on it (runs/eco-strict.rst). The patched bench's figures come from `make strict-tests` (coverage 97.1% of lines and 96.0% of branches, mutants 30 of 30 and 20 of 20).
 
 ## RTL freeze
 
@@ -80,7 +81,7 @@ Known weaknesses:
 - The reset X simulation judges the macro enables 1 ps after each change, which holds only while the cell models have no delay (runs/reset-x.rst).
 - The kit's FF SIMPLE_RVT Liberty lacks some arcs of its SS twin (`STA-1111`), so the flow's two-corner sessions warn on them.
 - The clock tree stage re-orders the scan chains along the built tree's leaves (7,325 leaf changes to 2,385 in signoff-3's run), but the remaining changes between leaves are not chosen by close arrival.
-- Release 1.1's own ECO stage on the routed database only swaps cells between Vt flavours, so it cannot add delay. Release 1.2's ECO scripts (`flow/scripts/eco_cells.tcl`, `flow/scripts/eco_route.tcl`) add cells and buffers and route only the nets that changed, with every other wire held, and a later release's ECO stage can use them; release 1.1's stage is left as it was.
+- Release 1.1's own ECO stage on the routed database only swaps cells between Vt flavours, so it cannot add delay. Release 1.2's ECO scripts (`flow/scripts/eco_cells.tcl`, `flow/scripts/eco_route.tcl`, `flow/scripts/eco_check.tcl`) add cells and buffers and route only the nets that changed, with every other wire held as obstructions, and a later release's ECO stage can use them; release 1.1's stage is left as it was.
 - A hold search after many setup swaps crashed OpenSTA in one session (an assertion in its edge table, then a crash in `Path::vertex`), so the ECO does hold first and the final stage reads hold in a session of its own.
 - The routing demand of the changed RTL is 17% above signoff-1's, and global routing did not converge with 0.25 of M4 to M7 kept back (second-run.rst).
 - Setup reads worse on the routed extraction than at global route: 92.5 ps in release-2 (+37.8 to -54.7 ps), 109 ps in release-1 and 90 ps in signoff-3, against 55 ps in signoff-1. Only the Vt-swap ECO closes it (198 swaps in release-2, to +3.2 ps). Traced path by path on release-2 (runs/routing-gap.rst), the clock trees and capacitance agree, and the loss is wire resistance: on the 24 slowest nets of the failing paths the resistance from driver to load is 1.5 times the estimate. Those nets are placement's high-fanout buffer nets, routed as combs on M2 and M3, and long M6 runs that change track through M5 every few um, four times under a column of the power grid's stacks. A setup margin of 60 ps at global route, tried once from release-2's build (run grt60-1), left 6 endpoints under 0 after routing instead of 42 and needed 44 ECO swaps, but its repair swapped the hold buffers of `scan_in[0]` to SLVT and failed shift hold at SS by 15.1 ps, which the flow's hold view does not see; it was not adopted. The three fixes that follow from the trace (a resistance fit on long nets, high-fanout nets kept off M2 and M3, cheaper stack columns) have not been run.
@@ -120,7 +121,7 @@ CI also applies `eco/strict.patch` and runs the lock, design and bench checks of
 | `make strict-src`, `make strict-synth` | Release 1.2's patched copy of the RTL and bench in build/eco-strict/src, and its synthesis for the equivalence check |
 | `make strict-tests` | Lock, design, bench, coverage and mutants of release 1.2's configuration on the patched copy |
 | `make eco-strict` | Release 1.2's ECO on release 1.1's final database, to GDS in build/eco-strict (runs/eco-strict.rst) |
-| `make views-strict`, `make check-views-strict` | The hand-off views of the ECO database in build/views-strict (not run yet) |
+| `make views-strict`, `make check-views-strict` | The hand-off views of the ECO database in build/views-strict, from its sign-off run's parasitics (release-4) |
 
 Each stage reruns only when the content of what it reads changes: its scripts, settings, constraints, the RTL, the tool's version, or the stage before it. The sha256 of each is kept in build/pd/STAGE.inputs, so a new checkout that links build/ to a kept build folder resumes where its inputs first differ. `make -n` shows which stages would rerun and why.
 
