@@ -104,7 +104,7 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 
 CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail).
 
-CI also applies `eco/strict.patch` and runs the lock, design and bench checks of release 1.2's configuration on the patched copy (`make strict-ci`). A dry run of `.ci/run` on a clean clone of 6de20a7, with an empty HOME and 4 threads beside release-3's ECO and sign-off runs, passed 14 of 14 steps in 829 s. A dry run on a clean clone of 1f5b1b2, with an empty HOME and 13 threads (`THREADS=13`) beside `make gap-trace` at one, passed 13 of 13 steps in 546 s; one on 6b440fa at 10 threads took 656 s, and one on 285d69a, at the default 14 threads on the day of run release-1, whose flow stages also ran about half as fast as release-2's, 1,249 s.
+CI also applies `eco/strict.patch` and runs the lock, design and bench checks of release 1.2's configuration on the patched copy (`make strict-ci`). A dry run of `.ci/run` on a clean clone of d7179e3, with an empty HOME and 3 threads beside release-4's ECO, passed 14 of 14 steps in 1,020 s. A dry run of `.ci/run` on a clean clone of 6de20a7, with an empty HOME and 4 threads beside release-3's ECO and sign-off runs, passed 14 of 14 steps in 829 s. A dry run on a clean clone of 1f5b1b2, with an empty HOME and 13 threads (`THREADS=13`) beside `make gap-trace` at one, passed 13 of 13 steps in 546 s; one on 6b440fa at 10 threads took 656 s, and one on 285d69a, at the default 14 threads on the day of run release-1, whose flow stages also ran about half as fast as release-2's, 1,249 s.
 
 | Command | What it does |
 |---|---|
