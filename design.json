@@ -63,13 +63,13 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=ordering +seed=1",
-      "+test=ordering +seed=2",
+      "+test=ordering +seed=1 +rounds=2",
       "+test=store_full",
       "+test=same_set",
       "+test=axi_stalls",
       "+test=resets",
       "+test=registers",
+      "+test=strict",
       "+test=tap",
       "+test=bist",
       "+test=bist_fault +stuck_inst=u_data5 +stuck_bit=17 +stuck_value=1"

@@ -1126,11 +1126,10 @@ after every older line. A receiver may always ignore relaxed ordering, so the
 bit may be set or cleared at any time. It is the workaround for a host or fabric
 that mishandles reordered writes.
 
-The frozen RTL, bench and scripts stay as they are, so make still rebuilds
-release 1.1. The RTL, reference model, bench and ``design.json`` changes are in
-``eco/strict.patch``, which ``make strict-src`` applies to a copy in
-``build/eco-strict/src``. That copy has its own sign-off configuration,
-``signoff/punakha_iwb_strict.toml``, with the same limits.
+In release 1.2 the RTL, reference model, bench and ``design.json`` changes
+were a patch, which ``make strict-src`` applied to a copy of the sources with a
+sign-off configuration of its own (commit c80eb29). From release 1.3 they are
+part of the sources, and ``signoff/punakha_iwb.toml`` checks them.
 
 ================= =================================================================
 Module            Change
@@ -1213,7 +1212,7 @@ at 1 to 4 cycles, applied although its transfer was cut off at 5 to 10 and at
 Results
 ~~~~~~~
 
-``signoff run signoff/punakha_iwb_strict.toml --only lock,design,bench`` passes
+``signoff run signoff/punakha_iwb.toml --only lock,design,bench`` passes
 all twelve runs, which take about 3 s together. The ``STRICT`` workload sends
 the same lines as test=workload. Each strict line opens an epoch of its own,
 and an entry counts the epoch before it as drained when only the entry in the
@@ -1227,9 +1226,9 @@ Default setting                 test=workload  54.42            54.42
 ``STRICT`` set                  test=strict    54.42            54.42
 =============================== ============== ================ ===============
 
-``make strict-tests`` runs coverage and mutants on the patched copy. The
-default draw has no survivor. A second draw (``--seed 2``) leaves the five
-mutants 27, 93, 103, 104 and 106, which survive on release 1.1 too and change
+``make signoff-tests`` runs coverage and mutants. The default draw has no
+survivor. A second draw (``--seed 2``) leaves the five mutants 27, 93, 103,
+104 and 106, which survive on release 1.1 too and change
 nothing at the ports and registers (``runs/mutants.rst``). Neither draw put a
 mutant in the new logic, so we also ran test=strict on copies of the RTL with
 the ingress ignoring ``STRICT``, bit 11 missing from the ``CFG`` read,

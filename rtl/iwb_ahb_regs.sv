@@ -31,6 +31,7 @@ module iwb_ahb_regs (
   output logic [3:0]  cfg_awcache,
   output logic [2:0]  cfg_awprot,
   output logic        cfg_hold,
+  output logic        cfg_strict,
 
   // status
   input  logic [7:0]  entries_used,
@@ -70,7 +71,7 @@ module iwb_ahb_regs (
   localparam logic [11:0] OFFSET_ERR_INFO    = 12'h03C;
 
   localparam logic [31:0] ID_VALUE  = 32'h0B0E_0100;
-  localparam logic [10:0] CFG_RESET = 11'h030;
+  localparam logic [11:0] CFG_RESET = 12'h030;
 
   // An acknowledge raised just before ahb_hresetn for the request that the
   // reset dropped can still be on its way through the synchronizers. The
@@ -94,7 +95,7 @@ module iwb_ahb_regs (
   logic        req_q;
   logic [9:0]  req_address_q;
   logic        req_write_q;
-  logic [10:0] req_wdata_q;
+  logic [11:0] req_wdata_q;
   logic        ack_hclk;
   logic        transfer_start;
   logic        req_raise;
@@ -104,7 +105,7 @@ module iwb_ahb_regs (
   logic        ack_q;
   logic [31:0] rdata_q;
   logic        cfg_hold_q;
-  logic [10:0] cfg_q;
+  logic [11:0] cfg_q;
   logic        bist_start_q;
   logic        request_new;
   logic        cfg_write;
@@ -174,7 +175,7 @@ module iwb_ahb_regs (
     if (req_raise) begin
       req_address_q <= address_q;
       req_write_q   <= write_q;
-      req_wdata_q   <= ahb_hwdata[10:0];
+      req_wdata_q   <= ahb_hwdata[11:0];
     end
   end
 
@@ -245,6 +246,7 @@ module iwb_ahb_regs (
   assign cfg_awcache = cfg_q[7:4];
   assign cfg_awprot  = cfg_q[10:8];
   assign cfg_hold    = cfg_hold_q;
+  assign cfg_strict  = cfg_q[11];
   assign bist_start  = bist_start_q;
 
   // read mux
@@ -254,7 +256,7 @@ module iwb_ahb_regs (
         read_value = ID_VALUE;
       end
       OFFSET_CFG: begin
-        read_value = {21'd0, cfg_q};
+        read_value = {20'd0, cfg_q};
       end
       OFFSET_STATUS: begin
         read_value = {21'd0, ingress_stopped, bist_busy, cfg_hold_q, entries_used};

@@ -26,6 +26,9 @@ module iwb_ingress #(
   input  logic [15:0]  pcie_wr_rid,
   input  logic         pcie_wr_ro,
 
+  // every line strict while CFG.STRICT is set
+  input  logic         cfg_strict,
+
   // control
   input  logic         ready_allow,
   input  logic         drain,
@@ -196,7 +199,7 @@ module iwb_ingress #(
   assign line_data  = residue_pending_q ? residue_data_q : joined_data;
   assign line_mask  = residue_pending_q ? residue_mask_q : joined_mask;
   assign line_rid   = beat_rid_q;
-  assign line_ro    = beat_ro_q;
+  assign line_ro    = beat_ro_q && !cfg_strict;
 
   // Credits count free line queue slots. An accepted beat takes one at once,
   // a dropped line gives it back, and the residue line takes one when sent.

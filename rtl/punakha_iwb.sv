@@ -142,6 +142,7 @@ module punakha_iwb (
   logic [3:0]   cfg_awcache;
   logic [2:0]   cfg_awprot;
   logic         cfg_hold;
+  logic         cfg_strict;
 
   // events
   logic         ev_write;
@@ -199,6 +200,7 @@ module punakha_iwb (
     .pcie_wr_be    (pcie_wr_be),
     .pcie_wr_rid   (pcie_wr_rid),
     .pcie_wr_ro    (pcie_wr_ro),
+    .cfg_strict    (cfg_strict),
     .ready_allow   (ready_allow),
     .drain         (drain),
     .ingress_idle  (ingress_idle),
@@ -404,6 +406,7 @@ module punakha_iwb (
     .cfg_awcache     (cfg_awcache),
     .cfg_awprot      (cfg_awprot),
     .cfg_hold        (cfg_hold),
+    .cfg_strict      (cfg_strict),
     .entries_used    (entries_used),
     .ingress_stopped (drain),
     .bist_start      (bist_start),

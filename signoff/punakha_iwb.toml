@@ -184,11 +184,11 @@ reason = "NONSEQ and SEQ both start a transfer and IDLE and BUSY neither, so onl
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+names = ["ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
          "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
          "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
          "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "no register has a writable bit above bit 10 (CFG holds bits 10:0, BIST_CTRL bit 0)"
+reason = "no register has a writable bit above bit 11 (CFG holds bits 11:0, BIST_CTRL bit 0)"
 
 [[allow]]
 what = "unread_input"

@@ -27,6 +27,8 @@ package iwb_ref_model_pkg;
     logic [63:0]     mask;
     logic [15:0]     rid;
     bit              ro;
+    bit              requested_ro;
+    bit              either;
     bit              must_merge;
     longint unsigned cycle;
   endclass
@@ -66,6 +68,15 @@ package iwb_ref_model_pkg;
     logic [63:0]     current_mask;
     bit              current_covered;
 
+    // CFG.STRICT as the lines leaving the ingress see it
+    bit              strict_setting;
+    bit              strict_changing;
+    longint unsigned beat_cycle;
+    longint unsigned beat_first_seq;
+    longint unsigned beat_residue_seq;
+    logic [41:0]     beat_line;
+    bit              outcome[longint unsigned];
+
     // undelivered writes, by line and by acceptance number
     longint unsigned next_seq;
     line_chain       chains[logic [41:0]];
@@ -94,6 +105,9 @@ package iwb_ref_model_pkg;
     longint unsigned lost_lines;
     longint unsigned discarded_beats;
     longint unsigned ambiguous;
+    longint unsigned either_lines;
+    longint unsigned either_strict;
+    longint unsigned either_relaxed;
     int unsigned     longest_run;
     int unsigned     most_pending;
 
@@ -112,6 +126,11 @@ package iwb_ref_model_pkg;
       current_line = '0;
       current_data = '0;
       current_mask = '0;
+      strict_setting = 0;
+      strict_changing = 0;
+      beat_cycle = 0;
+      beat_first_seq = 1;
+      beat_residue_seq = 0;
       next_seq = 1;
       previous_valid = 0;
       lines_accepted = 0;
@@ -123,6 +142,9 @@ package iwb_ref_model_pkg;
       lost_lines = 0;
       discarded_beats = 0;
       ambiguous = 0;
+      either_lines = 0;
+      either_strict = 0;
+      either_relaxed = 0;
       longest_run = 0;
       most_pending = 0;
     endfunction
@@ -148,6 +170,10 @@ package iwb_ref_model_pkg;
         return;
       end
       discard = 0;
+      beat_cycle = cycle;
+      beat_first_seq = next_seq;
+      beat_residue_seq = 0;
+      beat_line = sop ? addr[47:6] : 42'((write_addr + 48'(write_pos)) >> 6);
       if (sop) begin
         if (in_write) fail($sformatf("bench sent sop inside a write at %h", addr));
         in_write = 1;
@@ -184,6 +210,9 @@ package iwb_ref_model_pkg;
       end
       write_pos += 64;
       if (eop) begin
+        // the spill of a last beat into the next line leaves the ingress a
+        // cycle later at the earliest, and waits there for line queue credit
+        if (current_mask != '0 && current_line != beat_line) beat_residue_seq = next_seq;
         emit_line();
         in_write = 0;
       end
@@ -203,7 +232,13 @@ package iwb_ref_model_pkg;
       write.data = current_data;
       write.mask = current_mask;
       write.rid = write_rid;
-      write.ro = write_ro;
+      write.requested_ro = write_ro;
+      write.ro = write_ro && !strict_setting;
+      write.either = write_ro && strict_changing;
+      if (write.either) begin
+        write.ro = 1;
+        either_lines++;
+      end
       write.cycle = cycle;
       write.must_merge = merge_lines.exists(current_line) && chains.exists(current_line) &&
                          chains[current_line].writes.size() != 0;
@@ -212,8 +247,30 @@ package iwb_ref_model_pkg;
       chains[current_line].writes.push_back(write);
       pending[write.seq] = write;
       lines_accepted++;
-      if (!write_ro) strict_lines++;
+      if (!write.ro) strict_lines++;
       if (pending.num() > most_pending) most_pending = pending.num();
+    endfunction
+
+    // CFG.STRICT
+
+    // A line takes the setting in force when it leaves the ingress. From the
+    // start of a CFG write that changes STRICT until its acknowledge, every
+    // relaxed line may take either attribute, and so may the lines of the
+    // last beat that can still be in the ingress.
+    function void strict_change_begin();
+      strict_changing = 1;
+      for (longint unsigned seq = beat_first_seq; seq < next_seq; seq++) begin
+        if (!pending.exists(seq) || !pending[seq].requested_ro || pending[seq].either) continue;
+        if (cycle > beat_cycle + 1 && seq != beat_residue_seq) continue;
+        pending[seq].either = 1;
+        pending[seq].ro = 1;
+        either_lines++;
+      end
+    endfunction
+
+    function void strict_change_end(bit value);
+      strict_setting = value;
+      strict_changing = 0;
     endfunction
 
     // AXI side
@@ -285,6 +342,8 @@ package iwb_ref_model_pkg;
       longint unsigned newest_strict;
       longint unsigned oldest;
       line_write    first;
+      bit           first_ro;
+      bit           strict;
 
       line = address.addr[47:6];
       if (!chains.exists(line) || chains[line].writes.size() == 0) begin
@@ -322,13 +381,23 @@ package iwb_ref_model_pkg;
       if (first.must_merge)
         fail($sformatf("line %h: write seq %0d had to merge into the open entry ahead of it but opened transfer of its own",
                        line, first.seq));
-      if (address.user !== {first.ro, first.rid})
+
+      // a line that opens its transfer shows the attribute it took on awuser
+      first_ro = first.ro;
+      if (first.either) begin
+        first_ro = address.user[16];
+        outcome[first.seq] = first_ro;
+        if (first_ro) either_relaxed++;
+        else either_strict++;
+      end
+      if (address.user !== {first_ro, first.rid})
         fail($sformatf("line %h: awuser %h, expected %h of the write that opened it (seq %0d)",
                        line, address.user, {first.ro, first.rid}, first.seq));
       newest_strict = 0;
       for (int k = 0; k < count; k++) begin
-        if (!chain.writes[k].ro) newest_strict = chain.writes[k].seq;
-        if (k > 0 && !chain.writes[k].ro && first.ro)
+        strict = (k == 0) ? !first_ro : !chain.writes[k].ro && !chain.writes[k].either;
+        if (strict) newest_strict = chain.writes[k].seq;
+        if (k > 0 && strict && first_ro)
           fail($sformatf("line %h: strict write seq %0d merged into an entry opened by relaxed write seq %0d",
                          line, chain.writes[k].seq, first.seq));
       end
@@ -408,6 +477,8 @@ package iwb_ref_model_pkg;
       previous_valid = 0;
       in_write = 0;
       in_reset = 1;
+      strict_setting = 0;
+      strict_changing = 0;
     endfunction
 
     function void core_reset_released();
@@ -450,6 +521,9 @@ package iwb_ref_model_pkg;
       $display("INFO model: %0d empty lines dropped, %0d lost by reset, %0d beats discarded, most pending %0d, ambiguous %0d",
                empty_lines, lost_lines, discarded_beats, most_pending, ambiguous);
       if (required_merges != 0) $display("INFO model: %0d writes had to merge", required_merges);
+      if (either_lines != 0)
+        $display("INFO model: %0d lines met a change of STRICT, %0d of them opened a transfer strict and %0d relaxed",
+                 either_lines, either_strict, either_relaxed);
     endfunction
 
   endclass
