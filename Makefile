@@ -6,12 +6,6 @@ THREADS   ?= 8
 BUILD     ?= build/pd
 CONFIG    := signoff/punakha_iwb.toml
 
-# release 1.2's ECO: its build folder, the patched copy of the sources, and
-# its sign-off configuration
-STRICT        := build/eco-strict
-STRICT_SRC    := $(STRICT)/src
-STRICT_CONFIG := signoff/punakha_iwb_strict.toml
-
 RTL_SOURCES := $(filter-out rtl/iwb_clock_gate.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES   ?= $(abspath $(RTL_SOURCES))
 
@@ -288,8 +282,8 @@ OWN_CHECKS := check-floorplan-final check-floorplan-bad vt-share-final vt-share-
 signoff-tool: $(BUILD)/final.gds
 	signoff run $(CONFIG) -j $(THREADS) $(RECORD)
 
-signoff: $(BUILD)/final.gds $(STRICT)/final.gds $(STRICT)/synth.v
-	OWN_CHECKS="$(OWN_CHECKS)" STRICT_CHECKS="$(STRICT_CHECKS)" bash scripts/signoff.sh
+signoff: $(BUILD)/final.gds
+	OWN_CHECKS="$(OWN_CHECKS)" bash scripts/signoff.sh
 
 # verification
 model:
@@ -463,171 +457,3 @@ gate-tests: gate-bist gate-bist-fault gate-scan-shift gate-xprop
 
 clean:
 	rm -rf $(BUILD)
-
-# Release 1.2: CFG.STRICT as an ECO on release 1.1's final database. The
-# frozen sources stay as they are; eco/strict.patch changes a copy of the RTL,
-# the reference model, the bench and design.json in $(STRICT_SRC), which is
-# resynthesized for the equivalence check only.
-STRICT_RTL     = $(filter-out $(STRICT_SRC)/rtl/iwb_clock_gate.sv,$(sort $(wildcard $(STRICT_SRC)/rtl/*.sv)))
-
-.PHONY: strict-src strict-synth strict-bench strict-ci strict-tests
-strict-src: $(STRICT_SRC)/design.json
-
-$(STRICT_SRC)/design.json: eco/strict.patch design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)
-	rm -rf $(STRICT_SRC) && mkdir -p $(STRICT_SRC)
-	cp -r rtl tb design.json $(STRICT_SRC)/
-	patch -s -p1 -d $(STRICT_SRC) < eco/strict.patch
-
-strict-synth: $(STRICT)/synth.v
-
-$(STRICT)/synth.v: $(STRICT_SRC)/design.json flow/cells/iwb_clock_gate.v flow/config.mk flow/constraints/flow.sdc
-	rm -rf $(ROOT)/$(STRICT)/orfs
-	$(ORFS) WORK_HOME=$(ROOT)/$(STRICT)/orfs RTL_FILES="$(abspath $(STRICT_RTL))" \
-	  $(ROOT)/$(STRICT)/orfs/results/asap7/punakha_iwb/base/1_2_yosys.v
-	cp $(STRICT)/orfs/results/asap7/punakha_iwb/base/1_2_yosys.v $@
-
-strict-bench: $(STRICT_SRC)/design.json
-	signoff run $(STRICT_CONFIG) --only design,bench -j $(THREADS) --out build/signoff-strict-bench
-
-# CI's run on the patched copy
-strict-ci: $(STRICT_SRC)/design.json
-	signoff run $(STRICT_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-strict-ci
-
-strict-tests: $(STRICT_SRC)/design.json
-	signoff run $(STRICT_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-strict-tests -j $(THREADS)
-
-# The ECO stages, each on the database of the one before and each with its
-# stamp, from release 1.1's final database (after its flavour swaps), which
-# make builds first when it is missing. Timing in the repair stages comes
-# from a SPEF that a process of its own extracts.
-STRICT_SETUP := $(SETUP_INPUTS) flow/scripts/eco_cells.tcl
-STRICT_RUN = mkdir -p $(STRICT)/logs && env BUILD=$(STRICT) $(2) $(OPENROAD) $(1) > $(STRICT)/logs/$(3).log 2>&1; \
-             status=$$?; tail -n 5 $(STRICT)/logs/$(3).log; test $$status -eq 0 && ! grep -E '$(UNMATCHED)' $(STRICT)/logs/$(3).log
-# A route that leaves markers, or whose nets the router's checker then
-# marks, asks for another on the nets that the markers name, up to six
-# sessions in all. The sixth keeps its markers for sign-off to judge.
-STRICT_ROUTE_RUN = in=$(2); rm -f $(STRICT)/logs/$(1)_drc.routed; for attempt in 1 2 3 4 5 6; do \
-                     last=$$(test $$attempt -eq 6 && echo ECO_LAST=1); \
-                     $(call STRICT_RUN,flow/scripts/eco_route.tcl,$$last ECO_IN=$$in ECO_OUT=$(1),route_$(1)_$$attempt) && \
-                     { $(call STRICT_RUN,flow/scripts/eco_check.tcl,$$last ECO_OUT=$(1),check_$(1)_$$attempt) && break; }; \
-                     test -f $(STRICT)/$(1)_again.odb -a $$attempt -lt 6 || exit 1; \
-                     mv $(STRICT)/$(1)_again.odb $(STRICT)/$(1)_again_$$attempt.odb; in=$(1)_again_$$attempt; \
-                   done
-STRICT_EXTRACT = $(call STRICT_RUN,flow/scripts/extract_route.tcl,EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(STRICT)/$(1).spef,extract_$(1))
-# a repair stage's buffers are routed when it asked for it, else its database stands
-STRICT_ROUTE = if [ -f $(STRICT)/$(1).route ]; then $(call STRICT_ROUTE_RUN,$(1),$(1)_placed); \
-               else cp $(STRICT)/$(1)_placed.odb $(STRICT)/$(1).odb; fi
-
-$(STRICT)/edit.inputs: export STAMP_NOTE = $(OPENROAD_VERSION)
-$(STRICT)/edit.inputs: export STAMP_FILES = $(BUILD)/final.inputs $(BUILD)/scan_chains.txt eco/strict_edit.tcl \
-                                             flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl $(STRICT_SETUP)
-$(STRICT)/edit.inputs: $(BUILD)/final.odb FORCE
-	$(STAMP) $(STRICT)/edit.odb
-
-$(STRICT)/edit.odb: $(STRICT)/edit.inputs
-	$(call STRICT_RUN,eco/strict_edit.tcl,ECO_START=$(BUILD)/final.odb,edit)
-	$(call STRICT_ROUTE_RUN,edit,edit_placed)
-	$(call STRICT_EXTRACT,edit)
-	$(BUILT)
-
-$(STRICT)/func.inputs: export STAMP_NOTE = $(OPENROAD_VERSION)
-$(STRICT)/func.inputs: export STAMP_FILES = $(STRICT)/edit.inputs eco/strict_repair.tcl flow/scripts/extract_route.tcl \
-                                             flow/scripts/extraction.tcl $(STRICT_SETUP)
-$(STRICT)/func.inputs: $(STRICT)/edit.odb FORCE
-	$(STAMP) $(STRICT)/func.odb
-
-$(STRICT)/func.odb: $(STRICT)/func.inputs
-	$(call STRICT_RUN,eco/strict_repair.tcl,ECO_MODE=func ECO_IN=edit ECO_OUT=func,func)
-	$(call STRICT_ROUTE,func)
-	$(call STRICT_EXTRACT,func)
-	$(BUILT)
-
-$(STRICT)/shift.inputs: export STAMP_NOTE = $(OPENROAD_VERSION)
-$(STRICT)/shift.inputs: export STAMP_FILES = $(STRICT)/func.inputs
-$(STRICT)/shift.inputs: $(STRICT)/func.odb FORCE
-	$(STAMP) $(STRICT)/shift.odb
-
-$(STRICT)/shift.odb: $(STRICT)/shift.inputs
-	$(call STRICT_RUN,eco/strict_repair.tcl,ECO_MODE=shift ECO_IN=func ECO_OUT=shift,shift)
-	$(call STRICT_ROUTE,shift)
-	$(BUILT)
-
-$(STRICT)/final.inputs: export STAMP_NOTE = $(OPENROAD_VERSION)
-$(STRICT)/final.inputs: export STAMP_FILES = $(STRICT)/shift.inputs eco/strict_final.tcl
-$(STRICT)/final.inputs: $(STRICT)/shift.odb FORCE
-	$(STAMP) $(STRICT)/final.odb
-
-$(STRICT)/final.odb: $(STRICT)/final.inputs
-	$(call STRICT_RUN,eco/strict_final.tcl,,final)
-	$(BUILT)
-
-STRICT_ORFS_OUT := $(STRICT)/orfs/results/asap7/punakha_iwb/base
-$(STRICT)/gds.inputs: export STAMP_NOTE = $(shell klayout -v)
-$(STRICT)/gds.inputs: export STAMP_FILES = $(STRICT)/final.inputs flow/config.mk
-$(STRICT)/gds.inputs: $(STRICT)/final.odb FORCE
-	$(STAMP) $(STRICT)/final.gds
-
-$(STRICT)/final.gds: $(STRICT)/gds.inputs
-	mkdir -p $(STRICT_ORFS_OUT) $(STRICT)/orfs/logs/asap7/punakha_iwb/base
-	cp $(STRICT)/final.def $(STRICT_ORFS_OUT)/6_final.def
-	$(ORFS) WORK_HOME=$(ROOT)/$(STRICT)/orfs do-gds > $(STRICT)/logs/gds.log 2>&1; \
-	  status=$$?; tail -n 5 $(STRICT)/logs/gds.log; test $$status -eq 0
-	cp $(STRICT_ORFS_OUT)/6_final.gds $@
-	$(BUILT)
-
-.PHONY: eco-strict
-eco-strict: $(STRICT)/final.gds
-
-# The own checks again on the ECO database. They name their inputs directly,
-# so that no rule of the frozen flow builds into the ECO's folder.
-STRICT_CHECKS := strict-floorplan strict-vt-share strict-scan strict-scan-shift strict-hold-buffers \
-                 strict-clock-tree strict-xprop strict-gate-bist strict-gate-bist-fault
-.PHONY: $(STRICT_CHECKS) strict-scan-table signoff-strict
-
-strict-floorplan: $(STRICT)/final.odb
-	PLACED=$(STRICT)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
-
-strict-vt-share: $(STRICT)/final.odb
-	PLACED=$(STRICT)/final.odb $(OPENROAD) scripts/vt_share.tcl
-
-strict-scan: $(STRICT)/final.odb
-	PLACED=$(STRICT)/final.odb $(OPENROAD) scripts/check_scan.tcl
-
-strict-scan-shift: $(STRICT)/final.odb
-	bash scripts/scan_shift.sh $(STRICT)/final.v $(STRICT)/scan_chains.txt $(STRICT)/scan-shift
-
-strict-hold-buffers: $(STRICT)/final.odb
-	PLACED=$(STRICT)/final.odb $(OPENROAD) scripts/check_hold_buffers.tcl
-
-strict-clock-tree: $(STRICT)/final.odb
-	mkdir -p $(STRICT)/logs
-	status=0; for corner in SS FF; do \
-	  CORNER=$$corner SPEF_SS=$(STRICT)/final.spef SPEF_FF=$(STRICT)/final.spef PLACED=$(STRICT)/final.odb \
-	    $(OPENROAD) scripts/check_clock_tree.tcl > $(STRICT)/logs/check_clock_tree_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL)|sinks, arrival|spread' $(STRICT)/logs/check_clock_tree_$$corner.log; \
-	done; test $$status -eq 0
-
-strict-xprop: $(STRICT)/final.odb
-	XPROP_OUT=$(STRICT)/xprop bash scripts/xprop.sh $(STRICT)/final.v
-
-strict-gate-bist: $(STRICT)/final.odb
-	$(MAKE) --no-print-directory gate-bist GATE_NETLIST=$(STRICT)/final.v GATE_WORK=$(STRICT)/gate
-
-strict-gate-bist-fault: $(STRICT)/final.odb
-	$(MAKE) --no-print-directory gate-bist-fault GATE_NETLIST=$(STRICT)/final.v GATE_WORK=$(STRICT)/gate
-
-strict-scan-table: $(STRICT)/final.odb
-	$(PYTHON_EXE) scripts/scan_table.py $(STRICT)/scan_chains.txt $(STRICT)/final.v doc/scan_chains_strict.inc
-
-signoff-strict: $(STRICT)/final.gds $(STRICT)/synth.v
-	signoff run $(STRICT_CONFIG) -j $(THREADS) $(RECORD)
-
-# hand-off views of the ECO database, from its sign-off run's parasitics
-.PHONY: views-strict check-views-strict
-STRICT_VIEWS = VIEW_BUILD=$(STRICT) VIEWS=build/views-strict SIGNOFF_OUT=build/signoff/punakha_iwb_strict CONFIG=$(STRICT_CONFIG)
-
-views-strict:
-	$(MAKE) --no-print-directory views $(STRICT_VIEWS)
-
-check-views-strict:
-	$(MAKE) --no-print-directory check-views $(STRICT_VIEWS)

@@ -41,9 +41,6 @@ status=0
 wait "$tests" || status=$?
 count signoff-tests "$status" "$tests_started"
 
-# the STRICT ECO's configuration on the patched copy of the RTL and bench
-step strict-ci make strict-ci THREADS="$threads"
-
 step flow make place THREADS="$threads"
 
 # The early sign-off run (nine timing sessions) and the goals run (bench,

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Whole sign-off of both routed databases, release 1.1's and the STRICT
-# ECO's: for each, the sign-off tool, and beside it the project's own checks
-# one after another, each counted. The tool runs with THREADS threads; the
-# own checks take two more.
+# Whole sign-off of the routed block: the sign-off tool, and beside it the
+# project's own checks one after another, each counted. The tool runs with
+# THREADS threads; the own checks take two more.
 set -u
 
 mkdir -p build/signoff-own
@@ -47,7 +46,6 @@ block() {
 }
 
 block signoff-tool "$OWN_CHECKS"
-block signoff-strict "$STRICT_CHECKS"
 
 echo "$passed passed, $failed failed${missed[*]:+: ${missed[*]}}"
 [ "$failed" -eq 0 ]
