@@ -39,9 +39,20 @@ The figures are from run release-2, the release run of release 1.1: `make signof
 
 Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,design,bench,coverage,mutants` and, on the placed database, `--only lock,design,bench,placement,goals`, so that the die area goal has its figure. On the RTL after the scheduler and TAP changes that followed run signoff-1, the first of these passes with 30 of 30 and 20 of 20 mutants caught and 97.1% of lines and 96.0% of branches covered (runs/mutants.rst).
 
+## Releases
+
+| Release | Commit | Signed off by | How to build |
+|---|---|---|---|
+| 1.0 | 4523557 | run release-1: SIGNOFF FAIL, electrical on one pin (runs/release-1.0.rst) | `git checkout 4523557`, then `make signoff THREADS=12` from an empty build folder |
+| 1.1 | 105c8e7 | run release-2: SIGNOFF PASS, 28 checks, 15 own checks (runs/release-1.1.rst) | `git checkout 105c8e7`, then `make signoff THREADS=12` |
+| 1.2 | d7179e3 (records to c80eb29) | run release-4: SIGNOFF PASS for `punakha_iwb` (28) and `punakha_iwb_strict` (29), 24 own checks (runs/eco-strict.rst) | `git checkout c80eb29`, then `make signoff THREADS=12`, which rebuilds release 1.1 and the `CFG.STRICT` ECO on its final database; `make views-strict` gives the ECO's views |
+| 1.3 | main, in progress | not yet built | `make signoff THREADS=12` on main |
+
+Release 1.3 is a new spin of the base layers at the same clock, outline, pins, macro places and limits. Its sources take release 1.2's change for good: `CFG.STRICT` is part of the RTL, the reference model, the testbench and `design.json` (6ac418b), so the ECO configuration, its patch and its sign-off configuration have left the main line (9c04b38). On the folded sources `signoff run --only lock,design,bench` passes all 12 bench runs, test=strict among them, and `make signoff-tests` covers 97.1% of lines and 96.0% of branches with 30 of 30 mutants caught, 20 of 20 in control logic. The physical work of release 1.3 (fanout bound, layer range for long nets, grid stack columns, clock trunk trial, the flow's own post-route ECO) is recorded in runs/ as it lands, and the targets table below stays release 1.1's until release 1.3 is signed off.
+
 ## Release 1.2: CFG.STRICT as an ECO
 
-Release 1.2 adds one configuration bit, `CFG.STRICT` (bit 11), which makes every line strict whatever `pcie_wr_ro` says (`doc/interface.rst`). It is built as an ECO on release 1.1's final database: the frozen RTL and scripts stay as they are, `eco/strict.patch` changes a copy of the RTL, reference model and bench (`make strict-src`), and `make eco-strict` adds 2 flops, 10 gates and 3 buffers, plus the hold buffers that repair asks for, and routes only the nets that changed. Every other wire is held while they route, copied into obstructions that the detailed router checks against (`runs/eco-strict.rst`). It has its own sign-off configuration, `signoff/punakha_iwb_strict.toml`, with the same limits, a `[frozen]` table and goals on the frozen figures. `make signoff` builds and signs off both configurations.
+Release 1.2 added one configuration bit, `CFG.STRICT` (bit 11), which makes every line strict whatever `pcie_wr_ro` says (`doc/interface.rst`). It was built as an ECO on release 1.1's final database: the frozen RTL and scripts stayed as they were, a patch changed a copy of the RTL, reference model and bench, and the ECO added 2 flops, 10 gates and 3 buffers, plus the hold buffers that repair asked for, and routed only the nets that changed. Every other wire was held while they routed, copied into obstructions that the detailed router checks against (`runs/eco-strict.rst`). It had its own sign-off configuration with the same limits, a `[frozen]` table and goals on the frozen figures, and commit c80eb29's `make signoff` builds and signs off both configurations.
 
 Release 1.2 is signed off. Run release-4 ran `make signoff THREADS=12 RECORD=--record` on a fresh clone of abcd3e1 from an empty build folder: it rebuilt release 1.1, built the ECO on it, and gave SIGNOFF PASS for `punakha_iwb` (28 passed) and for `punakha_iwb_strict` (29 passed, the frozen check among them with its goals), with all 24 own checks passing on the two databases. The clone was brought to d7179e3, which changes only the run record and signoff/pending, before its sign-off. `make views-strict` built the ECO's hand-off views in build/views-strict from that run. Earlier ECO databases failed routing, DRC and electrical because the router did not check corner spacing against held wires kept as special wiring (runs signoff-strict-1 and release-3, in runs/eco-strict.rst).
 
@@ -60,7 +71,7 @@ Release 1.2 is signed off. Run release-4 ran `make signoff THREADS=12 RECORD=--r
 | Frozen: nets rerouted | goal 15,020 | \- | 60 |
 | ECO stage time | minutes | \- | 41 min at 12 threads (route 9.5 min) |
 
-Release 1.1's figures are those of release-2. Run release-4 rebuilt release 1.1 from an empty build folder on a fresh clone of abcd3e1, to a final DEF equal byte for byte to release-2's, and built and signed off the ECO on it (runs/eco-strict.rst). The patched bench's figures come from `make strict-tests` (coverage 97.1% of lines and 96.0% of branches, mutants 30 of 30 and 20 of 20).
+Release 1.1's figures are those of release-2. Run release-4 rebuilt release 1.1 from an empty build folder on a fresh clone of abcd3e1, to a final DEF equal byte for byte to release-2's, and built and signed off the ECO on it (runs/eco-strict.rst). The patched bench's figures came from that commit's `make strict-tests` (coverage 97.1% of lines and 96.0% of branches, mutants 30 of 30 and 20 of 20).
 
 ## RTL freeze
 
@@ -104,7 +115,7 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 
 CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail).
 
-CI also applies `eco/strict.patch` and runs the lock, design and bench checks of release 1.2's configuration on the patched copy (`make strict-ci`). A dry run of `.ci/run` on a clean clone of d7179e3, with an empty HOME and 3 threads beside release-4's ECO, passed 14 of 14 steps in 1,020 s. A dry run of `.ci/run` on a clean clone of 6de20a7, with an empty HOME and 4 threads beside release-3's ECO and sign-off runs, passed 14 of 14 steps in 829 s. A dry run on a clean clone of 1f5b1b2, with an empty HOME and 13 threads (`THREADS=13`) beside `make gap-trace` at one, passed 13 of 13 steps in 546 s; one on 6b440fa at 10 threads took 656 s, and one on 285d69a, at the default 14 threads on the day of run release-1, whose flow stages also ran about half as fast as release-2's, 1,249 s.
+A dry run of `.ci/run` on a clean clone of 9c04b38, the first commit with `CFG.STRICT` in the base sources, with an empty HOME and 3 threads beside five OpenROAD trials, passed 13 of 13 steps in 1,280 s. A dry run on a clean clone of d7179e3, which still ran release 1.2's patched copy (`make strict-ci`), passed 14 of 14 steps in 1,020 s at 3 threads. A dry run of `.ci/run` on a clean clone of 6de20a7, with an empty HOME and 4 threads beside release-3's ECO and sign-off runs, passed 14 of 14 steps in 829 s. A dry run on a clean clone of 1f5b1b2, with an empty HOME and 13 threads (`THREADS=13`) beside `make gap-trace` at one, passed 13 of 13 steps in 546 s; one on 6b440fa at 10 threads took 656 s, and one on 285d69a, at the default 14 threads on the day of run release-1, whose flow stages also ran about half as fast as release-2's, 1,249 s.
 
 | Command | What it does |
 |---|---|
@@ -117,11 +128,7 @@ CI also applies `eco/strict.patch` and runs the lock, design and bench checks of
 | `make gap-trace` | The slack lost between global route and the routed extraction, by endpoint, path, net and wire, on build/pd's grt.odb, route.odb and eco.spef (runs/routing-gap.rst) |
 | `make gate-tests` | The BIST runs, the scan chain trace and shift, and the reset X check on build/pd/final.v, without starting the flow (runs/gate-level.rst) |
 | `make views`, `make check-views` | The hand-off views of the routed block in build/views, and their read-back against the database and the sign-off run (runs/views.rst) |
-| `make signoff` | `make gds` and `make eco-strict`, then for each release the sign-off tool's whole run and the own checks beside it (clock tree, hold buffers, scan rules and shift, SLVT share, floorplan, reset X), each with its planted bad case; `RECORD=--record` renews runs/signoff.csv |
-| `make strict-src`, `make strict-synth` | Release 1.2's patched copy of the RTL and bench in build/eco-strict/src, and its synthesis for the equivalence check |
-| `make strict-tests` | Lock, design, bench, coverage and mutants of release 1.2's configuration on the patched copy |
-| `make eco-strict` | Release 1.2's ECO on release 1.1's final database, to GDS in build/eco-strict (runs/eco-strict.rst) |
-| `make views-strict`, `make check-views-strict` | The hand-off views of the ECO database in build/views-strict, from its sign-off run's parasitics (release-4) |
+| `make signoff` | `make gds`, then the sign-off tool's whole run and the own checks beside it (clock tree, hold buffers, scan rules and shift, SLVT share, floorplan, reset X), each with its planted bad case; `RECORD=--record` renews runs/signoff.csv |
 
 Each stage reruns only when the content of what it reads changes: its scripts, settings, constraints, the RTL, the tool's version, or the stage before it. The sha256 of each is kept in build/pd/STAGE.inputs, so a new checkout that links build/ to a kept build folder resumes where its inputs first differ. `make -n` shows which stages would rerun and why.
 
