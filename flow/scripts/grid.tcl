@@ -5,14 +5,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # bumps and VSS straps under the VSS bumps 25 um along, with eight more of
 # each rail between. Each stack is two cuts wide, which leaves M3 to M7 beside
 # it free for signals. Its cuts stand 114 nm apart because the stack includes
-# V8, whose cuts need 57 nm of space.
+# V8, whose cuts need 57 nm of space. Its M6 pad is put on the nearest M6
+# track (-ongrid), so that it takes that one track and no other.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
   -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset $m9_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch $stack_cut_pitch -ongrid {M6}
 
 # M8 straps lie right over rails of their own net and are narrower than a row,
 # so no stack of the other net has to pass through them. Each VDD strap has
@@ -39,3 +40,55 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
+
+# The kit's one V5 rule for narrow wires (M6_M5) allows M5 of 0.024 um and
+# M6 of 0.032 um only, so pdngen gives each stack a single V5 cut with 11 nm
+# of M6 on every side. That M6, 0.054 um tall, needs 0.072 um of space and
+# so keeps signals off three or four tracks. Each stack's V5 is replaced here
+# by two cuts of the same rule at the stack's pitch, with M6 no taller than
+# the cuts (as in the kit's VIA56), and pdngen's M6 fill around the old cut is
+# removed. That leaves one 0.168 by 0.032 um pad on a track.
+set block [ord::get_db_block]
+set stack_vias {}
+foreach via [$block getVias] {
+  set rule [$via getViaGenerateRule]
+  if {$rule eq "NULL" || [$rule getName] ne "M6_M5"} { continue }
+  set params [$via getViaParams]
+  if {[$params getNumCutRows] != 1 || [$params getNumCutCols] != 1} { continue }
+  $params setNumCutCols 2
+  $params setXCutSpacing [expr {round($stack_cut_pitch * [$block getDbUnitsPerMicron]) - [$params getXCutSize]}]
+  $params setXBottomEnclosure 0
+  $params setYTopEnclosure 0
+  set stack_via [odb::dbVia_create $block [string map {_1_1_ _1_2_} [$via getName]]]
+  $stack_via setViaGenerateRule $rule
+  $stack_via setViaParams $params
+  dict set stack_vias $via $stack_via
+}
+if {[dict size $stack_vias] == 0} { error "no single-cut V5 in the stacks" }
+
+set m6 [[ord::get_db_tech] findLayer M6]
+set sites {}
+set fills {}
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        if {[dict exists $stack_vias [$box getBlockVia]]} {
+          dict set sites [$box getViaXY] [list $wire [$box getBlockVia] [$box getWireShapeType] $box]
+        }
+      } elseif {[$box getTechLayer] eq $m6 && [$box getWireShapeType] eq "DRCFILL"} {
+        lappend fills $box
+      }
+    }
+  }
+}
+foreach site [dict keys $sites] {
+  lassign [dict get $sites $site] wire via type box
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $wire [dict get $stack_vias $via] {*}$site $type
+}
+foreach box $fills {
+  if {[dict exists $sites [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]} {
+    odb::dbSBox_destroy $box
+  }
+}
