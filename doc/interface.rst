@@ -45,7 +45,7 @@ Port                    Dir Description
 ``pcie_wr_be[63:0]``    in  Byte enables of the beat, by payload position.
 ``pcie_wr_rid[15:0]``   in  Requester ID. Read on the ``sop`` beat only.
 ``pcie_wr_ro``          in  Relaxed-ordering attribute. Read on the ``sop`` beat only,
-                            and ignored while ``CFG.STRICT`` is set (release 1.2).
+                            and ignored while ``CFG.STRICT`` is set.
 ======================= === ==========================================================
 
 A beat is transferred at a rising edge of ``clk`` where ``pcie_wr_valid`` and
@@ -166,8 +166,8 @@ Write ordering
 Writes are numbered in the order in which their lines leave the ingress (the
 acceptance order). Each line of a PCIe write is a write of its own. A line's
 ordering attribute is fixed when it leaves the ingress, and is the one that
-``axi_awuser[16]`` shows when the line opens an AXI write. In release 1.2 it is
-strict whenever ``CFG.STRICT`` is set at that moment.
+``axi_awuser[16]`` shows when the line opens an AXI write. It is strict
+whenever ``CFG.STRICT`` is set at that moment.
 
 * **Same line.** Writes to one line reach the AXI port in acceptance order. A
   later write can be merged into the transfer of an earlier one, and where two
@@ -223,7 +223,7 @@ BIST start while a run is in progress                 From AHB: ignored. From th
                                                       issue resumes and the AHB write completes. Lines keep
                                                       arriving and merging meanwhile.
 ``CFG`` write that changes ``STRICT`` in mid-traffic  Lines that left the ingress before the write keep their
-(release 1.2)                                         attribute, and lines accepted after its acknowledge take
+                                                      attribute, and lines accepted after its acknowledge take
                                                       the new setting. A line held in the ingress across the
                                                       write may take either (for example the residue line of
                                                       an unaligned write, waiting there for line queue credit).
@@ -241,7 +241,7 @@ Offset Name            Type Reset      Fields
 ====== =============== ==== ========== =======================================================
 0x000  ``ID``          RO   0x0B0E0100 Block identification.
 0x004  ``CFG``         RW   0x00000030 [3:0] ``AXI_ID``, [7:4] ``AWCACHE``, [10:8] ``AWPROT``,
-                                       [11] ``STRICT`` (release 1.2, reset 0).
+                                       [11] ``STRICT``.
 0x008  ``STATUS``      RO   0          [7:0] entries in use (0 to 128), [8] ``CFG`` write
                                        pending, [9] BIST requested, draining or running,
                                        [10] ingress stopped.
@@ -268,14 +268,17 @@ Counters are 32 bits and wrap. ``BIST_STATUS`` is cleared when a run starts.
 A ``CFG`` write is acknowledged only when the new setting is in force, so a
 read of ``CFG`` always returns the setting in use.
 
-``CFG.STRICT`` exists in release 1.2, which adds it as an ECO, and not in
-release 1.1, where bit 11 reads 0 and writes to it are ignored. While it is
-set, every line is taken as strict whatever ``pcie_wr_ro`` says, so every AXI
-write carries ``axi_awuser[16]`` = 0 and leaves only after every older write.
-The bit is meant for a host or fabric that mishandles reordered writes. A
-receiver may always ignore relaxed ordering, so it can be set or cleared at any
-time. It is read/write, reset to 0 by ``rst_n``, and applied together with the
-rest of ``CFG`` once no issued write is outstanding.
+While ``CFG.STRICT`` is set, every line is taken as strict whatever
+``pcie_wr_ro`` says, so every AXI write carries ``axi_awuser[16]`` = 0 and
+leaves only after every older write. The bit is meant for a host or fabric that
+mishandles reordered writes. A receiver may always ignore relaxed ordering, so
+it can be set or cleared at any time. It is read/write, reset to 0 by
+``rst_n``, and applied together with the rest of ``CFG`` once no issued write
+is outstanding.
+
+Release 1.2 delivered ``CFG.STRICT`` as an ECO on release 1.1 (commit c80eb29,
+``runs/eco-strict.rst``), and it is in the base design from release 1.3 on. In
+release 1.1 bit 11 reads 0 and writes to it are ignored.
 
 Memory BIST
 -----------

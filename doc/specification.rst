@@ -154,7 +154,8 @@ current line, and the bytes that spill over are kept as the residue for the next
 line. Each completed line leaves as a line record with the line address
 ``la[41:0]`` (byte address bits 47:6), 512 data bits, 64 byte-valid bits, the
 requester ID and the relaxed flag. A line whose byte-valid bits are all zero is
-dropped.
+dropped. While ``CFG.STRICT`` is set, the relaxed flag of every line record is
+cleared, as described under Strict mode.
 
 For example, a 96-byte write to address 0x1030 arrives in two beats. The first
 beat fills bytes 48 to 63 of line 0x1000 and bytes 0 to 47 of line 0x1040. The
@@ -559,7 +560,8 @@ release-2 (``runs/release-1.1.rst``), has the same floorplan, grid, RTL and
 clock tree scripts. Its placement adds one buffer on ``test_mode``, and its
 placement and clock tree figures equal signoff-3's, so the figures of those
 stages hold for it too. Where the later stages change a figure, the release
-run's is given beside it.
+run's is given beside it. Both runs are of release 1.1's RTL, which has no
+``CFG.STRICT``.
 
 Floorplan
 ~~~~~~~~~
@@ -1116,28 +1118,24 @@ behind an AW stall, and the cross-set strict merge. Bench run test=same_set
 covers the R4 and R5 way cases, and bench run test=store_full the allocation
 faults with all 128 entries in use.
 
-Release 1.2: ``CFG.STRICT``
----------------------------
+Strict mode
+-----------
 
-Release 1.2 adds one configuration bit, ``CFG.STRICT`` (bit 11), as an ECO on
-release 1.1's routed database. While it is set, the ingress hands every line to
-the lookup as strict, whatever ``pcie_wr_ro`` says, so every line leaves only
-after every older line. A receiver may always ignore relaxed ordering, so the
-bit may be set or cleared at any time. It is the workaround for a host or fabric
-that mishandles reordered writes.
-
-In release 1.2 the RTL, reference model, bench and ``design.json`` changes
-were a patch, which ``make strict-src`` applied to a copy of the sources with a
-sign-off configuration of its own (commit c80eb29). From release 1.3 they are
-part of the sources, and ``signoff/punakha_iwb.toml`` checks them.
+The configuration bit ``CFG.STRICT`` (bit 11) turns relaxed ordering off.
+While it is set, the ingress hands every line to the lookup as strict, whatever
+``pcie_wr_ro`` says, so every line leaves only after every older line. A
+receiver may always ignore relaxed ordering, so the bit may be set or cleared
+at any time. It is the workaround for a host or fabric that mishandles
+reordered writes. Release 1.2 delivered the bit as an ECO on release 1.1's
+routed database (commit c80eb29, ``runs/eco-strict.rst``), and it is part of
+the base sources from release 1.3 on.
 
 ================= =================================================================
-Module            Change
+Module            Logic
 ================= =================================================================
-``iwb_ahb_regs``  ``req_wdata_q`` and ``cfg_q`` widen from 11 to 12 bits. ``CFG``
-                  reads back bit 11 and resets to 0x030 with it clear. The bit is
-                  taken at ``cfg_apply`` with the other fields, and ``rst_n``
-                  clears it.
+``iwb_ahb_regs``  ``req_wdata_q`` and ``cfg_q`` are 12 bits wide. ``CFG`` reads
+                  back bit 11 and resets to 0x030 with it clear. The bit is taken
+                  at ``cfg_apply`` with the other fields, and ``rst_n`` clears it.
 ``iwb_ingress``   ``line_ro = beat_ro_q && !cfg_strict``.
 ``punakha_iwb``   ``cfg_strict`` (``cfg_q[11]``) runs from the registers to the
                   ingress.
@@ -1159,9 +1157,10 @@ stalled. Take a one-beat write of 64 bytes to 0x1020, accepted with the last
 credit while a full set stalls the queue. Its first line, 0x1000, leaves with
 that credit, and the 32 bytes for line 0x1040 wait. If a ``CFG`` write changes
 ``STRICT`` in the meantime, line 0x1040 takes the new setting although its
-write was accepted before the ``CFG`` write began. The interface therefore lets a line held in the
-ingress across a ``CFG`` write take either attribute. Lines that left before the
-write keep theirs, and lines accepted after its acknowledge take the new one.
+write was accepted before the ``CFG`` write began. The interface therefore lets
+a line held in the ingress across a ``CFG`` write take either attribute. Lines
+that left before the write keep theirs, and lines accepted after its
+acknowledge take the new one.
 
 Testbench
 ~~~~~~~~~
@@ -1212,12 +1211,12 @@ at 1 to 4 cycles, applied although its transfer was cut off at 5 to 10 and at
 Results
 ~~~~~~~
 
-``signoff run signoff/punakha_iwb.toml --only lock,design,bench`` passes
-all twelve runs, which take about 3 s together. The ``STRICT`` workload sends
-the same lines as test=workload. Each strict line opens an epoch of its own,
-and an entry counts the epoch before it as drained when only the entry in the
-grant register is left there, so strict lines to different lines still leave
-one a cycle.
+On the sources at commit 9c04b38, ``signoff run signoff/punakha_iwb.toml
+--only lock,design,bench`` passes all twelve runs, test=strict among them,
+which take about 3 s together. The ``STRICT`` workload sends the same lines as
+test=workload. Each strict line opens an epoch of its own, and an entry counts
+the epoch before it as drained when only the entry in the grant register is
+left there, so strict lines to different lines still leave one a cycle.
 
 =============================== ============== ================ ===============
 Workload                        Run            Ingress (GB/s)   Egress (GB/s)
@@ -1226,15 +1225,13 @@ Default setting                 test=workload  54.42            54.42
 ``STRICT`` set                  test=strict    54.42            54.42
 =============================== ============== ================ ===============
 
-``make signoff-tests`` runs coverage and mutants. The default draw has no
-survivor. A second draw (``--seed 2``) leaves the five mutants 27, 93, 103,
-104 and 106, which survive on release 1.1 too and change
-nothing at the ports and registers (``runs/mutants.rst``). Neither draw put a
-mutant in the new logic, so we also ran test=strict on copies of the RTL with
-the ingress ignoring ``STRICT``, bit 11 missing from the ``CFG`` read,
-``cfg_q[11]`` without its reset, and ``axi_awuser[16]`` cleared at issue
-instead of at the ingress. The run failed on each. The frozen configuration's
-bench still passes. The patched bench has not been run on a netlist here.
+``make signoff-tests`` on the same sources gives the coverage and the default
+draw of mutants below, with no survivor. The ``--seed 2`` row comes from
+release 1.2's ``make strict-tests`` at commit c80eb29, which ran on a patched
+copy of the sources whose RTL and bench files are the same as those at
+9c04b38. That draw leaves the five mutants 27, 93, 103, 104 and 106, which
+survive on release 1.1 too and change nothing at the ports and registers
+(``runs/mutants.rst``).
 
 ================================ ==================== ========================
 Check                            Figure               Limit
@@ -1245,12 +1242,20 @@ Mutants, default draw            30 of 30, 20 of 20   26 of 30, 14 of 20
 Mutants, ``--seed 2``            29 of 30, 16 of 20   26 of 30, 14 of 20
 ================================ ==================== ========================
 
+At c80eb29 neither draw put a mutant in the logic of ``STRICT``, so we also
+ran test=strict there on copies of the RTL with the ingress ignoring
+``STRICT``, bit 11 missing from the ``CFG`` read, ``cfg_q[11]`` without its
+reset, and ``axi_awuser[16]`` cleared at issue instead of at the ingress. The
+run failed on each. The twelve runs also passed at gate level on release 1.2's
+ECO database in run signoff-strict-1 (``runs/eco-strict.rst``). Release 1.3 has
+no netlist yet, so the bench has not been run on one for it.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The Murphi models need no change. In both, the attribute of every write is a
-free choice made when the write enters the line queue, which is the point where
-the RTL fixes ``line_ro``. In ``iwb_messages.m`` the rule "accept write" is a
+The Murphi models cover ``STRICT`` without a rule of their own. In both, the
+attribute of every write is a free choice made when the write enters the line
+queue, which is the point where the RTL fixes ``line_ro``. In ``iwb_messages.m`` the rule "accept write" is a
 ruleset over the line and ``s: boolean``, its guard does not read ``s``, and
 the only writes of the flag are ``line_queue[queue_count].strict := s`` there
 and ``entries[e].strict := w.strict`` when the write lands. In
@@ -1260,8 +1265,4 @@ flag is again written only into the new queue slot and into the entry that the
 write lands in. Replay and the queue shift copy the whole record. Every
 sequence of attributes is therefore explored, including all strict and a change
 at any write, so ``STRICT`` adds no behaviour that the models do not already
-check. The residue line and configuration hold stay outside the models, as
-before.
-
-The physical ECO, its placement, routing and timing, is recorded in
-``runs/eco-strict.rst``.
+check. The residue line and configuration hold stay outside the models.
