@@ -18,3 +18,14 @@ set clock_macro_cell BUFx12f_ASAP7_75t_L
 # into parts no longer than clock_part_length (um)
 set clock_leaf_span 50
 set clock_part_length 25
+
+# Own clk trunk ahead of the tree builder (flow/scripts/clock_trunk.tcl); 0
+# leaves the whole tree to the builder. The trunk line runs east and west at
+# clock_trunk_y (um), with clock_trunk_levels binary levels below its centre.
+set clock_trunk 1
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_trunk_y 41.7
+set clock_trunk_levels 2
+# first guess of one delay cell ahead of a tap or clock gate (ps), measured
+# again in the branch lift
+set clock_trunk_branch_cell 25

@@ -1,6 +1,7 @@
-# Clock tree: clk, hclk and tck trees, register files on leaves of their own,
-# leaves balanced, hclk and tck delayed to clk's insertion, then setup and
-# hold repair at the slow and fast corners
+# Clock tree: our own clk trunk, the builder's trees below it and for hclk and
+# tck, register files on leaves of their own, branches and leaves balanced,
+# hclk and tck delayed to clk's insertion, then setup and hold repair at the
+# slow and fast corners
 source flow/scripts/setup.tcl
 source flow/cts_settings.tcl
 load_stage place
@@ -21,9 +22,16 @@ foreach inst [macros] {
 }
 
 repair_clock_inverters
+set dbu [$block getDbUnitsPerMicron]
+set clock_nets {}
+if {$clock_trunk} {
+  source flow/scripts/clock_trunk.tcl
+  set clock_nets [build_clock_trunk]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
+  {*}[expr {[llength $clock_nets] ? [list -clk_nets [join $clock_nets]] : {}}]
 
 proc pin_location {iterm} {
   set box [$iterm getBBox]
@@ -82,7 +90,6 @@ foreach inst [$block getInsts] {
   lappend registers [list [$inst getName] [$driver getInst] {*}[pin_location $clock_pin]]
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set macro_leaves {}
 foreach inst [macros] {
   set pins {}
@@ -295,6 +302,62 @@ set_propagated_clock [all_clocks]
 set delay_count 0
 set leaf_inputs {}
 estimate_parasitics -placement
+
+# Branch lift. Under a trunk of our own, the leaves of one tap or one clock
+# gate come out early or late together, so a chain ahead of the tap or gate
+# moves them all for a few cells. Each branch is lifted until its latest
+# leaf is within one cell of the tree's latest, and the leaf balance below
+# then works within the branches. The first round puts one cell on each
+# branch that is two cells short, and measures it.
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [list [$inst getName] [$inst findITerm CLK]] }
+    if {[string match clktap_* [$inst getName]]} { return [list [$inst getName] [$inst findITerm A]] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+if {$clock_trunk} {
+  set branch_cell $clock_trunk_branch_cell
+  for {set round 0} {$round < 3} {incr round} {
+    sta::worst_slack_cmd max
+    set branch_latest {}
+    set target 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+      set time [clock_arrival $pin clk]
+      if {$time eq ""} continue
+      set target [expr {max($target, $time)}]
+      set branch [branch_of [sta::sta_to_db_pin $pin]]
+      if {$branch eq ""} continue
+      lassign $branch name input
+      dict set leaf_inputs $name $input
+      if {![dict exists $branch_latest $name] || $time > [dict get $branch_latest $name]} { dict set branch_latest $name $time }
+    }
+    set first $delay_count
+    set cells 0
+    dict for {name time} $branch_latest {
+      set count [expr {$round ? int(($target - $time) / $branch_cell) : ($target - $time >= 2 * $branch_cell)}]
+      if {$count} { delay_ahead $name $count; incr cells $count }
+    }
+    puts [format "clk branch lift round %d: %d branches, latest leaf %.1f ps, %d cells" $round [dict size $branch_latest] $target $cells]
+    estimate_parasitics -placement
+    if {$round == 0 && $cells} {
+      sta::worst_slack_cmd max
+      set total 0.0
+      for {set i $first} {$i < $delay_count} {incr i} {
+        set total [expr {$total + [clock_arrival [sta::find_pin clkdelay_$i/Y] clk] - [clock_arrival [sta::find_pin clkdelay_$i/A] clk]}]
+      }
+      set branch_cell [expr {$total / ($delay_count - $first)}]
+      puts [format "clk branch lift: one cell ahead of a branch is %.1f ps" $branch_cell]
+    }
+  }
+}
+
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
   set latest {}
   dict for {leaf times} [clock_leaves clk] {
