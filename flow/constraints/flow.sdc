@@ -35,3 +35,10 @@ set_max_delay 5425 -from [get_ports scan_en]
 # Scan chain ports as outside shift mode. A chain that starts in the hclk or
 # tck domain is bounded by the crossing limits.
 source flow/constraints/scan_ports.tcl
+
+# Fanout bound for placement and repair. Repair buffers of up to 111 loads
+# were routed as combs on M2 and M3 and lost their slack after routing
+# (runs/routing-gap.rst), so every data net over 32 loads is split into a
+# tree by location. Clock nets are left to the tree builder. Sign-off's mode
+# constraints carry no such bound.
+set_max_fanout 32 [current_design]
