@@ -3,6 +3,125 @@ source flow/scripts/setup.tcl
 load_stage cts_shift 1
 source flow/scripts/layer_rc.tcl
 
+# OpenROAD 26Q2 gives global routing one layer range for signal nets and one
+# for clock trunks, and none for a single net. So the chosen nets are routed
+# again under the narrower signal range. The router reroutes only nets whose
+# pins changed, so one pin of each is unhooked for a first pass and hooked
+# back for a second. Their guides then hold the range for the detailed
+# router, with M1 to M3 only at the pins.
+proc route_upper_nets {name} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set wire_layers {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= 2 && $level <= [[$tech findLayer $::max_routing_layer] getRoutingLevel]} {
+      lappend wire_layers [$layer getName] [$layer getNumber]
+    }
+  }
+
+  # long nets, by routed length
+  set chosen {}
+  set long 0
+  foreach net [$block getNets] {
+    if {![routed_signal $net]} continue
+    set lengths [grt::route_layer_lengths $net]
+    set length 0
+    foreach {layer number} $wire_layers { incr length [lindex $lengths $number] }
+    if {$length >= $::upper_net_length * $dbu} {
+      dict set chosen $net 1
+      incr long
+    }
+  }
+
+  # nets of paths near failing
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::upper_net_slack]
+  set on_paths {}
+  set unread 0
+  foreach path $paths {
+    if {[catch {get_property $path points} points]} {
+      incr unread
+      continue
+    }
+    foreach point $points {
+      if {[catch {get_property $point pin} pin]} {
+        incr unread
+        continue
+      }
+      foreach sta_net [get_nets -quiet -of_objects $pin] {
+        set net [sta::sta_to_db_net $sta_net]
+        if {$net eq "NULL" || ![routed_signal $net]} continue
+        dict set on_paths $net 1
+        dict set chosen $net 1
+      }
+    }
+  }
+
+  # unhook one pin a net, never on a dont-touch net or cell
+  set held {}
+  set skipped 0
+  dict for {net flag} $chosen {
+    set pick ""
+    if {![$net isDoNotTouch]} {
+      set driver [$net getFirstOutput]
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isDoNotTouch]} continue
+        if {$pick eq "" || $pick eq $driver} { set pick $iterm }
+      }
+    }
+    if {$pick eq ""} {
+      incr skipped
+      dict unset chosen $net
+    } else {
+      lappend held $pick $net
+    }
+  }
+  puts "upper nets ($name): [dict size $chosen], $long of $::upper_net_length um or more,\
+    [dict size $on_paths] on [llength $paths] paths under $::upper_net_slack ps ($unread points unread),\
+    $skipped dont-touch left out"
+  report_upper_nets [dict keys $chosen] $wire_layers "before"
+
+  set_routing_layers -signal $::upper_net_layers
+  global_route -start_incremental
+  foreach {iterm net} $held { $iterm disconnect }
+  global_route -end_incremental -resistance_aware -allow_congestion
+  global_route -start_incremental
+  foreach {iterm net} $held { $iterm connect $net }
+  global_route -end_incremental -resistance_aware -allow_congestion -verbose \
+    -congestion_report_file $::build/logs/congestion_$name.rpt
+  set_routing_layers -signal ${::min_routing_layer}-${::max_routing_layer}
+
+  # Pins hooked back leave the parasitics estimator with stale nets, and
+  # repair_design then stops on EST-0104. A full estimate clears them.
+  estimate_parasitics -placement
+
+  report_upper_nets [dict keys $chosen] $wire_layers "after"
+}
+
+# Asked for a net that it did not route, route_layer_lengths crashes
+proc routed_signal {net} {
+  expr {[$net getSigType] eq "SIGNAL" && [$net getITermCount] + [$net getBTermCount] >= 2
+        && [llength [$net getGuides]] > 0}
+}
+
+proc report_upper_nets {nets wire_layers when} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set totals [dict create]
+  foreach net $nets {
+    set lengths [grt::route_layer_lengths $net]
+    foreach {layer number} $wire_layers { dict incr totals $layer [lindex $lengths $number] }
+  }
+  set line "upper nets $when (um):"
+  set sum 0
+  dict for {layer length} $totals {
+    append line [format " %s %.0f" $layer [expr {double($length) / $dbu}]]
+    incr sum $length
+  }
+  puts [format "%s, total %.0f" $line [expr {double($sum) / $dbu}]]
+}
+
 set_dont_use $dont_use_cells
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
 set_global_routing_layer_adjustment ${min_routing_layer}-${max_routing_layer} $routing_adjustment
@@ -21,6 +140,14 @@ global_route -congestion_iterations 50 -resistance_aware -congestion_report_file
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+if {$upper_net_layers ne ""} {
+  route_upper_nets first
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -fields {slew cap fanout}
+}
 
 # repair, then route what repair and legalization moved
 # Slew here reads low. On run signoff-3's databases the 100 pins over the
@@ -45,6 +172,13 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $build/logs/congestion_repair_timing.rpt
+
+# Repair replaced or moved some of the chosen nets, and the router gave their
+# successors the full range, so the query runs again on the repaired netlist.
+if {$upper_net_layers ne ""} {
+  estimate_parasitics -global_routing
+  route_upper_nets final
+}
 
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
