@@ -158,12 +158,42 @@ out clean there after 26 of its 50 congestion iterations. The bound adds
 453 signal nets and 1.0% of wire (963,679 um against 954,545 um), and the
 placement's own overflow estimate reads 27% higher.
 
+To read the timing anyway, run grt-9 took ``cts_shift.odb`` through a copy
+of ``grt.tcl`` whose three ``global_route`` calls add ``-allow_congestion``,
+and nothing else. The flow does not use that copy. Its first route gave the
+same 8 edges over, and the stage's timing before repair read far worse than
+release-2's:
+
+=========================================== =============== ===============
+Figure                                      release-2       grt-9
+=========================================== =============== ===============
+Edges over after the first route            0               8
+Total wire                                  954,545 um      963,679 um
+Setup / hold before repair                  -46.6 / +0.7 ps -214.7 / -43.5
+                                                            ps
+=========================================== =============== ===============
+
+The worst paths before repair were not reported, so it is not known whether
+the loss sits on nets detoured around the overflow, on the clock nets (hold
+moved by 44 ps too), or on the bounded trees. The stage's ``repair_design``
+then ran for over 30 minutes on 3 threads without finishing, and the run was
+stopped there. So grt-9 gives no WNS after repair and no guide lengths by
+layer.
+
+So the bound does what it was meant to do up to the clock tree, at less
+buffer area, but on release 1.1's floorplan it cannot be adopted alone. The
+flow stops at global route, one track short at x = 85 um. A second
+placement with the bound, or the band's capacity taken up together with the
+layer range for long nets, would show whether the overflow belongs to the
+bound. Only a routed run can show whether the gap closes.
+
 What was not checked
 --------------------
 
 - The bound was not taken through a passing global route, detailed route or
   routed extraction, so whether it closes any of the gap between global
-  route and routing is not known. That was the reason for the bound.
+  route and routing is not known, although that gap is why the bound was
+  added.
 - Hold at FF and timing in the bist and shift modes were read only as far as
   the stages repair them. Sign-off was not run.
 - One placement of each kind. Neither the tree's delay cells nor the
@@ -173,5 +203,11 @@ What was not checked
   times cannot be set against cts-7's (14 min 36 s) or grt-8's (38 min to
   the overflow).
 - CI's placement effort (``PLACE_EFFORT=ci``), where only ``repair_design``
-  applies the bound, was not run. ``make check-scan`` was not run on the
-  bounded placement.
+  applies the bound, was not run.
+- The scan rules of ``scripts/check_scan.tcl`` pass on place-10's database
+  (16 chains, longest hop 24.46 um, every SE on ``scan_en``). The clock tree
+  checks were not run on cts-7.
+- For release-2's global route the M2 and M3 share of the guides was read
+  (``fanout_report.py`` on its ``grt.odb``): 50% for nets of up to 8 loads,
+  and 76% to 79% for every band above 16 loads. The same figure for the
+  bound is missing, since grt-9 did not finish.
