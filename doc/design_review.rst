@@ -247,3 +247,78 @@ review.
      - minor
      - The bound covers the nets inside the new nets' route boxes.
      - frozen goals
+
+Release 1.3 base spin
+---------------------
+
+The plan for release 1.3, a new spin of the base layers that takes back the
+setup margin lost between global route and the routed extraction, was
+reviewed in the same way. Findings G1 to G5 come from that review. Where the
+covering run has not been made yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Long nets forced onto M5 to M7 keep only M6 for east-west runs, since
+       M5 and M7 are vertical. The 256 byte lanes of data 0 to 3 cross the
+       157 um between the third and fourth data macros twice, so at least 512
+       long nets would share one layer with the macro stacks, the grid's pads
+       and the clock trunk. Global routing did not converge with a quarter of
+       M4 to M7 held back.
+     - serious
+     - The range is M4 to M7, which still keeps the nets off M2 and M3, and it
+       is tried through global route before the flow adopts it.
+     - global-route trials layer-range-1 to layer-range-4, with overflow and
+       congestion map (``runs/layer-range.rst``); routed correlation by
+       endpoint with ``make gap-trace`` on run spin-1 (``runs/spin.rst``)
+   * - G2
+     - The 320 ps insertion aim rested on the delay cells. Without them the
+       latest register still arrives near 378 ps, and removing the padding
+       brings back 98 ps of raw skew. The clocks take only about 2 ps of the
+       routing gap, so a shorter tree gives back only OCV.
+     - serious
+     - An own trunk is tried at the clock tree stage first, and adopted only
+       if it brings the latest leaf earlier with fewer delay cells at a skew
+       within 45 ps. The trial's figures set the insertion aim.
+     - clock tree trials trunk-1 to trunk-3 (``runs/clock-trunk.rst``);
+       ``make check-clock-tree`` on the release database, not yet run
+   * - G3
+     - A setup repair aiming higher swaps the hold and port buffers of
+       ``scan_in[0]`` to SLVT (run grt60-1: shift hold -15.1 ps at SS while
+       the flow's hold read +3.3 ps). An ECO that runs func and then shift once
+       can end with shift hold failing, or with a shift hold fix that takes
+       back func setup.
+     - serious
+     - The scan ports' hold and port buffers are found by query and kept out
+       of every setup repair, and the post-route ECO ends with a func check
+       after the shift and bist sessions.
+     - ``make eco-check-bad`` (the closing check fails on a routed database
+       under 0 ps); sign-off shift hold at SS and FF and func setup after the
+       ECO on the release run, not yet run
+   * - G4
+     - A list of net names from release 1.1 names nothing once the folded RTL
+       is synthesized again, and a list from this spin needs a routed run
+       before the global route that it steers, so a clean build would route
+       twice.
+     - minor
+     - Nets are chosen by query in the global-route stage, by length and
+       slack. Only per-layer figures carry from one run to the next.
+     - ``route_upper_nets`` in ``flow/scripts/grt.tcl`` selects by query;
+       ``make signoff`` from an empty build folder routing once, on the
+       release run, not yet run
+   * - G5
+     - The BIST controller near x = 177 um drives the wrapper muxes at the
+       first and last data macros, 145 to 163 um away, timed only with BIST
+       active. Neither a func nor a shift ECO session sees those paths fall
+       under the +10 ps aim, and a func buffer on a shared net can slow them
+       unseen.
+     - minor
+     - The post-route ECO has a bist setup session.
+     - sign-off setup at SS in bist on the release run, not yet run
