@@ -104,7 +104,7 @@ Known weaknesses:
 - The gate-level BIST runs (`make gate-tests`) use one random start and the two BIST tests only, and the reset X check runs the kit's flops without the delay that keeps them from racing (runs/gate-level.rst).
 - The register files have a typical Liberty view only, so their timing at SS and FF and their power are estimates.
 - An input under case analysis in the flow's SDC is never buffered or repaired by the stock commands. Only `test_mode` is, and it now has its own buffer (release-2: 117.5 ps at its load, on the flow's timer with the tool's SS parasitics), but a new such input needs the same.
-- Each supply stack has one cut on V5, although the grid script asks for stacks two cuts wide; the IR analysis includes it.
+- Up to release 1.2 each supply stack had one cut on V5 and an M6 pad that kept three or four M6 tracks from crossing each column. From release 1.3 the pads sit on one M6 track with two V5 cuts (runs/grid-columns.rst). The new via's M6 has no enclosure across the track, as in the kit's own VIA56; the kit's deck ran on one window of it only, and the full GDS is judged by the release run.
 - The `tck` root delay chain ended 11.8 ps short of `clk`'s mean arrival in signoff-3's run, against a 6 ps tolerance, and the stage does not report a miss of its tolerance.
 - The tree builder puts its own double-spacing rule on 24 root nets without the scripts asking for it, and about 3 mm of clock wire lies on M2 although clock routing is set to M3 to M7.
 - The floorplan log reports 3,140 end cells (`TAP-0004`), while the database holds 4,100: release-2's floorplan.odb has 2,050 row pieces with an end cell at each end, and 1,114 tap cells. Why the tapcell command's message counts fewer was not traced.
