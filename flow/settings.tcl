@@ -60,11 +60,14 @@ set min_clock_layer M3
 set routing_adjustment 0.25
 set routing_adjustment_m2 0.4
 
-# Layer range for long nets and the nets of near-failing paths, chosen at
-# global route. Left empty (off): in run layer-range-2 it cost 82 ps of setup
-# (runs/layer-range.rst). From 80 um an M2 or M3 net has about 17 ps of
-# Elmore delay of its own, against 8 on M6, and paths under 60 ps at global
-# route lost 57 ps on average to routing in run release-2.
+# Layer range for long nets, chosen at global route by routed length.
+# Left empty (off): on release 1.3's placement (run layer-range-3) it ended
+# the stage 0.2 ps under the run without it, and its gain can only show after
+# detailed routing (runs/layer-range.rst). From 80 um an M2 or M3 net has
+# about 17 ps of Elmore delay of its own, against 8 on M6. An empty slack
+# bound leaves out the nets of near-failing paths, which in run layer-range-2
+# were short and doubled their wire when rerouted.
 set upper_net_layers ""
 set upper_net_length 80
-set upper_net_slack 60
+set upper_net_slack ""
+set upper_net_resistance_aware 1

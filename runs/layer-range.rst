@@ -194,3 +194,158 @@ The step stays in the stage but is off (``upper_net_layers`` empty in
 more, 2,720 nets here), since the nets of the failing paths were mostly on
 M6 already and short. It would query once, before ``repair_design``, so that
 repair sees every rerouted net.
+
+Release 1.3 placement
+---------------------
+
+We ran the step again on release 1.3's own placement and clock tree
+(``cts_shift.odb`` of run spin-1), with the changes that the first trial
+pointed to. Nets are now chosen by routed length alone (80 um or more, with
+``upper_net_slack`` empty), and the query runs once, after the first global
+route and before ``repair_design``, so that every repair sees the rerouted
+nets. The second query after ``repair_timing`` is gone. A new setting,
+``upper_net_resistance_aware``, decides whether the narrow pass uses
+resistance-aware layer assignment. The stage also reports TNS after the
+first route and after the narrow pass.
+
+Two runs were made, both with ``upper_net_layers`` set to ``M4-M7``:
+
+- layer-range-3 keeps ``-resistance_aware`` in the narrow pass, as in
+  layer-range-2;
+- layer-range-4 leaves it out of the narrow pass only. In layer-range-2 the
+  resistance-aware assignment had halved the chosen nets' M4 and filled M6
+  to 66%, and the range is meant to keep M4, so this run tests whether the
+  plain assignment puts the long nets back on M4.
+
+The reference is the stage of run spin-1 itself, with the step off, on the
+same database. All three first routes are the same (823,164 vias,
+908,025 um, WNS -27.83 ps), so the first-route TNS of the trials holds for
+spin-1 too. Each trial ran as ``BUILD=/var/cache/trial-grt2/layer-range-N
+openroad -exit -no_init -threads T flow/scripts/grt.tcl`` under
+``/usr/bin/time -v``. The two ran side by side, layer-range-3 on 2 threads
+and layer-range-4 on 1, while spin-1 ran on 8. No detailed route was run.
+
+================================ ================ ================= =================
+Figure                           spin-1           layer-range-3     layer-range-4
+================================ ================ ================= =================
+Narrow pass assignment           \-               resistance-aware  plain
+Nets chosen (80 um or more)      \-               2,249             2,249
+Their wire before / after (um)   \-               266,377 / 254,103 266,377 / 267,417
+Total wire after the pass (um)   908,025 (first)  898,964           920,621
+Overflow, first route            0                0                 0
+Overflow, narrow pass            \-               0                 0
+Congestion report, later routes  none             none              none
+WNS / TNS / hold, first route    -27.83 / -94.93  same              same
+                                 / +1.06 ps
+WNS / TNS / hold, narrow pass    \-               -41.34 / -202.20  -69.77 / -670.31
+                                                  / +1.06 ps        / +1.06 ps
+``repair_design``                1,024 buffers    838 buffers in    1,034 buffers in
+                                 in 492 nets, 62  380 nets, 50      498 nets, 63
+                                 resized          resized           resized
+``repair_timing`` setup          485 endpoints,   411 endpoints,    548 endpoints,
+                                 20 buffers, 267  24 buffers, 204   41 buffers, 296
+                                 resized (221 Vt) resized (167 Vt)  resized (237 Vt)
+Hold buffers                     110              115               110
+WNS / TNS at the end             +40.10 / 0 ps    **+39.89 / 0 ps** +40.00 / 0 ps
+Hold at the end                  +9.79 ps         +10.02 ps         +7.89 ps
+Design area                      15,393 um2       15,354 um2        15,399 um2
+Whole stage                      28 min, 8        48 min 11 s, 2    57 min 38 s, 1
+                                 threads          threads           thread
+Peak memory                      not recorded     4.63 GB           4.63 GB
+================================ ================ ================= =================
+
+The chosen nets' wire by layer, in um (``upper nets before`` and
+``after``):
+
+==================== ====== ====== ====== ====== ======= ======
+Pass                 M2     M3     M4     M5     M6      M7
+==================== ====== ====== ====== ====== ======= ======
+first route          22,089 34,936 86,011 31,433 83,575  8,331
+layer-range-3        5,862  99     34,015 6,698  151,457 55,973
+layer-range-4        11,829 5,689  92,888 60,316 87,301  9,394
+==================== ====== ====== ====== ====== ======= ======
+
+The router's usage by layer (``GRT-0096``), first route and narrow pass::
+
+  Layer   Resource   first route   layer-range-3   layer-range-4
+  M2        467372      54.25%        48.16%          50.40%
+  M3        817835      43.57%        36.10%          37.30%
+  M4        716353      45.08%        32.36%          46.77%
+  M5        709933      15.35%         9.22%          22.49%
+  M6        565254      37.79%        58.86%          38.95%
+  M7        549740       4.73%        19.94%           5.07%
+
+With the resistance-aware assignment the chosen nets went up to M6 and M7
+again, as in layer-range-2. Their M4 fell from 86,011 to 34,015 um, and the
+block's M6 rose to 59% of the router's capacity. Without it they kept their M4 and
+M6, and the wire that left M2 and M3 went to M4 and M5 (M5 nearly doubled).
+So the plain assignment does what the range was meant to do for M4. It did
+not pay in timing. The narrow pass of layer-range-4 took WNS to -69.8 ps and
+TNS to -670 ps, against -41.3 and -202 ps with the resistance-aware
+assignment. The block's wire grew by 12,596 um in that pass, of which the
+chosen nets account for only 1,040 um. We did not trace where the rest went.
+The 5,689 um left on M3 in layer-range-4, against 99 um in layer-range-3,
+was not traced either.
+
+The picture is made as in layer-range-2 (``scripts/guide_map.py`` with the
+three ``route.guide`` files, which now draws one difference panel for each
+file after the first). From the top: M4 of spin-1, layer-range-3 and
+layer-range-4, then layer-range-3 minus spin-1 and layer-range-4 minus
+spin-1, then the same five panels for M6.
+
+.. image:: images/layer-range-4.png
+   :width: 100%
+
+Against the plain track count, layer-range-3 doubled the M6 edges over
+(193 to 398, now spread from x = 0 to 300 um) and took M4 from 46 to 189,
+most of them at x = 100 to 200 um, although its M4 wire fell.
+Layer-range-4 stayed close to spin-1 (M4 52, M6 216). The peak stayed at 13
+nets an edge on M4 and 10 on M6 in all three. The router found no overflow
+in the narrow passes, and the incremental routes after repair wrote no
+congestion report file, which the router writes only when overflow is left.
+
+Timing at the end
+-----------------
+
+Both trials reached the 40 ps margin of ``repair_timing``, so the end WNS
+cannot tell them apart from spin-1. Layer-range-3 read 0.21 ps under it. It
+got there with 186 fewer buffers from ``repair_design``, 74 fewer endpoints
+to repair, 54 fewer Vt swaps and 39 um2 less area. ``repair_design`` found
+413 slew violations against 526 in spin-1, which we take to be the lower
+resistance of the long nets on M6 and M7. Layer-range-4 needed more setup
+repair than spin-1 (548 endpoints, 41 buffers) and ended with hold at
++7.89 ps, under the 10 ps margin that the stage repairs to.
+
+The worst 20 setup endpoints of each ``grt.odb`` were timed again with the
+stage's parasitics (the reads agree with the stage: +40.10, +39.89 and
++40.00 ps), and the nets on their paths were checked against the chosen
+list (``logs/upper_nets_first.txt``, the same 2,249 nets in both trials,
+and the list that spin-1 would have given from the same first route). In
+spin-1, 26 of the 264 nets on these paths are on that list, in
+layer-range-3 23 of 266 (on 18 of the 20 paths) and in layer-range-4 26 of
+209. They are few distinct nets (7, 15 and 13), most of them shared by
+several ``axi_wdata`` output paths or by the scheduler's grant paths. The
+other nine in ten nets of these paths were under 80 um after the first
+route or were made later by repair, so the length query does not reach
+them.
+
+What these runs did not check
+-----------------------------
+
+- No detailed route. The range is meant to close the gap between global
+  route and the routed extraction, which only a routed run can show.
+- Only setup at SS and the stage's own hold were read.
+- Spin-1 and the trials ran on different thread counts, so run times are
+  not like for like.
+- The picture is a count of guides, not the router's capacity.
+
+Outcome
+-------
+
+The step stays off (``upper_net_layers`` empty). Its settings now hold
+layer-range-3's choice (length alone, resistance-aware narrow pass), since
+it ended the stage within 0.21 ps of spin-1 with less repair, while the
+plain assignment kept M4 but cost more than it gave. Adopting the range
+needs a routed run of layer-range-3 against spin-1's routed extraction,
+endpoint by endpoint, and a look at whether the detailed router can use
+M6 at the 59% that the narrow pass leaves.

@@ -5,8 +5,8 @@ usage: guide_map.py PNG LAYERS GUIDES [GUIDES ...]
 Each panel is one layer of one guide file, top to bottom in the order given
 (layers outer, files inner). Each gcell shows the nets that cross its east edge
 (M2, M4, M6) or its north edge (M3, M5, M7), against the layer's tracks in a
-gcell. With two files, a third panel a layer shows the second
-minus the first, in tracks: red where the second uses more.
+gcell. With two files or more, each layer then gets one panel for every later
+file, that file minus the first, in tracks: red where the later file uses more.
 """
 import struct
 import sys
@@ -73,8 +73,8 @@ for layer in layers:
         panels.append(paint(values / tracks, usage_edges, usage_colours))
         print(f"{path} {layer}: {values.sum() * gcell / 1000:.0f} um, peak {values.max():.0f} nets "
               f"across an edge of {tracks:.1f} tracks, {(values > tracks).sum()} edges over")
-    if len(maps) == 2:
-        panels.append(paint(maps[1] - maps[0], change_edges, change_colours))
+    for values in maps[1:]:
+        panels.append(paint(values - maps[0], change_edges, change_colours))
 
 # panels one above the other, a grey rule between them
 width = max(panel.shape[1] for panel in panels)

@@ -36,8 +36,11 @@ proc route_upper_nets {name} {
   }
 
   # nets of paths near failing
-  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $::upper_net_slack]
+  set paths {}
+  if {$::upper_net_slack ne ""} {
+    set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::upper_net_slack]
+  }
   set on_paths {}
   set unread 0
   foreach path $paths {
@@ -82,14 +85,22 @@ proc route_upper_nets {name} {
     [dict size $on_paths] on [llength $paths] paths under $::upper_net_slack ps ($unread points unread),\
     $skipped dont-touch left out"
   report_upper_nets [dict keys $chosen] $wire_layers "before"
+  set list [open $::build/logs/upper_nets_$name.txt w]
+  foreach net [dict keys $chosen] { puts $list [$net getName] }
+  close $list
 
+  # Resistance-aware assignment sends the chosen nets to M6 and M7 and halves
+  # their M4. Without it they keep M4, but the pass took WNS to -69.8 ps
+  # against -41.3 with it and the stage needed more repair (runs layer-range-3
+  # and -4), so it stays on unless the setting turns it off.
+  set assignment [expr {$::upper_net_resistance_aware ? "-resistance_aware" : ""}]
   set_routing_layers -signal $::upper_net_layers
   global_route -start_incremental
   foreach {iterm net} $held { $iterm disconnect }
-  global_route -end_incremental -resistance_aware -allow_congestion
+  global_route -end_incremental {*}$assignment -allow_congestion
   global_route -start_incremental
   foreach {iterm net} $held { $iterm connect $net }
-  global_route -end_incremental -resistance_aware -allow_congestion -verbose \
+  global_route -end_incremental {*}$assignment -allow_congestion -verbose \
     -congestion_report_file $::build/logs/congestion_$name.rpt
   set_routing_layers -signal ${::min_routing_layer}-${::max_routing_layer}
 
@@ -138,12 +149,14 @@ pin_access
 global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $build/logs/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+report_tns
 report_worst_slack -max
 report_worst_slack -min
 
 if {$upper_net_layers ne ""} {
   route_upper_nets first
   estimate_parasitics -global_routing
+  report_tns
   report_worst_slack -max
   report_worst_slack -min
   report_checks -path_delay max -fields {slew cap fanout}
@@ -172,13 +185,6 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $build/logs/congestion_repair_timing.rpt
-
-# Repair replaced or moved some of the chosen nets, and the router gave their
-# successors the full range, so the query runs again on the repaired netlist.
-if {$upper_net_layers ne ""} {
-  estimate_parasitics -global_routing
-  route_upper_nets final
-}
 
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
