@@ -67,21 +67,70 @@ inputs_pdn := flow/scripts/grid.tcl
 inputs_place := flow/scripts/stitch.tcl
 inputs_cts := flow/scripts/restitch.tcl flow/cts_settings.tcl
 inputs_grt := flow/scripts/layer_rc.tcl
+inputs_eco_func := flow/scripts/extraction.tcl flow/scripts/extract_route.tcl flow/scripts/eco_cells.tcl \
+                   flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl
+inputs_eco_shift := $(inputs_eco_func)
+inputs_eco_bist := $(inputs_eco_func)
 inputs_eco := flow/scripts/extraction.tcl flow/scripts/extract_route.tcl
 inputs_final := flow/scripts/extraction.tcl
 
+# The post-route ECO: a repair session in each mode (flow/scripts/eco.tcl),
+# then the func check after the last change (eco_timing.tcl), which fails
+# the stage under 0 ps. Each session is timed from a SPEF of its starting
+# database that a process of its own extracts, since an extraction in the
+# session would drop the router's patches. The nets that a session changed
+# are routed with every other wire held, and the router's checker then looks
+# at them with every net regular; its markers send their nets to another
+# route, up to six sessions in all, and the sixth keeps its markers.
+ECO_RUN = env $(2) $(OPENROAD) flow/scripts/$(1).tcl > $(BUILD)/logs/$(3).log 2>&1; status=$$?; \
+          tail -n 5 $(BUILD)/logs/$(3).log; test $$status -eq 0 && ! grep -E '$(UNMATCHED)' $(BUILD)/logs/$(3).log
+ECO_EXTRACT = $(call ECO_RUN,extract_route,EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(BUILD)/$(1).spef,extract_$(1))
+# A route session runs under a memory limit, so that one that outgrows it
+# fails the stage rather than the other runs on the machine.
+ECO_ROUTE_MEMORY ?= 30
+ECO_ROUTE = ulimit -v $$(($(ECO_ROUTE_MEMORY) * 1048576)); rm -f $(BUILD)/logs/$(1)_drc.routed; in=$(1)_placed; \
+            for attempt in 1 2 3 4 5 6; do \
+              last=$$(test $$attempt -eq 6 && echo ECO_LAST=1); \
+              $(call ECO_RUN,eco_route,$$last ECO_IN=$$in ECO_OUT=$(1),$(1)_route_$$attempt) && \
+              { $(call ECO_RUN,eco_check,$$last ECO_OUT=$(1),$(1)_check_$$attempt) && break; }; \
+              test -f $(BUILD)/$(1)_again.odb -a $$attempt -lt 6 || exit 1; \
+              mv $(BUILD)/$(1)_again.odb $(BUILD)/$(1)_again_$$attempt.odb; in=$(1)_again_$$attempt; \
+            done
+define ECO_SESSION
+mkdir -p $(BUILD)/logs
+$(call ECO_EXTRACT,$(2))
+$(call ECO_RUN,eco,ECO_MODE=$(1:eco_%=%) ECO_IN=$(2) ECO_OUT=$(1),$(1))
+if [ -f $(BUILD)/$(1).route ]; then $(call ECO_ROUTE,$(1)); else cp $(BUILD)/$(1)_placed.odb $(BUILD)/$(1).odb; fi
+endef
+define ECO_CHECK
+mkdir -p $(BUILD)/logs
+$(call ECO_EXTRACT,$(2))
+$(call ECO_RUN,eco_timing,ECO_MODE=func ECO_IN=$(2),eco)
+cp $(BUILD)/$(2).odb $(BUILD)/eco.odb
+endef
+$(foreach mode,func shift bist,$(eval script_eco_$(mode) := eco)$(eval recipe_eco_$(mode) := ECO_SESSION))
+script_eco := eco_timing
+recipe_eco := ECO_CHECK
+.PHONY: eco_func eco_shift eco_bist eco-check-bad
+
+# the func check must fail on the routed database before any repair
+eco-check-bad: $(BUILD)/eco_func.odb
+	$(call ECO_RUN,eco_timing,ECO_MODE=func ECO_IN=route,eco_check_bad); test $$? -ne 0
+	grep -E '^eco: func timing under 0 after the last change' $(BUILD)/logs/eco_check_bad.log
+
 # the OpenROAD stages in order, each from the database of the one before
-STAGES := floorplan pdn scan place cts cts_shift grt route eco final
+STAGES := floorplan pdn scan place cts cts_shift grt route eco_func eco_shift eco_bist eco final
 
 output = $(if $(filter synth,$(1)),$(BUILD)/synth.v,$(if $(filter gds,$(1)),$(BUILD)/final.gds,$(BUILD)/$(1).odb))
 
 define openroad_stage
 $(BUILD)/$(1).inputs: export STAMP_NOTE = $$(OPENROAD_VERSION)
-$(BUILD)/$(1).inputs: export STAMP_FILES = $(BUILD)/$(2).inputs flow/scripts/$(1).tcl $$(SETUP_INPUTS) $$(inputs_$(1))
+$(BUILD)/$(1).inputs: export STAMP_FILES = $(BUILD)/$(2).inputs flow/scripts/$(or $(script_$(1)),$(1)).tcl $$(SETUP_INPUTS) \
+                                           $$(inputs_$(1))
 $(BUILD)/$(1).inputs: $(call output,$(2)) FORCE
 	$$(STAMP) $(BUILD)/$(1).odb
 $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
-	$$(call STAGE,$(1))
+	$$(call $(or $(recipe_$(1)),STAGE),$(1),$(2))
 	$$(BUILT)
 $(1): $(BUILD)/$(1).odb
 endef
@@ -324,31 +373,31 @@ ci:
 
 # Slack lost between global route and the routed extraction, endpoint by
 # endpoint and wire by wire (runs/routing-gap.rst), on the global-route
-# database, the routed one and the ECO stage's extraction of it. Like the
-# views, it names no stage's output as a prerequisite, so that make never
-# reruns a stage for it.
+# database, the routed one and the first ECO session's extraction of it.
+# Like the views, it names no stage's output as a prerequisite, so that make
+# never reruns a stage for it.
 GAP := $(dir $(BUILD))gap-trace
 GAP_RUN = env BUILD=$(BUILD) $(2) $(OPENROAD) scripts/gap_trace.tcl > $(GAP)/$(1).log 2>&1 || { tail -20 $(GAP)/$(1).log; exit 1; }
 
 .PHONY: gap-trace
 gap-trace:
-	test -f $(BUILD)/grt.odb -a -f $(BUILD)/route.odb -a -f $(BUILD)/eco.spef
+	test -f $(BUILD)/grt.odb -a -f $(BUILD)/route.odb -a -f $(BUILD)/route.spef
 	rm -rf $(GAP) && mkdir -p $(GAP)
 	$(call GAP_RUN,grt,GAP_STAGE=grt GAP_SLACK=120 GAP_OUT=$(GAP)/grt.json GAP_SPEF_OUT=$(GAP)/grt.spef) & \
-	$(call GAP_RUN,route,GAP_STAGE=route GAP_SPEF=$(BUILD)/eco.spef GAP_SLACK=60 GAP_OUT=$(GAP)/route.json); \
+	$(call GAP_RUN,route,GAP_STAGE=route GAP_SPEF=$(BUILD)/route.spef GAP_SLACK=60 GAP_OUT=$(GAP)/route.json); \
 	wait $$! || exit 1
 	test -s $(GAP)/grt.json -a -s $(GAP)/grt_slow.spef
 	python3 scripts/gap_trace.py ends $(GAP)/grt.json $(GAP)/route.json 0 > $(GAP)/ends.txt
 	cat $(GAP)/ends.txt
 	python3 scripts/gap_trace.py through $(GAP)/route.json 0 > $(GAP)/through.txt
 	$(call GAP_RUN,grt_through,GAP_STAGE=grt GAP_THROUGH=$(GAP)/through.txt GAP_OUT=$(GAP)/grt_through.json) & \
-	$(call GAP_RUN,route_through,GAP_STAGE=route GAP_SPEF=$(BUILD)/eco.spef GAP_THROUGH=$(GAP)/through.txt GAP_OUT=$(GAP)/route_through.json); \
+	$(call GAP_RUN,route_through,GAP_STAGE=route GAP_SPEF=$(BUILD)/route.spef GAP_THROUGH=$(GAP)/through.txt GAP_OUT=$(GAP)/route_through.json); \
 	wait $$! || exit 1
 	python3 scripts/gap_trace.py paths $(GAP)/grt_through.json $(GAP)/route_through.json > $(GAP)/paths.txt
 	cat $(GAP)/paths.txt
-	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(BUILD)/eco.spef $$(sed -n 's/^nets: //p' $(GAP)/paths.txt) > $(GAP)/nets.txt
+	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(BUILD)/route.spef $$(sed -n 's/^nets: //p' $(GAP)/paths.txt) > $(GAP)/nets.txt
 	cat $(GAP)/nets.txt
-	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(BUILD)/eco.spef $$(sed -n 's/^path nets: //p' $(GAP)/paths.txt) > $(GAP)/path_nets.txt
+	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(BUILD)/route.spef $$(sed -n 's/^path nets: //p' $(GAP)/paths.txt) > $(GAP)/path_nets.txt
 	tail -n 2 $(GAP)/path_nets.txt
 	DB=$(BUILD)/route.odb NETS="$$(sed -n 's/^nets: //p' $(GAP)/paths.txt)" $(OPENROAD) -python scripts/net_wires.py \
 	  > $(GAP)/wires.log 2>&1 || { tail -5 $(GAP)/wires.log; exit 1; }

@@ -1,123 +1,258 @@
-# ECO on the routed database by threshold-voltage swap alone. The R, L and SL
-# flavours of a cell share one layout but for the implant, so a swap leaves
-# every wire in place and needs no routing.
+# Post-route repair in one timing mode, timed from a separate extraction of
+# the routed database: setup by sizing, pin swaps and a few Vt swaps, hold by
+# buffers. The cells that it adds or resizes get their nets routed again.
 source flow/scripts/setup.tcl
-load_stage route 1
+source flow/scripts/eco_cells.tcl
+set mode $::env(ECO_MODE)
+read_db $build/$::env(ECO_IN).odb
+set clock_tree_built 1
+read_sdc flow/constraints/$mode.sdc
+source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Extraction reorders the wires in memory and drops the router's M2 patches
-# (the end caps at stacked vias), and this session saves the database. So the
-# routed database is extracted by a process of its own and read back here.
-exec env EXTRACT_STAGE=route EXTRACT_SPEF=$build/eco.spef \
-  openroad -exit -no_init -threads $::env(THREADS) flow/scripts/extract_route.tcl \
-  > $build/logs/eco_extract.log 2>@ stderr
-read_spef -corner slow $build/eco.spef
-read_spef -corner fast $build/eco.spef
+# The placement estimate goes in first and the extraction over it, so that
+# repair keeps the extraction on every net and estimates only those that it
+# changes. Repair also reports each change to the global router, which
+# crashed on the first resize until it was started here.
+estimate_parasitics -placement
+read_spef -corner slow $build/$::env(ECO_IN).spef
+read_spef -corner fast $build/$::env(ECO_IN).spef
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
+global_route -start_incremental
+est::set_parasitics_src placement
 
-set eco_setup_margin 3
+# sizing to sign-off's aim, swaps to a margin above it for the nets that
+# repair only estimates
+set eco_setup_aim 10
+set eco_setup_margin 15
 set eco_hold_margin 3
-set eco_rounds 80
+set steps [dict get {func {setup hold} shift {hold} bist {setup hold}} $mode]
+set swap_budget [dict get {func 30 shift 0 bist 10} $mode]
 
-# the flavour beside a cell's, one step faster (1) or slower (-1), or ""
-proc flavour_step {master step} {
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} { return "" }
-  set order {R L SL}
-  set index [expr {[lsearch $order $vt] + $step}]
-  if {$index < 0 || $index >= [llength $order]} { return "" }
-  set name $base[lindex $order $index]
-  if {![llength [get_lib_cells -quiet */$name]]} { return "" }
-  return $name
+proc slack_summary {label} {
+  puts [format "%s in %s: setup %.2f ps, tns %.1f ps, hold %.2f ps" $label $::mode \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
+slack_summary "before repair"
 
-# Cells of a path that a swap may touch, with their output pins: logic and
-# registers, never the clock tree, its gates or the macros
-proc swappable {path} {
+# every cell's master, place and pins, to find what repair changed
+proc cell_record {} {
+  set record {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+    }
+    dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+  }
+  return $record
+}
+set before [cell_record]
+
+# Cells between the scan ports and the first register on either side: the
+# port buffers and the hold buffers that grt and cts put on the shift paths.
+# A setup repair that made the hold buffers behind scan_in[0] SLVT once failed
+# shift hold by 15 ps at SS, so setup repair must not touch them or their nets.
+proc scan_port_cells {} {
+  set block [ord::get_db_block]
+  set stops {}
+  foreach cell [all_registers -cells] { dict set stops [[sta::sta_to_db_inst $cell] getName] 1 }
   set cells {}
-  foreach pin [$path pins] {
-    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match clk* [$inst getName]] || [string match ICG* [$master getName]] || [$master isBlock]} continue
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
-    lappend cells [list $inst $pin]
-  }
-  return $cells
-}
-
-proc swap {inst master} {
-  replace_cell [$inst getName] $master
-  incr ::swapped
-}
-
-puts "before the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# Hold: on each failing path, a cell with setup slack to spare goes one
-# flavour slower. The cells of every path are listed before any setup slack
-# is asked for, since that search frees the hold paths found (a crash in
-# Path::vertex otherwise).
-set swapped 0
-for {set round 0} {$round < $eco_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $eco_hold_margin]
-  if {![llength $ends]} break
-  set candidates [lmap end $ends {swappable [$end path]}]
-  set before $swapped
-  set chosen {}
-  foreach cells $candidates {
-    foreach cell $cells {
-      lassign $cell inst pin
-      if {[dict exists $chosen $inst]} break
-      set slower [flavour_step [[$inst getMaster] getName] -1]
-      if {$slower eq ""} continue
-      set spare [get_property $pin slack_max]
-      if {$spare eq "" || $spare < 60} continue
-      dict set chosen $inst $slower
-      break
+  set nets {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet] [$bterm getIoType]
     }
   }
-  dict for {inst master} $chosen { swap $inst $master }
-  puts [format "hold round %d: %d paths under the margin, %d swaps" $round [llength $ends] [expr {$swapped - $before}]]
-  if {$swapped == $before} break
-}
-
-# Setup: on each failing path, the first three cells from its start that
-# can go one flavour faster do, a round at a time
-for {set round 0} {$round < $eco_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $eco_setup_margin]
-  if {![llength $ends]} break
-  set before $swapped
-  set chosen {}
-  foreach end $ends {
-    set picked 0
-    foreach cell [swappable [$end path]] {
-      set inst [lindex $cell 0]
-      if {[dict exists $chosen $inst]} continue
-      set faster [flavour_step [[$inst getMaster] getName] 1]
-      if {$faster eq ""} continue
-      dict set chosen $inst $faster
-      if {[incr picked] == 3} break
+  while {[llength $queue]} {
+    set queue [lassign $queue net direction]
+    if {[dict exists $nets [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      if {[dict exists $stops [$inst getName]] || [[$inst getMaster] isBlock] ||
+          [string match ICG* [[$inst getMaster] getName]] || [dict exists $cells [$inst getName]]} continue
+      dict set cells [$inst getName] $inst
+      foreach next [$inst getITerms] {
+        if {[$next getNet] eq "NULL"} continue
+        if {$direction eq "INPUT" ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend queue [$next getNet] $direction
+        }
+      }
     }
   }
-  # the paths found point into the timing graph, which a swap rebuilds
-  dict for {inst master} $chosen { swap $inst $master }
-  puts [format "setup round %d: %d paths under the margin, %d swaps" $round [llength $ends] [expr {$swapped - $before}]]
-  if {$swapped == $before} break
+  return [list [dict values $cells] [dict values $nets]]
 }
 
-puts "ECO: $swapped flavour swaps"
+proc protect {items flag} {
+  foreach item [join $items] { $item setDoNotTouch $flag }
+}
 
-save_stage eco
+# Vt base and flavour of a master
+proc vt_split {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} { return [list $base $vt] }
+  return [list $master ""]
+}
 
-# Hold after the swaps is reported by the final stage, in a session of its
-# own, since a hold search here can crash the timer (see above)
-puts "after the ECO"
-report_tns
-report_wns
-report_worst_slack -max
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}
+# One flavour step faster on the cells of the paths still under the margin,
+# the cell of the largest delay on each path first, up to the budget. Cells
+# that cannot be touched are skipped.
+proc budget_swaps {margin budget} {
+  set swapped 0
+  while {$swapped < $budget} {
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
+    if {![llength $ends]} break
+    # the paths found are freed by the next timing query, so their pins are taken first
+    set paths [lmap end $ends {[$end path] pins}]
+    set chosen {}
+    foreach pins $paths {
+      set best ""
+      set best_delay -1
+      set previous ""
+      foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set fall [get_property $pin arrival_max_fall]
+        if {$fall ne "" && ($arrival eq "" || $fall > $arrival)} { set arrival $fall }
+        if {$arrival eq ""} continue
+        if {![$pin is_top_level_port] && [sta::pin_direction $pin] eq "output" && $previous ne ""} {
+          set iterm [sta::sta_to_db_pin $pin]
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          set faster [eco_flavour_step [$master getName] 1]
+          if {$faster ne "" && ![$inst isDoNotTouch] && ![dict exists $chosen $inst] &&
+              ![string match clk* [$inst getName]] && ![string match ICG* [$master getName]] &&
+              [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK" &&
+              $arrival - $previous > $best_delay} {
+            set best $inst
+            set best_master $faster
+            set best_delay [expr {$arrival - $previous}]
+          }
+        }
+        set previous $arrival
+      }
+      if {$best ne ""} { dict set chosen $best $best_master }
+      if {$swapped + [dict size $chosen] >= $budget} break
+    }
+    if {![dict size $chosen]} break
+    dict for {inst master} $chosen {
+      replace_cell [$inst getName] $master
+      incr swapped
+    }
+    puts [format "swap round: %d endpoints under %.1f ps, %d swaps" [llength $ends] $margin [dict size $chosen]]
+  }
+  return $swapped
+}
+
+# Setup: sizing of the worst paths in each cell's own flavour to the aim,
+# then flavour swaps within the budget to the margin. Every resized cell has
+# its nets routed again, so sizing stops at the aim and leaves the endpoints
+# behind the worst to the swaps; pin swaps are left out for the same reason.
+# Repair's buffer, clone and split moves build their trees from global
+# routes, which a routed database has not kept (RSZ-0074 on a placement net
+# of 64 loads), so setup gets no buffers.
+if {"setup" in $steps} {
+  lassign [scan_port_cells] protected_cells protected_nets
+  puts "setup repair leaves [llength $protected_cells] cells and [llength $protected_nets] nets of the scan ports"
+  protect [list $protected_cells $protected_nets] 1
+  set_opt_config -keep_sizing_vt true
+  repair_timing -setup -setup_margin $eco_setup_aim -repair_tns 0 -sequence sizeup -skip_vt_swap -skip_crit_vt_swap -verbose
+  slack_summary "after sizing"
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin && $swap_budget > 0} {
+    budget_swaps $eco_setup_margin $swap_budget
+    slack_summary "after swaps"
+  }
+  protect [list $protected_cells $protected_nets] 0
+}
+
+if {"hold" in $steps} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
+  slack_summary "after hold repair"
+}
+
+# What changed: flavour swaps keep the layout, so their wires stand. Any other
+# new master, a new cell, or a pin on another net reroutes the cell's nets.
+set added {}
+set resized {}
+set swaps 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+  }
+  if {![dict exists $before $name]} {
+    lappend added $inst
+    foreach {pin net} $pins { dict set touched $net 1 }
+    continue
+  }
+  lassign [dict get $before $name] old_master location old_pins
+  if {$master ne $old_master} {
+    if {[lindex [vt_split $master] 0] eq [lindex [vt_split $old_master] 0]} {
+      incr swaps
+    } else {
+      lappend resized $inst
+      foreach {pin net} $pins { dict set touched $net 1 }
+    }
+  }
+  if {$pins ne $old_pins} {
+    foreach {pin net} [concat $pins $old_pins] { dict set touched $net 1 }
+  }
+  dict unset before $name
+}
+# cells that repair took out (buffers removed) leave their nets changed
+dict for {name item} $before {
+  foreach {pin net} [lindex $item 2] { dict set touched $net 1 }
+}
+puts "repair in $mode: [llength $added] cells added, [llength $resized] resized, $swaps flavour swaps, [dict size $before] removed"
+
+# New and resized cells are legalized with every other cell locked, so that
+# nothing else moves
+if {[llength $added] + [llength $resized]} {
+  set free {}
+  foreach inst [concat $added $resized] { dict set free $inst 1 }
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $free $inst]} continue
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM}} {
+      dict set statuses $inst $status
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst status} $statuses { $inst setPlacementStatus $status }
+  check_placement -verbose
+  foreach inst [dict keys $free] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+  }
+}
+
+# the nets to route again
+set ::eco_added [concat $added $resized]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { eco_touch $net }
+}
+puts "repair in $mode: [llength $::eco_touched] nets to route"
+slack_summary "after repair, changed nets estimated"
+
+file delete $build/$::env(ECO_OUT).route
+if {[llength $::eco_touched]} {
+  eco_prepare_route
+  set marker [open $build/$::env(ECO_OUT).route w]
+  puts $marker [lmap net $::eco_touched {$net getName}]
+  close $marker
+}
+write_db $build/$::env(ECO_OUT)_placed.odb

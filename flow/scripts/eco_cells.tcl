@@ -203,10 +203,27 @@ proc eco_prepare_route {} {
   }
 }
 
-# A wire on M1, V1 or M2 that runs through the place of a new cell ran over
-# fill, and now shorts the cell or blocks its pins. Its net is routed again.
+# A wire on M1 or V1 that runs through the place of a new cell ran over
+# fill or a free site, and now shorts the cell or blocks its pins. Its net is routed again.
+# M2 counts only over cells that draw M2 themselves (the flops, latches and
+# clock gates of the kit), since routed M2 runs over every row.
+proc eco_draws_m2 {master} {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} { return 1 }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} { return 1 }
+  }
+  return 0
+}
+
 proc eco_clear_new_cells {} {
   set boxes [lmap inst $::eco_added {$inst getBBox}]
+  set m2_boxes [lmap inst $::eco_added {expr {[eco_draws_m2 [$inst getMaster]] ? [$inst getBBox] : ""}}]
   set paths [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set item [odb::new_dbWirePathShape]
@@ -222,7 +239,15 @@ proc eco_clear_new_cells {} {
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
-        } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+        } elseif {[[$shape getTechLayer] getName] eq "M2"} {
+          foreach box $m2_boxes {
+            if {$box ne "" && [$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+              set hit 1
+              break
+            }
+          }
+          continue
+        } elseif {[[$shape getTechLayer] getName] ne "M1"} {
           continue
         }
         foreach box $boxes {
