@@ -122,6 +122,7 @@ eco-trial-1  558          2       stopped by a 25 GB limit at 2.7 min (25.0 GB)
 eco-trial-2  334          4       stopped by the 30 GB limit at 10% of the first pass
 eco-trial-2  100 of 334   4       the same
 eco-trial-2  30 of 334    4       the same, 43 s into the first pass
+eco-trial-2  334, filled  4       the same, with fill placed in every free site first
 ============ ============ ======= ==================================================
 
 The batches of 100 and 30 nets, west to east with the rest made special for
@@ -164,9 +165,10 @@ What is open
 
 * The route of a repair's nets. The next step is to find what sets the
   router's memory on this database, against release 1.2's edit database.
-  The held obstructions (4.4 million), the block's empty sites (release 1.2
-  routed on a filled database) and the session's incremental global router
-  are the candidates.
+  Fill in the free sites made no difference (above). The state that the
+  repair session leaves in the database (its incremental global router,
+  the 106 nets that lost their wires) is the next candidate, since release
+  1.2's edit database holds as many obstructions (4.5 million) and routes.
 * Setup at +10 ps. Sizing to the aim alone left +0.03 ps on the estimate,
   and the 30 swaps, one on each of the 30 worst endpoints, gained 1.2 ps.
   Sizing to +15 ps over every endpoint reached +6.7 ps with 49 cells, at
