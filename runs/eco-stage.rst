@@ -130,8 +130,7 @@ the session, came from a batch option that was tried in ``eco_route.tcl``
 and not kept, since the peak did not follow the number of nets. Release
 1.2's edit database (52 nets, ``edit_placed.odb`` of run release-4) routed
 by the same script at 4 threads reads 13.3 GB at 30% of the first pass and
-21.4 GB at 50%, and its own run at 12 threads peaked at 26.3 GB, so the
-15 GB figure held for release 1.2's smaller sessions only. The kill in
+21.4 GB at 50%, and its own run at 12 threads peaked at 26.3 GB. The kill in
 eco-trial-1 took no other process on the machine. Every route session now
 runs under ``ulimit -v`` (``ECO_ROUTE_MEMORY``, 30 GB by default), so that a
 session that outgrows it fails the stage on its own.
