@@ -80,22 +80,36 @@ inputs_final := flow/scripts/extraction.tcl
 # database that a process of its own extracts, since an extraction in the
 # session would drop the router's patches. The nets that a session changed
 # are routed with every other wire held, and the router's checker then looks
-# at them with every net regular; its markers send their nets to another
-# route, up to six sessions in all, and the sixth keeps its markers.
+# at them with every net regular.
 ECO_RUN = env $(2) $(OPENROAD) flow/scripts/$(1).tcl > $(BUILD)/logs/$(3).log 2>&1; status=$$?; \
           tail -n 5 $(BUILD)/logs/$(3).log; test $$status -eq 0 && ! grep -E '$(UNMATCHED)' $(BUILD)/logs/$(3).log
 ECO_EXTRACT = $(call ECO_RUN,extract_route,EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(BUILD)/$(1).spef,extract_$(1))
 # A route session runs under a memory limit, so that one that outgrows it
-# fails the stage rather than the other runs on the machine.
-ECO_ROUTE_MEMORY ?= 30
-ECO_ROUTE = ulimit -v $$(($(ECO_ROUTE_MEMORY) * 1048576)); rm -f $(BUILD)/logs/$(1)_drc.routed; in=$(1)_placed; \
-            for attempt in 1 2 3 4 5 6; do \
-              last=$$(test $$attempt -eq 6 && echo ECO_LAST=1); \
-              $(call ECO_RUN,eco_route,$$last ECO_IN=$$in ECO_OUT=$(1),$(1)_route_$$attempt) && \
-              { $(call ECO_RUN,eco_check,$$last ECO_OUT=$(1),$(1)_check_$$attempt) && break; }; \
-              test -f $(BUILD)/$(1)_again.odb -a $$attempt -lt 6 || exit 1; \
-              mv $(BUILD)/$(1)_again.odb $(BUILD)/$(1)_again_$$attempt.odb; in=$(1)_again_$$attempt; \
-            done
+# fails rather than the other runs on the machine, and routes the changed
+# nets west to east up to a budget of the router's first-pass workers
+# (ECO_ROUTE_BUDGET, 0 for all, see eco_defer_nets), leaving the rest to
+# the next session. A session that fails is run again on half the budget
+# (on 120 workers after a failure with no budget).
+# A check that finds markers sends their nets to the next session too, up to
+# six such rounds, and the sixth keeps its markers. ECO_ROUTE_WAIT runs
+# before each session (a wait for free memory, for example).
+ECO_ROUTE_MEMORY ?= 18
+ECO_ROUTE_BUDGET ?= 0
+ECO_ROUTE_WAIT ?= true
+ECO_ROUTE = ulimit -v $$(($(ECO_ROUTE_MEMORY) * 1048576)); rm -f $(BUILD)/logs/$(1)_drc.routed $(BUILD)/logs/$(1)_drc.more; \
+            in=$(1)_placed; rounds=1; budget=$(ECO_ROUTE_BUDGET); \
+            for session in $$(seq 1 40); do \
+              last=$$(test $$rounds -eq 6 && echo ECO_LAST=1); $(ECO_ROUTE_WAIT); \
+              if ! ( $(call ECO_RUN,eco_route,$$last ECO_IN=$$in ECO_OUT=$(1) ECO_ROUTE_BUDGET=$$budget,$(1)_route_$$session) ); then \
+                budget=$$(( budget == 0 ? 120 : budget / 2 )); test $$budget -ge 25 || exit 1; continue; \
+              fi; \
+              if $(call ECO_RUN,eco_check,$$last ECO_OUT=$(1),$(1)_check_$$session); then \
+                test -f $(BUILD)/logs/$(1)_drc.more || break; \
+                mv $(BUILD)/$(1).odb $(BUILD)/$(1)_part_$$session.odb; in=$(1)_part_$$session; continue; \
+              fi; \
+              test -f $(BUILD)/$(1)_again.odb -a $$rounds -lt 6 || exit 1; rounds=$$((rounds + 1)); \
+              mv $(BUILD)/$(1)_again.odb $(BUILD)/$(1)_again_$$session.odb; in=$(1)_again_$$session; \
+            done; test ! -f $(BUILD)/logs/$(1)_drc.more
 define ECO_SESSION
 mkdir -p $(BUILD)/logs
 $(call ECO_EXTRACT,$(2))

@@ -9,9 +9,11 @@ that the repair changed. It is four stamped stages between ``route`` and
 ========= ================================= =====================================================
 Stage     Session                           What it does
 ========= ================================= =====================================================
-eco_func  ``flow/scripts/eco.tcl``, func    setup by sizing and up to 30 Vt swaps, hold by buffers
+eco_func  ``flow/scripts/eco.tcl``, func    setup by sizing and buffers, then up to 30 Vt swaps
+                                            down the worst path; hold by buffers
 eco_shift ``flow/scripts/eco.tcl``, shift   hold by buffers
-eco_bist  ``flow/scripts/eco.tcl``, bist    setup by sizing and up to 10 Vt swaps, hold by buffers
+eco_bist  ``flow/scripts/eco.tcl``, bist    setup as in func with up to 10 Vt swaps, hold by
+                                            buffers
 eco       ``flow/scripts/eco_timing.tcl``   func setup at SS and hold at SS and FF; under 0 ps
                                             fails the stage
 ========= ================================= =====================================================
@@ -21,14 +23,13 @@ its own (``extract_route.tcl``), because an extraction inside the session
 drops the router's M2 patches. The repair session reads its mode's SDC and
 that SPEF at both corners, so every net it does not change keeps its
 extracted parasitics, and the nets it changes get the placement estimate.
-Flavour swaps keep the layout, so their wires stay. Every added or resized
-cell, and every cell whose pins moved to another net, has all of its nets
-routed again by release 1.2's scripts (``eco_cells.tcl``, ``eco_route.tcl``,
-``eco_check.tcl``), with every other wire held as obstructions and the
-router's checker run after each route session. New and resized cells are
-legalized with every other cell locked, so no other cell moves. The first
-session's extraction is ``route.spef``, which ``make gap-trace`` now reads in
-place of release 1.1's ``eco.spef``.
+Every added or resized cell has all of its nets routed again by release
+1.2's scripts (``eco_cells.tcl``, ``eco_route.tcl``, ``eco_check.tcl``),
+with every other wire held, and the router's checker is run with every net
+regular after each route session. Flavour swaps keep the layout, so their
+wires stay. New and resized cells are legalized with every other cell
+locked, so no other cell moves. The first session's extraction is
+``route.spef``, which ``make gap-trace`` reads.
 
 The scan ports' cells are kept out of every setup repair. They are found by
 query, from each ``scan_*`` port through its fan-out to the first register
@@ -39,144 +40,168 @@ nets (most of them the ``scan_en`` tree). They and their nets are marked
 don't-touch for the setup repair only, and unmarked before the database is
 written. Hold repair may still add buffers on them.
 
-Sizing stops at +10 ps, the sign-off aim, and the swaps then work
-to +15 ps, since the changed nets are only estimated. Hold is repaired to
-+3 ps with repair's hold buffers (``hold`` and a number, the names that
-``scripts/check_hold_buffers.tcl`` counts), with a setup guard of +15 ps.
+Setup is sized and buffered to +12 ps over every endpoint under it, in each
+cell's own flavour. The flavour swaps then work the worst path to +15 ps,
+since the changed nets are only estimated: each swappable cell of the path
+(the six largest stage delays) is tried, the one that gains the path's
+endpoint most without lowering the worst slack is kept, and the next worst
+path is taken. Hold is repaired to +3 ps with repair's hold buffers
+(``hold`` and a number, the names that ``scripts/check_hold_buffers.tcl``
+counts), with a setup guard of +15 ps.
 
 Repair on a routed database
 ---------------------------
 
-Three findings on OpenROAD 26Q2 shaped the session:
+Four findings on OpenROAD 26Q2 shaped the session:
 
 * ``repair_timing`` on a database read from disk crashed with signal 11 in
-  ``grt::GlobalRouter::addDirtyNet`` on its first resize or pin swap, with or
-  without ``estimate_parasitics``. The session now starts the global
-  router's incremental mode (``global_route -start_incremental``), and the
-  crash has not come back.
-* Its buffer, clone and split moves build their trees from global routes,
-  which the routed database has not kept. The setup repair stopped with
-  ``RSZ-0074`` (``found route to 1 pins, expected 64`` on ``net11882``)
-  after 102 iterations, so setup runs with sizing alone (``-sequence
-  sizeup``). The repair's last-gasp phase still swapped pins on 6 cells.
+  ``grt::GlobalRouter::addDirtyNet`` on its first resize or pin swap. The
+  session starts the global router's incremental mode (``global_route
+  -start_incremental``), and the crash has not come back.
+* Every flavour swap took the wires off all of the cell's nets. In run
+  eco-trial-2 the 30 swaps left 106 nets without wires, which the repair
+  never named (105 of the 110 such nets sit on a swapped cell, and every
+  one of the 106 nets of the swapped cells had lost its wire). They
+  include macro outputs of 68 and 120 pins across 33 by 38 um, which were
+  then routed again whole. The session now takes every wire off before the
+  repair and puts it back afterwards.
+* Repair's buffer moves build their trees from the global routes, which
+  it took from the route stage's guides. Those did not reach every pin of a
+  net (``RSZ-0074``, ``found route to 1 pins, expected 64`` on
+  ``net11882``). With every guide cleared before ``-start_incremental`` the
+  trees come from the placement, and sizing with buffers ran without error.
 * Repair needs an estimate for the nets that it changes, and the
-  extraction for the rest. The placement estimate is set up first (+28.1 ps
-  on release 1.1's route) and the SPEF read over it, and repair then starts
-  from the extraction's -54.69 ps.
+  extraction for the rest. The placement estimate is set up first and the
+  SPEF read over it, and repair then starts from the extraction's
+  -54.69 ps.
 
-Trial on release 1.1's routed database
---------------------------------------
+Route memory
+------------
 
-Release 1.1's ``route.odb`` (run release-2) was copied into a build folder of
-its own and the stages were run by ``make -o BUILD/route.odb BUILD=...
-THREADS=4 eco``, so that make took the routed database as it stood. Its
-extraction reads -54.69 ps and -311.8 ps of TNS at SS in func, 42 endpoints
-under 0, and -4.12 ps of hold at FF on 12 endpoints, which
-``make eco-check-bad`` shows the func check failing on::
+Every route session of run eco-trial-2 ran out of memory, at 30 to 40 GB,
+where release 1.2's route of its edit had finished. The two databases
+hold the same kinds of things; what differs is how much is routed:
 
-  eco func setup slow: worst -54.69 ps, 42 endpoints under 0
-  eco func hold fast: worst -4.12 ps, 12 endpoints under 0
-  eco: func timing under 0 after the last change
+=============================================== ======================= =======================
+Database before its route                       release-4 edit          eco-trial-2 func
+=============================================== ======================= =======================
+Cells (fill)                                    191,002 (102,295)       88,719 (0)
+Guides (on nets)                                1,002,500 (84,999)      1,002,581 (85,026)
+Special nets, block obstructions                2, 0                    2, 0
+Nets without wires, 2 pins or more              52                      334
+Of those, on flavour-swapped cells              0                       106
+Pins of those nets without an access point      0                       4 (macro outputs)
+First-pass workers their guides cross           110 (274 by net)        726 (2,330 by net)
+Route session: nets held, obstructions          84,963, 4,468,719       84,692, 4,424,869
+Route session: guides (``DRT-0157``)            2,163                   11,126
+Router memory after reading                     5.85 GB                 5.85 GB
+Router memory at 10% of the first pass          11.9 GB (20 s)          30.1 GB (95 s)
+=============================================== ======================= =======================
 
-Two versions of the func session ran. The first (run eco-trial-1) sized and
-swapped pins to +15 ps over every endpoint under it. The second (run
-eco-trial-2, the scripts of this commit) sizes the worst paths to +10 ps and
-leaves pin swaps out, to cut the nets to route.
+(The release-4 column at 4 threads comes from a rerun of its route session
+on ``edit_placed.odb``, which reached 21.4 GB at 50% of the first pass and
+was stopped. Its own run at 12 threads peaked at 27.0 GB.) The four
+macro-output pins have access points of their own, as macro pins do.
 
-=========================== ======================== ========================
-Func session                eco-trial-1              eco-trial-2
-=========================== ======================== ========================
-Setup before (SS)           -54.69 ps                -54.69 ps
-After sizing (estimate)     +6.65 ps                 +0.03 ps
-Resized cells, pin swaps    49, 27                   39, 6
-Vt swaps                    5                        30
-Setup after (estimate)      +15.27 ps                +1.20 ps
-Hold before (FF)            -4.12 ps                 -4.12 ps
-Hold buffers                46                       27
-Hold after (estimate)       +5.04 ps                 +3.01 ps
-Nets changed                374                      223
-Nets over new cells         166 (M1, V1 and M2)      5 (M2 only over flops)
-Nets without wires          558                      334
-Session time, peak memory   12 min, 4.3 GB           11 min, 4.3 GB
-=========================== ======================== ========================
+Memory climbs through the router's first pass in step with the routing
+done, falls back only at the ends of batches of workers, and hardly depends
+on the thread count (eco-trial-1 at 2 threads reached 25 GB as well). So it
+follows the area that the routed nets' guides cover, and the held wires
+make that area several times dearer than in a full route. Routes of
+eco-trial-2's 334 nets with the held shapes drawn in other ways, each at 4
+threads under an 18 GB limit, show how much:
 
-The session's time is mostly the access points of the whole block (6.5 min
-at 4 threads). The extraction takes 2 to 3 minutes and 2.5 GB.
+========================================== ================= ==================== ===================
+Held shapes as                             After reading     At 10% of 1st pass   End
+========================================== ================= ==================== ===================
+Block obstructions (eco-trial-2, 30 GB     6.3 GB            30.1 GB (95 s)       limit after 20%
+limit)
+The same with jemalloc as the allocator    6.3 GB            16.7 GB (34 s)       limit after 10%
+Block obstructions, those more than a      7.5 GB            17.9 GB (41 s)       limit after 10%
+gcell from any guide taken out (1.73 M
+of 4.42 M kept)
+Special wiring of each held net            5.0 GB            11.0 GB (59 s)       limit after 40%
+Wires left on, nets regular without        2.4 GB            12.8 GB (146 s)      limit after 10%
+guides
+Nothing held (a test of memory only)       2.2 GB            6.0 GB (34 s)        8.9 GB at 30%,
+                                                                                  stopped
+========================================== ================= ==================== ===================
 
-In eco-trial-2, 106 nets that the repair did not name had lost their wires
-by the end of the session. The route session takes any net without a wire,
-so they were routed with the rest. Where they lost them was not traced.
+Removing the obstructions far from the guides did not help, since every
+worker that routes still sees all of those near it. Special wiring costs
+about a third, but the router does not check corner spacing or end-of-line
+rules against it (runs/eco-strict.rst). The route session therefore now
+draws the held shapes as the obstructions of one macro laid over the die
+(``eco_hold_wires``), so that they are one object for the router rather
+than 4.4 million, and are still obstructions. Global route sees block
+obstructions as before, since under the macro it finds the whole die
+congested (``GRT-0116``), and the copies are swapped for the macro between
+the two routers. The macro is read in as a LEF, because a master made in the
+database is unknown to timing, and global route then stopped with signal 11
+in ``sta::Graph``. It has not yet been through a detailed route (below).
 
-The route did not complete
---------------------------
+A session also routes the changed nets west to east up to a budget of
+first-pass workers (``ECO_ROUTE_BUDGET``), and leaves the rest for the next
+session; a session that fails is run again on half the budget, or on 120
+workers when it had none. With block obstructions, 31 of the new repair's
+294 nets on a budget of 120 workers took 13.6 GB by 70% of the first pass,
+when that session was stopped. Every route session runs under ``ulimit -v``
+(``ECO_ROUTE_MEMORY``, now 18 GB), and ``ECO_ROUTE_WAIT`` names a command
+that each session waits on, such as a wait for free memory.
 
-No route session of the func stage finished, so there is no ``eco.odb`` and
-no timing from an extraction of a repaired database:
+The check after each route session ran ``drt::check_drc`` on every routed
+net's box, one net at a time (about 5 minutes for release-4's 52 nets). It
+now gathers the boxes into tiles of 20 um and checks each row's runs of
+tiles, with the same filter on the markers.
 
-============ ============ ======= ==================================================
-Run          Nets routed  Threads End
-============ ============ ======= ==================================================
-eco-trial-1  558          4       killed by the kernel at 40.3 GB, at 10% of the
-                                  first pass (34.4 GB reported)
-eco-trial-1  558          2       stopped by a 25 GB limit at 2.7 min (25.0 GB)
-eco-trial-2  334          4       stopped by the 30 GB limit at 10% of the first pass
-eco-trial-2  100 of 334   4       the same
-eco-trial-2  30 of 334    4       the same, 43 s into the first pass
-eco-trial-2  334, filled  4       the same, with fill placed in every free site first
-============ ============ ======= ==================================================
+Run eco-trial-3
+---------------
 
-The batches of 100 and 30 nets, west to east with the rest made special for
-the session, came from a batch option that was tried in ``eco_route.tcl``
-and not kept, since the peak did not follow the number of nets. Release
-1.2's edit database (52 nets, ``edit_placed.odb`` of run release-4) routed
-by the same script at 4 threads reads 13.3 GB at 30% of the first pass and
-21.4 GB at 50%, and its own run at 12 threads peaked at 26.3 GB. The kill in
-eco-trial-1 took no other process on the machine. Every route session now
-runs under ``ulimit -v`` (``ECO_ROUTE_MEMORY``, 30 GB by default), so that a
-session that outgrows it fails the stage on its own.
+Release 1.1's ``route.odb`` (run release-2) in the build folder of the
+earlier trials, ``make -o BUILD/route.odb BUILD=... THREADS=4 eco``, every
+session at 4 threads. The repair ran with this commit's ``eco.tcl``; the
+route scripts were still being changed (the macro hold came after it).
 
-Shift and bist
---------------
+The func repair, from the extraction of ``route.odb`` (-54.69 ps of setup at
+SS, -4.12 ps of hold at FF), ran in 11.5 minutes and 4.3 GB:
 
-The shift and bist stages were not reached. Their repair sessions were run
-alone on release 1.1's routed database (with its extraction) as a test of
-the repair, not of the chain. The figures after repair are its own
-estimates:
+=================================== ==================================
+Func session                        eco-trial-3
+=================================== ==================================
+After sizing and buffers (estimate) +8.44 ps
+Resized cells, setup buffers        29, 17
+Vt swaps (worst path first)         12, to +15.55 ps
+Hold buffers                        28, hold +3.01 ps
+Nets to route                       294
+Wires back on                       84,999 nets, none lost
+=================================== ==================================
 
-============================ ======================== ========================
-Session on ``route.odb``     shift                    bist
-============================ ======================== ========================
-Setup before / after (SS)    +371.5 / +342.3 ps       -54.69 / +1.20 ps
-Resized cells, pin swaps     0, 0                     39, 6
-Vt swaps                     0                        10
-Hold before / after (FF)     -4.12 / +3.01 ps         -4.12 / +3.01 ps
-Hold buffers                 29                       27
-Nets changed                 91                       220
-============================ ======================== ========================
-
-Before any repair, bist's worst paths are func's, so its session repeats
-func's sizing. Its 10 swaps reached the same +1.20 ps as func's 30, which
-suggests that only the swap on the worst path counted. The shift session's database was
-not written, because its script was edited while it ran.
+Its route sessions did not run: they wait until no full route of the block
+runs on the machine and there is memory to spare, and none could start
+before this record was written. This run therefore has no routed
+``eco_func.odb``, no extraction of it, and no shift or bist session. The
+repair's figures above are its own estimates.
 
 What is open
 ------------
 
-* The route of a repair's nets. The next step is to find what sets the
-  router's memory on this database, against release 1.2's edit database.
-  Fill in the free sites made no difference (above). The state that the
-  repair session leaves in the database (its incremental global router,
-  the 106 nets that lost their wires) is the next candidate, since release
-  1.2's edit database holds as many obstructions (4.5 million) and routes.
-* Setup at +10 ps. Sizing to the aim alone left +0.03 ps on the estimate,
-  and the 30 swaps, one on each of the 30 worst endpoints, gained 1.2 ps.
-  Sizing to +15 ps over every endpoint reached +6.7 ps with 49 cells, at
-  the cost of 374 nets to route. Buffers for setup need the global routes
-  that repair asks for.
-* The swaps pick one cell on each endpoint under the margin, so a budget is
-  spent across many endpoints and WNS gains little. They should work down
-  the worst path first.
-* Not checked: shift hold at SS after a func setup repair (the G3 case),
-  bist setup after func's, the SLVT share, hold-buffer area, the router's
-  checker and the sign-off tool's timing (``signoff run --only timing``), all
-  of which need a routed ``eco.odb``.
+* The macro hold has not been through a detailed route. A session of its own
+  on a func repair database of 294 nets wrote and read the macro (4,437,371
+  shapes), ran global route over the block obstructions (32 s, 9,412
+  guides, 2,299 first-pass workers by net), swapped them for the macro, and
+  took the macro out again, leaving no obstruction, cell or library behind.
+  What a first-pass worker costs with the macro, and whether its markers
+  and the check agree, is the first thing to measure. If it does not help,
+  the budget takes over, at about 30 nets a session.
+* eco-trial-3's route of 294 nets, its check, and the shift, bist and final
+  check sessions after it. So there is no extracted figure yet for func
+  setup, hold at SS and FF, shift hold, bist setup, markers, time or peak
+  memory of a route session with the changes above.
+* Three of the twelve swaps made flops SLVT
+  (``u_axi.w_pointer_q[0]``, ``u_sched.grant_slot_q[1]``,
+  ``u_ingress.beat_offset_q[0]``). Their shift hold is left to the shift
+  session.
+* Release 1.2's ECO targets (``make eco-strict``) now route through the same
+  ``eco_cells.tcl`` and were not run again.
+* Not checked: the SLVT share, hold-buffer area and the sign-off tool's
+  timing (``signoff run --only timing``) of a repaired database.

@@ -1,5 +1,5 @@
 # Post-route repair in one timing mode, timed from a separate extraction of
-# the routed database: setup by sizing, pin swaps and a few Vt swaps, hold by
+# the routed database: setup by sizing, buffers and a few Vt swaps, hold by
 # buffers. The cells that it adds or resizes get their nets routed again.
 source flow/scripts/setup.tcl
 source flow/scripts/eco_cells.tcl
@@ -19,6 +19,23 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 read_spef -corner slow $build/$::env(ECO_IN).spef
 read_spef -corner fast $build/$::env(ECO_IN).spef
+
+# Every wire comes off for the repair and goes back on afterwards. With the
+# wires on, each flavour swap took the wires off the cell's nets (106 nets
+# for 30 swaps in run eco-trial-2), and each of them was then routed again.
+# The guides come off too, since repair builds its buffer trees from the
+# global routes that they give, and the route stage's guides do not reach
+# every pin of a net (RSZ-0074).
+set detached {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  $net clearGuides
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    dict set detached [$net getName] $wire
+  }
+}
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_clock_layer}-${max_routing_layer}
 global_route -start_incremental
 est::set_parasitics_src placement
@@ -100,71 +117,88 @@ proc vt_split {master} {
   return [list $master ""]
 }
 
-# One flavour step faster on the cells of the paths still under the margin,
-# the cell of the largest delay on each path first, up to the budget. Cells
-# that cannot be touched are skipped.
-proc budget_swaps {margin budget} {
-  set swapped 0
-  while {$swapped < $budget} {
-    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
-    if {![llength $ends]} break
-    # the paths found are freed by the next timing query, so their pins are taken first
-    set paths [lmap end $ends {[$end path] pins}]
-    set chosen {}
-    foreach pins $paths {
-      set best ""
-      set best_delay -1
-      set previous ""
-      foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        set fall [get_property $pin arrival_max_fall]
-        if {$fall ne "" && ($arrival eq "" || $fall > $arrival)} { set arrival $fall }
-        if {$arrival eq ""} continue
-        if {![$pin is_top_level_port] && [sta::pin_direction $pin] eq "output" && $previous ne ""} {
-          set iterm [sta::sta_to_db_pin $pin]
-          set inst [$iterm getInst]
-          set master [$inst getMaster]
-          set faster [eco_flavour_step [$master getName] 1]
-          if {$faster ne "" && ![$inst isDoNotTouch] && ![dict exists $chosen $inst] &&
-              ![string match clk* [$inst getName]] && ![string match ICG* [$master getName]] &&
-              [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK" &&
-              $arrival - $previous > $best_delay} {
-            set best $inst
-            set best_master $faster
-            set best_delay [expr {$arrival - $previous}]
-          }
-        }
-        set previous $arrival
+# Flavour swaps on the worst path, one at a time. Each swappable cell of the
+# path (the largest stage delays first) is tried, and the swap that gains
+# the path's endpoint most without lowering the worst slack is kept; then
+# the next worst path is taken. Cells that cannot be touched are skipped.
+proc swap_candidates {path} {
+  set candidates {}
+  set previous ""
+  foreach pin [$path pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$fall ne "" && ($arrival eq "" || $fall > $arrival)} { set arrival $fall }
+    if {$arrival eq ""} continue
+    if {![$pin is_top_level_port] && [sta::pin_direction $pin] eq "output" && $previous ne ""} {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set faster [eco_flavour_step [$master getName] 1]
+      if {$faster ne "" && ![$inst isDoNotTouch] && ![string match clk* [$inst getName]] &&
+          ![string match ICG* [$master getName]] && [$iterm getNet] ne "NULL" &&
+          [[$iterm getNet] getSigType] ne "CLOCK"} {
+        lappend candidates [list $inst [$master getName] $faster [expr {$arrival - $previous}]]
       }
-      if {$best ne ""} { dict set chosen $best $best_master }
-      if {$swapped + [dict size $chosen] >= $budget} break
     }
-    if {![dict size $chosen]} break
-    dict for {inst master} $chosen {
+    set previous $arrival
+  }
+  return [lrange [lsort -real -decreasing -index 3 $candidates] 0 5]
+}
+
+proc worst_slack_ps {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
+proc worst_path_swaps {margin budget} {
+  set swapped 0
+  while {$swapped < $budget && [worst_slack_ps] < $margin} {
+    set worst [worst_slack_ps]
+    # one path for each path group, of which the worst is taken
+    set worst_end ""
+    foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      if {$worst_end eq "" || [$end slack] < [$worst_end slack]} { set worst_end $end }
+    }
+    set path [$worst_end path]
+    set endpoint [$path pin]
+    set candidates [swap_candidates $path]
+    set best ""
+    set best_slack [get_property $endpoint slack_max]
+    foreach candidate $candidates {
+      lassign $candidate inst master faster
+      replace_cell [$inst getName] $faster
+      set slack [get_property $endpoint slack_max]
+      if {[worst_slack_ps] >= $worst - 0.01 && $slack > $best_slack + 0.01} {
+        set best $candidate
+        set best_slack $slack
+      }
       replace_cell [$inst getName] $master
-      incr swapped
     }
-    puts [format "swap round: %d endpoints under %.1f ps, %d swaps" [llength $ends] $margin [dict size $chosen]]
+    if {$best eq ""} {
+      puts "swaps: no swap on the path to [get_full_name $endpoint] gains it"
+      break
+    }
+    lassign $best inst master faster
+    replace_cell [$inst getName] $faster
+    incr swapped
+    puts [format "swap %d: %s to %s, worst %.2f ps" $swapped [$inst getName] $faster [worst_slack_ps]]
   }
   return $swapped
 }
 
-# Setup: sizing of the worst paths in each cell's own flavour to the aim,
-# then flavour swaps within the budget to the margin. Every resized cell has
-# its nets routed again, so sizing stops at the aim and leaves the endpoints
-# behind the worst to the swaps; pin swaps are left out for the same reason.
-# Repair's buffer, clone and split moves build their trees from global
-# routes, which a routed database has not kept (RSZ-0074 on a placement net
-# of 64 loads), so setup gets no buffers.
+# Setup: sizing and buffers in each cell's own flavour to a little above the
+# aim over every endpoint under it, then flavour swaps within the budget to
+# the margin. Every new or resized cell has its nets routed again, and
+# the changed nets are only estimated, hence the margin.
 if {"setup" in $steps} {
   lassign [scan_port_cells] protected_cells protected_nets
   puts "setup repair leaves [llength $protected_cells] cells and [llength $protected_nets] nets of the scan ports"
   protect [list $protected_cells $protected_nets] 1
   set_opt_config -keep_sizing_vt true
-  repair_timing -setup -setup_margin $eco_setup_aim -repair_tns 0 -sequence sizeup -skip_vt_swap -skip_crit_vt_swap -verbose
+  repair_timing -setup -setup_margin [expr {$eco_setup_aim + 2}] -repair_tns 100 -sequence sizeup,buffer \
+    -skip_vt_swap -skip_crit_vt_swap -verbose
   slack_summary "after sizing"
-  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin && $swap_budget > 0} {
-    budget_swaps $eco_setup_margin $swap_budget
+  if {[worst_slack_ps] < $eco_setup_margin && $swap_budget > 0} {
+    worst_path_swaps $eco_setup_margin $swap_budget
     slack_summary "after swaps"
   }
   protect [list $protected_cells $protected_nets] 0
@@ -239,7 +273,18 @@ if {[llength $added] + [llength $resized]} {
   }
 }
 
-# the nets to route again
+# wires back on, and the nets to route again
+set orphans 0
+dict for {name wire} $detached {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    odb::dbWire_destroy $wire
+    incr orphans
+  } else {
+    $wire attach $net
+  }
+}
+puts "repair in $mode: wires back on [expr {[dict size $detached] - $orphans}] nets, $orphans nets gone"
 set ::eco_added [concat $added $resized]
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

@@ -175,10 +175,10 @@ proc eco_place_cell {name master_name x y {reach 20}} {
 # detailed route of a routed block reroutes the whole block, so every other
 # routed net is held while it runs: its wire is detached, the net is made
 # special so that neither router routes it, and its shapes are copied into
-# obstructions on their layers. The copies are obstructions rather than the
-# net's own special wiring because the detailed router does not check corner
-# spacing or end-of-line rules against special wiring. Afterwards the copies
-# go and the wire is attached again.
+# obstructions on their layers (eco_hold_wires). The copies are obstructions
+# rather than the net's own special wiring because the detailed router does
+# not check corner spacing or end-of-line rules against special wiring.
+# Afterwards the copies go and the wire is attached again.
 #
 # Access points are found in the editing session, with every wire detached,
 # as in the flow's own global route: with the wires present some pins get
@@ -305,11 +305,32 @@ proc eco_wire_patches {} {
   return $patches
 }
 
+# Held shapes are copied into obstructions of the block for global route,
+# and for the detailed route into the obstructions of one macro laid over
+# the die instead. As 4.4 million block obstructions they took the detailed
+# router's first pass past 30 GB on 334 nets and to 13 GB on 31, where the
+# same shapes as special wiring cost about a third of that; in the macro
+# they are one object. Global route, in turn, finds the die congested under
+# the macro (GRT-0116). The macro comes in by LEF, so that timing and the
+# global router know its cell.
+set eco_hold_as macro
+
 proc eco_hold_wires {} {
+  set db [ord::get_db]
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
   set patches [eco_wire_patches]
   set held [eco_detach_wires]
+  set ::eco_hold_lef ""
+  if {$::eco_hold_as eq "macro"} {
+    set lef_file [file join $::build logs eco_held_wires.lef]
+    set lef [open $lef_file w]
+    set die [$block getDieArea]
+    puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\nMACRO eco_held_wires\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;"
+    puts $lef [format "  SIZE %.3f BY %.3f ;\n  OBS" [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    set ::eco_hold_lef [list $lef $dbu ""]
+  }
   set copies {}
   set paths [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
@@ -327,11 +348,11 @@ proc eco_hold_wires {} {
           set x [$point getX]
           set y [$point getY]
           foreach box [$via getBoxes] {
-            lappend copies [odb::dbObstruction_create $block [$box getTechLayer] \
+            lappend copies [eco_hold_box $block [$box getTechLayer] \
               [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
           }
         } else {
-          lappend copies [odb::dbObstruction_create $block [$shape getTechLayer] \
+          lappend copies [eco_hold_box $block [$shape getTechLayer] \
             [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
       }
@@ -340,18 +361,59 @@ proc eco_hold_wires {} {
     if {[dict exists $patches $name]} {
       foreach patch [dict get $patches $name] {
         lassign $patch layer x0 y0 x1 y1
-        lappend copies [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+        lappend copies [eco_hold_box $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
       }
     }
     $net clearGuides
     $net setSpecial
   }
-  return [list $held $copies]
+  set master ""
+  if {$::eco_hold_as eq "macro"} {
+    set lef [lindex $::eco_hold_lef 0]
+    puts $lef "  END\nEND eco_held_wires\n\nEND LIBRARY"
+    close $lef
+    read_lef -library $lef_file
+    file delete $lef_file
+    set master [$db findMaster eco_held_wires]
+  }
+  return [list $held $copies $master]
+}
+
+proc eco_hold_box {block layer x0 y0 x1 y1} {
+  if {$::eco_hold_lef ne ""} {
+    lassign $::eco_hold_lef lef dbu last
+    set name [$layer getName]
+    if {$name ne $last} {
+      puts $lef "    LAYER $name ;"
+      lset ::eco_hold_lef 2 $name
+    }
+    puts $lef [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+  }
+  return [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+}
+
+# after global route: the block obstructions out, the macro in
+proc eco_hold_for_detail {hold} {
+  lassign $hold held copies master
+  if {$master eq ""} { return $hold }
+  foreach copy $copies { odb::dbObstruction_destroy $copy }
+  set inst [odb::dbInst_create [ord::get_db_block] $master eco_held_wires]
+  $inst setLocation 0 0
+  $inst setPlacementStatus FIRM
+  puts "eco: [llength $copies] held shapes moved into the macro eco_held_wires"
+  return [list $held {} $master $inst]
 }
 
 proc eco_release_wires {hold} {
-  lassign $hold held copies
+  lassign $hold held copies master inst
   foreach copy $copies { odb::dbObstruction_destroy $copy }
+  if {$master ne ""} {
+    if {$inst ne ""} { odb::dbInst_destroy $inst }
+    set lib [$master getLib]
+    odb::dbMaster_destroy $master
+    odb::dbLib_destroy $lib
+  }
   foreach item $held {
     lassign $item net wire
     $net clearSpecial
@@ -365,25 +427,76 @@ proc eco_release_wires {hold} {
 # name and routes those again in a new session (the router keeps its design
 # from one call to the next in a session): the router's usual way of
 # moving a neighbour.
-proc eco_route {drc_report} {
+proc eco_route {drc_report budget} {
   set hold [eco_hold_wires]
   set open 0
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open }
   }
-  puts "eco: [llength [lindex $hold 0]] nets held in [llength [lindex $hold 1]] obstructions, $open routed"
-  # every net routed in the stage's rounds, for the check after each
-  set file [open [file rootname $drc_report].routed a]
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { puts $file [$net getName] }
-  }
-  close $file
+  puts "eco: [llength [lindex $hold 0]] nets held, $open to route"
   global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt
+  set deferred [eco_defer_nets $budget [file rootname $drc_report].routed [file rootname $drc_report].more]
+  set hold [eco_hold_for_detail $hold]
   file delete $drc_report
   detailed_route -no_pin_access -output_drc $drc_report -or_seed 42 -droute_end_iter 20 -verbose 1
   eco_release_wires $hold
+  foreach net $deferred { $net clearSpecial }
   check_antennas -report_file [file rootname $drc_report]_antennas.rpt
   return [eco_drc_count $drc_report]
+}
+
+# The detailed router's memory climbs through its first pass with the
+# routing done, whatever the thread count: with every other wire held, 334
+# nets took 24 GB by 10% of the pass and 52 nets about 15 GB at 4 threads.
+# A session therefore routes nets west to east up to a budget of guide
+# area, counted in the router's first-pass workers (7 by 7 gcells) that
+# each net's guides cross. The rest are made special without guides, so
+# that the router passes them by, and are left to the next session (listed
+# in ECO_OUT_drc.more). The nets routed are listed for the check after each
+# session.
+proc eco_defer_nets {budget routed_list more} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set tile [expr {7 * ([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0])}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set tiles {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $tile}]} {$x <= ([$box xMax] - 1) / $tile} {incr x} {
+        for {set y [expr {[$box yMin] / $tile}]} {$y <= ([$box yMax] - 1) / $tile} {incr y} {
+          dict set tiles $x,$y 1
+        }
+      }
+    }
+    lappend nets [list [[$net getTermBBox] xMin] [dict size $tiles] $net]
+  }
+  set used 0
+  set routed {}
+  set deferred {}
+  foreach item [lsort -integer -index 0 $nets] {
+    lassign $item x tiles net
+    if {[llength $routed] && $budget > 0 && $used + $tiles > $budget} {
+      $net clearGuides
+      $net setSpecial
+      lappend deferred $net
+    } else {
+      incr used $tiles
+      lappend routed $net
+    }
+  }
+  set file [open $routed_list a]
+  foreach net $routed { puts $file [$net getName] }
+  close $file
+  file delete $more
+  if {[llength $deferred]} {
+    set file [open $more w]
+    puts $file [lmap net $deferred {$net getName}]
+    close $file
+  }
+  puts "eco: [llength $routed] nets routed in this session ($used workers), [llength $deferred] left for the next"
+  return $deferred
 }
 
 # takes the wires off the nets that the markers of a report name
@@ -414,6 +527,11 @@ proc eco_check_routed {routed_list report} {
   foreach name $names {
     foreach iterm [[$block findNet $name] getITerms] { dict set routed_cells [[$iterm getInst] getName] 1 }
   }
+  # each net's box with a margin, gathered into tiles of 20 um, and the
+  # checker run on each row's runs of tiles rather than on every net
+  set tile [expr {20 * [$block getDbUnitsPerMicron]}]
+  set die [$block getDieArea]
+  set tiles {}
   foreach name $names {
     set net [$block findNet $name]
     set x0 {}
@@ -428,12 +546,35 @@ proc eco_check_routed {routed_list report} {
         lappend x0 [$box xMin]; lappend y0 [$box yMin]; lappend x1 [$box xMax]; lappend y1 [$box yMax]
       }
     }
-    set die [$block getDieArea]
-    set box [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$x0] - $margin)}] \
-                  [expr {max([$die yMin], [tcl::mathfunc::min {*}$y0] - $margin)}] \
-                  [expr {min([$die xMax], [tcl::mathfunc::max {*}$x1] + $margin)}] \
-                  [expr {min([$die yMax], [tcl::mathfunc::max {*}$y1] + $margin)}]]
+    set left [expr {max([$die xMin], [tcl::mathfunc::min {*}$x0] - $margin)}]
+    set bottom [expr {max([$die yMin], [tcl::mathfunc::min {*}$y0] - $margin)}]
+    set right [expr {min([$die xMax], [tcl::mathfunc::max {*}$x1] + $margin)}]
+    set top [expr {min([$die yMax], [tcl::mathfunc::max {*}$y1] + $margin)}]
     unset x0 y0 x1 y1
+    for {set tx [expr {$left / $tile}]} {$tx <= $right / $tile} {incr tx} {
+      for {set ty [expr {$bottom / $tile}]} {$ty <= $top / $tile} {incr ty} {
+        dict lappend tiles $ty $tx
+      }
+    }
+  }
+  set boxes {}
+  dict for {ty columns} $tiles {
+    set columns [lsort -integer -unique $columns]
+    set first [lindex $columns 0]
+    set last $first
+    foreach tx [concat [lrange $columns 1 end] end] {
+      if {$tx ne "end" && $tx == $last + 1} {
+        set last $tx
+        continue
+      }
+      lappend boxes [list [expr {max([$die xMin], $first * $tile)}] [expr {max([$die yMin], $ty * $tile)}] \
+                          [expr {min([$die xMax], ($last + 1) * $tile)}] [expr {min([$die yMax], ($ty + 1) * $tile)}]]
+      set first $tx
+      set last $tx
+    }
+  }
+  puts "eco: checking [llength $names] routed nets in [llength $boxes] boxes"
+  foreach box $boxes {
     drt::check_drc -box $box -output_file $report.part
     set in [open $report.part]
     set text [read $in]

@@ -11,7 +11,8 @@ set_global_routing_layer_adjustment M4-M7 0.15
 
 set started [clock seconds]
 set report $build/logs/$::env(ECO_OUT)_drc.rpt
-set markers [eco_route $report]
+set budget [expr {[info exists ::env(ECO_ROUTE_BUDGET)] ? $::env(ECO_ROUTE_BUDGET) : 0}]
+set markers [eco_route $report $budget]
 puts "eco: routed in [expr {[clock seconds] - $started}] s, $markers markers left"
 
 # Saved before any extraction, which would drop the router's M2 patches.
