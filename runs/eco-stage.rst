@@ -160,7 +160,8 @@ Run eco-trial-3
 Release 1.1's ``route.odb`` (run release-2) in the build folder of the
 earlier trials, ``make -o BUILD/route.odb BUILD=... THREADS=4 eco``, every
 session at 4 threads. The repair ran with this commit's ``eco.tcl``; the
-route scripts were still being changed (the macro hold came after it).
+route scripts were still being changed (the macro hold came after it), and
+make was stopped while its first route session waited for memory.
 
 The func repair, from the extraction of ``route.odb`` (-54.69 ps of setup at
 SS, -4.12 ps of hold at FF), ran in 11.5 minutes and 4.3 GB:
@@ -201,6 +202,10 @@ What is open
   (``u_axi.w_pointer_q[0]``, ``u_sched.grant_slot_q[1]``,
   ``u_ingress.beat_offset_q[0]``). Their shift hold is left to the shift
   session.
+* The check's tiles. A check of 40 nets on ``route.odb`` itself (11 boxes)
+  read the route stage's 1,002,500 guides, reached 11.2 GB and was stopped
+  at 57 s, before its first box was done. The repair now clears every
+  guide, so a repaired database should hold only those of its routed nets.
 * Release 1.2's ECO targets (``make eco-strict``) now route through the same
   ``eco_cells.tcl`` and were not run again.
 * Not checked: the SLVT share, hold-buffer area and the sign-off tool's
