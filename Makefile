@@ -67,15 +67,91 @@ inputs_final := flow/scripts/extraction.tcl
 # the OpenROAD stages in order, each from the database of the one before
 STAGES := floorplan pdn scan place cts cts_shift grt route eco final
 
+# ECO_CELLS=1 puts a repair chain in place of the swap-only eco stage: a
+# repair session in each mode (flow/scripts/eco_repair.tcl), then the func
+# check after the last change (eco_timing.tcl), which fails the stage under
+# 0 ps. It stays out of the default flow until a route session of it has
+# completed (runs/eco-stage.rst).
+# Each session is timed from a SPEF of its starting database that a process
+# of its own extracts, since an extraction in the session would drop the
+# router's patches. The nets that a session changed are routed with every
+# other wire held, and the router's checker then looks at them with every
+# net regular.
+ECO_CELLS ?=
+ifeq ($(ECO_CELLS),1)
+inputs_eco_func := flow/scripts/extraction.tcl flow/scripts/extract_route.tcl flow/scripts/eco_cells.tcl \
+                   flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl
+inputs_eco_shift := $(inputs_eco_func)
+inputs_eco_bist := $(inputs_eco_func)
+
+ECO_RUN = env $(2) $(OPENROAD) flow/scripts/$(1).tcl > $(BUILD)/logs/$(3).log 2>&1; status=$$?; \
+          tail -n 5 $(BUILD)/logs/$(3).log; test $$status -eq 0 && ! grep -E '$(UNMATCHED)' $(BUILD)/logs/$(3).log
+ECO_EXTRACT = $(call ECO_RUN,extract_route,EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(BUILD)/$(1).spef,extract_$(1))
+# A route session runs under a memory limit, so that one that outgrows it
+# fails rather than the other runs on the machine, and routes the changed
+# nets west to east up to a budget of the router's first-pass workers
+# (ECO_ROUTE_BUDGET, 0 for all, see eco_defer_nets), leaving the rest to
+# the next session. A session that fails is run again on half the budget
+# (on 120 workers after a failure with no budget).
+# A check that finds markers sends their nets to the next session too, up to
+# six such rounds, and the sixth keeps its markers. ECO_ROUTE_WAIT runs
+# before each session (a wait for free memory, for example).
+ECO_ROUTE_MEMORY ?= 18
+ECO_ROUTE_BUDGET ?= 0
+ECO_ROUTE_WAIT ?= true
+ECO_ROUTE = ulimit -v $$(($(ECO_ROUTE_MEMORY) * 1048576)); rm -f $(BUILD)/logs/$(1)_drc.routed $(BUILD)/logs/$(1)_drc.more; \
+            in=$(1)_placed; rounds=1; budget=$(ECO_ROUTE_BUDGET); \
+            for session in $$(seq 1 40); do \
+              last=$$(test $$rounds -eq 6 && echo ECO_LAST=1); $(ECO_ROUTE_WAIT); \
+              if ! ( $(call ECO_RUN,eco_route,$$last ECO_IN=$$in ECO_OUT=$(1) ECO_ROUTE_BUDGET=$$budget,$(1)_route_$$session) ); then \
+                budget=$$(( budget == 0 ? 120 : budget / 2 )); test $$budget -ge 25 || exit 1; continue; \
+              fi; \
+              if $(call ECO_RUN,eco_check,$$last ECO_OUT=$(1),$(1)_check_$$session); then \
+                test -f $(BUILD)/logs/$(1)_drc.more || break; \
+                mv $(BUILD)/$(1).odb $(BUILD)/$(1)_part_$$session.odb; in=$(1)_part_$$session; continue; \
+              fi; \
+              test -f $(BUILD)/$(1)_again.odb -a $$rounds -lt 6 || exit 1; rounds=$$((rounds + 1)); \
+              mv $(BUILD)/$(1)_again.odb $(BUILD)/$(1)_again_$$session.odb; in=$(1)_again_$$session; \
+            done; test ! -f $(BUILD)/logs/$(1)_drc.more
+define ECO_SESSION
+mkdir -p $(BUILD)/logs
+$(call ECO_EXTRACT,$(2))
+$(call ECO_RUN,eco_repair,ECO_MODE=$(1:eco_%=%) ECO_IN=$(2) ECO_OUT=$(1),$(1))
+if [ -f $(BUILD)/$(1).route ]; then $(call ECO_ROUTE,$(1)); else cp $(BUILD)/$(1)_placed.odb $(BUILD)/$(1).odb; fi
+endef
+define ECO_CHECK
+mkdir -p $(BUILD)/logs
+$(call ECO_EXTRACT,$(2))
+$(call ECO_RUN,eco_timing,ECO_MODE=func ECO_IN=$(2),eco)
+cp $(BUILD)/$(2).odb $(BUILD)/eco.odb
+endef
+$(foreach mode,func shift bist,$(eval script_eco_$(mode) := eco_repair)$(eval recipe_eco_$(mode) := ECO_SESSION))
+script_eco := eco_timing
+recipe_eco := ECO_CHECK
+.PHONY: eco_func eco_shift eco_bist
+
+STAGES := floorplan pdn scan place cts cts_shift grt route eco_func eco_shift eco_bist eco final
+
+# the func check must fail on the routed database before any repair
+eco-check-bad: $(BUILD)/eco_func.odb
+	$(call ECO_RUN,eco_timing,ECO_MODE=func ECO_IN=route,eco_check_bad); test $$? -ne 0
+	grep -E '^eco: func timing under 0 after the last change' $(BUILD)/logs/eco_check_bad.log
+else
+eco-check-bad:
+	@echo "eco-check-bad: the func check belongs to the repair chain, so run it with ECO_CELLS=1" >&2; exit 1
+endif
+.PHONY: eco-check-bad
+
 output = $(if $(filter synth,$(1)),$(BUILD)/synth.v,$(if $(filter gds,$(1)),$(BUILD)/final.gds,$(BUILD)/$(1).odb))
 
 define openroad_stage
 $(BUILD)/$(1).inputs: export STAMP_NOTE = $$(OPENROAD_VERSION)
-$(BUILD)/$(1).inputs: export STAMP_FILES = $(BUILD)/$(2).inputs flow/scripts/$(1).tcl $$(SETUP_INPUTS) $$(inputs_$(1))
+$(BUILD)/$(1).inputs: export STAMP_FILES = $(BUILD)/$(2).inputs flow/scripts/$(or $(script_$(1)),$(1)).tcl $$(SETUP_INPUTS) \
+                                           $$(inputs_$(1))
 $(BUILD)/$(1).inputs: $(call output,$(2)) FORCE
 	$$(STAMP) $(BUILD)/$(1).odb
 $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
-	$$(call STAGE,$(1))
+	$$(call $(or $(recipe_$(1)),STAGE),$(1),$(2))
 	$$(BUILT)
 $(1): $(BUILD)/$(1).odb
 endef
@@ -318,31 +394,34 @@ ci:
 
 # Slack lost between global route and the routed extraction, endpoint by
 # endpoint and wire by wire (runs/routing-gap.rst), on the global-route
-# database, the routed one and the ECO stage's extraction of it. Like the
-# views, it names no stage's output as a prerequisite, so that make never
-# reruns a stage for it.
+# database, the routed one and the ECO's extraction of it. Like the views, it
+# names no stage's output as a prerequisite, so that make never reruns a
+# stage for it.
 GAP := $(dir $(BUILD))gap-trace
+# route.spef from the repair chain (ECO_CELLS=1), else the swap stage's
+# eco.spef; both are extractions of route.odb
+GAP_SPEF = $(firstword $(wildcard $(BUILD)/route.spef) $(BUILD)/eco.spef)
 GAP_RUN = env BUILD=$(BUILD) $(2) $(OPENROAD) scripts/gap_trace.tcl > $(GAP)/$(1).log 2>&1 || { tail -20 $(GAP)/$(1).log; exit 1; }
 
 .PHONY: gap-trace
 gap-trace:
-	test -f $(BUILD)/grt.odb -a -f $(BUILD)/route.odb -a -f $(BUILD)/eco.spef
+	test -f $(BUILD)/grt.odb -a -f $(BUILD)/route.odb -a -f $(GAP_SPEF)
 	rm -rf $(GAP) && mkdir -p $(GAP)
 	$(call GAP_RUN,grt,GAP_STAGE=grt GAP_SLACK=120 GAP_OUT=$(GAP)/grt.json GAP_SPEF_OUT=$(GAP)/grt.spef) & \
-	$(call GAP_RUN,route,GAP_STAGE=route GAP_SPEF=$(BUILD)/eco.spef GAP_SLACK=60 GAP_OUT=$(GAP)/route.json); \
+	$(call GAP_RUN,route,GAP_STAGE=route GAP_SPEF=$(GAP_SPEF) GAP_SLACK=60 GAP_OUT=$(GAP)/route.json); \
 	wait $$! || exit 1
 	test -s $(GAP)/grt.json -a -s $(GAP)/grt_slow.spef
 	python3 scripts/gap_trace.py ends $(GAP)/grt.json $(GAP)/route.json 0 > $(GAP)/ends.txt
 	cat $(GAP)/ends.txt
 	python3 scripts/gap_trace.py through $(GAP)/route.json 0 > $(GAP)/through.txt
 	$(call GAP_RUN,grt_through,GAP_STAGE=grt GAP_THROUGH=$(GAP)/through.txt GAP_OUT=$(GAP)/grt_through.json) & \
-	$(call GAP_RUN,route_through,GAP_STAGE=route GAP_SPEF=$(BUILD)/eco.spef GAP_THROUGH=$(GAP)/through.txt GAP_OUT=$(GAP)/route_through.json); \
+	$(call GAP_RUN,route_through,GAP_STAGE=route GAP_SPEF=$(GAP_SPEF) GAP_THROUGH=$(GAP)/through.txt GAP_OUT=$(GAP)/route_through.json); \
 	wait $$! || exit 1
 	python3 scripts/gap_trace.py paths $(GAP)/grt_through.json $(GAP)/route_through.json > $(GAP)/paths.txt
 	cat $(GAP)/paths.txt
-	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(BUILD)/eco.spef $$(sed -n 's/^nets: //p' $(GAP)/paths.txt) > $(GAP)/nets.txt
+	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(GAP_SPEF) $$(sed -n 's/^nets: //p' $(GAP)/paths.txt) > $(GAP)/nets.txt
 	cat $(GAP)/nets.txt
-	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(BUILD)/eco.spef $$(sed -n 's/^path nets: //p' $(GAP)/paths.txt) > $(GAP)/path_nets.txt
+	python3 scripts/net_rc.py $(GAP)/grt_slow.spef $(GAP_SPEF) $$(sed -n 's/^path nets: //p' $(GAP)/paths.txt) > $(GAP)/path_nets.txt
 	tail -n 2 $(GAP)/path_nets.txt
 	DB=$(BUILD)/route.odb NETS="$$(sed -n 's/^nets: //p' $(GAP)/paths.txt)" $(OPENROAD) -python scripts/net_wires.py \
 	  > $(GAP)/wires.log 2>&1 || { tail -5 $(GAP)/wires.log; exit 1; }
