@@ -92,7 +92,7 @@ Known weaknesses:
 - The reset X simulation judges the macro enables 1 ps after each change, which holds only while the cell models have no delay (runs/reset-x.rst).
 - The kit's FF SIMPLE_RVT Liberty lacks some arcs of its SS twin (`STA-1111`), so the flow's two-corner sessions warn on them.
 - The clock tree stage re-orders the scan chains along the built tree's leaves (7,325 leaf changes to 2,385 in signoff-3's run), but the remaining changes between leaves are not chosen by close arrival.
-- Release 1.1's own ECO stage on the routed database only swaps cells between Vt flavours, so it cannot add delay. Release 1.2's ECO scripts (`flow/scripts/eco_cells.tcl`, `flow/scripts/eco_route.tcl`, `flow/scripts/eco_check.tcl`) add cells and buffers and route only the nets that changed, with every other wire held as obstructions, and a later release's ECO stage can use them; release 1.1's stage is left as it was.
+- The flow's post-route ECO stage still only swaps cells between Vt flavours, so it cannot add delay or buffers. A repair chain that sizes, buffers and swaps in func, shift and bist sessions and routes only the nets that changed is in the flow as an opt-in (`make ... ECO_CELLS=1`, runs/eco-stage.rst), but none of its route sessions has completed: with every other wire held as 4.4 million obstructions the detailed router outgrew 30 GB even for 30 nets, and the fix (the held wires as one macro's obstructions) has not been routed yet.
 - A hold search after many setup swaps crashed OpenSTA in one session (an assertion in its edge table, then a crash in `Path::vertex`), so the ECO does hold first and the final stage reads hold in a session of its own.
 - The routing demand of the changed RTL is 17% above signoff-1's, and global routing did not converge with 0.25 of M4 to M7 kept back (second-run.rst).
 - Setup reads worse on the routed extraction than at global route: 92.5 ps in release-2 (+37.8 to -54.7 ps), 109 ps in release-1 and 90 ps in signoff-3, against 55 ps in signoff-1. Only the Vt-swap ECO closes it (198 swaps in release-2, to +3.2 ps). Traced path by path on release-2 (runs/routing-gap.rst), the clock trees and capacitance agree, and the loss is wire resistance: on the 24 slowest nets of the failing paths the resistance from driver to load is 1.5 times the estimate. Those nets are placement's high-fanout buffer nets, routed as combs on M2 and M3, and long M6 runs that change track through M5 every few um, four times under a column of the power grid's stacks. A setup margin of 60 ps at global route, tried once from release-2's build (run grt60-1), left 6 endpoints under 0 after routing instead of 42 and needed 44 ECO swaps, but its repair swapped the hold buffers of `scan_in[0]` to SLVT and failed shift hold at SS by 15.1 ps, which the flow's hold view does not see; it was not adopted. The three fixes that follow from the trace (a resistance fit on long nets, high-fanout nets kept off M2 and M3, cheaper stack columns) have not been run.
