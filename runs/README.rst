@@ -56,6 +56,18 @@ release-3        sign-off      +3.2     0        +3.0      \-       0      15,51
 signoff-strict-1 ECO sign-off  +3.2     0        +3.0      \-       2      15,520     83,483 eco-strict.rst
 release-4        sign-off      +3.2     0        +3.0      \-       0      15,518     83,464 eco-strict.rst
 release-4-strict ECO sign-off  +3.1     0        +3.0      \-       0      15,520     83,483 eco-strict.rst
+place-9          placement     -20.9    -224.4   -0.4      184.7    \-     14,780     \-     fanout-bound.rst
+place-10         placement     -63.0    -3,777.8 -0.3      235.3    \-     14,660     \-     fanout-bound.rst
+cts-7            clock tree    +10.4    0        +8.1      \-       \-     15,435     \-     fanout-bound.rst
+grt-8            global route  \-       \-       \-        8        \-     \-         \-     fanout-bound.rst
+trunk-2          clock tree    +10.6    0        +8.6      \-       \-     15,375     \-     clock-trunk.rst
+layer-range-2    global route  -43.9    -170.2   +9.6      0        \-     15,611     \-     layer-range.rst
+synth-6          synthesis     \-       \-       \-        \-       \-     9,436      73,528 spin.rst
+place-11         placement     -0.2     -0.2     -0.4      \-       \-     14,596     \-     spin.rst
+cts-8            clock tree    +11.9    0        +8.0      \-       \-     15,220     \-     spin.rst
+grt-10           global route  +40.1    0        +9.8      0        \-     15,393     \-     spin.rst
+layer-range-3    global route  +39.9    0        +10.0     0        \-     15,354     \-     layer-range.rst
+layer-range-4    global route  +40.0    0        +7.9      0        \-     15,399     \-     layer-range.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -107,3 +119,16 @@ deck's judged markers. The tool's routing check also found 26 markers on it.
 release-4 and release-4-strict are one ``make signoff`` from an empty build
 folder: release 1.1 again and the ECO built on it with held wires as
 obstructions, both SIGNOFF PASS.
+
+place-9 to grt-8 are the fanout-bound trial on release-2's netlist and
+floorplan: place-9 is today's placement again, equal byte for byte to
+release-2's, and place-10 to grt-8 carry the bound of 32 loads, whose global
+route ended 8 edges over. trunk-2 is the clock tree trial with our own
+``clk`` trunk on release-2's placement, after the stage's repair.
+layer-range-2 is the M4 to M7 range for long and near-failing nets on
+release-2's tree. synth-6 to grt-10 are run spin-1, the first build of
+release 1.3's sources and flow (spin.rst), whose detailed route had not ended
+when its record was written. layer-range-3 and layer-range-4 are the range
+again on spin-1's tree, the first with resistance-aware layer assignment in
+its narrow pass and the second without.
+

@@ -48,7 +48,17 @@ Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,d
 | 1.2 | d7179e3 (records to c80eb29) | run release-4: SIGNOFF PASS for `punakha_iwb` (28) and `punakha_iwb_strict` (29), 24 own checks (runs/eco-strict.rst) | `git checkout c80eb29`, then `make signoff THREADS=12`, which rebuilds release 1.1 and the `CFG.STRICT` ECO on its final database; `make views-strict` gives the ECO's views |
 | 1.3 | main, in progress | not yet built | `make signoff THREADS=12` on main |
 
-Release 1.3 is a new spin of the base layers at the same clock, outline, pins, macro places and limits. Its sources take release 1.2's change for good: `CFG.STRICT` is part of the RTL, the reference model, the testbench and `design.json` (6ac418b), so the ECO configuration, its patch and its sign-off configuration have left the main line (9c04b38). On the folded sources `signoff run --only lock,design,bench` passes all 12 bench runs, test=strict among them, and `make signoff-tests` covers 97.1% of lines and 96.0% of branches with 30 of 30 mutants caught, 20 of 20 in control logic. The physical work of release 1.3 (fanout bound, layer range for long nets, grid stack columns, clock trunk trial, the flow's own post-route ECO) is recorded in runs/ as it lands, and the targets table below stays release 1.1's until release 1.3 is signed off.
+Release 1.3 is a new spin of the base layers at the same clock, outline, pins, macro places and limits. Its sources take release 1.2's change for good: `CFG.STRICT` is part of the RTL, the reference model, the testbench and `design.json` (6ac418b), so the ECO configuration, its patch and its sign-off configuration have left the main line (9c04b38). On the folded sources `signoff run --only lock,design,bench` passes all 12 bench runs, test=strict among them, and `make signoff-tests` covers 97.1% of lines and 96.0% of branches with 30 of 30 mutants caught, 20 of 20 in control logic. The targets table below stays release 1.1's until release 1.3 is signed off. Its flow so far:
+
+| Change | State | Trial figures | Record |
+|---|---|---|---|
+| Fanout bound of 32 in the flow SDC | adopted | largest data net 119 to 32 loads, buffer area 928 to 808 um2 (place-9, place-10) | runs/fanout-bound.rst |
+| Stack columns on one M6 track with two V5 cuts | adopted | M6 tracks blocked per stack 3.58 to 1.00, grid estimate 2.00% to 1.95% on VDD | runs/grid-columns.rst |
+| Own `clk` trunk with 16 taps | adopted | latest leaf 400.5 to 331.6 ps at SS, delay cells 1,812 to 851, skew 42.1 ps SS, 32.7 ps FF, clock power 10.8 to 10.0 mW at TT (trunk-2) | runs/clock-trunk.rst |
+| M4 to M7 range for long nets | off, three attempts missed | end of global route +39.9 ps against +40.1 without it (layer-range-3) | runs/layer-range.rst |
+| Post-route repair with sizing and buffers | opt-in (`ECO_CELLS=1`), not yet routed | func repair estimate -54.7 to +15.6 ps on release-2's routed database | runs/eco-stage.rst |
+
+Run spin-1, the first build with the adopted changes, read +40.1 ps setup and +9.8 ps hold at the end of global route with no overflow, and 1,237 delay cells on `clk`. Its detailed route did not converge below about 140 markers, most of them Rect Only on M5, a class that release-2 never had (runs/spin.rst). No routed correlation, layer resistance fit or sign-off run of release 1.3 exists yet.
 
 ## Release 1.2: CFG.STRICT as an ECO
 
