@@ -89,7 +89,7 @@ The RTL was frozen at commit faeae22. Its synthesis gives 9,207.5 um2 of standar
 
 ## Status
 
-The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. It is signed off. Release 1.1 (commit 105c8e7, tag `v1.1`) was built from a fresh clone with an empty build folder in run release-2, and the sign-off tool gave SIGNOFF PASS: setup and hold in every mode and corner, slew, the clock trees, IR drop, DRC, LVS, crossings, equivalence of the final netlist to the synthesized one and every bench run on both netlists, with all 15 of the project's own checks passing beside it (runs/release-1.1.rst). `signoff run --release` on the same build also gave SIGNOFF PASS, with 29 checks passed, among them the comparison of its figures with runs/signoff.csv. The run took 1 hour 56 minutes to GDS on 12 threads.
+The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. Releases 1.1 and 1.2 are signed off; release 1.3 on main has not yet been built to GDS (runs/spin.rst). Release 1.1 (commit 105c8e7, tag `v1.1`) was built from a fresh clone with an empty build folder in run release-2, and the sign-off tool gave SIGNOFF PASS: setup and hold in every mode and corner, slew, the clock trees, IR drop, DRC, LVS, crossings, equivalence of the final netlist to the synthesized one and every bench run on both netlists, with all 15 of the project's own checks passing beside it (runs/release-1.1.rst). `signoff run --release` on the same build also gave SIGNOFF PASS, with 29 checks passed, among them the comparison of its figures with runs/signoff.csv. The run took 1 hour 56 minutes to GDS on 12 threads.
 
 Release 1.0 (commit 4523557, run release-1, runs/release-1.0.rst) failed one check, electrical, on one pin: the `test_mode` port drove its only load, an inverter 152 um away, at 0.329 ns of slew at SS. The port is held by case analysis in the flow, so neither the port buffers nor repair touched it. Placement now buffers `test_mode` halfway to its load (67a6ebc), and release-2 reads 0.301 ns at the worst pin. The long nets of placement buffers that left 100 pins over in signoff-3 are repaired at global route with a 40% slew margin, since the global-route estimate read their slew 1.29 to 1.44 times low (runs/slew.rst).
 
