@@ -91,6 +91,7 @@ def main():
     parser.add_argument('spef', help='extraction with cut resistance')
     parser.add_argument('spef_without_vias', help='the same extraction with every cut layer at 0 ohm, so that resistance is fitted to wires alone')
     parser.add_argument('--min-length', type=float, default=1.0)
+    parser.add_argument('--long', type=float, default=50.0, help='nets of at least this many um get residuals of their own')
     args = parser.parse_args()
 
     routes = read_def(args.def_file)
@@ -118,6 +119,14 @@ def main():
 
     print(f'# {len(lengths)} signal nets of at least {args.min_length} um; '
           f'{sum(via_ohms) / sum(cut_counts):.2f} ohm per cut on average')
+    long = lengths.sum(axis=1) >= args.long
+    for label, quantity, fitted, measured in (
+            ('C', 'total', design @ cap_fit, np.array(caps)),
+            ('R', 'wire', lengths @ res_fit, np.array(resistances))):
+        for name, chosen in (('all', np.ones(len(long), bool)), (f'{args.long:g} um or more', long)):
+            error = fitted[chosen] / measured[chosen] - 1
+            print(f'# {quantity} {label} per net, {name} ({chosen.sum()}): relative error median {np.median(error):+.1%}, '
+                  f'|error| median {np.median(abs(error)):.1%}, 90th percentile {np.percentile(abs(error), 90):.1%}')
     for index, layer in enumerate(LAYERS):
         print(f'set_layer_rc -layer {layer} -resistance {res_fit[index] / 1000:.3E} '
               f'-capacitance {cap_fit[index]:.3E}')

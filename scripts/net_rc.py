@@ -49,7 +49,7 @@ def parse(name, wanted):
             if line.startswith("*D_NET"):
                 key, total = line.split()[1:3]
                 net = names.get(key, key).replace("\\", "")
-                current = net if net in wanted else None
+                current = net if wanted is None or net in wanted else None
                 if current:
                     nets[current] = {"C": float(total) * units["C"], "R": [], "conn": [],
                                      "cap": collections.Counter()}
