@@ -99,6 +99,12 @@ What is open
   the routed extraction, and -15 ps or better before the ECO) were not
   measured, and the global-route stage's layer and via resistance was not
   fitted again, since both need spin-1's routed database.
+  ``scripts/fit_layer_rc.tcl`` writes the fit's inputs (the routed DEF, an
+  extraction with every cut at 0 ohm, and a global-route estimate with a
+  marker resistance on each cut layer), and ``scripts/fit_via_rc.py`` fits an
+  effective resistance per cut layer of the global route. Its planted case
+  (``tests/cases/fit_via_rc_bad.sh``) passes, but neither has run on a routed
+  spin.
 - The trunk was routed by the flow's global route on M3 to M7 like the rest
   of the clock, not held to M6 and M7.
 - ``hclk``'s root chain ended 11.2 ps late against ``clk``'s mean arrival,
