@@ -129,9 +129,14 @@ proc build_clock_trunk {} {
     puts [format "clk gate branch %s: %d clock gates" $side [llength $pins]]
   }
 
-  # Trunk wires at double width and spacing. The taps' own nets are left to
-  # the tree builder, which gives its root nets a rule of its own.
-  create_ndr -name clock_trunk -spacing {*2} -width {*2}
+  # Trunk wires at double spacing, at the layers' own width. M2 to M7 carry
+  # LEF58_RECTONLY and width tables (M5: 0.024, 0.120, ... um) that have no
+  # double width, so a double-width wire meeting a via's enclosure is not a
+  # rectangle: run spin-1, whose rule doubled the width too, stalled in
+  # detailed route near 140 Rect Only markers, most of them on M5. The taps'
+  # own nets are left to the tree builder, which gives its root nets a rule
+  # of its own (double spacing).
+  create_ndr -name clock_trunk -spacing {*2}
   foreach net $::trunk_nets {
     if {![string match clktap_* [$net getName]]} { assign_ndr -ndr clock_trunk -net [$net getName] }
   }
