@@ -89,12 +89,34 @@ route. The route had not ended when this record was written, so there is no
 routed database, no routed extraction and no correlation by endpoint for
 spin-1 yet.
 
+Rect Only markers traced
+------------------------
+
+The cause was confirmed on spin-1's own global-route database. Run
+diag-ndr read ``grt.odb``, gave the ten trunk nets a rule of double spacing
+at the layers' own width in place of ``clock_trunk``, read the same guides
+and ran the router's first pass alone (``detailed_route -droute_end_iter 1``,
+4 threads, seed 42). Nothing else changed. After that pass:
+
+============= ========== ============================== =========
+First pass    Markers    Rect Only (M2, M3, M4, M5, M6,  Others
+                         M7)
+============= ========== ============================== =========
+spin-1        29,587     684 (6, 27, 78, 531, 30, 12)   28,903
+diag-ndr      28,816     0                              28,816
+============= ========== ============================== =========
+
+Every other class stayed within a few percent of spin-1's (shorts on M2
+1,529 against 1,524, end-of-line keep-out on M2 7,842 against 7,836). The
+width tables of M2 to M7 (M5: 0.024, 0.120, 0.216 um and up) have no entry
+at twice the minimum width, so a double-width wire has no rectangular join to
+a via. ``flow/scripts/clock_trunk.tcl`` now gives the trunk double spacing
+only (e7e9cd6), like the tree builder's own root rule. The run was stopped
+after its first pass.
+
 What is open
 ------------
 
-- The route's Rect Only markers are to be traced from its marker report.
-  If they lie on the trunk nets, the trunk's rule is to double the width on
-  M6 and M7 only.
 - The correlation aims (within 25 ps of WNS at SS between global route and
   the routed extraction, and -15 ps or better before the ECO) were not
   measured, and the global-route stage's layer and via resistance was not

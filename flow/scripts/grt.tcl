@@ -143,10 +143,20 @@ set_global_routing_layer_adjustment M2 $routing_adjustment_m2
 # traffic between the data macros and the lookup crosses the macro row.
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# Over the macro row the register files block M1 to M4, so M6 is the only
+# east-west layer there, and the wires into the macros' west-edge pins meet
+# the traffic that crosses over them. In the release run of e7e9cd6 the first
+# route ended 102 gcell edges over after 50 rounds, 87 of them on M6, all at
+# the west edges of data macro 3 and lookup way 0 (x = 80 to 110 um), where
+# run spin-1 had converged in 16 rounds. M6 keeps nothing back, and the
+# rounds go up to 100. Release 1.1's detailed route (run release-2) ended
+# without a marker on any layer at 0.15.
+set_global_routing_layer_adjustment M6 0.0
+
 # Resistance-aware layer assignment keeps the long buses off M2 and M3: without
 # it the first route read -270 ps against -31 ps with it, on the same tree.
 pin_access
-global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $build/logs/congestion.rpt -verbose
+global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $build/logs/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_tns
