@@ -32,12 +32,19 @@ foreach offset {0.81 1.35} {
 }
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
-# Macros: M5 straps across their M4 supply pins, stacked up to the M8 straps
+# Macros: M5 straps across their M4 supply pins, stacked up to the M8 straps.
+# Each stack has one row of cuts with its M6 pad on a track. Over the register
+# files M6 is the only east-west layer, and with three rows each M6 pad was
+# 0.288 um tall: 55% of the M6 tracks over a macro could not cross it, which
+# the global route's capacity does not see (run release-6's detailed route
+# stalled on M6 there). With one row the pad is 0.054 um tall, 73% of the
+# tracks cross, and the drop estimate rose from 1.95% to 1.96% on VDD
+# (run macro-pads-1).
 define_pdn_grid -name macros -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -pitch 2.0 -spacing 0.784 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 1 -ongrid {M6}
 
 pdngen
 

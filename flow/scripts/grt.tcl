@@ -143,15 +143,14 @@ set_global_routing_layer_adjustment M2 $routing_adjustment_m2
 # traffic between the data macros and the lookup crosses the macro row.
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# Over the macro row the register files block M1 to M4, so M6 is the only
-# east-west layer there, and the wires into the macros' west-edge pins meet
-# the traffic that crosses over them. In the release run of e7e9cd6 the first
-# route ended 102 gcell edges over after 50 rounds, 87 of them on M6, all at
-# the west edges of data macro 3 and lookup way 0 (x = 80 to 110 um), where
-# run spin-1 had converged in 16 rounds. M6 keeps nothing back, and the
-# rounds go up to 100. Release 1.1's detailed route (run release-2) ended
-# without a marker on any layer at 0.15.
-set_global_routing_layer_adjustment M6 0.0
+# The first route may take up to 100 rounds. Over the macro row M6 is the
+# only east-west layer. In the release run of e7e9cd6 the first route ended
+# 102 gcell edges over after 50 rounds, 87 of them on M6 across data macro 3
+# and lookup way 0. With no reserve on M6 it converged, but the detailed route
+# then stalled on M6 over the register files, whose grid pads blocked 55% of
+# the tracks there (run release-6). With the macro grid's pads one cut row
+# tall (grid.tcl), the first route converged at 0.15 in 10 rounds (run
+# macro-pads-1), so M6 keeps the reserve of M4 to M7.
 
 # Resistance-aware layer assignment keeps the long buses off M2 and M3: without
 # it the first route read -270 ps against -31 ps with it, on the same tree.
