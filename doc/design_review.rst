@@ -311,8 +311,10 @@ covering run has not been made yet, the row says so.
      - Nets are chosen by query in the global-route stage, by length and
        slack. Only per-layer figures carry from one run to the next.
      - ``route_upper_nets`` in ``flow/scripts/grt.tcl`` selects by query;
-       ``make signoff`` from an empty build folder routing once, on the
-       release run, not yet run
+       ``make signoff`` from an empty build folder routing once: release-6
+       (``runs/release-1.3.rst``) reached one detailed route from an empty
+       build, which had not ended without markers when the record was
+       written; not yet met
    * - G5
      - The BIST controller near x = 177 um drives the wrapper muxes at the
        first and last data macros, 145 to 163 um away, timed only with BIST

@@ -68,6 +68,18 @@ cts-8            clock tree    +11.9    0        +8.0      \-       \-     15,22
 grt-10           global route  +40.1    0        +9.8      0        \-     15,393     \-     spin.rst
 layer-range-3    global route  +39.9    0        +10.0     0        \-     15,354     \-     layer-range.rst
 layer-range-4    global route  +40.0    0        +7.9      0        \-     15,399     \-     layer-range.rst
+synth-7          synthesis     \-       \-       \-        \-       \-     9,436      73,528 release-1.3.rst
+place-12         placement     -0.2     -0.2     -0.4      \-       \-     14,596     \-     release-1.3.rst
+cts-9            clock tree    +9.0     0        +7.3      \-       \-     15,236     \-     release-1.3.rst
+grt-11           global route  \-       \-       \-        102      \-     \-         \-     release-1.3.rst
+grt-12           global route  +40.0    0        +10.0     0        \-     15,369     \-     release-1.3.rst
+synth-8          synthesis     \-       \-       \-        \-       \-     9,436      73,528 release-1.3.rst
+place-13         placement     -0.2     -0.2     -0.4      \-       \-     14,596     \-     release-1.3.rst
+cts-10           clock tree    +9.0     0        +7.3      \-       \-     15,236     \-     release-1.3.rst
+grt-13           global route  +40.0    0        +10.0     0        \-     15,369     \-     release-1.3.rst
+route-5          detail route  \-       \-       \-        \-       48     \-         \-     release-1.3.rst
+grt-14           global route  \-       \-       \-        \-       \-     \-         \-     release-1.3.rst
+macro-pads-1     global route  +40.1    0        +10.0     0        \-     15,393     \-     release-1.3.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -131,4 +143,14 @@ release 1.3's sources and flow (spin.rst), whose detailed route had not ended
 when its record was written. layer-range-3 and layer-range-4 are the range
 again on spin-1's tree, the first with resistance-aware layer assignment in
 its narrow pass and the second without.
+
+synth-7 to grt-11 are run release-5, the release run of e7e9cd6, whose first
+global route ended 102 edges over. grt-12 is the global route of 99e4261
+continued in its build folder. synth-8 to route-5 are run release-6, the
+release run of 99e4261 from a fresh clone and an empty build folder, whose
+detailed route had not ended when its record was written. grt-14 is the
+region-adjustment trial on release-5's tree, stopped unconverged, and route-5's
+DRC is the router's count after pass 49, not its end. macro-pads-1 is the
+macro grid with one-row stacks, from release-6's synthesis to global route
+(release-1.3.rst).
 

@@ -29,7 +29,10 @@ The trunk
   trunk line, the four ``u_axi`` slot gates south and the ``u_ingress`` beat
   and residue gates north. Their subtrees span the whole block, so they
   must start early;
-* double width and spacing (rule ``clock_trunk``) on the trunk's ten nets.
+* double spacing (rule ``clock_trunk``) on the trunk's ten nets. The trials
+  below ran with double width as well; the width went in e7e9cd6, since it
+  broke the rectangle-only rule of M2 to M7 in detailed routing
+  (runs/spin.rst).
 
 The tree builder then runs with ``-clk_nets`` on the 16 tap nets, the six
 gated nets, ``hclk`` and ``tck``, with the flow's buffers and clustering.

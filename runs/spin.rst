@@ -117,6 +117,9 @@ after its first pass.
 What is open
 ------------
 
+The release runs of release 1.3 that followed, release-5 and release-6, are
+in release-1.3.rst.
+
 - The correlation aims (within 25 ps of WNS at SS between global route and
   the routed extraction, and -15 ps or better before the ECO) were not
   measured, and the global-route stage's layer and via resistance was not

@@ -46,7 +46,7 @@ Bench figures come from `make signoff-ci`, which runs `signoff run --only lock,d
 | 1.0 | 4523557 | run release-1: SIGNOFF FAIL, electrical on one pin (runs/release-1.0.rst) | `git checkout 4523557`, then `make signoff THREADS=12` from an empty build folder |
 | 1.1 | 105c8e7 | run release-2: SIGNOFF PASS, 28 checks, 15 own checks (runs/release-1.1.rst) | `git checkout 105c8e7`, then `make signoff THREADS=12` |
 | 1.2 | d7179e3 (records to c80eb29) | run release-4: SIGNOFF PASS for `punakha_iwb` (28) and `punakha_iwb_strict` (29), 24 own checks (runs/eco-strict.rst) | `git checkout c80eb29`, then `make signoff THREADS=12`, which rebuilds release 1.1 and the `CFG.STRICT` ECO on its final database; `make views-strict` gives the ECO's views |
-| 1.3 | main, in progress | not yet built | `make signoff THREADS=12` on main |
+| 1.3 | main, in progress | not signed off: release-5 (e7e9cd6) stopped at global route with 102 edges over; release-6 (99e4261) stalled in detailed route with 8 to 48 markers, most on M6, from pass 9 (runs/release-1.3.rst) | `make signoff THREADS=12` on main |
 
 Release 1.3 is a new spin of the base layers at the same clock, outline, pins, macro places and limits. Its sources take release 1.2's change for good: `CFG.STRICT` is part of the RTL, the reference model, the testbench and `design.json` (6ac418b), so the ECO configuration, its patch and its sign-off configuration have left the main line (9c04b38). On the folded sources `signoff run --only lock,design,bench` passes all 12 bench runs, test=strict among them, and `make signoff-tests` covers 97.1% of lines and 96.0% of branches with 30 of 30 mutants caught, 20 of 20 in control logic. The targets table below stays release 1.1's until release 1.3 is signed off. Its flow so far:
 
@@ -57,8 +57,11 @@ Release 1.3 is a new spin of the base layers at the same clock, outline, pins, m
 | Own `clk` trunk with 16 taps | adopted | latest leaf 400.5 to 331.6 ps at SS, delay cells 1,812 to 851, skew 42.1 ps SS, 32.7 ps FF, clock power 10.8 to 10.0 mW at TT (trunk-2) | runs/clock-trunk.rst |
 | M4 to M7 range for long nets | off, three attempts missed | end of global route +39.9 ps against +40.1 without it (layer-range-3) | runs/layer-range.rst |
 | Post-route repair with sizing and buffers | opt-in (`ECO_CELLS=1`), not yet routed | func repair estimate -54.7 to +15.6 ps on release-2's routed database | runs/eco-stage.rst |
+| Trunk rule at double spacing only (e7e9cd6) | adopted | Rect Only markers after the first detailed-route pass 684 to 0 on spin-1's database (diag-ndr) | runs/spin.rst |
+| No global-route reserve on M6, up to 100 rounds (99e4261) | replaced | first route 0 edges over after 5 rounds where release-5 ended 102 over (grt-12); but release-6's detailed route then stalled on M6 over the register files (route-5) | runs/release-1.3.rst |
+| Macro grid stacks with one row of cuts, M6 back at 0.15, up to 100 rounds | on main, not yet routed | M6 tracks crossing a register file clear 45% to 73%; drop estimate 1.95% to 1.96% on VDD; first route 0 edges over after 10 rounds, +40.05 ps at the end of global route (macro-pads-1) | runs/release-1.3.rst |
 
-Run spin-1, the first build with the adopted changes, read +40.1 ps setup and +9.8 ps hold at the end of global route with no overflow, and 1,237 delay cells on `clk`. Its detailed route did not converge below about 140 markers, most of them Rect Only on M5, a class that release-2 never had (runs/spin.rst). No routed correlation, layer resistance fit or sign-off run of release 1.3 exists yet.
+Run spin-1, the first build with the adopted changes, read +40.1 ps setup and +9.8 ps hold at the end of global route with no overflow, and 1,237 delay cells on `clk`. Its detailed route did not converge below about 140 markers, most of them Rect Only on M5, a class that release-2 never had (runs/spin.rst). The trunk's double-width rule caused them, and the rule now doubles only the spacing. Two release runs followed (runs/release-1.3.rst). Release-5's first global route ended 102 gcell edges over, all across data macro 3 and lookup way 0, where M6 is the only east-west layer. With no reserve on M6, release-6's global route converged and read +40.0 ps at its end, but its detailed route came down to 8 to 48 markers, most on M6, and stayed there: the macro grid's M6 pads block 55% of the M6 tracks across each register file, which the global route's capacity does not see. The macro grid's stacks now have one row of cuts, and with M6 back at 0.15 the global route converged (macro-pads-1), but that flow has not been routed. No routed correlation, layer resistance fit or sign-off run of release 1.3 exists yet.
 
 ## Release 1.2: CFG.STRICT as an ECO
 
@@ -89,7 +92,7 @@ The RTL was frozen at commit faeae22. Its synthesis gives 9,207.5 um2 of standar
 
 ## Status
 
-The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. Releases 1.1 and 1.2 are signed off; release 1.3 on main has not yet been built to GDS (runs/spin.rst). Release 1.1 (commit 105c8e7, tag `v1.1`) was built from a fresh clone with an empty build folder in run release-2, and the sign-off tool gave SIGNOFF PASS: setup and hold in every mode and corner, slew, the clock trees, IR drop, DRC, LVS, crossings, equivalence of the final netlist to the synthesized one and every bench run on both netlists, with all 15 of the project's own checks passing beside it (runs/release-1.1.rst). `signoff run --release` on the same build also gave SIGNOFF PASS, with 29 checks passed, among them the comparison of its figures with runs/signoff.csv. The run took 1 hour 56 minutes to GDS on 12 threads.
+The block goes from RTL to GDS with scan chains, clock trees, routing on M2 to M7, filler and extraction, and `make signoff` runs the whole sign-off and the own checks on it. Releases 1.1 and 1.2 are signed off; release 1.3 on main has not yet been built to GDS (runs/spin.rst, runs/release-1.3.rst). Release 1.1 (commit 105c8e7, tag `v1.1`) was built from a fresh clone with an empty build folder in run release-2, and the sign-off tool gave SIGNOFF PASS: setup and hold in every mode and corner, slew, the clock trees, IR drop, DRC, LVS, crossings, equivalence of the final netlist to the synthesized one and every bench run on both netlists, with all 15 of the project's own checks passing beside it (runs/release-1.1.rst). `signoff run --release` on the same build also gave SIGNOFF PASS, with 29 checks passed, among them the comparison of its figures with runs/signoff.csv. The run took 1 hour 56 minutes to GDS on 12 threads.
 
 Release 1.0 (commit 4523557, run release-1, runs/release-1.0.rst) failed one check, electrical, on one pin: the `test_mode` port drove its only load, an inverter 152 um away, at 0.329 ns of slew at SS. The port is held by case analysis in the flow, so neither the port buffers nor repair touched it. Placement now buffers `test_mode` halfway to its load (67a6ebc), and release-2 reads 0.301 ns at the worst pin. The long nets of placement buffers that left 100 pins over in signoff-3 are repaired at global route with a 40% slew margin, since the global-route estimate read their slew 1.29 to 1.44 times low (runs/slew.rst).
 
