@@ -10,9 +10,11 @@ Usage: fit_via_rc.py MARKED.spef ROUTED.spef ROUTED.def ROUTED_PATHS.json [--bef
 
 MARKED.spef is the estimate of scripts/fit_layer_rc.tcl (FIT_STAGE=grt), in
 which every cut layer carries its own power of two in Mohm. ROUTED_PATHS.json
-is a path report of scripts/gap_trace.tcl on the routed database. A resistor
-of the marked file that mixes wire and cut, or a load that either file lacks,
-stops the script with an error. A net whose estimate is not a tree is left
+is a path report of scripts/gap_trace.tcl on the routed database. The
+estimate joins some vias to the wire from a pin into its gcell in one
+resistor, which is read as that wire and those cuts. A resistor whose value is
+no sum of a wire and cuts of the eight cut layers, or a load that either file
+lacks, stops the script with an error. A net whose estimate is not a tree is left
 out and counted.
 """
 import argparse
@@ -36,14 +38,15 @@ def fail(text):
 
 def decode(net, name):
     """Wire ohms and cut layers crossed of every resistor of a marked net.
-    The estimate gives some vias twice between the same two nodes, which the
-    timer takes in parallel, so they are merged into one resistor here with
-    half the cuts."""
+    A resistor may hold a wire and cuts together (a pin's wire into its gcell
+    and the vias up from it). The estimate gives some vias twice between the
+    same two nodes, which the timer takes in parallel, so they are merged into
+    one resistor here with half the cuts and the wires in parallel."""
     pairs = collections.defaultdict(list)
     for a, b, ohms in net['R']:
         weight = int(round(ohms / MARK))
         wire = ohms - weight * MARK
-        if weight >= 1 << len(CUTS) or (weight and abs(wire) > 1.0):
+        if weight >= 1 << len(CUTS) or weight < 0 or wire < -1.0:
             fail(f'{name}: resistor {a} {b} of {ohms:.1f} ohm is neither a wire nor marked cuts')
         pairs[(a, b) if a < b else (b, a)].append((wire, weight))
     resistors = []
@@ -52,10 +55,7 @@ def decode(net, name):
         if len(weights) > 1:
             fail(f'{name}: resistors in parallel between {a} and {b} differ')
         weight = weights.pop()
-        if weight:
-            wire = 0.0
-        else:
-            wire = 1.0 / sum(1.0 / w if w > 0 else float('inf') for w, _ in found)
+        wire = 1.0 / sum(1.0 / w if w > 0 else float('inf') for w, _ in found)
         cuts = np.array([(weight >> bit) & 1 for bit in range(len(CUTS))]) / len(found)
         resistors.append((a, b, wire, cuts))
     return resistors

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# fit_via_rc.py must fit a two-net case exactly, must stop on a marked
-# resistor that mixes wire and cut, and must leave out a net whose estimate is
-# not a tree.
+# fit_via_rc.py must fit a two-net case exactly, must read a marked resistor
+# that holds a wire and a cut as both, must stop on a resistor that is no sum
+# of a wire and cuts of the eight cut layers, and must leave out a net whose
+# estimate is not a tree.
 # Usage: fit_via_rc_bad.sh WORK
 set -uo pipefail
 
@@ -102,6 +103,7 @@ echo '{"checks": [{"source_path": [{"pin": "a/Y", "net": "n1", "capacitance": 1e
 
 marked 2000 "" > "$work/good.spef"
 marked 2000.5 "" > "$work/mixed.spef"
+marked 300000 "" > "$work/range.spef"
 marked 2000 "5 c:A n1:2 0.2" > "$work/loop.spef"
 
 status=0
@@ -115,11 +117,16 @@ if ! fit good || ! grep -q 'V2 -resistance 4.640E-02' "$work/good.log" \
   echo "FAIL: the good case does not fit to V2 46.4 and V3 57.2 ohm"
   status=1
 fi
-if fit mixed; then
-  echo "FAIL: the mixed case passed"
+# with 500 ohm of wire joined to n1's last V2, the fit runs but is no longer exact
+if ! fit mixed || ! grep -q 'V2 -resistance' "$work/mixed.log"; then
+  echo "FAIL: the case with a wire and a cut in one resistor was not read"
+  status=1
+fi
+if fit range; then
+  echo "FAIL: the case with a resistor of 300 Mohm passed"
   status=1
 else
-  echo "the mixed case stops: $(tail -1 "$work/mixed.log")"
+  echo "the out-of-range case stops: $(tail -1 "$work/range.log")"
 fi
 if ! fit loop || ! grep -q '1 (1 on the paths) whose estimate is not a tree' "$work/loop.log"; then
   echo "FAIL: the net with a loop was not left out"
