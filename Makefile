@@ -61,7 +61,7 @@ inputs_pdn := flow/scripts/grid.tcl
 inputs_place := flow/scripts/stitch.tcl
 inputs_cts := flow/scripts/restitch.tcl flow/scripts/clock_trunk.tcl flow/cts_settings.tcl
 inputs_grt := flow/scripts/layer_rc.tcl
-inputs_eco := flow/scripts/extraction.tcl flow/scripts/extract_route.tcl
+inputs_eco := flow/scripts/extraction.tcl flow/scripts/extract_route.tcl flow/scripts/eco_swaps.tcl flow/scripts/eco_shift.tcl
 inputs_final := flow/scripts/extraction.tcl
 
 # the OpenROAD stages in order, each from the database of the one before

@@ -71,6 +71,9 @@ else
   echo "FAIL placed checks: the flow left no build/pd/place.odb"
 fi
 
+# the via fit's planted cases (a few seconds, no database)
+step fit-via-planted bash tests/cases/fit_via_rc_bad.sh build/ci/fit-via
+
 echo "CI took $SECONDS s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,6 +1,6 @@
-# ECO on the routed database by threshold-voltage swap alone. The R, L and SL
-# flavours of a cell share one layout but for the implant, so a swap leaves
-# every wire in place and needs no routing.
+# ECO on the routed database by threshold-voltage swap alone
+# (flow/scripts/eco_swaps.tcl): the clk tree's early leaves, then func hold
+# and setup, then shift hold in a session of sign-off's shift constraints.
 source flow/scripts/setup.tcl
 load_stage route 1
 set_propagated_clock [all_clocks]
@@ -18,37 +18,122 @@ read_spef -corner fast $build/eco.spef
 set eco_setup_margin 3
 set eco_hold_margin 3
 set eco_rounds 80
+# clk skew aim at SS: the specification allows 60 ps
+set eco_skew_aim 45
+source flow/scripts/eco_swaps.tcl
 
-# the flavour beside a cell's, one step faster (1) or slower (-1), or ""
-proc flavour_step {master step} {
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} { return "" }
-  set order {R L SL}
-  set index [expr {[lsearch $order $vt] + $step}]
-  if {$index < 0 || $index >= [llength $order]} { return "" }
-  set name $base[lindex $order $index]
-  if {![llength [get_lib_cells -quiet */$name]]} { return "" }
-  return $name
-}
-
-# Cells of a path that a swap may touch, with their output pins: logic and
-# registers, never the clock tree, its gates or the macros
-proc swappable {path} {
-  set cells {}
-  foreach pin [$path pins] {
-    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match clk* [$inst getName]] || [string match ICG* [$master getName]] || [$master isBlock]} continue
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
-    lappend cells [list $inst $pin]
+# clk sinks: the clock pins of registers, latches and macros, by Liberty
+proc clk_sinks {} {
+  set ports_of {}
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} continue
+    if {![dict exists $ports_of $name]} {
+      set ports {}
+      foreach port [get_lib_pins -quiet -of_objects [get_lib_cells -quiet */$name]] {
+        if {[get_property $port direction] eq "input" && [get_property $port is_clock]} {
+          lappend ports [get_property $port name]
+        }
+      }
+      dict set ports_of $name [lsort -unique $ports]
+    }
+    foreach port [dict get $ports_of $name] {
+      set iterm [$inst findITerm $port]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend sinks $iterm }
+    }
   }
-  return $cells
+  return $sinks
 }
 
-proc swap {inst master} {
-  replace_cell [$inst getName] $master
-  incr ::swapped
+# latest arrival (ps) of clk's rising source edge at a sink, or ""
+proc clk_arrival {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq "NULL"} { return "" }
+  set latest ""
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ clk \^ \(clock prop\)} [$path tag]]} continue
+      set time [expr {([$path arrival] - [[sta::find_clock clk] time rise]) * 1e12}]
+      if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+
+# clk skew: routing leaves some leaves early (release-7: 20 registers under
+# one leaf buffer at 282 ps, the rest from 301 to 346 ps, 63.7 ps at SS).
+# Each round finds, for every buffer of the tree below the clock gates, the
+# latest sink that it drives, and swaps one flavour slower each topmost
+# buffer whose sinks are all more than the aim before the latest sink of the
+# tree. No sink can then pass the latest, since a swap adds less than the aim.
+proc clock_skew_swaps {aim rounds} {
+  set sinks [clk_sinks]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set times {}
+    foreach iterm $sinks {
+      set time [clk_arrival $iterm]
+      if {$time ne ""} { lappend times $iterm $time }
+    }
+    set all [dict values $times]
+    set latest [tcl::mathfunc::max {*}$all]
+    set earliest [tcl::mathfunc::min {*}$all]
+    puts [format "clk skew round %d: %d sinks, %.1f to %.1f ps, skew %.1f ps" $round [llength $all] \
+      $earliest $latest [expr {$latest - $earliest}]]
+    if {$latest - $earliest <= $aim} break
+    set threshold [expr {$latest - $aim}]
+    set under {}
+    set parent {}
+    set insts {}
+    foreach {iterm time} $times {
+      set child ""
+      set driver [clock_driver $iterm]
+      while {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        set name [$driver getName]
+        if {$child ne ""} { dict set parent $child $name }
+        if {[dict exists $under $name] && [dict get $under $name] >= $time} break
+        dict set under $name $time
+        dict set insts $name $driver
+        set child $name
+        set input ""
+        foreach other [$driver getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL"} { set input $other }
+        }
+        set driver [expr {$input eq "" ? "" : [clock_driver $input]}]
+      }
+    }
+    set early {}
+    dict for {name time} $under {
+      if {$time < $threshold && [flavour_step [[dict get $insts $name] getMaster] getName] -1] ne ""} {
+        dict set early $name 1
+      }
+    }
+    set chosen {}
+    foreach name [dict keys $early] {
+      if {[dict exists $parent $name] && [dict exists $early [dict get $parent $name]]} continue
+      lappend chosen $name
+    }
+    if {![llength $chosen]} break
+    foreach name $chosen {
+      set inst [dict get $insts $name]
+      puts [format "clk skew round %d: %s to %s, latest sink below it at %.1f ps" $round $name \
+        [flavour_step [[$inst getMaster] getName] -1] [dict get $under $name]]
+      swap $inst [flavour_step [[$inst getMaster] getName] -1]
+    }
+  }
 }
 
 puts "before the ECO"
@@ -56,37 +141,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Hold: on each failing path, a cell with setup slack to spare goes one
-# flavour slower. The cells of every path are listed before any setup slack
-# is asked for, since that search frees the hold paths found (a crash in
-# Path::vertex otherwise).
-set swapped 0
-for {set round 0} {$round < $eco_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $eco_hold_margin]
-  if {![llength $ends]} break
-  set candidates [lmap end $ends {swappable [$end path]}]
-  set before $swapped
-  set chosen {}
-  foreach cells $candidates {
-    foreach cell $cells {
-      lassign $cell inst pin
-      if {[dict exists $chosen $inst]} break
-      set slower [flavour_step [[$inst getMaster] getName] -1]
-      if {$slower eq ""} continue
-      set spare [get_property $pin slack_max]
-      if {$spare eq "" || $spare < 60} continue
-      dict set chosen $inst $slower
-      break
-    }
-  }
-  dict for {inst master} $chosen { swap $inst $master }
-  puts [format "hold round %d: %d paths under the margin, %d swaps" $round [llength $ends] [expr {$swapped - $before}]]
-  if {$swapped == $before} break
-}
+clock_skew_swaps $eco_skew_aim 6
+set skew_swaps $swapped
+
+hold_rounds func $eco_hold_margin $eco_rounds
 
 # Setup: on each failing path, the first three cells from its start that
-# can go one flavour faster do, a round at a time
+# can go one flavour faster do, a round at a time, the scan port cells kept
+set kept [scan_port_names]
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $eco_setup_margin]
@@ -95,7 +157,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   set chosen {}
   foreach end $ends {
     set picked 0
-    foreach cell [swappable [$end path]] {
+    foreach cell [swappable [$end path] $kept] {
       set inst [lindex $cell 0]
       if {[dict exists $chosen $inst]} continue
       set faster [flavour_step [[$inst getMaster] getName] 1]
@@ -109,13 +171,34 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   puts [format "setup round %d: %d paths under the margin, %d swaps" $round [llength $ends] [expr {$swapped - $before}]]
   if {$swapped == $before} break
 }
+set func_swaps $swapped
+
+# shift hold, in a session of sign-off's shift constraints on this database
+write_db $build/eco_func_swaps.odb
+exec env ECO_IN=eco_func_swaps ECO_SWAPS=$build/eco_shift_swaps.txt \
+  openroad -exit -no_init -threads $::env(THREADS) flow/scripts/eco_shift.tcl \
+  > $build/logs/eco_shift_swaps.log 2>@ stderr
+set block [ord::get_db_block]
+set file [open $build/eco_shift_swaps.txt]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq ""} continue
+  if {[llength $line] != 2} { error "eco: unreadable line in eco_shift_swaps.txt: $line" }
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no cell $name for a shift swap" }
+  swap $inst $master
+}
+close $file
+file delete $build/eco_func_swaps.odb
+puts [format "ECO: %d swaps on the clock tree, %d for func hold and setup, %d for shift hold" \
+  $skew_swaps [expr {$func_swaps - $skew_swaps}] [expr {$swapped - $func_swaps}]]
 
 puts "ECO: $swapped flavour swaps"
 
 save_stage eco
 
 # Hold after the swaps is reported by the final stage, in a session of its
-# own, since a hold search here can crash the timer (see above)
+# own, since a hold search here can crash the timer (flow/scripts/eco_swaps.tcl)
 puts "after the ECO"
 report_tns
 report_wns
