@@ -117,7 +117,7 @@ proc clock_skew_swaps {aim rounds} {
     }
     set early {}
     dict for {name time} $under {
-      if {$time < $threshold && [flavour_step [[dict get $insts $name] getMaster] getName] -1] ne ""} {
+      if {$time < $threshold && [flavour_step [[[dict get $insts $name] getMaster] getName] -1] ne ""} {
         dict set early $name 1
       }
     }
