@@ -83,6 +83,8 @@ proc clock_driver {iterm} {
 proc clock_skew_swaps {aim rounds} {
   set sinks [clk_sinks]
   for {set round 0} {$round < $rounds} {incr round} {
+    # arrivals are found on demand: time the design after the last swaps
+    sta::worst_slack_cmd max
     set times {}
     foreach iterm $sinks {
       set time [clk_arrival $iterm]
