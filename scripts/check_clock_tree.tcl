@@ -243,5 +243,27 @@ dict for {clock limit} $limits {
   result ${clock}_insertion [expr {$latest <= $insertion_limit}] [format "%s %.1f ps, limit %d" $corner $latest $insertion_limit]
 }
 
+# SINK_DUMP (optional): every clk sink's late arrival, kind, place (DBU) and
+# the pin that drives its net, one a line, for tracing skew to its leaves
+if {[info exists ::env(SINK_DUMP)] && $::env(SINK_DUMP) ne "" && [dict exists $arrivals clk]} {
+  set where {}
+  foreach inst [$block getInsts] {
+    foreach entry [dict get $ports_of [[$inst getMaster] getName]] {
+      set port [lindex $entry 0]
+      set pin [sta::find_pin [$inst getName]/$port]
+      if {$pin eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      dict set where [get_full_name $pin] [list $x $y [driver_of [$inst findITerm $port]]]
+    }
+  }
+  set dump [open $::env(SINK_DUMP) w]
+  foreach sink [dict get $arrivals clk] {
+    lassign $sink time label kind
+    lassign [dict get $where $label] x y driver
+    puts $dump [format "%.1f %s %d %d %s %s" $time $kind $x $y $driver $label]
+  }
+  close $dump
+}
+
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }
