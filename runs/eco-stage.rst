@@ -187,17 +187,34 @@ before this record was written. This run therefore has no routed
 ``eco_func.odb``, no extraction of it, and no shift or bist session. The
 repair's figures above are its own estimates.
 
+Run eco-trial-4: the macro hold, routed once
+--------------------------------------------
+
+Release-7's ``route.odb`` (runs/release-1.3.rst) in a build folder of its
+own, with 8a2374d's scripts, ``make ECO_CELLS=1 THREADS=4 eco`` and a route
+wait for 20 GB of free memory. The func repair, from the extraction of
+``route.odb`` (-4.72 ps of setup at SS, +3.03 ps of hold), ran in 7 minutes
+and 3.9 GB: 1 cell added, 4 resized, 3 flavour swaps, to +15.12 ps setup and
++3.03 ps hold on its estimate, and 16 nets to route.
+
+Its first route session held 83,847 nets, moved 3,972,458 held shapes into
+the macro and routed the 16 nets in one session of 221 first-pass workers.
+The first pass took 57 minutes 47 seconds on 4 threads (cpu 3 h 46 min) and
+11.6 GB, and left 154 markers. The second pass had reached 10% after 15
+minutes when the trial was stopped at 11:44, to leave memory for release-8's
+detailed route. The macro made each worker's memory smaller (11.6 GB for
+the session, against 30 GB and more for block obstructions), but each worker
+still searches the whole held layout near it, and an hour a pass for 16 nets
+is no use in the flow.
+
 What is open
 ------------
 
-* The macro hold has not been through a detailed route. A session of its own
-  on a func repair database of 294 nets wrote and read the macro (4,437,371
-  shapes), ran global route over the block obstructions (32 s, 9,412
-  guides, 2,299 first-pass workers by net), swapped them for the macro, and
-  took the macro out again, leaving no obstruction, cell or library behind.
-  What a first-pass worker costs with the macro, and whether its markers
-  and the check agree, is the first thing to measure. If it does not help,
-  the budget takes over, at about 30 nets a session.
+* The macro hold has been through one detailed route (eco-trial-4 above):
+  11.6 GB for 16 nets, but 58 minutes for the first pass and 154 markers
+  after it. No route session of the chain has completed, so whether its
+  markers and the check agree is still open. The default ECO stage swaps
+  flavours only (runs/release-1.3.rst).
 * eco-trial-3's route of 294 nets, its check, and the shift, bist and final
   check sessions after it. So there is no extracted figure yet for func
   setup, hold at SS and FF, shift hold, bist setup, markers, time or peak
