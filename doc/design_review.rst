@@ -253,8 +253,9 @@ Release 1.3 base spin
 
 The plan for release 1.3, a new spin of the base layers that takes back the
 setup margin lost between global route and the routed extraction, was
-reviewed in the same way. Findings G1 to G5 come from that review. Where the
-covering run has not been made yet, the row says so.
+reviewed in the same way. Findings G1 to G5 come from that review. Release
+run release-8 (runs/release-1.3.rst) is the covering run where a row names
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +277,11 @@ covering run has not been made yet, the row says so.
      - The range is M4 to M7, which still keeps the nets off M2 and M3, and it
        is tried through global route before the flow adopts it.
      - global-route trials layer-range-1 to layer-range-4, with overflow and
-       congestion map (``runs/layer-range.rst``); routed correlation by
-       endpoint with ``make gap-trace`` on run spin-1 (``runs/spin.rst``)
+       congestion map (``runs/layer-range.rst``). Three attempts missed, so
+       the range is off. Routed correlation by endpoint with ``make
+       gap-trace`` on release-7, whose route release-8 repeats: 45.1 ps
+       between global route and the routed extraction at the worst endpoint,
+       against the aim of 25 ps (not met)
    * - G2
      - The 320 ps insertion aim rested on the delay cells. Without them the
        latest register still arrives near 378 ps, and removing the padding
@@ -288,7 +292,10 @@ covering run has not been made yet, the row says so.
        if it brings the latest leaf earlier with fewer delay cells at a skew
        within 45 ps. The trial's figures set the insertion aim.
      - clock tree trials trunk-1 to trunk-3 (``runs/clock-trunk.rst``);
-       ``make check-clock-tree`` on the release database, not yet run
+       ``make check-clock-tree`` on release-8: ``clk`` skew 51.0 ps at SS
+       and 28.4 ps at FF, insertion 346.1 ps at SS against 398.9 ps in
+       release-2, 1,376 delay cells on ``clk`` against 1,807. Release-7, before the
+       ECO's skew step, read 63.7 ps at SS and failed
    * - G3
      - A setup repair aiming higher swaps the hold and port buffers of
        ``scan_in[0]`` to SLVT (run grt60-1: shift hold -15.1 ps at SS while
@@ -299,9 +306,13 @@ covering run has not been made yet, the row says so.
      - The scan ports' hold and port buffers are found by query and kept out
        of every setup repair, and the post-route ECO ends with a func check
        after the shift and bist sessions.
-     - ``make eco-check-bad`` (the closing check fails on a routed database
-       under 0 ps); sign-off shift hold at SS and FF and func setup after the
-       ECO on the release run, not yet run
+     - The ECO stage's setup swaps leave the scan ports' cells out
+       (``scan_port_names`` in ``flow/scripts/eco_swaps.tcl``), and a shift
+       session with sign-off's shift constraints follows the func swaps.
+       Sign-off on release-8 after the ECO: shift hold +2.0 ps at SS, +4.2
+       at TT, +4.7 at FF; func setup +5.2 ps at SS. Release-7, whose ECO had
+       no shift session, failed shift hold at SS by 2.5 ps. The opt-in repair
+       chain's closing check: ``make eco-check-bad``
    * - G4
      - A list of net names from release 1.1 names nothing once the folded RTL
        is synthesized again, and a list from this spin needs a routed run
@@ -310,11 +321,11 @@ covering run has not been made yet, the row says so.
      - minor
      - Nets are chosen by query in the global-route stage, by length and
        slack. Only per-layer figures carry from one run to the next.
-     - ``route_upper_nets`` in ``flow/scripts/grt.tcl`` selects by query;
-       ``make signoff`` from an empty build folder routing once: release-6
-       (``runs/release-1.3.rst``) reached one detailed route from an empty
-       build, which had not ended without markers when the record was
-       written; not yet met
+     - ``route_upper_nets`` in ``flow/scripts/grt.tcl`` selects by query
+       (the range is off, G1); ``make signoff`` from an empty build folder
+       routes once: release-7 and release-8 each reached 0 markers in one
+       detailed route of 8 passes. The layer fit on release-7 is recorded
+       and not adopted (``runs/layer-rc-fit.rst``)
    * - G5
      - The BIST controller near x = 177 um drives the wrapper muxes at the
        first and last data macros, 145 to 163 um away, timed only with BIST
@@ -322,5 +333,11 @@ covering run has not been made yet, the row says so.
        under the +10 ps aim, and a func buffer on a shared net can slow them
        unseen.
      - minor
-     - The post-route ECO has a bist setup session.
-     - sign-off setup at SS in bist on the release run, not yet run
+     - The post-route ECO has a bist setup session (opt-in repair chain,
+       ``ECO_CELLS=1``). The default ECO stage times the flow's SDC, in which
+       the BIST select is free, so its setup swaps see the BIST paths with
+       the func ones; it has no session of its own for bist.
+     - Sign-off setup at SS in bist on release-8: +5.2 ps, the same path as
+       func's (``u_store.free_entry_q[0]`` to ``u_lookup.way_valid_q[59]``).
+       The sign-off report lists only the worst paths, so the slack of a
+       BIST-controller path of its own was not read

@@ -149,6 +149,24 @@ insertion delay, which the Liberty views carry. The constraints assume no
 minimum delay outside (``-min 0``), a ``BUFx4_ASAP7_75t_R`` driving every input
 and 5 fF on every output.
 
+From release 1.3 the ``clk`` tree starts with a trunk of the block's own
+(``doc/specification.rst``), and all three clocks reach the block's port
+registers earlier than in releases 1.1 and 1.2. The budgets are unchanged, but
+a chip tree balanced to the earlier views must be balanced again to release
+1.3's. The sign-off tool's mean arrival at the port registers, in func:
+
+========= ==================== ==================== ====================
+Clock     SS (ps), 1.1 to 1.3  TT (ps), 1.1 to 1.3  FF (ps), 1.1 to 1.3
+========= ==================== ==================== ====================
+``clk``   347.2 to 302.0       257.5 to 227.7       208.1 to 186.2
+``hclk``  370.1 to 330.9       267.0 to 239.0       207.1 to 185.5
+``tck``   363.1 to 338.3       262.4 to 244.7       203.6 to 190.1
+========= ==================== ==================== ====================
+
+Release 1.1's figures are from run release-2 and release 1.3's from run
+release-8. The ``clk`` registers on port paths lie within 30.9 ps of their
+mean at SS (21.2 ps in release-2), against a limit of 58.8 ps.
+
 ===================== ========================================= ========= =========== ===========
 Interface             Ports                                     Clock     In (ps)     Out (ps)
 ===================== ========================================= ========= =========== ===========

@@ -561,7 +561,11 @@ clock tree scripts. Its placement adds one buffer on ``test_mode``, and its
 placement and clock tree figures equal signoff-3's, so the figures of those
 stages hold for it too. Where the later stages change a figure, the release
 run's is given beside it. Both runs are of release 1.1's RTL, which has no
-``CFG.STRICT``.
+``CFG.STRICT``. Release 1.3 (run release-8, ``runs/release-1.3.rst``) keeps
+the floorplan and pins; its clock trees are described below from that run,
+and its other figures (fanout bound, macro-grid stacks, the ECO stage, power,
+IR drop and timing) are in its record and the README's targets table. The
+other tables of this section were not measured again on release 1.3.
 
 Floorplan
 ~~~~~~~~~
@@ -781,90 +785,92 @@ register files' Liberty figure.
 Clock trees
 ~~~~~~~~~~~
 
-The three trees are built by ``flow/scripts/cts.tcl``. Their buffers and
-delay cells are LVT like the flops, and the ``ICGx1`` clock gates are RVT.
-Before routing, clock wires are estimated on M5.
+The three trees are built by ``flow/scripts/cts.tcl``, and from release 1.3
+``clk`` has a trunk of the block's own ahead of the tree builder
+(``flow/scripts/clock_trunk.tcl``, settings in ``flow/cts_settings.tcl``).
+Their buffers and delay cells are LVT like the flops, and the ``ICGx1`` clock
+gates are RVT. Before routing, clock wires are estimated on M5. Releases 1.1
+and 1.2 left the whole ``clk`` tree to the builder from the port; that tree and
+its figures are in ``runs/clock-tree.rst`` and ``runs/release-1.1.rst``.
 
 The stage first takes the register files' ``rclk`` and ``wclk`` pins off the
 net, because the tree builder would give them a tree of their own, clocked well
-ahead of the flops. ``clock_tree_synthesis`` then builds from a ``BUFx16f``
-root and the list ``BUFx4``, ``BUFx8``, ``BUFx12f`` and ``BUFx16f``, of which
-it used ``BUFx16f`` alone, and clusters registers into leaves of up to 20
-within 40 um. It treats the six clock gates as macro sinks and gives them a
-small tree from the ``clk`` pin. It builds the register tree and each gated
-subtree as H-trees of their own, and adds six delay buffers of its own to
-balance the gated subtrees against the register tree. The register tree's root
-stands at (166.6, 41.6) um, in the channel before way 3 below the ``clk`` pin.
-The four slot gates of ``u_axi`` sit together near the south edge below it, the
-beat gate of ``u_ingress`` near the north edge and its residue gate in the
-channel before D5. The script then adds the steps below.
+ahead of the flops. It then builds the trunk:
 
-Each register file gets a ``BUFx12f`` leaf buffer of its own at its clock pins,
-driving ``rclk`` and ``wclk``. The buffer is fed from the net that feeds the
-leaf buffer of the nearest register, and for the way macros the nearest lookup
-register, which keeps the unshared clock path of the lookup cycle short. In run
-signoff-3 the store macros are fed beside registers 3.6 to 4.5 um away and the
-ways beside lookup registers 11.5 to 21.7 um away. The plan hung the macro pins
-on the register's leaf net itself. On signoff-1's placement that loaded a leaf
-with 50 fF and made the macros the latest sinks of the tree
-(``runs/clock-tree.rst``), so each macro now has a leaf of its own at the same
-level.
+- A ``BUFx16f`` root 2 um below the ``clk`` pin, in the middle of the north
+  edge, drives the trunk's centre buffer on the trunk line at y = 41.7 um, the
+  middle of the die's height, and the two gate branches.
+- Two binary levels below the centre, 2 and 4 ``BUFx16f`` buffers at the
+  centres of equal slices of the core's width, all on the trunk line, so the
+  trunk runs east and west along the long axis.
+- 16 taps, one for the registers north and one for those south of the line in
+  each of 8 equal slices, each a ``BUFx16f`` at the centre of its registers and
+  fed from the level-2 buffer of its slice. In run release-8 the taps carry 210 to
+  939 registers.
+- Two gate branches from the root, one ``BUFx16f`` for the clock gates north of
+  the line (the ``u_ingress`` beat and residue gates) and one for those south
+  (the four ``u_axi`` slot gates), so that the gated subtrees, which span the
+  block, start early.
 
-The builder lets some leaves spread over 50 to 110 um, most of them under the
-``u_axi`` slot gates along the south band. A leaf whose registers span more than
-50 um (width plus height) is cut along its longer side into parts no longer
-than 25 um. Each extra part gets a copy of the leaf buffer on the same feed
-net, so no level is added. Run signoff-3 cut 49 leaves, 42 of them under the
-slot gates, and added 77 buffers. The scan chains are then re-ordered along the
-built leaves (``flow/scripts/restitch.tcl``), which took the hops between leaves
-from 7,325 to 2,385.
+The trunk's nets route at double spacing with the layers' own width, since
+M2 to M7 carry rectangle-only rules and width tables with no double width
+(``runs/spin.rst``). ``clock_tree_synthesis`` then builds a tree below each tap
+and each gate output only (``-clk_nets``), from ``BUFx16f`` buffers with
+leaves of up to 20 registers within 40 um, and the small ``hclk`` and ``tck``
+trees. Then:
 
-Every ``clk`` leaf, the cell that drives a net reaching only registers,
-latches, macros or the builder's dummy loads, is then delayed with ``BUFx2``
-cells up to the latest leaf at the slow corner. This includes the gated
-subtrees and the register files' leaves, since the builder balances the gated
-subtrees against the free ones only coarsely. The first pass puts one cell
-ahead of every leaf that is 20 ps or more early and measures it, and three
-more passes time the leaves again and add what is still missing, leaving any
-leaf within 4 ps of the latest alone. In run signoff-3 the cell measured
-32.1 ps at SS, and the 724 leaves went from 90.4 ps apart to 368.7 to 395.7 ps
-with 1,812 cells, on the placement estimate.
+- Each register file gets a ``BUFx12f`` leaf buffer of its own at its clock
+  pins, fed from the net that feeds the leaf buffer of the nearest register,
+  and for the way macros the nearest lookup register, which keeps the
+  unshared clock path of the lookup cycle short (3.6 to 16.9 um away in run
+  release-8).
+- A leaf whose registers span more than 50 um (width plus height) is cut
+  along its longer side into parts no longer than 25 um, each with a copy of
+  the leaf buffer on the same feed net. Most of them are under the slot gates.
+- The scan chains are re-ordered along the built leaves
+  (``flow/scripts/restitch.tcl``): leaf changes along the chains went from
+  6,437 to 2,671 in run release-8.
+- Branch lift: the leaves of one tap or one gate come out early or late
+  together, so ``BUFx2`` cells ahead of a tap or gate move them all; each
+  branch is lifted until its latest leaf is within one cell of the tree's
+  latest (15 cells over three rounds in run release-8).
+- Leaf balance: every ``clk`` leaf is delayed with ``BUFx2`` cells up to the
+  latest leaf at the slow corner, in four passes, leaving any leaf within 4 ps
+  of the latest alone.
 
 =============================================== ============ ===================
-``clk`` tree (run signoff-3)                    Cell         Count
+``clk`` tree (run release-8)                    Cell         Count
 =============================================== ============ ===================
-Root tree to the six gates and the register     ``BUFx16f``  4, and 6 delay
-tree, with the builder's delay buffers                       buffers
-Register tree, 8,835 registers in 442 leaves,   ``BUFx16f``  487
-5 or 6 levels
-Gated subtrees, ``u_ingress`` beat and residue  ``ICGx1``,   228, 35 to 39 under
-(641 and 572 registers) and four ``u_axi``      ``BUFx16f``  each gate
-slots (635 each)
-Copies from cut leaves                          ``BUFx16f``  77
+Root under the pin, trunk centre and two levels ``BUFx16f``  1 and 7
+Taps, 210 to 939 registers each                 ``BUFx16f``  16
+Gate branches and gates                         ``BUFx16f``, 2 and 6
+                                                ``ICGx1``
+Builder's trees below taps and gates, with      ``BUFx16f``  835, 77 of them
+``hclk`` and ``tck``                                         copies of cut leaves
 Register-file leaves                            ``BUFx12f``  14
-Leaf balance                                    ``BUFx2``    1,812
+Branch lift, leaf balance, ``hclk`` and ``tck`` ``BUFx2``    1,390
+root chains
+Builder's dummy loads                           various      80
 =============================================== ============ ===================
 
-``hclk`` (76 clock pins) and ``tck`` (78) have small trees at the west end, a
-``BUFx16f`` root and eight ``BUFx16f`` leaf buffers each. The builder also
-left 59 dummy loads over the three trees.
+``hclk`` (77 clock pins) and ``tck`` (78) have small trees at the west end.
 
 The tree stage repairs setup and hold at SS and FF with 10 ps margins. The
 flow's SDC leaves hold between the three clocks untimed, as in ``func``, so
 hold in ``shift`` is repaired by a stage of its own, described below.
 
-Global and detailed routing take clock nets on M3 to M7. M2 carries only
-short pieces at the clock pins, none longer than 4.1 um. The scripts set no
-routing rule for clocks. By its own default the tree builder gives the 24 nets
-nearest the roots (the clock pins' nets, the gate outputs, the roots' outputs
-and a few below them) a rule of default width and double spacing, and every
-other clock net routes with the default rule.
+After routing, the ECO stage (``flow/scripts/eco.tcl``) makes the tree's
+early leaves later where routing left them more than 45 ps before its latest
+sink: each topmost buffer whose sinks are all that early goes one flavour
+slower. Routing moves leaves against each other because the estimate on M5
+does not see the routed layers; in run release-7 one leaf under the
+``g_slot[1]`` gate came out 17 ps before any other.
 
-=========================== ======= ======= ======= ======= ======= =======
-Routed clock wire (um)      M2      M3      M4      M5      M6      M7
-=========================== ======= ======= ======= ======= ======= =======
-2,687 nets, run signoff-3   2,966   5,485   6,779   1,956   10,034  1,930
-=========================== ======= ======= ======= ======= ======= =======
+Global and detailed routing take clock nets on M3 to M7. The trunk's nets
+carry the double-spacing rule, and the tree builder gives its own root nets a
+rule of default width and double spacing; every other clock net routes with
+the default rule. The routed clock wire by layer was not measured for
+release 1.3 (release 1.1's is in ``runs/release-1.1.rst``).
 
 Skew and insertion
 ^^^^^^^^^^^^^^^^^^
@@ -876,33 +882,36 @@ clock-gating check. ``scripts/check_clock_tree.tcl`` measures them on the
 routed database with its extracted parasitics (``make check-clock-tree``).
 
 ============================= ================= ================= =================
-Figure, run signoff-3         ``clk``           ``hclk``          ``tck``
+Figure, run release-8         ``clk``           ``hclk``          ``tck``
 ============================= ================= ================= =================
-Clock pins, gates included    12,622            76                78
-Arrival at SS (ps)            345.3 to 399.4    394.9 to 397.8    387.2 to 389.5
-Arrival at FF (ps)            201.6 to 243.4    219.5 to 222.4    215.4 to 218.2
-Of these, the 28 register     359.5 to 391.4    \-                \-
+Clock pins, gates included    12,623            77                78
+Arrival at SS (ps)            295.1 to 346.1    353.6 to 356.3    361.7 to 363.9
+Arrival at FF (ps)            184.9 to 213.3    196.8 to 199.8    201.9 to 204.4
+Of these, the 28 register     313.5 to 339.5    \-                \-
 file pins at SS (ps)
-Of these, the 28 register     212.4 to 233.5    \-                \-
+Of these, the 28 register     192.2 to 208.2    \-                \-
 file pins at FF (ps)
-Six gates at SS (ps), not     115.6 to 183.0    \-                \-
+Six gates at SS (ps), not     88.8 to 150.0     \-                \-
 judged
-Six gates at FF (ps)          68.9 to 106.8     \-                \-
-Skew at SS / FF (ps)          54.2 / 41.9       2.9 / 2.8         2.3 / 2.8
+Six gates at FF (ps)          59.9 to 90.5      \-                \-
+Skew at SS / FF (ps)          51.0 / 28.4       2.7 / 3.0         2.2 / 2.4
 Skew limit (ps)               60                100               100
-Insertion at SS / FF (ps)     399.4 / 243.4     397.8 / 222.4     389.5 / 218.2
+Insertion at SS / FF (ps)     346.1 / 213.3     356.3 / 199.8     363.9 / 204.4
 Insertion limit (ps)          450               450               450
 ============================= ================= ================= =================
 
 The 60 ps on ``clk`` is 5% of its period and also the 15 to 45 ps of derate on
 the unshared path that the lookup budget below allows. An insertion of 450 ps
-carries at most about 23 ps of OCV derate into any path. The sign-off clocks
-check read 23.4 ps of clock-pin slew at TT, worst of 12,742 pins, against its
-limit of 60 ps, and found the ``clk`` registers on port paths within 22.1 ps of
-their mean arrival at SS (run signoff-3). In release-2 the same check gives
-``clk`` a skew of 52.0 ps at SS and 48.2 ps at FF and an insertion of 398.9 ps
-and 249.7 ps, ``hclk`` 2.9 and 2.8 ps of skew, ``tck`` 2.4 and 2.8 ps, and
-the sign-off clocks check 26.8 ps of clock-pin slew.
+carries at most about 23 ps of OCV derate into any path. In release-2, with
+the builder's tree from the pin, the same check gave ``clk`` a skew of
+52.0 ps at SS and 48.2 ps at FF and an insertion of 398.9 ps and 249.7 ps,
+with 1,807 delay cells. The trunk takes 52.8 ps off the insertion at SS and
+uses 1,376 delay cells on ``clk`` (1,361 in the leaf balance and 15 in the
+branch lift). The sign-off clocks check reads 25.1 ps of clock-pin
+slew at TT, worst of 12,744 pins, against its limit of 60 ps, and finds the
+``clk`` registers on port paths within 30.9 ps of their mean arrival at SS
+(run release-8). The clock network draws 10.3 mW at TT on the workload,
+against 10.8 mW in release-2.
 
 Shift mode
 ^^^^^^^^^^
@@ -914,25 +923,24 @@ one domain to another. On signoff-1's placement the plain trees brought
 ps (``runs/clock-tree.rst``). The stage therefore puts a chain of ``BUFx2``
 cells ahead of the ``hclk`` and ``tck`` roots and lengthens it, in at most four
 rounds, until the clock's mean arrival at its registers is within 6 ps of
-``clk``'s or later. ``flow/scripts/cts_shift.tcl`` then reads the shift
-constraints on the built tree and repairs hold across the three clocks and at
-the scan ports before routing.
+``clk``'s or later. The chains follow the trunk's earlier mean. ``flow/scripts/cts_shift.tcl``
+then reads the shift constraints on the built tree and repairs hold across the
+three clocks and at the scan ports before routing, and the ECO stage swaps
+for shift hold again on the routed database.
 
 =============================================== ===================================
-Shift balance (run signoff-3)                   Figure
+Shift balance (run release-8)                   Figure
 =============================================== ===================================
-Root chains                                     16 ``BUFx2`` on ``hclk``, 16 on
-                                                ``tck``
-Mean arrival at the tree stage, SS              ``clk`` 386.5, ``hclk`` 393.8,
-                                                ``tck`` 374.7 ps
-Worst shift hold before and after               -53.2 ps, +9.4 ps with 97 hold
+Mean arrival at the tree stage, SS              ``clk`` 348.5, ``hclk`` 353.1,
+                                                ``tck`` 354.4 ps
+Worst shift hold before and after               -57.9 ps, +10.0 ps with 31 hold
 ``cts_shift.tcl``                               buffers
-Shift setup and hold at sign-off, SS            +297.9 ps, +15.3 ps
-Shift hold at sign-off, FF                      +3.1 ps
+ECO stage's shift session                       3 swaps
+Shift setup and hold at sign-off, SS            +4,062.5 ps, +2.0 ps
+Shift hold at sign-off, TT and FF               +4.2 ps, +4.7 ps
 =============================================== ===================================
 
-The tree stage figures are on the placement estimate. ``tck`` stayed 11.8 ps
-short of ``clk``'s mean after the four rounds.
+The tree stage figures are on the placement estimate.
 
 Sizes and margins
 -----------------

@@ -80,6 +80,19 @@ grt-13           global route  +40.0    0        +10.0     0        \-     15,36
 route-5          detail route  \-       \-       \-        \-       48     \-         \-     release-1.3.rst
 grt-14           global route  \-       \-       \-        \-       \-     \-         \-     release-1.3.rst
 macro-pads-1     global route  +40.1    0        +10.0     0        \-     15,393     \-     release-1.3.rst
+synth-9          synthesis     \-       \-       \-        \-       \-     9,436      73,528 release-1.3.rst
+place-14         placement     -30.1    -146.1   -0.4      \-       \-     14,592     \-     release-1.3.rst
+cts-11           clock tree    +10.4    0        +7.1      \-       \-     15,258     \-     release-1.3.rst
+grt-15           global route  +40.1    0        +10.0     0        \-     15,393     \-     release-1.3.rst
+route-6          detail route  \-       \-       \-        \-       0      \-         \-     release-1.3.rst
+release-7        sign-off      +5.2     0        +2.2      \-       0      15,241     82,347 release-1.3.rst
+rel7-eco         sign-off      +5.2     0        +2.0      \-       0      15,241     82,347 release-1.3.rst
+synth-10         synthesis     \-       \-       \-        \-       \-     9,436      73,528 release-1.3.rst
+place-15         placement     -30.1    -146.1   -0.4      \-       \-     14,592     \-     release-1.3.rst
+cts-12           clock tree    +10.4    0        +7.1      \-       \-     15,258     \-     release-1.3.rst
+grt-16           global route  +40.1    0        +10.0     0        \-     15,393     \-     release-1.3.rst
+route-7          detail route  \-       \-       \-        \-       0      \-         \-     release-1.3.rst
+release-8        sign-off      +5.2     0        +2.0      \-       0      15,241     82,347 release-1.3.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -154,3 +167,10 @@ DRC is the router's count after pass 49, not its end. macro-pads-1 is the
 macro grid with one-row stacks, from release-6's synthesis to global route
 (release-1.3.rst).
 
+synth-9 to release-7 are the release run of 8a2374d, and synth-10 to
+release-8 the release run of 7301807, each from a fresh clone with an empty
+build folder; the two repeat each other up to the ECO stage to the printed
+digit. release-7 is SIGNOFF FAIL on shift hold at SS and failed the own
+clock-tree check on ``clk`` skew. rel7-eco is 7301807's ECO stage (before its
+last fix) run on a copy of release-7's routed database. release-8 is SIGNOFF
+PASS with all 15 own checks, the release of release 1.3.

@@ -240,3 +240,14 @@ Not simulated
 * No run uses SDF delays, so none of this checks timing.
 * The capture of a scan pattern (``scan_en`` low for one cycle) is not
   simulated, only the shift.
+
+On release-8's netlist
+----------------------
+
+``make -k gate-tests THREADS=2`` on release-8's ``final.v`` (commit 7301807,
+runs/release-1.3.rst): test=bist ends in 1,838 core cycles (1,928, 1,905 and
+1,954 with traffic and behind a ``CFG`` write); test=bist_fault flags data
+macro 5's bit 17 stuck at 1 with status 02000003 after 1,838 cycles; all 16
+chains trace as stitched and shift (SCAN SHIFT PASS: 16 of 16); and the reset
+X check passes (7 control outputs never unknown, 12 data outputs known when
+qualified).

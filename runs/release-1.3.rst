@@ -1,9 +1,8 @@
 Release 1.3 release runs
 ========================
 
-Release 1.3 is not signed off. Two release runs were started, each ``make
-signoff THREADS=12 RECORD=--record`` on a fresh clone with an empty build
-folder, and neither reached sign-off:
+Four release runs were made, each ``make signoff THREADS=12
+RECORD=--record`` on a fresh clone with an empty build folder:
 
 =========== ======== =================== ==========================================
 Run         Commit   Started (UTC)       Ended at
@@ -12,11 +11,18 @@ release-5   e7e9cd6  2026-12-25 03:07    global route, 102 gcell edges over
                                          (``GRT-0116``)
 release-6   99e4261  2026-12-25 04:12    detailed route, 8 to 48 markers, most on
                                          M6, from pass 9 on (see below)
+release-7   8a2374d  2026-12-25 08:35    SIGNOFF FAIL on slack: shift hold at SS
+                                         -2.5 ps; own clock-tree check: ``clk``
+                                         skew 63.7 ps at SS
+release-8   7301807  2026-12-25 11:00    SIGNOFF PASS, 28 passed, and
+                                         the 15 own checks
 =========== ======== =================== ==========================================
 
-Both commits carry the sources and flow of run spin-1 (runs/spin.rst), with
-the fix of its detailed route: the clock trunk's rule doubles the spacing
-only (e7e9cd6). 99e4261 adds the global-route change below.
+Release-5 and release-6 carry the sources and flow of run spin-1
+(runs/spin.rst), with the fix of its detailed route: the clock trunk's rule
+doubles the spacing only (e7e9cd6). 99e4261 adds the global-route change
+below, and 8a2374d the macro grid's one-row stacks with M6 back at 0.15.
+7301807 changes only the ECO stage against 8a2374d (below).
 
 release-5: global route overflow
 --------------------------------
@@ -87,7 +93,9 @@ handful is on M6 (pass 26: 12 Metal Spacing and 7 Short on M6, 6 others on
 M5 and V5). The first pass already had 1,205 shorts and 788 spacing markers on
 M6, against 680 and 695 in spin-1, whose global route kept 15% of M6 back.
 The passes from the ninth on each take about 1.7 minutes on one core (cpu
-time equals elapsed time), since few workers have anything to do.
+time equals elapsed time), since few workers have anything to do. The route
+was stopped with the machine during its 53rd pass, at 15 markers, so
+release-6 has no routed database.
 
 Why M6 fills up over the register files
 ---------------------------------------
@@ -154,24 +162,301 @@ buffers from ``repair_design``, 11 buffers and 185 resized cells (148 Vt) from
 ``repair_timing`` and 139 hold buffers. It was not routed. The macro grid
 change and M6 at 0.15 are on main for the next release run.
 
+release-7: the one-row stacks, routed
+-------------------------------------
+
+Release-7 is 8a2374d from an empty build folder. Its stages before routing
+gave macro-pads-1's figures to the printed digit (placement WNS -30.05 ps,
+14,592 um2; 1,361 delay cells; first global route 0 edges over, 890,614 um,
+-38.32 ps; end of global route +40.05 / +10.01 ps, 15,393 um2), although
+macro-pads-1 ran on 8 threads and release-7 on 12.
+
+=================== ======== ======================================================
+Stage               Ended    release-7
+=================== ======== ======================================================
+synthesis           08:37    73,528 cells, 13,105 um2 with macros
+placement           08:49    WNS -30.05 ps, hold -0.39 ps; 14,592 um2, 54%
+clock tree          08:58    16 taps of 210 to 939 registers, 2 gate branches;
+                             leaves 318.9 to 363.2 ps after four balance passes,
+                             1,361 delay cells, 3,619 hold buffers; +10.41 /
+                             +7.14 ps; ``hclk`` / ``tck`` mean 353.1 / 354.4 ps
+                             against ``clk``'s 348.5 ps
+shift repair        09:01    31 hold buffers, shift hold -57.93 to +10.00 ps
+global route        09:18    first route 0 edges over, 890,614 um, -38.32 ps;
+                             ``repair_design`` 793 buffers in 383 nets;
+                             ``repair_timing`` 11 buffers, 185 resized (148 Vt),
+                             139 hold buffers; end +40.05 / +10.01 ps, 57%
+detailed route      10:06    43 min, peak 31.6 GB; markers after each pass
+                             26579 4624 3818 114 7 1 1 0
+ECO (swaps)         10:10    routed extraction -4.72 ps setup, +3.03 ps hold;
+                             21 swaps in one setup round, +5.21 ps
+GDS, sign-off       10:14,   see below
+                    10:40
+=================== ======== ======================================================
+
+The detailed route converged in 8 passes, where release-6's stalled on M6.
+Its first pass left 382 shorts on M6 against release-6's 1,205.
+
+Sign-off (``signoff run`` in ``make signoff``, 12 threads): **SIGNOFF FAIL,
+27 passed, failed: slack**. Shift hold at SS read -2.46 ps, from ``scan_en`` to
+the SE pin of ``u_regs.ahb_hrdata[30]``, 3 of 39,880 endpoints under 0; every
+other timing figure passed:
+
+================================= ========================================
+Figure, release-7                 Sign-off
+================================= ========================================
+Setup func / bist SS, TT, FF      +5.2, +124.3, +187.2 ps
+Hold func / bist SS, TT, FF       +2.2, +8.1, +4.4 ps
+Shift setup / hold SS             +4,062.6 / -2.46 ps (TT +0.2, FF +3.5)
+Clock-pin slew                    25.1 ps at TT (limit 60)
+Slew, capacitance                 0.271 ns worst at SS (limit 0.32), 0 over
+Static IR drop                    1.46% VDD, 1.69% VSS (limit 2.4%)
+Power at TT, workload             104.8 mW; clock network 10.3 mW
+Routing, DRC, LVS                 clean: 0 router markers, 0 judged deck
+                                  markers, 0 opens or shorts
+================================= ========================================
+
+The own checks ran after it: 14 passed and 2 failed, the sign-off tool's run
+and ``make check-clock-tree``. That check read ``clk`` at SS from 282.4 to
+346.1 ps, a skew of 63.7 ps against the 60 ps limit (FF 34.5 ps, insertion
+346.1 ps at SS). A dump of every sink's arrival, place and leaf driver
+(``SINK_DUMP`` of ``scripts/check_clock_tree.tcl``, added after the run and
+run again on release-7's database, which gave the first script's dump line
+for line) showed one cause: the 20 registers under
+``clkbuf_leaf_12_u_axi.g_slot[1].u_slot_gate.gated_clk`` arrive at 282.4 to
+285.0 ps, and every other sink at 301.4 ps or later. That leaf buffer, at
+x = 311.7 um, is fed over 69 um from its parent at x = 242.6 um with no delay
+cell, where its siblings have one. With the same check and the buffer
+swapped to R flavour, the skew read 51.0 ps, and with its parent swapped too
+40.5 ps. Hold buffers took 2.40% of the standard-cell area (3,789).
+
+``make gap-trace`` on release-7's build (one thread) compares each endpoint's
+worst path at global route with the routed extraction before the ECO. Four
+endpoints are at or under 0 routed; the worst, ``axi_wstrb[26]``, reads
++40.4 ps at global route and -4.7 ps routed, 45.1 ps apart, against 92.5 ps in
+release-2:
+
+========================= ==== ======= ====== ====== ======= ===== ===== =====
+Mean loss (ps) by         n    launch  cells  wires  capture crpr  setup slack
+register
+========================= ==== ======= ====== ====== ======= ===== ===== =====
+``u_lookup.way_valid_q``  3    -32.8   9.6    38.5   31.8    3.0   0.1   50.1
+``axi_wstrb``             1    -31.2   -6.4   49.9   32.8    0.0   0.0   45.2
+all, mean                 4    -32.4   5.6    41.4   32.1    2.2   0.1   48.9
+========================= ==== ======= ====== ====== ======= ===== ===== =====
+
+The clock arrives about 32 ps earlier routed than estimated at both ends of
+these paths, which cancels. The wires take 41.4 ps, on 33 arcs; the worst is
+``net16366``, a 128 um M6 run to the ``axi_wstrb`` output buffer, whose
+capacitance is 25.6 fF in the estimate and 35.6 fF routed (runs/layer-rc-fit.rst).
+Seven nets of the paths have 16 to 30 loads, the fanout bound's combs, with a
+routed resistance 1.3 to 1.8 times the estimate.
+
+By net (``nets.txt`` of the trace: capacitance in fF, resistance in ohm from
+driver to the slowest load, and Elmore delay in ps, estimated and routed)::
+
+  net           C est   C rt  R est   R rt ratio Elm est  Elm rt  slowest load
+  net16366       25.6   35.6   1784   1713  0.96    23.3    52.8  output16368:A
+  net13273       29.4   30.8   2106   2702  1.28    42.5    56.9  place13273:A
+  net12555        9.4    8.0    935   1680  1.80    11.6    15.9  _075038_:A1
+  net13267       11.5   12.7   1469   2191  1.49    18.9    25.5  _128526_:C
+  net13266       11.1   11.4   1253   2063  1.65    16.1    23.8  _127761_:C
+  net12568       18.2   15.8    989   1610  1.63    17.6    20.2  _075328_:A1
+  net13268       13.1   13.3   1043   1537  1.47    12.7    17.5  place13268:A
+  net12569       14.9   13.9   1402   1414  1.01    11.0    11.6  place12568:A
+  net12552        6.9    6.4   1055   1415  1.34     8.3     9.9  _075202_:A1
+  _066901_        6.2    6.8   1308   1707  1.31     5.6     6.8  _127122_:B
+  _066903_        9.7   10.1   1100   1256  1.14     6.5     7.6  _129057_:A
+  _066900_        4.1    4.4    695    800  1.15     1.8     1.6  _127121_:C
+  _068461_        2.6    2.9    502    715  1.43     1.1     1.7  _128985_:A
+  _021078_        0.3    0.1    110     70  0.64     0.1     0.0  u_lookup.way_valid_q[194]$_SDFFE_PN0P_:D
+  _021866_        0.1    0.1     61     94  1.54     0.0     0.0  place12569:A
+  all: 15 nets, median C ratio 1.03, median R ratio 1.34, Elmore 177 ps estimated, 252 ps routed
+  Elmore of 10 ps or more, routed: 8 nets, median C ratio 1.02, median R ratio 1.48, Elmore 154 ps estimated, 224 ps routed
+
+release-7's ECO and the change after it
+---------------------------------------
+
+Both misses come after routing, so 7301807 changes only the ECO stage
+(``flow/scripts/eco.tcl``, with ``eco_swaps.tcl`` and ``eco_shift.tcl``). It
+still swaps flavours only, so no wire moves:
+
+- Clock skew first. Each round finds, for every buffer of the ``clk`` tree,
+  the latest sink below it, and swaps one flavour slower each topmost buffer
+  whose sinks are all more than 45 ps before the latest sink of the tree.
+- Func hold, then func setup as before, with the scan ports' port and hold
+  buffers kept out of the setup swaps (G3).
+- Shift hold in a session of its own with sign-off's ``shift.sdc`` on the
+  database so far, at both corners, to +3 ps. Its swaps are applied to the
+  stage's database.
+
+Run rel7-eco ran the ECO stage's first version of this (b6f992d with the
+bracket fix dbbe719) in a copy of release-7's build up to ``route.odb``, on 6
+threads: 1 skew swap (``clkbuf_leaf_12_...`` to R), 21 setup swaps and 3 shift
+hold swaps. Its skew step read the arrivals of its second round before timing
+the design again and so stopped after one swap; 7301807 times the design at
+the start of each round.
+
+rel7-eco then ran the final stage and ``make signoff`` without
+``--record``: every timing figure passed (shift hold +2.0 ps at SS, setup
++5.2 ps), the clock-tree check read ``clk`` skew 51.0 ps at SS and 28.4 ps at
+FF, and all 15 own checks passed. The tool's ``record`` check failed, since
+runs/signoff.csv still held release 1.1's figures (cell area, wire length and
+excepted endpoints outside their bands).
+
+release-8: the release run
+--------------------------
+
+Release-8 is 7301807 from an empty build folder, ``make signoff THREADS=12
+RECORD=--record`` on a fresh clone, from 11:00 to 13:23. Synthesis, placement,
+the clock tree, global route and detailed route gave release-7's figures to
+the printed digit (the same detailed-route markers after each pass, 26579
+4624 3818 114 7 1 1 0), beside a CI dry run at 3 threads during global route
+and the first passes; they ended at 11:03, 11:22, 11:35, 11:59 and 12:49.
+The detailed route took 45 min with a peak of 31.4 GB. ``make gap-trace``
+on release-8's build gives release-7's tables above to the digit.
+
+The ECO stage, from the routed extraction's -4.72 ps of setup and +3.03 ps of
+hold:
+
+=========================== ===============================================
+ECO step, release-8         Result
+=========================== ===============================================
+Clock skew                  1 swap, ``clkbuf_leaf_12_u_axi.g_slot[1]...`` to
+                            R; ``clk`` 282.4 to 346.1 ps becomes 295.1 to
+                            346.1 ps at SS (skew 63.7 to 51.0 ps); the next
+                            round found no buffer whose sinks are all early
+Func hold, then setup       0 hold swaps; 21 setup swaps in one round
+Shift hold (own session)    -1.59 ps before, 3 swaps, +3.03 ps after
+All                         25 swaps; +5.21 ps setup on the flow's timer
+=========================== ===============================================
+
+Sign-off, the sign-off tool's run in ``make signoff`` on 12 threads, ended at
+13:23::
+
+  SIGNOFF PASS punakha_iwb: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+  16 passed, 0 failed
+
+The second line is ``scripts/signoff.sh``'s count: the tool's run and the 15
+own checks. Every figure of the tool's report equals run rel7-eco's, which ran
+the same ECO stage on a copy of release-7's routed database (the bracket fix
+aside, the same scripts; its ``record`` check failed only because it ran
+without ``--record`` against release 1.1's runs/signoff.csv).
+
+================================= ========================================
+Figure, release-8                 Sign-off
+================================= ========================================
+Setup func / bist SS, TT, FF      +5.2, +124.2, +186.3 ps
+Hold func SS, TT, FF              +2.0, +8.2, +4.7 ps (bist the same, FF +4.9)
+Shift setup / hold SS             +4,062.5 / +2.0 ps (hold TT +4.2, FF +4.7)
+Clock-pin slew                    25.1 ps at TT (limit 60)
+Slew, capacitance                 0.271 ns worst at SS (limit 0.32), 0 over
+Static IR drop                    1.46% VDD, 1.69% VSS (limit 2.4%)
+Power at TT, workload             104.8 mW; clock network 10.3 mW
+Routing, DRC, LVS                 clean: 0 router markers, 0 judged deck
+                                  markers, 0 opens or shorts
+``clk`` skew, insertion (own)     51.0 ps SS, 28.4 ps FF; 346.1 ps SS
+SLVT, hold buffers (own)          4.8% of 82,347 cells; 2.40% (3,789)
+Scan (own)                        16 chains of 794 and 795, 2 lockups,
+                                  longest hop 29.32 um; all 16 shift
+================================= ========================================
+
+Shift setup at SS is the path from ``scan_en`` to an SE pin in both releases,
++4,062.5 ps here against +363.1 ps in release-2, so ``scan_en``'s buffer tree
+reaches its 12,718 SE pins about 3.7 ns sooner. The likely cause is the
+fanout bound of 32, under which placement's repair builds that tree by
+cluster; it was not traced.
+
+runs/signoff.csv was renewed by that run for ``punakha_iwb``; its
+``punakha_iwb_strict`` rows are release-4's, the record of release 1.2.
+
+On the same build, after the run:
+
+- ``signoff run signoff/punakha_iwb.toml --release -j 8 --out
+  build/signoff-release``, 13:23 to 13:48, beside the two below. It compares
+  the figures with the runs/signoff.csv that the first run had just
+  written::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS punakha_iwb: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+- ``make views check-views THREADS=3``: VIEWS PASS, 25 checks; the timing
+  models' 2,782 arcs are within 0.55 ps of the flat block as signed off at
+  every corner, and each mode's SDC on the views reads sign-off's setup and
+  hold within 1 ps (runs/views.rst).
+- ``make -k gate-tests THREADS=2``: BIST 1,838 cycles on the final netlist,
+  the stuck bit of data macro 5 flagged (status 02000003), 16 of 16 chains
+  traced as stitched and shifting, XPROP PASS (runs/gate-level.rst).
+- ``make scan-table`` renewed ``doc/scan_chains.inc``.
+
+
+.. image:: images/release-8-routed.png
+   :width: 100%
+
+release-8's ``final.gds``, drawn by ``scripts/gds_picture.py``: M2 blue, M3
+red, M4 green, M5 orange, M6 purple, M7 teal. The placed block (``grt.odb``,
+cells coloured by unit) is ``images/release-8-placed.png``.
+
+.. image:: images/release-8-placed.png
+   :width: 100%
+
+Against release 1.1 and its aims
+--------------------------------
+
+================================= ============== ============== ===================
+Figure                            release-2      release-8      Aim of release 1.3
+================================= ============== ============== ===================
+Global route end, setup SS        +37.8 ps       +40.05 ps      \-
+Routed extraction before the ECO  -54.7 ps, 42   -4.7 ps, 4     -15 ps or better:
+                                  endpoints      endpoints      met
+                                  under 0        under 0
+Gap at the worst endpoint         92.5 ps        45.1 ps        25 ps: not met
+Post-route swaps                  198            25             40 at most: met
+Sign-off setup SS, func and bist  +3.2 ps        +5.2 ps        +10 ps: not met
+Hold, every mode and corner       +3.0 ps        +2.0 ps        above 0: met
+``clk`` insertion SS              398.9 ps       346.1 ps       earlier than
+                                                                378 ps: met
+``clk`` skew SS / FF              52.0 / 48.2    51.0 / 28.4    45 ps (trial):
+                                                                not met at SS
+Delay cells on ``clk``            1,807          1,376          fewer: met
+Clock network power, TT           10.8 mW        10.3 mW        \-
+Power, TT                         106.2 mW       104.8 mW       \-
+Static IR drop VDD / VSS          2.00 / 1.84%   1.46 / 1.69%   2.4%: met
+Hold buffers                      2.75%          2.40%          8%: met
+Detailed route                    50 min,        45 min,        one route: met
+                                  8 passes       8 passes
+================================= ============== ============== ===================
+
+What failed first, and why
+--------------------------
+
+- Release-5: global route overflow across data macro 3 and lookup way 0,
+  where M6 is the only east-west layer over the macro row and the global
+  route kept 15% of it back.
+- Release-6: detailed route stalled on M6 over the register files, where the
+  macro grid's three-row stacks put M6 pads on 55% of the tracks, which the
+  global route's capacity did not see.
+- Release-7: sign-off shift hold at SS, which no session of the ECO stage
+  timed with sign-off's shift constraints, and ``clk`` skew, which routing
+  moved by about 20 ps at one leaf against the estimate on M5.
+
 What is open
 ------------
 
-- Release 1.3 is not signed off. Neither release run reached sign-off, so
-  none of the release's done-when items is met: SIGNOFF PASS from an empty
-  build, ``signoff run --release``, the routed correlation (25 ps aim), the
-  layer and via fit on a routed spin, routed skew, clock power after
-  routing, swap count and margins.
-- 99e4261's M6 setting (no reserve) is replaced on main by the macro grid's
-  one-row stacks with M6 at 0.15, which converged at global route
-  (macro-pads-1) but has not been through a detailed route.
-- The markers of release-6's route after each pass, up to pass 49::
-
-    ... 12 12 12 12 11 11 11 11 8 8 8 8 15 15 48
-
-  The route was still running when this record was written. The stages
-  after it (ECO, GDS, sign-off) run on in its build folder if it ends, and
-  its routed database would serve the correlation trace and the fit.
-- grt-14 was stopped unconverged.
-- The opt-in post-route repair (``ECO_CELLS=1``) has still not been through
-  a route session.
+- Aims not met, each with its best figure and what limits it: the gap
+  between global route and the routed extraction is 45.1 ps at the worst
+  endpoint against 25 ps, most of it the coupling of one M6 run in the
+  corridor over the register files (runs/layer-rc-fit.rst); sign-off setup at
+  SS is +5.2 ps against +10 ps, after the same gap; ``clk`` skew at SS is
+  51.0 ps against the trunk trial's 45 ps, since the skew step can slow a
+  buffer by one flavour only. The M4 to M7 layer range missed in three
+  attempts (runs/layer-range.rst) and is off.
+- The layer and via RC fit on release-7 is recorded and not adopted
+  (runs/layer-rc-fit.rst).
+- The opt-in repair chain (``ECO_CELLS=1``) routed its 16 nets too slowly to
+  serve (eco-trial-4, runs/eco-stage.rst), so the ECO stage still swaps
+  flavours only, and the flow cannot add or size cells after routing.
+- The trunk's nets are not held to M6 and M7.
+- The routed clock wire by layer was not measured for release 1.3.

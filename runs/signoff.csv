@@ -4,21 +4,23 @@ punakha_iwb,bench_cycles,6791
 punakha_iwb,bench_egress_gbps,54.42
 punakha_iwb,bench_idle_latency_cycles,8
 punakha_iwb,bench_ingress_gbps,54.42
+punakha_iwb,bench_strict_egress_gbps,54.42
+punakha_iwb,bench_strict_ingress_gbps,54.42
 punakha_iwb,bench_window_end_ns,7470.5
 punakha_iwb,bench_window_start_ns,414.5
-punakha_iwb,cell_area_um2,11773
+punakha_iwb,cell_area_um2,11495.6
 punakha_iwb,core_area_um2,26945.9
 punakha_iwb,die_area_um2,27842.3
-punakha_iwb,excepted_endpoints,1272
+punakha_iwb,excepted_endpoints,1276
 punakha_iwb,exceptions,11
-punakha_iwb,hold_slack_ns,0.003014
+punakha_iwb,hold_slack_ns,0.00202
 punakha_iwb,max_delays_ns,1.176
 punakha_iwb,period_ns,1.176
-punakha_iwb,power_mw,106.237
-punakha_iwb,setup_slack_ns,0.003217
-punakha_iwb,synth_cells,73840
-punakha_iwb,timed_endpoints,95676
-punakha_iwb,wire_length_um,788119
+punakha_iwb,power_mw,104.823
+punakha_iwb,setup_slack_ns,0.005206
+punakha_iwb,synth_cells,73514
+punakha_iwb,timed_endpoints,95690
+punakha_iwb,wire_length_um,731860
 punakha_iwb_strict,bench_bist_cycles,1838
 punakha_iwb_strict,bench_cycles,6791
 punakha_iwb_strict,bench_egress_gbps,54.42

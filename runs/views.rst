@@ -280,3 +280,14 @@ FF, and the SDC views at signoff-3's slack within 1 ps. ``netlist_equiv``
 failed because the copy of the sign-off folder held no netlist command line
 of the sign-off run, so the netlist was not compared. That check has not been
 run again with the whole folder.
+
+On release-8's database
+-----------------------
+
+``make views check-views THREADS=3`` ran in release-8's build folder after its
+sign-off (commit 7301807, runs/release-1.3.rst): VIEWS PASS, 25 checks. The
+GDS is the one that the sign-off run read, the netlist is proved equal to
+synthesis, the late and early models' 2,782 arcs are within 0.51, 0.50 and
+0.55 ps of the flat block at SS, TT and FF, and the func, shift and bist SDC
+views read setup +5.206, +4,062.3 and +5.206 ps and hold +1.775 ps at SS,
+each within 1 ps of the sign-off run.
