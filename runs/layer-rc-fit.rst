@@ -30,8 +30,8 @@ such a resistor as that wire and those cuts (f691918), and its planted case
 of a wire and the eight cut layers.
 
 The scripts ran in release-7's build folder on one thread each, beside the
-release run's sign-off (``/var/cache`` scripts phase_a and phase_b, not
-committed: they call the commands below with release-7's paths)::
+release run's sign-off, from two shell wrappers that call the commands below
+with release-7's build folder (the wrappers are not committed)::
 
   BUILD=... FIT_STAGE=route FIT_OUT=... openroad scripts/fit_layer_rc.tcl
   python3 scripts/fit_layer_rc.py route.def eco.spef route_no_cuts.spef
