@@ -132,7 +132,7 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 
 CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail), and last the planted cases of the via fit (`tests/cases/fit_via_rc_bad.sh`).
 
-A dry run of `.ci/run` on a clean clone of 7301807, the commit of release 1.3, with an empty HOME and 3 threads beside release-8's global and detailed route, passed 14 of 14 steps in 1,238 s; the new step runs the via fit's planted cases. A dry run of `.ci/run` on a clean clone of 9c04b38, the first commit with `CFG.STRICT` in the base sources, with an empty HOME and 3 threads beside five OpenROAD trials, passed 13 of 13 steps in 1,280 s. A dry run on a clean clone of d7179e3, which still ran release 1.2's patched copy (`make strict-ci`), passed 14 of 14 steps in 1,020 s at 3 threads. A dry run of `.ci/run` on a clean clone of 6de20a7, with an empty HOME and 4 threads beside release-3's ECO and sign-off runs, passed 14 of 14 steps in 829 s. A dry run on a clean clone of 1f5b1b2, with an empty HOME and 13 threads (`THREADS=13`) beside `make gap-trace` at one, passed 13 of 13 steps in 546 s; one on 6b440fa at 10 threads took 656 s, and one on 285d69a, at the default 14 threads on the day of run release-1, whose flow stages also ran about half as fast as release-2's, 1,249 s.
+A dry run of `.ci/run` on a clean clone of 7301807, the commit of release 1.3, with an empty HOME and 3 threads beside release-8's global and detailed route, passed 14 of 14 steps in 1,238 s; the new step runs the via fit's planted cases. One on a clean clone of f47c9d9, with the release records, at the default 14 threads on an idle machine, passed 14 of 14 in 652 s. A dry run of `.ci/run` on a clean clone of 9c04b38, the first commit with `CFG.STRICT` in the base sources, with an empty HOME and 3 threads beside five OpenROAD trials, passed 13 of 13 steps in 1,280 s. A dry run on a clean clone of d7179e3, which still ran release 1.2's patched copy (`make strict-ci`), passed 14 of 14 steps in 1,020 s at 3 threads. A dry run of `.ci/run` on a clean clone of 6de20a7, with an empty HOME and 4 threads beside release-3's ECO and sign-off runs, passed 14 of 14 steps in 829 s. A dry run on a clean clone of 1f5b1b2, with an empty HOME and 13 threads (`THREADS=13`) beside `make gap-trace` at one, passed 13 of 13 steps in 546 s; one on 6b440fa at 10 threads took 656 s, and one on 285d69a, at the default 14 threads on the day of run release-1, whose flow stages also ran about half as fast as release-2's, 1,249 s.
 
 | Command | What it does |
 |---|---|
