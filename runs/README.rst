@@ -174,3 +174,7 @@ digit. release-7 is SIGNOFF FAIL on shift hold at SS and failed the own
 clock-tree check on ``clk`` skew. rel7-eco is 7301807's ECO stage (before its
 last fix) run on a copy of release-7's routed database. release-8 is SIGNOFF
 PASS with all 15 own checks, the release of release 1.3.
+
+history.rst follows the releases through these runs, with the figures of
+releases 1.1 and 1.2 against the targets, the known weaknesses and the CI dry
+runs.

@@ -83,9 +83,9 @@ Mutants caught                    30/30, 20/20            30/30, 20/20
 Lines / branches covered          97.1% / 96.0%           97.1% / 96.0%
 ================================= ======================= =======================
 
-runs/signoff.csv comes from this run, and the README's table gives these
-figures. Against signoff-3, setup at SS lost 1.4 ps and shift hold at SS
-4.4 ps, and the slew misses fell from 100 pins to 1.
+runs/signoff.csv came from this run at the time. Against signoff-3, setup
+at SS lost 1.4 ps and shift hold at SS 4.4 ps, and the slew misses fell
+from 100 pins to 1.
 
 Not run or not checked
 ----------------------

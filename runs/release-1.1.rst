@@ -99,8 +99,8 @@ Mutants caught                    30/30, 20/20            30/30, 20/20
 Lines / branches covered          97.1% / 96.0%           97.1% / 96.0%
 ================================= ======================= =======================
 
-runs/signoff.csv comes from this run, and the README's table gives these
-figures. The worst slew pin at SS, ``place13330/A``, is the input of a
+runs/signoff.csv came from this run, and the table of releases 1.1 and 1.2
+in runs/history.rst gives these figures. The worst slew pin at SS, ``place13330/A``, is the input of a
 placement buffer and has 19 ps to spare. ``_088648_/A``, the load of
 ``test_mode`` that failed release-1 at 0.329 ns, reads 117.5 ps in the
 flow's timer on this run's final database with the tool's SS parasitics

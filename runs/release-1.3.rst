@@ -369,7 +369,8 @@ fanout bound of 32, under which placement's repair builds that tree by
 cluster; it was not traced.
 
 runs/signoff.csv was renewed by that run for ``punakha_iwb``; its
-``punakha_iwb_strict`` rows are release-4's, the record of release 1.2.
+``punakha_iwb_strict`` rows, release-4's, have since left the file with
+that configuration (runs/history.rst).
 
 On the same build, after the run:
 

@@ -21,25 +21,3 @@ punakha_iwb,setup_slack_ns,0.005206
 punakha_iwb,synth_cells,73514
 punakha_iwb,timed_endpoints,95690
 punakha_iwb,wire_length_um,731860
-punakha_iwb_strict,bench_bist_cycles,1838
-punakha_iwb_strict,bench_cycles,6791
-punakha_iwb_strict,bench_egress_gbps,54.42
-punakha_iwb_strict,bench_idle_latency_cycles,8
-punakha_iwb_strict,bench_ingress_gbps,54.42
-punakha_iwb_strict,bench_strict_egress_gbps,54.42
-punakha_iwb_strict,bench_strict_ingress_gbps,54.42
-punakha_iwb_strict,bench_window_end_ns,7470.5
-punakha_iwb_strict,bench_window_start_ns,414.5
-punakha_iwb_strict,cell_area_um2,11775.2
-punakha_iwb_strict,core_area_um2,26945.9
-punakha_iwb_strict,die_area_um2,27842.3
-punakha_iwb_strict,excepted_endpoints,1276
-punakha_iwb_strict,exceptions,11
-punakha_iwb_strict,hold_slack_ns,0.003014
-punakha_iwb_strict,max_delays_ns,1.176
-punakha_iwb_strict,period_ns,1.176
-punakha_iwb_strict,power_mw,106.24
-punakha_iwb_strict,setup_slack_ns,0.003131
-punakha_iwb_strict,synth_cells,73514
-punakha_iwb_strict,timed_endpoints,95690
-punakha_iwb_strict,wire_length_um,788461
