@@ -77,9 +77,10 @@ separates the functional paths into the macros from the BIST paths.
 
 Setup uncertainty is 35 ps on ``clk`` and 75 ps on ``hclk`` and ``tck`` (75 ps
 on every clock in ``shift``), and hold uncertainty is 8 ps on every clock.
-Clock gates are ``ICGx1`` cells behind ``iwb_clock_gate``. Their test enable is
-``scan_en``, so every gated clock runs while the chains shift. The clock trees
-and their bounds are described under Physical design.
+Clock gates are cells behind ``iwb_clock_gate``, ``ICGx8DC`` at the register
+files' clock pins and ``ICGx1`` elsewhere, as described under Clock gating.
+Their test enable is ``scan_en``, so every gated clock runs while the chains
+shift. The clock trees and their bounds are described under Physical design.
 
 The signals that cross between domains are few and each has one scheme.
 
@@ -407,11 +408,11 @@ shorter.
 
 The output queue has 4 slots with separate AW and W valid flags and read
 pointers. ``axi_awready`` and ``axi_wready`` act in the same cycle on those
-flags and pointers and on the enables of about ten clock gates over the queue's
-slices, never on the data flops directly. After the 590 ps input budget and
-the clock gate's setup, this path has about 510 ps. A slot is released when both
-its address and its data have been taken, so either channel can run up to four
-lines ahead of the other.
+flags and pointers only, never on the data flops or their clock gates, whose
+enables come from the read stage's valid flop and the queue's write pointer.
+After the 590 ps input budget and the flops' setup, this path has about 510 ps.
+A slot is released when both its address and its data have been taken, so
+either channel can run up to four lines ahead of the other.
 
 The scheduler holds a credit counter, 4 at reset, which drops by one at each
 grant and rises by one at each slot release. The depth follows from the credit
@@ -548,6 +549,234 @@ domain to another, a ``DLLx1`` lockup latch on the launching clock holds the
 bit for half a cycle. ``scan_en`` is also the test enable of every clock gate,
 and ``test_mode`` is static. The chains are stitched after synthesis, so the RTL
 leaves ``scan_in`` unread and ``scan_out`` low.
+
+Clock gating
+------------
+
+The register files' Liberty charges a fixed energy on every edge of ``rclk``
+and ``wclk``, whatever the enables say, and a flop that holds its value
+through an enable mux still draws its clock power. Release 1.3 clocked every
+macro port and 8,836 of its 12,589 core flops on every edge, so the block drew
+nearly its peak power while idle. From release 1.4 on, each register-file port
+and each bank of 32 or more core flops that holds its value in most cycles, or
+whenever the block is idle, has a clock gate of its own. Nothing that the ports
+or registers show changes, and no enable adds a cycle, so the idle latency
+stays 8 cycles and a BIST run 1,808 cycles.
+
+Every gate is an ``iwb_clock_gate``. Its parameter ``DRIVE`` selects the cell
+in the synthesis view, ``flow/cells/iwb_clock_gate.v``. The gates at the 28
+register-file clock pins take ``DRIVE`` = 8, which is
+``ICGx8DC_ASAP7_75t_L``, and the bank gates the default of 1, which is
+``ICGx1_ASAP7_75t_R``. A macro clock pin is 25 fF, and an ``ICGx1`` would drive
+it in about 184 ps at SS with a 357 ps edge, past the end of the pin's 227 ps
+slew table. The behavioural model in ``rtl/iwb_clock_gate.sv`` is the same for
+both. The test enable of every gate is ``scan_en``.
+
+The gates follow these rules:
+
+* A macro gate's enable is its port's own enable in the wrapper, the ``ren``
+  or ``wen`` that reaches the macro pin, ORed with the BIST-active flop. It is
+  never a superset. At full rate the write stage is valid in every cycle, but
+  each way is written in only about one cycle in four.
+* A bank gate's enable is the bank's own load condition, and the bank's flops
+  take their data directly, with no hold mux.
+* Core flops take ``rst_n`` through their data inputs, so the enable of every
+  bank with a synchronous reset includes the core reset. That term comes from
+  the reset synchronizer's last stage, a flop. Without it, a line held under
+  AXI back-pressure when ``rst_n`` falls would keep its valid flag and leave on
+  AXI after the release.
+* Every enable comes from flops of the cycle before, through a few gates. A
+  bank gate's clock arrives earlier than its flops' clock by the subtree below
+  it, about 60 to 100 ps at SS, so an enable out of a long cone would miss the
+  gate's setup. Where the exact load is decided late in the cycle (the
+  scheduler's pick, a link behind a live entry, the entry inside a group), the
+  gate opens on a condition from flops that covers it, and the bank keeps a mux
+  for the late decision.
+* Banks whose flops follow the data macros are cut by byte lane, so that each
+  gate's flops lie within about 50 um of each other. This applies to the
+  ingress and output-queue gates of release 1.3 too, which were one gate per
+  register. No gate drives fewer than 32 flops.
+
+In ``shift`` every gate is open through ``scan_en``. In ``bist`` the
+BIST-active flop holds every macro gate and the BIST controller's gate open,
+so a run goes through both ports of every macro on every edge, as the macro
+models' BIST monitor expects.
+
+Register files
+~~~~~~~~~~~~~~
+
+Each wrapper, ``iwb_rf_64x64`` and ``iwb_rf_128x64``, has a ``u_rclk_gate`` on
+``rclk`` and a ``u_wclk_gate`` on ``wclk``. The table gives each port's enable
+before the OR with BIST-active, and the pipeline cycle in which it is known.
+
+========================== ======================================== ====================================================
+Macro                      Read port, ``u_rclk_gate``               Write port, ``u_wclk_gate``
+========================== ======================================== ====================================================
+``u_lookup.u_way0`` to     ``index_issue``, the line that the queue An allocation into this way, ``ws_valid_q``,
+``u_way3``                 issues: cycle 1, from ``waiting_q`` and  ``ws_alloc_q`` and ``ws_way_q``: cycle 3
+                           ``stall_q``
+``u_store.u_data0`` to     ``grant_valid``, the scheduler's grant   ``ws_valid_q`` and a byte of the macro's lane in the
+``u_data7``                register: cycle 5                        line's mask, from ``ws_slot_q`` and the slot's mask
+                                                                    flops: cycle 3
+``u_store.u_mask``         ``grant_valid``: cycle 5                 ``ws_valid_q``: cycle 3
+``u_store.u_addr``         ``grant_valid``: cycle 5                 An allocation, ``ws_valid_q`` and ``ws_alloc_q``:
+                                                                    cycle 3
+========================== ======================================== ====================================================
+
+A line writes the data macros only in the lanes where it has bytes, and the
+address macro is written on allocation only, so a short write leaves most of
+the store's write clocks idle.
+
+Register banks
+~~~~~~~~~~~~~~
+
+The table lists every bank gate, 164 in all. Index i is a queue slot, k a byte
+lane (bytes 8k to 8k+7), g a group of eight entries and c one of the six event
+counters of ``iwb_ahb_regs``. The cycle numbers are those of the pipeline
+table. An allocation is ``ws_valid`` and ``ws_alloc`` of the write stage, both
+flops.
+
+======================================== ======== ================================ ==============================================
+Gate                                     Gates x  Bank                             Enable, from flops of the cycle before the
+                                         flops                                     edge
+======================================== ======== ================================ ==============================================
+``u_ingress.u_beat_gate``                1 x 65   Input register: ``sop``,         ``accept``: the ``pcie_wr_valid`` and
+                                                  ``eop``, offset, line address,   ``pcie_wr_sop`` pins with ``ready_q`` and
+                                                  requester ID, relaxed flag       ``discard_q``, in the cycle before edge 0
+``u_ingress.g_lane[k].u_beat_gate``      8 x 72   Input register: data and byte    ``accept``, as above
+                                                  enables of lane k
+``u_ingress.g_lane[k].u_residue_gate``   8 x 72   Residue: data and mask of lane k ``beat_valid_q``: cycle 0
+                                                  (68 in lane 7, where synthesis
+                                                  drops the mask of the top dword,
+                                                  which is never residue)
+``u_lookup.g_slot[i].u_gate``            5 x 59   Line queue slot i: line address, ``slot_load_q[i]`` and ``line_valid``: cycle
+                                                  requester ID, relaxed flag       0, from the beat register, the residue,
+                                                                                   ``residue_pending_q`` and ``credit_q``
+``u_lookup.g_slot[i].g_lane[k].u_gate``  40 x 72  Line queue slot i: data and mask As the slot's own gate
+                                                  of lane k
+``u_lookup.u_stage_gate``                1 x 38   Lookup stage (slot, set, the two ``index_issue`` or ``lookup_active``: cycles 1
+                                                  set compares) and the write      and 2, from ``waiting_q``, ``stall_q`` and
+                                                  stage's fields beside            ``lookup_valid_q``
+                                                  ``ws_valid_q``
+``u_lookup.u_last_write_gate``           1 x 45   Way, tag and entry of the last   An allocation in the write stage: cycle 3
+                                                  way write
+``u_lookup.u_way_valid_gate``            1 x 256  Way-valid bits                   An allocation in the write stage, a free in
+                                                                                   the store's free stage (``free_stage_valid``),
+                                                                                   or the core reset
+``u_store.u_valid_gate``                 1 x 128  Valid flags                      An allocation, ``free_valid_q``, or the core
+                                                                                   reset
+``u_store.u_grant_gate``                 1 x 256  Granted and head flags           An allocation, ``grant_valid``, or the core
+                                                                                   reset
+``u_store.u_close_gate``                 1 x 128  Closed flags                     An allocation, ``pick_allowed``, or the core
+                                                                                   reset
+``u_store.u_alloc_gate``                 1 x 256  Strict and has-next flags        An allocation, or the core reset
+``u_store.u_free_gate``                  1 x 128  Decoded free entry,              The AXI master's ``free_valid``,
+                                                  ``free_select_q``                ``free_valid_q`` to clear it again, or the
+                                                                                   core reset
+``u_store.g_group[g].u_field_gate``      16 x 96  Epoch and way-word back-pointer  An allocation with ``alloc_next_q[6:3]`` = g
+                                                  of entries 8g to 8g+7
+``u_store.g_group[g].u_link_gate``       16 x 56  Next-entry links of entries 8g   An append with ``ws_pred[6:3]`` = g, from
+                                                  to 8g+7                          ``ws_valid_q``, ``ws_alloc_q``,
+                                                                                   ``ws_pred_valid_q`` and ``ws_tail_q``
+``u_sched.u_grant_gate``                 1 x 176  Grant register and round-robin   ``pick_allowed`` or ``grant_valid_q``, or the
+                                                  masks                            core reset
+``u_sched.u_epoch_gate``                 1 x 176  Epoch counters, their zero and   An allocation, ``grant_valid_q``, or the core
+                                                  one flags, strict entries        reset
+                                                  waiting per epoch
+``u_axi.g_slot[i].u_gate``               4 x 59   Output queue slot i: line        ``rd_valid`` (the store's ``read_valid_q``)
+                                                  address, requester ID, relaxed   with ``write_pointer_q`` = i: cycle 6
+                                                  flag
+``u_axi.g_slot[i].g_lane[k].u_gate``     32 x 72  Output queue slot i: data and    As the slot's own gate
+                                                  strobes of lane k
+``u_axi.g_group[g].u_gate``              16 x 56  Issue-order entry list, places   ``rd_valid`` with ``fifo_write_q[6:3]`` = g:
+                                                  8g to 8g+7                       cycle 6
+``u_regs.u_rdata_gate``                  1 x 32   Read data held for the ``hclk``  ``access_now``, from ``req_core``, ``ack_q``,
+                                                  side                             ``cfg_hold_q``, ``req_write_q`` and
+                                                                                   ``req_address_q``
+``u_regs.g_counter[c].u_gate``           6 x 32   Event counter c                  Its event flop, a counter clear, or the core
+                                                                                   reset
+``u_mbist.u_bist_gate``                  1 x 336  BIST status, sequencer, LFSR and ``run_start``, ``drain_q``, ``active_q``, or
+                                                  macro bus registers              the core reset
+======================================== ======== ================================ ==============================================
+
+Three enables open on a condition wider than the load itself:
+
+* ``pick_allowed``, which opens the scheduler's grant gate and the store's
+  close gate, is output-queue credit and no hold (``credit_q``, ``hold_q``)
+  with at least one epoch counter above zero (``epoch_empty_q``). Every entry
+  that can be picked is valid and ungranted, so it is counted in its epoch,
+  and no pick or close can happen while every counter is zero. The pick
+  itself, ``grant_valid_next``, comes late in the cycle from the eligible set.
+  The assertion ``pick_only_when_allowed`` in ``iwb_drain_sched`` checks the
+  cover in every bench run.
+* The way-valid gate opens on every free in the store's free stage, whether or
+  not the free clears a bit, because ``clear_valid`` reads the freed entry's
+  link through a 128-way select.
+* A link gate opens on every append in its group, and the entry's own flops
+  keep the test that the predecessor is still valid.
+
+Inside the field, link and entry-list groups each entry keeps the select of
+its own number, ``alloc_next_q[2:0]``, ``ws_pred[2:0]`` or
+``fifo_write_q[2:0]``.
+
+The line queue's slot gates open only for a valid line (``line_valid``). The
+test for bytes in the line is taken from the beat's dword enables and the
+residue before the rotation, which keeps ``line_valid`` within about nine gates
+of the flops. It is still the deepest enable of the block. The enable of
+``u_ingress.u_beat_gate`` and its eight lane gates is the only one that starts
+at pins. It reads ``pcie_wr_valid`` and ``pcie_wr_sop``, which arrive 470 ps
+into the cycle, through two gates.
+
+The BIST controller's gate opens on the start request, which clears the status
+at the start edge, and stays open from the rise of ``drain_q`` until the run
+ends. That covers the edge that takes the macros and resets the pass, element
+and step, and every edge of the run. The state flops (``state_q``,
+``drain_q``, ``active_q``, ``idle_seen_q``), the TAP request flops and the
+request synchronizer stay on the free clock, because the gate's enable comes
+from them.
+
+Banks left on the free clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 183 core flops left on the free clock are control registers of 1 to 12
+flops, such as the queue pointers and flags, the outcome flops that reset,
+``cfg_q`` and the wrappers' BIST fail flops. The groups of 30 or more flops
+below, two of them on the other clocks, are not gated.
+
+================================== ======= ============================================================================
+Bank                               Flops   Reason
+================================== ======= ============================================================================
+``u_regs`` ``hclk`` side:          32, 34  On ``hclk``, outside the core clock that the gating covers. A gate would add
+``hrdata_q`` and the request               a subtree to the 76-flop ``hclk`` tree, whose arrival is matched to
+fields                                     ``clk``'s for shift.
+``u_tap``: data register shift and 32, 15  On ``tck``, outside the core clock, for the same reason.
+status
+``u_store`` allocation, free and   38      Seven registers of 1 to 8 flops (``alloc_next_q``, ``free_count_q``,
+read registers                             ``last_alloc_q``, ``free_valid_q``, ``free_entry_q``, ``read_valid_q``,
+                                           ``read_entry_q``), each with a load of its own, none near 32.
+``u_axi`` response tracking        30      ``fifo_write_q``, ``fifo_read_q``, ``fifo_count_q`` and ``awaiting_q``,
+                                           under 32 flops and moved by three different events.
+================================== ======= ============================================================================
+
+Figures
+~~~~~~~
+
+``make synth`` of these sources gives the figures below, against release-8's
+synthesized netlist of release 1.3.
+
+============================================ ======================== ========================
+Figure (``make synth``)                      Release 1.3 (release-8)  This RTL
+============================================ ======================== ========================
+Cells                                        73,528                   63,828
+Standard-cell area (um2)                     9,436                    8,624
+Flops                                        12,742                   12,739
+Of these, on ``clk``                         12,589                   12,586
+On ``clk`` behind a gate                     3,753 (29.8%)            12,403 (98.5%)
+On ``clk`` on the free clock                 8,836                    183
+``ICGx1_ASAP7_75t_R``                        6                        164
+``ICGx8DC_ASAP7_75t_L``                      0                        28
+Register-file clock pins behind a gate       0 of 28                  28 of 28
+============================================ ======================== ========================
 
 Physical design
 ---------------
@@ -973,8 +1202,7 @@ Ports
 ~~~~~
 
 Every port is registered at the boundary, with a buffer on every port that
-switches. The AXI readies drive only the flags, pointers and clock-gate enables
-described above.
+switches. The AXI readies drive only the flags and pointers described above.
 
 =============== ======== ============ ============================================
 Port group      Period   Outside      Left inside, after uncertainty

@@ -23,6 +23,7 @@ module iwb_ahb_regs (
   // core
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // configuration
   input  logic        grant_busy,
@@ -71,6 +72,15 @@ module iwb_ahb_regs (
   localparam logic [11:0] OFFSET_ERR_INFO    = 12'h03C;
 
   localparam logic [31:0] ID_VALUE  = 32'h0B0E_0100;
+
+  // event counters, in the order of count_events
+  localparam int COUNTERS       = 6;
+  localparam int COUNT_WRITES   = 0;
+  localparam int COUNT_LINES    = 1;
+  localparam int COUNT_MERGES   = 2;
+  localparam int COUNT_ISSUED   = 3;
+  localparam int COUNT_ERRORS   = 4;
+  localparam int COUNT_REPLAYS  = 5;
   localparam logic [11:0] CFG_RESET = 12'h030;
 
   // An acknowledge raised just before ahb_hresetn for the request that the
@@ -113,12 +123,9 @@ module iwb_ahb_regs (
   logic        access_now;
   logic        counter_clear;
   logic [31:0] read_value;
-  logic [31:0] count_writes_q;
-  logic [31:0] count_lines_q;
-  logic [31:0] count_merges_q;
-  logic [31:0] count_issued_q;
-  logic [31:0] count_errors_q;
-  logic [31:0] count_replays_q;
+  logic        rdata_clk;
+  logic [COUNTERS-1:0] count_events;
+  logic [31:0] counts [COUNTERS];
   logic        error_seen_q;
   logic [1:0]  error_code_q;
 
@@ -271,22 +278,22 @@ module iwb_ahb_regs (
         read_value = bist_cycles;
       end
       OFFSET_CNT_WRITES: begin
-        read_value = count_writes_q;
+        read_value = counts[COUNT_WRITES];
       end
       OFFSET_CNT_LINES: begin
-        read_value = count_lines_q;
+        read_value = counts[COUNT_LINES];
       end
       OFFSET_CNT_MERGES: begin
-        read_value = count_merges_q;
+        read_value = counts[COUNT_MERGES];
       end
       OFFSET_CNT_ISSUED: begin
-        read_value = count_issued_q;
+        read_value = counts[COUNT_ISSUED];
       end
       OFFSET_ERR_COUNT: begin
-        read_value = count_errors_q;
+        read_value = counts[COUNT_ERRORS];
       end
       OFFSET_CNT_REPLAYS: begin
-        read_value = count_replays_q;
+        read_value = counts[COUNT_REPLAYS];
       end
       OFFSET_ERR_INFO: begin
         read_value = {29'd0, error_seen_q, error_code_q};
@@ -298,46 +305,51 @@ module iwb_ahb_regs (
   end
 
   // Held while the acknowledge is high, for the hclk side to take.
-  always_ff @(posedge clk) begin
-    if (access_now) begin
-      rdata_q <= read_value;
-    end
+  iwb_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (access_now),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_q <= read_value;
   end
 
-  // counters, clear wins over an event
+  // Counters, each clocked on its own event, a clear or the core reset. A
+  // clear wins over an event.
+  assign count_events = {ev_replay, ev_error, ev_issued, ev_merge, ev_line, ev_write};
+
+  for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
+    logic        count_clk;
+    logic [31:0] count_q;
+
+    iwb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (count_events[counter] || counter_clear || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n || counter_clear) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 32'd1;
+      end
+    end
+
+    assign counts[counter] = count_q;
+  end
+
+  // first error response
   always_ff @(posedge clk) begin
     if (!rst_n || counter_clear) begin
-      count_writes_q  <= '0;
-      count_lines_q   <= '0;
-      count_merges_q  <= '0;
-      count_issued_q  <= '0;
-      count_errors_q  <= '0;
-      count_replays_q <= '0;
-      error_seen_q    <= 1'b0;
-      error_code_q    <= 2'd0;
-    end else begin
-      if (ev_write) begin
-        count_writes_q <= count_writes_q + 32'd1;
-      end
-      if (ev_line) begin
-        count_lines_q <= count_lines_q + 32'd1;
-      end
-      if (ev_merge) begin
-        count_merges_q <= count_merges_q + 32'd1;
-      end
-      if (ev_issued) begin
-        count_issued_q <= count_issued_q + 32'd1;
-      end
-      if (ev_error) begin
-        count_errors_q <= count_errors_q + 32'd1;
-      end
-      if (ev_replay) begin
-        count_replays_q <= count_replays_q + 32'd1;
-      end
-      if (ev_error && !error_seen_q) begin
-        error_seen_q <= 1'b1;
-        error_code_q <= error_resp;
-      end
+      error_seen_q <= 1'b0;
+      error_code_q <= 2'd0;
+    end else if (ev_error && !error_seen_q) begin
+      error_seen_q <= 1'b1;
+      error_code_q <= error_resp;
     end
   end
 

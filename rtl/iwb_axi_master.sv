@@ -66,6 +66,7 @@ module iwb_axi_master (
 
   localparam int SLOTS = 4;
   localparam int FIFO_DEPTH = 128;
+  localparam int FIFO_GROUPS = FIFO_DEPTH / 8;
 
   // output queue slices
   logic [511:0] slot_data [SLOTS];
@@ -74,7 +75,6 @@ module iwb_axi_master (
   logic [15:0]  slot_rid  [SLOTS];
   logic         slot_ro   [SLOTS];
   logic [SLOTS-1:0] slot_load;
-  logic [SLOTS-1:0] slot_clk;
 
   logic [1:0]       write_pointer_q;
   logic [1:0]       aw_pointer_q;
@@ -85,7 +85,7 @@ module iwb_axi_master (
   logic             w_handshake;
 
   // response tracking
-  logic [6:0]   entry_fifo_q [FIFO_DEPTH];
+  logic [6:0]   entry_fifo [FIFO_DEPTH];
   logic [6:0]   fifo_write_q;
   logic [6:0]   fifo_read_q;
   logic [7:0]   fifo_count_q;
@@ -111,33 +111,51 @@ module iwb_axi_master (
     end
   end
 
+  // Each slot has a gate for its address fields and one per byte lane for
+  // data and strobes, so that a lane's flops stay over their pins.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic [511:0] data_q;
-    logic [63:0]  strb_q;
-    logic [41:0]  la_q;
-    logic [15:0]  rid_q;
-    logic         ro_q;
+    logic        record_clk;
+    logic [41:0] la_q;
+    logic [15:0] rid_q;
+    logic        ro_q;
 
-    iwb_clock_gate u_slot_gate (
+    iwb_clock_gate u_gate (
       .clk         (clk),
       .enable      (slot_load[slot]),
       .test_enable (scan_en),
-      .gated_clk   (slot_clk[slot])
+      .gated_clk   (record_clk)
     );
 
-    always_ff @(posedge slot_clk[slot]) begin
-      data_q <= rd_data;
-      strb_q <= rd_mask;
-      la_q   <= rd_la;
-      rid_q  <= rd_rid;
-      ro_q   <= rd_ro;
+    always_ff @(posedge record_clk) begin
+      la_q  <= rd_la;
+      rid_q <= rd_rid;
+      ro_q  <= rd_ro;
     end
 
-    assign slot_data[slot] = data_q;
-    assign slot_strb[slot] = strb_q;
-    assign slot_la[slot]   = la_q;
-    assign slot_rid[slot]  = rid_q;
-    assign slot_ro[slot]   = ro_q;
+    assign slot_la[slot]  = la_q;
+    assign slot_rid[slot] = rid_q;
+    assign slot_ro[slot]  = ro_q;
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      logic        lane_clk;
+      logic [63:0] data_q;
+      logic [7:0]  strb_q;
+
+      iwb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_load[slot]),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        data_q <= rd_data[64*lane +: 64];
+        strb_q <= rd_mask[8*lane +: 8];
+      end
+
+      assign slot_data[slot][64*lane +: 64] = data_q;
+      assign slot_strb[slot][8*lane +: 8]   = strb_q;
+    end
   end
 
   // Valid outputs drop as soon as the reset synchronizer starts a core
@@ -224,10 +242,30 @@ module iwb_axi_master (
     response_code_q <= axi_bresp;
   end
 
-  // entry numbers in issue order
-  always_ff @(posedge clk) begin
-    if (rd_valid) begin
-      entry_fifo_q[fifo_write_q] <= rd_entry;
+  // Entry numbers in issue order, in groups of eight with a gate each. The
+  // group's gate opens for a line read into it, and the entry select stays
+  // inside the group.
+  for (genvar group = 0; group < FIFO_GROUPS; group++) begin : g_group
+    logic       group_clk;
+    logic [6:0] entry_q [8];
+
+    iwb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rd_valid && fifo_write_q[6:3] == 4'(group)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        if (fifo_write_q[2:0] == 3'(entry)) begin
+          entry_q[entry] <= rd_entry;
+        end
+      end
+    end
+
+    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+      assign entry_fifo[8*group + entry] = entry_q[entry];
     end
   end
 
@@ -262,7 +300,7 @@ module iwb_axi_master (
   // freed entry and error code
   always_ff @(posedge clk) begin
     if (response_q) begin
-      free_entry_q <= entry_fifo_q[fifo_read_q];
+      free_entry_q <= entry_fifo[fifo_read_q];
       error_resp_q <= response_code_q;
     end
   end

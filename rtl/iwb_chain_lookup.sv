@@ -10,6 +10,7 @@ module iwb_chain_lookup #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // line from the ingress
   input  logic         line_valid,
@@ -45,6 +46,7 @@ module iwb_chain_lookup #(
   input  logic         clear_valid,
   input  logic [5:0]   clear_set,
   input  logic [1:0]   clear_way,
+  input  logic         free_stage_valid,
 
   // epoch state from the scheduler
   input  logic [15:0]  ep_busy,
@@ -72,11 +74,11 @@ module iwb_chain_lookup #(
   localparam int SETS = 64;
 
   // line queue
-  logic [41:0]  slot_addr_q [LINE_QUEUE_DEPTH];
-  logic [511:0] slot_data_q [LINE_QUEUE_DEPTH];
-  logic [63:0]  slot_mask_q [LINE_QUEUE_DEPTH];
-  logic [15:0]  slot_rid_q [LINE_QUEUE_DEPTH];
-  logic         slot_ro_q [LINE_QUEUE_DEPTH];
+  logic [41:0]  slot_addr [LINE_QUEUE_DEPTH];
+  logic [511:0] slot_data [LINE_QUEUE_DEPTH];
+  logic [63:0]  slot_mask [LINE_QUEUE_DEPTH];
+  logic [15:0]  slot_rid [LINE_QUEUE_DEPTH];
+  logic         slot_ro [LINE_QUEUE_DEPTH];
   logic [LINE_QUEUE_DEPTH-1:0] slot_load_q;
   logic [2:0]   write_slot_q;
   logic [2:0]   issue_slot_q;
@@ -95,6 +97,7 @@ module iwb_chain_lookup #(
 
   // lookup stage registers
   logic         lookup_valid_q;
+  logic         stage_clk;
   logic [2:0]   lookup_slot_q;
   logic [5:0]   lookup_set_q;
   logic         near_same_set_q;
@@ -112,6 +115,8 @@ module iwb_chain_lookup #(
   logic [LINE_QUEUE_DEPTH-1:0] ws_slot_q;
 
   // last way write
+  logic         way_write;
+  logic         last_write_clk;
   logic         last_write_valid_q;
   logic [1:0]   last_write_way_q;
   logic [35:0]  last_write_tag_q;
@@ -119,6 +124,7 @@ module iwb_chain_lookup #(
 
   logic [3:0]   epoch_q;
   logic         stall_q;
+  logic         way_valid_clk;
   logic [SETS-1:0][3:0] way_valid_q;
 
   // lookup cycle
@@ -177,23 +183,58 @@ module iwb_chain_lookup #(
   endfunction
 
   // line queue
-
-  // A slot that may be loaded is written at every edge, valid line or not,
-  // so the 635 slot flops take their enable from one register and not from
-  // line_valid. The ingress credit keeps line_valid low while no slot is free.
   assign queue_release   = ws_valid_q;
   assign write_slot_next = line_valid ? next_slot(write_slot_q) : write_slot_q;
   assign held_next       = held_q + {2'd0, line_valid} - {2'd0, queue_release};
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < LINE_QUEUE_DEPTH; slot++) begin
-      if (slot_load_q[slot]) begin
-        slot_addr_q[slot] <= line_addr;
-        slot_data_q[slot] <= line_data;
-        slot_mask_q[slot] <= line_mask;
-        slot_rid_q[slot] <= line_rid;
-        slot_ro_q[slot] <= line_ro;
+  // The slot that slot_load_q names is clocked only for a valid line. The
+  // ingress credit keeps line_valid low while no slot is free. Data and mask
+  // have a gate per byte lane, the rest of the record one of its own.
+  for (genvar slot = 0; slot < LINE_QUEUE_DEPTH; slot++) begin : g_slot
+    logic        slot_enable;
+    logic        record_clk;
+    logic [41:0] addr_q;
+    logic [15:0] rid_q;
+    logic        ro_q;
+
+    assign slot_enable = slot_load_q[slot] && line_valid;
+
+    iwb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      addr_q <= line_addr;
+      rid_q  <= line_rid;
+      ro_q   <= line_ro;
+    end
+
+    assign slot_addr[slot] = addr_q;
+    assign slot_rid[slot]  = rid_q;
+    assign slot_ro[slot]   = ro_q;
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      logic        lane_clk;
+      logic [63:0] data_q;
+      logic [7:0]  mask_q;
+
+      iwb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_enable),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        data_q <= line_data[64*lane +: 64];
+        mask_q <= line_mask[8*lane +: 8];
       end
+
+      assign slot_data[slot][64*lane +: 64] = data_q;
+      assign slot_mask[slot][8*lane +: 8]   = mask_q;
     end
   end
 
@@ -235,7 +276,7 @@ module iwb_chain_lookup #(
 
   // index stage
   assign index_issue = waiting_q != 3'd0 && !stall_q;
-  assign index_addr  = slot_addr_q[issue_slot_q];
+  assign index_addr  = slot_addr[issue_slot_q];
   assign index_set   = set_hash(index_addr);
 
   always_ff @(posedge clk) begin
@@ -246,9 +287,19 @@ module iwb_chain_lookup #(
     end
   end
 
+  // The lookup and write stage registers are clocked while a line is issued
+  // to the index stage or is in the lookup stage, and hold otherwise. Their
+  // contents count only behind lookup_valid_q and ws_valid_q.
+  iwb_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (index_issue || lookup_active),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
   // The line now in lookup is in the write stage next cycle, and the one now
   // in the write stage writes its way word at the edge of our macro read.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     lookup_slot_q <= issue_slot_q;
     lookup_set_q <= index_set;
     near_same_set_q <= index_set == lookup_set_q;
@@ -256,8 +307,8 @@ module iwb_chain_lookup #(
   end
 
   // lookup stage
-  assign lookup_tag    = slot_addr_q[lookup_slot_q][41:6];
-  assign lookup_ro     = slot_ro_q[lookup_slot_q];
+  assign lookup_tag    = slot_addr[lookup_slot_q][41:6];
+  assign lookup_ro     = slot_ro[lookup_slot_q];
   assign lookup_strict = !lookup_ro;
   assign lookup_active = lookup_valid_q && !stall_q;
   assign set_valid     = way_valid_q[lookup_set_q];
@@ -352,7 +403,8 @@ module iwb_chain_lookup #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // write stage registers, on the stage clock
+  always_ff @(posedge stage_clk) begin
     ws_alloc_q <= !merge;
     ws_tail_q <= hit_tail;
     ws_pred_valid_q <= hit;
@@ -372,10 +424,10 @@ module iwb_chain_lookup #(
     ws_mask = 64'd0;
     ws_data = 512'd0;
     for (int slot = 0; slot < LINE_QUEUE_DEPTH; slot++) begin
-      ws_la = ws_la | (ws_slot_q[slot] ? slot_addr_q[slot] : 42'd0);
-      ws_rid = ws_rid | (ws_slot_q[slot] ? slot_rid_q[slot] : 16'd0);
-      ws_mask = ws_mask | (ws_slot_q[slot] ? slot_mask_q[slot] : 64'd0);
-      ws_data = ws_data | (ws_slot_q[slot] ? slot_data_q[slot] : 512'd0);
+      ws_la = ws_la | (ws_slot_q[slot] ? slot_addr[slot] : 42'd0);
+      ws_rid = ws_rid | (ws_slot_q[slot] ? slot_rid[slot] : 16'd0);
+      ws_mask = ws_mask | (ws_slot_q[slot] ? slot_mask[slot] : 64'd0);
+      ws_data = ws_data | (ws_slot_q[slot] ? slot_data[slot] : 512'd0);
     end
   end
 
@@ -394,27 +446,45 @@ module iwb_chain_lookup #(
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      way_wen[way] = ws_valid_q && ws_alloc_q && ws_way_q == 2'(way);
+      way_wen[way] = way_write && ws_way_q == 2'(way);
     end
   end
+
+  assign way_write = ws_valid_q && ws_alloc_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_write_valid_q <= 1'b0;
     end else begin
-      last_write_valid_q <= ws_valid_q && ws_alloc_q;
+      last_write_valid_q <= way_write;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // last way word, kept only from an allocation
+  iwb_clock_gate u_last_write_gate (
+    .clk         (clk),
+    .enable      (way_write),
+    .test_enable (scan_en),
+    .gated_clk   (last_write_clk)
+  );
+
+  always_ff @(posedge last_write_clk) begin
     last_write_way_q <= ws_way_q;
     last_write_tag_q <= ws_tag;
     last_write_entry_q <= alloc_entry;
   end
 
   // Way-valid bits. A set from the write stage wins over a clear from a free
-  // on the same bit.
-  always_ff @(posedge clk) begin
+  // on the same bit. The bank is clocked on an allocation, on any free in
+  // the store's free stage, whether or not it clears a bit, and on reset.
+  iwb_clock_gate u_way_valid_gate (
+    .clk         (clk),
+    .enable      (way_write || free_stage_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (way_valid_clk)
+  );
+
+  always_ff @(posedge way_valid_clk) begin
     if (!rst_n) begin
       for (int set = 0; set < SETS; set++) begin
         way_valid_q[set] <= 4'd0;
@@ -446,6 +516,7 @@ module iwb_chain_lookup #(
 
   iwb_rf_64x64 u_way0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (index_set),
     .ren          (index_issue),
     .rdata        (way_rdata[0]),
@@ -466,6 +537,7 @@ module iwb_chain_lookup #(
 
   iwb_rf_64x64 u_way1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (index_set),
     .ren          (index_issue),
     .rdata        (way_rdata[1]),
@@ -486,6 +558,7 @@ module iwb_chain_lookup #(
 
   iwb_rf_64x64 u_way2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (index_set),
     .ren          (index_issue),
     .rdata        (way_rdata[2]),
@@ -506,6 +579,7 @@ module iwb_chain_lookup #(
 
   iwb_rf_64x64 u_way3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (index_set),
     .ren          (index_issue),
     .rdata        (way_rdata[3]),

@@ -1,5 +1,10 @@
 // Clock gate; synthesis replaces this module with the kit's integrated clock gate
-module iwb_clock_gate (
+module iwb_clock_gate #(
+  // cell drive in the synthesis view: 1 for a register bank, 8 for a register-file clock pin
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int DRIVE = 1
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  logic clk,
   input  logic enable,
   input  logic test_enable,

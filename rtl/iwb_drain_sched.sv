@@ -9,6 +9,7 @@
 module iwb_drain_sched (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // entry state from the store
   input  logic [127:0] valid_vec,
@@ -29,6 +30,7 @@ module iwb_drain_sched (
 
   // grant to the store
   output logic [127:0] pickable,
+  output logic         pick_allowed,
   output logic         grant_valid,
   output logic [6:0]   grant_entry,
 
@@ -62,6 +64,8 @@ module iwb_drain_sched (
   logic         hold_q;
   logic [15:0]  group_mask_q;
   logic [127:0] local_mask_q;
+  logic         grant_clk;
+  logic         epoch_clk;
 
   logic [15:0]  alloc_in_epoch;
   logic [15:0]  epoch_clear;
@@ -149,6 +153,12 @@ module iwb_drain_sched (
   assign issue_allow = (credit_q != 3'd0) && !hold_q;
   assign pickable    = issue_allow ? eligible : 128'd0;
 
+  // Every eligible entry is valid and ungranted, and so counted in its
+  // epoch, so no pick can happen while every epoch is empty. The grant and
+  // close gates take this superset from flops instead of the pick itself,
+  // which comes late in the cycle.
+  assign pick_allowed = issue_allow && ep_busy != 16'd0;
+
   // Round robin, over groups of eight and inside each group. The pick runs on
   // the eligible set, and the credit and hold gate only the group pick, so they
   // stay off the start of the loop. Both priority picks of each round robin are
@@ -210,8 +220,17 @@ module iwb_drain_sched (
     end
   end
 
-  // grant register and round robin state
-  always_ff @(posedge clk) begin
+  // Grant register and round robin state. The grant fields are all zero
+  // while grant_valid_q is low, so the bank may hold then. The masks keep
+  // their own load on the pick.
+  iwb_clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (pick_allowed || grant_valid_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
     if (!rst_n) begin
       grant_valid_q <= 1'b0;
       grant_entry_q <= 7'd0;
@@ -219,7 +238,6 @@ module iwb_drain_sched (
       grant_group_q <= 16'd0;
       grant_slot_q <= 8'd0;
       grant_strict_q <= 1'b0;
-      issue_valid_q <= 1'b0;
       group_mask_q <= 16'd0;
       local_mask_q <= 128'd0;
     end else begin
@@ -229,7 +247,6 @@ module iwb_drain_sched (
       grant_group_q <= group_pick;
       grant_slot_q <= grant_slot_next;
       grant_strict_q <= grant_strict_next;
-      issue_valid_q <= grant_valid_q;
       if (grant_valid_next) begin
         group_mask_q <= above16(group_pick);
         for (int group = 0; group < GROUPS; group++) begin
@@ -241,14 +258,22 @@ module iwb_drain_sched (
     end
   end
 
-  // epoch counters, their zero and one flags, and strict entries waiting per epoch
+  // Epoch counters, their zero and one flags, and strict entries waiting per
+  // epoch. They move only on an allocation or a registered grant.
   always_comb begin
     for (int epoch = 0; epoch < EPOCHS; epoch++) begin
       epoch_count_next[epoch] = epoch_count_q[epoch] + {7'd0, alloc_in_epoch[epoch]} - {7'd0, grant_in_epoch_q[epoch]};
     end
   end
 
-  always_ff @(posedge clk) begin
+  iwb_clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      ((ws_valid && ws_alloc) || grant_valid_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
     if (!rst_n) begin
       for (int epoch = 0; epoch < EPOCHS; epoch++) begin
         epoch_count_q[epoch] <= 8'd0;
@@ -266,12 +291,14 @@ module iwb_drain_sched (
     end
   end
 
-  // output queue credit
+  // output queue credit and the issue stage's valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= 3'(QUEUE_SLOTS);
+      issue_valid_q <= 1'b0;
     end else begin
       credit_q <= credit_q - {2'd0, grant_valid_next} + {2'd0, oq_release};
+      issue_valid_q <= grant_valid_q;
     end
   end
 
@@ -306,6 +333,7 @@ module iwb_drain_sched (
 
   credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) credit_q <= 3'(QUEUE_SLOTS));
   release_in_range: assert property (@(posedge clk) disable iff (!rst_n) !(oq_release && credit_q == 3'(QUEUE_SLOTS) && !grant_valid_next));
+  pick_only_when_allowed: assert property (@(posedge clk) disable iff (!rst_n) pickable == 128'd0 || pick_allowed);
   grant_one_hot: assert property (@(posedge clk) disable iff (!rst_n) (grant_onehot & (grant_onehot - 128'd1)) == 128'd0);
   grant_of_live_entry: assert property (@(posedge clk) disable iff (!rst_n) !grant_valid_q || (valid_vec[grant_entry_q] && !granted_vec[grant_entry_q] && head_vec[grant_entry_q]));
   count_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) (grant_in_epoch_q & ~ep_busy) == 16'd0);

@@ -7,6 +7,7 @@
 module iwb_entry_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // write stage of the lookup
   input  logic         ws_valid,
@@ -32,11 +33,13 @@ module iwb_entry_store (
   output logic         clear_valid,
   output logic [5:0]   clear_set,
   output logic [1:0]   clear_way,
+  output logic         free_stage_valid,
 
   // scheduler
   input  logic         grant_valid,
   input  logic [6:0]   grant_entry,
   input  logic [127:0] pickable,
+  input  logic         pick_allowed,
   output logic [127:0] valid_vec,
   output logic [127:0] granted_vec,
   output logic [127:0] head_vec,
@@ -72,6 +75,7 @@ module iwb_entry_store (
 );
 
   localparam int ENTRIES = 128;
+  localparam int GROUPS  = 16;
 
   // per-entry state
   logic [127:0] valid_q;
@@ -80,10 +84,17 @@ module iwb_entry_store (
   logic [127:0] closed_q;
   logic [127:0] strict_q;
   logic [127:0] has_next_q;
-  logic [3:0]   epoch_q [ENTRIES];
-  logic [6:0]   next_q [ENTRIES];
-  logic [5:0]   back_set_q [ENTRIES];
-  logic [1:0]   back_way_q [ENTRIES];
+  logic [3:0]   entry_epoch [ENTRIES];
+  logic [6:0]   entry_next [ENTRIES];
+  logic [5:0]   entry_back_set [ENTRIES];
+  logic [1:0]   entry_back_way [ENTRIES];
+
+  // gated clocks of the per-entry banks
+  logic         valid_clk;
+  logic         grant_clk;
+  logic         close_clk;
+  logic         alloc_clk;
+  logic         free_clk;
 
   // allocation, free and read state
   logic [6:0]   alloc_next_q;
@@ -154,40 +165,127 @@ module iwb_entry_store (
 
   // grant and promotion decode, next free entry
   assign grant_select   = grant_valid ? (128'd1 << grant_entry) : 128'd0;
-  assign promote_select = (grant_valid && has_next_q[grant_entry]) ? (128'd1 << next_q[grant_entry]) : 128'd0;
+  assign promote_select = (grant_valid && has_next_q[grant_entry]) ? (128'd1 << entry_next[grant_entry]) : 128'd0;
   assign valid_next     = (valid_q & ~free_select_q) | alloc_select;
   assign alloc_lowest   = lowest_zero(valid_next);
 
-  // per-entry flags
-  always_ff @(posedge clk) begin
+  // Per-entry flags, one bank and gate for each set of events that changes
+  // them, every one with the core reset. Allocation touches every flag.
+  iwb_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (allocating || free_valid_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
       valid_q <= 128'd0;
+    end else begin
+      valid_q <= valid_next;
+    end
+  end
+
+  iwb_clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (allocating || grant_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    if (!rst_n) begin
       granted_q <= 128'd0;
       head_q <= 128'd0;
+    end else begin
+      granted_q <= (granted_q | grant_select) & ~alloc_select;
+      head_q <= (head_q & ~alloc_select) | promote_select | (new_head ? alloc_select : 128'd0);
+    end
+  end
+
+  // An entry can close only while the scheduler may pick, which needs
+  // output-queue credit, no hold and an ungranted entry in some epoch.
+  iwb_clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (allocating || pick_allowed || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk) begin
+    if (!rst_n) begin
       closed_q <= 128'd0;
+    end else begin
+      closed_q <= (closed_q | pickable) & ~alloc_select;
+    end
+  end
+
+  // a link is made only with an allocation
+  iwb_clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (allocating || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
+    if (!rst_n) begin
       strict_q <= 128'd0;
       has_next_q <= 128'd0;
     end else begin
-      valid_q <= valid_next;
-      granted_q <= (granted_q | grant_select) & ~alloc_select;
-      head_q <= (head_q & ~alloc_select) | promote_select | (new_head ? alloc_select : 128'd0);
-      closed_q <= (closed_q | pickable) & ~alloc_select;
       strict_q <= (strict_q & ~alloc_select) | (ws_strict ? alloc_select : 128'd0);
       has_next_q <= (has_next_q | link_select) & ~alloc_select;
     end
   end
 
-  // per-entry fields
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (alloc_select[entry]) begin
-        epoch_q[entry] <= ws_epoch;
-        back_set_q[entry] <= ws_set;
-        back_way_q[entry] <= ws_way;
+  // Per-entry fields in groups of eight entries. A group's field gate opens
+  // for an allocation in the group and its link gate for an append behind
+  // one of its entries. The entry select stays inside the group.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic       field_clk;
+    logic       link_clk;
+    logic [3:0] epoch_q [8];
+    logic [5:0] back_set_q [8];
+    logic [1:0] back_way_q [8];
+    logic [6:0] next_q [8];
+
+    iwb_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (allocating && alloc_next_q[6:3] == 4'(group)),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        if (alloc_next_q[2:0] == 3'(entry)) begin
+          epoch_q[entry] <= ws_epoch;
+          back_set_q[entry] <= ws_set;
+          back_way_q[entry] <= ws_way;
+        end
       end
-      if (link_select[entry]) begin
-        next_q[entry] <= alloc_next_q;
+    end
+
+    iwb_clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (appending && ws_pred[6:3] == 4'(group)),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        if (pred_live && ws_pred[2:0] == 3'(entry)) begin
+          next_q[entry] <= alloc_next_q;
+        end
       end
+    end
+
+    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+      assign entry_epoch[8*group + entry]    = epoch_q[entry];
+      assign entry_back_set[8*group + entry] = back_set_q[entry];
+      assign entry_back_way[8*group + entry] = back_way_q[entry];
+      assign entry_next[8*group + entry]     = next_q[entry];
     end
   end
 
@@ -201,7 +299,6 @@ module iwb_entry_store (
       last_alloc_q <= 7'd0;
       free_valid_q <= 1'b0;
       free_entry_q <= 7'd0;
-      free_select_q <= 128'd0;
     end else begin
       alloc_next_q <= alloc_lowest;
       free_count_q <= free_count_q - {7'd0, allocating} + {7'd0, free_valid_q};
@@ -210,6 +307,21 @@ module iwb_entry_store (
       end
       free_valid_q <= free_valid;
       free_entry_q <= free_entry;
+    end
+  end
+
+  // The decoded flops are clocked to take a free and to clear it again.
+  iwb_clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (free_valid || free_valid_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (free_clk)
+  );
+
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      free_select_q <= 128'd0;
+    end else begin
       free_select_q <= free_valid ? (128'd1 << free_entry) : 128'd0;
     end
   end
@@ -218,13 +330,14 @@ module iwb_entry_store (
   // only while it is still its chain's tail after this cycle's write stage.
   assign free_appended = appending && ws_pred == free_entry_q;
   assign clear_valid   = free_valid_q && !has_next_q[free_entry_q] && !free_appended;
-  assign clear_set     = back_set_q[free_entry_q];
-  assign clear_way     = back_way_q[free_entry_q];
+  assign clear_set     = entry_back_set[free_entry_q];
+  assign clear_way     = entry_back_way[free_entry_q];
 
   // state outputs
   assign alloc_entry = alloc_next_q;
   assign free_count  = free_count_q;
   assign last_alloc  = last_alloc_q;
+  assign free_stage_valid = free_valid_q;
   assign open_vec    = valid_q & ~closed_q & ~pickable;
   assign strict_vec  = strict_q;
   assign valid_vec   = valid_q;
@@ -233,7 +346,7 @@ module iwb_entry_store (
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      epoch_vec[4*entry +: 4] = epoch_q[entry];
+      epoch_vec[4*entry +: 4] = entry_epoch[entry];
     end
   end
 
@@ -280,6 +393,7 @@ module iwb_entry_store (
   // data macros, bytes 8k to 8k+7 in u_datak
   iwb_rf_128x64 u_data0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (grant_entry),
     .ren          (grant_valid),
     .rdata        (data_rdata[0]),
@@ -300,6 +414,7 @@ module iwb_entry_store (
 
   iwb_rf_128x64 u_data1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (grant_entry),
     .ren          (grant_valid),
     .rdata        (data_rdata[1]),
@@ -320,6 +435,7 @@ module iwb_entry_store (
 
   iwb_rf_128x64 u_data2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (grant_entry),
     .ren          (grant_valid),
     .rdata        (data_rdata[2]),
@@ -340,6 +456,7 @@ module iwb_entry_store (
 
   iwb_rf_128x64 u_data3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (grant_entry),
     .ren          (grant_valid),
     .rdata        (data_rdata[3]),
@@ -360,6 +477,7 @@ module iwb_entry_store (
 
   iwb_rf_128x64 u_data4 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (grant_entry),
     .ren          (grant_valid),
     .rdata        (data_rdata[4]),
@@ -380,6 +498,7 @@ module iwb_entry_store (
 
   iwb_rf_128x64 u_data5 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (grant_entry),
     .ren          (grant_valid),
     .rdata        (data_rdata[5]),
@@ -400,6 +519,7 @@ module iwb_entry_store (
 
   iwb_rf_128x64 u_data6 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (grant_entry),
     .ren          (grant_valid),
     .rdata        (data_rdata[6]),
@@ -420,6 +540,7 @@ module iwb_entry_store (
 
   iwb_rf_128x64 u_data7 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (grant_entry),
     .ren          (grant_valid),
     .rdata        (data_rdata[7]),
@@ -441,6 +562,7 @@ module iwb_entry_store (
   // byte mask macro
   iwb_rf_128x64 u_mask (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (grant_entry),
     .ren          (grant_valid),
     .rdata        (rd_mask),
@@ -462,6 +584,7 @@ module iwb_entry_store (
   // line address macro, written on allocation only
   iwb_rf_128x64 u_addr (
     .clk          (clk),
+    .scan_en      (scan_en),
     .raddr        (grant_entry),
     .ren          (grant_valid),
     .rdata        (address_rdata),

@@ -57,7 +57,6 @@ module iwb_ingress #(
   logic [15:0]              take_spill_dwords;
   logic                     take_spill;
   logic                     beat_clk;
-  logic                     residue_clk;
 
   // input register
   logic                     beat_valid_q;
@@ -85,6 +84,7 @@ module iwb_ingress #(
   logic [63:0]              join_bytes;
   logic [511:0]             joined_data;
   logic [63:0]              joined_mask;
+  logic [15:0]              beat_dword_enables;
   logic                     joined_has_bytes;
   logic [63:0]              spill_mask;
 
@@ -117,7 +117,7 @@ module iwb_ingress #(
 
   assign take_spill = pcie_wr_eop && |(take_dword_enables & take_spill_dwords);
 
-  // input register, loaded on accepted beats only
+  // input register control fields, loaded on accepted beats only
   iwb_clock_gate u_beat_gate (
     .clk         (clk),
     .enable      (accept),
@@ -128,8 +128,6 @@ module iwb_ingress #(
   always_ff @(posedge beat_clk) begin
     beat_sop_q     <= pcie_wr_sop;
     beat_eop_q     <= pcie_wr_eop;
-    beat_data_q    <= pcie_wr_data;
-    beat_enables_q <= pcie_wr_be;
     if (pcie_wr_sop) begin
       beat_offset_q <= pcie_wr_addr[5:2];
       beat_line_q   <= pcie_wr_addr[47:6];
@@ -173,20 +171,57 @@ module iwb_ingress #(
   end
 
   assign joined_mask = (mask_rotated & ~low_bytes) | (residue_mask_q & join_bytes);
-  assign joined_has_bytes = |joined_mask;
   assign spill_mask = mask_rotated & low_bytes;
 
-  // residue register
-  iwb_clock_gate u_residue_gate (
-    .clk         (clk),
-    .enable      (beat_valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (residue_clk)
-  );
+  // The beat's bytes that stay in this line are its dwords below 16 minus the
+  // offset. Testing them before the rotation keeps line_valid, which opens
+  // the line queue's gates, a few gates away from the flops.
+  always_comb begin
+    for (int dword = 0; dword < 16; dword++) begin
+      beat_dword_enables[dword] = |beat_enables_q[4*dword +: 4];
+    end
+  end
 
-  always_ff @(posedge residue_clk) begin
-    residue_data_q <= data_rotated;
-    residue_mask_q <= spill_mask;
+  assign joined_has_bytes = |(beat_dword_enables & (16'hffff >> beat_offset_q)) || (!beat_sop_q && |(residue_mask_q & low_bytes));
+
+  // Beat data and residue by byte lane, so that each gate's flops sit
+  // together under their pins.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic        beat_lane_clk;
+    logic        residue_lane_clk;
+    logic [63:0] beat_data_lane_q;
+    logic [7:0]  beat_enables_lane_q;
+    logic [63:0] residue_data_lane_q;
+    logic [7:0]  residue_mask_lane_q;
+
+    iwb_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (accept),
+      .test_enable (scan_en),
+      .gated_clk   (beat_lane_clk)
+    );
+
+    always_ff @(posedge beat_lane_clk) begin
+      beat_data_lane_q    <= pcie_wr_data[64*lane +: 64];
+      beat_enables_lane_q <= pcie_wr_be[8*lane +: 8];
+    end
+
+    iwb_clock_gate u_residue_gate (
+      .clk         (clk),
+      .enable      (beat_valid_q),
+      .test_enable (scan_en),
+      .gated_clk   (residue_lane_clk)
+    );
+
+    always_ff @(posedge residue_lane_clk) begin
+      residue_data_lane_q <= data_rotated[64*lane +: 64];
+      residue_mask_lane_q <= spill_mask[8*lane +: 8];
+    end
+
+    assign beat_data_q[64*lane +: 64]    = beat_data_lane_q;
+    assign beat_enables_q[8*lane +: 8]   = beat_enables_lane_q;
+    assign residue_data_q[64*lane +: 64] = residue_data_lane_q;
+    assign residue_mask_q[8*lane +: 8]   = residue_mask_lane_q;
   end
 
   // The final residue line waits for a credit like any other line.

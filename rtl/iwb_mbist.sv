@@ -7,6 +7,7 @@
 module iwb_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // requests
   input  logic        bist_start,
@@ -79,6 +80,7 @@ module iwb_mbist (
   logic        run_start;
   logic        take_macros;
   logic        run_end;
+  logic        bist_clk;
 
   // sequencer
   bist_pass_t  pass_q;
@@ -143,19 +145,13 @@ module iwb_mbist (
       drain_q     <= 1'b0;
       active_q    <= 1'b0;
       idle_seen_q <= 1'b0;
-      done_q      <= 1'b0;
-      fail_map_q  <= '0;
-      cycles_q    <= '0;
     end else begin
       idle_seen_q <= (state_q == BIST_DRAIN) && all_idle;
       case (state_q)
         BIST_IDLE: begin
           if (run_start) begin
-            state_q    <= BIST_DRAIN;
-            drain_q    <= 1'b1;
-            done_q     <= 1'b0;
-            fail_map_q <= '0;
-            cycles_q   <= '0;
+            state_q <= BIST_DRAIN;
+            drain_q <= 1'b1;
           end
         end
         BIST_DRAIN: begin
@@ -165,13 +161,10 @@ module iwb_mbist (
           end
         end
         default: begin
-          cycles_q   <= cycles_q + 32'd1;
-          fail_map_q <= fail_map_q | bist_fail;
           if (run_end) begin
             state_q  <= BIST_IDLE;
             drain_q  <= 1'b0;
             active_q <= 1'b0;
-            done_q   <= 1'b1;
           end
         end
       endcase
@@ -194,6 +187,37 @@ module iwb_mbist (
         tap_ack_q <= 1'b1;
       end else if (!tap_req_core) begin
         tap_ack_q <= 1'b0;
+      end
+    end
+  end
+
+  // The rest of the controller runs on its gated clock. The start edge
+  // clears the status, drain_q is high from then until the run ends, which
+  // covers the edge that takes the macros, and BIST-active holds the gate
+  // open in bist mode. The state flops above and the request synchronizer
+  // stay on the free clock, because the gate's enable comes from them.
+  iwb_clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (run_start || drain_q || active_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
+  // status
+  always_ff @(posedge bist_clk) begin
+    if (!rst_n) begin
+      done_q     <= 1'b0;
+      fail_map_q <= '0;
+      cycles_q   <= '0;
+    end else if (run_start) begin
+      done_q     <= 1'b0;
+      fail_map_q <= '0;
+      cycles_q   <= '0;
+    end else if (state_q == BIST_RUN) begin
+      cycles_q   <= cycles_q + 32'd1;
+      fail_map_q <= fail_map_q | bist_fail;
+      if (run_end) begin
+        done_q <= 1'b1;
       end
     end
   end
@@ -265,7 +289,7 @@ module iwb_mbist (
   // x^64 + x^63 + x^61 + x^60 + 1
   assign lfsr_next = {lfsr_q[62:0], lfsr_q[63] ^ lfsr_q[62] ^ lfsr_q[60] ^ lfsr_q[59]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!rst_n) begin
       pass_q    <= PASS_SOLID;
       element_q <= 3'd0;
@@ -291,7 +315,7 @@ module iwb_mbist (
   end
 
   // The LFSR restarts from the seed for the write and for the read element.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (take_macros || element_end) begin
       lfsr_q <= LFSR_SEED;
     end else if (random_pass && (read_issue || write_issue)) begin
@@ -300,7 +324,7 @@ module iwb_mbist (
   end
 
   // bus registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!rst_n) begin
       ren_q          <= 1'b0;
       ren_ways_q     <= 1'b0;
@@ -319,7 +343,7 @@ module iwb_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     raddr_q       <= read_address;
     waddr_q       <= write_address;
     wdata_q       <= write_pattern;

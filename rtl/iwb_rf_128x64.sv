@@ -1,6 +1,7 @@
 // Two-port 128x64 register file with the BIST port mux and the BIST read compare
 module iwb_rf_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic [6:0]  raddr,
   input  logic        ren,
   output logic [63:0] rdata,
@@ -25,6 +26,8 @@ module iwb_rf_128x64 (
   logic        macro_wen;
   logic [63:0] macro_wdata;
   logic [63:0] macro_wmask;
+  logic        rclk;
+  logic        wclk;
 
   // port select
   assign macro_raddr = bist_active ? bist_raddr : raddr;
@@ -34,12 +37,32 @@ module iwb_rf_128x64 (
   assign macro_wdata = bist_active ? bist_wdata : wdata;
   assign macro_wmask = bist_active ? '1         : wmask;
 
+  // Each port's clock runs only for that port's own access. BIST-active holds
+  // both open through a run, so bist mode times a free clock at the pins.
+  iwb_clock_gate #(
+    .DRIVE (8)
+  ) u_rclk_gate (
+    .clk         (clk),
+    .enable      (macro_ren || bist_active),
+    .test_enable (scan_en),
+    .gated_clk   (rclk)
+  );
+
+  iwb_clock_gate #(
+    .DRIVE (8)
+  ) u_wclk_gate (
+    .clk         (clk),
+    .enable      (macro_wen || bist_active),
+    .test_enable (scan_en),
+    .gated_clk   (wclk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (rclk),
     .raddr_in  (macro_raddr),
     .ren_in    (macro_ren),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (wclk),
     .waddr_in  (macro_waddr),
     .wen_in    (macro_wen),
     .wdata_in  (macro_wdata),
