@@ -26,6 +26,12 @@ sdc = ["flow/constraints/shift.sdc"]
 name = "bist"
 sdc = ["flow/constraints/bist.sdc"]
 
+# way-valid flops: four lines in every set, and stale way words after BIST
+[[extra_bench]]
+top = "punakha_iwb_mutant_tb"
+files = ["tb/punakha_iwb_mutant_tb.sv"]
+plusargs = ["+test=four_ways", "+test=stale_ways"]
+
 # register files, with the project's own models
 [[macro]]
 name = "fakeregfile_64x64"
