@@ -34,7 +34,8 @@ SHELL := /bin/bash
         check-hold-buffers check-hold-buffers-bad check-clock-tree check-clock-tree-bad check-floorplan-final \
         vt-share-final signoff-tool signoff check-scan check-scan-final check-scan-bad \
          scan-shift scan-shift-bad scan-trace-bad gate-bist gate-bist-fault gate-scan-shift gate-xprop gate-tests \
-         model bench signoff-ci signoff-tests signoff-goals tap-status-bad bench-planted ci clean FORCE
+         model bench signoff-ci signoff-tests signoff-goals tap-status-bad bench-planted ci clean FORCE \
+         restart-bench restart-planted gate-check gate-check-bad gate-restart
 
 all: place
 
@@ -389,6 +390,21 @@ tap-status-bad:
 bench-planted:
 	THREADS=$(THREADS) bash tests/cases/bench_planted.sh build/bench-planted
 
+# the restart bench on the RTL from four starts, and its planted faults
+restart-bench:
+	THREADS=$(THREADS) bash scripts/restart_bench.sh build/restart-bench
+
+restart-planted:
+	THREADS=$(THREADS) bash tests/cases/restart_planted.sh build/restart-planted
+
+# every bench run on the RTL with each clock gate's edges counted against its
+# bank's or port's loads, and a planted copy with gates held open
+gate-check:
+	THREADS=$(THREADS) bash scripts/gate_check.sh build/gate-check
+
+gate-check-bad:
+	THREADS=$(THREADS) bash tests/cases/gate_open.sh build/gate-open
+
 ci:
 	bash scripts/ci.sh
 
@@ -532,7 +548,11 @@ gate-scan-shift:
 gate-xprop:
 	XPROP_OUT=$(GATE_WORK)/xprop bash scripts/xprop.sh $(GATE_NETLIST)
 
-gate-tests: gate-bist gate-bist-fault gate-scan-shift gate-xprop
+# the restart bench on the netlist, one random start
+gate-restart:
+	THREADS=$(THREADS) bash scripts/restart_bench.sh $(GATE_WORK)/restart $(GATE_NETLIST)
+
+gate-tests: gate-bist gate-bist-fault gate-scan-shift gate-xprop gate-restart
 
 clean:
 	rm -rf $(BUILD)

@@ -74,6 +74,13 @@ fi
 # the via fit's planted cases (a few seconds, no database)
 step fit-via-planted bash tests/cases/fit_via_rc_bad.sh build/ci/fit-via
 
+# the restart bench from four starts, the idle-edge check in every bench run,
+# and their planted cases
+step restart-bench make restart-bench THREADS="$threads"
+step restart-planted make restart-planted THREADS="$threads"
+step gate-check make gate-check THREADS="$threads"
+step gate-check-bad make gate-check-bad THREADS="$threads"
+
 echo "CI took $SECONDS s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -32,6 +32,22 @@ top = "punakha_iwb_mutant_tb"
 files = ["tb/punakha_iwb_mutant_tb.sv"]
 plusargs = ["+test=four_ways", "+test=stale_ways"]
 
+# Restarts: core resets with lines held in the store, each reset alone where
+# test=resets leaves a case out, and BIST runs back to back, clean and with a
+# stuck bit in every run. The case with a stuck bit in the second run alone
+# writes into a macro model, so scripts/restart_bench.sh runs it instead.
+[[extra_bench]]
+top = "punakha_iwb_restart_tb"
+files = ["tb/iwb_ref_model.sv", "tb/iwb_stimulus.sv", "tb/punakha_iwb_restart_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=held_reset",
+  "+test=reset_access",
+  "+test=bist_twice",
+  "+test=bist_twice +stuck_inst=u_data5 +stuck_bit=17 +stuck_value=1",
+  "+test=bist_twice +stuck_inst=u_way2 +stuck_bit=40 +stuck_value=0",
+]
+
 # register files, with the project's own models
 [[macro]]
 name = "fakeregfile_64x64"
