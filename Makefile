@@ -35,7 +35,8 @@ SHELL := /bin/bash
         vt-share-final signoff-tool signoff check-scan check-scan-final check-scan-bad \
          scan-shift scan-shift-bad scan-trace-bad gate-bist gate-bist-fault gate-scan-shift gate-xprop gate-tests \
          model bench signoff-ci signoff-tests signoff-goals tap-status-bad bench-planted ci clean FORCE \
-         restart-bench restart-planted gate-check gate-check-bad gate-restart
+         restart-bench restart-planted gate-check gate-check-bad gate-restart \
+         power-idle power-workload power-window-bad
 
 all: place
 
@@ -389,6 +390,27 @@ tap-status-bad:
 # way clears after a link and the BIST drain, each against its planted fault
 bench-planted:
 	THREADS=$(THREADS) bash tests/cases/bench_planted.sh build/bench-planted
+
+# Power at TT over a window of a bench run on the final netlist, by our own
+# method (runs/power-before.rst): the idle window of test=tap, the whole
+# workload run, and the method's bad inputs
+POWER_SPEF ?= build/signoff/punakha_iwb/parasitics/TT.spef
+POWER_WORK ?= $(dir $(BUILD))power
+POWER_IDLE ?= 272.832:4952.136
+
+power-idle:
+	POWER_BUILD=$(POWER_WORK)/build POWER_QUIET=1 THREADS=$(THREADS) bash scripts/power_window.sh \
+	  $(BUILD)/final.v $(BUILD)/final.odb $(POWER_SPEF) tap $(POWER_IDLE) $(POWER_WORK)/idle
+	$(PYTHON_EXE) scripts/power_table.py $(POWER_WORK)/idle/instances.tsv --cells $(POWER_WORK)/idle/cells.tsv --netlist $(BUILD)/final.v
+
+power-workload:
+	POWER_BUILD=$(POWER_WORK)/build THREADS=$(THREADS) bash scripts/power_window.sh \
+	  $(BUILD)/final.v $(BUILD)/final.odb $(POWER_SPEF) workload all $(POWER_WORK)/workload
+	$(PYTHON_EXE) scripts/power_table.py $(POWER_WORK)/workload/instances.tsv --cells $(POWER_WORK)/workload/cells.tsv --netlist $(BUILD)/final.v
+
+power-window-bad:
+	POWER_BUILD=$(POWER_WORK)/build THREADS=$(THREADS) bash tests/cases/power_window_bad.sh \
+	  $(BUILD)/final.v $(BUILD)/final.odb $(POWER_SPEF) $(POWER_WORK)/bad
 
 # the restart bench on the RTL from four starts, and its planted faults
 restart-bench:
