@@ -25,30 +25,44 @@ module iwb_gate_check;
 
   // ---------------------------------------------------------------------------
   // Events, each for the rising edge of clk that closes the current cycle.
-  // Where a macro pin or a port shows the event, it is taken from there.
+  // Port handshakes are taken at the ports. Pipeline events are taken from
+  // the flops that the specification names for them, never from a macro pin
+  // or a wrapper's ren or wen, so that an enable stuck inside the store or
+  // the lookup does not count as a load.
 
   wire clk = `DUT.clk;
 
   wire core_reset = !`DUT.core_rst_n;
-  wire bist_on    = `DUT.u_store.u_addr.bist_active;
+  wire bist_on    = `DUT.bist_active;
 
   // ports
   wire beat     = `DUT.pcie_wr_valid && `DUT.pcie_wr_ready;
   wire response = `DUT.axi_bvalid && `DUT.axi_bready;
 
-  // Macro pins outside BIST. An allocation writes the address macro, and
-  // the grant register reads the store. The ways are written on an
-  // allocation and read for the line that the queue issues.
-  wire       allocation  = `DUT.u_store.u_addr.u_macro.wen_in && !bist_on;
-  wire [6:0] alloc_entry = `DUT.u_store.u_addr.u_macro.waddr_in;
-  wire       grant       = `DUT.u_store.u_addr.u_macro.ren_in && !bist_on;
-  wire       way_read    = `DUT.u_lookup.u_way0.u_macro.ren_in && !bist_on;
-  wire       way_write   = (`DUT.u_lookup.u_way0.u_macro.wen_in || `DUT.u_lookup.u_way1.u_macro.wen_in ||
-                            `DUT.u_lookup.u_way2.u_macro.wen_in || `DUT.u_lookup.u_way3.u_macro.wen_in) && !bist_on;
+  // the line queue issues a line to the index stage
+  wire issue = `DUT.u_lookup.waiting_q != 3'd0 && !`DUT.u_lookup.stall_q;
+
+  // the write stage's line, and an allocation for it
+  wire       stage_line  = `DUT.u_lookup.ws_valid_q;
+  wire       allocation  = stage_line && `DUT.u_lookup.ws_alloc_q;
+  wire [1:0] alloc_way   = `DUT.u_lookup.ws_way_q;
+  wire [6:0] alloc_entry = `DUT.u_store.alloc_next_q;
+
+  // the scheduler's grant register
+  wire grant = `DUT.u_sched.grant_valid_q;
 
   // an append: the write stage's line hit a chain, as the store sees it
   wire       append      = allocation && `DUT.u_store.ws_pred_valid;
   wire [6:0] append_pred = `DUT.u_store.ws_pred;
+
+  // byte mask of the write stage's line, from its slot in the line queue
+  logic [63:0] stage_mask;
+
+  always @* begin
+    stage_mask = '0;
+    for (int slot = 0; slot < LINE_SLOTS; slot++)
+      if (`DUT.u_lookup.ws_slot_q[slot]) stage_mask = stage_mask | `DUT.u_lookup.slot_mask[slot];
+  end
 
   // a line leaving the ingress for the line queue
   wire line = `DUT.u_lookup.line_valid;
@@ -73,11 +87,11 @@ module iwb_gate_check;
   logic       grant_now;
   logic       reset_now;
   logic       line_now;
-  logic       way_read_now;
-  logic       way_read_before;
+  logic       issue_now;
+  logic       issue_before;
 
   always @(negedge clk) begin
-    way_read_now = way_read;
+    issue_now    = issue;
     beat_now     = beat;
     response_now = response;
     grant_now    = grant;
@@ -90,7 +104,7 @@ module iwb_gate_check;
     response_history <= {response_history[2:0], response_now};
     grant_history    <= {grant_history[2:0], grant_now};
     reset_history    <= {reset_history[2:0], reset_now};
-    way_read_before  <= way_read_now;
+    issue_before     <= issue_now;
   end
 
   // A response frees its entry at the third edge after the edge that takes
@@ -130,7 +144,7 @@ module iwb_gate_check;
     response_history = '0;
     grant_history = '0;
     reset_history = '0;
-    way_read_before = 0;
+    issue_before = 0;
     line_slot = '0;
     output_slot = '0;
     issue_place = '0;
@@ -139,29 +153,37 @@ module iwb_gate_check;
   // ---------------------------------------------------------------------------
   // Load conditions
 
-  // register files: the port's enable at the macro pin, or BIST-active
-  `define MACRO_GATES(WRAPPER) \
+  // Register files. A port loads in BIST, or when its access is due and its
+  // enable reaches the macro pin. Both terms are needed. The pin term catches
+  // a gate opened without the pin's enable, and the access term an enable held
+  // high at the wrapper's input, which opens the gate and the pin together.
+  `define MACRO_GATES(WRAPPER, READ, WRITE) \
     initial begin \
       WRAPPER.u_rclk_gate.u_edges.defined = 1; \
       WRAPPER.u_wclk_gate.u_edges.defined = 1; \
     end \
-    always @* WRAPPER.u_rclk_gate.u_edges.need = WRAPPER.u_macro.ren_in || WRAPPER.bist_active; \
-    always @* WRAPPER.u_wclk_gate.u_edges.need = WRAPPER.u_macro.wen_in || WRAPPER.bist_active;
+    always @* WRAPPER.u_rclk_gate.u_edges.need = bist_on || ((READ) && WRAPPER.u_macro.ren_in); \
+    always @* WRAPPER.u_wclk_gate.u_edges.need = bist_on || ((WRITE) && WRAPPER.u_macro.wen_in);
 
-  `MACRO_GATES(`DUT.u_lookup.u_way0)
-  `MACRO_GATES(`DUT.u_lookup.u_way1)
-  `MACRO_GATES(`DUT.u_lookup.u_way2)
-  `MACRO_GATES(`DUT.u_lookup.u_way3)
-  `MACRO_GATES(`DUT.u_store.u_data0)
-  `MACRO_GATES(`DUT.u_store.u_data1)
-  `MACRO_GATES(`DUT.u_store.u_data2)
-  `MACRO_GATES(`DUT.u_store.u_data3)
-  `MACRO_GATES(`DUT.u_store.u_data4)
-  `MACRO_GATES(`DUT.u_store.u_data5)
-  `MACRO_GATES(`DUT.u_store.u_data6)
-  `MACRO_GATES(`DUT.u_store.u_data7)
-  `MACRO_GATES(`DUT.u_store.u_mask)
-  `MACRO_GATES(`DUT.u_store.u_addr)
+  // ways: read for the issued line, written on an allocation into the way
+  `MACRO_GATES(`DUT.u_lookup.u_way0, issue, allocation && alloc_way == 2'd0)
+  `MACRO_GATES(`DUT.u_lookup.u_way1, issue, allocation && alloc_way == 2'd1)
+  `MACRO_GATES(`DUT.u_lookup.u_way2, issue, allocation && alloc_way == 2'd2)
+  `MACRO_GATES(`DUT.u_lookup.u_way3, issue, allocation && alloc_way == 2'd3)
+
+  // data: read on the grant, written where the line has bytes in the lane
+  `MACRO_GATES(`DUT.u_store.u_data0, grant, stage_line && stage_mask[7:0] != 8'd0)
+  `MACRO_GATES(`DUT.u_store.u_data1, grant, stage_line && stage_mask[15:8] != 8'd0)
+  `MACRO_GATES(`DUT.u_store.u_data2, grant, stage_line && stage_mask[23:16] != 8'd0)
+  `MACRO_GATES(`DUT.u_store.u_data3, grant, stage_line && stage_mask[31:24] != 8'd0)
+  `MACRO_GATES(`DUT.u_store.u_data4, grant, stage_line && stage_mask[39:32] != 8'd0)
+  `MACRO_GATES(`DUT.u_store.u_data5, grant, stage_line && stage_mask[47:40] != 8'd0)
+  `MACRO_GATES(`DUT.u_store.u_data6, grant, stage_line && stage_mask[55:48] != 8'd0)
+  `MACRO_GATES(`DUT.u_store.u_data7, grant, stage_line && stage_mask[63:56] != 8'd0)
+
+  // byte mask on every line, line address on an allocation
+  `MACRO_GATES(`DUT.u_store.u_mask, grant, stage_line)
+  `MACRO_GATES(`DUT.u_store.u_addr, grant, allocation)
 
   // a bank loaded on an event, with no change test
   `define BANK_GATE(GATE, LOAD) \
@@ -187,9 +209,9 @@ module iwb_gate_check;
   // Lookup. The stages take a line issued to the index stage, and its
   // outcome in the next cycle. The last way write and the way-valid bits
   // change on an allocation, and the way-valid bits also on a free and reset.
-  `BANK_GATE(`DUT.u_lookup.u_stage_gate, way_read || (way_read_before && !reset_history[0]))
-  `BANK_GATE(`DUT.u_lookup.u_last_write_gate, way_write)
-  `BANK_GATE(`DUT.u_lookup.u_way_valid_gate, way_write || free_stage || core_reset)
+  `BANK_GATE(`DUT.u_lookup.u_stage_gate, issue || (issue_before && !reset_history[0]))
+  `BANK_GATE(`DUT.u_lookup.u_last_write_gate, allocation)
+  `BANK_GATE(`DUT.u_lookup.u_way_valid_gate, allocation || free_stage || core_reset)
 
   // entry store: each flag bank on the events that change it
   `BANK_GATE(`DUT.u_store.u_valid_gate, allocation || free_stage || core_reset)

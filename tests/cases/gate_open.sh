@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The idle-edge check must fail on a copy of the RTL with three gates wider than their loads, while the bench passes.
+# The idle-edge check must fail on a copy of the RTL with five gates wider than their loads, while the bench passes.
 # Usage: gate_open.sh [WORK], by default build/gate-open
 set -euo pipefail
 
@@ -10,11 +10,18 @@ mkdir -p "$work/design/rtl"
 # Planted: the store's valid flags held open, the way macros' write clock
 # open on reads too, the line queue's write slot clocked with no line, and a
 # new gate in the BIST controller that the check has no load condition for.
+# Two more hold a store macro's enable high at the wrapper's input, so that
+# the gate and the macro pin agree and only the pipeline shows the port idle:
+# u_data5 reads on every edge, and u_data3 is written for every line, with
+# lane 3 masked off where the line has no bytes there.
 python3 - "$work/design" <<'PY'
 import json, shutil, sys
 out = sys.argv[1]
 faults = {
-    "rtl/iwb_entry_store.sv": [(".enable      (allocating || free_valid_q || !rst_n),", ".enable      (1'b1),")],
+    "rtl/iwb_entry_store.sv": [(".enable      (allocating || free_valid_q || !rst_n),", ".enable      (1'b1),"),
+                               ("    .ren          (grant_valid),\n    .rdata        (data_rdata[5]),",
+                                "    .ren          (1'b1),\n    .rdata        (data_rdata[5]),"),
+                               ("    .wen          (data_wen[3]),", "    .wen          (ws_valid),")],
     "rtl/iwb_rf_64x64.sv": [(".enable      (macro_wen || bist_active),", ".enable      (macro_wen || macro_ren || bist_active),")],
     "rtl/iwb_chain_lookup.sv": [("assign slot_enable = slot_load_q[slot] && line_valid;", "assign slot_enable = slot_load_q[slot];")],
     "rtl/iwb_mbist.sv": [("  // element decode\n", "  iwb_clock_gate u_spare_gate (\n    .clk         (clk),\n    .enable      (1'b0),\n"
@@ -44,7 +51,8 @@ if ! grep -qx 'BENCH PASS' "$log"; then
   echo "FAIL the bench itself failed on the planted copy (log $log)"
   status=1
 fi
-for gate in 'u_store\.u_valid_gate' 'u_lookup\.u_way[0-3]\.u_wclk_gate' 'u_lookup\.g_slot\[[0-4]\]\.u_gate'; do
+for gate in 'u_store\.u_valid_gate' 'u_lookup\.u_way[0-3]\.u_wclk_gate' 'u_lookup\.g_slot\[[0-4]\]\.u_gate' \
+            'u_store\.u_data5\.u_rclk_gate' 'u_store\.u_data3\.u_wclk_gate'; do
   if grep -qE "^ERROR gate $gate: edge" "$log"; then
     echo "PASS the idle-edge check flags $gate"
   else
