@@ -312,13 +312,13 @@ check-scan: $(BUILD)/place.odb
 check-scan-final: $(BUILD)/final.odb
 	PLACED=$(BUILD)/final.odb $(OPENROAD) scripts/check_scan.tcl
 
-SCAN_FAULTS := chains|coverage|lengths|hops|lockups|lockup_clock|sync_change|sync_end|scan_enable
+SCAN_FAULTS := chains|coverage|lengths|hops|lockups|lockup_clock|sync_change|sync_end|scan_enable|gate_enable
 check-scan-bad: $(BUILD)/place.odb
 	mkdir -p $(BUILD)/logs
 	PLACED=$(BUILD)/place.odb EDIT=tests/cases/scan_bad.tcl $(OPENROAD) scripts/check_scan.tcl \
 	  > $(BUILD)/logs/check_scan_bad.log 2>&1; test $$? -ne 0
 	grep -E '^FAIL ($(SCAN_FAULTS)):' $(BUILD)/logs/check_scan_bad.log
-	test $$(grep -cE '^FAIL ($(SCAN_FAULTS)):' $(BUILD)/logs/check_scan_bad.log) -eq 9
+	test $$(grep -cE '^FAIL ($(SCAN_FAULTS)):' $(BUILD)/logs/check_scan_bad.log) -eq 10
 
 scan-shift: $(BUILD)/final.odb
 	bash scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan-shift

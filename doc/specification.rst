@@ -602,6 +602,13 @@ BIST-active flop holds every macro gate and the BIST controller's gate open,
 so a run goes through both ports of every macro on every edge, as the macro
 models' BIST monitor expects.
 
+OpenSTA passes no rising edge through a kit gate whose enable or test enable
+is held at 1, so in ``bist`` the register files and the BIST controller's
+flops would go untimed (4,201 unconstrained endpoints in run cts-17). The
+flow's sessions therefore read the kit's sequential Liberty from a copy
+without the condition on the gates' falling-only arc
+(``flow/scripts/setup.tcl``), and sign-off times these gates the same way.
+
 Register files
 ~~~~~~~~~~~~~~
 
@@ -1022,50 +1029,60 @@ gates are RVT. Before routing, clock wires are estimated on M5. Releases 1.1
 and 1.2 left the whole ``clk`` tree to the builder from the port; that tree and
 its figures are in ``runs/clock-tree.rst`` and ``runs/release-1.1.rst``.
 
-The stage first takes the register files' ``rclk`` and ``wclk`` pins off the
+The stage first takes the clock pins of the register files' gates off the
 net, because the tree builder would give them a tree of their own, clocked well
 ahead of the flops. It then builds the trunk:
 
 - A ``BUFx16f`` root 2 um below the ``clk`` pin, in the middle of the north
   edge, drives the trunk's centre buffer on the trunk line at y = 41.7 um, the
-  middle of the die's height, and the two gate branches.
+  middle of the die's height.
 - Two binary levels below the centre, 2 and 4 ``BUFx16f`` buffers at the
   centres of equal slices of the core's width, all on the trunk line, so the
   trunk runs east and west along the long axis.
-- 16 taps, one for the registers north and one for those south of the line in
-  each of 8 equal slices, each a ``BUFx16f`` at the centre of its registers and
-  fed from the level-2 buffer of its slice. In run release-8 the taps carry 210 to
-  939 registers.
-- Two gate branches from the root, one ``BUFx16f`` for the clock gates north of
-  the line (the ``u_ingress`` beat and residue gates) and one for those south
-  (the four ``u_axi`` slot gates), so that the gated subtrees, which span the
-  block, start early.
+- Up to 16 taps, one for the registers and bank gates north and one for those
+  south of the line in each of 8 equal slices, each a ``BUFx16f`` at the
+  centre of its sinks and fed from the level-2 buffer of its slice. In run
+  release-8 the taps carried 210 to 939 registers. With the gates of release
+  1.4 only 183 core flops stay on the free clock, and in run cts-17 the 13
+  taps that have sinks carry 0 to 45 registers and 1 to 50 bank gates.
 
 The trunk's nets route at double spacing with the layers' own width, since
 M2 to M7 carry rectangle-only rules and width tables with no double width
-(``runs/spin.rst``). ``clock_tree_synthesis`` then builds a tree below each tap
-and each gate output only (``-clk_nets``), from ``BUFx16f`` buffers with
-leaves of up to 20 registers within 40 um, and the small ``hclk`` and ``tck``
-trees. Then:
+(``runs/spin.rst``). The bank gates stay off the tap nets while
+``clock_tree_synthesis`` builds a tree below each tap and each gate output only
+(``-clk_nets``), from ``BUFx16f`` buffers with leaves of up to 20 registers
+within 40 um, and the small ``hclk`` and ``tck`` trees. Then:
 
-- Each register file gets a ``BUFx12f`` leaf buffer of its own at its clock
-  pins, fed from the net that feeds the leaf buffer of the nearest register,
-  and for the way macros the nearest lookup register, which keeps the
-  unshared clock path of the lookup cycle short (3.6 to 16.9 um away in run
-  release-8).
+- Each bank gate joins the tap of the slice where it stands once the tree is
+  built. The gates of each 25 um square share a ``BUFx16f`` feed buffer on the
+  tap's net, and a gate alone in its square hangs on the tap's net. On the bare
+  tap nets up to 47 gates came out 85 ps behind the tap at SS.
+- Each register-file gate (``ICGx8DC``) moves to its pin and is fed from the
+  net that feeds the leaf buffer of the nearest free register, and for the way
+  macros the nearest free lookup register, which keeps the unshared clock path
+  of the lookup cycle short. Only free leaves qualify, since a gated feed would
+  gate the macro twice. The nearest such register is 8.8 to 51.6 um away in
+  run cts-17, where release-8's leaf buffers found one 3.6 to 16.9 um away.
 - A leaf whose registers span more than 50 um (width plus height) is cut
   along its longer side into parts no longer than 25 um, each with a copy of
-  the leaf buffer on the same feed net. Most of them are under the slot gates.
+  the leaf buffer on the same feed net. Run release-8 cut 77 leaves, most of
+  them under the slot gates, and run cts-17 cut 48.
 - The scan chains are re-ordered along the built leaves
   (``flow/scripts/restitch.tcl``): leaf changes along the chains went from
-  6,437 to 2,671 in run release-8.
+  6,437 to 2,671 in run release-8, and from 9,945 to 5,027 over 1,316 leaves
+  in run cts-17.
 - Branch lift: the leaves of one tap or one gate come out early or late
-  together, so ``BUFx2`` cells ahead of a tap or gate move them all; each
-  branch is lifted until its latest leaf is within one cell of the tree's
-  latest (15 cells over three rounds in run release-8).
-- Leaf balance: every ``clk`` leaf is delayed with ``BUFx2`` cells up to the
-  latest leaf at the slow corner, in four passes, leaving any leaf within 4 ps
-  of the latest alone.
+  together, so ``BUFx2`` cells ahead of a tap or gate move them all. Taps are
+  lifted first and the gates below them by what is still missing, each until
+  its latest leaf is within one cell of the tree's latest (15 cells over three
+  rounds in run release-8, 423 in run cts-17).
+- Leaf balance: every ``clk`` leaf, a register-file gate included, is delayed
+  with ``BUFx2`` cells up to the latest leaf at the slow corner, in four
+  passes, leaving any leaf within 4 ps of the latest alone. No pass puts a leaf
+  past the latest.
+- Every round of the lift and the balance is timed after legalization, since
+  legalizing stacked delay chains made leaves up to 23 ps later than the
+  balance had seen.
 
 =============================================== ============ ===================
 ``clk`` tree (run release-8)                    Cell         Count
@@ -1081,6 +1098,30 @@ Branch lift, leaf balance, ``hclk`` and ``tck`` ``BUFx2``    1,390
 root chains
 Builder's dummy loads                           various      80
 =============================================== ============ ===================
+
+Release 1.4's tree was built at the clock tree stage only (run cts-17,
+``runs/clock-gates.rst``), not yet routed:
+
+=============================================== ============ ===================
+``clk`` tree (run cts-17)                       Cell         Count
+=============================================== ============ ===================
+Root under the pin, trunk centre and two levels ``BUFx16f``  1 and 7
+Taps, 0 to 45 registers each                    ``BUFx16f``  13
+Feed buffers of the bank gates                  ``BUFx16f``  26
+Bank gates                                      ``ICGx1``    164
+Register-file gates                             ``ICGx8DC``  28
+Builder's trees below taps and gates            ``BUFx16f``  1,653, 48 of them
+                                                             copies of cut leaves
+Branch lift and leaf balance                    ``BUFx2``    1,397
+``hclk`` and ``tck`` root chains                ``BUFx2``    17 and 18
+=============================================== ============ ===================
+
+At that stage ``clk`` reaches its registers and register files at 413.1 to
+446.4 ps at SS and 245.4 to 280.1 ps at FF, a skew of 33.3 and 34.8 ps, and
+the gates at the register-file pins give those pins a 35 ps edge at SS. The
+insertion at SS is 3.6 ps inside its limit, because the flops of the wide
+banks (the BIST controller, the store's field groups, the line queue's lanes)
+are placed 100 to 230 um apart and take 150 to 190 ps below their gates.
 
 ``hclk`` (77 clock pins) and ``tck`` (78) have small trees at the west end.
 

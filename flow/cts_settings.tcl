@@ -11,9 +11,6 @@ set clock_balance_passes 4
 # hclk and tck follow clk's mean arrival at its registers within this (ps)
 set clock_match_tolerance 6
 
-# Register files' leaf buffer
-set clock_macro_cell BUFx12f_ASAP7_75t_L
-
 # Leaves whose registers span more than this (um, width plus height) are cut
 # into parts no longer than clock_part_length (um)
 set clock_leaf_span 50
@@ -29,3 +26,6 @@ set clock_trunk_levels 2
 # first guess of one delay cell ahead of a tap or clock gate (ps), measured
 # again in the branch lift
 set clock_trunk_branch_cell 25
+# A tap feeds its clock gates through one buffer for each square of this side
+# (um)
+set clock_gate_feed_span 25

@@ -93,6 +93,14 @@ cts-12           clock tree    +10.4    0        +7.1      \-       \-     15,25
 grt-16           global route  +40.1    0        +10.0     0        \-     15,393     \-     release-1.3.rst
 route-7          detail route  \-       \-       \-        \-       0      \-         \-     release-1.3.rst
 release-8        sign-off      +5.2     0        +2.0      \-       0      15,241     82,347 release-1.3.rst
+synth-11         synthesis     \-       \-       \-        \-       \-     8,624      63,828 clock-gates.rst
+place-16         placement     -5.0     -9.4     -0.4      \-       \-     13,728     \-     clock-gates.rst
+cts-13           clock tree    +10.4    0        +6.5      \-       \-     15,363     \-     clock-gates.rst
+cts-14           clock tree    +5.2     0        -4.4      \-       \-     15,219     \-     clock-gates.rst
+cts-15           clock tree    +13.7    0        +3.8      \-       \-     15,127     \-     clock-gates.rst
+cts-16           clock tree    +13.3    0        +4.3      \-       \-     15,122     \-     clock-gates.rst
+cts-17           clock tree    +12.5    0        +5.5      \-       \-     15,013     \-     clock-gates.rst
+cts-18           clock tree    +13.4    0        +6.2      \-       \-     15,114     \-     clock-gates.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -174,6 +182,12 @@ digit. release-7 is SIGNOFF FAIL on shift hold at SS and failed the own
 clock-tree check on ``clk`` skew. rel7-eco is 7301807's ECO stage (before its
 last fix) run on a copy of release-7's routed database. release-8 is SIGNOFF
 PASS with all 15 own checks, the release of release 1.3.
+
+synth-11 and place-16 are release 1.4's RTL (0a704aa) in a build folder of
+their own. cts-13 to cts-18 are the clock tree trials for its gates: cts-13
+on a rerun of place-15 with release 1.3's RTL, whose own tree repeated cts-12
+to the cell, and cts-14 to cts-18 on place-16. cts-17 is the committed stage
+script, and cts-18 a variant that is not kept.
 
 history.rst follows the releases through these runs, with the figures of
 releases 1.1 and 1.2 against the targets, the known weaknesses and the CI dry

@@ -272,5 +272,16 @@ foreach inst $flops {
 result scan_enable [expr {[llength $flops] && ![llength $wrong_enable]}] \
   [expr {[llength $wrong_enable] ? "[llength $wrong_enable] flops off scan_en: [join [lrange $wrong_enable 0 2] { }]" : "every SE on scan_en"}]
 
+# clock gates open while the chains shift
+set gates 0
+set wrong_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  if {[source_port [$inst findITerm SE]] ne {scan_en 0}} { lappend wrong_gates [$inst getName] }
+}
+result gate_enable [expr {$gates && ![llength $wrong_gates]}] \
+  [expr {[llength $wrong_gates] ? "[llength $wrong_gates] of $gates clock gates off scan_en: [join [lrange $wrong_gates 0 2] { }]" : "$gates clock gates, every test enable on scan_en"}]
+
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }

@@ -1,5 +1,6 @@
 # Clock tree figures of a database at one corner, and the clock power at TT.
-# Environment: CORNER (SS, TT or FF), PLACED (database).
+# Environment: CORNER (SS, TT or FF), PLACED (database), GATE_RATES (optional
+# file of gate name patterns and their gated rates, one pair a line).
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 if {$corner ni {SS TT FF}} {
@@ -56,10 +57,17 @@ proc late_arrival {pin clock} {
   return $latest
 }
 
-# arrivals at registers, latches and macros (clock gates left out)
+# Arrivals at registers, latches and macros (clock gates left out).
+# all_registers gives one clock pin a cell, so the register files' wclk pins
+# are added; a pin that the clock does not reach has no arrival.
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach port {rclk wclk} { lappend macro_pins [sta::find_pin [$inst getName]/$port] }
+}
 foreach clock {clk hclk tck} {
   set times {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
+  foreach pin [lsort -unique [concat [all_registers -clock $clock -clock_pins] $macro_pins]] {
     set time [late_arrival $pin $clock]
     if {$time ne ""} { lappend times $time }
   }
@@ -137,13 +145,27 @@ foreach clock {clk hclk tck} {
 }
 
 # Power of the clock network at TT. Clock pins toggle at their clock's rate.
-# Behind each clock gate the rate is the gated clock's in the workload
-# (test=workload, sign-off run release-2): the four slot gates pass a
-# quarter of the edges, beat and residue gates 98.7%. The whole subtree
-# under each gate is annotated, since the tool gives every pin of a clock
-# network the clock's own rate.
+# Behind each clock gate the rate is the gated clock's in the workload, in
+# transitions a clk period (2 for a free clock). Without GATE_RATES they are those of the six gates of
+# release 1.3 (test=workload, sign-off run release-2): the four slot gates
+# pass a quarter of the edges, beat and residue gates 98.7%. The whole
+# subtree under each gate is annotated, since the tool gives every pin of a
+# clock network the clock's own rate.
 if {$corner eq "TT"} {
   set gated_rate {u_axi.g_slot* 0.4932 u_ingress.u_beat_gate* 1.973 u_ingress.u_residue_gate* 1.973}
+  if {[info exists ::env(GATE_RATES)] && $::env(GATE_RATES) ne ""} {
+    set file [open $::env(GATE_RATES)]
+    set gated_rate {}
+    foreach line [split [read $file] \n] {
+      if {[string trim $line] eq "" || [string match #* [string trim $line]]} continue
+      if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+        puts "FAIL clock_figures: unreadable line in $::env(GATE_RATES): $line"
+        exit 1
+      }
+      dict set gated_rate {*}$line
+    }
+    close $file
+  }
   set annotated 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue

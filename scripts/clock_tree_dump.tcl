@@ -14,7 +14,7 @@ proc centre {box} {
 proc kind_of {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[regexp {^(clktrunk_|clkgate_)} $name]} { return trunk }
+  if {[string match clktrunk_* $name]} { return trunk }
   if {[string match clktap_* $name]} { return tap }
   if {[string match clkdelay_* $name]} { return delay }
   if {[string match ICG* $master]} { return gate }

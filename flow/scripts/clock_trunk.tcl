@@ -39,8 +39,8 @@ proc build_clock_trunk {} {
   set trunk_y [expr {round($::clock_trunk_y * $dbu)}]
   set ::trunk_nets {}
 
-  # sinks on the port's net: register clocks to the taps, gate clocks to
-  # the gate branch, nothing else expected
+  # sinks on the port's net: register and clock gate clocks, nothing else
+  # expected
   set port_net [[$block findBTerm clk] getNet]
   set registers {}
   set gates {}
@@ -77,12 +77,19 @@ proc build_clock_trunk {} {
   # into the part north and the part south of the trunk line
   set slices [expr {2 * [llength $level]}]
   set groups {}
-  foreach iterm $registers {
+  foreach iterm [concat $registers $gates] {
     lassign [[$iterm getInst] getLocation] x y
     set slice [expr {min($slices - 1, max(0, int(($x - $west) * $slices / double($span))))}]
     dict lappend groups [list $slice [expr {$y >= $trunk_y ? "north" : "south"}]] $iterm
   }
+
+  # A clock gate is a load of its tap like a register, but it stays off the
+  # tap's net until the tree below the tap is built: the builder would cluster
+  # it with the registers and clock it at leaf level, a whole subtree late.
   set taps {}
+  set gated {}
+  set ::tap_gates {}
+  set ::tap_slices [list $west $span $slices $trunk_y]
   foreach key [lsort -dictionary [dict keys $groups]] {
     lassign $key slice side
     set sinks [dict get $groups $key]
@@ -93,40 +100,23 @@ proc build_clock_trunk {} {
       incr x $sx
       incr y $sy
     }
-    set tap [trunk_buffer clktap_${slice}_$side [lindex $level [expr {$slice / 2}]] \
+    set name clktap_${slice}_$side
+    set tap [trunk_buffer $name [lindex $level [expr {$slice / 2}]] \
       [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+    set tap_registers 0
     foreach iterm $sinks {
       $iterm disconnect
-      $iterm connect $tap
+      if {[lsearch -exact $gates $iterm] < 0} {
+        $iterm connect $tap
+        incr tap_registers
+        continue
+      }
+      dict lappend ::tap_gates $name $iterm
+      lappend gated [[[[$iterm getInst] findITerm GCLK] getNet] getName]
     }
-    lappend taps [$tap getName]
-    puts [format "clk tap %s: %d registers" [$tap getName] [llength $sinks]]
-  }
-
-  # Clock gates, fed from the root so that their subtrees, which span the
-  # whole block, start early. One buffer for the gates on each side of the
-  # trunk line.
-  set gated {}
-  set sides {}
-  foreach iterm $gates {
-    lassign [[$iterm getInst] getLocation] x y
-    dict lappend sides [expr {$y >= $trunk_y ? "north" : "south"}] $iterm
-    lappend gated [[[[$iterm getInst] findITerm GCLK] getNet] getName]
-  }
-  dict for {side pins} $sides {
-    set x 0
-    set y 0
-    foreach iterm $pins {
-      lassign [[$iterm getInst] getLocation] gx gy
-      incr x $gx
-      incr y $gy
-    }
-    set feed [trunk_buffer clkgate_$side $root [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $feed
-    }
-    puts [format "clk gate branch %s: %d clock gates" $side [llength $pins]]
+    if {$tap_registers} { lappend taps [$tap getName] }
+    puts [format "clk tap %s: %d registers, %d clock gates" $name $tap_registers \
+      [expr {[llength $sinks] - $tap_registers}]]
   }
 
   # Trunk wires at double spacing, at the layers' own width. M2 to M7 carry
@@ -142,4 +132,60 @@ proc build_clock_trunk {} {
   }
 
   return [concat $taps $gated [[[$block findBTerm hclk] getNet] getName] [[[$block findBTerm tck] getNet] getName]]
+}
+
+# Clock gates onto their taps, once the builder has built below the taps.
+# The builder moves some gates towards the centre of their flops, so each
+# gate goes to the tap of the slice where it now stands, if that tap exists.
+# A tap's gates spread over its whole slice, and up to 47 of them on the bare
+# tap net came out 85 ps behind the tap at SS. So the gates of each square of
+# clock_gate_feed_span on a side share a feed buffer at their centre, fed
+# from the tap's net. A gate alone in its square hangs on the tap's net.
+proc attach_clock_gates {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_trunk_cell]
+  set span [expr {round($::clock_gate_feed_span * $::dbu)}]
+  lassign $::tap_slices west width slices trunk_y
+  set on_tap {}
+  dict for {name pins} $::tap_gates {
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] x y
+      set slice [expr {min($slices - 1, max(0, int(($x - $west) * $slices / double($width))))}]
+      set tap clktap_${slice}_[expr {$y >= $trunk_y ? "north" : "south"}]
+      dict lappend on_tap [expr {[$block findInst $tap] ne "NULL" ? $tap : $name}] $iterm
+    }
+  }
+  dict for {name pins} $on_tap {
+    set tap_net [[[$block findInst $name] findITerm Y] getNet]
+    set squares {}
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend squares [list [expr {$x / $span}] [expr {$y / $span}]] $iterm
+    }
+    set count 0
+    foreach key [lsort -dictionary [dict keys $squares]] {
+      set group [dict get $squares $key]
+      if {[llength $group] == 1} {
+        [lindex $group 0] connect $tap_net
+        continue
+      }
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] gx gy
+        incr x $gx
+        incr y $gy
+      }
+      set feed_name clkfeed_[string range $name 7 end]_$count
+      set feed [odb::dbInst_create $block $master $feed_name]
+      set net [odb::dbNet_create $block ${feed_name}_net]
+      $net setSigType CLOCK
+      [$feed findITerm A] connect $tap_net
+      [$feed findITerm Y] connect $net
+      foreach iterm $group { $iterm connect $net }
+      trunk_place $feed [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      incr count
+    }
+    puts [format "clk tap %s: %d clock gates, %d feed buffers" $name [llength $pins] $count]
+  }
 }

@@ -1,7 +1,7 @@
 # Clock tree: our own clk trunk, the builder's trees below it and for hclk and
-# tck, register files on leaves of their own, branches and leaves balanced,
-# hclk and tck delayed to clk's insertion, then setup and hold repair at the
-# slow and fast corners
+# tck, the register files' clock gates hung beside their registers, branches
+# and leaves balanced, hclk and tck delayed to clk's insertion, then setup and
+# hold repair at the slow and fast corners
 source flow/scripts/setup.tcl
 source flow/cts_settings.tcl
 load_stage place
@@ -9,15 +9,33 @@ load_stage place
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# The tree builder would give the register files a tree of their own, clocked
-# well ahead of the flops. Take their clock pins off the net here and give
-# them leaf buffers of their own once the tree is built.
-set macro_clock_pins {}
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Each register-file clock pin has a clock gate of its own in the wrapper.
+# The tree builder would give those gates a tree of their own, clocked well
+# ahead of the flops, so their clock pins come off the net here and are hung
+# beside the nearest register once the tree is built.
+set macro_gates {}
 foreach inst [macros] {
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]
-    lappend macro_clock_pins [list $inst $pin [[$iterm getNet] getName]]
-    $iterm disconnect
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName]/$pin is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    lappend macro_gates [list $inst $iterm $gate]
+    [$gate findITerm CLK] disconnect
   }
 }
 
@@ -32,18 +50,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
   {*}[expr {[llength $clock_nets] ? [list -clk_nets [join $clock_nets]] : {}}]
-
-proc pin_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
+if {$clock_trunk} { attach_clock_gates }
 
 # clock source of a net: the port it traces to, through buffers and
 # inverters, and whether a clock gate stands on the way
@@ -72,9 +79,11 @@ proc clock_root {net} {
   return {}
 }
 
-# Register files: each macro gets a leaf buffer of its own, fed from the net
-# that feeds the leaf buffer of its nearest register. The way macros look for
-# the nearest lookup register (the outcome flops), the others for any flop.
+# Register files: each clock gate is fed from the net that feeds the leaf
+# buffer of the register nearest its pin, and stands at the pin. The way
+# macros look for the nearest lookup register (the outcome flops), the others
+# for any flop. Only free leaves qualify, since a gate fed from a gated net
+# would pass only the edges that both enables let through.
 set registers {}
 set free_leaves {}
 foreach inst [$block getInsts] {
@@ -90,13 +99,9 @@ foreach inst [$block getInsts] {
   lappend registers [list [$inst getName] [$driver getInst] {*}[pin_location $clock_pin]]
 }
 
-set macro_leaves {}
-foreach inst [macros] {
-  set pins {}
-  foreach entry $macro_clock_pins {
-    if {[lindex $entry 0] eq $inst} { lappend pins [$inst findITerm [lindex $entry 1]] }
-  }
-  lassign [pin_location [lindex $pins 0]] x y
+foreach entry $macro_gates {
+  lassign $entry inst pin gate
+  lassign [pin_location $pin] x y
   set prefer [expr {[string match u_lookup.* [$inst getName]] ? "u_lookup.*" : "*"}]
   set best ""
   set best_distance 0
@@ -110,14 +115,13 @@ foreach inst [macros] {
     }
   }
   if {$best eq ""} { error "no register leaf near [$inst getName]" }
-  set feed [[$best findITerm A] getNet]
-  foreach pin $pins { $pin connect $feed }
-  set leaf clkbuf_macro_[llength $macro_leaves]
-  insert_buffer -buffer_cell $clock_macro_cell -load_pins [lmap pin $pins {get_pins [$inst getName]/[[$pin getMTerm] getName]}] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $leaf -net_name clknet_$leaf
-  lappend macro_leaves $leaf
-  puts [format "%s on %s, fed beside %s, %.1f um from its register" [$inst getName] $leaf [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  puts [format "%s/%s: %s fed beside %s, %.1f um from its register" [$inst getName] [[$pin getMTerm] getName] \
+    [$gate getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Long leaves. The tree builder lets a few gated leaves span over 100 um,
@@ -230,6 +234,18 @@ proc is_leaf {net} {
   return 1
 }
 
+# Clock pins of registers, latches and macros. all_registers gives one clock
+# pin a cell, so the register files' wclk pins, which have gates of their
+# own, are added. A pin that the clock does not reach has no arrival and is
+# passed over by the callers.
+proc clock_sinks {clock} {
+  set pins [all_registers -clock $clock -clock_pins]
+  foreach inst [macros] {
+    foreach port {rclk wclk} { lappend pins [sta::find_pin [$inst getName]/$port] }
+  }
+  return [lsort -unique $pins]
+}
+
 # Sinks of a clock grouped into leaves, each with its sinks' late arrivals.
 # A leaf is the cell that drives a leaf net. A sink on a net that also feeds
 # buffers or gates is a leaf of its own. ::leaf_inputs keeps the pins that a
@@ -238,7 +254,7 @@ proc clock_leaves {clock} {
   sta::worst_slack_cmd max
   set leaves {}
   set kinds {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
+  foreach pin [clock_sinks $clock] {
     set time [clock_arrival $pin $clock]
     if {$time eq ""} continue
     set iterm [sta::sta_to_db_pin $pin]
@@ -269,6 +285,15 @@ proc mean_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
+# New cells stand on top of others until legalized. Legalizing spread the
+# stacked chains and made leaves up to 23 ps later at SS than the balance
+# had seen, so every round of the lift and the balance is timed on a legal
+# placement.
+proc legalize {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Put count delay cells ahead of a leaf's input. The chain is built in the
 # database directly, since insert_buffer took minutes for a few thousand calls.
 proc delay_ahead {leaf count} {
@@ -291,35 +316,48 @@ proc delay_ahead {leaf count} {
   }
 }
 
-# Leaf balance. Every clk leaf (a buffer whose net reaches registers, latches
-# or macros) is delayed up to the latest leaf at the slow corner, gated
-# subtrees and the register files' leaves included. The tree builder balances
-# the gated subtrees against the free ones only coarsely, and ignores
-# set_clock_latency.
+# Leaf balance. Every clk leaf (a buffer or clock gate whose net reaches
+# registers, latches or macros) is delayed up to the latest leaf at the slow
+# corner, gated subtrees and the register files' gates included. The tree
+# builder balances the gated subtrees against the free ones only coarsely, and
+# ignores set_clock_latency. No pass puts a leaf past the latest, which sets
+# the insertion.
 set ::clock_tree_built 1
 read_sdc flow/constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set delay_count 0
 set leaf_inputs {}
-estimate_parasitics -placement
+legalize
 
 # Branch lift. Under a trunk of our own, the leaves of one tap or one clock
 # gate come out early or late together, so a chain ahead of the tap or gate
-# moves them all for a few cells. Each branch is lifted until its latest
-# leaf is within one cell of the tree's latest, and the leaf balance below
-# then works within the branches. The first round puts one cell on each
-# branch that is two cells short, and measures it.
-proc branch_of {iterm} {
+# moves them all for a few cells. A gate hangs on a tap, so a tap's branch
+# holds its gates' leaves too, and the chain of a gate adds to its tap's.
+# Branches are lifted from the taps down until the latest leaf of each is
+# within one cell of the tree's latest, and the leaf balance below then works
+# within the branches. The first round puts one cell on each branch that is
+# two cells short, and measures it.
+proc branches_of {iterm} {
+  set found {}
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [net_driver $net]
-    if {$driver eq ""} { return "" }
+    if {$driver eq ""} break
     set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} { return [list [$inst getName] [$inst findITerm CLK]] }
-    if {[string match clktap_* [$inst getName]]} { return [list [$inst getName] [$inst findITerm A]] }
-    set net [[$inst findITerm A] getNet]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm CLK]
+      lappend found [list [$inst getName] $input]
+    } else {
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} break
+      if {[string match clktap_* [$inst getName]]} {
+        lappend found [list [$inst getName] $input]
+        break
+      }
+    }
+    set net [$input getNet]
   }
-  return ""
+  return $found
 }
 
 if {$clock_trunk} {
@@ -327,25 +365,44 @@ if {$clock_trunk} {
   for {set round 0} {$round < 3} {incr round} {
     sta::worst_slack_cmd max
     set branch_latest {}
+    set parent {}
     set target 0
-    foreach pin [all_registers -clock clk -clock_pins] {
+    foreach pin [clock_sinks clk] {
       set time [clock_arrival $pin clk]
       if {$time eq ""} continue
       set target [expr {max($target, $time)}]
-      set branch [branch_of [sta::sta_to_db_pin $pin]]
-      if {$branch eq ""} continue
-      lassign $branch name input
-      dict set leaf_inputs $name $input
-      if {![dict exists $branch_latest $name] || $time > [dict get $branch_latest $name]} { dict set branch_latest $name $time }
+      set above ""
+      foreach branch [lreverse [branches_of [sta::sta_to_db_pin $pin]]] {
+        lassign $branch name input
+        dict set leaf_inputs $name $input
+        dict set parent $name $above
+        if {![dict exists $branch_latest $name] || $time > [dict get $branch_latest $name]} { dict set branch_latest $name $time }
+        set above $name
+      }
+    }
+
+    # taps first, then the gates below them, each short by what is left
+    # once the branches above it have moved
+    set depth {}
+    dict for {name above} $parent {
+      set levels 0
+      for {set up $above} {$up ne ""} {set up [dict get $parent $up]} { incr levels }
+      lappend depth [list $name $levels]
     }
     set first $delay_count
     set cells 0
-    dict for {name time} $branch_latest {
-      set count [expr {$round ? int(($target - $time) / $branch_cell) : ($target - $time >= 2 * $branch_cell)}]
+    set moved {}
+    foreach entry [lsort -integer -index 1 $depth] {
+      set name [lindex $entry 0]
+      set above [dict get $parent $name]
+      set shift [expr {$above eq "" ? 0.0 : [dict get $moved $above]}]
+      set short [expr {$target - [dict get $branch_latest $name] - $shift}]
+      set count [expr {$round ? max(0, int($short / $branch_cell)) : ($short >= 2 * $branch_cell)}]
+      dict set moved $name [expr {$shift + $count * $branch_cell}]
       if {$count} { delay_ahead $name $count; incr cells $count }
     }
     puts [format "clk branch lift round %d: %d branches, latest leaf %.1f ps, %d cells" $round [dict size $branch_latest] $target $cells]
-    estimate_parasitics -placement
+    legalize
     if {$round == 0 && $cells} {
       sta::worst_slack_cmd max
       set total 0.0
@@ -373,7 +430,7 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
     dict for {leaf time} $latest {
       if {$target - $time >= 20} { delay_ahead $leaf 1 }
     }
-    estimate_parasitics -placement
+    legalize
     sta::worst_slack_cmd max
     set total 0.0
     for {set i $first} {$i < $delay_count} {incr i} {
@@ -389,13 +446,13 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
   dict for {leaf time} $latest {
     set short [expr {$target - $time}]
     if {$short <= $clock_balance_tolerance} continue
-    set count [expr {$pass < $clock_balance_passes - 1 ? int($short / $cell_delay) : int($short / $cell_delay + 0.5)}]
+    set count [expr {int($short / $cell_delay)}]
     if {$count} { delay_ahead $leaf $count; incr delayed; incr cells $count }
   }
   set last [lindex [lsort -real -stride 2 -index 1 $latest] end-1]
   puts [format "clk leaf balance pass %d: %d leaves, %.1f ps apart, latest %.1f ps (%s), %d delayed by %d cells" \
     $pass [dict size $latest] $spread $target $last $delayed $cells]
-  estimate_parasitics -placement
+  legalize
 }
 set latest {}
 dict for {leaf times} [clock_leaves clk] { dict set latest $leaf [tcl::mathfunc::max {*}$times] }
@@ -417,7 +474,7 @@ foreach clock {hclk tck} {
     set short [expr {$clk_mean - [mean_arrival $clock]}]
     if {$short <= $clock_match_tolerance} break
     delay_ahead $root [expr {max(1, int($short / $cell_delay + ($round ? 0.5 : 0.0)))}]
-    estimate_parasitics -placement
+    legalize
   }
   puts [format "%s mean arrival %.1f ps against clk's %.1f ps" $clock [mean_arrival $clock] $clk_mean]
 }

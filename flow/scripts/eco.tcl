@@ -76,10 +76,11 @@ proc clock_driver {iterm} {
 
 # clk skew: routing leaves some leaves early (release-7: 20 registers under
 # one leaf buffer at 282 ps, the rest from 301 to 346 ps, 63.7 ps at SS).
-# Each round finds, for every buffer of the tree below the clock gates, the
-# latest sink that it drives, and swaps one flavour slower each topmost
-# buffer whose sinks are all more than the aim before the latest sink of the
-# tree. No sink can then pass the latest, since a swap adds less than the aim.
+# Each round finds, for every buffer of the tree, the latest sink that it
+# drives, through the clock gates below it, and swaps one flavour slower each
+# topmost buffer whose sinks are all more than the aim before the latest sink
+# of the tree. No sink can then pass the latest, since a swap adds less than
+# the aim. The gates themselves are never swapped.
 proc clock_skew_swaps {aim rounds} {
   set sinks [clk_sinks]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -103,7 +104,12 @@ proc clock_skew_swaps {aim rounds} {
     foreach {iterm time} $times {
       set child ""
       set driver [clock_driver $iterm]
-      while {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      while {$driver ne ""} {
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          set driver [clock_driver [$driver findITerm CLK]]
+          continue
+        }
+        if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
         set name [$driver getName]
         if {$child ne ""} { dict set parent $child $name }
         if {[dict exists $under $name] && [dict get $under $name] >= $time} break

@@ -15,15 +15,39 @@ foreach vt $vts {
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
+# A clock gate held open by case analysis (the register files' gates under
+# BIST-active in bist mode) passes no rising edge in OpenSTA, since the
+# condition on its falling-only arc disables the arc without one, and the
+# registers behind it go untimed. The flow reads the kit's sequential Liberty
+# from a copy without that condition, so that it times them as sign-off does.
+proc clock_gate_liberty {path} {
+  set copy $::build/liberty/[file tail $path]
+  if {![file exists $copy]} {
+    set in [open $path]
+    set text [read $in]
+    close $in
+    if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+      error "no clock gate arc to mend in $path"
+    }
+    file mkdir [file dirname $copy]
+    set out [open $copy.new w]
+    puts -nonewline $out $text
+    close $out
+    file rename -force $copy.new $copy
+  }
+  return $copy
+}
+
 # Timing at the slow corner, and at the fast one for hold. The register files
 # have a typical view only, read at both.
 suppress_message STA 1212
 define_corners slow fast
 foreach {corner kit_corner} {slow SS fast FF} {
   foreach vt {LVT RVT SLVT} {
-    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz} {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release
     }
+    read_liberty -corner $corner [clock_gate_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib]
   }
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib

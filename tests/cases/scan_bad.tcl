@@ -1,7 +1,7 @@
 # Scan faults for scripts/check_scan.tcl, applied to the stitched database in memory, one of each
 # kind: a broken chain, a flop off every chain, a short chain, two long hops, a missing lockup,
-# a lockup on the capturing clock, a lockup after a synchronizer's first stage, a chain ending on one
-# and an SE off scan_en.
+# a lockup on the capturing clock, a lockup after a synchronizer's first stage, a chain ending on one,
+# an SE off scan_en and a clock gate's test enable off scan_en.
 set block [ord::get_db_block]
 
 proc is_scan_element {iterm} {
@@ -142,3 +142,11 @@ if {[string match *dbBTerm* $port_load]} {
 # SE off scan_en
 set flop [lindex [flops_of [chain_elements 14]] 50]
 move [$flop findITerm SE] [[$block findBTerm test_mode] getNet]
+
+# clock gate's test enable off scan_en
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    move [$inst findITerm SE] [[$block findBTerm test_mode] getNet]
+    break
+  }
+}
