@@ -341,3 +341,91 @@ sign-off.
        func's (``u_store.free_entry_q[0]`` to ``u_lookup.way_valid_q[59]``).
        The sign-off report lists only the worst paths, so the slack of a
        BIST-controller path of its own was not read
+
+Release 1.4 clock gating
+------------------------
+
+The plan for release 1.4, which gates the register files' clocks and the wide
+register banks for power, was reviewed in the same way. Findings P1 to P5 come
+from that review. The rows name the bench runs and checks that cover each case
+so far. No release run of 1.4 has been made yet, so the rows that need the
+final netlist or a sign-off run say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Core flops take ``rst_n`` through their data inputs. If ``rst_n``
+       falls while an entry holds a line under AXI back-pressure, the first
+       reset edge clears the write stage, grant and free flops, so no event
+       opens the entry-flag gates and the entry's ``valid`` never clears.
+       After the release the old line leaves on AXI, its response takes the
+       free count past 128, and the store never reads empty again.
+     - serious
+     - The core reset, from the reset synchronizer's last flop, is in the
+       enable of every gated bank with a synchronous reset.
+     - Restart bench run ``test=held_reset`` (six rounds of AXI holds, a full
+       store among them) on the RTL from four starts (``make
+       restart-bench``) and on a netlist (``make gate-restart``; passed on
+       the synthesized netlist of 0a704aa, not yet on a final one). Its
+       planted case, the reset taken out of the store's valid and grant
+       gates, fails ``held_reset`` and ``reset_access`` (``make
+       restart-planted``). The idle-edge check counts a reset as a load
+       (``make gate-check``)
+   * - P2
+     - A BIST controller gate opened by BIST-active alone misses the run's
+       start edge and the edge that takes the macros. A second run without a
+       reset then reads and writes no macro, ends after 256 cycles, and reads
+       a stuck bit as a pass.
+     - serious
+     - The gate opens on the start request, the drain flop, the edge that
+       takes the macros, BIST-active and the core reset. The request
+       synchronizer and the state flops stay on the free clock.
+     - Restart bench run ``test=bist_twice``: four runs back to back, each
+       checked for a cleared status, 1,808 cycles and its time to done; with
+       a stuck bit in every run (sign-off's extra bench) and, through the
+       probe top, in the second run alone. The planted gate opened by
+       BIST-active alone fails every variant (``make restart-planted``).
+       Final netlist: not yet run
+   * - P3
+     - An ``ICGx1`` at a 25 fF register-file clock pin takes about 184 ps at
+       SS with a 357 ps edge, past the pin's 227 ps table. Either the tree
+       passes its 450 ps insertion limit or the way macros launch late and
+       the lookup cycle loses about 140 ps.
+     - serious
+     - The register-file gates are ``ICGx8DC`` at the pins (``DRIVE`` = 8 in
+       ``iwb_clock_gate``), fed beside the nearest free register, and the
+       tree balances both ``rclk`` and ``wclk`` with the flops.
+     - Clock tree run cts-17 (``runs/clock-gates.rst``): macro pin slew
+       34.9 ps at SS, gate delay 40.5 ps against 46.5 ps for release 1.3's
+       leaf buffer, lookup cycle +33.4 ps at the stage, insertion 446.4 ps
+       at SS. Routed figures: not yet measured
+   * - P4
+     - Way write gates opened by the write stage's valid flop pass every
+       edge at full rate, so the four ways' ``wclk`` still draw about 9 mW,
+       and the idle-edge check fails in every run.
+     - serious
+     - Each register-file gate's enable is its port's own enable in the
+       wrapper, ORed with BIST-active.
+     - The idle-edge check in every bench run (``make gate-check``, 20 runs,
+       no idle edge), with each port's load taken from the pipeline flops
+       that the specification names, and its planted cases, among them the
+       enable held high at the wrapper (``make gate-check-bad``). Workload
+       power by macro: not yet measured
+   * - P5
+     - The line queue loads its write slot at every edge, valid line or not,
+       so that slot's gate passes every idle edge and 635 flops stay clocked
+       when idle.
+     - minor
+     - The slot gate opens only for a valid line.
+     - The idle-edge check, whose slot condition is the ingress's
+       ``line_valid`` with its own slot count, and its planted case of slot
+       gates held open (``make gate-check-bad``). Idle power: release 1.3's
+       83.8 mW by ``make power-idle`` (``runs/power-before.rst``); release
+       1.4's not yet measured
