@@ -211,6 +211,7 @@ scan_strips $reserve
 # The paths step in turn so that none runs short of flops. The flops left over
 # go where they lengthen a path least.
 set hop_reach [expr {20 * $dbu}]
+set hop_bound [expr {25 * $dbu}]
 set core [$block getCoreArea]
 set west_middle [expr {([$core xMin] + [lindex $macro_boxes 0 0]) / 2}]
 set paths {}
@@ -254,6 +255,83 @@ while {[llength $walking]} {
     }
   }
 }
+# A path that stops short of its strip, where the placement leaves an empty
+# stretch between the west edge and the strip end, crosses it on the nearest
+# flops, strip flops too, which then leave the strips. The crossing takes the
+# fewest flops and then the least length, at the walk's reach if it can and at
+# the bound otherwise.
+proc scan_bridge {from to reach} {
+  global pool used rows location_of
+  set low_x [expr {min([lindex $from 0], [lindex $to 0]) - $reach}]
+  set high_x [expr {max([lindex $from 0], [lindex $to 0]) + $reach}]
+  set low_y [expr {min([lindex $from 1], [lindex $to 1]) - $reach}]
+  set high_y [expr {max([lindex $from 1], [lindex $to 1]) + $reach}]
+  set candidates {}
+  foreach inst [concat $pool [lmap entry $rows {lindex $entry 0}]] {
+    if {[info exists used($inst)]} continue
+    lassign $location_of($inst) x y
+    if {$x >= $low_x && $x <= $high_x && $y >= $low_y && $y <= $high_y} { lappend candidates $inst }
+  }
+  set frontier [list start]
+  set at(start) $from
+  set length(start) 0
+  set reached(start) 1
+  while {[llength $frontier]} {
+    set best ""
+    foreach node $frontier {
+      set total [expr {$length($node) + [scan_distance $at($node) $to]}]
+      if {[scan_distance $at($node) $to] <= $reach && ($best eq "" || $total < $best_total)} {
+        set best $node
+        set best_total $total
+      }
+    }
+    if {$best ne ""} {
+      set crossing {}
+      while {$best ne "start"} {
+        set crossing [linsert $crossing 0 $best]
+        set best $parent($best)
+      }
+      return $crossing
+    }
+    set next {}
+    foreach inst $candidates {
+      if {[info exists reached($inst)]} continue
+      foreach node $frontier {
+        set step [scan_distance $at($node) $location_of($inst)]
+        if {$step > $reach} continue
+        if {![info exists parent($inst)] || $length($node) + $step < $length($inst)} {
+          set parent($inst) $node
+          set length($inst) [expr {$length($node) + $step}]
+        }
+      }
+      if {[info exists parent($inst)]} {
+        lappend next $inst
+        set at($inst) $location_of($inst)
+      }
+    }
+    foreach inst $next { set reached($inst) 1 }
+    set frontier $next
+  }
+  return ""
+}
+
+set bridged 0
+foreach path $paths {
+  set to [lindex $ends($path) 1]
+  if {[scan_distance $walked_to($path) $to] <= $hop_reach} continue
+  set crossing [scan_bridge $walked_to($path) $to $hop_reach]
+  if {![llength $crossing]} { set crossing [scan_bridge $walked_to($path) $to $hop_bound] }
+  foreach inst $crossing {
+    set used($inst) 1
+    set bridge($inst) 1
+    lappend connector($path) $inst
+    incr bridged
+  }
+  if {[llength $crossing]} { set walked_to($path) $location_of([lindex $crossing end]) }
+}
+set rows [lmap entry $rows {expr {[info exists bridge([lindex $entry 0])] ? [continue] : $entry}}]
+if {$bridged} { puts "scan: $bridged strip flops bridge connectors to their strips" }
+
 foreach inst $pool {
   if {[info exists used($inst)]} continue
   set best ""
@@ -282,10 +360,9 @@ if {[scan_strips $reserve] != [llength $rows]} { error "strips do not take every
 
 # A hop over the bound is undone by reversing the run of flops that starts or
 # ends at it (a 2-opt move), taking the move whose two new hops are within the
-# bound and add the least length. Only the main domain's flops move, so the
-# lockups stay put. Legalization still moves flops by a few um, so the bound
-# keeps 5 um back from the specification's 30.
-set hop_bound [expr {25 * $dbu}]
+# bound and add the least length. A run keeps to one clock domain, so the
+# lockups stay at the changes of clock. Legalization still moves flops by a
+# few um, so the bound keeps 5 um back from the specification's 30.
 
 proc scan_points {chain} {
   global order location_of port_at
@@ -302,15 +379,16 @@ proc scan_long_hop {chain start} {
 }
 
 proc scan_reverse {chain hop} {
-  global order head hop_bound
+  global order hop_bound domain_of
   set points [scan_points $chain]
-  set first [expr {[llength $head($chain)] + 1}]
   set last [llength $order($chain)]
   set best ""
-  foreach {low high} [list [expr {$hop + 1}] $last $first [expr {$hop - 1}]] side {start end} {
-    if {$side eq "start" && $hop + 1 < $first} continue
-    for {set other [expr {max($low, $first)}]} {$other <= $high} {incr other} {
-      lassign [expr {$side eq "start" ? [list [expr {$hop + 1}] $other] : [list $other $hop]}] begin finish
+  foreach anchor [list [expr {$hop + 1}] $hop] step {1 -1} {
+    if {$anchor < 1 || $anchor > $last} continue
+    set domain $domain_of([lindex $order($chain) $anchor-1])
+    for {set other $anchor} {$other >= 1 && $other <= $last} {incr other $step} {
+      if {$domain_of([lindex $order($chain) $other-1]) ne $domain} break
+      lassign [expr {$step > 0 ? [list $anchor $other] : [list $other $anchor]}] begin finish
       set before [lindex $points $begin-1]
       set after [lindex $points $finish+1]
       set into [scan_distance $before [lindex $points $finish]]
