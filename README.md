@@ -37,7 +37,7 @@ Release 1.3 is signed off, and it is the release. Its figures are from run relea
 | Power | workload run at 1.176 ns, activity on at least 95% of pins | 104.8 mW at TT; clock network 10.3 mW |
 | Post-route ECO | \- | 25 Vt swaps from -4.7 ps: 1 on the clock tree, 21 for setup, 3 for shift hold |
 
-Bench figures come from `make signoff-ci`. On the folded sources its first part, `signoff run --only lock,design,bench,coverage,mutants`, passes with 30 of 30 and 20 of 20 mutants caught and 97.1% of lines and 96.0% of branches covered (runs/mutants.rst).
+Bench figures come from `make signoff-ci`. On the folded sources its first part, `signoff run --only lock,design,bench,coverage,mutants`, passes with 30 of 30 and 20 of 20 mutants caught and 97.1% of lines and 96.0% of branches covered (runs/mutants.rst). On the gated sources now on main it passes with 29 of 30 and 19 of 20 (CI dry run on 63a81c1); the two survivors are listed in runs/release-1.4.rst.
 
 ## Releases
 
@@ -63,6 +63,9 @@ Release 1.3 is a new spin of the base layers at the same clock, outline, pins, m
 | `make adopt` | Stamps the outputs present in a build folder made without stamps, as built from the current inputs |
 | `make gap-trace` | The slack lost between global route and the routed extraction, by endpoint, path, net and wire, on build/pd's grt.odb, route.odb and eco.spef (runs/routing-gap.rst) |
 | `make gate-tests` | The BIST runs, the scan chain trace and shift, and the reset X check on build/pd/final.v, without starting the flow (runs/gate-level.rst) |
+| `make gate-check`, `make gate-check-bad` | Every bench run on the RTL with each clock gate's edges counted against its port's or bank's loads, and planted copies with gates held open |
+| `make restart-bench`, `make restart-planted` | The restart bench (resets with lines held, BIST runs back to back) on the RTL from four starts, and its planted faults |
+| `make power-idle`, `make power-workload` | Power at TT over the idle window of test=tap, or over the whole workload, on the final netlist by the project's own method (runs/power-before.rst) |
 | `make views`, `make check-views` | The hand-off views of the routed block in build/views, and their read-back against the database and the sign-off run (runs/views.rst) |
 | `make signoff` | `make gds`, then the sign-off tool's whole run and the own checks beside it (clock tree, hold buffers, scan rules and shift, SLVT share, floorplan, reset X), each with its planted bad case; `RECORD=--record` renews runs/signoff.csv |
 
@@ -70,15 +73,17 @@ Each stage reruns only when the content of what it reads changes: its scripts, s
 
 Run release-8 took 2 hours from an empty build/ to GDS on 12 threads, 45 minutes of it in detailed routing, and its sign-off with the own checks 23 minutes more (runs/release-1.3.rst).
 
-CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail), and last the planted cases of the via fit (`tests/cases/fit_via_rc_bad.sh`).
+CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail), and last the planted cases of the via fit (`tests/cases/fit_via_rc_bad.sh`), the restart bench and its planted faults, and the idle-edge check with its planted case.
 
-A dry run of `.ci/run` on a clean clone of f47c9d9, at the default 14 threads on an idle machine, passed 14 of 14 steps in 652 s. Earlier dry runs are listed in runs/history.rst.
+A dry run of `.ci/run` on a clean clone of 63a81c1 (empty HOME, 5 threads, beside a detailed route on 10) passed 18 of 18 steps in 1,053 s. The last dry run on an idle machine at the default 14 threads, on f47c9d9 before the clock gates, took 652 s. Earlier dry runs are listed in runs/history.rst.
 
 ## Tools
 
 The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-flow-scripts, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and rumur.
 
 ## What is open
+
+- Release 1.4, clock gating for power, is in progress and not signed off: the gated RTL, its benches and checks and the flow's clock tree and scan changes are in, and the first layout run of the gated design is recorded in runs/release-1.4.rst. Release 1.3's idle power, 83.8 mW by the project's method, is the figure that release 1.4 must bring to 30%.
 
 - Setup at SS is +5.2 ps, short of the +10 ps aim. The worst endpoint loses 45.1 ps between global route and the routed extraction against an aim of 25 ps, most of it on one M6 run over the register files whose routed capacitance is 39% over the estimate (runs/layer-rc-fit.rst).
 - `clk` skew at SS is 51.0 ps, within the 60 ps limit but above the 45 ps aim, because the ECO stage's skew step slows a buffer by one flavour at most.
