@@ -85,3 +85,107 @@ The flow reads the sequential Liberty from a copy without the condition on
 the clock gate's falling arc, since OpenSTA passes no rising edge through a
 gate whose enable is held at 1, which left 4,201 endpoints untimed in
 ``bist``. Sign-off times these gates the same way.
+
+Run gate-1
+----------
+
+gate-1 is the first layout of the gated design, ``make place``, ``make cts``,
+``make grt`` and ``make gds`` in the working build folder on 6 to 10 threads,
+from the RTL of 0a704aa and the flow of 30fad4e. Its placement came before the
+stitch's bridge step, so its chains keep the four long hops above. Timing at
+SS in func from each stage's own log, against release-8's stages:
+
+=============== ======================================== ========================================
+Stage           gate-1                                   release-8
+=============== ======================================== ========================================
+placement       WNS -5.0 ps, TNS -9.4 ps, hold -0.4 ps;  WNS -30.1 ps, TNS -146.1 ps; 14,592 um2
+                13,728 um2 with macros
+clock tree      +12.4 ps, hold +5.5 ps; leaves 416.2 to  +10.4 ps, hold +7.1 ps; 1,361 delay
+                443.5 ps at SS, 1,396 delay cells        cells
+global route    0 edges over, 874,743 um of wire;        0 edges over; +40.1 ps, hold +10.0 ps;
+                +35.3 ps, hold +3.3 ps; 15,256 um2       15,393 um2
+=============== ======================================== ========================================
+
+Standard cells take 11,359.1 um2 after global route, against release 1.3's
+11,495.6 um2 (78,883 cells against 82,347), so the enable muxes that left
+outweigh the 192 gates, the longer tree and its hold buffers. The detailed
+route was still running when this record was written (28,669 markers after
+the first pass and 5,661 after the second, against release-8's 26,579 and
+4,624), so gate-1 has no routed database, extraction or sign-off yet.
+
+.. image:: images/gate-1-placed.png
+   :width: 100%
+
+The placed block after global route, by unit (``scripts/placement_dump.tcl``
+and ``scripts/layout_picture.py`` on ``grt.odb``).
+
+Power estimate at global route
+------------------------------
+
+To see the power before routing, the project's own method
+(``scripts/power_window.sh``) was run on gate-1's ``grt.odb`` with a SPEF of
+placement-estimated parasitics (``estimate_parasitics -placement
+-spef_file`` with the flow's layer values), the workload run from zero starts
+and the idle window of test=tap. The same estimate on release-8's
+``final.odb`` gives 104.1 mW for the workload, against sign-off's 104.8 mW
+from the routed extraction, so the estimate reads about 0.7% low. Figures are
+in mW at TT:
+
+============== ================= ================= ================= =================
+Group          Release 1.3,      gate-1,           Release 1.3,      gate-1,
+               workload          workload          idle              idle
+============== ================= ================= ================= =================
+register files 66.49             58.86             65.85             1.81
+sequential     13.42             7.70              9.50              0.28
+clock network  10.41             9.45              8.41              2.05
+combinational  13.83             13.44             0.08              0.10
+total          104.1             89.5              83.9              4.2
+============== ================= ================= ================= =================
+
+The workload estimate is 14% under release 1.3's, within the 98 mW aim, and
+the idle estimate is 5% of release 1.3's, against the aim of 30%. When idle,
+what is left is the register files' leakage (0.13 mW each), the trunk, taps,
+feed buffers and free leaves, and the 183 free flops. In the workload every
+data macro is still read and written in every cycle, since the bench's
+workload sends full, unmerged lines; the saving there is in the ways (way 0's
+``wclk`` passed 1,675 of 6,700 edges), the mask and address reads, and the
+banks.
+
+The analysis clocks the gated parts at their enables' rate. Way 0's macro
+takes 2.826 mW of internal power. At 2.69 pJ for each cycle of a port's
+clock (1.345 pJ on each rising and each falling edge), the 6,700 ``rclk`` and
+1,675 ``wclk`` edges that the idle-edge check counted in the same run give
+2.821 mW over 7,986.8 ns, within 0.2%. Data macro 5, with 6,700 of each,
+takes 4.513 mW, as the count gives. The tree below
+the line queue's slot 0, lane 0 gate toggles at 0.3356 transitions a ns in
+the activity, which is 1,340 rising edges in the run, the 1,340 edges the
+check counted at that gate.
+
+These figures are an estimate on an unrouted database and not the release's.
+Sign-off's workload figure and the idle figure on the routed database come
+with the release run.
+
+What is open
+------------
+
+- A release run from a fresh clone and an empty build folder, its sign-off,
+  views and gate-level tests, and the routed power, idle power, IR drop,
+  clock power and swap count from it.
+- Insertion at SS is 446.4 ps at the tree stage, 3.6 ps inside the 450 ps
+  limit, and has not been measured after routing. Most of it comes from banks
+  that placement spreads well past 50 um (128 of the 164 bank gates span
+  more than 50 um, and the BIST controller's gate 230 um), which the byte-lane
+  slicing was meant to prevent (``runs/clock-gates.rst``).
+- The tree's hold repair doubled (7,208 hold buffers at the stage, 4.73% of
+  cell area, against 3,619), and ``cts_shift`` needs 174 buffers where
+  release-8 needed 31. The gated ingress lanes, which take the PCIe data
+  ports, dominate the hold repair at global route.
+- The ``clk`` tree arrives about 80 ps later at the ports than in release 1.3
+  (mean 427.7 ps at SS at the tree stage, against 348.5 ps), which a chip
+  balanced to release 1.3's views must take up. doc/integration.rst is
+  updated with the release run.
+- Mutant 108 (a long counter) and mutant 21 (caught only by the idle-edge
+  check outside sign-off) survive, as described above.
+- The restart bench and the idle-edge check ran on the RTL, and the restart
+  bench on the synthesized netlist; neither has run on a final netlist of the
+  gated design.
