@@ -104,7 +104,7 @@ cts-18           clock tree    +13.4    0        +6.2      \-       \-     15,11
 place-17         placement     -5.0     -9.4     -0.4      \-       \-     13,728     \-     release-1.4.rst
 cts-19           clock tree    +12.4    0        +5.5      \-       \-     15,013     \-     release-1.4.rst
 grt-17           global route  +35.3    0        +3.3      0        \-     15,256     78,883 release-1.4.rst
-route-8          detail route  \-       \-       \-        \-       \-     \-         \-     release-1.4.rst
+route-8          detail route  \-       \-       \-        \-       4,708  \-         \-     release-1.4.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -195,7 +195,8 @@ script, and cts-18 a variant that is not kept.
 
 place-17 to route-8 are run gate-1, the first layout of the gated design, in
 the working build folder from 0a704aa's RTL and 30fad4e's flow, before the
-stitch's bridge step. route-8 had not ended when its record was written.
+stitch's bridge step. route-8 was stopped after three passes (4,708
+markers), so that a release run could have the cores.
 
 history.rst follows the releases through these runs, with the figures of
 releases 1.1 and 1.2 against the targets, the known weaknesses and the CI dry

@@ -109,9 +109,9 @@ global route    0 edges over, 874,743 um of wire;        0 edges over; +40.1 ps,
 Standard cells take 11,359.1 um2 after global route, against release 1.3's
 11,495.6 um2 (78,883 cells against 82,347), so the enable muxes that left
 outweigh the 192 gates, the longer tree and its hold buffers. The detailed
-route was still running when this record was written (28,669 markers after
-the first pass and 5,661 after the second, against release-8's 26,579 and
-4,624), so gate-1 has no routed database, extraction or sign-off yet.
+route was stopped after three passes (28,669, 5,661 and 4,708 markers,
+against release-8's 26,579, 4,624 and 3,818), to give its cores to a release
+run of 464f42a, so gate-1 has no routed database, extraction or sign-off.
 
 .. image:: images/gate-1-placed.png
    :width: 100%
@@ -170,7 +170,9 @@ What is open
 
 - A release run from a fresh clone and an empty build folder, its sign-off,
   views and gate-level tests, and the routed power, idle power, IR drop,
-  clock power and swap count from it.
+  clock power and swap count from it. Run release-9, ``make signoff
+  THREADS=12 RECORD=--record`` on a fresh clone of 464f42a, had finished its
+  placement when this record was written, and its result is not in it.
 - Insertion at SS is 446.4 ps at the tree stage, 3.6 ps inside the 450 ps
   limit, and has not been measured after routing. Most of it comes from banks
   that placement spreads well past 50 um (128 of the 164 bank gates span
