@@ -3,9 +3,9 @@ Power of release 1.3 before clock gating
 
 Release 1.4 adds clock gates to the register files and the wide register
 banks, so we measured release 1.3 first, on its own signed-off database
-(run release-8, commit 7301807, ``/var/cache/punakha-rel8``). We split the
-workload figure of sign-off by group, unit, register file and clock tree
-cell, measured the load rate of every register bank of 32 flops or more, and
+(run release-8, commit 7301807, whose build folder is ``$REL8`` in the
+commands below). We split the workload figure of sign-off by group, unit,
+register file and clock tree cell, measured the load rate of every register bank of 32 flops or more, and
 took an idle figure. The idle figure is a new method, the same power
 analysis on a window of a bench run in which the block is configured and
 idle with every clock running. ``scripts/power_window.sh`` runs it, and it
@@ -19,10 +19,10 @@ existing clock gates (output queue slots, ingress beat and residue) stop
 their 3,753 flops. The aim of release 1.4, at most 30% of release 1.3's
 idle power, is 25.1 mW by this method.
 
-Every run below used a clone of commit 7301807 in ``/var/cache/punakha-pw/rel8``
-with this change's new files copied in (``tb/power_probe_tb.sv`` and the
+Every run below used a clone of commit 7301807 in ``$WORK/rel8``
+with the new files of this record copied in (``tb/power_probe_tb.sv`` and the
 scripts named below), so the RTL, the bench and the constraints are release
-1.3's. Build folders are under ``/var/cache/punakha-pw``.
+1.3's. ``$WORK`` is a work folder of its own, outside the checkout.
 
 Workload power from sign-off
 ----------------------------
@@ -35,8 +35,8 @@ network when one of its outputs carries a clock of ``func.sdc``, clock gates
 included. The groups add up to the figures of ``report.json`` to the last
 digit, so the grouping is the one the power report uses::
 
-  python3 scripts/power_table.py /var/cache/punakha-rel8/signoff/punakha_iwb/power/instances.tsv \
-    --cells /var/cache/punakha-pw/idle/cells.tsv --netlist /var/cache/punakha-rel8/pd/final.v
+  python3 scripts/power_table.py $REL8/signoff/punakha_iwb/power/instances.tsv \
+    --cells $WORK/idle/cells.tsv --netlist $REL8/pd/final.v
 
 ================ ====== ======== ========= ======= ======= ============
 Group            Cells  Internal Switching Leakage Total   report.json
@@ -143,7 +143,7 @@ with 14 edges of reset), and the idle window is that of test=tap below
 that of the bank's flops in mW, from sign-off's table for the workload and
 from run pw-idle for the idle window. Run pw-banks::
 
-  THREADS=4 bash scripts/bank_rates.sh /var/cache/punakha-pw/banks workload all tap 272.832:4952.136
+  THREADS=4 bash scripts/bank_rates.sh $WORK/banks workload all tap 272.832:4952.136
 
 ===================================== ====== ============================ =========== ========== =========== ====== ======== =====
 Register                              Flops  Load condition (RTL)         Load        Load       Change      Change mW       mW
@@ -218,7 +218,7 @@ request, and the block empty (128 free entries, no line held in the queue,
 no beat or residue in the ingress, nothing outstanding on AXI). The TAP may
 shift. Run pw-quiet, with the probe of run pw-banks::
 
-  cd /var/cache/punakha-pw/rel8
+  cd $WORK/rel8
   ../banks/obj/probe +verilator+seed+1 +test=NAME [its other plusargs] +period_ns=1.176 +probe_quiet_cycles=100
 
 ================================================ ============================ ===== ========= ===========
@@ -296,24 +296,24 @@ The method must fail, and print no figure, on bad input. The planted cases of
 ended, a missing activity file and an activity file with only the three
 clock nets. Each failed as it should. Run pw-bad::
 
-  POWER_BUILD=/var/cache/punakha-pw/build THREADS=4 bash tests/cases/power_window_bad.sh \
-    /var/cache/punakha-rel8/pd/final.v /var/cache/punakha-rel8/pd/final.odb \
-    /var/cache/punakha-rel8/signoff/punakha_iwb/parasitics/TT.spef /var/cache/punakha-pw/bad
+  POWER_BUILD=$WORK/build THREADS=4 bash tests/cases/power_window_bad.sh \
+    $REL8/pd/final.v $REL8/pd/final.odb \
+    $REL8/signoff/punakha_iwb/parasitics/TT.spef $WORK/bad
 
   PASS empty window: WINDOW FAIL: empty window 20000:21000 ns, the run ended at 8381.940 ns
-  PASS missing activity: POWER FAIL: no file /var/cache/punakha-pw/bad/missing/activity.txt
+  PASS missing activity: POWER FAIL: no file $WORK/bad/missing/activity.txt
   PASS clock nets only: POWER FAIL: only 0.00% of pins annotated, under 95.0%
 
 Idle power
 ----------
 
 Run pw-idle, from the clone, with the simulator build of
-``/var/cache/punakha-pw/build``, which took 423 s on four threads. The two
+``$WORK/build``, which took 423 s on four threads. The two
 runs took about 30 s and the analysis about 2 min::
 
-  POWER_BUILD=/var/cache/punakha-pw/build POWER_QUIET=1 THREADS=4 bash scripts/power_window.sh \
-    /var/cache/punakha-rel8/pd/final.v /var/cache/punakha-rel8/pd/final.odb \
-    /var/cache/punakha-rel8/signoff/punakha_iwb/parasitics/TT.spef tap 272.832:4952.136 /var/cache/punakha-pw/idle
+  POWER_BUILD=$WORK/build POWER_QUIET=1 THREADS=4 bash scripts/power_window.sh \
+    $REL8/pd/final.v $REL8/pd/final.odb \
+    $REL8/signoff/punakha_iwb/parasitics/TT.spef tap 272.832:4952.136 $WORK/idle
 
   WINDOW 272.832 to 4952.136 ns, 4679.304 ns, 83894 nets
   clock clk: 3979 rising edges, 3979 at 1.176 ns
@@ -362,7 +362,7 @@ The workload by the same method
 -------------------------------
 
 Run pw-workload is the same command on test=workload over the whole run
-(``workload all``, WORK ``/var/cache/punakha-pw/workload``). Runs
+(``workload all``, WORK ``$WORK/workload``). Runs
 pw-workload-zero and pw-workload-ones add ``POWER_INIT=0`` and
 ``POWER_INIT=1`` (WORK ``workload-zero`` and ``workload-ones``), which start
 every flop and memory at all zeros or all ones instead of at random. The
@@ -393,7 +393,7 @@ and nothing else. The figure of the method stays the one with a random
 start, as in ``scripts/gate_bench.sh``. The idle figure hardly depends on
 it, since nothing toggles there that a starting state decides: with
 ``POWER_INIT=1`` it is 83.77 mW as well, 2 uW more in the sequential group
-(run pw-idle-ones, WORK ``/var/cache/punakha-pw/idle-ones``).
+(run pw-idle-ones, WORK ``$WORK/idle-ones``).
 
 Not checked, and weaknesses
 ---------------------------
