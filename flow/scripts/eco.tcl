@@ -18,8 +18,11 @@ read_spef -corner fast $build/eco.spef
 set eco_setup_margin 3
 set eco_hold_margin 3
 set eco_rounds 80
-# clk skew aim at SS: the specification allows 60 ps
-set eco_skew_aim 45
+# clk skew aim at SS: the specification allows 60 ps. At an aim of 45 ps the
+# gated tree's routed spread (389.1 to 449.1 ps at SS) took 257 leaf and delay
+# buffers one flavour slower, against an aim of 40 swaps in all; at 55 ps the
+# 12 buffers whose sinks all arrive before 394.1 ps are enough.
+set eco_skew_aim 55
 source flow/scripts/eco_swaps.tcl
 
 # clk sinks: the clock pins of registers, latches and macros, by Liberty
