@@ -105,6 +105,12 @@ place-17         placement     -5.0     -9.4     -0.4      \-       \-     13,72
 cts-19           clock tree    +12.4    0        +5.5      \-       \-     15,013     \-     release-1.4.rst
 grt-17           global route  +35.3    0        +3.3      0        \-     15,256     78,883 release-1.4.rst
 route-8          detail route  \-       \-       \-        \-       4,708  \-         \-     release-1.4.rst
+synth-12         synthesis     \-       \-       \-        \-       \-     8,624      63,828 release-1.4.rst
+place-18         placement     -5.0     -9.4     -0.4      \-       \-     13,728     \-     release-1.4.rst
+cts-20           clock tree    +12.5    0        +7.5      \-       \-     15,014     \-     release-1.4.rst
+grt-18           global route  +40.6    0        +6.8      0        \-     15,230     \-     release-1.4.rst
+route-9          detail route  \-       \-       \-        \-       0      \-         \-     release-1.4.rst
+release-10       sign-off      +10.8    0        +3.1      \-       0      15,078     78,550 release-1.4.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -197,6 +203,9 @@ place-17 to route-8 are run gate-1, the first layout of the gated design, in
 the working build folder from 0a704aa's RTL and 30fad4e's flow, before the
 stitch's bridge step. route-8 was stopped after three passes (4,708
 markers), so that a release run could have the cores.
+
+synth-12 to release-10 are the release run release-10, from a fresh clone of
+34d8dfd with an empty build folder. It signed off with 269 post-route swaps.
 
 history.rst follows the releases through these runs, with the figures of
 releases 1.1 and 1.2 against the targets, the known weaknesses and the CI dry

@@ -165,6 +165,171 @@ These figures are an estimate on an unrouted database and not the release's.
 Sign-off's workload figure and the idle figure on the routed database come
 with the release run.
 
+Release runs
+------------
+
+Each release run is ``make signoff THREADS=12 RECORD=--record`` on a fresh
+clone with an empty build folder:
+
+=========== ======== =================== ==========================================
+Run         Commit   Started (UTC)       Ended at
+=========== ======== =================== ==========================================
+release-9   464f42a  2026-12-25 19:18    the clock tree stage, when the machine
+                                         stopped
+release-10  34d8dfd  2026-12-25 19:55    SIGNOFF PASS, 28 passed, and the 15 own
+                                         checks; 269 post-route swaps
+release-11  b0c1abc  2026-12-25 22:08    @REL11_END@
+=========== ======== =================== ==========================================
+
+34d8dfd differs from 464f42a only in records. b0c1abc changes only the ECO
+stage's ``clk`` skew aim against 34d8dfd (below).
+
+release-10: stages
+------------------
+
+Timing at SS in func from each stage's own log, against gate-1's:
+
+=================== ======== ====================================================== ====================
+Stage               Ended    release-10                                             gate-1
+=================== ======== ====================================================== ====================
+synthesis           19:57    63,814 cells                                           same RTL
+floorplan, grid,    19:59    \-                                                     \-
+scan
+placement           20:07    WNS -5.0 ps, TNS -9.4 ps, hold -0.4 ps; 13,728 um2,    same
+                             51%
+clock tree          20:17    leaves 416.2 to 443.5 ps, 1,395 delay cells, 7,216     1,396 delay cells;
+                             hold buffers; +12.5 / +7.5 ps after repair             +12.4 / +5.5 ps
+shift repair        20:19    118 hold buffers, shift hold -60.5 to +9.9 ps          174 buffers
+global route        20:38    first route -6.3 ps, hold -13.5 ps; ``repair_design``  +35.3 / +3.3 ps,
+                             1,035 buffers in 482 nets; 710 hold buffers; end       15,256 um2
+                             +40.6 / +6.8 ps, 15,230 um2, 57%
+detailed route      21:57    markers after each pass 28643 5791 4788 193 7 1 0;     stopped after three
+                             79 min, peak 31.6 GB                                   passes
+ECO, final, GDS     22:05    below                                                  \-
+=================== ======== ====================================================== ====================
+
+Placement's figures and the clock tree's leaves are gate-1's. The figures
+after the tree's repair differ; release-10's chains were stitched with the
+bridge step and gate-1's without it, which is the one difference in their
+inputs.
+The detailed route took 79 minutes against release-8's 45, with more markers
+after its first three passes (28,643, 5,791 and 4,788 against 26,579, 4,624
+and 3,818).
+
+.. image:: images/release-10-placed.png
+   :width: 100%
+
+release-10's ``grt.odb``, cells coloured by unit as in first-placement.rst,
+drawn by ``scripts/placement_dump.tcl`` and ``scripts/layout_picture.py``.
+
+release-10: the ECO stage
+-------------------------
+
+The routed extraction read -2.45 ps of setup and +2.78 ps of hold at SS. The
+routed ``clk`` tree reached its 12,614 sinks from 389.1 to 449.1 ps at SS,
+60.1 ps of skew, against 416.2 to 443.5 ps for the leaves at the tree stage.
+The skew step, with its aim of 45 ps, then took every topmost buffer whose
+sinks all arrive before 404.1 ps one flavour slower: 223 in the first round,
+33 in the second and 1 in the third, 257 in all (leaf buffers and delay
+cells), for 49.8 ps. Func hold and setup took 6 more swaps and shift hold 6,
+from -22.6 to +3.2 ps. The stage made 269 swaps, against the aim of at most
+40, and ended at +10.8 ps on the flow's timer.
+
+Of the 257 clock buffers, 12 had all their sinks before 394.1 ps; the others
+stood between 394.1 and 404.1 ps. An aim of 55 ps, within the 60 ps limit,
+swaps those 12 only, and no sink can pass the latest since a swap adds less
+than the aim. b0c1abc makes that change; release-11 is its release run.
+
+release-10: sign-off
+--------------------
+
+The sign-off tool's run in ``make signoff`` on 12 threads ended at 22:25::
+
+  SIGNOFF PASS punakha_iwb: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+  16 passed, 0 failed
+
+================================= ======================================== ========================================
+Figure                            release-10                               release-8 (release 1.3)
+================================= ======================================== ========================================
+Setup func / bist SS, TT, FF      +10.8, +176.6, +246.1 ps                 +5.2, +124.2, +186.3 ps
+Hold func SS, TT, FF              +10.8, +8.6, +3.1 ps (bist the same)     +2.0, +8.2, +4.7 ps
+Shift setup / hold SS             +4,075.7 / +10.5 ps (hold TT +5.3, FF    +4,062.5 / +2.0 ps
+                                  +3.1)
+Clock-pin slew                    41.5 ps (limit 60)                       25.1 ps
+Static IR drop                    1.35% (9.4 mV)                           1.69%
+Power at TT, workload             90.2 mW: register files 58.9, clock      104.8 mW: 66.5, 10.3, 13.4, 14.5,
+                                  network 9.4, sequential 7.7,             leakage 1.9
+                                  combinational 14.2, leakage 1.9
+Cells, standard-cell area         78,550; 11,332.4 um2                     82,347; 11,495.6 um2
+Routing, DRC, LVS                 clean: 0 router markers, 0 judged deck   clean
+                                  markers, 0 opens or shorts
+``clk`` skew, insertion (own)     49.8 ps SS, 44.0 ps FF; 449.1 ps SS,     51.0 ps SS, 28.4 ps FF; 346.1 ps SS
+                                  277.6 ps FF
+``hclk``, ``tck`` (own)           skew 3.1 / 1.8 ps, insertion 414.0 /     3.0 ps or less
+                                  430.1 ps at SS
+SLVT, hold buffers (own)          7.1% of 78,550 cells; 5.17% (8,044,      4.8% of 82,347; 2.40% (3,789)
+                                  586.4 um2)
+Scan (own)                        16 chains of 794 and 795, 2 lockups,     same chains, longest hop 29.32 um
+                                  longest hop 26.24 um; all 16 shift
+Mutants (sign-off's draw)         29 of 30, 19 of 20                       30 of 30, 20 of 20
+================================= ======================================== ========================================
+
+Before and after, by group of gates
+-----------------------------------
+
+The gates went into the RTL in one change and were laid out together, so
+cell area, the clock tree's insertion and skew, the swap count and the
+margins exist for the whole block only (the sign-off table above and the
+README's targets). Power and the flops behind a gate split by group. The
+power figures are at TT in mW: the workload is sign-off's own table
+(``signoff/punakha_iwb/power/instances.tsv``), and the idle window is the
+project's method (``make power-idle``), both split by
+``scripts/power_table.py`` with the cell groups of the idle run. Before is
+release-8 (``runs/power-before.rst``), after is release-10. The flops are
+counted by ``scripts/gated_flops.py`` on each run's ``final.v``, which follows
+every flop's clock pin up through the tree's buffers and fails on a clock
+that does not trace to a port (it did on a copy of the netlist with the gate
+cells renamed).
+
+================================= ====== ================== ================ ================
+Group of gates                    Gates  Behind a gate,     Workload, before Idle, before
+                                         before and after   and after        and after
+================================= ====== ================== ================ ================
+Register files' ``rclk`` and      28     0 and 28 of 28     66.52, 58.90     65.85, 1.81
+``wclk`` (``ICGx8DC``)                   clock pins
+``u_store``: entry groups, valid, 37     0 and 3,328 of     3.61, 1.23       3.61, 0.06
+grant, free, allocation, close           3,376 flops
+``u_lookup``: stage, slots by     48     0 and 3,514 of     4.10, 2.04       3.79, 0.04
+lane, way valid, last write              3,546
+``u_axi``: output queue slots by  52     2,540 and 3,436    2.46, 1.64       1.03, 0.07
+lane, entry groups                       of 3,496
+``u_ingress``: beat and residue   17     1,213 and 1,213    2.19, 2.23       0.01, 0.01
+lanes                                    of 1,220
+``u_sched``: grant, epoch         2      0 and 352 of 356   0.40, 0.40       0.38, 0.01
+``u_mbist``: the controller       1      0 and 336 of 345   0.37, 0.01       0.37, 0.01
+``u_regs``: event counters, read  7      0 and 224 of 244   0.31, 0.17       0.30, 0.06
+data
+Clock network, all cells          192    \-                 10.32, 9.39      8.34, 2.00
+Combinational, all units          \-     \-                 14.54, 14.20     0.08, 0.10
+Total                             192    3,753 and 12,403   104.82, 90.23    83.77, 4.18
+                                         of 12,741
+================================= ====== ================== ================ ================
+
+The unit columns are the sequential group of each unit; the top level, the
+TAP and ``hclk``'s registers are left out of the rows and in the totals. The
+register files' workload figure fell by 7.6 mW, not more, because the
+workload reads and writes every data register file in every cycle; the
+saving there is in the four ways, the mask and the address file. The ingress
+lanes were gated in release 1.3 already, and the release only cuts them into
+17 gates by byte lane, so their figures barely move. The clock network fell
+less than its gated leaves would suggest, since 1,430 delay cells of the
+leaf balance, the 192 gates' own clock pins and the trunk above them are
+clocked in every cycle.
+
+Before the gates, 8,836 of the 12,589 flops on ``clk`` took every edge; after
+them, 183.
+
 What is open
 ------------
 
