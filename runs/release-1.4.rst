@@ -178,7 +178,7 @@ release-9   464f42a  2026-12-25 19:18    the clock tree stage, when the machine
                                          stopped
 release-10  34d8dfd  2026-12-25 19:55    SIGNOFF PASS, 28 passed, and the 15 own
                                          checks; 269 post-route swaps
-release-11  b0c1abc  2026-12-25 22:08    @REL11_END@
+release-11  b0c1abc  2026-12-25 22:08    running when this row was written
 =========== ======== =================== ==========================================
 
 34d8dfd differs from 464f42a only in records. b0c1abc changes only the ECO
