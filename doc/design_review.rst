@@ -347,9 +347,9 @@ Release 1.4 clock gating
 
 The plan for release 1.4, which gates the register files' clocks and the wide
 register banks for power, was reviewed in the same way. Findings P1 to P5 come
-from that review. The rows name the bench runs and checks that cover each case
-so far. No release run of 1.4 has been made yet, so the rows that need the
-final netlist or a sign-off run say so.
+from that review. The rows name the bench runs, checks and release runs that
+cover each case. The final-netlist runs are on release-10's ``final.v``
+(``make gate-tests``, runs/release-1.4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +372,9 @@ final netlist or a sign-off run say so.
        enable of every gated bank with a synchronous reset.
      - Restart bench run ``test=held_reset`` (six rounds of AXI holds, a full
        store among them) on the RTL from four starts (``make
-       restart-bench``) and on a netlist (``make gate-restart``; passed on
-       the synthesized netlist of 0a704aa, not yet on a final one). Its
+       restart-bench``) and on a netlist (``make gate-restart``): the
+       synthesized netlist of 0a704aa and release-10's final netlist, where
+       ``held_reset`` and ``reset_access`` pass from one random start. Its
        planted case, the reset taken out of the store's valid and grant
        gates, fails ``held_reset`` and ``reset_access`` (``make
        restart-planted``). The idle-edge check counts a reset as a load
@@ -392,7 +393,11 @@ final netlist or a sign-off run say so.
        a stuck bit in every run (sign-off's extra bench) and, through the
        probe top, in the second run alone. The planted gate opened by
        BIST-active alone fails every variant (``make restart-planted``).
-       Final netlist: not yet run
+       Release-10's final netlist: BIST in 1,808 cycles, the stuck bit of
+       data macro 5 flagged (status 02000003) after 1,838 cycles as on the
+       RTL (``make gate-bist gate-bist-fault``), and ``bist_twice`` in
+       ``make gate-restart`` passing with and without stuck bits, 1,838
+       cycles each, the stuck bit in the second run alone among them
    * - P3
      - An ``ICGx1`` at a 25 fF register-file clock pin takes about 184 ps at
        SS with a 357 ps edge, past the pin's 227 ps table. Either the tree
@@ -405,7 +410,10 @@ final netlist or a sign-off run say so.
      - Clock tree run cts-17 (``runs/clock-gates.rst``): macro pin slew
        34.9 ps at SS, gate delay 40.5 ps against 46.5 ps for release 1.3's
        leaf buffer, lookup cycle +33.4 ps at the stage, insertion 446.4 ps
-       at SS. Routed figures: not yet measured
+       at SS. Release-10, routed: sign-off's worst clock-pin slew 41.5 ps
+       at TT over all 12,741 pins, the 28 register-file pins at 405.2 to
+       411.7 ps at SS within a ``clk`` insertion of 449.1 ps, setup
+       +10.8 ps at SS
    * - P4
      - Way write gates opened by the write stage's valid flop pass every
        edge at full rate, so the four ways' ``wclk`` still draw about 9 mW,
@@ -417,7 +425,9 @@ final netlist or a sign-off run say so.
        no idle edge), with each port's load taken from the pipeline flops
        that the specification names, and its planted cases, among them the
        enable held high at the wrapper (``make gate-check-bad``). Workload
-       power by macro: not yet measured
+       power by macro in release-10's sign-off: each way 2.83 mW of internal
+       power against 4.58 mW in release 1.3, its ``wclk`` open about one
+       cycle in four
    * - P5
      - The line queue loads its write slot at every edge, valid line or not,
        so that slot's gate passes every idle edge and 635 flops stay clocked
@@ -428,4 +438,4 @@ final netlist or a sign-off run say so.
        ``line_valid`` with its own slot count, and its planted case of slot
        gates held open (``make gate-check-bad``). Idle power: release 1.3's
        83.8 mW by ``make power-idle`` (``runs/power-before.rst``); release
-       1.4's not yet measured
+       1.4's 4.18 mW on release-10's database, 0.28 mW of it sequential

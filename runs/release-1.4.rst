@@ -148,8 +148,8 @@ what is left is the register files' leakage (0.13 mW each), the trunk, taps,
 feed buffers and free leaves, and the 183 free flops. In the workload every
 data macro is still read and written in every cycle, since the bench's
 workload sends full, unmerged lines; the saving there is in the ways (way 0's
-``wclk`` passed 1,675 of 6,700 edges), the mask and address reads, and the
-banks.
+``wclk`` passed 1,675 of 6,700 edges) and the banks; the mask and address
+files are clocked in nearly every cycle too.
 
 The analysis clocks the gated parts at their enables' rate. Way 0's macro
 takes 2.826 mW of internal power. At 2.69 pJ for each cycle of a port's
@@ -275,6 +275,37 @@ Scan (own)                        16 chains of 794 and 795, 2 lockups,     same 
 Mutants (sign-off's draw)         29 of 30, 19 of 20                       30 of 30, 20 of 20
 ================================= ======================================== ========================================
 
+release-10: after sign-off
+--------------------------
+
+On the same build, after the run, from the clone of 34d8dfd:
+
+- ``make -k gate-tests THREADS=2``, 22:27 to 23:06: BIST in 1,808 cycles on
+  the final netlist, and in traffic and behind a ``CFG`` write; the stuck
+  bit of data macro 5 flagged (status 02000003) after 1,838 cycles; 16 of 16
+  chains traced as stitched and shifting; XPROP PASS; and the restart bench
+  on the final netlist from one random start (``make gate-restart``), 6 of 6:
+  ``held_reset``, ``reset_access`` and four ``bist_twice`` runs, with no
+  stuck bit, a stuck bit in every run of data macro 5 or way 2, and a stuck
+  bit in the second run alone, each 1,838 cycles to done.
+- ``make power-idle THREADS=1``: 4.18 mW at TT over the idle window of
+  test=tap (release-8: 83.77 mW), 5.0% of release 1.3's. Register files
+  1.81 mW (their leakage), clock network 2.00 mW, sequential 0.28 mW,
+  combinational 0.10 mW. In the clock network 0.95 mW is in the 1,430 delay
+  cells of the leaf balance, 0.45 mW in the builder's trees, 0.27 mW in the
+  trunk and taps, and 0.06 mW in the 192 gates' clock pins.
+- ``make power-workload THREADS=1``: 90.57 mW from a random start, against
+  sign-off's 90.23 mW. As in release-8 (105.19 against 104.82 mW), the whole
+  difference is in combinational cells, which read state that the run never
+  writes (``runs/power-before.rst``).
+
+The analysis clocks the gated parts at their enables' rates, as on gate-1's
+estimate: sign-off's table gives way 0's register file 2.826 mW of internal
+power, which the idle-edge check's 6,700 ``rclk`` and 1,675 ``wclk`` edges
+give within 0.2% at 1.345 pJ an edge, and the tree below the line queue's
+slot 0, lane 0 gate toggles at 0.3356 transitions a ns in the workload run's
+activity, the 1,340 rising edges that the check counts at that gate.
+
 Before and after, by group of gates
 -----------------------------------
 
@@ -319,8 +350,10 @@ Total                             192    3,753 and 12,403   104.82, 90.23    83.
 The unit columns are the sequential group of each unit; the top level, the
 TAP and ``hclk``'s registers are left out of the rows and in the totals. The
 register files' workload figure fell by 7.6 mW, not more, because the
-workload reads and writes every data register file in every cycle; the
-saving there is in the four ways, the mask and the address file. The ingress
+workload reads and writes the eight data files, the mask and the address
+file in nearly every cycle (4.513 mW of internal power each, against 4.575
+before). The saving is in the four ways, whose ``wclk`` opens about one cycle
+in four: 2.826 mW each, against 4.580. The ingress
 lanes were gated in release 1.3 already, and the release only cuts them into
 17 gates by byte lane, so their figures barely move. The clock network fell
 less than its gated leaves would suggest, since 1,430 delay cells of the
