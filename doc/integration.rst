@@ -151,21 +151,32 @@ and 5 fF on every output.
 
 From release 1.3 the ``clk`` tree starts with a trunk of the block's own
 (``doc/specification.rst``), and all three clocks reach the block's port
-registers earlier than in releases 1.1 and 1.2. The budgets are unchanged, but
-a chip tree balanced to the earlier views must be balanced again to release
-1.3's. The sign-off tool's mean arrival at the port registers, in func:
+registers earlier than in releases 1.1 and 1.2. From release 1.4 the core
+clock passes the block's clock gates (192 of them, specification section
+Clock gating) and the leaf trees below them, and all three clocks reach the
+port registers later again, since the ``hclk`` and ``tck`` trees follow
+``clk``'s mean arrival so that shift hold between the trees keeps its margin.
+The budgets are unchanged, but a chip tree balanced to an earlier release's
+views must be balanced again to release 1.4's. The sign-off tool's mean
+arrival at the port registers, in func:
 
-========= ==================== ==================== ====================
-Clock     SS (ps), 1.1 to 1.3  TT (ps), 1.1 to 1.3  FF (ps), 1.1 to 1.3
-========= ==================== ==================== ====================
-``clk``   347.2 to 302.0       257.5 to 227.7       208.1 to 186.2
-``hclk``  370.1 to 330.9       267.0 to 239.0       207.1 to 185.5
-``tck``   363.1 to 338.3       262.4 to 244.7       203.6 to 190.1
-========= ==================== ==================== ====================
+========= =========== =========== =========== =========== =========== ===========
+Clock     SS (ps),    SS (ps),    TT (ps),    TT (ps),    FF (ps),    FF (ps),
+          1.1 to 1.3  1.4         1.1 to 1.3  1.4         1.1 to 1.3  1.4
+========= =========== =========== =========== =========== =========== ===========
+``clk``   347.2 to    380.7       257.5 to    283.0       208.1 to    228.8
+          302.0                   227.7                   186.2
+``hclk``  370.1 to    385.0       267.0 to    278.1       207.1 to    215.7
+          330.9                   239.0                   185.5
+``tck``   363.1 to    401.2       262.4 to    289.3       203.6 to    223.7
+          338.3                   244.7                   190.1
+========= =========== =========== =========== =========== =========== ===========
 
-Release 1.1's figures are from run release-2 and release 1.3's from run
-release-8. The ``clk`` registers on port paths lie within 30.9 ps of their
-mean at SS (21.2 ps in release-2), against a limit of 58.8 ps.
+Release 1.1's figures are from run release-2, release 1.3's from run
+release-8 and release 1.4's from run release-10. In release 1.4 ``clk`` arrives
+78.7 ps later at SS than in release 1.3. The ``clk`` registers on port
+paths lie within 33.6 ps of their mean at SS (30.9 ps in release-8),
+against a limit of 58.8 ps.
 
 ===================== ========================================= ========= =========== ===========
 Interface             Ports                                     Clock     In (ps)     Out (ps)
@@ -236,15 +247,42 @@ northern one).
 The analysis runs at the typical corner (0.7 V) on the power of the bench's
 sustained workload, which is full-rate unmerged lines in and out with every
 register file active. The register files are taken at their Liberty's own
-power, about 4.75 mW each, which is above the 2 mW a macro that the
-specification assumes, so nothing is added for them. The block uses 2.4% of
-the supply for its own static drop at that power (16.8 mV), which is 3% at
-1.25 times the power, measured from its M9 straps at the bump points. The
-drop of the bumps, package and any chip grid above M9 adds to this, and the
-chip must budget it from the rest of its supply tolerance. On signoff-1's
-placement the flow's own analysis of the current grid reads 1.41% on VDD and
-1.53% on VSS at 104.2 mW (runs/power-grid.rst), and no sign-off run has
-judged that grid yet.
+power, which charges a fixed energy on each edge of ``rclk`` and ``wclk``.
+The block uses 2.4% of the supply for its own static drop at that power,
+which is 3% at 1.25 times the power, measured from its M9 straps at the bump
+points. The drop of the bumps, package and any chip grid above M9 adds to
+this, and the chip must budget it from the rest of its supply tolerance. The
+sign-off tool's drop at the workload's power is 1.35% in release 1.4 (run
+release-10, 90.2 mW) and 1.69% in release 1.3 (run release-8, 104.8 mW).
+
+Power figures
+~~~~~~~~~~~~~
+
+From release 1.4 the register files' clocks and the block's register banks
+are gated (specification section Clock gating), so the block's power follows
+its traffic. Figures at TT (0.7 V, 25 C) in mW, on the routed database with
+the sign-off extraction:
+
+=================================== ================== ==================
+Figure                              Release 1.3        Release 1.4
+                                    (release-8)        (release-10)
+=================================== ================== ==================
+Workload, sign-off tool             104.8              90.2
+of which register files             66.5               58.9
+of which clock network              10.3               9.4
+Idle, every clock running           83.8               4.18
+=================================== ================== ==================
+
+The workload is the bench's sustained run: full-rate, unmerged 64-byte lines
+in and out, 54.4 GB/s each way, every data register file read and written in
+every cycle. The idle figure is the project's own (``make power-idle``): the
+same analysis over the bench's longest quiet stretch, 272.8 to 4,952.1 ns of
+test=tap, in which the block is empty on its reset configuration with
+``clk``, ``hclk`` and ``tck`` running, and the TAP reads IDCODE and shifts its
+bypass register. What the idle block still draws is mostly the register
+files' leakage and the ``clk`` network above the gates: the trunk, the taps,
+the gates' own clock pins and the leaves of the 183 core flops that stay on
+the free clock.
 
 TAP linking
 -----------

@@ -1099,8 +1099,9 @@ root chains
 Builder's dummy loads                           various      80
 =============================================== ============ ===================
 
-Release 1.4's tree was built at the clock tree stage only (run cts-17,
-``runs/clock-gates.rst``), not yet routed:
+Release 1.4's tree at the clock tree stage of run cts-17
+(``runs/clock-gates.rst``); its routed figures are under Skew and insertion
+below:
 
 =============================================== ============ ===================
 ``clk`` tree (run cts-17)                       Cell         Count
@@ -1130,11 +1131,13 @@ flow's SDC leaves hold between the three clocks untimed, as in ``func``, so
 hold in ``shift`` is repaired by a stage of its own, described below.
 
 After routing, the ECO stage (``flow/scripts/eco.tcl``) makes the tree's
-early leaves later where routing left them more than 45 ps before its latest
-sink: each topmost buffer whose sinks are all that early goes one flavour
-slower. Routing moves leaves against each other because the estimate on M5
-does not see the routed layers; in run release-7 one leaf under the
-``g_slot[1]`` gate came out 17 ps before any other.
+early leaves later where routing left them more than 55 ps before its latest
+sink (45 ps up to release 1.3): each topmost buffer whose sinks are all that
+early goes one flavour slower. Routing moves leaves against each other
+because the estimate on M5 does not see the routed layers; in run release-7
+one leaf under the ``g_slot[1]`` gate came out 17 ps before any other, and in
+run release-10 the gated tree's sinks spread from 389.1 to 449.1 ps at SS,
+where an aim of 45 ps took 257 buffers one flavour slower.
 
 Global and detailed routing take clock nets on M3 to M7. The trunk's nets
 carry the double-spacing rule, and the tree builder gives its own root nets a
@@ -1169,6 +1172,30 @@ Skew limit (ps)               60                100               100
 Insertion at SS / FF (ps)     346.1 / 213.3     356.3 / 199.8     363.9 / 204.4
 Insertion limit (ps)          450               450               450
 ============================= ================= ================= =================
+
+Release 1.4 (run release-10), with the 192 gates of the clock gating section:
+
+==================================== ============== ============== ==============
+Figure, run release-10               ``clk``        ``hclk``       ``tck``
+==================================== ============== ============== ==============
+Clock pins, gates included           12,806         77             78
+Arrival at SS (ps)                   399.3 to 449.1 410.8 to 414.0 428.3 to 430.1
+Arrival at FF (ps)                   233.7 to 277.6 228.5 to 231.8 237.3 to 239.3
+The 28 register file pins at SS (ps) 405.2 to 411.7 \-             \-
+The 28 register file pins at FF (ps) 235.6 to 242.2 \-             \-
+192 gates at SS (ps), not judged     208.8 to 371.6 \-             \-
+192 gates at FF (ps)                 131.5 to 221.8 \-             \-
+Skew at SS / FF (ps)                 49.8 / 44.0    3.1 / 3.3      1.8 / 1.9
+Skew limit (ps)                      60             100            100
+Insertion at SS / FF (ps)            449.1 / 277.6  414.0 / 231.8  430.1 / 239.3
+Insertion limit (ps)                 450            450            450
+==================================== ============== ============== ==============
+
+The latest ``clk`` pins are the ingress's beat flops of lane 7, so the
+insertion at SS stands within about 1 ps of its limit. ``clk`` reaches its
+registers about 100 ps later than in release 1.3, and ``hclk`` and ``tck``,
+which follow its mean, about 60 ps later. The
+sign-off clocks check reads 41.5 ps of clock-pin slew at TT against 60 ps.
 
 The 60 ps on ``clk`` is 5% of its period and also the 15 to 45 ps of derate on
 the unshared path that the lookup budget below allows. An insertion of 450 ps

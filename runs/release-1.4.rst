@@ -9,11 +9,13 @@ on every edge of ``rclk`` and ``wclk``, and 8,836 of the 12,589 core flops
 clocked on every edge. Release 1.3 draws 83.8 mW when idle, 80% of its
 workload figure (``runs/power-before.rst``).
 
-Release 1.4 is not signed off yet. This record covers the RTL, the benches
-and checks, the clock tree and scan changes, and the first layout run of the
-gated design, gate-1, made in a working build folder and not from a fresh
-clone. No release run has been made, so the README keeps release 1.3 as the
-release.
+This record covers the RTL, the benches and checks, the clock tree and scan
+changes, the first layout run of the gated design (gate-1, in a working build
+folder), and the release runs. Release-10, of 34d8dfd, signed off with every
+own check, at 90.2 mW in the workload against 104.8 mW and 4.18 mW idle
+against 83.8 mW, but its post-route ECO made 269 swaps against the aim of at
+most 40, so release 1.4 is not declared on it. Release-11, of b0c1abc, had
+not ended when this was written.
 
 What changed
 ------------
@@ -280,6 +282,17 @@ release-10: after sign-off
 
 On the same build, after the run, from the clone of 34d8dfd:
 
+- ``signoff run signoff/punakha_iwb.toml --release -j 3 --out
+  build/signoff-release``, 23:09 to 00:01, beside the release-11 run. It
+  compares the figures with the runs/signoff.csv that the first run had
+  just written::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS punakha_iwb: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+  Its mutant check counts the design's own bench alone, as a release does,
+  and lists mutant 1 among the survivors beside 21 and 108.
 - ``make -k gate-tests THREADS=2``, 22:27 to 23:06: BIST in 1,808 cycles on
   the final netlist, and in traffic and behind a ``CFG`` write; the stuck
   bit of data macro 5 flagged (status 02000003) after 1,838 cycles; 16 of 16
@@ -366,26 +379,30 @@ them, 183.
 What is open
 ------------
 
-- A release run from a fresh clone and an empty build folder, its sign-off,
-  views and gate-level tests, and the routed power, idle power, IR drop,
-  clock power and swap count from it. Run release-9, ``make signoff
-  THREADS=12 RECORD=--record`` on a fresh clone of 464f42a, had finished its
-  placement when this record was written, and its result is not in it.
-- Insertion at SS is 446.4 ps at the tree stage, 3.6 ps inside the 450 ps
-  limit, and has not been measured after routing. Most of it comes from banks
-  that placement spreads well past 50 um (128 of the 164 bank gates span
-  more than 50 um, and the BIST controller's gate 230 um), which the byte-lane
-  slicing was meant to prevent (``runs/clock-gates.rst``).
-- The tree's hold repair doubled (7,208 hold buffers at the stage, 4.73% of
-  cell area, against 3,619), and ``cts_shift`` needs 174 buffers where
-  release-8 needed 31. The gated ingress lanes, which take the PCIe data
-  ports, dominate the hold repair at global route.
-- The ``clk`` tree arrives about 80 ps later at the ports than in release 1.3
-  (mean 427.7 ps at SS at the tree stage, against 348.5 ps), which a chip
-  balanced to release 1.3's views must take up. doc/integration.rst is
-  updated with the release run.
+- Release 1.4 is not declared: release-10 missed the aim of at most 40
+  post-route swaps (269), and release-11, with the ECO's skew aim at 55 ps,
+  had not ended.
+- ``clk`` insertion at SS is 449.1 ps in release-10, 0.9 ps inside the
+  450 ps limit. The latest pins are the ingress's beat flops of lane 7, and
+  the banks that placement spreads well past 50 um (128 of the 164 bank
+  gates span more than 50 um, and the BIST controller's gate 230 um) take
+  150 to 190 ps below their gates, which the byte-lane slicing was meant to
+  prevent (``runs/clock-gates.rst``).
+- Hold buffers take 5.17% of the standard-cell area (8,044), against 2.40%
+  in release 1.3 and the 8% limit. The gated ingress lanes, which take the
+  PCIe data ports, dominate the hold repair at global route.
+- The clock tree stage did not repeat between release-10 and release-11,
+  whose inputs up to the ECO stage are the same, at the same thread count:
+  from the second round of the leaf balance on, release-11 placed 1,402
+  delay cells against 1,395, and its global route ended at +18.4 ps against
+  +40.6 ps. The cause has not been traced.
+- ``clk`` reaches the port registers 78.7 ps later at SS than in release 1.3
+  (doc/integration.rst), which a chip balanced to release 1.3's views must
+  take up.
 - Mutant 108 (a long counter) and mutant 21 (caught only by the idle-edge
-  check outside sign-off) survive, as described above.
-- The restart bench and the idle-edge check ran on the RTL, and the restart
-  bench on the synthesized netlist; neither has run on a final netlist of the
-  gated design.
+  check outside sign-off) survive, as described above. At a release the
+  tool counts the design's own bench alone, and there mutant 1 survives
+  too (28 of 30), since only the extra bench ``punakha_iwb_mutant_tb``
+  catches it.
+- The idle-edge check ran on the RTL only. The hand-off views (``make views
+  check-views``) were not built for release 1.4.
