@@ -111,6 +111,12 @@ cts-20           clock tree    +12.5    0        +7.5      \-       \-     15,01
 grt-18           global route  +40.6    0        +6.8      0        \-     15,230     \-     release-1.4.rst
 route-9          detail route  \-       \-       \-        \-       0      \-         \-     release-1.4.rst
 release-10       sign-off      +10.8    0        +3.1      \-       0      15,078     78,550 release-1.4.rst
+synth-13         synthesis     \-       \-       \-        \-       \-     8,624      63,828 release-1.4.rst
+place-19         placement     -5.0     -9.4     -0.4      \-       \-     13,728     \-     release-1.4.rst
+cts-21           clock tree    +12.4    0        +7.5      \-       \-     15,014     \-     release-1.4.rst
+grt-19           global route  +18.4    0        +7.5      0        \-     15,240     \-     release-1.4.rst
+route-10         detail route  \-       \-       \-        \-       0      \-         \-     release-1.4.rst
+release-11       sign-off      +8.5     0        +3.0      \-       0      15,088     78,635 release-1.4.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -206,6 +212,9 @@ markers), so that a release run could have the cores.
 
 synth-12 to release-10 are the release run release-10, from a fresh clone of
 34d8dfd with an empty build folder. It signed off with 269 post-route swaps.
+synth-13 to release-11 are the release run release-11, from a fresh clone of
+b0c1abc, whose clock tree stage did not repeat release-10's (1,402 delay
+cells against 1,395).
 
 history.rst follows the releases through these runs, with the figures of
 releases 1.1 and 1.2 against the targets, the known weaknesses and the CI dry

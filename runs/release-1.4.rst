@@ -14,8 +14,8 @@ changes, the first layout run of the gated design (gate-1, in a working build
 folder), and the release runs. Release-10, of 34d8dfd, signed off with every
 own check, at 90.2 mW in the workload against 104.8 mW and 4.18 mW idle
 against 83.8 mW, but its post-route ECO made 269 swaps against the aim of at
-most 40, so release 1.4 is not declared on it. Release-11, of b0c1abc, had
-not ended when this was written.
+most 40, so release 1.4 is not declared on it. Release-11, of b0c1abc, with
+the ECO's skew aim at 55 ps, made 144 swaps and failed the project's clock-tree check on insertion (450.1 ps at SS against the 450 ps limit), though the sign-off tool passed it.
 
 What changed
 ------------
@@ -180,7 +180,9 @@ release-9   464f42a  2026-12-25 19:18    the clock tree stage, when the machine
                                          stopped
 release-10  34d8dfd  2026-12-25 19:55    SIGNOFF PASS, 28 passed, and the 15 own
                                          checks; 269 post-route swaps
-release-11  b0c1abc  2026-12-25 22:08    running when this row was written
+release-11  b0c1abc  2026-12-25 22:08    SIGNOFF PASS, 28 passed; own check
+                                         check-clock-tree FAIL: ``clk``
+                                         insertion 450.1 ps at SS; 144 swaps
 =========== ======== =================== ==========================================
 
 34d8dfd differs from 464f42a only in records. b0c1abc changes only the ECO
@@ -223,6 +225,12 @@ and 3,818).
 
 release-10's ``grt.odb``, cells coloured by unit as in first-placement.rst,
 drawn by ``scripts/placement_dump.tcl`` and ``scripts/layout_picture.py``.
+
+.. image:: images/release-10-routed.png
+   :width: 100%
+
+release-10's ``final.gds``, drawn by ``scripts/gds_picture.py``: M2 blue, M3
+red, M4 green, M5 orange, M6 purple, M7 teal.
 
 release-10: the ECO stage
 -------------------------
@@ -319,6 +327,72 @@ give within 0.2% at 1.345 pJ an edge, and the tree below the line queue's
 slot 0, lane 0 gate toggles at 0.3356 transitions a ns in the workload run's
 activity, the 1,340 rising edges that the check counts at that gate.
 
+release-11: the second release run
+----------------------------------
+
+Release-11 is b0c1abc, whose one change against 34d8dfd is the ECO stage's
+``clk`` skew aim of 55 ps, ``make signoff THREADS=12 RECORD=--record`` on a
+fresh clone from 22:08, beside release-10's own checks, gate-level tests,
+power runs, ``--release`` run and views on 1 to 3 threads.
+
+It did not repeat release-10 past placement, although every input of the
+stages before the ECO is the same and so is the thread count. The clock
+tree's leaf balance legalized to a different HPWL from its second round on
+(592,392.2 um against 592,390.8 um) and ended with 1,402 delay cells against
+1,395; the leaves still came out at 416.2 to 443.5 ps. Global route then
+began at -3.4 ps against -6.3 ps and ended at +18.4 / +7.5 ps against
++40.6 / +6.8 ps, with 759 hold buffers against 710. The cause of the first
+difference has not been traced; release-7 and release-8 had repeated each
+other to the printed digit.
+
+=================== ======== ======================================================
+Stage               Ended    release-11
+=================== ======== ======================================================
+synthesis, place    22:23    as release-10
+clock tree, shift   22:37    1,402 delay cells, leaves 416.2 to 443.5 ps; 116 shift
+                             hold buffers
+global route        23:01    first route -3.4 ps, hold -17.0 ps; end +18.4 / +7.5
+                             ps, 15,240 um2
+detailed route      00:37    markers after each pass 28674 5719 4462 281 50 16 2 2
+                             0; 96 min beside the other runs
+ECO                 00:43    below
+=================== ======== ======================================================
+
+The routed extraction read -13.7 ps of setup and -2.0 ps of hold at SS, and
+the routed ``clk`` tree reached its sinks at 391.1 to 450.1 ps at SS: 59.0 ps
+of skew, and an insertion 0.1 ps past the 450 ps limit. The skew step at
+55 ps slowed the 35 topmost buffers whose sinks all arrive before 395.1 ps,
+but the earliest sink, at 391.1 ps, stayed where it was, so skew stayed at
+59.1 ps; the step never touches the latest sinks. Func hold and setup took
+44 swaps and ended at +8.5 ps. Shift hold took 65 swaps in its rounds and
+still ended at -3.45 ps on the flow's timer (the tool's extraction later read
++11.4 ps). The stage made 144 swaps in all, against the aim of 40.
+
+So the second attempt at the swap aim missed it too, and left the routed
+tree past its insertion limit. What limits both runs is
+the routed spread of the gated tree: the routed sinks spread 59 to 60 ps at
+SS against 27.3 ps for the leaves at the tree stage, with the latest sinks
+(the ingress's lane 7 beat flops in release-10) at the insertion limit. A
+third attempt needs the tree stage to leave room for that spread, or the
+ECO stage to speed the latest leaves as well as slow the early ones; neither
+has been tried.
+
+Sign-off, the tool's run in ``make signoff`` on 12 threads, ended at 01:10::
+
+  SIGNOFF PASS punakha_iwb: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+  15 passed, 1 failed: check-clock-tree
+
+The failed own check is ``clk_insertion: SS 450.1 ps, limit 450``; ``clk``
+skew reads 59.1 ps at SS and 47.8 ps at FF. The tool's figures: setup +8.5,
++172.3 and +243.3 ps at SS, TT and FF in func and bist; hold +11.8, +11.3
+and +3.0 ps in func, and +11.4, +6.0 and +3.0 ps in shift, so the shift hold
+that the flow's timer read at -3.45 ps passes on the tool's extraction;
+90.3 mW in the workload (register files 58.9, clock network 9.4); 11,342.7
+um2 of standard cells in 78,635 cells; hold buffers 5.20%; SLVT 7.1%. Its
+runs/signoff.csv was not taken into the repository, which keeps
+release-10's.
+
 Before and after, by group of gates
 -----------------------------------
 
@@ -381,7 +455,7 @@ What is open
 
 - Release 1.4 is not declared: release-10 missed the aim of at most 40
   post-route swaps (269), and release-11, with the ECO's skew aim at 55 ps,
-  had not ended.
+  made 144 and failed the project's clock-tree check on insertion (450.1 ps at SS against the 450 ps limit), though the sign-off tool passed it. Two attempts have been made.
 - ``clk`` insertion at SS is 449.1 ps in release-10, 0.9 ps inside the
   450 ps limit. The latest pins are the ingress's beat flops of lane 7, and
   the banks that placement spreads well past 50 um (128 of the 164 bank
@@ -404,5 +478,9 @@ What is open
   tool counts the design's own bench alone, and there mutant 1 survives
   too (28 of 30), since only the extra bench ``punakha_iwb_mutant_tb``
   catches it.
-- The idle-edge check ran on the RTL only. The hand-off views (``make views
-  check-views``) were not built for release 1.4.
+- The idle-edge check ran on the RTL only.
+- ``make views check-views THREADS=3`` on release-10's build, 00:10 to
+  00:29, gave VIEWS FAIL, 1 of 25 checks: ``sdc_bist`` reads setup
+  +10.8 ps and hold +12.4 ps at SS on the views, against sign-off's +10.8
+  and +10.8 ps, past the 1 ps allowed. The other 24 pass, func's SDC among
+  them. The cause has not been traced.

@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 ## Targets and results
 
-Release 1.3 is the release. Release 1.4, which gates the register files' clocks and the register banks for power (doc/specification.rst, Clock gating), is signed off but not declared a release, because its post-route ECO made 269 swaps against the aim of at most 40; a second release run with the ECO's skew aim at 55 ps (b0c1abc, run release-11) had not ended when this was written. Release 1.4's figures are from run release-10, `make signoff THREADS=12 RECORD=--record` on a fresh clone of commit 34d8dfd from an empty build folder (runs/release-1.4.rst): SIGNOFF PASS with 28 checks passed and 6 not applicable, and all 15 of the project's own checks pass; `signoff run --release` on the same build gives SIGNOFF PASS with 29 checks passed, the comparison with runs/signoff.csv among them. Release 1.3's are from run release-8 on commit 7301807 (runs/release-1.3.rst). signoff/pending lists nothing. The register files have a typical Liberty view only, so their timing at SS and FF and the power figures are estimates.
+Release 1.3 is the release. Release 1.4, which gates the register files' clocks and the register banks for power (doc/specification.rst, Clock gating), is signed off but not declared a release, because its post-route ECO made 269 swaps against the aim of at most 40. A second release run with the ECO's skew aim at 55 ps (b0c1abc, run release-11) made 144 swaps and failed the project's clock-tree check on insertion (450.1 ps at SS against the 450 ps limit), though the sign-off tool passed it. Release 1.4's figures are from run release-10, `make signoff THREADS=12 RECORD=--record` on a fresh clone of commit 34d8dfd from an empty build folder (runs/release-1.4.rst): SIGNOFF PASS with 28 checks passed and 6 not applicable, and all 15 of the project's own checks pass; `signoff run --release` on the same build gives SIGNOFF PASS with 29 checks passed, the comparison with runs/signoff.csv among them. Release 1.3's are from run release-8 on commit 7301807 (runs/release-1.3.rst). signoff/pending lists nothing. The register files have a typical Liberty view only, so their timing at SS and FF and the power figures are estimates.
 
 | Target | Limit | Release 1.4, not declared (release-10) | Release 1.3 (release-8) |
 |---|---|---|---|
@@ -86,7 +86,8 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 
 ## What is open
 
-- Release 1.4 is not declared: release-10 made 269 post-route swaps against the aim of 40, and release-11, with the ECO's skew aim at 55 ps, had not ended.
+- Release 1.4 is not declared: release-10 made 269 post-route swaps against the aim of 40, and release-11, with the ECO's skew aim at 55 ps, made 144 and failed the project's clock-tree check on insertion (450.1 ps at SS against the 450 ps limit), though the sign-off tool passed it. Both runs' routed `clk` sinks spread 59 to 60 ps at SS against 27 ps at the tree stage, with the latest at the 450 ps insertion limit (runs/release-1.4.rst).
+- The hand-off views of release-10 (`make views check-views`) failed one of 25 checks: the bist SDC on the views reads hold +12.4 ps at SS against sign-off's +10.8 ps (limit 1 ps). Not traced.
 - `clk` insertion at SS is 449.1 ps against the 450 ps limit. The latest pins are the ingress's beat flops of lane 7, and the banks that placement spreads past 50 um (128 of the 164 bank gates) take 150 to 190 ps below their gates (runs/clock-gates.rst).
 - Hold buffers are 5.17% (8,044, 586.4 um2) of the standard-cell area, against 2.40% in release 1.3 and the 8% limit; the gated ingress lanes, which take the PCIe data ports, need most of them.
 - The clock tree stage did not repeat between release runs of the same inputs at the same thread count: release-10 placed 1,395 delay cells and release-11 1,402, from the second round of its leaf balance on. The cause has not been traced.
