@@ -54,6 +54,9 @@ set clock_cluster_diameter 40
 # repair margins (ps)
 set setup_margin 10
 set hold_margin 10
+# shift paths under this hold slack after the tree keep their cells through
+# global route's setup repair
+set shift_keep_slack 30
 
 # global routing: clocks from M3, capacity kept back for the detailed router
 set min_clock_layer M3

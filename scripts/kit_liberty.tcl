@@ -1,5 +1,24 @@
 # Kit Liberty of one corner, for the views and their read-back
 
+# A clock gate held open by case analysis (the BIST controller's and the
+# register files' gates under BIST-active) passes no rising edge in OpenSTA,
+# since the condition on its falling-only arc disables the arc without one.
+# The sequential Liberty is read from a temporary copy without that condition,
+# as the flow and sign-off read it.
+proc read_clock_gate_liberty {into path} {
+  set in [open $path]
+  set text [read $in]
+  close $in
+  if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+    error "no clock gate arc to mend in $path"
+  }
+  set out [file tempfile copy [file rootname [file tail $path]].lib]
+  puts -nonewline $out $text
+  close $out
+  read_liberty {*}$into $copy
+  file delete $copy
+}
+
 # corner is SS, TT or FF; scene, when given, is the STA corner to load it into.
 # The register files have a typical view only, which every corner takes.
 proc read_kit_liberty {corner {scene ""}} {
@@ -7,9 +26,10 @@ proc read_kit_liberty {corner {scene ""}} {
   set library $flow_home/platforms/asap7/lib/NLDM
   set into [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt {LVT RVT SLVT} {
-    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz} {
       read_liberty {*}$into $library/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
     }
+    read_clock_gate_liberty $into $library/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   read_liberty {*}$into $library/fakeregfile_64x64.lib
   read_liberty {*}$into $library/fakeregfile_128x64.lib

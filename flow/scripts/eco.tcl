@@ -15,14 +15,15 @@ exec env EXTRACT_STAGE=route EXTRACT_SPEF=$build/eco.spef \
 read_spef -corner slow $build/eco.spef
 read_spef -corner fast $build/eco.spef
 
-set eco_setup_margin 3
+# One swap a failing path in each round lands close to the margin, so the
+# margin sits above the specification's +5 ps at SS
+set eco_setup_margin 7
 set eco_hold_margin 3
 set eco_rounds 80
-# clk skew aim at SS: the specification allows 60 ps. At an aim of 45 ps the
-# gated tree's routed spread (389.1 to 449.1 ps at SS) took 257 leaf and delay
-# buffers one flavour slower, against an aim of 40 swaps in all; at 55 ps the
-# 12 buffers whose sinks all arrive before 394.1 ps are enough.
+# clk aims at SS, inside the specification's 60 ps of skew and 450 ps of
+# insertion
 set eco_skew_aim 55
+set eco_insertion_aim 445
 source flow/scripts/eco_swaps.tcl
 
 # clk sinks: the clock pins of registers, latches and macros, by Liberty
@@ -77,14 +78,23 @@ proc clock_driver {iterm} {
   return ""
 }
 
-# clk skew: routing leaves some leaves early (release-7: 20 registers under
-# one leaf buffer at 282 ps, the rest from 301 to 346 ps, 63.7 ps at SS).
-# Each round finds, for every buffer of the tree, the latest sink that it
-# drives, through the clock gates below it, and swaps one flavour slower each
-# topmost buffer whose sinks are all more than the aim before the latest sink
-# of the tree. No sink can then pass the latest, since a swap adds less than
-# the aim. The gates themselves are never swapped.
-proc clock_skew_swaps {aim rounds} {
+# clk tree: routing spreads the leaves that the tree stage balanced (release-10:
+# 416.2 to 443.5 ps there, 389.1 to 449.1 ps routed at SS) and leaves the
+# latest within a few ps of the 450 ps insertion limit. Each round times the
+# design, finds for every buffer of the tree the earliest and latest sink that
+# it drives, through the clock gates below it, and swaps the topmost buffers
+# of one kind:
+# - while the latest sink is past the insertion aim, one flavour faster each
+#   buffer that drives such a sink and whose sinks all stand more than
+#   clock_swap_step after the earliest sink of the tree
+# - then, while the spread exceeds the skew aim, one flavour slower each
+#   buffer that drives a sink more than the aim before the latest and whose
+#   sinks all stand more than clock_swap_step before the latest
+# A swap moves its sinks by less than clock_swap_step, so no sink passes the
+# earliest or the latest of the round. Topmost buffers (feeds, taps, tree
+# roots) move whole groups for one swap each. The gates are never swapped.
+set clock_swap_step 15
+proc clock_tree_swaps {aim insertion rounds} {
   set sinks [clk_sinks]
   for {set round 0} {$round < $rounds} {incr round} {
     # arrivals are found on demand: time the design after the last swaps
@@ -97,11 +107,16 @@ proc clock_skew_swaps {aim rounds} {
     set all [dict values $times]
     set latest [tcl::mathfunc::max {*}$all]
     set earliest [tcl::mathfunc::min {*}$all]
-    puts [format "clk skew round %d: %d sinks, %.1f to %.1f ps, skew %.1f ps" $round [llength $all] \
+    puts [format "clk tree round %d: %d sinks, %.1f to %.1f ps, skew %.1f ps" $round [llength $all] \
       $earliest $latest [expr {$latest - $earliest}]]
-    if {$latest - $earliest <= $aim} break
-    set threshold [expr {$latest - $aim}]
-    set under {}
+    set steps {}
+    if {$latest > $insertion} { lappend steps 1 }
+    if {$latest - $earliest > $aim} { lappend steps -1 }
+    if {![llength $steps]} break
+
+    # earliest and latest sink of each buffer, and the buffer above it
+    set first {}
+    set last {}
     set parent {}
     set insts {}
     foreach {iterm time} $times {
@@ -115,8 +130,8 @@ proc clock_skew_swaps {aim rounds} {
         if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
         set name [$driver getName]
         if {$child ne ""} { dict set parent $child $name }
-        if {[dict exists $under $name] && [dict get $under $name] >= $time} break
-        dict set under $name $time
+        if {![dict exists $first $name] || $time < [dict get $first $name]} { dict set first $name $time }
+        if {![dict exists $last $name] || $time > [dict get $last $name]} { dict set last $name $time }
         dict set insts $name $driver
         set child $name
         set input ""
@@ -126,24 +141,39 @@ proc clock_skew_swaps {aim rounds} {
         set driver [expr {$input eq "" ? "" : [clock_driver $input]}]
       }
     }
-    set early {}
-    dict for {name time} $under {
-      if {$time < $threshold && [flavour_step [[[dict get $insts $name] getMaster] getName] -1] ne ""} {
-        dict set early $name 1
-      }
-    }
+
+    # speed first; slow only when nothing can be sped
     set chosen {}
-    foreach name [dict keys $early] {
-      if {[dict exists $parent $name] && [dict exists $early [dict get $parent $name]]} continue
-      lappend chosen $name
+    foreach step $steps {
+      set picked {}
+      dict for {name inst} $insts {
+        if {[flavour_step [[$inst getMaster] getName] $step] eq ""} continue
+        set early [dict get $first $name]
+        set late [dict get $last $name]
+        if {$step > 0 ? ($late > $insertion && $early >= $earliest + $::clock_swap_step)
+                      : ($early < $latest - $aim && $late <= $latest - $::clock_swap_step)} {
+          dict set picked $name 1
+        }
+      }
+      set chosen {}
+      foreach name [dict keys $picked] {
+        set topmost 1
+        for {set up [expr {[dict exists $parent $name] ? [dict get $parent $name] : ""}]} {$up ne ""} \
+            {set up [expr {[dict exists $parent $up] ? [dict get $parent $up] : ""}]} {
+          if {[dict exists $picked $up]} { set topmost 0; break }
+        }
+        if {$topmost} { lappend chosen $name }
+      }
+      foreach name $chosen {
+        set inst [dict get $insts $name]
+        set master [flavour_step [[$inst getMaster] getName] $step]
+        puts [format "clk tree round %d: %s to %s, sinks %.1f to %.1f ps" $round $name $master \
+          [dict get $first $name] [dict get $last $name]]
+        swap $inst $master
+      }
+      if {[llength $chosen]} break
     }
     if {![llength $chosen]} break
-    foreach name $chosen {
-      set inst [dict get $insts $name]
-      puts [format "clk skew round %d: %s to %s, latest sink below it at %.1f ps" $round $name \
-        [flavour_step [[$inst getMaster] getName] -1] [dict get $under $name]]
-      swap $inst [flavour_step [[$inst getMaster] getName] -1]
-    }
   }
 }
 
@@ -152,13 +182,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-clock_skew_swaps $eco_skew_aim 6
+clock_tree_swaps $eco_skew_aim $eco_insertion_aim 8
 set skew_swaps $swapped
 
 hold_rounds func $eco_hold_margin $eco_rounds
 
-# Setup: on each failing path, the first three cells from its start that
-# can go one flavour faster do, a round at a time, the scan port cells kept
+# Setup: on each failing path, the first cell from its start that can go one
+# flavour faster does, a round at a time, the scan port cells kept. Three a
+# path in a round took 21 swaps for 7 paths in release-11.
 set kept [scan_port_names]
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -167,14 +198,13 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   set before $swapped
   set chosen {}
   foreach end $ends {
-    set picked 0
     foreach cell [swappable [$end path] $kept] {
       set inst [lindex $cell 0]
       if {[dict exists $chosen $inst]} continue
       set faster [flavour_step [[$inst getMaster] getName] 1]
       if {$faster eq ""} continue
       dict set chosen $inst $faster
-      if {[incr picked] == 3} break
+      break
     }
   }
   # the paths found point into the timing graph, which a swap rebuilds

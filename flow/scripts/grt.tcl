@@ -189,7 +189,18 @@ global_route -end_incremental -resistance_aware -congestion_report_file $build/l
 # came out of detailed routing with up to 80% more capacitance.
 set grt_setup_margin 40
 estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set kept {}
+set file [open $build/shift_hold_cells.txt]
+foreach name [split [string trim [read $file]] \n] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  if {![$inst isDoNotTouch]} { $inst setDoNotTouch 1; lappend kept $inst }
+}
+close $file
+puts "setup repair: [llength $kept] buffers of shift hold paths kept"
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
+foreach inst $kept { $inst setDoNotTouch 0 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# The views read-back must fail on a copy of the views with four planted faults: pin pcie_wr_data[0]
+# The views read-back must fail on a copy of the views with five planted faults: pin pcie_wr_data[0]
 # moved 1 um along the north edge in the LEF, the SS late model's setup arcs of axi_wready 50 ps longer,
 # the SS early model's setup arcs of axi_awready 50 ps longer (arcs that a top level reading the pair
-# never uses), and one tie cell more in the netlist. Each must fail its own check, and nothing may fail
-# on the copy that passes on the views themselves.
+# never uses), one tie cell more in the netlist, and the func SDC's hold uncertainty at 6 ps for 8.
+# Each must fail its own check, and nothing may fail on the copy that passes on the views themselves.
 # Usage: views_bad.sh VIEWS DATABASE SIGNOFF_OUT WORK
 set -uo pipefail
 
@@ -17,7 +17,7 @@ mkdir -p "$work/views"
 for file in "$views"/*; do
   ln -s "$(realpath "$file")" "$work/views/$(basename "$file")"
 done
-for file in punakha_iwb.lef punakha_iwb_SS_late.lib punakha_iwb_SS_early.lib punakha_iwb.v; do
+for file in punakha_iwb.lef punakha_iwb_SS_late.lib punakha_iwb_SS_early.lib punakha_iwb.v punakha_iwb_func.sdc; do
   rm "$work/views/$file"
 done
 
@@ -52,6 +52,12 @@ text = open(f"{source}/punakha_iwb.v").read()
 assert text.rstrip().endswith("endmodule")
 head = text.rstrip()[: -len("endmodule")]
 open(f"{target}/punakha_iwb.v", "w").write(head + " TIEHIx1_ASAP7_75t_R planted_tie (.H());\nendmodule\n")
+
+# SDC: 2 ps less hold uncertainty
+text = open(f"{source}/punakha_iwb_func.sdc").read()
+line = "set_clock_uncertainty -hold 8 [get_clocks {clk hclk tck}]"
+assert text.count(line) == 1, "no hold uncertainty line in the func SDC"
+open(f"{target}/punakha_iwb_func.sdc", "w").write(text.replace(line, line.replace("-hold 8", "-hold 6")))
 PY
 
 # The same narrowed read-back on the views themselves and on the planted copy
@@ -73,6 +79,7 @@ expected=(
   'arcs_SS:^FAIL arcs_SS: 1 of [0-9]+ arcs .*: axi_wready max: model '
   'single_SS:^FAIL single_SS: 1 of [0-9]+ arcs .*: axi_awready max: model '
   'netlist_equiv:^FAIL netlist_equiv: punakha_iwb.v differs from '
+  'sdc_func:^FAIL sdc_func: setup [-0-9.]+ ns, hold [-0-9.]+ ns at SS against '
 )
 caught=0
 for entry in "${expected[@]}"; do
@@ -89,7 +96,7 @@ done
 
 # nothing fails on the planted copy but what fails on the views and the planted faults
 failures() { grep -E '^FAIL ' "$1" | cut -d: -f1 | sort -u; }
-others=$(comm -23 <(failures "$work/bad.log") <(failures "$work/good.log") | grep -vE '^FAIL (lef_pins|arcs_SS|single_SS|netlist_equiv)$')
+others=$(comm -23 <(failures "$work/bad.log") <(failures "$work/good.log") | grep -vE '^FAIL (lef_pins|arcs_SS|single_SS|netlist_equiv|sdc_func)$')
 if [ -n "$others" ]; then
   echo "MISSED: other checks failed too: $others"
   exit 1
