@@ -237,13 +237,20 @@ proc is_leaf {net} {
 # Clock pins of registers, latches and macros. all_registers gives one clock
 # pin a cell, so the register files' wclk pins, which have gates of their
 # own, are added. A pin that the clock does not reach has no arrival and is
-# passed over by the callers.
+# passed over by the callers. The pins come back in the order of their names.
+# Sorted as handles they would follow their memory addresses, which need not
+# repeat from run to run, and so would the order in which the delay cells are
+# made and legalized.
 proc clock_sinks {clock} {
-  set pins [all_registers -clock $clock -clock_pins]
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] { dict set pins [get_full_name $pin] $pin }
   foreach inst [macros] {
-    foreach port {rclk wclk} { lappend pins [sta::find_pin [$inst getName]/$port] }
+    foreach port {rclk wclk} {
+      set pin [sta::find_pin [$inst getName]/$port]
+      dict set pins [get_full_name $pin] $pin
+    }
   }
-  return [lsort -unique $pins]
+  return [lmap name [lsort [dict keys $pins]] { dict get $pins $name }]
 }
 
 # Sinks of a clock grouped into leaves, each with its sinks' late arrivals.
