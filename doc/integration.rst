@@ -436,5 +436,14 @@ the block again. A top that derates every cell should set a derate of 1.0 on
 the block's instance or on the library cell ``punakha_iwb``. The models
 contain the block's clock trees, so they are meant for propagated clocks.
 
+A top that times the block flat, from ``punakha_iwb.v``, the SPEF and the
+bist SDC, needs care with the clock gates. The kit's ``ICGx*`` cells have a
+condition on their falling-only ``CLK`` to ``GCLK`` arc, and when the bist
+SDC's case analysis holds a gate's enable at 1 (the BIST controller's gate
+and the 28 register-file gates), OpenSTA then passes no rising edge, and
+every register and register-file pin behind those 29 gates goes untimed
+without a warning. The sign-off run, the flow and the views' read-back read
+the sequential Liberty with that condition removed (``scripts/kit_liberty.tcl``).
+
 The register files have a typical Liberty view only, so every figure of the
 block's timing models on a path through a register file is an estimate.

@@ -1130,14 +1130,21 @@ The tree stage repairs setup and hold at SS and FF with 10 ps margins. The
 flow's SDC leaves hold between the three clocks untimed, as in ``func``, so
 hold in ``shift`` is repaired by a stage of its own, described below.
 
-After routing, the ECO stage (``flow/scripts/eco.tcl``) makes the tree's
-early leaves later where routing left them more than 55 ps before its latest
-sink (45 ps up to release 1.3): each topmost buffer whose sinks are all that
-early goes one flavour slower. Routing moves leaves against each other
-because the estimate on M5 does not see the routed layers; in run release-7
-one leaf under the ``g_slot[1]`` gate came out 17 ps before any other, and in
-run release-10 the gated tree's sinks spread from 389.1 to 449.1 ps at SS,
-where an aim of 45 ps took 257 buffers one flavour slower.
+After routing, the ECO stage (``flow/scripts/eco.tcl``) moves groups of the
+tree's sinks by a flavour swap on the topmost buffer above them. While the
+latest sink at SS is past 445 ps, each topmost buffer that drives such a sink,
+and whose sinks all stand at least 15 ps after the earliest one, goes one
+flavour faster. Then, while the sinks spread over more than 55 ps, each
+topmost buffer that drives a sink more than 55 ps before the latest, and whose
+sinks all stand at least 15 ps before the latest, goes one flavour slower. A
+swap moves its sinks by less than 15 ps, so neither end of the spread can
+pass the other's limit. Routing moves leaves against each other because the
+estimate on M5 does not see the routed layers. In run release-10 the gated
+tree's sinks spread from 389.1 to 449.1 ps at SS, where the stage of that
+release, which slowed only buffers whose sinks were all early, took 257
+buffers one flavour slower for a 45 ps aim. On the same routed database the
+two feed buffers of tap 5 north made faster bring the latest sink to 441.5 ps
+and the spread to 52.5 ps.
 
 Global and detailed routing take clock nets on M3 to M7. The trunk's nets
 carry the double-spacing rule, and the tree builder gives its own root nets a
@@ -1223,7 +1230,14 @@ rounds, until the clock's mean arrival at its registers is within 6 ps of
 ``clk``'s or later. The chains follow the trunk's earlier mean. ``flow/scripts/cts_shift.tcl``
 then reads the shift constraints on the built tree and repairs hold across the
 three clocks and at the scan ports before routing, and the ECO stage swaps
-for shift hold again on the routed database.
+for shift hold again on the routed database. Shift takes every input at 0 ps
+after its clock's mean arrival, so the paths from the ports hold by the hold
+buffers behind them. The stage lists the hold and port buffers of every such
+path with less than 30 ps of shift hold, and global route's setup repair in
+func leaves them alone. Without that, in run release-10, the setup repair
+sped three of the four buffers behind ``scan_in[0]`` to SLVT, and the routed
+block missed shift hold by 27.3 ps on the flow's timer until the ECO swapped
+them back.
 
 =============================================== ===================================
 Shift balance (run release-8)                   Figure

@@ -393,6 +393,73 @@ um2 of standard cells in 78,635 cells; hold buffers 5.20%; SLVT 7.1%. Its
 runs/signoff.csv was not taken into the repository, which keeps
 release-10's.
 
+The third attempt: the ECO and shift hold
+-----------------------------------------
+
+Three causes were read from release-10's and release-11's routed databases
+(``route.odb`` with the ECO's own extraction, ``eco.spef``).
+
+The skew step could only slow buffers whose sinks were all early, so it
+needed many of them, and it could never move the latest sinks, which stood
+at the insertion limit. In release-11 the earliest sink (``u_lookup``'s
+``lookup_set_q[1]`` at 391.1 ps) shares its leaf with sinks past the
+threshold, so no swap reached it. The latest sinks of both runs, 29 to 46
+sinks past 445 ps, all hang below two feed buffers of tap 5 north
+(``clkfeed_5_north_2`` and ``_5``), whose other sinks stand 423.7 ps and
+later. The step now swaps the topmost buffer of a group both ways: faster
+above the latest sinks while any sink is past 445 ps, and slower above the
+earliest while the spread exceeds 55 ps, so long as no sink of the group
+stands within 15 ps of the other end.
+
+The late ``clk`` sinks are the ingress's beat flops of lanes 4 to 7, which
+take the PCIe data inputs. Their port paths had the least hold: release-11's
+ECO swapped 23 cells for func hold and 60 PCIe input buffers for shift hold
+before them. Making their leaves earlier gives those paths the margin back.
+
+The last shift hold miss is ``scan_in[0]`` to the first stage of
+``u_tap.u_done_sync`` on ``tck``, 27.3 ps at SS on release-10's routed
+database before the ECO (29.3 ps on release-11's). The tree stage's shift
+repair had put four buffers behind the port, and global route's setup repair
+in func, where the path stands under the stage's 40 ps margin (36.6 ps at
+sign-off), sped three of them to SLVT. The shift stage now lists the hold and port buffers of every
+shift path from an input port with less than 30 ps of hold, and global
+route's setup repair leaves them alone.
+
+The setup step swapped the first three cells of every failing path in each
+round, which took 21 swaps for 7 paths in release-11. It now swaps one a
+round, at a margin of 7 ps, since one swap a round lands close to the margin
+and the specification asks for +5 ps.
+
+The tree stage did not repeat between release-10 and release-11. Both logs
+agree up to the legalization after the branch lift's second round, whose cells
+and counts are the same but which moved them by 175.4 and 175.5 um. The
+stage's list of clock sinks was sorted as pin handles, whose order follows
+memory addresses, so the delay cells could be made, and legalized, in another
+order in each run. The list is now sorted by pin name (65a6ab6).
+
+The ECO stage was run on both routed databases in folders of its own, with
+the committed ``eco.tcl`` at each step (4 threads, about 8 minutes each).
+Setup is the flow's timer after the stage:
+
+================================ =========== ======= =========== ====== ====== =======
+ECO                              Database    Clock   Func hold,  Shift  All    Setup
+                                             tree    setup              swaps  after
+================================ =========== ======= =========== ====== ====== =======
+Release-10's (aim 45 ps)         release-10  257     6           6      269    +10.8
+Release-11's (aim 55 ps)         release-11  35      44          65     144    +8.5
+Both ways, three cells a path,   release-10  2       3           6      11     +8.7
+margin 3 ps                      release-11  2       32          6      40     +9.2
+Both ways, one cell, 3 ps        release-11  2       18          6      26     +3.2
+Both ways, one cell, 7 ps        release-10  2       2           6      10     +8.7
+(committed)                      release-11  2       25          6      33     +7.4
+================================ =========== ======= =========== ====== ====== =======
+
+With the two feed buffers made faster, the latest sink came to 441.5 ps on
+release-10's database and 442.1 ps on release-11's, and the spread to 52.5
+and 51.0 ps. The six shift swaps are the ``scan_in[0]`` path's, which the
+change at global route takes away; it needs a new global route, so its
+effect shows first in the release run.
+
 Before and after, by group of gates
 -----------------------------------
 

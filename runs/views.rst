@@ -225,10 +225,12 @@ and 0.95 on cell delays and checks, ``axi_wvalid`` moved from 700.3 and
 Planted faults
 --------------
 
-``make check-views-bad`` copies the views with four faults: pin
+``make check-views-bad`` copies the views with five faults: pin
 ``pcie_wr_data[0]`` moved 1 um east in the LEF, the setup arcs of
 ``axi_wready`` 50 ps longer in the SS late model, those of ``axi_awready``
-50 ps longer in the SS early model, and one more tie cell in the netlist. It
+50 ps longer in the SS early model, one more tie cell in the netlist, and a
+func SDC with 6 ps of hold uncertainty for 8 (added after release-10's views,
+whose bist SDC read hold 1.6 ps off sign-off's, below). It
 runs the read-back at SS in func on the views and on the copy, and passes
 only when each fault fails its own check and nothing else fails on the copy
 that passes on the views.
@@ -291,3 +293,38 @@ synthesis, the late and early models' 2,782 arcs are within 0.51, 0.50 and
 0.55 ps of the flat block at SS, TT and FF, and the func, shift and bist SDC
 views read setup +5.206, +4,062.3 and +5.206 ps and hold +1.775 ps at SS,
 each within 1 ps of the sign-off run.
+
+On release-10's database
+------------------------
+
+``make views check-views THREADS=3`` in release-10's build folder (commit
+34d8dfd, runs/release-1.4.rst) gave VIEWS FAIL, 1 of 25 checks:
+``sdc_bist`` read setup +10.804 ps and hold +12.371 ps at SS, against the
+sign-off run's +10.804 and +10.789 ps.
+
+Sign-off's worst bist hold is the scan hop from
+``u_mbist.bist_cycles[31]`` to ``u_regs.g_counter[0].count_q[30]/SI``, and
+the view's session did not time it at all. In bist the SDC holds the enable
+of the BIST controller's gate and of the 28 register-file gates at 1, and the
+kit's ``ICGx*`` cells have a condition on their falling-only ``CLK`` to
+``GCLK`` arc. OpenSTA then disables the plain arc, passes no rising edge, and
+leaves every register behind those 29 gates untimed. The flow and the sign-off
+run read the sequential Liberty with that condition removed;
+``scripts/kit_liberty.tcl``, which the views and their read-back share, read
+the kit's file as it is. func holds no gate open, so it passed. The same
+fault moved the bist SDC's reference pin, since the BIST registers dropped out
+of the mean arrival.
+
+``kit_liberty.tcl`` now reads the sequential Liberty through a copy without
+the condition, the same text as the sign-off run's copy. On release-10's
+views, in a folder of its own, the bist SDC written again with it read
++10.804 and +10.789 ps at SS, as the sign-off run, and func and shift read
+as before. The whole ``make views check-views`` has not yet been run with the
+change; the Liberty and arc views, which are written in func, were not
+rebuilt.
+
+The sdc checks had no planted case, and ``check-views-bad`` now plants a
+func SDC with 6 ps of hold uncertainty, which ``sdc_func`` failed on
+release-10's views (hold +12.789 ps against +10.789). The bist check still
+cannot tell a bist SDC from a func one, since sign-off's worst setup and hold
+are the same in both modes.
