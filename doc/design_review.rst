@@ -348,8 +348,8 @@ Release 1.4 clock gating
 The plan for release 1.4, which gates the register files' clocks and the wide
 register banks for power, was reviewed in the same way. Findings P1 to P5 come
 from that review. The rows name the bench runs, checks and release runs that
-cover each case. The final-netlist runs are on release-10's ``final.v``
-(``make gate-tests``, runs/release-1.4.rst).
+cover each case. The final-netlist runs are on release-10's and
+release-12's ``final.v`` (``make gate-tests``, runs/release-1.4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +397,9 @@ cover each case. The final-netlist runs are on release-10's ``final.v``
        data macro 5 flagged (status 02000003) after 1,838 cycles as on the
        RTL (``make gate-bist gate-bist-fault``), and ``bist_twice`` in
        ``make gate-restart`` passing with and without stuck bits, 1,838
-       cycles each, the stuck bit in the second run alone among them
+       cycles each, the stuck bit in the second run alone among them.
+       Release-12's final netlist: the same BIST and stuck-bit figures
+       (``make gate-tests``)
    * - P3
      - An ``ICGx1`` at a 25 fF register-file clock pin takes about 184 ps at
        SS with a 357 ps edge, past the pin's 227 ps table. Either the tree
@@ -413,7 +415,8 @@ cover each case. The final-netlist runs are on release-10's ``final.v``
        at SS. Release-10, routed: sign-off's worst clock-pin slew 41.5 ps
        at TT over all 12,741 pins, the 28 register-file pins at 405.2 to
        411.7 ps at SS within a ``clk`` insertion of 449.1 ps, setup
-       +10.8 ps at SS
+       +10.8 ps at SS. Release-12, routed: 41.4 ps, the register-file pins
+       at 394.4 to 410.9 ps within 427.2 ps, setup +7.7 ps at SS
    * - P4
      - Way write gates opened by the write stage's valid flop pass every
        edge at full rate, so the four ways' ``wclk`` still draw about 9 mW,
@@ -438,4 +441,5 @@ cover each case. The final-netlist runs are on release-10's ``final.v``
        ``line_valid`` with its own slot count, and its planted case of slot
        gates held open (``make gate-check-bad``). Idle power: release 1.3's
        83.8 mW by ``make power-idle`` (``runs/power-before.rst``); release
-       1.4's 4.18 mW on release-10's database, 0.28 mW of it sequential
+       1.4's 4.18 mW on release-10's and on release-12's database, 0.28 mW
+       of it sequential

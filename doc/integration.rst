@@ -164,18 +164,18 @@ arrival at the port registers, in func:
 Clock     SS (ps),    SS (ps),    TT (ps),    TT (ps),    FF (ps),    FF (ps),
           1.1 to 1.3  1.4         1.1 to 1.3  1.4         1.1 to 1.3  1.4
 ========= =========== =========== =========== =========== =========== ===========
-``clk``   347.2 to    380.7       257.5 to    283.0       208.1 to    228.8
+``clk``   347.2 to    376.3       257.5 to    279.3       208.1 to    225.3
           302.0                   227.7                   186.2
-``hclk``  370.1 to    385.0       267.0 to    278.1       207.1 to    215.7
+``hclk``  370.1 to    385.2       267.0 to    278.3       207.1 to    215.7
           330.9                   239.0                   185.5
-``tck``   363.1 to    401.2       262.4 to    289.3       203.6 to    223.7
+``tck``   363.1 to    400.8       262.4 to    289.0       203.6 to    223.5
           338.3                   244.7                   190.1
 ========= =========== =========== =========== =========== =========== ===========
 
 Release 1.1's figures are from run release-2, release 1.3's from run
-release-8 and release 1.4's from run release-10. In release 1.4 ``clk`` arrives
-78.7 ps later at SS than in release 1.3. The ``clk`` registers on port
-paths lie within 33.6 ps of their mean at SS (30.9 ps in release-8),
+release-8 and release 1.4's from run release-12. In release 1.4 ``clk`` arrives
+74.3 ps later at SS than in release 1.3. The ``clk`` registers on port
+paths lie within 17.8 ps of their mean at SS (30.9 ps in release-8),
 against a limit of 58.8 ps.
 
 ===================== ========================================= ========= =========== ===========
@@ -265,9 +265,9 @@ the sign-off extraction:
 
 =================================== ================== ==================
 Figure                              Release 1.3        Release 1.4
-                                    (release-8)        (release-10)
+                                    (release-8)        (release-12)
 =================================== ================== ==================
-Workload, sign-off tool             104.8              90.2
+Workload, sign-off tool             104.8              90.0
 of which register files             66.5               58.9
 of which clock network              10.3               9.4
 Idle, every clock running           83.8               4.18

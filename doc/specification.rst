@@ -1180,29 +1180,31 @@ Insertion at SS / FF (ps)     346.1 / 213.3     356.3 / 199.8     363.9 / 204.4
 Insertion limit (ps)          450               450               450
 ============================= ================= ================= =================
 
-Release 1.4 (run release-10), with the 192 gates of the clock gating section:
+Release 1.4 (run release-12), with the 192 gates of the clock gating section:
 
 ==================================== ============== ============== ==============
-Figure, run release-10               ``clk``        ``hclk``       ``tck``
+Figure, run release-12               ``clk``        ``hclk``       ``tck``
 ==================================== ============== ============== ==============
 Clock pins, gates included           12,806         77             78
-Arrival at SS (ps)                   399.3 to 449.1 410.8 to 414.0 428.3 to 430.1
-Arrival at FF (ps)                   233.7 to 277.6 228.5 to 231.8 237.3 to 239.3
-The 28 register file pins at SS (ps) 405.2 to 411.7 \-             \-
-The 28 register file pins at FF (ps) 235.6 to 242.2 \-             \-
-192 gates at SS (ps), not judged     208.8 to 371.6 \-             \-
-192 gates at FF (ps)                 131.5 to 221.8 \-             \-
-Skew at SS / FF (ps)                 49.8 / 44.0    3.1 / 3.3      1.8 / 1.9
+Arrival at SS (ps)                   388.9 to 427.2 411.0 to 414.5 427.8 to 429.7
+Arrival at FF (ps)                   231.5 to 257.7 228.6 to 232.2 237.1 to 239.1
+The 28 register file pins at SS (ps) 394.4 to 410.9 \-             \-
+The 28 register file pins at FF (ps) 232.1 to 241.2 \-             \-
+192 gates at SS (ps), not judged     207.4 to 371.1 \-             \-
+192 gates at FF (ps)                 130.6 to 220.9 \-             \-
+Skew at SS / FF (ps)                 38.3 / 26.2    3.5 / 3.6      1.9 / 2.0
 Skew limit (ps)                      60             100            100
-Insertion at SS / FF (ps)            449.1 / 277.6  414.0 / 231.8  430.1 / 239.3
+Insertion at SS / FF (ps)            427.2 / 257.7  414.5 / 232.2  429.7 / 239.1
 Insertion limit (ps)                 450            450            450
 ==================================== ============== ============== ==============
 
-The latest ``clk`` pins are the ingress's beat flops of lane 7, so the
-insertion at SS stands within about 1 ps of its limit. ``clk`` reaches its
-registers about 100 ps later than in release 1.3, and ``hclk`` and ``tck``,
-which follow its mean, about 60 ps later. The
-sign-off clocks check reads 41.5 ps of clock-pin slew at TT against 60 ps.
+The latest ``clk`` pins are the ingress's beat flops of lane 7, 22.8 ps inside
+the insertion limit at SS. In release-10 the same pins stood at 449.1 ps: the
+ingress lanes beside the PCIe ports came out of routing 9 to 18 ps earlier in
+release-12 (``runs/release-1.4.rst``). ``clk`` reaches its registers 80 to
+95 ps later than in release 1.3, and ``hclk`` and ``tck``, which follow its
+mean, about 60 ps later. The sign-off clocks check reads 41.4 ps of clock-pin
+slew at TT against 60 ps.
 
 The 60 ps on ``clk`` is 5% of its period and also the 15 to 45 ps of derate on
 the unshared path that the lookup budget below allows. An insertion of 450 ps

@@ -117,6 +117,19 @@ cts-21           clock tree    +12.4    0        +7.5      \-       \-     15,01
 grt-19           global route  +18.4    0        +7.5      0        \-     15,240     \-     release-1.4.rst
 route-10         detail route  \-       \-       \-        \-       0      \-         \-     release-1.4.rst
 release-11       sign-off      +8.5     0        +3.0      \-       0      15,088     78,635 release-1.4.rst
+eco-1            ECO           +8.7     \-       \-        \-       \-     \-         \-     release-1.4.rst
+eco-2            ECO           +9.2     \-       \-        \-       \-     \-         \-     release-1.4.rst
+eco-3            ECO           +3.2     \-       \-        \-       \-     \-         \-     release-1.4.rst
+eco-4            ECO           +7.4     \-       \-        \-       \-     \-         \-     release-1.4.rst
+eco-5            ECO           +8.7     \-       \-        \-       \-     \-         \-     release-1.4.rst
+grt-20           global route  +10.1    0        +6.8      0        \-     15,230     \-     release-1.4.rst
+cts-22           clock tree    +12.4    0        +7.5      \-       \-     15,014     \-     release-1.4.rst
+synth-14         synthesis     \-       \-       \-        \-       \-     8,624      63,828 release-1.4.rst
+place-20         placement     -5.0     -9.4     -0.4      \-       \-     13,728     \-     release-1.4.rst
+cts-23           clock tree    +12.4    0        +7.5      \-       \-     15,014     \-     release-1.4.rst
+grt-21           global route  +9.3     0        +6.4      0        \-     15,191     \-     release-1.4.rst
+route-11         detail route  \-       \-       \-        \-       0      \-         \-     release-1.4.rst
+release-12       sign-off      +7.7     0        +3.2      \-       0      15,039     77,996 release-1.4.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -215,6 +228,18 @@ synth-12 to release-10 are the release run release-10, from a fresh clone of
 synth-13 to release-11 are the release run release-11, from a fresh clone of
 b0c1abc, whose clock tree stage did not repeat release-10's (1,402 delay
 cells against 1,395).
+
+eco-1 to eco-5 are the ECO stage of the third attempt on copies of
+release-10's and release-11's routed databases: eco-1 and eco-2 the two-way
+clock step with three setup cells a path, eco-3 one cell at a 3 ps margin,
+eco-4 and eco-5 the committed stage (one cell, 7 ps) on release-11's and
+release-10's. WNS is the flow's timer after the stage. grt-20 is the
+committed shift and global route stages on release-10's tree, whose worst path
+is the ``scan_in[0]`` path that its setup repair now leaves alone (the ``clk``
+group ends at +40.0 ps). cts-22 is the tree stage with its sinks in name
+order, twice on copies of release-10's placement at 3 threads, which wrote
+byte-identical databases. synth-14 to release-12 are the release run
+release-12, from a fresh clone of 65a6ab6, the release of release 1.4.
 
 history.rst follows the releases through these runs, with the figures of
 releases 1.1 and 1.2 against the targets, the known weaknesses and the CI dry

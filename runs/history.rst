@@ -1,9 +1,9 @@
 History of the releases
 =======================
 
-Release 1.0 failed sign-off on one pin, and releases 1.1, 1.2 and 1.3 are
-signed off. Release 1.3 (commit 7301807, run release-8) is the current
-release, and the project's README gives its figures against the targets. This
+Release 1.0 failed sign-off on one pin, and releases 1.1 to 1.4 are signed
+off. Release 1.4 (commit 65a6ab6, run release-12) is the current release, and
+the project's README gives its figures against the targets. This
 record keeps how the block got there. The table of runs is README.rst, and
 the records named below give each run's details.
 
@@ -329,6 +329,25 @@ insertion 346.1 ps, against release-2's 52.0 and 398.9 ps, and the ECO made
 25 post-route swaps against release-2's 198. A larger picture of its routed
 block is images/release-8-routed.png.
 
+Release 1.4
+-----------
+
+Release 1.4 gates the clocks of the 14 register files and of the wide
+register banks for power, at release 1.3's clock, outline, pins, macro places
+and limits (runs/release-1.4.rst). Its reason is release-8's power report,
+104.8 mW in the workload and 83.8 mW idle, since the register files' Liberty
+charges every clock edge and most flops were clocked in every cycle.
+
+Release-10 signed off at 90.2 mW and 4.18 mW idle, but its post-route ECO
+made 269 swaps against the aim of at most 40, almost all to slow the early
+leaves of a routed ``clk`` tree whose latest sinks stood at the 450 ps
+insertion limit. Release-11, with a wider skew aim, made 144 swaps and failed
+the insertion limit by 0.1 ps, and its tree stage did not repeat
+release-10's. The third attempt swaps the tree's topmost buffers both ways,
+keeps the shift hold buffers behind the ports out of global route's setup
+repair, and takes the tree stage's sinks in name order. Release-12 signed off
+with every own check and 4 post-route swaps, at 90.0 mW in the workload.
+
 Mutants
 -------
 
@@ -472,10 +491,17 @@ d7179e3   3, still running release 1.2's patched copy      14 of 14 1,020
           runs the via fit's planted cases
 f47c9d9   default 14, idle machine; release 1.3 with its   14 of 14 652
           release records
+63a81c1   5, empty HOME, beside a detailed route on 10     18 of 18 1,053
+          threads; the clock-gated sources
+23a164c   default 14, empty HOME, idle machine             18 of 18 1,071
 ========= ================================================ ======== ========
 
 Run times
 ---------
+
+Run release-12 (release 1.4) took 2 hours 32 minutes from an empty build
+folder to GDS on 12 threads, 92 minutes of it in detailed routing, and its
+sign-off with the own checks 20 minutes more (runs/release-1.4.rst).
 
 Run release-8 (release 1.3) took 2 hours from an empty build folder to GDS on
 12 threads, 45 minutes of it in detailed routing, and its sign-off with the

@@ -14,8 +14,14 @@ changes, the first layout run of the gated design (gate-1, in a working build
 folder), and the release runs. Release-10, of 34d8dfd, signed off with every
 own check, at 90.2 mW in the workload against 104.8 mW and 4.18 mW idle
 against 83.8 mW, but its post-route ECO made 269 swaps against the aim of at
-most 40, so release 1.4 is not declared on it. Release-11, of b0c1abc, with
-the ECO's skew aim at 55 ps, made 144 swaps and failed the project's clock-tree check on insertion (450.1 ps at SS against the 450 ps limit), though the sign-off tool passed it.
+most 40, so release 1.4 was not declared on it. Release-11, of b0c1abc, with
+the ECO's skew aim at 55 ps, made 144 swaps and failed the project's
+clock-tree check on insertion (450.1 ps at SS against the 450 ps limit),
+though the sign-off tool passed it. Release-12, of 65a6ab6, after the third
+attempt's changes to the ECO, to global route's setup repair and to the order
+of the tree stage's sinks, signed off with every own check and 4 post-route
+swaps, at 90.0 mW in the workload and 4.18 mW idle. Release 1.4 is declared
+on it.
 
 What changed
 ------------
@@ -183,10 +189,13 @@ release-10  34d8dfd  2026-12-25 19:55    SIGNOFF PASS, 28 passed, and the 15 own
 release-11  b0c1abc  2026-12-25 22:08    SIGNOFF PASS, 28 passed; own check
                                          check-clock-tree FAIL: ``clk``
                                          insertion 450.1 ps at SS; 144 swaps
+release-12  65a6ab6  2026-12-26 03:01    SIGNOFF PASS, 28 passed, and the 15 own
+                                         checks; 4 post-route swaps
 =========== ======== =================== ==========================================
 
 34d8dfd differs from 464f42a only in records. b0c1abc changes only the ECO
-stage's ``clk`` skew aim against 34d8dfd (below).
+stage's ``clk`` skew aim against 34d8dfd (below). 65a6ab6 is the third
+attempt (below).
 
 release-10: stages
 ------------------
@@ -460,6 +469,141 @@ and 51.0 ps. The six shift swaps are the ``scan_in[0]`` path's, which the
 change at global route takes away; it needs a new global route, so its
 effect shows first in the release run.
 
+release-12: the third release run
+---------------------------------
+
+Release-12 is 65a6ab6, ``make signoff THREADS=12 RECORD=--record`` on a
+fresh clone from an empty build folder, started at 03:01. The tree-stage
+check on two copies of release-10's placement at 3 threads, run beside it,
+gave byte-identical ``cts.odb`` files, and release-12's tree stage at 12
+threads ended with the same leaves and delay cells.
+
+=================== ======== ====================================================== ====================
+Stage               Ended    release-12                                             release-10
+=================== ======== ====================================================== ====================
+synthesis,          03:14    63,814 cells; WNS -5.0 ps, hold -0.4 ps; 13,728 um2,   same
+placement                    51%
+clock tree          03:25    leaves 416.1 to 443.3 ps, 1,402 delay cells, 7,219     1,395 delay cells,
+                             hold buffers; +12.4 / +7.5 ps after repair             +12.5 / +7.5 ps
+shift repair        03:27    116 hold buffers, shift hold -60.5 to +9.9 ps; 7,220   118 buffers
+                             hold and port buffers listed
+global route        03:46    first route -7.7 ps, hold +2.2 ps; ``repair_design``   +40.6 / +6.8 ps,
+                             1,016 buffers in 474 nets; 182 hold buffers; end       710 hold buffers,
+                             +9.3 / +6.4 ps (``clk`` group +40.1 ps), 15,191 um2,   15,230 um2
+                             56%
+detailed route      05:24    markers after each pass 27681 5270 4299 159 20 5 5 0;  79 min
+                             92 minutes, peak 31.5 GB
+ECO, final, GDS     05:33    below                                                  \-
+sign-off            05:53    SIGNOFF PASS, 28 passed; 15 own checks pass            22:25
+=================== ======== ====================================================== ====================
+
+Global route's worst setup path is ``scan_in[0]`` to
+``u_tap.u_done_sync.sync_q[0][0]``, whose buffers its setup repair now leaves
+alone; the ``clk`` group ends at +40.1 ps as before. Its hold repair placed
+182 buffers against 710, since the hold buffers of the port paths were no
+longer sped by the setup repair before it.
+
+The routed extraction read +0.73 ps of setup and +4.32 ps of hold at SS, and
+the routed ``clk`` tree reached its sinks at 388.9 to 427.2 ps at SS, 38.3 ps
+of skew. That is 16.1 ps before the tree stage's latest leaf, where release-10
+and release-11 came out 5.6 and 6.6 ps after it. By unit, against
+release-10's routed tree, the ingress's beat lanes moved most: lanes 4 to 7
+by 13.5 to 17.8 ps earlier on average, lanes 0 to 2 by 9.2 to 13.2, and the
+other units by less than 5 ps. The lanes stand beside the PCIe data ports,
+where release-10's global route had placed most of its 710 hold buffers. The
+cause of the earlier lanes has not been traced wire by wire.
+
+So the ECO stage's clock step had nothing to do, and the stage made 4 swaps:
+3 for setup in func (+0.73 to +7.65 ps on the flow's timer) and 1 for shift
+hold, against the aim of at most 40::
+
+  clk tree round 0: 12614 sinks, 388.9 to 427.2 ps, skew 38.3 ps
+  ECO: 0 swaps on the clock tree, 3 for func hold and setup, 1 for shift hold
+
+The sign-off tool's run in ``make signoff`` ended at 05:53::
+
+  SIGNOFF PASS punakha_iwb: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+  16 passed, 0 failed
+
+================================= ======================================== ========================================
+Figure                            release-12                               release-10
+================================= ======================================== ========================================
+Setup func / bist SS, TT, FF      +7.7, +164.4, +234.3 ps                  +10.8, +176.6, +246.1 ps
+Hold func SS, TT, FF              +8.6, +11.0, +4.3 ps (bist the same)     +10.8, +8.6, +3.1 ps
+Shift setup / hold SS             +4,086.8 / +8.4 ps (hold TT +3.2, FF     +4,075.7 / +10.5 ps (TT +5.3, FF +3.1)
+                                  +4.3)
+Clock-pin slew                    41.4 ps (limit 60)                       41.5 ps
+Slew                              0.271 ns at SS (limit 0.32)              0.259 ns
+Static IR drop                    1.33% VDD, 1.31% VSS                     1.35%, 1.31%
+Power at TT, workload             90.0 mW: register files 58.9, clock      90.2 mW: 58.9, 9.4, 7.7, 14.2, 1.9
+                                  network 9.4, sequential 7.7,
+                                  combinational 13.9, leakage 1.9
+Cells, standard-cell area         77,996; 11,293.9 um2                     78,550; 11,332.4 um2
+Routing, DRC, LVS                 clean: 0 router markers; drc and lvs     clean
+                                  pass
+``clk`` skew, insertion (own)     38.3 ps SS, 26.2 ps FF; 427.2 ps SS,     49.8, 44.0 ps; 449.1, 277.6 ps
+                                  257.7 ps FF
+``hclk``, ``tck`` (own)           skew 3.5 / 1.9 ps, insertion 414.5 /     3.1 / 1.8 ps; 414.0 / 430.1 ps
+                                  429.7 ps at SS
+SLVT, hold buffers (own)          7.1% of 77,996 cells; 4.85% (7,517,      7.1%; 5.17% (8,044, 586.4 um2)
+                                  548.0 um2)
+Scan (own)                        16 chains of 794 and 795, 2 lockups,     the same
+                                  longest hop 26.24 um; all 16 shift
+``clk`` at the port registers     376.3, 279.3, 225.3 ps at SS, TT, FF;    380.7, 283.0, 228.8 ps; 33.6 ps
+                                  port skew 17.8 ps at SS
+Post-route swaps                  4                                        269
+================================= ======================================== ========================================
+
+.. image:: images/release-12-placed.png
+   :width: 100%
+
+release-12's ``grt.odb``, cells coloured by unit as in first-placement.rst,
+drawn by ``scripts/placement_dump.tcl`` and ``scripts/layout_picture.py``.
+
+.. image:: images/release-12-routed.png
+   :width: 100%
+
+release-12's ``final.gds``, drawn by ``scripts/gds_picture.py``: M2 blue, M3
+red, M4 green, M5 orange, M6 purple, M7 teal.
+
+release-12: after sign-off
+--------------------------
+
+On the same build, after the run, from the clone of 65a6ab6, side by side:
+
+- ``signoff run signoff/punakha_iwb.toml --release -j 6 --out
+  build/signoff-release``, 05:54 to 06:25, comparing the figures with the
+  runs/signoff.csv that the first run had just written::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS punakha_iwb: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+  Its mutant check counts the design's own bench alone and lists the same
+  survivors as release-10's: 1, 21 and 108.
+- ``make -k gate-tests THREADS=2``: BIST in 1,838 cycles on the final
+  netlist, and in traffic and behind a ``CFG`` write; the stuck bit of data
+  macro 5 flagged (status 02000003) after 1,838 cycles; 16 of 16 chains
+  traced as stitched and shifting; XPROP PASS; and the restart bench on the
+  final netlist from one random start (``make gate-restart``), 6 of 6:
+  ``held_reset``, ``reset_access`` and four ``bist_twice`` runs (no stuck
+  bit, a stuck bit in every run of data macro 5 or way 2, a stuck bit in the
+  second run alone), each 1,838 cycles to done. 05:53 to 06:31.
+- ``make power-idle THREADS=1``: 4.18 mW at TT over the idle window of
+  test=tap, 5.0% of release-8's 83.77 mW. Register files 1.81 mW (their
+  leakage), clock network 2.00 mW, sequential 0.28 mW, combinational
+  0.10 mW, as in release-10.
+- ``make power-workload THREADS=1``: 90.30 mW from a random start, against
+  sign-off's 89.96 mW.
+- ``make views check-views THREADS=3``: VIEWS PASS, 25 checks. The bist SDC
+  now reads setup +7.655 and hold +8.372 ps at SS, within 1 ps of sign-off's
+  +7.655 and +8.566 ps, and the
+  late and early models' 2,782 arcs lie within 0.46, 0.45 and 0.50 ps of the
+  flat block at SS, TT and FF. ``make check-views-bad`` then printed
+  ``CAUGHT: 5 of 5 planted faults, each by its own check``.
+
+
 Before and after, by group of gates
 -----------------------------------
 
@@ -520,24 +664,17 @@ them, 183.
 What is open
 ------------
 
-- Release 1.4 is not declared: release-10 missed the aim of at most 40
-  post-route swaps (269), and release-11, with the ECO's skew aim at 55 ps,
-  made 144 and failed the project's clock-tree check on insertion (450.1 ps at SS against the 450 ps limit), though the sign-off tool passed it. Two attempts have been made.
-- ``clk`` insertion at SS is 449.1 ps in release-10, 0.9 ps inside the
-  450 ps limit. The latest pins are the ingress's beat flops of lane 7, and
-  the banks that placement spreads well past 50 um (128 of the 164 bank
-  gates span more than 50 um, and the BIST controller's gate 230 um) take
-  150 to 190 ps below their gates, which the byte-lane slicing was meant to
-  prevent (``runs/clock-gates.rst``).
-- Hold buffers take 5.17% of the standard-cell area (8,044), against 2.40%
+- The routed ``clk`` tree of release-12 came out 16.1 ps earlier at its latest
+  sink than the tree stage's estimate, where release-10 and release-11 came
+  out about 6 ps later; the ingress lanes beside the PCIe ports moved most.
+  The cause has not been traced wire by wire, so another run's routed spread
+  may differ. The ECO's two-way clock step had nothing to do in release-12,
+  and has run only on copies of release-10's and release-11's routed
+  databases, 2 swaps on each.
+- Hold buffers take 4.85% of the standard-cell area (7,517), against 2.40%
   in release 1.3 and the 8% limit. The gated ingress lanes, which take the
-  PCIe data ports, dominate the hold repair at global route.
-- The clock tree stage did not repeat between release-10 and release-11,
-  whose inputs up to the ECO stage are the same, at the same thread count:
-  from the second round of the leaf balance on, release-11 placed 1,402
-  delay cells against 1,395, and its global route ended at +18.4 ps against
-  +40.6 ps. The cause has not been traced.
-- ``clk`` reaches the port registers 78.7 ps later at SS than in release 1.3
+  PCIe data ports, need most of them, at the tree stage's repair (7,219).
+- ``clk`` reaches the port registers 74.3 ps later at SS than in release 1.3
   (doc/integration.rst), which a chip balanced to release 1.3's views must
   take up.
 - Mutant 108 (a long counter) and mutant 21 (caught only by the idle-edge
@@ -546,8 +683,12 @@ What is open
   too (28 of 30), since only the extra bench ``punakha_iwb_mutant_tb``
   catches it.
 - The idle-edge check ran on the RTL only.
-- ``make views check-views THREADS=3`` on release-10's build, 00:10 to
-  00:29, gave VIEWS FAIL, 1 of 25 checks: ``sdc_bist`` reads setup
-  +10.8 ps and hold +12.4 ps at SS on the views, against sign-off's +10.8
-  and +10.8 ps, past the 1 ps allowed. The other 24 pass, func's SDC among
-  them. The cause has not been traced.
+- The views' bist SDC check cannot tell a bist SDC from a func one, since
+  sign-off's worst setup and hold are the same in both modes
+  (runs/views.rst).
+- The before-and-after table by group of gates is release-10's. Release-12's
+  groups differ from it by 0.3 mW at most (sign-off's workload: register
+  files 58.89, clock network 9.40, sequential 7.73, combinational 13.93,
+  leakage 1.94 mW; idle by ``make power-idle``: 1.81, 2.00, 0.28 and
+  0.10 mW), and its flops behind a gate are the same netlist's; the split
+  by unit was not redone.

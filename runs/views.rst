@@ -324,7 +324,12 @@ change; the Liberty and arc views, which are written in func, were not
 rebuilt.
 
 The sdc checks had no planted case, and ``check-views-bad`` now plants a
-func SDC with 6 ps of hold uncertainty, which ``sdc_func`` failed on
-release-10's views (hold +12.789 ps against +10.789). The bist check still
+func SDC with 6 ps of hold uncertainty. Its script on release-10's views
+(``tests/cases/views_bad.sh``, 2 threads, about 10 minutes) printed
+``CAUGHT: 5 of 5 planted faults, each by its own check``, the new one as::
+
+  FAIL sdc_func: setup 0.010804 ns, hold 0.012789 ns at SS against the sign-off run's 0.010804 and 0.010789
+
+The bist check still
 cannot tell a bist SDC from a func one, since sign-off's worst setup and hold
 are the same in both modes.
