@@ -494,6 +494,8 @@ f47c9d9   default 14, idle machine; release 1.3 with its   14 of 14 652
 63a81c1   5, empty HOME, beside a detailed route on 10     18 of 18 1,053
           threads; the clock-gated sources
 23a164c   default 14, empty HOME, idle machine             18 of 18 1,071
+54b5755   default 14, empty HOME, idle machine; release    18 of 18 1,100
+          1.4 declared
 ========= ================================================ ======== ========
 
 Run times

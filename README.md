@@ -78,7 +78,7 @@ Run release-12 took 2 hours 32 minutes from an empty build/ to GDS on 12 threads
 
 CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail), and last the planted cases of the via fit (`tests/cases/fit_via_rc_bad.sh`), the restart bench and its planted faults, and the idle-edge check with its planted case.
 
-A dry run of `.ci/run` on a clean clone of 23a164c (empty HOME, default threads, on an idle machine) passed 18 of 18 steps in 1,071 s; one on 63a81c1 (5 threads, beside a detailed route on 10) took 1,053 s. The last dry run on an idle machine at the default 14 threads, on f47c9d9 before the clock gates, took 652 s. Earlier dry runs are listed in runs/history.rst.
+A dry run of `.ci/run` on a clean clone of 54b5755 (empty HOME, default threads, on an idle machine) passed 18 of 18 steps in 1,100 s; one on 23a164c took 1,071 s. The last dry run on an idle machine at the default 14 threads, on f47c9d9 before the clock gates, took 652 s. Earlier dry runs are listed in runs/history.rst.
 
 ## Tools
 
