@@ -615,7 +615,7 @@ power figures are at TT in mW: the workload is sign-off's own table
 (``signoff/punakha_iwb/power/instances.tsv``), and the idle window is the
 project's method (``make power-idle``), both split by
 ``scripts/power_table.py`` with the cell groups of the idle run. Before is
-release-8 (``runs/power-before.rst``), after is release-10. The flops are
+release-8 (``runs/power-before.rst``), after is release-12. The flops are
 counted by ``scripts/gated_flops.py`` on each run's ``final.v``, which follows
 every flop's clock pin up through the tree's buffers and fails on a clock
 that does not trace to a port (it did on a copy of the netlist with the gate
@@ -625,7 +625,7 @@ cells renamed).
 Group of gates                    Gates  Behind a gate,     Workload, before Idle, before
                                          before and after   and after        and after
 ================================= ====== ================== ================ ================
-Register files' ``rclk`` and      28     0 and 28 of 28     66.52, 58.90     65.85, 1.81
+Register files' ``rclk`` and      28     0 and 28 of 28     66.52, 58.89     65.85, 1.81
 ``wclk`` (``ICGx8DC``)                   clock pins
 ``u_store``: entry groups, valid, 37     0 and 3,328 of     3.61, 1.23       3.61, 0.06
 grant, free, allocation, close           3,376 flops
@@ -633,15 +633,15 @@ grant, free, allocation, close           3,376 flops
 lane, way valid, last write              3,546
 ``u_axi``: output queue slots by  52     2,540 and 3,436    2.46, 1.64       1.03, 0.07
 lane, entry groups                       of 3,496
-``u_ingress``: beat and residue   17     1,213 and 1,213    2.19, 2.23       0.01, 0.01
+``u_ingress``: beat and residue   17     1,213 and 1,213    2.19, 2.22       0.01, 0.01
 lanes                                    of 1,220
 ``u_sched``: grant, epoch         2      0 and 352 of 356   0.40, 0.40       0.38, 0.01
 ``u_mbist``: the controller       1      0 and 336 of 345   0.37, 0.01       0.37, 0.01
 ``u_regs``: event counters, read  7      0 and 224 of 244   0.31, 0.17       0.30, 0.06
 data
-Clock network, all cells          192    \-                 10.32, 9.39      8.34, 2.00
-Combinational, all units          \-     \-                 14.54, 14.20     0.08, 0.10
-Total                             192    3,753 and 12,403   104.82, 90.23    83.77, 4.18
+Clock network, all cells          192    \-                 10.32, 9.40      8.34, 2.00
+Combinational, all units          \-     \-                 14.54, 13.93     0.08, 0.10
+Total                             192    3,753 and 12,403   104.82, 89.96    83.77, 4.18
                                          of 12,741
 ================================= ====== ================== ================ ================
 
@@ -654,7 +654,7 @@ before). The saving is in the four ways, whose ``wclk`` opens about one cycle
 in four: 2.826 mW each, against 4.580. The ingress
 lanes were gated in release 1.3 already, and the release only cuts them into
 17 gates by byte lane, so their figures barely move. The clock network fell
-less than its gated leaves would suggest, since 1,430 delay cells of the
+less than its gated leaves would suggest, since 1,437 delay cells of the
 leaf balance, the 192 gates' own clock pins and the trunk above them are
 clocked in every cycle.
 
@@ -686,9 +686,3 @@ What is open
 - The views' bist SDC check cannot tell a bist SDC from a func one, since
   sign-off's worst setup and hold are the same in both modes
   (runs/views.rst).
-- The before-and-after table by group of gates is release-10's. Release-12's
-  groups differ from it by 0.3 mW at most (sign-off's workload: register
-  files 58.89, clock network 9.40, sequential 7.73, combinational 13.93,
-  leakage 1.94 mW; idle by ``make power-idle``: 1.81, 2.00, 0.28 and
-  0.10 mW), and its flops behind a gate are the same netlist's; the split
-  by unit was not redone.
