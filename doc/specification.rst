@@ -523,7 +523,9 @@ nothing.
 Each wrapper compares its read data with the expected word and registers a fail
 bit, which the BIST collects into the fail map. After the run the store is
 empty and all control state is in flops, so no reset is needed and the block
-resumes taking beats.
+resumes taking beats. A TAP request made during the run holds the drain through
+the cycle in which the run ends, and its own run's drain follows at once, so no
+beat is taken between the two runs.
 
 The last compare of a run reaches the fail map on the edge that sets done, so
 the TAP must not take the two together. It passes done through its own

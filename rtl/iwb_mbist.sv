@@ -172,7 +172,9 @@ module iwb_mbist (
   end
 
   // A TAP request seen before the macros are taken joins this run, a later
-  // one gets the next run. A request withdrawn by trst_n is forgotten.
+  // one gets the next run. A request withdrawn by trst_n is forgotten. A
+  // request still new holds drain, so the ingress stays stopped through the
+  // cycle between a run and the next one that the request starts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tap_taken_q <= 1'b0;
@@ -352,7 +354,7 @@ module iwb_mbist (
   end
 
   // outputs
-  assign drain             = drain_q;
+  assign drain             = drain_q || tap_new;
   assign bist_active       = active_q;
   assign bist_raddr        = raddr_q;
   assign bist_ren          = ren_q;

@@ -2492,6 +2492,138 @@ module punakha_iwb_tb;
     wait_idle(500, "BIST behind a CFG write");
     for (int i = 0; i < 40; i++) stimulus.random_write();
     wait_idle(2000, "bist");
+
+    // a TAP request made during an AHB-started run, at three points of it
+    tap_checks = 1;
+    tap_reset_by_tms();
+    foreach (TAP_BEHIND_AHB_DELAYS[i]) bist_tap_behind_ahb(TAP_BEHIND_AHB_DELAYS[i]);
+    // a core reset at five points of a run, each followed by traffic and a run
+    foreach (RESET_IN_RUN_CYCLES[i]) bist_core_reset(RESET_IN_RUN_CYCLES[i]);
+  endtask
+
+  // A TAP request made during a run that AHB started gets a run of its own
+  // after it, and the ingress stays stopped from the request until that run
+  // has ended. One-line writes are offered in every cycle from the request
+  // on, so any cycle with pcie_wr_ready high takes a beat: the first beat
+  // taken must come at least a whole run after the request. BIST_STATUS must
+  // read done clear once BIST_CYCLES has started again for the TAP run.
+  localparam int unsigned TAP_BEHIND_AHB_DELAYS[3] = '{0, 600, 1200};
+
+  bit feeding_lines;
+  bit cycles_watch_done;
+
+  task automatic bist_tap_behind_ahb(input int unsigned delay);
+    logic [3:0]      captured;
+    logic [63:0]     bits_out;
+    logic [31:0]     cycles;
+    logic [31:0]     last_cycles;
+    logic [31:0]     status;
+    longint unsigned start;
+    longint unsigned request_cycle;
+    int unsigned     polls;
+    bit              restarted;
+
+    fabric_fast();
+    stimulus.default_profile();
+    wait_idle(2000, "before a TAP request behind an AHB run");
+    @(posedge hclk);
+    start = core_cycle;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    wait_clk(delay);
+    tap_scan_ir(IR_BIST_CTRL, captured);
+    tap_scan_dr(1, 64'h1, bits_out);
+    request_cycle = core_cycle;
+    $display("INFO TAP BIST request %0d cycles after an AHB start", request_cycle - start);
+    stop_check_from = request_cycle;
+    stopped_beats.delete();
+    stop_check = 1;
+    feeding_lines = 1;
+    restarted = 0;
+    cycles_watch_done = 0;
+    fork
+      while (feeding_lines) begin
+        wait_room(2);
+        if (feeding_lines) stimulus.queue_line(stimulus.random_line(), 0, 16'hB200, 0);
+      end
+      begin
+        last_cycles = 0;
+        do begin
+          @(posedge hclk);
+          ahb_read(REG_BIST_CYCLES, cycles);
+          if (cycles < last_cycles) begin
+            restarted = 1;
+            ahb_read(REG_BIST_STATUS, status);
+            if (status[0] !== 1'b0)
+              bench_error($sformatf("BIST_STATUS %h once the TAP run has started (BIST_CYCLES %0d)", status, cycles));
+          end
+          last_cycles = cycles;
+        end while (!restarted && core_cycle - start < 8000);
+        cycles_watch_done = 1;
+      end
+    join_none
+    polls = 0;
+    do begin
+      tap_idle(4);
+      tap_scan_dr(1, 64'h0, bits_out);
+      polls++;
+    end while (bits_out[0] && polls < 400);
+    if (bits_out[0]) bench_error("TAP BIST request behind an AHB run never ended");
+    feeding_lines = 0;
+    stop_check = 0;
+    wait (cycles_watch_done);
+    if (!restarted) bench_error("BIST_CYCLES never started again for the TAP run");
+    if (stopped_beats.size() == 0)
+      bench_error("no beat taken after the TAP run behind an AHB run");
+    else if (stopped_beats[0] < request_cycle + BIST_RUN_CYCLES)
+      bench_error($sformatf("beat taken at cycle %0d, %0d cycles after a TAP BIST request made during an AHB run (its own run takes %0d)",
+                            stopped_beats[0], stopped_beats[0] - request_cycle, BIST_RUN_CYCLES));
+    else
+      $display("INFO first beat after the TAP request at cycle %0d, %0d cycles after it", stopped_beats[0],
+               stopped_beats[0] - request_cycle);
+    tap_scan_ir(IR_BIST_STATUS, captured);
+    tap_scan_dr(16, 64'h0, bits_out);
+    if (bits_out[15:0] !== 16'h0001)
+      bench_error($sformatf("TAP BIST_STATUS %h after a TAP run behind an AHB run, expected 0001", bits_out[15:0]));
+    @(posedge hclk);
+    bist_check_cycles("after a TAP run behind an AHB run");
+    wait_idle(3000, "TAP run behind an AHB run");
+  endtask
+
+  // rst_n low for 25 cycles at a point of a BIST run. The run stops and its
+  // status clears; lines written afterwards must leave intact, and a new run
+  // must pass. The register-file models' BIST monitors must drop the stopped
+  // run and follow the new one.
+  localparam int unsigned RESET_IN_RUN_CYCLES[5] = '{100, 360, 900, 1500, 1790};
+
+  task automatic bist_core_reset(input int unsigned point);
+    logic [31:0]     status;
+    longint unsigned start;
+    longint unsigned seen;
+
+    fabric_fast();
+    stimulus.default_profile();
+    wait_idle(2000, "before a core reset in a BIST run");
+    @(posedge hclk);
+    start = core_cycle;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    while (core_cycle - start < longint'(point)) @(posedge clk);
+    $display("INFO core reset %0d cycles into a BIST run", core_cycle - start);
+    core_reset_pulse(25, clk_period * 0.3, clk_period * 0.6);
+    wait_clk(10);
+    @(posedge hclk);
+    ahb_expect(REG_BIST_CTRL, 32'h0, "BIST_CTRL after a core reset in a run");
+    ahb_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset in a run");
+    ahb_expect(REG_BIST_CYCLES, 32'h0, "BIST_CYCLES after a core reset in a run");
+    stimulus.max_beats = 3;
+    stimulus.unaligned_pct = 30;
+    for (int i = 0; i < 30; i++) stimulus.random_write();
+    wait_idle(3000, "traffic after a core reset in a BIST run");
+    @(posedge hclk);
+    start = core_cycle;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    bist_wait_ahb(start, status, seen);
+    if (status !== 32'h0000_0001)
+      bench_error($sformatf("BIST_STATUS %h of the run after a core reset %0d cycles into a run", status, point));
   endtask
 
   // TAP status around done. The ingress takes beats again one cycle after the
@@ -3059,7 +3191,7 @@ module punakha_iwb_tb;
       "resets":     watchdog_cycles = 30000;
       "registers":  watchdog_cycles = 40000;
       "tap":        watchdog_cycles = 40000;
-      "bist":       watchdog_cycles = 60000;
+      "bist":       watchdog_cycles = 100000;
       "bist_fault": watchdog_cycles = 90000;
       "store_full": watchdog_cycles = 30000;
       "same_set":   watchdog_cycles = 80000;

@@ -107,4 +107,10 @@ plant open68 \
 run open68 store_full 'full store: [0-9]+ writes to lines held in open entries still wait'
 run open68 same_set 'linked way clear: not drained'
 
+# A TAP request that waits behind a run does not hold drain in the cycle
+# between the two runs.
+plant tapgap \
+  "rtl/iwb_mbist.sv=assign drain             = drain_q || tap_new;=>assign drain             = drain_q;"
+run tapgap bist 'beat taken at cycle [0-9]+, [0-9]+ cycles after a TAP BIST request' 'INFO TAP BIST request'
+
 exit $status
