@@ -121,7 +121,7 @@ reason = "core acknowledge level back to hclk through iwb_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.req_address_q*", "u_regs.req_write_q$*", "u_regs.req_wdata_q*"]
-reason = "request fields held from the raise of the request until its acknowledge falls"
+reason = "request fields held from the raise of the request until its acknowledge falls; after an ahb_hresetn this holds while clk runs at least as fast as hclk, the integration limit"
 
 [[crossing]]
 scheme = "qualified"
