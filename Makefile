@@ -34,7 +34,7 @@ SHELL := /bin/bash
         check-hold-buffers check-hold-buffers-bad check-clock-tree check-clock-tree-bad check-floorplan-final \
         vt-share-final signoff-tool signoff check-scan check-scan-final check-scan-bad \
          scan-shift scan-shift-bad scan-trace-bad gate-bist gate-bist-fault gate-scan-shift gate-xprop gate-tests \
-         model bench signoff-ci signoff-tests signoff-goals tap-status-bad bench-planted ci clean FORCE \
+         model bench signoff-ci signoff-tests signoff-goals tap-status-bad bench-planted ahb-waits ci clean FORCE \
          restart-bench restart-planted gate-check gate-check-bad gate-restart \
          power-idle power-workload power-window-bad
 
@@ -412,6 +412,10 @@ power-workload:
 power-window-bad:
 	POWER_BUILD=$(POWER_WORK)/build THREADS=$(THREADS) bash tests/cases/power_window_bad.sh \
 	  $(BUILD)/final.v $(BUILD)/final.odb $(POWER_SPEF) $(POWER_WORK)/bad
+
+# AHB wait states by register, from the bench's runs that make AHB transfers
+ahb-waits:
+	THREADS=$(THREADS) bash scripts/ahb_waits.sh build/ahb-waits
 
 # the restart bench on the RTL from four starts, and its planted faults
 restart-bench:

@@ -55,7 +55,8 @@ Pin           Functional mode (func)     BIST mode (bist)          Scan shift an
 ============= ========================== ========================= ======================
 
 In func and bist the three clocks are asynchronous to each other and may have
-any phase, at no more than the frequencies above. The PCIe controller and the
+any phase, at no more than the frequencies above. While ``ahb_hresetn`` is in
+use, ``clk`` must run at least as fast as ``hclk``. The PCIe controller and the
 fabric port run on ``clk`` itself, since their ports are timed against it with
 no crossing inside the block. The bist mode is the same block with its BIST
 running on ``clk``, and it needs ``hclk`` or ``tck`` only to start and read
@@ -123,16 +124,20 @@ A reset of one domain alone has these effects at the ports:
 Reset alone     At its own ports                             At the other ports
 =============== ============================================ ===============================================
 ``rst_n``       ``pcie_wr_ready`` low from one cycle before  An AHB transfer waits with ``ahb_hreadyout``
-                the core reset until after its release, and  low until the core is released, then completes
-                beats dropped until the next ``sop``.        with reset values. A TAP BIST request is served
-                ``axi_awvalid`` and ``axi_wvalid`` low       after the release. A TAP capture of
-                within two cycles of ``rst_n`` falling,      ``BIST_STATUS`` reads 0 until the next run is
-                ``axi_bready`` low. Lines held are lost.     done.
+                the core reset until after its release, and  low until the core is released, then is
+                beats dropped until the next ``sop``.        performed as if made at the release, so a
+                ``axi_awvalid`` and ``axi_wvalid`` low       ``CFG`` write takes effect and a counter may
+                within two cycles of ``rst_n`` falling,      already count traffic taken since. A TAP BIST
+                ``axi_bready`` low. Lines held are lost.     request is served after the release. A TAP
+                                                             capture of ``BIST_STATUS`` reads 0 until the
+                                                             next run is done.
 ``ahb_hresetn`` ``ahb_hreadyout`` high, ``ahb_hrdata`` 0. A  None. The registers are in the core domain and
                 transfer cut off may or may not have taken   keep their values.
                 effect.
 ``trst_n``      Test-Logic-Reset, instruction ``IDCODE``,    None. A BIST run in progress completes, and its
-                ``tap_tdo`` 0, BIST request withdrawn.       result can be read from AHB.
+                ``tap_tdo`` 0, BIST request withdrawn. A     result can be read from AHB.
+                request withdrawn before its run starts may
+                or may not be run.
 =============== ============================================ ===============================================
 
 In ``test_mode`` the synchronizer is bypassed, and ``rst_n`` drives the core
@@ -202,10 +207,11 @@ the fabric's router must drive them from a register or within the 590 ps
 budget.
 
 Every AHB transfer to the block waits for a handshake with the core clock, so
-``ahb_hreadyout`` stays low for about 8 ``hclk`` cycles per access. A write to
-``CFG`` waits longer, until the block has no write outstanding on the fabric,
-and a transfer made while ``rst_n`` holds the core in reset waits until the
-core is released. The AHB interconnect must allow wait states of that length.
+``ahb_hreadyout`` stays low for 4 to 8 ``hclk`` cycles per access at the rated
+clocks (run ahb-waits-1, ``make ahb-waits``). A write to ``CFG`` waits longer,
+until the block has no write outstanding on the fabric, and a transfer made
+while ``rst_n`` holds the core in reset waits until the core is released. The
+AHB interconnect must allow wait states of these lengths.
 
 Write ordering in the fabric
 ----------------------------

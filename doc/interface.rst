@@ -55,6 +55,8 @@ to byte address ``addr + j``, and is written only where its enable is set. Beats
 between ``sop`` and ``eop`` may have any enables, so the first and last dword
 enables of a PCIe write and a short last beat are all expressed by
 ``pcie_wr_be``. A write must not cross a 4 KB boundary, as PCIe requires.
+Positions of the last beat past the end of the payload carry no enables and may
+lie past the boundary.
 
 A write is cut into lines at 64-byte boundaries. Each line is a write of its
 own from then on, with the write's requester ID and ordering attribute. A line
@@ -128,9 +130,9 @@ Port                   Dir   Description
 
 Every register lives in the core clock domain. A transfer to any address is
 passed to the core by a four-phase request and acknowledge, and
-``ahb_hreadyout`` stays low until the acknowledge returns, which takes about 8
-``hclk`` cycles. While ``rst_n`` holds the core in reset the acknowledge cannot
-come, and the transfer waits until the core is released.
+``ahb_hreadyout`` stays low until the acknowledge returns (the integration notes
+give the wait states). While ``rst_n`` holds the core in reset the acknowledge
+cannot come, and the transfer waits until the core is released.
 
 TAP (west edge, ``tck``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,8 +235,9 @@ Registers
 ---------
 
 Addresses are byte offsets on ``ahb_haddr``. Unlisted addresses read 0 and
-ignore writes. Reset values apply after ``rst_n``, since every register is in
-the core domain. ``ahb_hresetn`` alone resets no register.
+ignore writes, and so do bits without a field. Reset values apply after
+``rst_n``, since every register is in the core domain. ``ahb_hresetn`` alone
+resets no register.
 
 ====== =============== ==== ========== =======================================================
 Offset Name            Type Reset      Fields
@@ -244,7 +247,7 @@ Offset Name            Type Reset      Fields
                                        [11] ``STRICT``.
 0x008  ``STATUS``      RO   0          [7:0] entries in use (0 to 128), [8] ``CFG`` write
                                        pending, [9] BIST requested, draining or running,
-                                       [10] ingress stopped.
+                                       [10] ingress stopped for BIST.
 0x00C  ``BIST_CTRL``   RW   0          [0] write 1 to start a run. Reads 1 while a run
                                        is requested, draining or running.
 0x010  ``BIST_STATUS`` RO   0          [0] done, [1] fail, [29:16] fail map: bits 16 to 19
@@ -252,19 +255,22 @@ Offset Name            Type Reset      Fields
                                        29 line address.
 0x014  ``BIST_CYCLES`` RO   0          Core cycles of the last run, from taking the macros
                                        to done.
-0x020  ``CNT_WRITES``  RO   0          PCIe writes accepted (``eop`` beats).
-0x024  ``CNT_LINES``   RO   0          Lines looked up, merged or allocated.
+0x020  ``CNT_WRITES``  RO   0          PCIe writes accepted (``eop`` beats), without those
+                                       discarded after a core reset.
+0x024  ``CNT_LINES``   RO   0          Lines merged or allocated, each once.
 0x028  ``CNT_MERGES``  RO   0          Lines merged into an open entry.
 0x02C  ``CNT_ISSUED``  RO   0          AXI write addresses accepted.
 0x030  ``ERR_COUNT``   RO   0          Responses with SLVERR or DECERR.
 0x034  ``CNT_REPLAYS`` RO   0          Lookups replayed because the line had to wait.
 0x038  ``CNT_CLEAR``   WO   n/a        Writing any value clears the counters at 0x020 to
-                                       0x034 and ``ERR_INFO``.
+                                       0x034 and ``ERR_INFO``. Reads 0.
 0x03C  ``ERR_INFO``    RO   0          [1:0] response code of the first error since the last
                                        clear, [2] an error has been seen.
 ====== =============== ==== ========== =======================================================
 
-Counters are 32 bits and wrap. ``BIST_STATUS`` is cleared when a run starts.
+Counters are 32 bits and wrap. ``BIST_STATUS`` is cleared when a run starts;
+its fail bit and fail map gather during the run and are final once done is
+set. AHB reads show them as they gather; the TAP's copy reads 0 until done.
 A ``CFG`` write is acknowledged only when the new setting is in force, so a
 read of ``CFG`` always returns the setting in use.
 
@@ -357,4 +363,5 @@ Each reset affects its own domain only.
   transfer after the release is taken normally.
 * ``trst_n`` resets the TAP controller, the instruction register and the BIST
   request asynchronously, with ``tck`` running or stopped. A run in progress
-  completes, and its result stays readable from AHB.
+  completes, and its result stays readable from AHB. A request withdrawn before
+  its run starts may or may not be run.

@@ -99,8 +99,11 @@ BIST fail map                 clk, tck         Held from done until the next run
                                                of synchronized done.
 ``rst_n``                     pin, clk         ``iwb_reset_sync``, three stages.
 ``ahb_hresetn``               pin, hclk        Synchronous to ``hclk``, timed as an input.
-``trst_n``                    pin, tck         Asynchronous reset, timed for recovery and
-                                               removal against ``tck``.
+``trst_n``                    pin, tck         Asynchronous reset, not timed against
+                                               ``tck`` in func and bist; the controller
+                                               holds Test-Logic-Reset at the release
+                                               while ``tap_tms`` is high or ``tck`` is
+                                               stopped.
 ============================= ================ ===========================================
 
 Pipeline
@@ -433,7 +436,7 @@ Configuration hold
 
 Every register is in the core domain. An AHB transfer reaches it through the
 four-phase handshake, and ``ahb_hreadyout`` stays low until the acknowledge
-returns, about 8 ``hclk`` cycles.
+returns.
 
 A write to ``CFG`` changes the AXI ID, cache and protection fields, which must
 not change under a waiting address or while responses are outstanding. The
@@ -471,9 +474,18 @@ that is still held is served after the release.
 
 ``ahb_hresetn`` is used directly as the synchronous reset of the ``hclk`` logic
 and is timed as an AHB input, so an access in the first cycle after release is
-taken. ``ahb_hreadyout`` is high during reset. If the reset cuts off a handshake,
-the ``hclk`` side waits for the acknowledge to fall before it raises a new
-request.
+taken. ``ahb_hreadyout`` is high during reset. The first request after the
+release waits four ``hclk`` cycles (``RESTART_CYCLES``) and then for the
+synchronized acknowledge to be low. If the reset cuts off a handshake, that
+wait must outlast the core's sight of the old request, which ends two or three
+``clk`` cycles after the request falls, and the return of an acknowledge that
+the core raised for it, two or three ``hclk`` cycles. Counting late resolution
+in both synchronizers, four cycles cover a ``clk`` period up to about 1.4 times
+``hclk``'s and fail from about 1.5 times: the core then takes the new request
+for the old one and answers it with the old one's result, or applies a held
+``CFG`` write with the new request's data. The integration notes therefore
+require ``clk`` to run at least as fast as ``hclk`` while ``ahb_hresetn`` is in
+use. The rated periods, 1.176 and 2.5 ns, give 0.47.
 
 ``trst_n`` resets the TAP controller, the instruction register and the TAP's
 BIST request flop asynchronously, so it works with ``tck`` stopped. These are

@@ -60,6 +60,7 @@ Releases 1.3 and 1.4 are new spins of the base layers at the same clock, outline
 | `make ci` | The tests that CI runs on every landing |
 | `make signoff-ci` | `signoff run --only lock,design,bench,coverage,mutants` and, on the placed database, `--only lock,design,bench,placement,goals`, so that the die area goal has its figure |
 | `make model` | The protocol models, outside CI |
+| `make ahb-waits` | AHB wait states by register at the rated clocks, counted at the port in the bench's runs that make AHB transfers (`tb/ahb_wait_probe.sv`) |
 | `make bench-planted` | The bench's checks that answer surviving mutants, each against its planted fault, outside CI |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement and scan stitching into build/pd |
 | `make gds` | Every stage on to the clock tree, global and detailed routing, fill, extraction and GDS |
