@@ -177,12 +177,39 @@ proc clock_tree_swaps {aim insertion rounds} {
   }
 }
 
+# Sign-off limits the slew at every clock pin to 60 ps at TT. This session
+# times SS, where the slew reads about 8% higher (release-13: 65.6 ps at SS
+# for 60.7 ps at TT on the pins of one leaf), so each tree buffer that drives
+# a sink over the aim at SS goes one flavour faster.
+set eco_clock_slew_aim 60
+proc clock_slew_swaps {aim} {
+  sta::worst_slack_cmd max
+  set drivers {}
+  foreach iterm [clk_sinks] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $aim} continue
+    set driver [clock_driver $iterm]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+    dict set drivers [$driver getName] [list $driver $slew]
+  }
+  dict for {name item} $drivers {
+    lassign $item inst slew
+    set master [flavour_step [[$inst getMaster] getName] 1]
+    if {$master eq ""} continue
+    puts [format "clock slew: %s to %s, %.1f ps at a sink" $name $master $slew]
+    swap $inst $master
+  }
+}
+
 puts "before the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 clock_tree_swaps $eco_skew_aim $eco_insertion_aim 8
+clock_slew_swaps $eco_clock_slew_aim
 set skew_swaps $swapped
 
 hold_rounds func $eco_hold_margin $eco_rounds

@@ -3,8 +3,8 @@
 // inverted, so that any reliance on that case fails. +stuck_inst=TEXT,
 // +stuck_bit=N and +stuck_value=V hold bit N of every read at V in the
 // instances whose path contains TEXT. A BIST run is followed at the pins
-// and any edge off its sequence is an error; a core reset (rst_n of the
-// enclosing punakha_iwb low) drops the run being followed.
+// and any edge off its sequence is an error. A pause of rclk ends the run
+// being followed.
 //
 // In four-state simulation an unknown pin is never taken as low. An unknown
 // write enable or address writes X into every bit that the write could have
@@ -136,13 +136,14 @@ module fakeregfile_64x64 (
   // the top in the two down elements), and this macro takes only the steps
   // whose address it holds. The LFSR's bit order is not given, so its words
   // may step in either direction, but every word must follow from the one
-  // before and the first must be the seed. A core reset stops a run, so the
-  // monitor drops the run it follows at the first edge at which rst_n of the
-  // enclosing punakha_iwb is low or has been low since the edge before, and
-  // then looks for the first element of a new run. The core takes reset
-  // three edges after rst_n falls, so the steps that the run still makes
-  // before it stops are not followed. A run that leaves its sequence with
-  // rst_n high is an error as before.
+  // before and the first must be the seed. BIST-active holds the macro's
+  // clock gates open for the whole run, so rclk runs without a pause until
+  // the run ends. A core reset stops a run and clears BIST-active, and the
+  // gate then closes. So an rclk edge that comes more than one and a half
+  // periods after the edge before it (the period of the edges before that)
+  // ends the run being followed, and the monitor looks for the first
+  // element of a new run. A run that leaves its sequence with rclk running
+  // is an error.
   localparam integer MONITOR_WORDS = 64;
   localparam [63:0]  LFSR_SEED = 64'h0123_4567_89AB_CDEF;
 
@@ -152,9 +153,8 @@ module fakeregfile_64x64 (
   integer runs_followed;
   integer runs_dropped;
   reg [63:0] run_last_word;
-  reg        core_reset_seen;
-
-  always @(punakha_iwb.rst_n) if (punakha_iwb.rst_n !== 1'b1) core_reset_seen = 1'b1;
+  realtime   rclk_last_edge;
+  realtime   rclk_period;
 
   function automatic [63:0] lfsr_up(input [63:0] state);
     lfsr_up = {state[62:0], state[63] ^ state[62] ^ state[60] ^ state[59]};
@@ -200,7 +200,8 @@ module fakeregfile_64x64 (
     runs_followed = 0;
     runs_dropped = 0;
     run_last_word = 64'd0;
-    core_reset_seen = 1'b0;
+    rclk_last_edge = -1.0;
+    rclk_period = 0.0;
   end
 
   always @(posedge rclk) begin : bist_monitor
@@ -215,12 +216,16 @@ module fakeregfile_64x64 (
     reg [63:0] word;
     reg [63:0] expected;
 
-    if (core_reset_seen || punakha_iwb.rst_n !== 1'b1) begin
+    // rclk pause
+    if (rclk_last_edge >= 0.0 && rclk_period > 0.0 && $realtime - rclk_last_edge > 1.5 * rclk_period) begin
       if (run_element >= 0) runs_dropped = runs_dropped + 1;
-      core_reset_seen = punakha_iwb.rst_n !== 1'b1;
       run_element = -1;
       run_step = 0;
-    end else if (run_element < 0) begin
+    end
+    if (rclk_last_edge >= 0.0) rclk_period = $realtime - rclk_last_edge;
+    rclk_last_edge = $realtime;
+
+    if (run_element < 0) begin
       // searching: run_step counts the steps of element 0 seen so far
       if (first_element_step(run_step + 1)) begin
         run_step = run_step + 1;
