@@ -782,11 +782,13 @@ read registers                             ``last_alloc_q``, ``free_valid_q``, `
 Figures
 ~~~~~~~
 
-``make synth`` of these sources gives the figures below, against release-8's
-synthesized netlist of release 1.3.
+``make synth`` of the gated sources as first committed (0a704aa) gave the
+figures below, against release-8's synthesized netlist of release 1.3. The
+sources of release 1.5 differ from those by one OR in the BIST drain, and
+their synthesis in run release-13 gave 63,799 cells.
 
 ============================================ ======================== ========================
-Figure (``make synth``)                      Release 1.3 (release-8)  This RTL
+Figure (``make synth``)                      Release 1.3 (release-8)  Gated sources (0a704aa)
 ============================================ ======================== ========================
 Cells                                        73,528                   63,828
 Standard-cell area (um2)                     9,436                    8,624

@@ -130,6 +130,13 @@ cts-23           clock tree    +12.4    0        +7.5      \-       \-     15,01
 grt-21           global route  +9.3     0        +6.4      0        \-     15,191     \-     release-1.4.rst
 route-11         detail route  \-       \-       \-        \-       0      \-         \-     release-1.4.rst
 release-12       sign-off      +7.7     0        +3.2      \-       0      15,039     77,996 release-1.4.rst
+synth-15         synthesis     \-       \-       \-        \-       \-     8,633      63,799 release-1.5.rst
+place-21         placement     -19.7    -31.9    -0.4      \-       \-     13,775     \-     release-1.5.rst
+cts-24           clock tree    +8.6     0        +4.4      \-       \-     15,098     \-     release-1.5.rst
+grt-22           global route  +0.2     0        -5.3      0        \-     15,466     \-     release-1.5.rst
+route-12         detail route  \-       \-       \-        \-       0      \-         \-     release-1.5.rst
+release-13       sign-off      +6.8     0        +3.5      \-       0      15,314     80,327 release-1.5.rst
+release-14       sign-off      +6.1     0        +3.5      \-       0      15,314     80,327 release-1.5.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -240,6 +247,13 @@ group ends at +40.0 ps). cts-22 is the tree stage with its sinks in name
 order, twice on copies of release-10's placement at 3 threads, which wrote
 byte-identical databases. synth-14 to release-12 are the release run
 release-12, from a fresh clone of 65a6ab6, the release of release 1.4.
+
+synth-15 to release-13 are the release run release-13, from a fresh clone of
+8459a96 with the BIST mends. Its sign-off failed the macro models' check and
+the clock-pin slew on one leaf. release-14 is release-13's build carried to
+089d469, whose ECO stage swaps that leaf's buffer, with the ECO, final, GDS
+and sign-off stages run again. ahb-waits-1 is ``make ahb-waits`` on
+56343cc's sources, which counts no timing figure, so it has no row.
 
 history.rst follows the releases through these runs, with the figures of
 releases 1.1 and 1.2 against the targets, the known weaknesses and the CI dry

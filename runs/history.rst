@@ -1,8 +1,8 @@
 History of the releases
 =======================
 
-Release 1.0 failed sign-off on one pin, and releases 1.1 to 1.4 are signed
-off. Release 1.4 (commit 65a6ab6, run release-12) is the current release, and
+Release 1.0 failed sign-off on one pin, and releases 1.1 to 1.5 are signed
+off. Release 1.5 (commit 089d469, run release-14) is the current release, and
 the project's README gives its figures against the targets. This
 record keeps how the block got there. The table of runs is README.rst, and
 the records named below give each run's details.
@@ -348,6 +348,23 @@ keeps the shift hold buffers behind the ports out of global route's setup
 repair, and takes the tree stage's sinks in name order. Release-12 signed off
 with every own check and 4 post-route swaps, at 90.0 mW in the workload.
 
+Release 1.5
+-----------
+
+Release 1.5 mends two BIST defects found at the ports of release 1.4
+(runs/release-1.5.rst). A TAP request made during a run that AHB started let
+the ingress take one beat in the cycle between the two runs, because the edge
+that ended the first run cleared the drain one edge before the TAP request
+started the next. The drain now also follows a TAP request that no run has
+taken. The register-file models' BIST monitor, once it had recognized a run,
+took the functional reads after a core reset for the rest of the stopped run.
+It now ends the run at a pause of ``rclk``, which a core reset causes by
+clearing BIST-active. test=bist has a case for each, and each failed on the
+sources before its mend. The layout is a new run of the whole flow,
+release-13, whose sign-off failed the models' check and one leaf's clock
+slew; release-14 carried its build to the mends of both and signed off, with
+the standard-cell area 0.6% over its target.
+
 Mutants
 -------
 
@@ -457,7 +474,16 @@ Bench and gate-level checks:
   delay that keeps them from racing (runs/gate-level.rst).
 - The BIST monitor in the register-file models recognizes a run by its first
   element and cannot report to the bench, so a run that it does not
-  recognize passes unchecked (runs/mutants.rst).
+  recognize passes unchecked (runs/mutants.rst). It ends a followed run at a
+  pause of ``rclk``, so a run that stops early without a core reset is not
+  flagged by the monitor; the bench's status and ``BIST_CYCLES`` checks see
+  it.
+- ``make bench-planted`` fails: test=store_full passes with the planted links
+  of entries 124 and 121 (``link124``, ``link121``), whose case "strict
+  writes behind group 15" caught them when it was written. It fails the same
+  way on release 1.4's sources (0c3a2b0). ``link121`` is still caught by
+  test=bist, and every other planted case fails on its own check
+  (runs/release-1.5.rst).
 - The bench's ``queue_write`` keeps 64 bytes a beat inside the 4 KB page, so
   a short write at an offset in a page's last line lands on the line before
   (runs/mutants.rst).
@@ -496,10 +522,16 @@ f47c9d9   default 14, idle machine; release 1.3 with its   14 of 14 652
 23a164c   default 14, empty HOME, idle machine             18 of 18 1,071
 54b5755   default 14, empty HOME, idle machine; release    18 of 18 1,100
           1.4 declared
+2ce4753   3, empty HOME, beside release-13's placement,    18 of 18 2,032
+          tree and global route; the BIST mends
 ========= ================================================ ======== ========
 
 Run times
 ---------
+
+Run release-13 (release 1.5) took 3 hours 22 minutes from an empty build
+folder to GDS on 12 threads, 101 minutes of it in detailed routing, and its
+sign-off with the own checks 28 minutes more (runs/release-1.5.rst).
 
 Run release-12 (release 1.4) took 2 hours 32 minutes from an empty build
 folder to GDS on 12 threads, 92 minutes of it in detailed routing, and its

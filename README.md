@@ -2,44 +2,44 @@
 
 Punakha-IWB is the inbound posted-write buffer of a PCIe host interface. It takes host writes from the PCIe transaction layer, merges and orders them per 64-byte line in a 128-entry store, and writes them to the memory fabric as single-beat 512-bit AXI4 writes, one line a cycle each way at 850 MHz. It is one flat ASAP7 block with 14 register-file macros, scan, and a memory BIST reached from AHB-Lite and an IEEE 1149.1 TAP.
 
-![Routed block, M2 to M7](runs/images/release-12-routed-small.png)
+![Routed block, M2 to M7](runs/images/release-14-routed-small.png)
 
-The routed block of run release-12 (333.72 x 83.43 um), with M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7 teal. The power mesh on M8 and M9 is not drawn. The 14 register files stand in one row: data 0 to 3, the four lookup ways, mask, address, data 4 to 7. They have no layout in the kit, so their slots show only the wires over them.
+The routed block of run release-14 (333.72 x 83.43 um), with M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7 teal. The power mesh on M8 and M9 is not drawn. The 14 register files stand in one row: data 0 to 3, the four lookup ways, mask, address, data 4 to 7. They have no layout in the kit, so their slots show only the wires over them.
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, what the chip must provide in `doc/integration.rst`, and the review of the plan in `doc/design_review.rst`. Earlier releases, the trials behind them and the full list of known weaknesses are in `runs/history.rst`.
 
 ## Targets and results
 
-Release 1.4 is the release. It gates the clocks of the register files and of the register banks for power (doc/specification.rst, Clock gating), at release 1.3's clock, outline, pins, macro places and limits, with nothing changed at the ports or registers. Its figures are from run release-12, `make signoff THREADS=12 RECORD=--record` on a fresh clone of commit 65a6ab6 from an empty build folder (runs/release-1.4.rst): SIGNOFF PASS with 28 checks passed and 6 not applicable, and all 15 of the project's own checks pass; `signoff run --release` on the same build gives SIGNOFF PASS with 29 checks passed, the comparison with runs/signoff.csv among them. Release 1.3's are from run release-8 on commit 7301807 (runs/release-1.3.rst). signoff/pending lists nothing. The register files have a typical Liberty view only, so their timing at SS and FF and the power figures are estimates.
+Release 1.5 is the release. It mends two BIST defects of release 1.4: a TAP request made during an AHB-started run let the ingress take one beat between the two runs, and the register-file models' BIST monitor fired after a core reset had stopped a run (runs/release-1.5.rst). It keeps release 1.3's clock, outline, pins, macro places and limits. Its figures are from run release-14: the build of run release-13 (`make signoff THREADS=12 RECORD=--record` on a fresh clone of 8459a96 from an empty build folder) carried to commit 089d469, whose ECO, final, GDS and sign-off stages ran again. It gives SIGNOFF PASS with 28 checks passed and 6 not applicable, and all 15 of the project's own checks pass. **One target is missed**: the standard-cell area is 11,568.9 um2, 0.6% above release 1.3's 11,495.6 um2 (signoff/pending). Release 1.4's figures are from run release-12 on commit 65a6ab6 (runs/release-1.4.rst). The register files have a typical Liberty view only, so their timing at SS and FF and the power figures are estimates.
 
-| Target | Limit or aim | Release 1.4 (release-12) | Release 1.3 (release-8) |
+| Target | Limit or aim | Release 1.5 (release-14) | Release 1.4 (release-12) |
 |---|---|---|---|
-| Core clock, setup | 1.176 ns (850 MHz) in func and bist; +5 ps at SS | +7.7 ps at SS, +164.4 at TT, +234.3 at FF, in func and in bist | +5.2 ps at SS, +124.2 at TT, +186.3 at FF, in func and in bist |
-| Hold | 8 ps uncertainty, every mode and corner | +3.2 ps worst (shift at TT); func +8.6 SS, +11.0 TT, +4.3 FF; shift +8.4 SS, +4.3 FF (bist as func) | +2.0 ps (shift at SS); func +2.0 SS, +8.2 TT, +4.7 FF; shift +4.2 TT, +4.7 FF |
+| Core clock, setup | 1.176 ns (850 MHz) in func and bist; +5 ps at SS | +6.1 ps at SS, +180.4 at TT, +266.3 at FF, in func and in bist | +7.7 ps at SS, +164.4 at TT, +234.3 at FF |
+| Hold | 8 ps uncertainty, every mode and corner | +3.5 ps worst (func and shift at FF); func +20.8 SS, +10.1 TT, +3.5 FF; shift +15.5 SS, +10.1 TT (bist as func) | +3.2 ps (shift at TT); func +8.6 SS, +11.0 TT, +4.3 FF |
 | AHB and TAP clocks | 2.5 ns and 20 ns in func and bist | met (within the figures above) | met |
-| Scan shift | 10 ns on all three clocks | setup +4,086.8 ps, hold +8.4 ps at SS | setup +4,062.5 ps, hold +2.0 ps at SS |
-| Port budgets | PCIe 470 in, 500 out; AXI 590; AHB 1.25 ns; TAP 10 ns; scan 590 ps outside shift, 4.5 ns in shift | in the SDC; sdc and constrained checks pass; the clocks arrive later (doc/integration.rst) | in the SDC; sdc and constrained checks pass |
-| Vt mix | SLVT at most 32% of cells | 7.1% of 77,996 cells (`make vt-share-final`) | 4.8% of 82,347 cells |
-| Outline | 4:1 at 48% utilization at RTL freeze | die 333.72 x 83.43 um, the outline of the RTL freeze; 56.4% placed and routed | the same die; 57.1% |
-| Standard-cell area | below release 1.3's | 11,293.9 um2, 77,996 cells | 11,495.6 um2, 82,347 cells |
+| Scan shift | 10 ns on all three clocks | setup +4,319.1 ps, hold +15.5 ps at SS | setup +4,086.8 ps, hold +8.4 ps at SS |
+| Port budgets | PCIe 470 in, 500 out; AXI 590; AHB 1.25 ns; TAP 10 ns; scan 590 ps outside shift, 4.5 ns in shift | in the SDC; sdc and constrained checks pass; clk port skew 30.8 ps at SS (limit 58.8) | in the SDC; sdc and constrained checks pass |
+| Vt mix | SLVT at most 32% of cells | 7.0% of 80,327 cells (`make vt-share-final`) | 7.1% of 77,996 cells |
+| Outline | 4:1 at 48% utilization at RTL freeze | die 333.72 x 83.43 um, the outline of the RTL freeze; 57.4% placed and routed | the same die; 56.4% |
+| Standard-cell area | below release 1.3's (11,495.6 um2) | **missed**: 11,568.9 um2, 80,327 cells | 11,293.9 um2, 77,996 cells |
 | Layers | signals M1 to M7, power M8 and M9 | met (no net above M7, no supply above M9) | met |
-| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | 1.33% VDD, 1.31% VSS at 90.0 mW | 1.46% VDD, 1.69% VSS at 104.8 mW |
+| Static IR drop | 2.4% per rail at workload power (3% at 1.25 times) | 1.36% VDD, 1.37% VSS at 91.1 mW | 1.33% VDD, 1.31% VSS at 90.0 mW |
 | DRC | the kit's deck, clean | clean on the windows drawn; 0 router markers | the same |
 | LVS | clean | clean (no shorts, no opens) | clean |
-| Clock tree | clk skew 60 ps, hclk and tck 100 ps, insertion 450 ps, at SS and FF | clk skew 38.3 SS, 26.2 FF; insertion 427.2 ps SS, 257.7 FF; hclk and tck skew 3.6 ps or less (`make check-clock-tree`) | clk skew 51.0 SS, 28.4 FF; insertion 346.1 ps SS; hclk and tck skew 3.0 ps or less |
-| Clock slew | 60 ps at every clock pin | 41.4 ps | 25.1 ps |
-| Slew | 0.32 ns at every pin | 0.271 ns at SS, 0.264 at TT, 0.261 at FF | 0.271 ns at SS, 0.228 at TT, 0.227 at FF |
-| Hold buffers | under 8% of cell area | 4.85% (7,517, 548.0 um2) (`make check-hold-buffers`) | 2.40% (3,789, 276.2 um2) |
-| Scan chains, lockup latches, 30 um hop | 16 chains within 2%, `DLLx1` between domains | 16 of 794 and 795, 2 lockups, longest hop 26.24 um; all 16 shift (`make check-scan-final scan-shift`) | the same chains, longest hop 29.32 um |
+| Clock tree | clk skew 60 ps, hclk and tck 100 ps, insertion 450 ps, at SS and FF | clk skew 53.5 SS, 50.7 FF; insertion 449.8 ps SS, 282.4 FF; hclk and tck skew 4.0 ps or less (`make check-clock-tree`) | clk skew 38.3 SS, 26.2 FF; insertion 427.2 ps SS, 257.7 FF |
+| Clock slew | 60 ps at every clock pin | 59.6 ps at TT | 41.4 ps |
+| Slew | 0.32 ns at every pin | 0.268 ns at SS, 0.260 at TT, 0.264 at FF | 0.271 ns at SS, 0.264 at TT, 0.261 at FF |
+| Hold buffers | under 8% of cell area | 5.87% (9,308, 678.6 um2) (`make check-hold-buffers`) | 4.85% (7,517, 548.0 um2) |
+| Scan chains, lockup latches, 30 um hop | 16 chains within 2%, `DLLx1` between domains | 16 of 794 and 795, 2 lockups, longest hop 26.51 um; all 16 shift (`make check-scan-final scan-shift`) | the same chains, longest hop 26.24 um |
 | Reset X | no control output unknown after reset | met (`make xprop`) | met |
-| BIST | at most 20,000 core cycles; flags a stuck bit | 1,838 on the RTL and the final netlist; stuck bit flagged on the final netlist (`make gate-tests`) | 1,838 on the RTL and the final netlist; stuck bit flagged |
+| BIST | at most 20,000 core cycles; flags a stuck bit | 1,838 on the RTL and the final netlist; test=bist with its new cases passes on the final netlist (`make gate-bist`), and sign-off's gatesim runs test=bist_fault there | 1,838; stuck bit flagged on the final netlist |
 | Ingress, egress throughput | at least 54.4 GB/s each | 54.42, 54.42 GB/s | the same |
 | Idle latency | at most 10 cycles | 8 cycles | 8 cycles |
-| Power | workload run at 1.176 ns, activity on at least 95% of pins; at most 98 mW | 90.0 mW at TT; register files 58.9 mW, clock network 9.4 mW | 104.8 mW at TT; 66.5, 10.3 mW |
-| Idle power (own figure) | at most 30% of release 1.3's | 4.18 mW at TT, 5.0% of release 1.3's (`make power-idle`) | 83.8 mW |
-| Post-route ECO | at most 40 swaps | 4 Vt swaps from +0.7 ps: none on the clock tree, 3 for setup, 1 for shift hold | 25 Vt swaps from -4.7 ps: 1 on the clock tree, 21 for setup, 3 for shift hold |
+| Power | workload run at 1.176 ns, activity on at least 95% of pins; at most 98 mW | 91.1 mW at TT | 90.0 mW at TT |
+| Idle power (own figure) | at most 30% of release 1.3's (83.8 mW) | not measured for release 1.5: `make power-idle` had not finished when these records landed | 4.18 mW at TT, 5.0% |
+| Post-route ECO | at most 40 swaps | 30 Vt swaps from -14.8 ps: 14 on the clock tree (13 for skew and insertion, 1 for clock slew), 12 for func hold and setup, 4 for shift hold | 4 Vt swaps from +0.7 ps |
 
-Bench figures come from `make signoff-ci` and the release run. On the gated sources the sign-off run's draw caught 29 of 30 and 19 of 20 mutants with 97.1% of lines and 96.0% of branches covered; the two survivors are listed in runs/release-1.4.rst. On release 1.3's sources it caught 30 of 30 and 20 of 20 (runs/mutants.rst).
+Bench figures come from `make signoff-ci` and the release run. On release 1.5's sources the sign-off run's draw caught 30 of 30 and 19 of 20 mutants with 97.1% of lines and 96.0% of branches covered; the survivor is bit 21 of `CNT_REPLAYS` (mutant 108). The register file's read gate held open (mutant 21), which survived on release 1.4's sources, is now caught by the BIST monitor after a core reset.
 
 ## Releases
 
@@ -50,8 +50,9 @@ Bench figures come from `make signoff-ci` and the release run. On the gated sour
 | 1.2 | d7179e3 (records to c80eb29) | run release-4: SIGNOFF PASS for `punakha_iwb` (28) and `punakha_iwb_strict` (29), 24 own checks (runs/eco-strict.rst) | `git checkout c80eb29`, then `make signoff THREADS=12`, which rebuilds release 1.1 and the `CFG.STRICT` ECO on its final database; `make views-strict` gives the ECO's views |
 | 1.3 | 7301807 | run release-8: SIGNOFF PASS, 28 checks, 15 own checks (runs/release-1.3.rst) | `git checkout 7301807`, then `make signoff THREADS=12` |
 | 1.4 | 65a6ab6 | run release-12: SIGNOFF PASS, 28 checks, 15 own checks, 4 post-route swaps (runs/release-1.4.rst) | `git checkout 65a6ab6`, then `make signoff THREADS=12` |
+| 1.5 | 089d469 | run release-14: SIGNOFF PASS, 28 checks, 15 own checks, 30 post-route swaps; standard-cell area target missed (runs/release-1.5.rst) | `git checkout 089d469`, then `make signoff THREADS=12` |
 
-Releases 1.3 and 1.4 are new spins of the base layers at the same clock, outline, pins, macro places and limits. Release 1.3 put `CFG.STRICT` in the base sources; release 1.4 gates the clocks of the register files and the register banks for power, with nothing changed at the ports or registers. What changed in each release, and why, is in runs/history.rst and runs/release-1.4.rst.
+Releases 1.3 to 1.5 are new spins of the base layers at the same clock, outline, pins, macro places and limits. Release 1.3 put `CFG.STRICT` in the base sources; release 1.4 gates the clocks of the register files and the register banks for power, with nothing changed at the ports or registers; release 1.5 mends two BIST defects. Release 1.5's run release-14 is release-13's build (fresh clone of 8459a96, empty build folder) with the stages from the ECO on run again at 089d469; the stages before the ECO read the same inputs at both commits, so `make signoff` on a clone of 089d469 rebuilds it. What changed in each release, and why, is in runs/history.rst and the release records.
 
 ## Building and testing
 
@@ -75,11 +76,11 @@ Releases 1.3 and 1.4 are new spins of the base layers at the same clock, outline
 
 Each stage reruns only when the content of what it reads changes: its scripts, settings, constraints, the RTL, the tool's version, or the stage before it. The sha256 of each is kept in build/pd/STAGE.inputs, so a new checkout that links build/ to a kept build folder resumes where its inputs first differ. `make -n` shows which stages would rerun and why.
 
-Run release-12 took 2 hours 32 minutes from an empty build/ to GDS on 12 threads, 92 minutes of it in detailed routing, and its sign-off with the own checks 20 minutes more (runs/release-1.4.rst).
+Run release-13 took 3 hours 22 minutes from an empty build/ to GDS on 12 threads, 101 minutes of it in detailed routing, and its sign-off with the own checks 28 minutes more (runs/release-1.5.rst).
 
 CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail), and last the planted cases of the via fit (`tests/cases/fit_via_rc_bad.sh`), the restart bench and its planted faults, and the idle-edge check with its planted case.
 
-A dry run of `.ci/run` on a clean clone of 54b5755 (empty HOME, default threads, on an idle machine) passed 18 of 18 steps in 1,100 s; one on 23a164c took 1,071 s. The last dry run on an idle machine at the default 14 threads, on f47c9d9 before the clock gates, took 652 s. Earlier dry runs are listed in runs/history.rst.
+A dry run of `.ci/run` on a clean clone of 2ce4753 (empty HOME, 3 threads, beside release-13's flow) passed 18 of 18 steps in 2,032 s; one on 54b5755 (default threads, idle machine) took 1,100 s. The last dry run on an idle machine at the default 14 threads, on f47c9d9 before the clock gates, took 652 s. Earlier dry runs are listed in runs/history.rst.
 
 ## Tools
 
@@ -87,10 +88,13 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 
 ## What is open
 
-- The routed `clk` tree of release-12 reached its latest sink at 427.2 ps at SS, 16.1 ps before the tree stage's estimate, where release-10 and release-11 came out about 6 ps after it; the ingress lanes beside the PCIe ports moved most. The cause has not been traced wire by wire, so the routed spread may differ in another run. The ECO stage's two-way clock step had nothing to do in release-12; on release-10's and release-11's routed databases it took 2 swaps each (runs/release-1.4.rst).
-- `clk` reaches the port registers 74 ps later at SS than in release 1.3 (376.3 against 302.0 ps), which a chip balanced to release 1.3's views must take up (doc/integration.rst).
-- Hold buffers are 4.85% (7,517, 548.0 um2) of the standard-cell area, against 2.40% in release 1.3 and the 8% limit; the gated ingress lanes, which take the PCIe data ports, need most of them.
-- Two mutants of the gated sources survive: bit 21 of `CNT_REPLAYS`, set only after 6.3 million cycles, and a register file's read gate held open, which only the idle-edge check (`make gate-check`) catches, outside the sign-off benches. At a release the tool counts the design's own bench alone, and mutant 1 then survives too. The idle-edge check ran on the RTL only.
+- The standard-cell area of release 1.5 is 11,568.9 um2, 0.6% above the target of release 1.3's 11,495.6 um2 and 2.4% above release 1.4's. Its layout, release-13, needed 1,779 hold buffers at global route where release-12 needed 182, 1,633 delay cells in the tree against 1,402, and 9,308 hold buffers in all against 7,517. Why this layout of nearly the same sources came out so differently was not traced, and no second layout was made (signoff/pending).
+- The routed `clk` tree of release-13 reached its latest sink at 494.9 ps at SS, 47.8 ps after the tree stage's estimate, where release-12's came 16.1 ps before it. The ECO's clock step brought it to 449.8 ps, 0.2 ps inside the 450 ps limit, with 13 swaps, and the clock-pin slew is 59.6 ps against the 60 ps limit. The spread between the tree estimate and the routed tree has not been traced wire by wire (runs/release-1.5.rst).
+- `make bench-planted` fails: test=store_full no longer catches the planted links of entries 124 and 121, as on release 1.4's sources. The link of entry 121 is still caught by test=bist (runs/release-1.5.rst).
+- The register-file models end a followed BIST run at a pause of `rclk`, so a run that stops early with no reset is not flagged by them; the bench's status and `BIST_CYCLES` checks see it instead.
+- At SS `clk` reaches the port registers at a mean of 385.9 ps in release-14 (sign-off's port skew check). doc/integration.rst still gives release-12's arrival at the ports (376.3 ps at SS, from another script) and was not measured again for release 1.5.
+- Release 1.5's idle power was not measured, and `signoff run --release`, the stuck-bit, scan and reset X runs of `make gate-tests`, and `make check-views-bad` had not ended on its build when these records landed (runs/release-1.5.rst).
+- Bit 21 of `CNT_REPLAYS` (mutant 108), set only after 6.3 million cycles, survives. The idle-edge check ran on the RTL only.
 - The views' bist SDC check cannot tell a bist SDC from a func one, since sign-off's worst setup and hold are the same in both modes (runs/views.rst).
 - The post-route ECO stage only swaps Vt flavours. The opt-in repair chain that sizes and buffers (`ECO_CELLS=1`) routes far too slowly to serve (runs/eco-stage.rst).
 - The M4 to M7 layer range for long nets missed in three attempts and is off, and the trunk's nets are not held to M6 and M7 (runs/layer-range.rst).
