@@ -61,9 +61,9 @@ SETUP_INPUTS := flow/scripts/setup.tcl flow/scripts/stops.tcl flow/settings.tcl 
 # what a stage reads beyond the setup, its own script and the stage before it
 inputs_pdn := flow/scripts/grid.tcl
 inputs_place := flow/scripts/stitch.tcl
-inputs_cts := flow/scripts/restitch.tcl flow/scripts/clock_trunk.tcl flow/cts_settings.tcl
-inputs_cts_shift := flow/scripts/eco_swaps.tcl
-inputs_grt := flow/scripts/layer_rc.tcl
+inputs_cts := flow/scripts/restitch.tcl flow/scripts/clock_trunk.tcl flow/cts_settings.tcl flow/scripts/hold_repair.tcl
+inputs_cts_shift := flow/scripts/eco_swaps.tcl flow/scripts/hold_repair.tcl
+inputs_grt := flow/scripts/layer_rc.tcl flow/scripts/hold_repair.tcl
 inputs_eco := flow/scripts/extraction.tcl flow/scripts/extract_route.tcl flow/scripts/eco_swaps.tcl flow/scripts/eco_shift.tcl
 inputs_final := flow/scripts/extraction.tcl
 

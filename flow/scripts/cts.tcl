@@ -500,7 +500,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+source flow/scripts/hold_repair.tcl
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

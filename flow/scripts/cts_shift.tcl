@@ -14,7 +14,8 @@ estimate_parasitics -placement
 
 report_worst_slack -min
 
-repair_timing -hold -hold_margin $hold_margin -verbose
+source flow/scripts/hold_repair.tcl
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

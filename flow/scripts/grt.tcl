@@ -201,7 +201,8 @@ close $file
 puts "setup repair: [llength $kept] buffers of shift hold paths kept"
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
 foreach inst $kept { $inst setDoNotTouch 0 }
-repair_timing -hold -hold_margin $hold_margin -verbose
+source flow/scripts/hold_repair.tcl
+repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $build/logs/congestion_repair_timing.rpt
