@@ -137,6 +137,10 @@ grt-22           global route  +0.2     0        -5.3      0        \-     15,46
 route-12         detail route  \-       \-       \-        \-       0      \-         \-     release-1.5.rst
 release-13       sign-off      +6.8     0        +3.5      \-       0      15,314     80,327 release-1.5.rst
 release-14       sign-off      +6.1     0        +3.5      \-       0      15,314     80,327 release-1.5.rst
+cts-25           clock tree    +3.1     0        +5.9      \-       \-     14,965     \-     hold-cells.rst
+grt-23           global route  +2.2     0        +10.0     0        \-     15,203     \-     hold-cells.rst
+route-13         detail route  \-       \-       \-        \-       0      \-         \-     hold-cells.rst
+release-15       sign-off      +7.5     0        +3.1      \-       0      15,051     78,183 hold-cells.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -254,6 +258,12 @@ the clock-pin slew on one leaf. release-14 is release-13's build carried to
 089d469, whose ECO stage swaps that leaf's buffer, with the ECO, final, GDS
 and sign-off stages run again. ahb-waits-1 is ``make ahb-waits`` on
 56343cc's sources, which counts no timing figure, so it has no row.
+
+cts-25 to release-15 are the run release-15, from a fresh clone of 39be53c
+on release-13's build up to the placement, with hold repair on HB1xp67
+(hold-cells.rst). It meets the standard-cell area target and fails sign-off's
+clock-pin slew limit on four pins of one leaf, so it is no release. Its
+sign-off figures stay out of signoff.csv, which keeps release-14's.
 
 history.rst follows the releases through these runs, with the figures of
 releases 1.1 and 1.2 against the targets, the known weaknesses and the CI dry

@@ -365,6 +365,22 @@ release-13, whose sign-off failed the models' check and one leaf's clock
 slew; release-14 carried its build to the mends of both and signed off, with
 the standard-cell area 0.6% over its target.
 
+Hold cells
+----------
+
+Release-13's global route spent 1,779 hold buffers, two thirds of them behind
+the PCIe data ports on the ingress beat lanes, whose clock arrives later than
+the register at ``clk``'s mean to which the ports' input delay is set
+(runs/hold-cells.rst). Hold repair took ``BUFx2`` for every buffer, since the
+dont-use list bars the kit's hold buffers with the other fractional drives.
+It now frees ``HB1xp67`` (0.0583 um2 against 0.0729) for hold repair alone.
+Run release-15, on release-13's placement, ended with 7,178 hold buffers in
+419.2 um2 against 9,308 in 678.6 um2, and 11,306.0 um2 of standard cells, 189.6
+um2 under the target. Its global route needed 168 hold buffers. Its sign-off
+failed the clock-pin slew limit on the four far pins of one 100.8 um leaf
+(62.4 ps at TT against 60), which a flavour swap cannot mend, so release 1.5
+stays the release.
+
 Mutants
 -------
 
@@ -430,6 +446,13 @@ Timing and the flow:
   (``STA-1111``), so the flow's two-corner sessions warn on them.
 - The register files have a typical Liberty view only, so their timing at SS
   and FF and their power are estimates.
+- The tree stage can leave a leaf's driver far from its sinks. In release-15
+  the leaf of ``u_axi`` slot 2, lane 0 is 100.8 um long with its
+  ``BUFx16f_ASAP7_75t_SL`` driver 90 um from four of its five registers, and
+  they read 62.4 ps of clock slew at TT against the limit of 60; release-13
+  had the same shape on slot 3 (60.7 ps). The ECO stage can only swap
+  flavours, and no stage before it judges a leaf's slew
+  (runs/hold-cells.rst).
 - An input under case analysis in the flow's SDC is never buffered or
   repaired by the stock commands. Only ``test_mode`` is such an input, and it
   now has its own buffer (release-2: 117.5 ps at its load, on the flow's
@@ -528,6 +551,10 @@ f47c9d9   default 14, idle machine; release 1.3 with its   14 of 14 652
 
 Run times
 ---------
+
+Run release-15 took 2 hours 54 minutes from release-13's placement to GDS on
+12 threads, 106 minutes of it in detailed routing (peak 32.2 GB), and its
+sign-off with the own checks 40 minutes more (runs/hold-cells.rst).
 
 Run release-13 (release 1.5) took 3 hours 22 minutes from an empty build
 folder to GDS on 12 threads, 101 minutes of it in detailed routing, and its

@@ -294,8 +294,16 @@ On the same build, from 19:24, side by side. These records landed at about
   stuck-bit run among them, on the final netlist: 24 of 24).
 - ``signoff run --release -j 5``: 19 checks had passed and none failed at
   landing; mutants, gatesim and the record comparison had not ended.
-- ``make power-idle`` and ``make power-workload`` had not ended, so the idle
-  power of release 1.5 is not measured.
+- ``make power-idle`` ended after the records had landed: 4.24 mW at TT
+  (``total 80341 cells, 1.488 internal, 0.790 switching, 1.967 leakage,
+  4.244 mW``), 5.1% of release 1.3's 83.8 mW. ``make power-workload`` was not
+  run.
+- After landing, the ``--release`` run had passed 20 groups, gatesim the last
+  (24 of 24, at 1,985 s), where its log stops without a verdict, and
+  ``make gate-tests`` had passed test=bist, the stuck-bit run (``GATE PASS
+  bist_fault,stuck_inst=u_data5,stuck_bit=17,stuck_value=1``) and the chain
+  trace (``TRACE PASS: 16 chains as stitched``); its shift, reset X and
+  restart parts have no result.
 
 What is open
 ------------
@@ -311,5 +319,5 @@ What is open
   with no reset is left to the bench's status checks.
 - doc/integration.rst gives release-12's ``clk`` arrival at the ports; it was
   not measured again for release-14.
-- The idle power, the release run of the tool and the rest of the gate-level
-  tests of release-14 had not ended when these records landed (above).
+- The release run of the tool and the shift, reset X and restart parts of
+  the gate-level tests of release-14 have no result (above).

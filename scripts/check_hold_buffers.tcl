@@ -13,10 +13,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set limit 8.0
 
-# repair_timing -hold names each buffer it inserts "hold" and a number.
-# OpenROAD 26Q2 named 621 of them hold14652 to hold15272 on this design, all
-# BUFx2_ASAP7_75t_R. Should a later version name them otherwise, none is
-# found and the check fails.
+# repair_timing -hold names each buffer it inserts "hold" and a number
+# (OpenROAD 26Q2), whatever the cell: BUFx2_ASAP7_75t_R up to release 1.5,
+# HB1xp67_ASAP7_75t_R since (flow/scripts/hold_repair.tcl). Should a later
+# version name them otherwise, none is found and the check fails.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0

@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst`, its ports and registers in `
 
 ## Targets and results
 
-Release 1.5 is the release. It mends two BIST defects of release 1.4: a TAP request made during an AHB-started run let the ingress take one beat between the two runs, and the register-file models' BIST monitor fired after a core reset had stopped a run (runs/release-1.5.rst). It keeps release 1.3's clock, outline, pins, macro places and limits. Its figures are from run release-14: the build of run release-13 (`make signoff THREADS=12 RECORD=--record` on a fresh clone of 8459a96 from an empty build folder) carried to commit 089d469, whose ECO, final, GDS and sign-off stages ran again. It gives SIGNOFF PASS with 28 checks passed and 6 not applicable, and all 15 of the project's own checks pass. **One target is missed**: the standard-cell area is 11,568.9 um2, 0.6% above release 1.3's 11,495.6 um2 (signoff/pending). Release 1.4's figures are from run release-12 on commit 65a6ab6 (runs/release-1.4.rst). The register files have a typical Liberty view only, so their timing at SS and FF and the power figures are estimates.
+Release 1.5 is the release. It mends two BIST defects of release 1.4: a TAP request made during an AHB-started run let the ingress take one beat between the two runs, and the register-file models' BIST monitor fired after a core reset had stopped a run (runs/release-1.5.rst). It keeps release 1.3's clock, outline, pins, macro places and limits. Its figures are from run release-14: the build of run release-13 (`make signoff THREADS=12 RECORD=--record` on a fresh clone of 8459a96 from an empty build folder) carried to commit 089d469, whose ECO, final, GDS and sign-off stages ran again. It gives SIGNOFF PASS with 28 checks passed and 6 not applicable, and all 15 of the project's own checks pass. **One target is missed**: the standard-cell area is 11,568.9 um2, 0.6% above release 1.3's 11,495.6 um2 (signoff/pending). The flow has changed since: hold repair now uses the kit's `HB1xp67` hold buffer (`flow/scripts/hold_repair.tcl`), and its layout, run release-15 on release-13's placement (runs/hold-cells.rst), meets the area target with 11,306.0 um2 but fails sign-off's clock-pin slew limit on four pins of one leaf (62.4 ps at TT against 60 ps), so it is no release. `make signoff` at the head of the tree gives release-15's layout; release 1.5 builds from 089d469 (Releases). Release 1.4's figures are from run release-12 on commit 65a6ab6 (runs/release-1.4.rst). The register files have a typical Liberty view only, so their timing at SS and FF and the power figures are estimates.
 
 | Target | Limit or aim | Release 1.5 (release-14) | Release 1.4 (release-12) |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Release 1.5 is the release. It mends two BIST defects of release 1.4: a TAP requ
 | Ingress, egress throughput | at least 54.4 GB/s each | 54.42, 54.42 GB/s | the same |
 | Idle latency | at most 10 cycles | 8 cycles | 8 cycles |
 | Power | workload run at 1.176 ns, activity on at least 95% of pins; at most 98 mW | 91.1 mW at TT | 90.0 mW at TT |
-| Idle power (own figure) | at most 30% of release 1.3's (83.8 mW) | not measured for release 1.5: `make power-idle` had not finished when these records landed | 4.18 mW at TT, 5.0% |
+| Idle power (own figure) | at most 30% of release 1.3's (83.8 mW) | 4.24 mW at TT, 5.1% (`make power-idle` on release-14's build, ended after release 1.5's records had landed) | 4.18 mW at TT, 5.0% |
 | Post-route ECO | at most 40 swaps | 30 Vt swaps from -14.8 ps: 14 on the clock tree (13 for skew and insertion, 1 for clock slew), 12 for func hold and setup, 4 for shift hold | 4 Vt swaps from +0.7 ps |
 
 Bench figures come from `make signoff-ci` and the release run. On release 1.5's sources the sign-off run's draw caught 30 of 30 and 19 of 20 mutants with 97.1% of lines and 96.0% of branches covered; the survivor is bit 21 of `CNT_REPLAYS` (mutant 108). The register file's read gate held open (mutant 21), which survived on release 1.4's sources, is now caught by the BIST monitor after a core reset.
@@ -88,12 +88,13 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 
 ## What is open
 
-- The standard-cell area of release 1.5 is 11,568.9 um2, 0.6% above the target of release 1.3's 11,495.6 um2 and 2.4% above release 1.4's. Its layout, release-13, needed 1,779 hold buffers at global route where release-12 needed 182, 1,633 delay cells in the tree against 1,402, and 9,308 hold buffers in all against 7,517. Why this layout of nearly the same sources came out so differently was not traced, and no second layout was made (signoff/pending).
+- The standard-cell area of release 1.5 is 11,568.9 um2, 0.6% above the target of release 1.3's 11,495.6 um2 (signoff/pending). Its layout, release-13, needed 1,779 hold buffers at global route, two thirds of them behind the PCIe data ports on the ingress lanes, where release-12 needed 182; hold repair then used `BUFx2` for every buffer. With `HB1xp67` as the hold cell, run release-15 on the same placement ended at 11,306.0 um2 with 7,178 hold buffers (419.2 um2) against 9,308 (678.6 um2), but failed sign-off on clock slew (next item), so the target is met by no signed-off layout (runs/hold-cells.rst).
+- In release-15 the leaf of `u_axi` slot 2, lane 0 is 100.8 um long, its `BUFx16f_ASAP7_75t_SL` driver 90 um from four of its registers, whose clock pins read 62.4 ps of slew at TT against the 60 ps limit. The ECO stage's flavour swap cannot mend it. A tree stage that keeps a leaf's driver near its sinks, or an ECO that buffers the far sinks and routes them again, then a new release run, is the next work.
 - The routed `clk` tree of release-13 reached its latest sink at 494.9 ps at SS, 47.8 ps after the tree stage's estimate, where release-12's came 16.1 ps before it. The ECO's clock step brought it to 449.8 ps, 0.2 ps inside the 450 ps limit, with 13 swaps, and the clock-pin slew is 59.6 ps against the 60 ps limit. The spread between the tree estimate and the routed tree has not been traced wire by wire (runs/release-1.5.rst).
 - `make bench-planted` fails: test=store_full no longer catches the planted links of entries 124 and 121, as on release 1.4's sources. The link of entry 121 is still caught by test=bist (runs/release-1.5.rst).
 - The register-file models end a followed BIST run at a pause of `rclk`, so a run that stops early with no reset is not flagged by them; the bench's status and `BIST_CYCLES` checks see it instead.
 - At SS `clk` reaches the port registers at a mean of 385.9 ps in release-14 (sign-off's port skew check). doc/integration.rst still gives release-12's arrival at the ports (376.3 ps at SS, from another script) and was not measured again for release 1.5.
-- Release 1.5's idle power was not measured, and `signoff run --release`, the stuck-bit, scan and reset X runs of `make gate-tests`, and `make check-views-bad` had not ended on its build when these records landed (runs/release-1.5.rst).
+- On release-14's build, `signoff run --release` had passed 20 of its groups, gatesim the last, where its log stops without a verdict, and `make gate-tests` had passed test=bist, the stuck-bit run and the chain trace; the scan shift, reset X and restart parts and `make check-views-bad` were not run to their end (runs/release-1.5.rst).
 - Bit 21 of `CNT_REPLAYS` (mutant 108), set only after 6.3 million cycles, survives. The idle-edge check ran on the RTL only.
 - The views' bist SDC check cannot tell a bist SDC from a func one, since sign-off's worst setup and hold are the same in both modes (runs/views.rst).
 - The post-route ECO stage only swaps Vt flavours. The opt-in repair chain that sizes and buffers (`ECO_CELLS=1`) routes far too slowly to serve (runs/eco-stage.rst).
