@@ -152,6 +152,18 @@ shape on the leaf of slot 3, lane 0 (60.7 ps at TT), which one flavour swap
 mended. No stage before the ECO judges a leaf's slew, and the ECO can only
 swap flavours.
 
+Over release-15's ``final.odb`` (an odb script: for each clock net with
+register sinks, the farthest sink from its driver, Manhattan, by pin
+centres), 55 of 1,506 such nets reach a sink more than 40 um away, 14 more
+than 60 um and 4 more than 80 um. The four are the lane 0 leaves of
+``u_axi`` slots 0 to 3 (93.2 to 95.6 um, 5 to 7 sinks), so the shape is the
+tree's, not one route's::
+
+  95.6 clknet_3_6__leaf_u_axi.g_slot\[3\].g_lane\[0\].lane_clk BUFx16f_ASAP7_75t_SL 7
+  94.1 clknet_3_5__leaf_u_axi.g_slot\[1\].g_lane\[0\].lane_clk BUFx16f_ASAP7_75t_L 7
+  93.2 clknet_3_5__leaf_u_axi.g_slot\[0\].g_lane\[0\].lane_clk BUFx16f_ASAP7_75t_L 7
+  91.6 clknet_3_6__leaf_u_axi.g_slot\[2\].g_lane\[0\].lane_clk BUFx16f_ASAP7_75t_SL 5
+
 The mend needs either a tree stage that keeps a leaf's driver near its
 sinks, or an ECO that buffers the far sinks of such a leaf and routes its
 nets again. Neither was made here: either needs a new layout or a routed ECO

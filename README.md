@@ -89,7 +89,7 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 ## What is open
 
 - The standard-cell area of release 1.5 is 11,568.9 um2, 0.6% above the target of release 1.3's 11,495.6 um2 (signoff/pending). Its layout, release-13, needed 1,779 hold buffers at global route, two thirds of them behind the PCIe data ports on the ingress lanes, where release-12 needed 182; hold repair then used `BUFx2` for every buffer. With `HB1xp67` as the hold cell, run release-15 on the same placement ended at 11,306.0 um2 with 7,178 hold buffers (419.2 um2) against 9,308 (678.6 um2), but failed sign-off on clock slew (next item), so the target is met by no signed-off layout (runs/hold-cells.rst).
-- In release-15 the leaf of `u_axi` slot 2, lane 0 is 100.8 um long, its `BUFx16f_ASAP7_75t_SL` driver 90 um from four of its registers, whose clock pins read 62.4 ps of slew at TT against the 60 ps limit. The ECO stage's flavour swap cannot mend it. A tree stage that keeps a leaf's driver near its sinks, or an ECO that buffers the far sinks and routes them again, then a new release run, is the next work.
+- In release-15 the leaf of `u_axi` slot 2, lane 0 is 100.8 um long, its `BUFx16f_ASAP7_75t_SL` driver 90 um from four of its registers, whose clock pins read 62.4 ps of slew at TT against the 60 ps limit. The lane 0 leaves of all four `u_axi` slots reach 91.6 to 95.6 um from their drivers, so the shape comes from the tree stage. The ECO stage's flavour swap cannot mend it. A tree stage that keeps a leaf's driver near its sinks, or an ECO that buffers the far sinks and routes them again, then a new release run, is the next work.
 - The routed `clk` tree of release-13 reached its latest sink at 494.9 ps at SS, 47.8 ps after the tree stage's estimate, where release-12's came 16.1 ps before it. The ECO's clock step brought it to 449.8 ps, 0.2 ps inside the 450 ps limit, with 13 swaps, and the clock-pin slew is 59.6 ps against the 60 ps limit. The spread between the tree estimate and the routed tree has not been traced wire by wire (runs/release-1.5.rst).
 - `make bench-planted` fails: test=store_full no longer catches the planted links of entries 124 and 121, as on release 1.4's sources. The link of entry 121 is still caught by test=bist (runs/release-1.5.rst).
 - The register-file models end a followed BIST run at a pause of `rclk`, so a run that stops early with no reset is not flagged by them; the bench's status and `BIST_CYCLES` checks see it instead.
