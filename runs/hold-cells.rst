@@ -188,5 +188,7 @@ Not run
   --release`` were not run on release-15, since it did not sign off.
   Sign-off's gatesim ran all twelve bench runs on its final netlist (24 of
   24).
+- ``make power-idle`` on release-15's build had not ended when these records
+  landed, so its idle power is not measured.
 - The odb walk of the 1,779 buffers counts each buffer once by its nearest
   driver and its sinks; it does not weigh them by delay.
