@@ -16,6 +16,10 @@ set clock_match_tolerance 6
 set clock_leaf_span 50
 set clock_part_length 25
 
+# A leaf buffer whose farthest register is more than this far (um, Manhattan,
+# pin to pin) moves to its registers' centre
+set clock_leaf_reach 40
+
 # Own clk trunk ahead of the tree builder (flow/scripts/clock_trunk.tcl); 0
 # leaves the whole tree to the builder. The trunk line runs east and west at
 # clock_trunk_y (um), with clock_trunk_levels binary levels below its centre.

@@ -194,6 +194,77 @@ foreach net [$block getNets] {
   puts [format "%s: %d registers over %.1f x %.1f um cut into %d" [$net getName] [llength $sinks] $width $height $parts]
 }
 
+# Far leaves. The tree builder can leave a leaf buffer at its branch point,
+# far from every register it feeds (over 90 um on the lane 0 leaves of the
+# u_axi slots, whose registers span less than clock_leaf_span, so the cut
+# above passes them), and such a leaf wire gives over 60 ps of clock slew at
+# TT. A leaf buffer whose farthest
+# register lies more than clock_leaf_reach away moves to its registers'
+# centre, so that the long wire is on the net that feeds it. Only nets that
+# feed registers and dummy loads alone are moved. The builder's
+# dummy loads (cells on a leaf net that pass the clock nowhere) stand beside
+# their leaf buffer, since they stand for load at the buffer, not wire; one
+# left behind would keep the wire that the move took away.
+proc is_dummy_load {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]]} { return 0 }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} { return 0 }
+    }
+  }
+  return 1
+}
+set moved_count 0
+set dummy_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set leaf [$driver getInst]
+  set registers {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers [pin_location $iterm]
+    } elseif {[is_dummy_load $iterm]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      set registers {}
+      break
+    }
+  }
+  if {![llength $registers]} continue
+  lassign [pin_location $driver] dx dy
+  set reach 0
+  set x 0
+  set y 0
+  foreach register $registers {
+    lassign $register rx ry
+    set reach [expr {max($reach, abs($rx - $dx) + abs($ry - $dy))}]
+    incr x $rx
+    incr y $ry
+  }
+  if {$reach > $clock_leaf_reach * $dbu} {
+    set x [expr {$x / [llength $registers]}]
+    set y [expr {$y / [llength $registers]}]
+    $leaf setLocation $x $y
+    puts [format "%s: leaf buffer moved to its %d registers' centre, %.1f um from the farthest" \
+      [$net getName] [llength $registers] [expr {$reach / double($dbu)}]]
+    incr moved_count
+  }
+  lassign [$leaf getLocation] lx ly
+  foreach dummy $dummies {
+    lassign [$dummy getLocation] ux uy
+    if {abs($ux - $lx) + abs($uy - $ly) <= $clock_part_length * $dbu} continue
+    $dummy setLocation $lx $ly
+    incr dummy_count
+  }
+}
+puts "far leaves: $moved_count leaf buffers moved to their registers, $dummy_count dummy loads moved beside their leaf buffer"
+
 # Scan chains re-ordered on the built tree. A hop within one leaf shares
 # the whole clock path, so it needs no hold buffer.
 source flow/scripts/restitch.tcl
