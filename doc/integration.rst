@@ -162,25 +162,25 @@ Clock gating) and the leaf trees below them, and all three clocks reach the
 port registers later again, since the ``hclk`` and ``tck`` trees follow
 ``clk``'s mean arrival so that shift hold between the trees keeps its margin.
 The budgets are unchanged, but a chip tree balanced to an earlier release's
-views must be balanced again to release 1.4's. The sign-off tool's mean
-arrival at the port registers, in func:
+views must be balanced again to the current release's. The sign-off tool's
+mean arrival at the port registers, in func:
 
 ========= =========== =========== =========== =========== =========== ===========
 Clock     SS (ps),    SS (ps),    TT (ps),    TT (ps),    FF (ps),    FF (ps),
-          1.1 to 1.3  1.4         1.1 to 1.3  1.4         1.1 to 1.3  1.4
+          1.1 to 1.3  1.6         1.1 to 1.3  1.6         1.1 to 1.3  1.6
 ========= =========== =========== =========== =========== =========== ===========
-``clk``   347.2 to    376.3       257.5 to    279.3       208.1 to    225.3
+``clk``   347.2 to    378.8       257.5 to    282.8       208.1 to    229.3
           302.0                   227.7                   186.2
-``hclk``  370.1 to    385.2       267.0 to    278.3       207.1 to    215.7
+``hclk``  370.1 to    399.0       267.0 to    288.5       207.1 to    223.9
           330.9                   239.0                   185.5
-``tck``   363.1 to    400.8       262.4 to    289.0       203.6 to    223.5
+``tck``   363.1 to    400.8       262.4 to    289.1       203.6 to    223.6
           338.3                   244.7                   190.1
 ========= =========== =========== =========== =========== =========== ===========
 
 Release 1.1's figures are from run release-2, release 1.3's from run
-release-8 and release 1.4's from run release-12. In release 1.4 ``clk`` arrives
-74.3 ps later at SS than in release 1.3. The ``clk`` registers on port
-paths lie within 17.8 ps of their mean at SS (30.9 ps in release-8),
+release-8 and release 1.6's from run release-16 (its ``clock_arrival``
+figures). The ``clk`` registers on port paths lie within 33.8 ps of their
+mean at FF and 30.7 ps at SS in release-16 (30.9 ps at SS in release-8),
 against a limit of 58.8 ps.
 
 ===================== ========================================= ========= =========== ===========
@@ -258,8 +258,8 @@ The block uses 2.4% of the supply for its own static drop at that power,
 which is 3% at 1.25 times the power, measured from its M9 straps at the bump
 points. The drop of the bumps, package and any chip grid above M9 adds to
 this, and the chip must budget it from the rest of its supply tolerance. The
-sign-off tool's drop at the workload's power is 1.35% in release 1.4 (run
-release-10, 90.2 mW) and 1.69% in release 1.3 (run release-8, 104.8 mW).
+sign-off tool's drop at the workload's power is 1.35% in release 1.6 (run
+release-16, 90.1 mW) and 1.69% in release 1.3 (run release-8, 104.8 mW).
 
 Power figures
 ~~~~~~~~~~~~~

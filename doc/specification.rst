@@ -1083,6 +1083,15 @@ within 40 um, and the small ``hclk`` and ``tck`` trees. Then:
   along its longer side into parts no longer than 25 um, each with a copy of
   the leaf buffer on the same feed net. Run release-8 cut 77 leaves, most of
   them under the slot gates, and run cts-17 cut 48.
+- A leaf buffer whose farthest register lies more than 40 um away (Manhattan,
+  pin to pin) moves to its registers' centre, so that the long wire is on the
+  net that feeds it, and the builder's dummy loads on a leaf net stand beside
+  their leaf buffer. The builder left the lane 0 leaves of the ``u_axi``
+  slots at their branch points, 91.6 to 95.6 um from their registers, which
+  gave 62.4 ps of clock-pin slew at TT in run release-15. Run release-16
+  moved 52 leaf buffers and 62 dummy loads, and left 3 of 1,322 leaves
+  reaching past 40 um, none past 42.0 um, at the tree stage
+  (``scripts/leaf_reach.tcl``).
 - The scan chains are re-ordered along the built leaves
   (``flow/scripts/restitch.tcl``): leaf changes along the chains went from
   6,437 to 2,671 in run release-8, and from 9,945 to 5,027 over 1,316 leaves

@@ -141,6 +141,10 @@ cts-25           clock tree    +3.1     0        +5.9      \-       \-     14,96
 grt-23           global route  +2.2     0        +10.0     0        \-     15,203     \-     hold-cells.rst
 route-13         detail route  \-       \-       \-        \-       0      \-         \-     hold-cells.rst
 release-15       sign-off      +7.5     0        +3.1      \-       0      15,051     78,183 hold-cells.rst
+cts-26           clock tree    +6.8     0        +9.2      \-       \-     14,965     \-     release-1.6.rst
+grt-24           global route  -13.3    -13.3    +5.6      0        \-     15,245     \-     release-1.6.rst
+route-14         detail route  \-       \-       \-        \-       0      \-         \-     release-1.6.rst
+release-16       sign-off      +8.6     0        +2.4      \-       0      15,093     78,805 release-1.6.rst
 ================ ============= ======== ======== ========= ======== ====== ========== ====== ===================
 
 place-1 left ``scan_en`` free in the flow's SDC, and repair strung its 12,504
@@ -263,7 +267,12 @@ cts-25 to release-15 are the run release-15, from a fresh clone of 39be53c
 on release-13's build up to the placement, with hold repair on HB1xp67
 (hold-cells.rst). It meets the standard-cell area target and fails sign-off's
 clock-pin slew limit on four pins of one leaf, so it is no release. Its
-sign-off figures stay out of signoff.csv, which keeps release-14's.
+sign-off figures stayed out of signoff.csv.
+
+cts-26 to release-16 are the run release-16, from a fresh clone of e6cf321
+on release-13's build up to the placement, with the tree stage's far-leaf
+move: release 1.6. grt-24's WNS is one port path in the flow's SDC (-1.7 ps
+in the func SDC), routed to +8.6 ps. signoff.csv holds release-16's figures.
 
 history.rst follows the releases through these runs, with the figures of
 releases 1.1 and 1.2 against the targets, the known weaknesses and the CI dry

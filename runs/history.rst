@@ -1,8 +1,8 @@
 History of the releases
 =======================
 
-Release 1.0 failed sign-off on one pin, and releases 1.1 to 1.5 are signed
-off. Release 1.5 (commit 089d469, run release-14) is the current release, and
+Release 1.0 failed sign-off on one pin, and releases 1.1 to 1.6 are signed
+off. Release 1.6 (commit e6cf321, run release-16) is the current release, and
 the project's README gives its figures against the targets. This
 record keeps how the block got there. The table of runs is README.rst, and
 the records named below give each run's details.
@@ -378,8 +378,22 @@ Run release-15, on release-13's placement, ended with 7,178 hold buffers in
 419.2 um2 against 9,308 in 678.6 um2, and 11,306.0 um2 of standard cells, 189.6
 um2 under the target. Its global route needed 168 hold buffers. Its sign-off
 failed the clock-pin slew limit on the four far pins of one 100.8 um leaf
-(62.4 ps at TT against 60), which a flavour swap cannot mend, so release 1.5
-stays the release.
+(62.4 ps at TT against 60), which a flavour swap cannot mend.
+
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of release 1.5's sources with the hold cell
+above and one more change in the tree stage. The tree builder had left the
+buffers of the lane 0 leaves of the four ``u_axi`` slots at their branch
+points, 91.6 to 95.6 um from their registers, whose span was too small for
+the stage's cut of long leaves. A leaf buffer whose farthest register is
+more than 40 um away now moves to its registers' centre, and the builder's
+dummy loads stand beside their leaf buffers (runs/release-1.6.rst). Run
+release-16, on release-13's placement, moved 52 leaf buffers, and gave
+SIGNOFF PASS with all 15 own checks and every target of the README met:
+11,347.7 um2 of standard cells, 36.2 ps of clock-pin slew at TT, setup
++8.6 ps at SS, 18 post-route swaps.
 
 Mutants
 -------
@@ -446,13 +460,16 @@ Timing and the flow:
   (``STA-1111``), so the flow's two-corner sessions warn on them.
 - The register files have a typical Liberty view only, so their timing at SS
   and FF and their power are estimates.
-- The tree stage can leave a leaf's driver far from its sinks. In release-15
-  the leaf of ``u_axi`` slot 2, lane 0 is 100.8 um long with its
-  ``BUFx16f_ASAP7_75t_SL`` driver 90 um from four of its five registers, and
-  they read 62.4 ps of clock slew at TT against the limit of 60; release-13
-  had the same shape on slot 3 (60.7 ps). The ECO stage can only swap
-  flavours, and no stage before it judges a leaf's slew
-  (runs/hold-cells.rst).
+- The tree stage moves a leaf buffer whose farthest register lies over
+  40 um away to its registers' centre, but it does not judge a leaf's slew,
+  and the ECO stage can only swap flavours. Release-16's tree stage left 3 of
+  1,322 leaves reaching past 40 um, none past 42.0 um, and its worst
+  clock-pin slew is 36.2 ps at TT (runs/release-1.6.rst).
+- Global route's hold repair on one placement needed 168 hold buffers in
+  release-15 and 645 in release-16, after the tree stage's far-leaf move; the
+  difference was not traced.
+- The worst data slew in release-16 is 0.316 ns at SS against 0.32 ns, on
+  an ingress beat lane's D pin; not traced.
 - An input under case analysis in the flow's SDC is never buffered or
   repaired by the stock commands. Only ``test_mode`` is such an input, and it
   now has its own buffer (release-2: 117.5 ps at its load, on the flow's
@@ -551,6 +568,11 @@ f47c9d9   default 14, idle machine; release 1.3 with its   14 of 14 652
 
 Run times
 ---------
+
+Run release-16 (release 1.6) took 3 hours 32 minutes from release-13's
+placement to GDS on 12 threads, 132 minutes of it in detailed routing (peak
+32.3 GB), and its sign-off 28 minutes more, with the own checks to 33
+minutes (runs/release-1.6.rst).
 
 Run release-15 took 2 hours 54 minutes from release-13's placement to GDS on
 12 threads, 106 minutes of it in detailed routing (peak 32.2 GB), and its

@@ -5,7 +5,8 @@ Release 1.5 (run release-14) signed off with 11,568.9 um2 of standard cells,
 above the target of release 1.3's 11,495.6 um2. This record traces where the
 area went, changes the cell that hold repair uses, and gives run release-15,
 which meets the area target but fails sign-off's clock-pin slew limit on four
-pins. Release 1.5 stays the release.
+pins. The tree stage's far-leaf move mends that leaf in run release-16, the
+layout of release 1.6 (release-1.6.rst).
 
 Where the area went
 -------------------
