@@ -1231,6 +1231,14 @@ release-12 (``runs/release-1.4.rst``). ``clk`` reaches its registers 80 to
 mean, about 60 ps later. The sign-off clocks check reads 41.4 ps of clock-pin
 slew at TT against 60 ps.
 
+In release 1.6 (run release-16, ``make check-clock-tree``) ``clk`` has
+53.4 ps of skew at SS and 53.2 ps at FF, and an insertion of 444.1 and
+283.9 ps; ``hclk`` 2.8 ps and 428.3 ps, ``tck`` 3.3 ps and 430.8 ps at SS.
+The routed tree's latest sink came 16.3 ps after the tree stage's estimate,
+and the ECO stage's clock step took 12 flavour swaps to bring it from
+460.5 ps to 444.1 ps. The sign-off clocks check reads 36.2 ps of clock-pin
+slew at TT, with the far leaves moved (Clock trees above).
+
 The 60 ps on ``clk`` is 5% of its period and also the 15 to 45 ps of derate on
 the unshared path that the lookup budget below allows. An insertion of 450 ps
 carries at most about 23 ps of OCV derate into any path. In release-2, with

@@ -571,7 +571,7 @@ Run times
 
 Run release-16 (release 1.6) took 3 hours 32 minutes from release-13's
 placement to GDS on 12 threads, 132 minutes of it in detailed routing (peak
-32.3 GB), and its sign-off 28 minutes more, with the own checks to 33
+32.3 GB), and its sign-off 28 minutes more, with the own checks 38
 minutes (runs/release-1.6.rst).
 
 Run release-15 took 2 hours 54 minutes from release-13's placement to GDS on

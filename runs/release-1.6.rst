@@ -96,14 +96,14 @@ three rounds, and its clock slew step had nothing to do::
 Sign-off
 --------
 
-The sign-off ran from 05:35 to 06:03, the own checks beside it to 06:08::
+The sign-off ran from 05:35 to 06:03, the own checks beside it to 06:13::
 
   PASS  clocks  33 of 33 items passed
         slew/func/TT: 36.237 ps (at most 60), u_lookup.g_slot[2].g_lane[3].data_q[29]$_DFF_P_/CLK; 0 of 12741 pins over
   SIGNOFF PASS punakha_iwb: 28 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults, record
   PASS hold_buffers: 7782 buffers, 454.9 of 11347.7 um2 of standard cells, 4.01%
-  15 passed, 0 failed
+  16 passed, 0 failed
 
 =============================== ====================================== ======================================
 Figure                          release-16 (release 1.6)               release-14 (release 1.5)

@@ -36,7 +36,7 @@ Release 1.6 is the release. It is a new layout of release 1.5's sources, which m
 | Ingress, egress throughput | at least 54.4 GB/s each | 54.42, 54.42 GB/s | the same |
 | Idle latency | at most 10 cycles | 8 cycles | 8 cycles |
 | Power | workload run at 1.176 ns, activity on at least 95% of pins; at most 98 mW | 90.1 mW at TT | 91.1 mW at TT |
-| Idle power (own figure) | at most 30% of release 1.3's (83.8 mW) | not yet measured on release-16 (`make power-idle`) | 4.24 mW at TT, 5.1% |
+| Idle power (own figure) | at most 30% of release 1.3's (83.8 mW) | 4.22 mW at TT, 5.0% (`make power-idle` on release-16's build) | 4.24 mW at TT, 5.1% |
 | Post-route ECO | at most 40 swaps | 18 Vt swaps from -3.0 ps of hold: 12 on the clock tree for skew and insertion, 5 for func hold and setup, 1 for shift hold | 30 Vt swaps from -14.8 ps |
 
 Bench figures come from `make signoff-ci` and the release run. In run release-16 the sign-off run's draw caught 30 of 30 and 19 of 20 mutants with 97.1% of lines and 96.0% of branches covered; the survivor is bit 21 of `CNT_REPLAYS` (mutant 108). The register file's read gate held open (mutant 21), which survived on release 1.4's sources, is caught by the BIST monitor after a core reset.
@@ -77,7 +77,7 @@ Releases 1.3 to 1.6 are new spins of the base layers at the same clock, outline,
 
 Each stage reruns only when the content of what it reads changes: its scripts, settings, constraints, the RTL, the tool's version, or the stage before it. The sha256 of each is kept in build/pd/STAGE.inputs, so a new checkout that links build/ to a kept build folder resumes where its inputs first differ. `make -n` shows which stages would rerun and why.
 
-Run release-16 took 3 hours 32 minutes from release-13's placement to GDS on 12 threads, 132 minutes of it in detailed routing, and its sign-off with the own checks about 35 minutes more (runs/release-1.6.rst). Run release-13 took 3 hours 22 minutes from an empty build/ to GDS, 101 minutes of it in detailed routing (runs/release-1.5.rst).
+Run release-16 took 3 hours 32 minutes from release-13's placement to GDS on 12 threads, 132 minutes of it in detailed routing, and its sign-off with the own checks 38 minutes more (runs/release-1.6.rst). Run release-13 took 3 hours 22 minutes from an empty build/ to GDS, 101 minutes of it in detailed routing (runs/release-1.5.rst).
 
 CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail), and last the planted cases of the via fit (`tests/cases/fit_via_rc_bad.sh`), the restart bench and its planted faults, and the idle-edge check with its planted case.
 
@@ -94,7 +94,6 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 - The global route of release-16 ended at -13.3 ps of setup in the flow's SDC on one port path, `scan_in[0]` to `u_tap.ir_shift_q[1]/SI`, whose buffers the shift stage keeps from setup repair; routing brought it to +8.6 ps, the block's worst setup path. Its slack follows `clk`'s mean arrival, to which the port's input delay is set.
 - `make bench-planted` fails: test=store_full no longer catches the planted links of entries 124 and 121, as on release 1.4's sources. The link of entry 121 is still caught by test=bist (runs/release-1.5.rst).
 - The register-file models end a followed BIST run at a pause of `rclk`, so a run that stops early with no reset is not flagged by them; the bench's status and `BIST_CYCLES` checks see it instead.
-- At SS `clk` reaches the port registers at a mean of 385.9 ps in release-14 (sign-off's port skew check). doc/integration.rst still gives release-12's arrival at the ports (376.3 ps at SS, from another script) and was not measured again for release 1.5.
 - On release-14's build, `signoff run --release` had passed 20 of its groups, gatesim the last, where its log stops without a verdict, and `make gate-tests` had passed test=bist, the stuck-bit run and the chain trace; the scan shift, reset X and restart parts and `make check-views-bad` were not run to their end (runs/release-1.5.rst).
 - Bit 21 of `CNT_REPLAYS` (mutant 108), set only after 6.3 million cycles, survives. The idle-edge check ran on the RTL only.
 - The views' bist SDC check cannot tell a bist SDC from a func one, since sign-off's worst setup and hold are the same in both modes (runs/views.rst).
