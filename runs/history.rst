@@ -564,6 +564,9 @@ f47c9d9   default 14, idle machine; release 1.3 with its   14 of 14 652
           1.4 declared
 2ce4753   3, empty HOME, beside release-13's placement,    18 of 18 2,032
           tree and global route; the BIST mends
+f77927b   3, empty HOME, beside release-16's gate-level    18 of 18 2,527
+          tests, views, power and release runs; release
+          1.6's records
 ========= ================================================ ======== ========
 
 Run times

@@ -165,12 +165,31 @@ After sign-off
 On the same build, from 05:36 (the gate-level tests) and 06:05 (the rest),
 side by side:
 
-- ``make -k gate-tests THREADS=2``: test=bist on the final netlist ``BENCH
-  PASS``, ``GATE PASS bist``; the other parts were running when this was
-  written.
-- ``make views check-views THREADS=3``, ``signoff run
-  signoff/punakha_iwb.toml --release -j 5 --out build/signoff-release`` and
-  ``make power-idle THREADS=1`` were running when this was written.
+- ``make -k gate-tests THREADS=2``, from 05:36: ``GATE PASS bist``, ``GATE
+  PASS bist_fault,stuck_inst=u_data5,stuck_bit=17,stuck_value=1``, ``TRACE
+  PASS: 16 chains as stitched``, ``SCAN SHIFT PASS: 16 of 16 chains``,
+  ``XPROP PASS: 7 control outputs never unknown, 12 data outputs known when
+  qualified``. The restart bench on the final netlist
+  (built in 1,010 s) ran P1 held reset, reset then access, and P2 BIST
+  twice with and without stuck bits: ``6 passed, 0 failed``, at 07:00.
+- ``make views check-views THREADS=3``, from 06:05: ``VIEWS PASS: 25
+  checks``. The func, shift and bist SDCs read the sign-off run's setup and
+  hold at SS within 1 ps (func +8.630 / +11.867 ps), and the late and early
+  models' 2,782 arcs lie within 0.70 ps of the flat block at SS and 0.67 ps
+  at TT and FF. ``make check-views-bad``: ``CAUGHT: 5 of 5 planted faults,
+  each by its own check``.
+- ``make power-idle THREADS=1``, from 05:46: 4.217 mW at TT (register files
+  1.805, clock network 2.040, sequential 0.275, combinational 0.097), 5.0% of
+  release 1.3's 83.8 mW; release-14 read 4.244 mW.
+- ``make power-workload THREADS=2``: 90.41 mW at TT (register files 58.88,
+  clock network 9.52), against the sign-off tool's 90.07 mW.
+- ``signoff run signoff/punakha_iwb.toml --release -j 5 --out
+  build/signoff-release``, from 06:05: to 07:01, comparing the figures with the
+  runs/signoff.csv that the first run had just written::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS punakha_iwb: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
 
 What is open
 ------------

@@ -32,7 +32,7 @@ Release 1.6 is the release. It is a new layout of release 1.5's sources, which m
 | Hold buffers | under 8% of cell area | 4.01% (7,782, 454.9 um2) (`make check-hold-buffers`) | 5.87% (9,308, 678.6 um2) |
 | Scan chains, lockup latches, 30 um hop | 16 chains within 2%, `DLLx1` between domains | 16 of 794 and 795, 2 lockups, longest hop 26.51 um; all 16 shift (`make check-scan-final scan-shift`) | the same |
 | Reset X | no control output unknown after reset | met (`make xprop`) | met |
-| BIST | at most 20,000 core cycles; flags a stuck bit | 1,838 on the RTL and the final netlist; sign-off's gatesim runs every bench run, test=bist_fault among them, on the final netlist (24 of 24); `make gate-bist` passes on it | 1,838; test=bist with the TAP request and core reset cases passes on the final netlist |
+| BIST | at most 20,000 core cycles; flags a stuck bit | 1,838 on the RTL and the final netlist; sign-off's gatesim runs every bench run, test=bist_fault among them, on the final netlist (24 of 24); `make gate-tests` passes on it (BIST, stuck bit, restart bench 6 of 6) | 1,838; test=bist with the TAP request and core reset cases passes on the final netlist |
 | Ingress, egress throughput | at least 54.4 GB/s each | 54.42, 54.42 GB/s | the same |
 | Idle latency | at most 10 cycles | 8 cycles | 8 cycles |
 | Power | workload run at 1.176 ns, activity on at least 95% of pins; at most 98 mW | 90.1 mW at TT | 91.1 mW at TT |
@@ -51,7 +51,7 @@ Bench figures come from `make signoff-ci` and the release run. In run release-16
 | 1.3 | 7301807 | run release-8: SIGNOFF PASS, 28 checks, 15 own checks (runs/release-1.3.rst) | `git checkout 7301807`, then `make signoff THREADS=12` |
 | 1.4 | 65a6ab6 | run release-12: SIGNOFF PASS, 28 checks, 15 own checks, 4 post-route swaps (runs/release-1.4.rst) | `git checkout 65a6ab6`, then `make signoff THREADS=12` |
 | 1.5 | 089d469 | run release-14: SIGNOFF PASS, 28 checks, 15 own checks, 30 post-route swaps; standard-cell area target missed (runs/release-1.5.rst) | `git checkout 089d469`, then `make signoff THREADS=12` |
-| 1.6 | e6cf321 (records after it) | run release-16: SIGNOFF PASS, 28 checks, 15 own checks, 18 post-route swaps, every target met (runs/release-1.6.rst) | `git checkout e6cf321`, then `make signoff THREADS=12` |
+| 1.6 | e6cf321 (records after it) | run release-16: SIGNOFF PASS, 28 checks, 15 own checks, 18 post-route swaps, every target met; `--release` SIGNOFF PASS, 29 checks (runs/release-1.6.rst) | `git checkout e6cf321`, then `make signoff THREADS=12` |
 
 Releases 1.3 to 1.6 are new spins of the base layers at the same clock, outline, pins, macro places and limits. Release 1.3 put `CFG.STRICT` in the base sources; release 1.4 gates the clocks of the register files and the register banks for power, with nothing changed at the ports or registers; release 1.5 mends two BIST defects; release 1.6 lays out release 1.5's sources again with the hold cell and the far-leaf move. Release 1.5's run release-14 is release-13's build (fresh clone of 8459a96, empty build folder) with the stages from the ECO on run again at 089d469, and release 1.6's run release-16 is release-13's synthesis, floorplan, grid, scan and placement with the stages from the clock tree on run at e6cf321. In both, the stages that stood read the same inputs at the later commit, so `make signoff` on a clone of that commit from an empty build folder rebuilds them. What changed in each release, and why, is in runs/history.rst and the release records.
 
@@ -81,7 +81,7 @@ Run release-16 took 3 hours 32 minutes from release-13's placement to GDS on 12 
 
 CI runs `.ci/run`, which installs what it uses and then runs the project's test command, `make ci`, from an empty build folder: the sign-off tool's lock, design, bench, coverage and mutant checks beside synthesis, the flow through placement with scan stitching (without the timing-driven reweights of global placement, `PLACE_EFFORT=ci`), then beside each other the goals run on the placed database and `signoff run --early`, the floorplan, SLVT and scan checks, and the planted bad cases of the floorplan, scan and SLVT checks, of the flow's stops and of the bench's TAP status sweep (`make tap-status-bad`, which builds the bench with a TAP that captures the BIST status raw and must see test=bist_fault fail), and last the planted cases of the via fit (`tests/cases/fit_via_rc_bad.sh`), the restart bench and its planted faults, and the idle-edge check with its planted case.
 
-A dry run of `.ci/run` on a clean clone of 2ce4753 (empty HOME, 3 threads, beside release-13's flow) passed 18 of 18 steps in 2,032 s; one on 54b5755 (default threads, idle machine) took 1,100 s. The last dry run on an idle machine at the default 14 threads, on f47c9d9 before the clock gates, took 652 s. Earlier dry runs are listed in runs/history.rst.
+A dry run of `.ci/run` on a clean clone of f77927b (empty HOME, 3 threads, beside release-16's gate-level tests, views, power and release runs) passed 18 of 18 steps in 2,527 s; one on 54b5755 (default threads, idle machine) took 1,100 s. The last dry run on an idle machine at the default 14 threads, on f47c9d9 before the clock gates, took 652 s. Earlier dry runs are listed in runs/history.rst.
 
 ## Tools
 
@@ -94,7 +94,6 @@ The project needs the `signoff` command (the machine's sign-off tool), OpenROAD-
 - The global route of release-16 ended at -13.3 ps of setup in the flow's SDC on one port path, `scan_in[0]` to `u_tap.ir_shift_q[1]/SI`, whose buffers the shift stage keeps from setup repair; routing brought it to +8.6 ps, the block's worst setup path. Its slack follows `clk`'s mean arrival, to which the port's input delay is set.
 - `make bench-planted` fails: test=store_full no longer catches the planted links of entries 124 and 121, as on release 1.4's sources. The link of entry 121 is still caught by test=bist (runs/release-1.5.rst).
 - The register-file models end a followed BIST run at a pause of `rclk`, so a run that stops early with no reset is not flagged by them; the bench's status and `BIST_CYCLES` checks see it instead.
-- On release-14's build, `signoff run --release` had passed 20 of its groups, gatesim the last, where its log stops without a verdict, and `make gate-tests` had passed test=bist, the stuck-bit run and the chain trace; the scan shift, reset X and restart parts and `make check-views-bad` were not run to their end (runs/release-1.5.rst).
 - Bit 21 of `CNT_REPLAYS` (mutant 108), set only after 6.3 million cycles, survives. The idle-edge check ran on the RTL only.
 - The views' bist SDC check cannot tell a bist SDC from a func one, since sign-off's worst setup and hold are the same in both modes (runs/views.rst).
 - The post-route ECO stage only swaps Vt flavours. The opt-in repair chain that sizes and buffers (`ECO_CELLS=1`) routes far too slowly to serve (runs/eco-stage.rst).
